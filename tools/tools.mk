@@ -1,0 +1,46 @@
+# Tool commands and options, included by the top-level Makefile
+
+SYNTH_THREADS ?= 8
+THREADS ?= 8
+
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_LIBS := \
+	$(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+	$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+
+# Synthesis
+# The run record turns a failed SDC command, which is otherwise only a warning, into a
+# non-zero exit. The at_mean_arrival procedure is read from the sign-off folder.
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_ENV = SYNTH_FILE_LIST=$(1)/files.f NUM_ORDERS=$(NUM_ORDERS) SDC_FUNC=$(SDC_FUNC) \
+	SDC_LIBRARY_DIR=/opt/signoff SYNTH_OUT=$(1) SYNTH_THREADS=$(SYNTH_THREADS)
+SYNTH_RUN = env $(call SYNTH_ENV,$(1)) gatesyn --run-record $(1)/run.json $(SYNTH_SCRIPT)
+
+# Layout
+LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null)
+LAYOUT = laypnr -exit -no_splash -threads $(THREADS)
+
+# Simulation
+# SRAM models are the kit's behavioural ones; the clock gate has a model of our own.
+SIM_MODELS := \
+	-DFUNCTIONAL \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	tb/models/sg13g2_slgcp_1.sv
+SIM_RUN = poppy sim --threads $(THREADS) --top $(1) $(SIM_MODELS)
+
+# Equivalence
+# The reference is the RTL as word-level cells with scan_out removed. The job compares the
+# placed netlist, scan included, with scan_en held at 0 and both clocks counted. With two
+# clocks the pulse rule is turned off, so glitches and crossings are left to other checks.
+EQ_VERSION := $(shell eqcheck --version 2>/dev/null)
+EQ_BUDGET_S ?= 1800
+EQ_REFERENCE = gatesyn ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+	-G NUM_ORDERS=$(NUM_ORDERS) --remove-port scan_out --threads $(THREADS) \
+	--findings $(1)/ref.findings -o $(1)/ref.v
+EQ_JOB_SCRIPT := tools/equivalence_job.tcl
+EQ_JOB = tclsh $(EQ_JOB_SCRIPT)
+EQ_RUN = eqcheck --config job.yaml > run.log 2>&1 && grep -m 1 'Verdict: EQUIVALENT' run.log > passed.txt
