@@ -258,7 +258,7 @@ class CorrelationTest(unittest.TestCase):
 
 class VectorTest(unittest.TestCase):
     EXPECTED_WORDS = {
-        "fpd_orders3.hex": 1 + 6 + 2 * 512,
+        "fpd_orders2.hex": 1 + 4 + 2 * 512,
         "est_windows.hex": 4 + 8 * 128 + 8,
         "interp_cases.hex": 648 + 1 + 8 * (128 + 1 + 8),
         "blend_cases.hex": 1 + 3 * (648 + 8 + 1 + 1 + 648),
