@@ -22,6 +22,18 @@ SYNTH_RUN = env $(call SYNTH_ENV,$(1)) gatesyn --run-record $(1)/run.json $(SYNT
 LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null)
 LAYOUT = laypnr -exit -no_splash -threads $(THREADS)
 
+# GDS and pictures
+# Open tools: KLayout's Python merges the GDS and OpenROAD draws the layout picture.
+GDS_PYTHON := $(PYTHON_EXE)
+GDS_VERSION := $(shell $(GDS_PYTHON) -c 'import klayout.db; print(klayout.db.__version__)' 2>/dev/null)
+GDS_TECH := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
+GDS_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+GDS_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds
+PICTURE = env QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
+
 # Simulation
 # SRAM models are the kit's behavioural ones; the clock gate has a model of our own.
 SIM_MODELS := \
@@ -44,3 +56,16 @@ EQ_REFERENCE = gatesyn ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib))
 EQ_JOB_SCRIPT := tools/equivalence_job.tcl
 EQ_JOB = tclsh $(EQ_JOB_SCRIPT)
 EQ_RUN = eqcheck --config job.yaml > run.log 2>&1 && grep -m 1 'Verdict: EQUIVALENT' run.log > passed.txt
+
+# Netlist simulation
+# A placed or routed netlist runs on the kit's cell models from an unknown start, with the
+# specify blocks off. The SRAMs take the same behavioural models as in the RTL runs.
+SIM_NETLIST_MODELS := \
+	-DFUNCTIONAL -nospecify \
+	$(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SIM_NETLIST = poppy sim --threads $(THREADS) --top $(1) $(SIM_NETLIST_MODELS)
+SIM_ARGS_FILE = -f $(1)
