@@ -1,0 +1,410 @@
+# Clock trees, timing repair behind the trees, legal placement
+source [file join [file dirname [info script]] settings.tcl]
+
+read_db $build/2_place.odb
+read_timing
+read_sdc $env(SDC_FUNC)
+set_wire_parasitics
+
+set_thread_count [expr {min(8, $env(THREADS))}]
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_bottom-$signal_top
+
+proc stage_timing {title} {
+  set lines [list $title]
+  foreach corner $::corners {
+    lappend lines [format "  %-5s setup WNS %7.3f  TNS %9.3f  hold WNS %7.3f  TNS %9.3f" $corner \
+      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+  }
+  set handle [open $::reports/3_cts_timing_summary.txt a]
+  puts $handle [join $lines "\n"]
+  close $handle
+  puts [join $lines "\n"]
+}
+file delete $reports/3_cts_timing_summary.txt
+
+# Clock trees
+# The skew bound keeps the builder from trading the tree's balance for slack, which the
+# port budgets and the SRAM lead below both rest on.
+set tree_start [clock seconds]
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size \
+  -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none
+set_propagated_clock [all_clocks]
+puts "CTS: trees built in [expr {[clock seconds] - $tree_start}] s"
+
+# Clocks without a tree
+# The builder can leave a clock of ten registers or fewer on its port net, so such a net gets
+# one buffer of its own.
+foreach clock {core_clk apb_pclk} {
+  set net [[$block findBTerm $clock] getNet]
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {$registers > 0} {
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 -buffer_name ${clock}_root
+    puts "CTS: $clock drove $registers registers from its port, root buffer added"
+  }
+}
+estimate_parasitics -placement
+
+# SRAM clock lead
+# Each SRAM is clocked ahead of the registers at its pins, which gives the read path and
+# input hold the same gain. Where the tree left it level with them, its clock pin moves up
+# one level of the tree, onto the net that feeds its own leaf buffer.
+proc pin_arrival {inst pin} {
+  return [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+}
+
+proc pin_registers {macro} {
+  set name [$macro getName]
+  set inputs {}
+  set outputs {}
+  foreach pin [get_pins $name/A_*] {
+    if {[string match *CLK [get_full_name $pin]]} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      lappend inputs $pin
+    } else {
+      lappend outputs $pin
+    }
+  }
+  set registers [dict create]
+  foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+    set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst ne "NULL" && [[$inst getMaster] isSequential] && [$inst findITerm CLK] ne "NULL"} {
+      dict set registers $inst 1
+    }
+  }
+  foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+    set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst ne "NULL" && [[$inst getMaster] isSequential] && [$inst findITerm CLK] ne "NULL"} {
+      dict set registers $inst 1
+    }
+  }
+  return [dict keys $registers]
+}
+
+proc is_buffer {inst} {
+  return [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc net_sinks {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return [expr {$count + [llength [$net getBTerms]]}]
+}
+
+set lead_report [open $reports/3_cts_sram_clock.txt w]
+puts $lead_report [format "%-28s %9s %9s %8s %s" macro "sram (ns)" "regs (ns)" "lead" "clock net"]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach macro $macros {
+  set registers [pin_registers $macro]
+  if {[llength $registers] == 0} {
+    error "no registers at the pins of [$macro getName]"
+  }
+  set clock_pin [$macro findITerm A_CLK]
+  for {set step 0} {$step < 2} {incr step} {
+    set sum 0.0
+    foreach inst $registers {
+      set sum [expr {$sum + [pin_arrival $inst CLK]}]
+    }
+    set mean [expr {$sum / max(1, [llength $registers])}]
+    set lead [expr {$mean - [pin_arrival $macro A_CLK]}]
+    if {$lead >= $sram_clock_lead} {
+      break
+    }
+    set net [$clock_pin getNet]
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+      break
+    }
+    set parent [[[$driver getInst] findITerm A] getNet]
+    if {[net_sinks $parent] >= $clock_cluster_size} {
+      puts "CTS: [$macro getName] stays on [$net getName], [$parent getName] is full"
+      break
+    }
+    $clock_pin disconnect
+    $clock_pin connect $parent
+    # A leaf buffer that served the SRAM alone is left without load.
+    if {[net_sinks $net] == 0} {
+      set orphan [$driver getInst]
+      odb::dbInst_destroy $orphan
+      odb::dbNet_destroy $net
+    }
+    estimate_parasitics -placement
+  }
+  puts $lead_report [format "%-28s %9.3f %9.3f %8.3f %s" [$macro getName] [pin_arrival $macro A_CLK] $mean \
+    [expr {$mean - [pin_arrival $macro A_CLK]}] [[$clock_pin getNet] getName]]
+}
+close $lead_report
+
+# Spare leaves for the capped regions
+# The later change adds two registers in each capped region on a free-running leaf. Where the
+# nearest such leaf is fuller than the spare count allows, its sinks are shared with a copy of
+# its buffer on the same input net, which keeps both halves at the same depth.
+# Returns the clock port at the root of a leaf, or nothing when a clock gate lies on the way.
+proc free_running {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc clock_leaves {} {
+  set leaves {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match -nocase *clk* [$net getName]]} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+        lappend sinks [$iterm getInst]
+      }
+    }
+    if {[llength $sinks] > 0 && [llength $sinks] == [net_sinks $net]} {
+      lappend leaves [list $net [$driver getInst] $sinks]
+    }
+  }
+  return $leaves
+}
+
+proc read_regions {} {
+  set regions {}
+  set handle [open $::reports/capped_regions.txt]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^#} $line] || [llength $line] != 6} {
+      continue
+    }
+    lassign $line name x0 y0 x1 y1 cap
+    if {$cap > 50} {
+      lappend regions [list $name $x0 $y0 $x1 $y1]
+    }
+  }
+  close $handle
+  return $regions
+}
+
+proc region_distance {inst box} {
+  lassign $box x0 y0 x1 y1
+  lassign [$inst getLocation] x y
+  set x [microns $x]
+  set y [microns $y]
+  set dx [expr {max(0.0, max($x0 - $x, $x - $x1))}]
+  set dy [expr {max(0.0, max($y0 - $y, $y - $y1))}]
+  return [expr {$dx + $dy}]
+}
+
+set regions [read_regions]
+if {[llength $regions] == 0} {
+  error "no capped regions in $reports/capped_regions.txt"
+}
+foreach region $regions {
+  set name [lindex $region 0]
+  set box [lrange $region 1 4]
+  set best {}
+  set best_distance 1e9
+  foreach leaf [clock_leaves] {
+    lassign $leaf net driver sinks
+    if {[free_running $net] ne $spare_leaf_clock} {
+      continue
+    }
+    set distance [region_distance $driver $box]
+    if {$distance < $best_distance || ($distance == $best_distance && [llength $sinks] < [llength [lindex $best 2]])} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    puts "CTS: no free-running leaf near $name"
+    continue
+  }
+  lassign $best net driver sinks
+  set spare_leaf($name) [$net getName]
+  if {[llength $sinks] <= $spare_leaf_sinks} {
+    continue
+  }
+  set parent [[$driver findITerm A] getNet]
+  if {[net_sinks $parent] >= $clock_cluster_size} {
+    puts "CTS: leaf [$net getName] near $name has [llength $sinks] sinks and its parent is full"
+    continue
+  }
+  set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_spare"]
+  set copy_net [odb::dbNet_create $block "[$net getName]_spare"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect $parent
+  [$copy findITerm X] connect $copy_net
+  lassign [$driver getLocation] x y
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  set moved [lrange [lsort -command {apply {{a b} {
+    expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
+  }}} $sinks] [expr {[llength $sinks] / 2}] end]
+  foreach inst $moved {
+    set pin [$inst findITerm CLK]
+    $pin disconnect
+    $pin connect $copy_net
+  }
+  puts "CTS: leaf [$net getName] near $name split, [llength $moved] sinks moved to [$copy_net getName]"
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Constraints behind the tree
+# Port budgets count from the mean arrival at the registers once the tree exists. Reading the
+# constraints again recreates the clocks as ideal, so they are propagated once more.
+set ::clock_tree_built 1
+read_sdc $env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+
+# The SRAM inputs need more hold than the kit's cells at the fast corner, so their clock pins
+# carry extra hold uncertainty in this session only. Sign-off reads the plain constraints.
+foreach macro $macros {
+  set_clock_uncertainty -setup 0.22 [get_pins [$macro getName]/A_CLK]
+  set_clock_uncertainty -hold $sram_hold_uncertainty [get_pins [$macro getName]/A_CLK]
+}
+estimate_parasitics -placement
+stage_timing "after the tree, before repair"
+
+# Timing repair
+repair_design
+repair_timing -setup -setup_margin $setup_margin_cts
+stage_timing "after setup repair"
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+stage_timing "after hold repair and legalization"
+
+# Tree reports
+report_cts -out_file $reports/3_cts_tree.txt
+set skew_report $reports/3_cts_clocks.txt
+file delete $skew_report
+foreach clock {core_clk apb_pclk} {
+  foreach corner $corners {
+    tee -append -file $skew_report [list report_clock_skew -clock $clock -corner $corner -digits 3]
+    tee -append -file $skew_report [list report_clock_latency -clock $clock -corner $corner -digits 3]
+  }
+}
+
+# Register arrivals against the mean
+set arrival_report [open $reports/3_cts_port_registers.txt w]
+puts $arrival_report [format "%-9s %7s %7s %7s %7s %9s" clock sinks mean min max "port max"]
+foreach clock {core_clk apb_pclk} {
+  set arrivals [dict create]
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+  }
+  set values [dict values $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set port_registers {}
+  set data_inputs [get_ports {tx_in_* frame_strobe fwd_obs_* rev_obs_* apb_psel apb_penable apb_pwrite
+    apb_paddr* apb_pwdata* scan_in*}]
+  foreach pin [get_fanout -from $data_inputs -endpoints_only -flat] {
+    lappend port_registers "[get_full_name [get_cells -of_objects $pin]]/CLK"
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    lappend port_registers "[get_full_name [get_cells -of_objects $pin]]/CLK"
+  }
+  set worst 0.0
+  foreach pin $port_registers {
+    if {[dict exists $arrivals $pin]} {
+      set worst [expr {max($worst, abs([dict get $arrivals $pin] - $mean))}]
+    }
+  }
+  puts $arrival_report [format "%-9s %7d %7.3f %7.3f %7.3f %9.3f" $clock [llength $values] $mean \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $worst]
+}
+close $arrival_report
+
+# Leaves in the capped regions
+set leaf_report [open $reports/3_cts_region_leaves.txt w]
+puts $leaf_report [format "%-20s %-44s %5s %6s %-9s %s" region leaf sinks inside root "driver distance (um)"]
+set leaves [clock_leaves]
+foreach region $regions {
+  set name [lindex $region 0]
+  set box [lrange $region 1 4]
+  set rows {}
+  foreach leaf $leaves {
+    lassign $leaf net driver sinks
+    set inside 0
+    foreach inst $sinks {
+      if {[region_distance $inst $box] == 0.0} {
+        incr inside
+      }
+    }
+    set distance [region_distance $driver $box]
+    if {$inside > 0 || $distance < 30.0} {
+      set root [free_running $net]
+      lappend rows [list [$net getName] [llength $sinks] $inside [expr {$root eq "" ? "gated" : $root}] $distance]
+    }
+  }
+  foreach row [lsort -real -index 4 $rows] {
+    lassign $row net_name count inside root distance
+    puts $leaf_report [format "%-20s %-44s %5d %6d %-9s %.1f" $name $net_name $count $inside $root $distance]
+  }
+}
+puts $leaf_report ""
+puts $leaf_report [format "%-20s %-44s %5s %-9s %s" region "spare leaf" sinks root "driver distance (um)"]
+foreach region $regions {
+  set name [lindex $region 0]
+  if {![info exists spare_leaf($name)]} {
+    puts $leaf_report [format "%-20s %-44s" $name "none found"]
+    continue
+  }
+  set net [$block findNet $spare_leaf($name)]
+  set driver [[net_driver $net] getInst]
+  puts $leaf_report [format "%-20s %-44s %5d %-9s %.1f" $name [$net getName] [net_sinks $net] \
+    [free_running $net] [region_distance $driver [lrange $region 1 4]]]
+}
+close $leaf_report
+
+write_db $build/3_cts.odb

@@ -1,0 +1,545 @@
+# Floorplan, macros, pins, scan flops and power grid
+source [file join [file dirname [info script]] settings.tcl]
+
+read_physical
+read_timing
+read_verilog $env(NETLIST)
+link_design $design
+read_sdc $env(SDC_FUNC)
+set_wire_parasitics
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc snap_down {value pitch {origin 0.0}} {
+  return [expr {$origin + floor(($value - $origin) / $pitch + 1e-9) * $pitch}]
+}
+
+proc snap_up {value pitch {origin 0.0}} {
+  return [expr {$origin + ceil(($value - $origin) / $pitch - 1e-9) * $pitch}]
+}
+
+# Netlists flatten hierarchy with '.' or '/', sometimes escaped, and the SRAM wrapper adds a
+# level of its own below the name that the floorplan uses.
+proc plain_name {name} {
+  return [string map {/ . \\ {}} $name]
+}
+
+proc find_macro {name} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    set inst_name [plain_name [$inst getName]]
+    if {[[$inst getMaster] isBlock] && ($inst_name eq $name || [string match "$name.*" $inst_name])} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "macro $name: [llength $found] instances match"
+  }
+  return [lindex $found 0]
+}
+
+# Synthesis keeps the hierarchical names of registers and gates only, and names the logic
+# between them anew. The logic of a unit is therefore taken as its named cells together with the
+# unnamed cells in their fan-in, up to the next register, macro or named cell.
+proc module_area {prefixes} {
+  set seen [dict create]
+  set queue {}
+  foreach inst [$::block getInsts] {
+    set name [plain_name [$inst getName]]
+    foreach prefix $prefixes {
+      if {![[$inst getMaster] isBlock] && [regexp "^[string map {. {\.}} $prefix]\[.\[\]" $name]} {
+        dict set seen $inst 1
+        lappend queue $inst
+        break
+      }
+    }
+  }
+  if {[llength $queue] == 0} {
+    error "no cells of $prefixes in the netlist"
+  }
+  set area 0.0
+  while {[llength $queue] > 0} {
+    set inst [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    set master [$inst getMaster]
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL"} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        set source [$driver getInst]
+        if {![$driver isOutputSignal] || [dict exists $seen $source]} {
+          continue
+        }
+        set source_master [$source getMaster]
+        if {[$source_master isBlock] || [$source_master isSequential] ||
+            [string first . [plain_name [$source getName]]] >= 0} {
+          continue
+        }
+        dict set seen $source 1
+        lappend queue $source
+      }
+    }
+  }
+  return $area
+}
+
+# Core and die size
+set area_file $build/synth/stdcell_area_um2.txt
+if {![file readable $area_file]} {
+  error "missing $area_file"
+}
+set handle [open $area_file]
+set area_text [read $handle]
+close $handle
+if {![regexp {([0-9]+(\.[0-9]+)?)} $area_text -> stdcell_area]} {
+  error "no area in $area_file"
+}
+
+# Every flop is swapped for its larger scan twin below, so the core is sized for the scan
+# netlist. Without this the starting utilization came out near 56% instead of 52%.
+set scan_growth 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^sg13g2_df} [$master getName]]} {
+    set twin [$db findMaster [regsub {^sg13g2_} [$master getName] sg13g2_s]]
+    if {$twin eq "NULL"} {
+      error "no scan flop for [$master getName]"
+    }
+    set scan_growth [expr {$scan_growth + [microns [$twin getWidth]] * [microns [$twin getHeight]] \
+      - [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
+puts [format "Floorplan: scan flops add %.0f um2 to the synthesized %.0f um2" $scan_growth $stdcell_area]
+set stdcell_area [expr {$stdcell_area + $scan_growth}]
+
+set macros {}
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    set macro_area [expr {$macro_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
+if {[llength $macros] != 8} {
+  error "expected 8 SRAM macros, found [llength $macros]"
+}
+
+# The die keeps exactly 3:2, so the core follows from (w - 2m)(1.5 w - 2m) = area.
+set core_target [expr {($stdcell_area + $macro_area) / $target_utilization}]
+set m $core_margin
+set die_width_raw [expr {(5.0 * $m + sqrt(25.0 * $m * $m - 6.0 * (4.0 * $m * $m - $core_target))) / 3.0}]
+set die_width [snap_up $die_width_raw $site_width]
+set die_height [snap_up [expr {$die_aspect * $die_width}] 0.42]
+set core_x0 [snap_up $core_margin $site_width]
+set core_y0 [snap_up $core_margin $row_height]
+set core_x1 [expr {$core_x0 + [snap_down [expr {$die_width - 2 * $core_x0}] $site_width]}]
+set core_y1 [expr {$core_y0 + [snap_down [expr {$die_height - 2 * $core_y0}] $row_height]}]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+set utilization [expr {($stdcell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "Floorplan: standard cells %.0f um2, macros %.0f um2" $stdcell_area $macro_area]
+puts [format "Floorplan: die %.2f x %.2f um, core %.2f x %.2f um, utilization %.2f%%" \
+  $die_width $die_height $core_width $core_height [expr {100.0 * $utilization}]]
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site $site
+make_block_tracks
+set core_box [$block getCoreArea]
+if {abs([microns [$core_box xMin]] - $core_x0) > 1e-3 || abs([microns [$core_box yMin]] - $core_y0) > 1e-3 ||
+    abs([microns [$core_box xMax]] - $core_x1) > 1e-3 || abs([microns [$core_box yMax]] - $core_y1) > 1e-3} {
+  error "the core was snapped away from the planned one"
+}
+
+# Macro rows
+set bank0 [find_macro u_grid.u_bank0]
+set bank1 [find_macro u_grid.u_bank1]
+set bank2 [find_macro u_grid.u_bank2]
+set bank3 [find_macro u_grid.u_bank3]
+set cap_drive [find_macro u_cap.u_mem_drive]
+set cap_fwd [find_macro u_cap.u_mem_fwd]
+set cap_rev [find_macro u_cap.u_mem_rev]
+set neq [find_macro u_cap.u_mem_neq]
+
+set bank_width [microns [[$bank0 getMaster] getWidth]]
+set bank_height [microns [[$bank0 getMaster] getHeight]]
+set neq_width [microns [[$neq getMaster] getWidth]]
+set neq_height [microns [[$neq getMaster] getHeight]]
+
+# Least width: west column, halo, two macros and their passage
+set least_width [expr {$west_column_least + $macro_halo + 2 * $bank_width + $row_passage}]
+puts [format "Floorplan: least core width %.2f um, derived core width %.2f um" $least_width $core_width]
+
+# The east macros stand flush with the core edge. A halo there only made a narrow gap that the
+# router used as a north-south path and overflowed.
+set east_x [snap_down [expr {$core_x1 - $bank_width}] $site_width]
+set west_x [snap_down [expr {$east_x - $row_passage - $bank_width}] $site_width]
+set neq_x [snap_down [expr {$core_x1 - $neq_width}] $site_width]
+set west_column [expr {$west_x - $macro_halo - $core_x0}]
+if {$core_width < $least_width} {
+  puts [format "Floorplan: core is %.2f um short of the least width, west column narrowed to %.2f um" \
+    [expr {$least_width - $core_width}] $west_column]
+}
+# The column carries the APB, reset and clock routes north to south beside the macro field.
+if {$west_column < 80.0} {
+  error [format "west column of %.2f um leaves too little for its routes" $west_column]
+}
+puts [format "Floorplan: west column %.2f um" $west_column]
+
+# Channel heights follow the logic that sits in them, at the channel density.
+set row_width [expr {2 * $bank_width + $row_passage}]
+set grid_logic [module_area $grid_channel_units]
+set grid_channel [expr {max($grid_channel_least, $grid_logic / $channel_density / $row_width)}]
+set cap_logic [module_area $correlation_channel_units]
+set correlation_channel [expr {max($correlation_channel_least, $cap_logic / $channel_density / $row_width)}]
+puts [format "Floorplan: grid logic %.0f um2, grid channel %.2f um" $grid_logic $grid_channel]
+puts [format "Floorplan: capture logic %.0f um2, correlation channel %.2f um" $cap_logic $correlation_channel]
+
+# Rows from the north edge down, then from the south edge up
+set cap_rev_y [snap_down [expr {$core_y1 - $bank_height}] $row_height $core_y0]
+set upper_bank_y [snap_down [expr {$cap_rev_y - $cap_rev_strip - $bank_height}] $row_height $core_y0]
+set lower_bank_y [snap_down [expr {$upper_bank_y - $grid_channel - $bank_height}] $row_height $core_y0]
+set neq_y [snap_up $core_y0 $row_height $core_y0]
+set capture_y [snap_up [expr {$neq_y + $neq_height + $correlation_channel}] $row_height $core_y0]
+set middle_band [expr {$lower_bank_y - $capture_y - $bank_height}]
+puts [format "Floorplan: middle band %.2f um" $middle_band]
+if {$middle_band < 200.0} {
+  error [format "middle band of %.2f um is too low for the predistorter" $middle_band]
+}
+
+set placements [list \
+  $cap_rev   $east_x $cap_rev_y    R0 \
+  $bank2     $west_x $upper_bank_y R0 \
+  $bank3     $east_x $upper_bank_y R0 \
+  $bank0     $west_x $lower_bank_y MX \
+  $bank1     $east_x $lower_bank_y MX \
+  $cap_drive $west_x $capture_y    R0 \
+  $cap_fwd   $east_x $capture_y    R0 \
+  $neq       $neq_x  $neq_y        MX]
+foreach {inst x y orientation} $placements {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  set_macro_halo -macro_name [$inst getName] -halo [list $macro_halo $macro_halo]
+  set halo [expr {round($macro_halo * $dbu)}]
+  odb::dbBox_create $inst $halo $halo $halo $halo
+  set box [$inst getBBox]
+  puts [format "Macro %-28s %-3s %9.2f %9.2f %9.2f %9.2f" [$inst getName] [$inst getOrient] \
+    [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+# Macro legality
+foreach {inst x y orientation} $placements {
+  set box [$inst getBBox]
+  if {[$inst getOrient] ne $orientation} {
+    error "[$inst getName] is [$inst getOrient], planned $orientation"
+  }
+  if {[$box xMin] < [$core_box xMin] || [$box yMin] < [$core_box yMin] ||
+      [$box xMax] > [$core_box xMax] || [$box yMax] > [$core_box yMax]} {
+    error "[$inst getName] lies outside the core"
+  }
+  set step [[$db getTech] getManufacturingGrid]
+  if {[$box xMin] % $step != 0 || [$box yMin] % $step != 0} {
+    error "[$inst getName] is off the manufacturing grid"
+  }
+  foreach other $macros {
+    if {$other eq $inst} {
+      continue
+    }
+    set obox [$other getBBox]
+    if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] &&
+        [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+      error "[$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+
+cut_rows -halo_width_x $macro_halo -halo_width_y [expr {$macro_halo + 1}]
+
+# Capped density
+# The detailed placer takes a partial blockage as a full one, so a cap is made of whole rows
+# instead: rows of the box are blocked, spread evenly, until only the capped share stays open.
+proc cap_density {name box percent} {
+  lassign $box x0 y0 x1 y1
+  set y0 [snap_up $y0 $::row_height $::core_y0]
+  set y1 [snap_down $y1 $::row_height $::core_y0]
+  set rows [expr {int(round(($y1 - $y0) / $::row_height))}]
+  set open 0
+  for {set row 0} {$row < $rows} {incr row} {
+    set bottom [expr {$y0 + $row * $::row_height}]
+    if {floor(($row + 1) * $percent / 100.0) > floor($row * $percent / 100.0)} {
+      incr open
+      continue
+    }
+    # Inset from the row edges, or the placer also takes the open rows beside it as blocked.
+    create_blockage -region [list $x0 [expr {$bottom + 0.2}] $x1 [expr {$bottom + $::row_height - 0.2}]]
+  }
+  puts [format "Capped %-20s %4.0f %4.0f %4.0f %4.0f: %d of %d rows open, cap %d%%" \
+    $name $x0 $y0 $x1 $y1 $open $rows $percent]
+  puts $::region_file [format "%-20s %8.2f %8.2f %8.2f %8.2f %3d" [string map {" " _} $name] $x0 $y0 $x1 $y1 $percent]
+}
+
+set region_file [open $reports/capped_regions.txt w]
+puts $region_file "# Capped-density regions, written by flow/floorplan.tcl"
+puts $region_file "# name  x0 y0 x1 y1 (um)  cap (%)"
+
+# Channel mouths
+# Kept thin so that the routes can enter each channel from the west.
+set upper_bank_top [expr {$upper_bank_y + $bank_height}]
+set lower_bank_top [expr {$lower_bank_y + $bank_height}]
+set capture_top [expr {$capture_y + $bank_height}]
+set neq_top [expr {$neq_y + $neq_height}]
+cap_density "grid mouth" [list [expr {$west_x - $mouth_depth}] $lower_bank_top $west_x $upper_bank_y] \
+  $mouth_density
+cap_density "correlation mouth" [list [expr {$west_x - $mouth_depth}] $neq_top $west_x $capture_y] \
+  $mouth_density
+cap_density "cap_rev mouth" [list [expr {$east_x - $mouth_depth}] $upper_bank_top $east_x $cap_rev_y] \
+  $mouth_density
+
+# Passages
+# The passage between the two macros of a row carries the north-south routes past the macro
+# field, so it holds no cells.
+foreach row_y [list $upper_bank_y $lower_bank_y $capture_y] {
+  create_blockage -region [list [expr {$west_x + $bank_width}] $row_y $east_x [expr {$row_y + $bank_height}]]
+}
+
+# Room for the write-back change
+# The rounding change must place its cells without moving others. A quarter of the rows at the
+# write-back stage and beside the register file are blocked, and the placer then leaves these
+# regions well below the density of the logic around them.
+set passage_centre [expr {$west_x + $bank_width + $row_passage / 2.0}]
+set channel_centre [expr {($lower_bank_top + $upper_bank_y) / 2.0}]
+set spare_height [expr {min(150.0, $upper_bank_y - $lower_bank_top - 2 * $macro_halo)}]
+cap_density "write-back stage" [list [expr {$passage_centre - 60}] [expr {$channel_centre - $spare_height / 2}] \
+  [expr {$passage_centre + 60}] [expr {$channel_centre + $spare_height / 2}]] $spare_density
+cap_density "register file" [list [expr {$east_x - $macro_halo - 160}] [expr {$upper_bank_top + $macro_halo}] \
+  [expr {$east_x - $macro_halo - 40}] [expr {$core_y1 - $macro_halo}]] $spare_density
+close $region_file
+
+# West pins, centred on the middle band
+set band_centre [expr {($capture_top + $lower_bank_y) / 2.0}]
+set west_span [expr {([llength $west_pins] - 1) * $west_pin_pitch}]
+set pin_y [snap_down [expr {$band_centre + $west_span / 2.0}] 0.42]
+set order_file [open $reports/west_pin_order.txt w]
+puts $order_file "# West-edge pin order, north to south, written by flow/floorplan.tcl"
+puts $order_file "# position  port  y_um"
+set position 1
+foreach pin $west_pins {
+  if {[$block findBTerm $pin] eq "NULL"} {
+    error "port $pin is missing from the netlist"
+  }
+  place_pin -pin_name $pin -layer $west_layer -location [list 0 $pin_y] -force_to_die_boundary
+  puts $order_file [format "%3d  %-16s  %.2f" $position $pin $pin_y]
+  set pin_y [expr {$pin_y - $west_pin_pitch}]
+  incr position
+}
+close $order_file
+
+# North and south pins
+# North pins stay clear of cap_rev and south pins clear of neq, because no signal
+# crosses a macro north to south.
+set_io_pin_constraint -pin_names $north_pins \
+  -region top:[expr {$core_x0 + 20}]-[expr {$east_x - $macro_halo - 20}]
+set_io_pin_constraint -pin_names $south_pins \
+  -region bottom:[expr {$core_x0 + 20}]-[expr {min($west_x, $neq_x) - $macro_halo - 20}]
+place_pins -hor_layers $west_layer -ver_layers $edge_layer -exclude left:* -exclude right:* \
+  -min_distance 2 -min_distance_in_tracks
+
+foreach pin [concat $north_pins $south_pins] {
+  set bterm [$block findBTerm $pin]
+  if {$bterm eq "NULL"} {
+    error "port $pin is missing from the netlist"
+  }
+}
+
+# Scan flops
+# Done before the power grid, so that the new cells are on the grid's connections. Each flop
+# takes its scan twin, with the enable on scan_en and the scan input left for stitching.
+set scan_enable_term [$block findBTerm scan_en]
+set scan_enable [$scan_enable_term getNet]
+if {$scan_enable eq "NULL"} {
+  set scan_enable [odb::dbNet_create $block scan_en]
+  $scan_enable_term connect $scan_enable
+}
+set flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^sg13g2_df} [[$inst getMaster] getName]]} {
+    lappend flops $inst
+  }
+}
+set swapped 0
+foreach inst $flops {
+  set master_name [[$inst getMaster] getName]
+  set twin [$db findMaster [regsub {^sg13g2_} $master_name sg13g2_s]]
+  if {$twin eq "NULL"} {
+    error "no scan flop for $master_name ([$inst getName])"
+  }
+  set name [$inst getName]
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$iterm isSpecial]} {
+      lappend connections [[$iterm getMTerm] getName] $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  set scan_flop [odb::dbInst_create $block $twin $name]
+  foreach {pin net} $connections {
+    [$scan_flop findITerm $pin] connect $net
+  }
+  [$scan_flop findITerm SCE] connect $scan_enable
+  incr swapped
+}
+set plain 0
+foreach inst [$block getInsts] {
+  if {[regexp {^sg13g2_df} [[$inst getMaster] getName]]} {
+    incr plain
+  }
+}
+if {$plain > 0} {
+  error "$plain flops are left without scan"
+}
+puts "Scan: $swapped flops replaced by their scan twins"
+
+# Supply connections
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$} -power
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+global_connect
+
+# Core grid
+# The rails drop straight to TopMetal1. Metal1 and Metal5 both run east to west and can't be
+# joined by vias, so Metal5 straps are laid only where they cross the SRAMs' Metal4 pins and
+# the rest of Metal5 stays free for signals.
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_top
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+# One TopMetal1 strap runs down the middle of the passage, whose short rails have no other.
+add_pdn_stripe -grid core -layer $supply_top -width $top_strap_width -pitch $top_strap_pitch \
+  -offset [expr {round(100.0 * fmod($passage_centre - $core_x0, $top_strap_pitch)) / 100.0}]
+add_pdn_connect -grid core -layers [list Metal1 $supply_top]
+
+# Macro grids
+# Metal5 is the only signal layer over the SRAMs, so each gets one strap on its VDD! band, one
+# on its VDDARRAY! band and one VSS strap beside each. The bands come from the pin shapes as
+# placed, which puts them the other way up on the mirrored macros.
+# VDD! also has a few full-height shapes, so the band is the span that most of its shapes share.
+proc pin_band {inst pin_name} {
+  set mterm [[$inst getMaster] findMTerm $pin_name]
+  if {$mterm eq "NULL"} {
+    error "[$inst getName] has no pin $pin_name"
+  }
+  set transform [$inst getTransform]
+  array set count {}
+  foreach mpin [$mterm getMPins] {
+    foreach shape [$mpin getGeometry] {
+      if {[[$shape getTechLayer] getName] ne "Metal4"} {
+        continue
+      }
+      set rect [$shape getBox]
+      $transform apply $rect
+      set span [list [$rect yMin] [$rect yMax]]
+      if {![info exists count($span)]} {
+        set count($span) 0
+      }
+      incr count($span)
+    }
+  }
+  set band {}
+  set most 0
+  foreach span [array names count] {
+    if {$count($span) > $most} {
+      set most $count($span)
+      set band $span
+    }
+  }
+  if {$band eq ""} {
+    error "[$inst getName] pin $pin_name has no Metal4 shape"
+  }
+  return [list [microns [lindex $band 0]] [microns [lindex $band 1]]]
+}
+
+set macro_straps {}
+foreach inst $macros {
+  set name [$inst getName]
+  set grid_name "sram_[regsub -all {[^A-Za-z0-9]+} $name _]"
+  set inst_y [microns [[$inst getBBox] yMin]]
+  set inst_top [microns [[$inst getBBox] yMax]]
+  set straps {}
+  foreach pin {VDD! VDDARRAY!} {
+    lassign [pin_band $inst $pin] low high
+    if {$high - $low < 2 * $macro_strap_width + 2.0} {
+      error "$name $pin band of [expr {$high - $low}] um is too low for its straps"
+    }
+    # Power strap at the band's middle, ground strap just below it (above it when mirrored)
+    set middle [expr {($low + $high) / 2.0}]
+    set ground [expr {[$inst getOrient] eq "MX" ? $middle + $macro_strap_width + 1.0 : $middle - $macro_strap_width - 1.0}]
+    lappend straps VDD $middle VSS $ground
+  }
+  define_pdn_grid -macro -name $grid_name -instances [list "^[string map [list . {\.}] $name]\$"] \
+    -grid_over_boundary -halo [list $macro_halo $macro_halo]
+  foreach {net centre} $straps {
+    set offset [expr {round(100.0 * ($centre - $inst_y)) / 100.0}]
+    add_pdn_stripe -grid $grid_name -layer Metal5 -width $macro_strap_width -pitch [expr {$inst_top - $inst_y}] \
+      -offset $offset -nets $net -number_of_straps 1
+  }
+  add_pdn_connect -grid $grid_name -layers {Metal4 Metal5}
+  add_pdn_connect -grid $grid_name -layers [list Metal5 $supply_top]
+  lappend macro_straps $inst $straps
+}
+
+pdngen
+
+# Every macro band must now carry its strap.
+foreach {inst straps} $macro_straps {
+  foreach {net centre} $straps {
+    set found 0
+    set box [$inst getBBox]
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "Metal5"} {
+          continue
+        }
+        set y0 [microns [$wire yMin]]
+        set y1 [microns [$wire yMax]]
+        if {$y0 <= $centre && $centre <= $y1 && [$wire xMin] < [$box xMax] && [$wire xMax] > [$box xMin]} {
+          set found 1
+        }
+      }
+    }
+    if {!$found} {
+      error [format "%s: no %s strap at y = %.2f" [$inst getName] $net $centre]
+    }
+  }
+}
+
+# Supply pins
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      puts "Unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+      incr unconnected
+    }
+  }
+}
+if {$unconnected > 0} {
+  error "$unconnected supply pins are not connected"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+report_design_area
+write_db $build/1_floorplan.odb
+write_def $build/1_floorplan.def

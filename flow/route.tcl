@@ -1,0 +1,184 @@
+# Global route, antenna repair, detailed route and timing on extracted wires
+source [file join [file dirname [info script]] settings.tcl]
+
+read_db $build/3_cts.odb
+read_timing
+set ::clock_tree_built 1
+read_sdc $env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+set_wire_parasitics
+
+set_thread_count [expr {min(8, $env(THREADS))}]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_dont_use $dont_use_cells
+
+# Extra hold for the SRAM inputs, as behind the tree
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set_clock_uncertainty -setup 0.22 [get_pins [$inst getName]/A_CLK]
+    set_clock_uncertainty -hold $sram_hold_uncertainty [get_pins [$inst getName]/A_CLK]
+  }
+}
+
+proc stage_timing {title} {
+  set lines [list $title]
+  foreach corner $::corners {
+    lappend lines [format "  %-5s setup WNS %7.3f  TNS %9.3f  hold WNS %7.3f  TNS %9.3f" $corner \
+      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+  }
+  set handle [open $::reports/4_route_timing_summary.txt a]
+  puts $handle [join $lines "\n"]
+  close $handle
+  puts [join $lines "\n"]
+}
+file delete $reports/4_route_timing_summary.txt
+
+proc elapsed {start} {
+  return [format "%.1f min" [expr {([clock seconds] - $start) / 60.0}]]
+}
+
+# Global route
+# The route is allowed to end with overflow, so that the channels can be read before the stage
+# stops on it.
+set_routing_layers -signal $signal_bottom-$signal_top
+foreach {layer adjustment} $route_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+source [file join [file dirname [info script]] channels.tcl]
+
+# The router's own table gives the total. Its marker file gives the places, but it keeps the
+# markers of an earlier route when the new one has none (GRT-1279), so it is read only when the
+# table shows overflow, and must then agree with it.
+proc route_overflow {log file} {
+  set total ""
+  foreach line [split $log "\n"] {
+    if {[regexp {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $line -> total]} {
+      break
+    }
+  }
+  if {$total eq ""} {
+    error "global route printed no congestion table"
+  }
+  set markers $::reports/$file.rpt
+  if {$total == 0} {
+    close [open $markers w]
+  } elseif {![file exists $markers] || [string first GRT-1279 $log] >= 0} {
+    error "global route left $total tracks of overflow but wrote no markers of its own"
+  }
+  lassign [report_channel_overflow $markers $::reports/$file.txt] channel_overflow design_overflow
+  if {$design_overflow != $total} {
+    error "congestion markers add up to $design_overflow tracks, the router's table to $total"
+  }
+  puts "Route: global-routing overflow $channel_overflow tracks in the macro channels, $design_overflow in the whole design"
+  if {$design_overflow > 0} {
+    error "global routing left $design_overflow tracks of overflow ($channel_overflow in the macro channels,\
+      by channel in $::reports/$file.txt), so detailed routing is not started"
+  }
+}
+
+set start [clock seconds]
+tee -variable route_log [list global_route -congestion_report_file $reports/4_route_congestion.rpt \
+  -allow_congestion -verbose]
+puts "Route: global route in [elapsed $start]"
+route_overflow $route_log 4_route_congestion
+
+estimate_parasitics -global_routing
+stage_timing "global route"
+
+# Repair on global routes
+if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
+  set start [clock seconds]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0.0
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental
+  tee -variable route_log [list global_route -congestion_report_file $reports/4_route_congestion_repair.rpt \
+    -allow_congestion -verbose]
+  puts "Route: repair on global routes in [elapsed $start]"
+  route_overflow $route_log 4_route_congestion_repair
+  estimate_parasitics -global_routing
+  stage_timing "global route, repaired"
+}
+if {[sta::worst_slack -max] < $route_setup_floor} {
+  error [format "setup at global route is %.3f ns, below the floor of %.3f ns for detailed routing" \
+    [sta::worst_slack -max] $route_setup_floor]
+}
+
+# Antennas
+# The diode cell is kept from the repairs of earlier stages and freed here alone.
+unset_dont_use $antenna_diode
+repair_antennas $antenna_diode -ratio_margin 30
+set_dont_use $antenna_diode
+check_placement -verbose
+tee -file $reports/4_route_antenna_global.txt {check_antennas}
+
+# Detailed route
+proc route_detail {round} {
+  set start [clock seconds]
+  set drc $::reports/4_route_drc_$round.rpt
+  file delete $drc
+  detailed_route -output_drc $drc -bottom_routing_layer $::signal_bottom \
+    -top_routing_layer $::signal_top -verbose 1
+  puts "Route: detailed route, round $round, in [elapsed $start]"
+  set violations 0
+  if {[file exists $drc]} {
+    set handle [open $drc]
+    set violations [regexp -all -line {^violation type:} [read $handle]]
+    close $handle
+  }
+  puts "Route: $violations router violations left after round $round"
+  return $violations
+}
+
+proc extract_timing {title} {
+  extract_parasitics -ext_model_file [file join $::env(FLOW_HOME) $::rcx_rules]
+  write_spef $::build/4_route.spef
+  read_spef $::build/4_route.spef
+  stage_timing $title
+}
+
+define_process_corner -ext_model_index 0 nominal
+set violations [route_detail 1]
+extract_timing "detailed route, extracted"
+
+# Repair on extracted wires
+# Nets that go round the macros extract about 1.4 times larger than their global-route
+# estimate, so the paths across the macro field are repaired once more on extracted values
+# and the changed nets are routed again.
+for {set round 2} {$round <= 3} {incr round} {
+  if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
+    break
+  }
+  set start [clock seconds]
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin_route
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental
+  puts "Route: repair on extracted wires, round $round, in [elapsed $start]"
+  set violations [route_detail $round]
+  extract_timing "detailed route, round $round, extracted"
+}
+tee -file $reports/4_route_antenna.txt {check_antennas}
+
+# Results
+# The database is written from a fresh route check, because extraction drops the router's
+# patches.
+set violations [route_detail final]
+write_db $build/4_route.odb
+write_def $build/4_route.def
+extract_timing "final, extracted"
+report_checks -path_delay max -corner slow -group_path_count 20 -format end -sort_by_slack \
+  > $reports/4_route_timing.txt
+report_checks -path_delay max -corner slow -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+  -fields {slew capacitance fanout} >> $reports/4_route_timing.txt
+report_checks -path_delay min -corner fast -group_path_count 5 -sort_by_slack >> $reports/4_route_timing.txt
+tee -file $reports/4_route_electrical.txt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+
+if {$violations > 0} {
+  error "detailed routing left $violations violations (listed in $reports/4_route_drc_final.rpt)"
+}
