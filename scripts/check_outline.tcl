@@ -1,0 +1,84 @@
+# Utilization and die aspect at the floorplan, read from its DEF
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+# Specification targets
+set utilization_target 52.0
+set utilization_tolerance 0.5
+set aspect_target 1.5
+set aspect_tolerance 0.005
+
+set def_file $env(OUTLINE_DEF)
+if {![file readable $def_file]} {
+  puts "FAIL: no floorplan DEF at $def_file"
+  exit 1
+}
+read_physical
+if {[catch {read_def $def_file} message]} {
+  puts "FAIL: cannot read $def_file: $message"
+  exit 1
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+if {[$core dx] == 0 || [$core dy] == 0} {
+  puts "FAIL: $def_file has no rows, so no core area"
+  exit 1
+}
+
+proc square_microns {width height} {
+  return [expr {double($width) * double($height) / ($::dbu * $::dbu)}]
+}
+
+# Cell and macro areas
+# Cells are counted as the floorplan holds them, with the scan flops that replaced the
+# synthesized ones. Fill and other physical-only cells are left out.
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+set macros 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [square_microns [$master getWidth] [$master getHeight]]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    incr macros
+  } elseif {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP}} {
+    continue
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    incr cells
+  }
+}
+if {$cells == 0} {
+  puts "FAIL: $def_file holds no standard cells"
+  exit 1
+}
+set core_area [square_microns [$core dx] [$core dy]]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+
+set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
+set aspect [expr {$die_height / $die_width}]
+
+puts "Floorplan DEF $def_file"
+puts [format "die %.2f x %.2f um (west-east edges %.2f um), aspect %.4f" $die_width $die_height $die_height $aspect]
+puts [format "core %.2f x %.2f um, %.0f um2" [expr {double([$core dx]) / $dbu}] \
+  [expr {double([$core dy]) / $dbu}] $core_area]
+puts [format "%d cells %.0f um2, %d macros %.0f um2, utilization %.2f%%" $cells $cell_area $macros $macro_area $utilization]
+
+set failed 0
+if {abs($utilization - $utilization_target) > $utilization_tolerance} {
+  puts [format "FAIL: utilization %.2f%%, the target is %.1f%% within %.1f points" \
+    $utilization $utilization_target $utilization_tolerance]
+  set failed 1
+}
+if {abs($aspect - $aspect_target) > $aspect_tolerance} {
+  puts [format "FAIL: die aspect (height over width) %.4f, the target is 3:2 with the long edges west and east" $aspect]
+  set failed 1
+}
+if {$failed} {
+  exit 1
+}
+puts "PASS: utilization and die aspect"

@@ -1,0 +1,121 @@
+# Own sign-off scripts, for what the sign-off command does not measure
+
+CHECKS_OUT ?= $(BUILD)/checks
+CASES := tests/cases/own_checks
+CHECK_TIMEOUT ?= 1800
+comma := ,
+
+# Inputs
+# The routed netlist is used once it exists, the placed one until then.
+CHECK_NETLIST ?= $(firstword $(wildcard $(BUILD)/6_final.v) $(BUILD)/2_place.v)
+SCAN_CHAINS ?= $(BUILD)/reports/scan_chains.txt
+FLOORPLAN_DEF ?= $(BUILD)/1_floorplan.def
+FINAL_DEF ?= $(BUILD)/6_final.def
+FINAL_GDS ?= $(BUILD)/6_final.gds
+CLOCK_SDC ?= $(SDC_FUNC)
+XPROP_ARGS ?=
+
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
+KIT_LAYERS := $(KIT_KLAYOUT)/sg13g2.lyp
+KIT_RULES := $(KIT_KLAYOUT)/drc/rule_decks/sg13g2_tech_default.json
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+OPENROAD_CHECK = openroad -exit -no_splash -threads $(THREADS)
+
+OWN_CHECKS := check-scan-shift check-xprop-rtl check-xprop-netlist check-gds-topmetal2 check-outline check-clock-tree
+
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS)
+
+# Every check runs, and the target fails if any of them did
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
+
+# Simulation into a log
+# Passes only on the testbench's own pass line, so a crash or a time-out fails. Arguments:
+# log, pass line, pattern of the lines to show, command.
+define simulate
+	timeout $(CHECK_TIMEOUT) $(4) > $(1) 2>&1 || { \
+	  status=$$?; grep -m 20 -E '$(3)' $(1) || true; \
+	  if [ $$status -eq 124 ]; then echo "FAIL: simulation timed out after $(CHECK_TIMEOUT) s, log $(1)"; \
+	  else echo "FAIL: simulation exited with $$status, log $(1)"; fi; exit 1; }
+	grep -m 20 -E '$(3)' $(1) || true
+	grep -q '^$(2)' $(1) || { echo "FAIL: no '$(2)' line in $(1)"; exit 1; }
+endef
+
+# Scan shift
+check-scan-shift:
+	@mkdir -p $(CHECKS_OUT)/scan_shift
+	python3 scripts/scan_chains.py $(SCAN_CHAINS) $(CHECK_NETLIST) $(CHECKS_OUT)/scan_shift/chains.args
+	$(call simulate,$(CHECKS_OUT)/scan_shift/run.log,SCAN SHIFT PASS,^chain |scan chain|SCAN SHIFT,\
+	  $(call SIM_NETLIST,scan_shift_tb) $(CHECK_NETLIST) tests/scan_shift/scan_shift_tb.sv \
+	  $(call SIM_ARGS_FILE,$(CHECKS_OUT)/scan_shift/chains.args))
+
+# Unknown control outputs after reset
+XPROP_LINES := low for|unknown control output|XPROP
+
+check-xprop-rtl:
+	@mkdir -p $(CHECKS_OUT)/xprop
+	$(call simulate,$(CHECKS_OUT)/xprop/rtl.log,XPROP PASS,$(XPROP_LINES),\
+	  $(call SIM_RUN,xprop_tb) $(RTL_FILES) tests/xprop/xprop_tb.sv $(XPROP_ARGS))
+
+check-xprop-netlist:
+	@mkdir -p $(CHECKS_OUT)/xprop
+	test -s $(CHECK_NETLIST) || { echo "FAIL: no netlist at $(CHECK_NETLIST)"; exit 1; }
+	$(call simulate,$(CHECKS_OUT)/xprop/netlist.log,XPROP PASS,$(XPROP_LINES),\
+	  $(call SIM_NETLIST,xprop_tb) $(CHECK_NETLIST) tests/xprop/xprop_tb.sv $(XPROP_ARGS))
+
+# TopMetal2 in the GDS
+check-gds-topmetal2:
+	@mkdir -p $(CHECKS_OUT)
+	$(KLAYOUT_PYTHON) scripts/check_gds_topmetal2.py $(FINAL_GDS) $(KIT_LAYERS) $(KIT_RULES) \
+	  | tee $(CHECKS_OUT)/gds_topmetal2.log
+
+# Outline at the floorplan
+check-outline:
+	@mkdir -p $(CHECKS_OUT)/outline
+	env FLOW_BUILD=$(CHECKS_OUT)/outline OUTLINE_DEF=$(FLOORPLAN_DEF) $(OPENROAD_CHECK) scripts/check_outline.tcl \
+	  > $(CHECKS_OUT)/outline/run.log 2>&1 || status=$$?; \
+	sed -n '/^\(Floorplan DEF\|FAIL\)/,$$p' $(CHECKS_OUT)/outline/run.log; \
+	test "$${status:-0}" -eq 0 && grep -q '^PASS:' $(CHECKS_OUT)/outline/run.log
+
+# Clock skew and insertion delay
+check-clock-tree:
+	@mkdir -p $(CHECKS_OUT)/clock_tree
+	env FLOW_BUILD=$(CHECKS_OUT)/clock_tree CLOCK_DEF=$(FINAL_DEF) CLOCK_SDC=$(CLOCK_SDC) $(OPENROAD_CHECK) \
+	  scripts/check_clock_tree.tcl > $(CHECKS_OUT)/clock_tree/run.log 2>&1 || status=$$?; \
+	sed -n '/^\(Layout \|FAIL\)/,$$p' $(CHECKS_OUT)/clock_tree/run.log; \
+	test "$${status:-0}" -eq 0 && grep -q '^PASS:' $(CHECKS_OUT)/clock_tree/run.log
+
+# Bad inputs
+# Each check must fail on its own bad input with the message that names the fault. Arguments:
+# case name, make target and settings, expected message, a second expected message or none.
+define expect_failure
+	@echo "== bad case $(1)"
+	@if $(MAKE) -s --no-print-directory $(2) > $(CHECKS_OUT)/bad/$(1).log 2>&1; then \
+	  echo "FAIL: $(firstword $(2)) passed on the bad case $(1)"; exit 1; fi
+	@for message in '$(strip $(3))' $(if $(strip $(4)),'$(strip $(4))'); do \
+	  grep -m 1 -F "$$message" $(CHECKS_OUT)/bad/$(1).log || { \
+	    echo "FAIL: $(firstword $(2)) failed on $(1) without '$$message', log $(CHECKS_OUT)/bad/$(1).log"; exit 1; }; \
+	done
+endef
+
+own-checks-bad:
+	@mkdir -p $(CHECKS_OUT)/bad
+	python3 $(CASES)/move_scan_flop.py $(SCAN_CHAINS) $(CHECKS_OUT)/bad/scan_chains.txt
+	$(call expect_failure,scan_chains,check-scan-shift SCAN_CHAINS=$(CHECKS_OUT)/bad/scan_chains.txt \
+	  CHECKS_OUT=$(CHECKS_OUT)/bad,scan chain 3: scan_out[3] is,scan chain 4: scan_out[4] is)
+	$(call expect_failure,no_apb_reset,check-xprop-rtl XPROP_ARGS='$(call SIM_ARGS_FILE,$(CASES)/no_apb_reset.args)' \
+	  CHECKS_OUT=$(CHECKS_OUT)/bad,unknown control output,XPROP FAIL)
+	$(KLAYOUT_PYTHON) $(CASES)/topmetal2_lines.py $(KIT_LAYERS) $(CHECKS_OUT)/bad/topmetal2_lines.gds
+	$(call expect_failure,topmetal2_lines,check-gds-topmetal2 FINAL_GDS=$(CHECKS_OUT)/bad/topmetal2_lines.gds \
+	  CHECKS_OUT=$(CHECKS_OUT)/bad,1 of them beside a wide line,FAIL: TM2.bR: 3.00 um between TopMetal2 lines at (6.00$(comma) 0.00))
+	$(call expect_failure,turned_die,check-outline FLOORPLAN_DEF=$(CASES)/turned_die.def CHECKS_OUT=$(CHECKS_OUT)/bad,\
+	  FAIL: die aspect (height over width) 0.6667)
+	$(call expect_failure,unbalanced_clock,check-clock-tree FINAL_DEF=$(CASES)/unbalanced_clock.def \
+	  CLOCK_SDC=$(CASES)/unbalanced_clock.sdc CHECKS_OUT=$(CHECKS_OUT)/bad,FAIL: core_clk skew,FAIL: no clock tree for apb_pclk)
+	@echo "own checks failed on every bad input as expected"
