@@ -60,9 +60,21 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 4,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=apb +seed=2",
+      "+test=streams +seed=3",
+      "+test=swap +seed=4",
+      "+test=est +seed=5",
+      "+test=interp +seed=6",
+      "+test=race +seed=7",
+      "+test=blend +seed=8",
+      "+test=capture +seed=9",
+      "+test=reset_core +seed=10",
+      "+test=reset_apb +seed=11",
+      "+test=reset_both +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

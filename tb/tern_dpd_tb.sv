@@ -1,0 +1,953 @@
+// Self-checking top-level testbench for tern_dpd
+`timescale 1ns/1ps
+
+module tern_dpd_tb;
+  import tern_tb_pkg::*;
+
+  // Test code acts 0.5 ns after a clock edge and the stream drivers 1 ns after it, so a change made
+  // by a test after edge n is driven for edge n+1. Outputs are sampled at the falling edge.
+  localparam real TEST_NS = 0.5;
+  localparam real DRIVE_NS = 1.0;
+  localparam real APB_DRIVE_NS = 2.0;
+  localparam int MAX_ERRORS = 20;
+
+  localparam int OKAY = 0;
+  localparam int SLVERR = 1;
+  localparam int ABORTED = 2;
+
+  // Plusargs and clocks
+  string test_name = "workload";
+  int unsigned seed = 1;
+  real core_period = 7.3;
+  real apb_period = 20.0;
+  real apb_phase = 0.0;
+  real watchdog_us = 3000.0;
+
+  logic core_clk = 1'b0;
+  logic apb_pclk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic apb_presetn = 1'b0;
+
+  logic        tx_in_valid = 1'b0;
+  logic [31:0] tx_in_data = 32'h0;
+  logic        frame_strobe = 1'b0;
+  logic        fwd_obs_valid = 1'b0;
+  logic [23:0] fwd_obs_data = 24'h0;
+  logic        rev_obs_valid = 1'b0;
+  logic [23:0] rev_obs_data = 24'h0;
+  logic        pa_out_valid;
+  logic [31:0] pa_out_data;
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
+  logic [15:0] apb_paddr = 16'h0;
+  logic [31:0] apb_pwdata = 32'h0;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        irq;
+  logic [7:0]  scan_out;
+
+  tern_dpd dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .apb_pclk      (apb_pclk),
+    .apb_presetn   (apb_presetn),
+    .tx_in_valid   (tx_in_valid),
+    .tx_in_data    (tx_in_data),
+    .frame_strobe  (frame_strobe),
+    .fwd_obs_valid (fwd_obs_valid),
+    .fwd_obs_data  (fwd_obs_data),
+    .rev_obs_valid (rev_obs_valid),
+    .rev_obs_data  (rev_obs_data),
+    .pa_out_valid  (pa_out_valid),
+    .pa_out_data   (pa_out_data),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .irq           (irq),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (8'h00),
+    .scan_out      (scan_out)
+  );
+
+  // Errors and random numbers
+  int errors = 0;
+  bit checks_on = 1'b0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= MAX_ERRORS)
+      $display("ERROR %0t edge %0d [%s] %s", $time, core_edge, test_name, message);
+    if (errors >= MAX_ERRORS) begin
+      $display("BENCH FAIL: %0d errors in %s", errors, test_name);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("NOTE  %0t edge %0d [%s] %s", $time, core_edge, test_name, message);
+  endfunction
+
+  // Own generator, so a run repeats exactly from its seed on any simulator
+  class random_source;
+    logic [31:0] state;
+
+    function new(logic [31:0] seed_value);
+      state = (seed_value == 0) ? 32'h1 : seed_value;
+    endfunction
+
+    function logic [31:0] next();
+      state ^= state << 13;
+      state ^= state >> 17;
+      state ^= state << 5;
+      return state;
+    endfunction
+  endclass
+
+  random_source random = new(32'h1);
+
+  function automatic logic [31:0] rand32();
+    return random.next();
+  endfunction
+
+  function automatic int rand_range(int low, int high);
+    return low + int'(random.next() % (high - low + 1));
+  endfunction
+
+  function automatic logic [15:0] rand_sample16();
+    int kind = rand_range(0, 19);
+    if (kind < 14) return 16'(rand_range(-20000, 20000));
+    if (kind < 18) return rand32()[15:0];
+    return (kind == 18) ? 16'h7FFF : 16'h8000;
+  endfunction
+
+  function automatic logic [31:0] rand_tx();
+    return {rand_sample16(), rand_sample16()};
+  endfunction
+
+  // Edge counter
+  longint core_edge = 0;
+  always @(posedge core_clk) core_edge <= core_edge + 1;
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge core_clk);
+    #(TEST_NS);
+  endtask
+
+  task automatic wait_edge(longint target);
+    while (core_edge < target) begin
+      @(posedge core_clk);
+      #(TEST_NS);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Stream drivers
+
+  localparam int TX_OFF = 0;
+  localparam int TX_FULL = 1;
+  localparam int TX_RANDOM = 2;
+  localparam int TX_BURST = 3;
+
+  int tx_mode = TX_OFF;
+  int tx_parity = 0;
+  int tx_gap_percent = 40;
+  logic [31:0] tx_data_queue [$];
+  logic [32:0] tx_script [$];
+  bit strobe_edges [longint];
+
+  localparam int OBS_OFF = 0;
+  localparam int OBS_LOAD = 1;
+
+  int obs_mode = OBS_OFF;
+  int obs_parity = 0;
+  longint gamma_re = 0;
+  longint gamma_im = 0;
+  logic [49:0] obs_script [$];
+
+  function automatic logic [23:0] pack12(longint re, longint im);
+    /*verilator no_inline_task*/
+    logic [11:0] r = 12'(sat(re, 12));
+    logic [11:0] i = 12'(sat(im, 12));
+    return {r, i};
+  endfunction
+
+  // Pair whose reverse sample is gamma (in 1/4096) times the forward one
+  function automatic logic [47:0] load_pair(longint g_re, longint g_im);
+    longint fr;
+    longint fi;
+    longint rr;
+    longint ri;
+    do begin
+      fr = rand_range(-2000, 2000);
+      fi = rand_range(-2000, 2000);
+    end while (fr * fr + fi * fi < 250000);
+    rr = (g_re * fr - g_im * fi + 2048) >>> 12;
+    ri = (g_re * fi + g_im * fr + 2048) >>> 12;
+    rr += rand_range(-2, 2);
+    ri += rand_range(-2, 2);
+    return {pack12(fr, fi), pack12(rr, ri)};
+  endfunction
+
+  function automatic void queue_pair(logic [23:0] fwd, logic [23:0] rev, int gap);
+    obs_script.push_back({1'b1, fwd, 1'b1, rev});
+    repeat (gap) obs_script.push_back(50'h0);
+  endfunction
+
+  always @(posedge core_clk) begin
+    longint next_edge;
+    logic [32:0] tx_word;
+    logic [49:0] obs_word;
+    logic [47:0] pair;
+    bit valid;
+    #(DRIVE_NS);
+    next_edge = core_edge + 1;
+
+    if (tx_script.size() > 0) begin
+      tx_word = tx_script.pop_front();
+      tx_in_valid <= tx_word[32];
+      tx_in_data <= tx_word[31:0];
+    end else begin
+      case (tx_mode)
+        TX_FULL: valid = (next_edge % 2) == tx_parity;
+        TX_RANDOM: valid = rand_range(0, 99) >= tx_gap_percent;
+        TX_BURST: valid = 1'b1;
+        default: valid = 1'b0;
+      endcase
+      tx_in_valid <= valid;
+      if (valid) tx_in_data <= (tx_data_queue.size() > 0) ? tx_data_queue.pop_front() : rand_tx();
+    end
+
+    frame_strobe <= strobe_edges.exists(next_edge);
+
+    if (obs_script.size() > 0) begin
+      obs_word = obs_script.pop_front();
+      fwd_obs_valid <= obs_word[49];
+      fwd_obs_data <= obs_word[48:25];
+      rev_obs_valid <= obs_word[24];
+      rev_obs_data <= obs_word[23:0];
+    end else if (obs_mode == OBS_LOAD && (next_edge % 2) == obs_parity) begin
+      pair = load_pair(gamma_re, gamma_im);
+      fwd_obs_valid <= 1'b1;
+      rev_obs_valid <= 1'b1;
+      fwd_obs_data <= pair[47:24];
+      rev_obs_data <= pair[23:0];
+    end else begin
+      fwd_obs_valid <= 1'b0;
+      rev_obs_valid <= 1'b0;
+    end
+  end
+
+  task automatic tx_stop();
+    tx_mode = TX_OFF;
+    tx_data_queue.delete();
+    cycles(LATENCY + 4);
+  endtask
+
+  task automatic strobe_at(longint at_edge);
+    strobe_edges[at_edge] = 1'b1;
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Transmit scoreboard
+
+  typedef struct {
+    longint at_edge;
+    logic [31:0] x;
+    logic [31:0] prev;
+    bit fpd_en;
+    bit uncertain;
+  } accepted_t;
+
+  typedef struct {
+    longint lo;
+    longint hi;
+    coef_set_t set;
+    bit has_alt;
+    coef_set_t alt;
+    bit has_alt2;
+    coef_set_t alt2;
+  } set_change_t;
+
+  accepted_t pending [$];
+  set_change_t set_changes [$];
+  coef_set_t sb_set;
+  bit sb_fpd_en = 1'b0;
+  bit sb_hold = 1'b0;
+  bit accepted_last = 1'b0;
+  logic [31:0] last_x = 32'h0;
+  longint first_new_edge = -1;
+  bit took_alt = 1'b0;
+  bit seen_previous_set = 1'b0;
+
+  // Sets named in a mismatch report when the output matches one of them
+  coef_set_t known_sets [$];
+  string known_set_names [$];
+
+  function automatic string matching_sets(accepted_t sample, logic [31:0] seen);
+    string names = "";
+    foreach (known_sets[n])
+      if (fpd_ref(sample.x, sample.prev, known_sets[n]) == seen) names = {names, " ", known_set_names[n]};
+    return (names == "") ? "" : {", matches", names};
+  endfunction
+  longint watch_from_edge = -1;
+  longint first_accept_seen = -1;
+  int overruns_seen = 0;
+
+  longint accepted_count = 0;
+  longint first_accept_edge = -1;
+  longint last_accept_edge = -1;
+  int max_latency = 0;
+  int min_latency = 1000;
+
+  bit log_outputs = 1'b0;
+  longint out_edges [$];
+  logic [31:0] out_data [$];
+  logic [31:0] out_x [$];
+
+  function automatic void set_change(longint lo, longint hi, coef_set_t set);
+    set_change_t change;
+    change.lo = lo;
+    change.hi = hi;
+    change.set = set;
+    change.has_alt = 1'b0;
+    change.alt = set;
+    change.has_alt2 = 1'b0;
+    change.alt2 = set;
+    set_changes.push_back(change);
+  endfunction
+
+  // Between lo and hi the design may switch to any of the sets given; hi forces the first one
+  function automatic void set_change_either(longint lo, longint hi, coef_set_t set, coef_set_t alt,
+                                            bit has_alt2 = 1'b0, coef_set_t alt2 = set);
+    set_change_t change;
+    change.lo = lo;
+    change.hi = hi;
+    change.set = set;
+    change.has_alt = 1'b1;
+    change.alt = alt;
+    change.has_alt2 = has_alt2;
+    change.alt2 = alt2;
+    set_changes.push_back(change);
+  endfunction
+
+  function automatic logic [31:0] expected_output(accepted_t sample, logic [31:0] seen);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    if (!sample.fpd_en) return sample.x;
+    seen_previous_set = 1'b0;
+    while (set_changes.size() > 0 && sample.at_edge >= set_changes[0].hi) begin
+      if (seen == fpd_ref(sample.x, sample.prev, sb_set)) seen_previous_set = 1'b1;
+      sb_set = set_changes[0].set;
+      first_new_edge = sample.at_edge;
+      void'(set_changes.pop_front());
+    end
+    old_value = fpd_ref(sample.x, sample.prev, sb_set);
+    if (set_changes.size() > 0 && sample.at_edge >= set_changes[0].lo) begin
+      new_value = fpd_ref(sample.x, sample.prev, set_changes[0].set);
+      if (seen == new_value && seen != old_value) begin
+        sb_set = set_changes[0].set;
+        first_new_edge = sample.at_edge;
+        took_alt = 1'b0;
+        void'(set_changes.pop_front());
+        return new_value;
+      end
+      if (set_changes[0].has_alt) begin
+        logic [31:0] alt_value = fpd_ref(sample.x, sample.prev, set_changes[0].alt);
+        if (seen == alt_value && seen != old_value) begin
+          sb_set = set_changes[0].alt;
+          first_new_edge = sample.at_edge;
+          took_alt = 1'b1;
+          void'(set_changes.pop_front());
+          return alt_value;
+        end
+      end
+      if (set_changes[0].has_alt2) begin
+        logic [31:0] alt2_value = fpd_ref(sample.x, sample.prev, set_changes[0].alt2);
+        if (seen == alt2_value && seen != old_value) begin
+          sb_set = set_changes[0].alt2;
+          first_new_edge = sample.at_edge;
+          took_alt = 1'b1;
+          void'(set_changes.pop_front());
+          return alt2_value;
+        end
+      end
+    end
+    return old_value;
+  endfunction
+
+  function automatic void check_output(longint at_edge);
+    while (pending.size() > 0 && pending[0].at_edge < at_edge - LATENCY) begin
+      if (!pending[0].uncertain)
+        fail($sformatf("no output for the sample accepted at edge %0d (x %h)", pending[0].at_edge, pending[0].x));
+      void'(pending.pop_front());
+    end
+    if (pa_out_valid !== 1'b1) begin
+      if (pa_out_valid !== 1'b0) fail("pa_out_valid is unknown");
+      return;
+    end
+    if (log_outputs) begin
+      out_edges.push_back(at_edge);
+      out_data.push_back(pa_out_data);
+      out_x.push_back((pending.size() > 0) ? pending[0].x : 32'hx);
+    end
+    if (pending.size() == 0) begin
+      fail($sformatf("pa_out_valid at edge %0d with no sample accepted at edge %0d", at_edge, at_edge - LATENCY));
+      return;
+    end
+    begin
+      int latency = int'(at_edge - pending[0].at_edge);
+      logic [31:0] expected = expected_output(pending[0], pa_out_data);
+      if (latency > max_latency) max_latency = latency;
+      if (watch_from_edge >= 0 && first_accept_seen < 0 && pending[0].at_edge >= watch_from_edge)
+        first_accept_seen = pending[0].at_edge;
+      if (latency < min_latency) min_latency = latency;
+      if (latency != LATENCY)
+        fail($sformatf("sample accepted at edge %0d came out after %0d edges, expected %0d", pending[0].at_edge,
+                       latency, LATENCY));
+      else if (pa_out_data !== expected)
+        fail($sformatf("pa_out_data %h, expected %h (x %h, prev %h, accepted at edge %0d, fpd_en %0b)%s%s",
+                       pa_out_data, expected, pending[0].x, pending[0].prev, pending[0].at_edge, pending[0].fpd_en,
+                       seen_previous_set ? ", still the set before the change" : "",
+                       matching_sets(pending[0], pa_out_data)));
+      void'(pending.pop_front());
+    end
+  endfunction
+
+  function automatic void track_tx(longint at_edge);
+    if (tx_in_valid === 1'b1 && !accepted_last) begin
+      accepted_t sample;
+      sample.at_edge = at_edge;
+      sample.x = tx_in_data;
+      sample.prev = last_x;
+      sample.fpd_en = sb_fpd_en;
+      sample.uncertain = sb_hold;
+      pending.push_back(sample);
+      last_x = tx_in_data;
+      accepted_last = 1'b1;
+      if (!sb_hold) begin
+        accepted_count++;
+        if (first_accept_edge < 0) first_accept_edge = at_edge;
+        last_accept_edge = at_edge;
+      end
+    end else begin
+      if (tx_in_valid === 1'b1 && !sb_hold) overruns_seen++;
+      accepted_last = 1'b0;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Observation pairs and estimator model
+
+  typedef struct {
+    longint window_end;
+    longint issue;
+    logic [31:0] value;
+    bit accepted;
+    window_sum_t sum;
+  } est_event_t;
+
+  typedef struct {
+    longint at_edge;
+    logic [23:0] fwd;
+    logic [23:0] rev;
+  } pair_t;
+
+  bit pair_last = 1'b0;
+  int unpaired_seen = 0;
+  int obs_overruns_seen = 0;
+  bit log_pairs = 1'b0;
+  pair_t pair_log [$];
+
+  bit model_est_en = 1'b0;
+  int model_window = 8;
+  int model_smooth = 2;
+  logic [31:0] model_floor = 32'h100;
+  int window_pairs = 0;
+  int window_log2 = 8;
+  window_sum_t window_sum;
+  longint filter_re = 0;
+  longint filter_im = 0;
+  logic [31:0] model_estimate = 32'h0;
+  est_event_t est_events [$];
+  int est_event_count = 0;
+
+  function automatic int effective_window(int value);
+    return (value < 6) ? 6 : ((value > 12) ? 12 : value);
+  endfunction
+
+  function automatic void model_est_reset();
+    model_est_en = 1'b0;
+    window_pairs = 0;
+    filter_re = 0;
+    filter_im = 0;
+    model_estimate = 32'h0;
+  endfunction
+
+  function automatic void track_obs(longint at_edge);
+    bit both = fwd_obs_valid === 1'b1 && rev_obs_valid === 1'b1;
+    if (fwd_obs_valid !== rev_obs_valid && !sb_hold) unpaired_seen++;
+    if (both && pair_last) begin
+      if (!sb_hold) obs_overruns_seen++;
+      pair_last = 1'b0;
+      return;
+    end
+    pair_last = both;
+    if (!both || sb_hold) return;
+    if (log_pairs) begin
+      pair_t pair;
+      pair.at_edge = at_edge;
+      pair.fwd = fwd_obs_data;
+      pair.rev = rev_obs_data;
+      pair_log.push_back(pair);
+    end
+    if (!model_est_en) return;
+    if (window_pairs == 0) begin
+      window_log2 = effective_window(model_window);
+      window_sum = '{0, 0, 0};
+    end
+    window_add(window_sum, fwd_obs_data, rev_obs_data);
+    window_pairs++;
+    if (window_pairs == (1 << window_log2)) begin
+      est_event_t event_record;
+      event_record.window_end = at_edge;
+      event_record.issue = at_edge + EST_ISSUE_DELAY;
+      event_record.sum = window_sum;
+      event_record.accepted = estimate_step(window_sum, model_floor, model_smooth, filter_re, filter_im,
+                                            event_record.value);
+      if (event_record.accepted) begin
+        model_estimate = event_record.value;
+        note_interpolation(event_record.issue, event_record.value);
+      end
+      est_events.push_back(event_record);
+      est_event_count++;
+      window_pairs = 0;
+    end
+  endfunction
+
+  always @(negedge core_clk) begin
+    longint at_edge;
+    if (checks_on) begin
+      at_edge = core_edge + 1;
+      check_output(at_edge);
+      track_tx(at_edge);
+      track_obs(at_edge);
+    end
+  end
+
+  task automatic wait_estimate(output est_event_t event_record);
+    int count = est_event_count;
+    while (est_event_count == count) cycles(1);
+    event_record = est_events[$];
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Grid and shadow-set model
+
+  logic [31:0] tb_grid [GRID_WORDS];
+  bit grid_known [GRID_WORDS];
+
+  typedef struct {
+    longint start;
+    longint done;
+    coef_set_t set;
+  } interp_record_t;
+
+  interp_record_t interps [$];
+
+  function automatic void note_interpolation(longint start, logic [31:0] position);
+    interp_record_t record;
+    record.start = start;
+    record.done = start + INTERP_CYCLES;
+    record.set = interp_ref(tb_grid, position);
+    interps.push_back(record);
+  endfunction
+
+  // Shadow set known complete at the current edge, after a command-started interpolation or write-back
+  function automatic void note_shadow(coef_set_t set);
+    interp_record_t record;
+    record.start = core_edge - 1;
+    record.done = core_edge;
+    record.set = set;
+    interps.push_back(record);
+  endfunction
+
+  function automatic coef_set_t shadow_at(longint at_edge);
+    coef_set_t set = identity_set();
+    foreach (interps[n]) begin
+      bit aborted = (n + 1 < interps.size()) && interps[n + 1].start < interps[n].done;
+      if (!aborted && interps[n].done <= at_edge) set = interps[n].set;
+    end
+    return set;
+  endfunction
+
+  // Expected effect of a strobe sampled at edge f, from the interpolations known so far.
+  // A strobe whose f+1 falls on the first or last edge of an interpolation is not planned: the
+  // specification does not say which side those edges fall on.
+  function automatic void plan_strobe(longint f, bit measure = 1'b0);
+    longint t = f + 1;
+    foreach (interps[n]) begin
+      if (interps[n].start == t || interps[n].done == t)
+        fail($sformatf("bench error: strobe at %0d meets an interpolation boundary", f));
+      if (interps[n].start < t && t < interps[n].done) begin
+        if (measure) set_change(f + 2, interps[n].done + 40, interps[n].set);
+        else set_change(interps[n].done + 1, interps[n].done + 1, interps[n].set);
+        return;
+      end
+    end
+    set_change(f + 2, f + 2, shadow_at(t));
+  endfunction
+
+  task automatic strobe_planned(longint f, bit measure = 1'b0);
+    strobe_at(f);
+    plan_strobe(f, measure);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // APB master
+
+  int apb_last_waits = 0;
+
+  // Every transfer runs in this one process, so the access sequence is built once
+  bit apb_busy = 1'b0;
+  bit apb_request_write = 1'b0;
+  logic [15:0] apb_request_address = 16'h0;
+  logic [31:0] apb_request_wdata = 32'h0;
+  logic [31:0] apb_result_rdata = 32'h0;
+  int apb_result_response = 0;
+
+  initial begin
+    forever begin
+      int waits;
+      wait (apb_busy);
+      waits = 0;
+      apb_result_rdata = 'x;
+      @(posedge apb_pclk);
+      #(APB_DRIVE_NS);
+      if (!apb_presetn) begin
+        apb_result_response = ABORTED;
+      end else begin
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = apb_request_write;
+        apb_paddr = apb_request_address;
+        apb_pwdata = apb_request_write ? apb_request_wdata : rand32();
+        @(posedge apb_pclk);
+        #(APB_DRIVE_NS);
+        apb_penable = 1'b1;
+        forever begin
+          @(negedge apb_pclk);
+          if (!apb_presetn) begin
+            apb_result_response = ABORTED;
+            break;
+          end
+          if (apb_pready === 1'b1) begin
+            apb_result_rdata = apb_prdata;
+            apb_result_response = (apb_pslverr === 1'b1) ? SLVERR : OKAY;
+            if (apb_pslverr !== 1'b0 && apb_pslverr !== 1'b1) fail("apb_pslverr unknown with apb_pready");
+            @(posedge apb_pclk);
+            #(APB_DRIVE_NS);
+            break;
+          end
+          waits++;
+          if (waits > 3000) begin
+            fail($sformatf("APB transfer to %h never completed", apb_request_address));
+            $display("BENCH FAIL: APB hang");
+            $finish;
+          end
+        end
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        apb_last_waits = waits;
+      end
+      apb_busy = 1'b0;
+    end
+  end
+
+  task automatic apb_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output int response);
+    apb_request_write = write;
+    apb_request_address = address;
+    apb_request_wdata = wdata;
+    apb_busy = 1'b1;
+    wait (!apb_busy);
+    rdata = apb_result_rdata;
+    response = apb_result_response;
+  endtask
+
+  task automatic reg_write(logic [15:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    int response;
+    apb_access(1'b1, address, data, unused, response);
+    if (response != OKAY) fail($sformatf("write %h to %h ended with response %0d", data, address, response));
+  endtask
+
+  task automatic reg_read(logic [15:0] address, output logic [31:0] data);
+    int response;
+    apb_access(1'b0, address, 32'h0, data, response);
+    if (response != OKAY) fail($sformatf("read of %h ended with response %0d", address, response));
+  endtask
+
+  task automatic check_read(logic [15:0] address, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF,
+                            string what = "");
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s read %h: %h, expected %h (mask %h)", what, address, data, expected, mask));
+  endtask
+
+  task automatic expect_slverr(bit write, logic [15:0] address, logic [31:0] data = 32'h0);
+    logic [31:0] unused;
+    int response;
+    apb_access(write, address, data, unused, response);
+    if (response != SLVERR)
+      fail($sformatf("%s of %h ended with response %0d, expected PSLVERR", write ? "write" : "read", address,
+                     response));
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    reg_read(A_STATUS, status);
+  endtask
+
+  task automatic clear_status();
+    reg_write(A_STATUS, 32'h0000_FFFF);
+  endtask
+
+  task automatic check_status_bit(int bit_index, bit expected, string what);
+    logic [31:0] status;
+    read_status(status);
+    if (status[bit_index] !== expected)
+      fail($sformatf("STATUS[%0d] (%s) is %b, expected %b (STATUS %h)", bit_index, what, status[bit_index],
+                     expected, status));
+  endtask
+
+  task automatic wait_status_bit(int bit_index, bit value, int limit = 400);
+    logic [31:0] status;
+    for (int n = 0; n < limit; n++) begin
+      read_status(status);
+      if (status[bit_index] === value) return;
+    end
+    fail($sformatf("STATUS[%0d] never became %b", bit_index, value));
+  endtask
+
+  task automatic wait_grid_idle();
+    wait_status_bit(S_GRID_BUSY, 1'b0);
+  endtask
+
+  task automatic grid_write(int point, int k, logic [31:0] value);
+    reg_write(grid_address(point, k), value);
+    tb_grid[point * 8 + k] = value;
+    grid_known[point * 8 + k] = 1'b1;
+  endtask
+
+  task automatic write_point(int point, coef_set_t set);
+    for (int k = 0; k < 8; k++) grid_write(point, k, set[k]);
+  endtask
+
+  task automatic check_point(int point, string what);
+    for (int k = 0; k < 8; k++)
+      if (grid_known[point * 8 + k]) check_read(grid_address(point, k), tb_grid[point * 8 + k], '1, what);
+  endtask
+
+  task automatic write_solution(coef_set_t set);
+    for (int k = 0; k < 8; k++) reg_write(A_SOL + 16'(4 * k), set[k]);
+  endtask
+
+  // CTRL as the bench last wrote it
+  logic [31:0] ctrl_value = CTRL_RESET;
+
+  task automatic write_ctrl(logic [31:0] value);
+    reg_write(A_CTRL, value);
+    ctrl_value = value;
+  endtask
+
+  function automatic logic [31:0] ctrl_word(bit fpd_en, bit est_en, int window, int smooth,
+                                            bit corr_add = 0, int corr_shift = 0, bit cap_on_strobe = 0);
+    return {15'h0, cap_on_strobe, 4'(corr_shift), corr_add, 3'(smooth), 4'(window), 2'b00, est_en, fpd_en};
+  endfunction
+
+  // Estimator on or off with the pair streams quiet, so the model windows line up with the design
+  task automatic set_estimator(bit enable, int window, int smooth);
+    logic [31:0] value = ctrl_value;
+    value[1] = enable;
+    value[7:4] = 4'(window);
+    value[10:8] = 3'(smooth);
+    write_ctrl(value);
+    model_window = window;
+    model_smooth = smooth;
+    if (!enable) window_pairs = 0;
+    model_est_en = enable;
+  endtask
+
+  // FPD_EN changes with the transmit stream stopped
+  task automatic set_fpd(bit enable);
+    logic [31:0] value = ctrl_value;
+    value[0] = enable;
+    write_ctrl(value);
+    sb_fpd_en = enable;
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Resets
+
+  localparam real CORE_RESET_MIN_NS = 8 * 20.0 + 8 * 7.3;
+  localparam real APB_RESET_MIN_NS = 4 * 20.0 + 8 * 7.3;
+
+  longint core_release_edge = 0;
+
+  function automatic void core_reset_model();
+    foreach (pending[n]) pending[n].uncertain = 1'b1;
+    sb_hold = 1'b1;
+    sb_fpd_en = 1'b0;
+    set_changes.delete();
+    interps.delete();
+    ctrl_value = CTRL_RESET;
+    model_est_reset();
+    model_floor = 32'h100;
+    model_window = 8;
+    model_smooth = 2;
+  endfunction
+
+  // The scoreboard treats samples as optional from the assertion until 5 edges after the first edge
+  // that sees the pin high, which covers the 2-stage synchronizer, the sequencer and the first
+  // capture edge.
+  task automatic hold_release();
+    longint release_edge = core_edge + 1;
+    core_release_edge = release_edge;
+    fork
+      begin
+        wait_edge(release_edge + 5);
+        sb_set = identity_set();
+        set_changes.delete();
+        last_x = 32'h0;
+        sb_hold = 1'b0;
+      end
+    join_none
+  endtask
+
+  task automatic core_reset_pulse(real low_ns);
+    core_reset_model();
+    core_rst_n = 1'b0;
+    #(low_ns);
+    core_rst_n = 1'b1;
+    hold_release();
+  endtask
+
+  task automatic apb_reset_pulse(real low_ns);
+    apb_presetn = 1'b0;
+    #(low_ns);
+    apb_presetn = 1'b1;
+  endtask
+
+  // Both pins low together, overlapping by offset_ns in either order
+  task automatic both_reset_pulse(real core_low_ns, real apb_low_ns, real offset_ns, bit apb_first);
+    fork
+      begin
+        if (apb_first) #(offset_ns);
+        core_reset_model();
+        core_rst_n = 1'b0;
+        #(core_low_ns);
+        core_rst_n = 1'b1;
+        hold_release();
+      end
+      begin
+        if (!apb_first) #(offset_ns);
+        apb_reset_pulse(apb_low_ns);
+      end
+    join
+  endtask
+
+  // Waits until the APB side has released its core-in-reset flag (4 apb_pclk stages) and the
+  // scoreboard hold has ended
+  task automatic wait_core_ready();
+    repeat (6) @(posedge apb_pclk);
+    while (sb_hold) cycles(1);
+    #(TEST_NS);
+  endtask
+
+  task automatic power_on_reset();
+    core_rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    repeat (12) @(posedge apb_pclk);
+    core_rst_n = 1'b1;
+    apb_presetn = 1'b1;
+    repeat (8) @(posedge apb_pclk);
+    cycles(2);
+    sb_set = identity_set();
+    checks_on = 1'b1;
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Assertions at the ports
+
+  apb_enable_needs_select: assert property (@(posedge apb_pclk) disable iff (!apb_presetn)
+    apb_penable |-> apb_psel);
+  apb_setup_then_access: assert property (@(posedge apb_pclk) disable iff (!apb_presetn)
+    apb_psel && !apb_penable |=> apb_psel && apb_penable);
+  apb_held_while_waiting: assert property (@(posedge apb_pclk) disable iff (!apb_presetn)
+    apb_psel && apb_penable && !apb_pready |=> apb_psel && apb_penable && $stable(apb_paddr)
+                                              && $stable(apb_pwrite) && $stable(apb_pwdata));
+  apb_ready_in_access: assert property (@(posedge apb_pclk) disable iff (!apb_presetn || !checks_on)
+    apb_pready |-> apb_psel && apb_penable);
+  apb_error_with_ready: assert property (@(posedge apb_pclk) disable iff (!checks_on)
+    apb_pslverr |-> apb_pready);
+  apb_quiet_in_reset: assert property (@(posedge apb_pclk) disable iff (!checks_on)
+    !apb_presetn |-> !apb_pready && !apb_pslverr);
+  pa_valid_not_back_to_back: assert property (@(posedge core_clk) disable iff (!checks_on)
+    pa_out_valid |=> !pa_out_valid);
+  scan_out_low: assert property (@(posedge core_clk) disable iff (!checks_on) scan_out == 8'h00);
+
+  // ---------------------------------------------------------------------------------------------
+  // Runs
+
+  `include "tern_tb_runs.svh"
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    random = new(32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B));
+    void'(rand32());
+    apb_phase = 0.5 + real'(rand32() % 1900) / 100.0;
+    sb_set = identity_set();
+    foreach (tb_grid[n]) begin
+      tb_grid[n] = 32'h0;
+      grid_known[n] = 1'b0;
+    end
+    $display("NOTE  test %s seed %0d core period %.3f ns apb phase %.2f ns", test_name, seed, core_period,
+             apb_phase);
+
+    fork
+      forever #(core_period / 2.0) core_clk = ~core_clk;
+      begin
+        #(apb_phase);
+        forever #(apb_period / 2.0) apb_pclk = ~apb_pclk;
+      end
+      begin
+        #(watchdog_us * 1000.0);
+        $display("BENCH FAIL: watchdog after %.0f us in %s", watchdog_us, test_name);
+        $finish;
+      end
+    join_none
+
+    power_on_reset();
+    run_test(test_name);
+
+    cycles(LATENCY + 8);
+    if (pending.size() > 0) begin
+      foreach (pending[n])
+        if (!pending[n].uncertain) fail($sformatf("sample accepted at %0d never came out", pending[n].at_edge));
+    end
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors in %s", errors, test_name);
+    $finish;
+  end
+
+endmodule

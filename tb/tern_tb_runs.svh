@@ -1,0 +1,1598 @@
+// Runs of tern_dpd_tb, included inside the module
+
+  // Common set-up
+
+  logic [15:0] unmapped_addresses [] = '{16'h0028, 16'h0030, 16'h00FC, 16'h0120, 16'h013C, 16'h0144,
+                                         16'h0200, 16'h0FFC, 16'h2C00, 16'h2FFC, 16'h3200, 16'h3FFC,
+                                         16'h4000, 16'h8000, 16'hFFFC};
+
+
+  function automatic coef_set_t random_set();
+    coef_set_t set;
+    set[0] = {16'(16'h4000 + rand_range(-2500, 2500)), 16'(rand_range(-1500, 1500))};
+    set[1] = {16'(rand_range(-2000, 2000)), 16'(rand_range(-2000, 2000))};
+    set[2] = {16'(rand_range(-4000, 2000)), 16'(rand_range(-2000, 2000))};
+    set[3] = {16'(rand_range(-1500, 1500)), 16'(rand_range(-1500, 1500))};
+    set[4] = {16'(rand_range(-3000, 3000)), 16'(rand_range(-3000, 3000))};
+    set[5] = {16'(rand_range(-1000, 1000)), 16'(rand_range(-1000, 1000))};
+    set[6] = rand32();
+    set[7] = rand32();
+    return set;
+  endfunction
+
+  function automatic coef_set_t random_full_set();
+    coef_set_t set;
+    foreach (set[k]) set[k] = rand32();
+    return set;
+  endfunction
+
+  function automatic coef_set_t extreme_set(bit flip);
+    coef_set_t words;
+    for (int k = 0; k < 8; k++) words[k] = ((k % 2) ^ flip) ? 32'h8000_7FFF : 32'h7FFF_8000;
+    return words;
+  endfunction
+
+  function automatic logic [31:0] position(longint re, longint im);
+    /*verilator no_inline_task*/
+    return pack16(re, im);
+  endfunction
+
+  // Writes random sets to the points of rows and columns first..last
+  task automatic fill_points(int first_row, int last_row, int first_col, int last_col);
+    for (int r = first_row; r <= last_row; r++)
+      for (int c = first_col; c <= last_col; c++) write_point(r * 9 + c, random_set());
+  endtask
+
+  task automatic interpolate_now();
+    reg_write(A_CMD, CMD_INTERPOLATE);
+    wait_grid_idle();
+    note_shadow(interp_ref(tb_grid, model_estimate));
+  endtask
+
+  // Strobe a few edges ahead and wait until the planned load has passed
+  task automatic strobe_soon();
+    longint f = core_edge + 4;
+    strobe_planned(f);
+    wait_edge(f + 4);
+  endtask
+
+  // One window of 2^W pairs every second edge
+  task automatic queue_window_load(int pairs, longint g_re, longint g_im, int gap = 1);
+    for (int n = 0; n < pairs; n++) begin
+      logic [47:0] pair = load_pair(g_re, g_im);
+      queue_pair(pair[47:24], pair[23:0], gap);
+    end
+  endtask
+
+  task automatic wait_obs_idle();
+    while (obs_script.size() > 0) cycles(1);
+    cycles(2);
+  endtask
+
+  // Estimate reaching a given code exactly: forward -2048 and reverse b give q = trunc(-b * 43691 / 2048)
+  task automatic queue_window_code(int pairs, longint rev_re, longint rev_im);
+    for (int n = 0; n < pairs; n++) queue_pair(pack12(-2048, 0), pack12(rev_re, rev_im), 1);
+  endtask
+
+  task automatic check_estimate(string what);
+    check_read(A_EST, model_estimate, '1, what);
+  endtask
+
+  task automatic print_figures();
+    real per_sample = (accepted_count > 1) ?
+      real'(last_accept_edge - first_accept_edge) / real'(accepted_count - 1) : 0.0;
+    $display("FIGURE cycles_per_sample %.2f", per_sample);
+    $display("FIGURE sample_latency_cycles %0d", max_latency);
+  endtask
+
+  // -----------------------------------------------------------------------------------------------
+  // workload: full-rate stream with the model's coefficient vectors, then estimator-driven sets,
+  // and the estimate-to-set latency seen through a held load
+
+  task automatic run_workload();
+    logic [31:0] words [2048];
+    coef_set_t file_set;
+    int samples;
+    int start_index;
+    est_event_t event_record;
+    longint measured_issue;
+    longint expected_first;
+    int strobes = 0;
+    string file_name = $sformatf("tests/cases/fpd_orders%0d.hex", NUM_ORDERS);
+    int first_input = 1 + K;
+
+    $readmemh(file_name, words);
+    samples = int'(words[0]);
+    if (samples < 1 || samples > 1000) fail($sformatf("%s: bad sample count %0d", file_name, samples));
+
+    // Stream from the start, bypassed; the identity set gives the same output once enabled
+    tx_parity = int'((core_edge + 1) % 2);
+    tx_mode = TX_FULL;
+    sb_fpd_en = 1'b1;
+    write_ctrl(ctrl_word(1, 0, 6, 0));
+
+    // Model coefficients at the centre point, random sets around it
+    foreach (file_set[k]) file_set[k] = (k < K) ? words[1 + k] : 32'h0;
+    fill_points(4, 6, 4, 6);
+    write_point(40, file_set);
+    interpolate_now();
+    strobe_soon();
+
+    // Cross-check of the reference function against the model's outputs
+    for (int n = 0; n < samples; n++) begin
+      logic [31:0] prev = (n == 0) ? 32'h0 : words[first_input + n - 1];
+      if (fpd_ref(words[first_input + n], prev, file_set) !== words[first_input + samples + n])
+        fail($sformatf("%s sample %0d: model %h, bench function %h", file_name, n, words[first_input + samples + n],
+                       fpd_ref(words[first_input + n], prev, file_set)));
+    end
+
+    log_outputs = 1'b1;
+    tx_data_queue.push_back(32'h0);
+    for (int n = 0; n < samples; n++) tx_data_queue.push_back(words[first_input + n]);
+    while (tx_data_queue.size() > 0) cycles(1);
+    cycles(LATENCY + 4);
+    log_outputs = 1'b0;
+    start_index = -1;
+    for (int n = 0; n + samples < out_data.size(); n++)
+      if (out_x[n] == 32'h0 && out_x[n + 1] == words[first_input]) begin
+        start_index = n + 1;
+        break;
+      end
+    if (start_index < 0) fail("the model's input samples were not found on the output");
+    else
+      for (int n = 0; n < samples; n++)
+        if (out_data[start_index + n] !== words[first_input + samples + n])
+          fail($sformatf("%s sample %0d: pa_out_data %h, model %h", file_name, n, out_data[start_index + n],
+                         words[first_input + samples + n]));
+
+    // Estimator at W = 6, S = 0 on a load near the grid centre
+    gamma_re = 205;
+    gamma_im = 123;
+    obs_parity = int'((core_edge + 1) % 2);
+    set_estimator(1, 6, 0);
+    obs_mode = OBS_LOAD;
+
+    for (int window = 0; window < 30; window++) begin
+      wait_estimate(event_record);
+      if (!event_record.accepted) fail("workload window rejected by the floor");
+      if (window == 1) begin
+        gamma_re = 492;
+        gamma_im = 410;
+      end else if (window == 2) begin
+        // Strobe inside the interpolation: the held load shows when the set was complete
+        measured_issue = event_record.issue;
+        first_new_edge = -1;
+        strobe_planned(measured_issue + 4, 1'b1);
+        gamma_re = (window % 2) ? 180 : 240;
+      end else if (window == 4) begin
+        expected_first = measured_issue + INTERP_CYCLES + 1;
+        if ((expected_first % 2) != tx_parity) expected_first++;
+        if (first_new_edge < 0) fail("no sample used the set of the measured estimate");
+        else begin
+          $display("FIGURE estimate_latency_cycles %0d", (first_new_edge - 1) - measured_issue);
+          if (first_new_edge != expected_first)
+            fail($sformatf("held load: first sample with the new set accepted at %0d, expected %0d",
+                           first_new_edge, expected_first));
+        end
+      end else if (window > 4 && window % 3 == 0) begin
+        strobe_planned(event_record.issue + 40 + window % 5);
+        strobes++;
+        gamma_re = 150 + rand_range(0, 400);
+        gamma_im = 100 + rand_range(0, 400);
+      end
+      if (window == 8) begin
+        wait_edge(event_record.issue + 2);
+        check_estimate("workload estimate");
+      end
+    end
+
+    obs_mode = OBS_OFF;
+    cycles(40);
+    if (accepted_count < 2000) fail($sformatf("only %0d samples accepted", accepted_count));
+    tx_mode = TX_OFF;
+    cycles(LATENCY + 4);
+    print_figures();
+    note($sformatf("%0d samples, %0d strobes", accepted_count, strobes));
+  endtask
+
+  // -----------------------------------------------------------------------------------------------
+  // apb: reset values, read and write masks, W1C, interrupt, every PSLVERR case, grid access
+  // waiting behind a write-back
+
+  task automatic run_apb();
+    logic [31:0] data;
+    logic [31:0] status;
+    int baseline_waits;
+
+    // Reset values
+    check_read(A_CTRL, CTRL_RESET, '1, "CTRL reset");
+    check_read(A_CMD, 32'h0, '1, "CMD reset");
+    check_read(A_STATUS, 32'h0, '1, "STATUS reset");
+    check_read(A_IRQ_EN, 32'h0, '1, "IRQ_EN reset");
+    check_read(A_EST, 32'h0, '1, "EST reset");
+    check_read(A_EST_FLOOR, 32'h100, '1, "EST_FLOOR reset");
+    check_read(A_CAP_LAG, 32'h0, '1, "CAP_LAG reset");
+    check_read(A_CAP_POS, 32'h0, '1, "CAP_POS reset");
+    check_read(A_BLEND_POS, 32'h0, '1, "BLEND_POS reset");
+    check_read(A_CONFIG, CONFIG_VALUE, '1, "CONFIG");
+    for (int k = 0; k < 8; k++) check_read(A_SOL + 16'(4 * k), 32'h0, '1, "SOL reset");
+    check_read(A_BLEND_GAIN, 32'h0, '1, "BLEND_GAIN reset");
+    if (irq !== 1'b0) fail("irq not low after reset");
+
+    // Writable bits
+    for (int n = 0; n < 4; n++) begin
+      logic [31:0] value = (n == 0) ? 32'hFFFF_FFFF : ((n == 1) ? 32'h0 : rand32());
+      value[1] = 1'b0;
+      value[0] = 1'b0;
+      reg_write(A_CTRL, value);
+      check_read(A_CTRL, value & 32'h0001_FFF3, '1, "CTRL mask");
+      reg_write(A_IRQ_EN, value);
+      check_read(A_IRQ_EN, value & 32'h0000_0FFF, '1, "IRQ_EN mask");
+      reg_write(A_EST_FLOOR, value);
+      check_read(A_EST_FLOOR, value, '1, "EST_FLOOR");
+      reg_write(A_CAP_LAG, value);
+      check_read(A_CAP_LAG, value & 32'h0000_0FFF, '1, "CAP_LAG mask");
+      reg_write(A_BLEND_POS, value);
+      check_read(A_BLEND_POS, value, '1, "BLEND_POS");
+      reg_write(A_BLEND_GAIN, value);
+      check_read(A_BLEND_GAIN, value & 32'h0000_FFFF, '1, "BLEND_GAIN mask");
+      for (int k = 0; k < 8; k++) begin
+        logic [31:0] word = rand32();
+        reg_write(A_SOL + 16'(4 * k), word);
+        check_read(A_SOL + 16'(4 * k), (k < K) ? word : 32'h0, '1, "SOL");
+      end
+    end
+    reg_write(A_CTRL, CTRL_RESET);
+    reg_write(A_IRQ_EN, 32'h0);
+    reg_write(A_EST_FLOOR, 32'h100);
+    reg_write(A_CAP_LAG, 32'h0);
+
+    // Read-only registers ignore writes
+    reg_write(A_EST, 32'h1234_5678);
+    reg_write(A_CAP_POS, 32'h1234_5678);
+    reg_write(A_CONFIG, 32'hFFFF_FFFF);
+    check_read(A_EST, 32'h0, '1, "EST after write");
+    check_read(A_CAP_POS, 32'h0, '1, "CAP_POS after write");
+    check_read(A_CONFIG, CONFIG_VALUE, '1, "CONFIG after write");
+    reg_write(A_STATUS, 32'hFFFF_0000);
+    check_read(A_STATUS, 32'h0, '1, "STATUS after write of live bits");
+
+    // Sticky bits from stream events
+    tx_script.push_back({1'b1, 32'h0100_0100});
+    tx_script.push_back({1'b1, 32'h0200_0200});
+    obs_script.push_back({1'b1, 24'h0, 1'b0, 24'h0});
+    obs_script.push_back(50'h0);
+    obs_script.push_back({1'b1, 24'h001, 1'b1, 24'h001});
+    obs_script.push_back({1'b1, 24'h002, 1'b1, 24'h002});
+    cycles(LATENCY + 6);
+    read_status(status);
+    if (status[2:0] !== 3'b111) fail($sformatf("stream events gave STATUS %h, expected bits 2:0 set", status));
+
+    // Interrupt follows enabled sticky bits
+    reg_write(A_IRQ_EN, 32'h0000_0004);
+    repeat (8) @(posedge apb_pclk);
+    if (irq !== 1'b1) fail("irq not raised for OBS_OVERRUN");
+
+    // W1C of one bit leaves the others
+    reg_write(A_STATUS, 32'h0000_0002);
+    check_read(A_STATUS, 32'h0000_0005, 32'h0000_FFFF, "STATUS after W1C of bit 1");
+    if (irq !== 1'b1) fail("irq dropped by clearing a disabled bit");
+    reg_write(A_STATUS, 32'h0000_0004);
+    repeat (8) @(posedge apb_pclk);
+    if (irq !== 1'b0) fail("irq still high after W1C");
+    clear_status();
+    check_read(A_STATUS, 32'h0, '1, "STATUS after W1C");
+    reg_write(A_IRQ_EN, 32'h0);
+
+    // PSLVERR: unmapped addresses and grid points past 80
+    foreach (unmapped_addresses[n]) begin
+      expect_slverr(1'b0, unmapped_addresses[n]);
+      expect_slverr(1'b1, unmapped_addresses[n], 32'hDEAD_BEEF);
+    end
+    for (int point = 81; point < 128; point += 23) begin
+      expect_slverr(1'b0, grid_address(point, point % 8));
+      expect_slverr(1'b1, grid_address(point, point % 8), 32'hDEAD_BEEF);
+    end
+    expect_slverr(1'b0, 16'h1FFC);
+    check_read(A_CTRL, CTRL_RESET, '1, "CTRL after refused writes");
+
+    // Capture and NEQ memories are open when idle
+    reg_write(A_CAP_DRIVE + 16'h3FC, 32'hA5A5_0001);
+    reg_write(A_CAP_FWD, 32'hFFAB_CDEF);
+    reg_write(A_CAP_REV + 16'h004, 32'h0012_3456);
+    reg_write(A_NEQ + 16'h1FC, 32'h7654_3210);
+    check_read(A_CAP_DRIVE + 16'h3FC, 32'hA5A5_0001, '1, "cap_drive[255]");
+    check_read(A_CAP_FWD, 32'h00AB_CDEF, '1, "cap_fwd[0] upper byte");
+    check_read(A_CAP_REV + 16'h004, 32'h0012_3456, '1, "cap_rev[1]");
+    check_read(A_NEQ + 16'h1FC, 32'h7654_3210, '1, "NEQ[63].Q");
+
+    // Capture memories refuse access while a capture is armed; NEQ stays open
+    write_ctrl(ctrl_word(0, 0, 8, 2, 0, 0, 1));
+    reg_write(A_CMD, CMD_CAPTURE);
+    check_status_bit(S_CAP_BUSY, 1'b1, "CAP_BUSY while armed");
+    expect_slverr(1'b0, A_CAP_DRIVE + 16'h3FC);
+    expect_slverr(1'b1, A_CAP_DRIVE + 16'h3FC, 32'h0);
+    expect_slverr(1'b0, A_CAP_FWD);
+    expect_slverr(1'b1, A_CAP_REV + 16'h004, 32'h0);
+    check_read(A_NEQ + 16'h1FC, 32'h7654_3210, '1, "NEQ while capture armed");
+    reg_write(A_CMD, CMD_ABORT);
+    check_status_bit(S_CAP_BUSY, 1'b0, "CAP_BUSY after abort");
+    check_read(A_CAP_DRIVE + 16'h3FC, 32'hA5A5_0001, '1, "cap_drive[255] after refused write");
+    check_read(A_CAP_REV + 16'h004, 32'h0012_3456, '1, "cap_rev[1] after refused write");
+    write_ctrl(CTRL_RESET);
+
+    // NEQ refused while a correlation runs
+    reg_write(A_CMD, CMD_CORRELATE);
+    read_status(status);
+    if (status[S_CORR_BUSY] !== 1'b1) fail("CORR_BUSY not set after CORRELATE");
+    expect_slverr(1'b0, A_NEQ + 16'h1FC);
+    expect_slverr(1'b1, A_NEQ, 32'h0);
+    expect_slverr(1'b0, A_CAP_FWD);
+    wait_status_bit(S_CORR_DONE, 1'b1, 2000);
+    check_status_bit(S_CORR_BUSY, 1'b0, "CORR_BUSY after the correlation");
+
+    // Grid words read and write whole
+    for (int n = 0; n < 12; n++) begin
+      int point = rand_range(0, 80);
+      int k = rand_range(0, 7);
+      grid_write(point, k, rand32());
+    end
+    foreach (grid_known[n]) if (grid_known[n]) check_read(A_GRID + 16'(4 * n), tb_grid[n], '1, "grid word");
+    reg_read(A_GRID, data);
+    baseline_waits = apb_last_waits;
+
+    // Grid access waits while a write-back runs, then sees the written-back word
+    fill_points(0, 1, 0, 1);
+    write_solution(random_set());
+    reg_write(A_BLEND_GAIN, 32'h0000_6000);
+    reg_write(A_BLEND_POS, position(-16384 + 1000, -16384 + 2000));
+    begin
+      coef_set_t solution;
+      for (int k = 0; k < 8; k++) reg_read(A_SOL + 16'(4 * k), solution[k]);
+      blend_ref(tb_grid, solution, 16'h6000, position(-16384 + 1000, -16384 + 2000));
+    end
+    reg_write(A_CMD, CMD_BLEND);
+    reg_read(grid_address(10, 0), data);
+    if (data !== tb_grid[80]) fail($sformatf("grid read behind a write-back: %h, expected %h", data, tb_grid[80]));
+    if (apb_last_waits <= baseline_waits)
+      fail($sformatf("grid read behind a write-back took %0d wait states, idle %0d", apb_last_waits,
+                     baseline_waits));
+    wait_grid_idle();
+    check_status_bit(S_BLEND_DONE, 1'b1, "BLEND_DONE");
+    for (int point = 0; point < 20; point++) if (point % 9 < 2) check_point(point, "grid after write-back");
+
+    check_read(A_CMD, 32'h0, '1, "CMD reads 0");
+  endtask
+
+  // -----------------------------------------------------------------------------------------------
+  // streams: transmit and pair limits, unpaired samples, bypass latency, random gaps
+
+  task automatic run_streams();
+    coef_set_t set;
+    logic [31:0] status;
+    est_event_t event_record;
+    int overruns_before;
+
+    // Bypass latency, then the same stream enabled with the identity set
+    tx_parity = int'((core_edge + 1) % 2);
+    tx_mode = TX_FULL;
+    cycles(200);
+    tx_stop();
+    if (max_latency != LATENCY || min_latency != LATENCY)
+      fail($sformatf("bypass latency %0d..%0d", min_latency, max_latency));
+    max_latency = 0;
+    min_latency = 1000;
+    set_fpd(1);
+    fill_points(4, 5, 4, 5);
+    interpolate_now();
+    strobe_soon();
+    tx_mode = TX_FULL;
+    cycles(200);
+    tx_stop();
+    if (max_latency != LATENCY || min_latency != LATENCY)
+      fail($sformatf("enabled latency %0d..%0d", min_latency, max_latency));
+    check_status_bit(S_FPD_OVERRUN, 1'b0, "FPD_OVERRUN with one sample every second cycle");
+
+    // Back-to-back transmit valid: every second one is dropped
+    for (int n = 0; n < 9; n++) tx_script.push_back({1'b1, rand_tx()});
+    tx_script.push_back(33'h0);
+    tx_script.push_back({1'b1, rand_tx()});
+    tx_script.push_back({1'b1, rand_tx()});
+    cycles(LATENCY + 20);
+    check_status_bit(S_FPD_OVERRUN, 1'b1, "FPD_OVERRUN after back-to-back valid");
+    reg_write(A_STATUS, 32'h1);
+    check_status_bit(S_FPD_OVERRUN, 1'b0, "FPD_OVERRUN after W1C");
+
+    // Random gaps, bursts and single cycles with a non-identity set
+    tx_mode = TX_RANDOM;
+    tx_gap_percent = 35;
+    cycles(600);
+    tx_gap_percent = 70;
+    cycles(400);
+    tx_mode = TX_BURST;
+    cycles(100);
+    tx_stop();
+    if (overruns_seen == 0) fail("bench error: no dropped samples in the random stream");
+
+    // Pairs back to back and unpaired samples while a window accumulates
+    clear_status();
+    obs_parity = 0;
+    set_estimator(1, 6, 0);
+    for (int n = 0; n < 40; n++) begin
+      logic [47:0] pair = load_pair(300, -200);
+      logic [47:0] extra = load_pair(-900, 900);
+      queue_pair(pair[47:24], pair[23:0], 0);
+      if (n % 5 == 0) queue_pair(extra[47:24], extra[23:0], 1);
+      else obs_script.push_back(50'h0);
+      if (n % 7 == 0) begin
+        obs_script.push_back({1'b1, extra[47:24], 1'b0, 24'h0});
+        obs_script.push_back({1'b0, 24'h0, 1'b1, extra[23:0]});
+        obs_script.push_back(50'h0);
+      end
+    end
+    wait_obs_idle();
+    read_status(status);
+    if (status[S_OBS_OVERRUN] !== 1'b1 || status[S_OBS_UNPAIRED] !== 1'b1)
+      fail($sformatf("pair limits: STATUS %h, expected OBS_OVERRUN and OBS_UNPAIRED", status));
+    if (status[S_EST_NEW] !== 1'b0) fail("estimate issued before the window was complete");
+    queue_window_load(64 - window_pairs, 300, -200);
+    wait_estimate(event_record);
+    wait_edge(event_record.issue + 2);
+    check_status_bit(S_EST_NEW, 1'b1, "EST_NEW");
+    check_estimate("estimate with dropped and unpaired samples");
+    set_estimator(0, 6, 0);
+
+    // Pairs at the full rate with pairs in odd and even edges
+    obs_parity = 1;
+    set_estimator(1, 6, 0);
+    queue_window_load(64, -700, 350);
+    wait_estimate(event_record);
+    wait_edge(event_record.issue + 2);
+    check_estimate("estimate at the full pair rate");
+    set_estimator(0, 6, 0);
+    reg_write(A_STATUS, 32'h0000_0006);
+    check_read(A_STATUS, 32'h0, 32'h0000_0006, "OBS bits after W1C");
+  endtask
+
+
+  // -----------------------------------------------------------------------------------------------
+  // swap: frame-strobe rules at the exact edges
+
+  // Starts a queued window on an edge of the given parity, so its last pair and the issue edge have
+  // that parity too
+  task automatic queue_window_on(int parity, longint g_re, longint g_im);
+    while ((core_edge + 1) % 2 != parity) cycles(1);
+    queue_window_load(64, g_re, g_im);
+  endtask
+
+  task automatic run_swap();
+    est_event_t event_record;
+    coef_set_t set_b;
+    coef_set_t set_c;
+    longint f;
+    longint issue;
+    int shift = 0;
+    bit aborted = 1'b0;
+
+    fill_points(3, 6, 3, 6);
+    set_fpd(1);
+    tx_parity = 1;
+    tx_mode = TX_FULL;
+
+    // Idle grid, samples at f+1 (old set) and f+3 (new set)
+    interpolate_now();
+    f = core_edge + 6;
+    if ((f + 1) % 2 != tx_parity) f++;
+    strobe_planned(f);
+    wait_edge(f + 8);
+
+    // Idle grid, samples at f (old set) and f+2 (new set)
+    write_point(40, random_set());
+    interpolate_now();
+    f = core_edge + 6;
+    if (f % 2 != tx_parity) f++;
+    strobe_planned(f);
+    wait_edge(f + 8);
+
+    // Held load, samples at c and c+2, then at c-1 and c+1; a second strobe while held does nothing
+    set_estimator(1, 6, 0);
+    for (int n = 0; n < 2; n++) begin
+      queue_window_on(n, n ? 300 : -300, n ? 250 : -100);
+      wait_estimate(event_record);
+      issue = event_record.issue;
+      strobe_planned(issue + 3);
+      strobe_at(issue + 7);
+      wait_edge(issue + INTERP_CYCLES + LATENCY + 8);
+      if (first_new_edge != issue + INTERP_CYCLES + 1 + ((issue + INTERP_CYCLES + 1) % 2 != tx_parity))
+        fail($sformatf("held load: first new sample at %0d for the estimate issued at %0d", first_new_edge,
+                       issue));
+    end
+
+    // Held load aborted by INTERPOLATE: the load happens at the abort with the last complete set, and the
+    // restarted result waits for the next strobe. The command's arrival edge is not visible, so a run in
+    // which it missed the interpolation is repeated with the command sent earlier.
+    for (int attempt = 0; attempt < 4 && !aborted; attempt++) begin
+      queue_window_on(attempt % 2, 400 - 50 * attempt, -300);
+      wait_estimate(event_record);
+      wait_edge(event_record.issue + INTERP_CYCLES + 4);
+      set_b = shadow_at(core_edge);
+      queue_window_on(attempt % 2, -350, 350 + 20 * attempt);
+      wait_estimate(event_record);
+      issue = event_record.issue;
+      set_c = interp_ref(tb_grid, event_record.value);
+      f = issue + 2;
+      strobe_at(f);
+      set_change_either(f + 2, issue + 80, set_b, set_c);
+      first_new_edge = -1;
+      wait_edge(issue - 1 - shift);
+      reg_write(A_CMD, CMD_INTERPOLATE);
+      wait_edge(issue + 60);
+      if (first_new_edge < 0) fail("held load with an abort: no change of set");
+      else if (took_alt) begin
+        note($sformatf("INTERPOLATE missed the interpolation from %0d, first new sample %0d; sending earlier",
+                       issue, first_new_edge));
+        shift += 2;
+      end else begin
+        aborted = 1'b1;
+        note($sformatf("held load released by the abort: estimate %0d, first sample with the last complete set %0d",
+                       issue, first_new_edge));
+        if (first_new_edge > issue + INTERP_CYCLES + 2)
+          fail($sformatf("held load released at %0d, after the interpolation would have ended", first_new_edge));
+      end
+      wait_grid_idle();
+      note_shadow(set_c);
+      strobe_soon();
+      cycles(LATENCY + 4);
+    end
+    if (!aborted) fail("INTERPOLATE never met the running interpolation");
+    set_estimator(0, 6, 0);
+    tx_stop();
+  endtask
+
+  // -----------------------------------------------------------------------------------------------
+  // est: the model's windows, floor, clamp and filter
+
+  task automatic est_window_check(string what);
+    est_event_t event_record;
+    logic [31:0] status;
+    wait_estimate(event_record);
+    wait_edge(event_record.issue + 2);
+    read_status(status);
+    check_estimate(what);
+    if (event_record.accepted && status[S_EST_NEW] !== 1'b1) fail($sformatf("%s: EST_NEW not set", what));
+    if (!event_record.accepted && status[S_EST_LOW_POWER] !== 1'b1)
+      fail($sformatf("%s: EST_LOW_POWER not set (P = %0d)", what, event_record.sum.power));
+    if (event_record.accepted && status[S_EST_LOW_POWER] !== 1'b0)
+      fail($sformatf("%s: EST_LOW_POWER set (P = %0d)", what, event_record.sum.power));
+    if (!event_record.accepted && status[S_EST_NEW] !== 1'b0) fail($sformatf("%s: EST_NEW for a rejected window", what));
+    clear_status();
+  endtask
+
+  task automatic run_est();
+    logic [31:0] words [4096];
+    int window;
+    int smooth;
+    int windows;
+    int index;
+    longint gammas [10][2] = '{'{1536, 0}, '{-1536, 0}, '{0, 1536}, '{0, -1536}, '{2048, -2048},
+                               '{-2048, 2048}, '{3277, 0}, '{0, 3277}, '{-3277, -3277}, '{3277, -3277}};
+
+    // Model windows from reset
+    $readmemh("tests/cases/est_windows.hex", words);
+    window = int'(words[0]);
+    smooth = int'(words[1]);
+    windows = int'(words[3]);
+    if (window < 6 || window > 9 || windows < 1 || windows > 16) fail("est_windows.hex: unexpected header");
+    else begin
+      reg_write(A_EST_FLOOR, words[2]);
+      model_floor = words[2];
+      set_estimator(1, window, smooth);
+      index = 4;
+      for (int w = 0; w < windows; w++) begin
+        est_event_t event_record;
+        logic [31:0] expected = words[4 + windows * (2 << window) + w];
+        for (int n = 0; n < (1 << window); n++) begin
+          queue_pair(words[index][23:0], words[index + 1][23:0], 1);
+          index += 2;
+        end
+        est_window_check($sformatf("est_windows.hex window %0d", w));
+        event_record = est_events[$];
+        if (expected == 32'hFFFF_FFFF ? event_record.accepted : (!event_record.accepted || event_record.value !== expected))
+          fail($sformatf("est_windows.hex window %0d: model %h, bench function %h (accepted %0b)", w, expected,
+                         event_record.value, event_record.accepted));
+      end
+      set_estimator(0, 6, 0);
+    end
+
+    // Zero forward power at the reset floor and at floor 0, and power around the floor
+    reg_write(A_EST_FLOOR, 32'h100);
+    model_floor = 32'h100;
+    set_estimator(1, 6, 0);
+    for (int n = 0; n < 64; n++) queue_pair(24'h0, pack12(rand_range(-2048, 2047), rand_range(-2048, 2047)), 1);
+    est_window_check("zero power at the reset floor");
+    for (int n = 0; n < 64; n++) queue_pair(pack12(2, 0), pack12(-5, 3), 1);
+    est_window_check("power equal to the floor");
+    for (int n = 0; n < 64; n++) queue_pair(pack12(2, (n == 0) ? 1 : 0), pack12(-1, 1), 1);
+    est_window_check("power just above the floor");
+    set_estimator(0, 6, 0);
+    reg_write(A_EST_FLOOR, 32'h0);
+    model_floor = 32'h0;
+    set_estimator(1, 6, 0);
+    for (int n = 0; n < 64; n++) queue_pair(24'h0, pack12(rand_range(-2048, 2047), rand_range(-2048, 2047)), 1);
+    est_window_check("zero power at floor 0");
+    for (int n = 0; n < 64; n++) queue_pair(pack12((n == 5) ? 1 : 0, 0), pack12(2047, -2048), 1);
+    est_window_check("power 1 at floor 0");
+    set_estimator(0, 6, 0);
+    reg_write(A_EST_FLOOR, 32'h100);
+    model_floor = 32'h100;
+
+    // Loads at and beyond the grid edge, without smoothing
+    set_estimator(1, 6, 0);
+    foreach (gammas[n]) begin
+      queue_window_load(64, gammas[n][0], gammas[n][1]);
+      est_window_check($sformatf("load %0d/4096 %0d/4096", gammas[n][0], gammas[n][1]));
+    end
+    set_estimator(0, 6, 0);
+
+    // Step from one edge to the other with smoothing
+    set_estimator(1, 6, 4);
+    for (int n = 0; n < 14; n++) begin
+      longint g = (n < 5) ? 3277 : -3277;
+      queue_window_load(64, g, -g);
+      est_window_check($sformatf("edge step window %0d", n));
+    end
+    set_estimator(0, 6, 4);
+    set_estimator(1, 6, 7);
+    for (int n = 0; n < 3; n++) begin
+      queue_window_load(64, 900, 1200);
+      est_window_check($sformatf("smooth 7 window %0d", n));
+    end
+    set_estimator(0, 6, 7);
+
+    // Window sizes: below 6 acts as 6, 7 and 13 (acts as 12)
+    set_estimator(1, 2, 1);
+    queue_window_load(64, -500, 700);
+    est_window_check("WINDOW 2");
+    set_estimator(0, 2, 1);
+    set_estimator(1, 7, 1);
+    queue_window_load(128, -500, 700);
+    est_window_check("WINDOW 7");
+    set_estimator(0, 7, 1);
+    set_estimator(1, 13, 3);
+    queue_window_load(4096, 1200, 100);
+    est_window_check("WINDOW 13");
+    set_estimator(0, 13, 3);
+
+    // EST_EN low discards a partial window
+    set_estimator(1, 6, 0);
+    queue_window_load(30, 3000, 3000);
+    wait_obs_idle();
+    set_estimator(0, 6, 0);
+    set_estimator(1, 6, 0);
+    queue_window_load(64, -200, -900);
+    est_window_check("window after a discarded part");
+    set_estimator(0, 6, 0);
+  endtask
+
+  // -----------------------------------------------------------------------------------------------
+  // interp: bring-up, the model's interpolation cases and the grid edges
+
+  task automatic run_interp();
+    logic [31:0] words [2048];
+    coef_set_t first_set;
+    est_event_t event_record;
+    int cases;
+    int index;
+    longint edge_codes [8][2] = '{'{-768, -768}, '{768, 768}, '{-768, 768}, '{768, -768}, '{-2000, 0},
+                                 '{0, -2000}, '{-576, -576}, '{-767, 767}};
+
+    // Bring-up: the first frame uses the identity set, INTERPOLATE refreshes after a grid rewrite
+    fill_points(3, 5, 3, 5);
+    first_set = random_set();
+    write_point(40, first_set);
+    set_fpd(1);
+    tx_parity = 0;
+    tx_mode = TX_FULL;
+    strobe_soon();
+    cycles(60);
+    interpolate_now();
+    strobe_soon();
+    cycles(60);
+    write_point(40, random_set());
+    strobe_soon();
+    cycles(60);
+    interpolate_now();
+    strobe_soon();
+    cycles(60);
+
+    // Model cases on the model's grid
+    $readmemh("tests/cases/interp_cases.hex", words);
+    for (int n = 0; n < GRID_WORDS; n++) begin
+      reg_write(A_GRID + 16'(4 * n), words[n]);
+      tb_grid[n] = words[n];
+      grid_known[n] = 1'b1;
+    end
+    cases = int'(words[GRID_WORDS]);
+    if (cases < 1 || cases > 32) fail("interp_cases.hex: unexpected case count");
+    index = GRID_WORDS + 1;
+    set_estimator(1, 6, 0);
+    for (int c = 0; c < cases && c < 32; c++) begin
+      coef_set_t expected;
+      for (int n = 0; n < 64; n++) begin
+        queue_pair(words[index][23:0], words[index + 1][23:0], 1);
+        index += 2;
+      end
+      wait_estimate(event_record);
+      if (model_estimate !== words[index])
+        fail($sformatf("interp_cases.hex case %0d: model estimate %h, bench function %h", c, words[index],
+                       model_estimate));
+      foreach (expected[k]) expected[k] = words[index + 1 + k];
+      for (int k = 0; k < K; k++)
+        if (expected[k] !== interp_ref(tb_grid, model_estimate)[k])
+          fail($sformatf("interp_cases.hex case %0d k %0d: model %h, bench function %h", c, k, expected[k],
+                         interp_ref(tb_grid, model_estimate)[k]));
+      index += 9;
+      strobe_planned(event_record.issue + 20);
+      wait_edge(event_record.issue + 40);
+      check_estimate($sformatf("interp_cases.hex case %0d", c));
+      cycles(40);
+    end
+
+    // Grid edges: code +16384 uses cell 7 with fraction 4096
+    for (int c = 0; c < 8; c++) begin
+      queue_window_code(64, edge_codes[c][0], edge_codes[c][1]);
+      wait_estimate(event_record);
+      strobe_planned(event_record.issue + 20);
+      wait_edge(event_record.issue + 40);
+      check_estimate($sformatf("grid edge case %0d", c));
+      cycles(40);
+    end
+    set_estimator(0, 6, 0);
+    check_status_bit(S_INTERP_DONE, 1'b1, "INTERP_DONE");
+    tx_stop();
+  endtask
+
+  // -----------------------------------------------------------------------------------------------
+  // Races between estimates, commands and write-backs
+
+  // Next estimates alternate between two loads, so every new estimate gives another set
+  task automatic alternate_load();
+    if (gamma_re == 300) begin
+      gamma_re = 80;
+      gamma_im = -60;
+    end else begin
+      gamma_re = 300;
+      gamma_im = -250;
+    end
+  endtask
+
+  // Waits for the next window end and returns its event, even if it came while the caller was busy
+  task automatic next_estimate(int count_before, output est_event_t event_record);
+    while (est_event_count == count_before) cycles(1);
+    event_record = est_events[est_events.size() - (est_event_count - count_before)];
+    alternate_load();
+  endtask
+
+  // INTERPOLATE sent so that it lands at a swept edge around an estimate. When the command is known to
+  // have been served by the estimate's issue edge (its PREADY came at most 2 edges after it), the new set
+  // must be complete for a strobe at i + 15; otherwise the restarted interpolation may hold the load.
+  task automatic interpolate_race(int first_offset, int steps);
+    est_event_t event_record;
+    longint issue;
+    longint f;
+    longint start_edge;
+    longint ready_edge;
+    coef_set_t new_set;
+    int count;
+    int definite = 0;
+    logic [31:0] previous_estimate = model_estimate;
+    for (int d = 0; d < steps; d++) begin
+      count = est_event_count;
+      next_estimate(count, event_record);
+      issue = event_record.issue;
+      new_set = interps[$].set;
+      known_sets = '{interp_ref(tb_grid, previous_estimate), sb_set};
+      known_set_names = '{"shadow-before-the-estimate", "active-before"};
+      previous_estimate = event_record.value;
+      wait_edge(issue + first_offset + d);
+      start_edge = core_edge;
+      reg_write(A_CMD, CMD_INTERPOLATE);
+      ready_edge = core_edge;
+      f = issue + 15;
+      strobe_at(f);
+      if (ready_edge - 2 <= issue) begin
+        set_change(f + 2, f + 2, new_set);
+        definite++;
+      end else begin
+        set_change(f + 2, f + 40, new_set);
+      end
+      note($sformatf("INTERPOLATE race: sent at i%0d, PREADY at i%0d", start_edge - issue, ready_edge - issue));
+      wait_edge(f + 4);
+    end
+    if (definite < steps / 3)
+      fail($sformatf("only %0d of %0d INTERPOLATE commands were known to be served before the estimate", definite,
+                     steps));
+  endtask
+
+  // BLEND sent at a swept edge around the next estimate i, strobe at i + 15. Allowed outcomes: the
+  // write-back ended first and the interpolation at the new estimate used the blended grid; the BLEND
+  // waited behind the interpolation, which used the old grid; or the write-back still ran at f+1 with the
+  // estimate waiting, so the load took the shadow set as it stood (old grid, old estimate). A BLEND known
+  // to be served after i must give the old-grid set exactly at f + 2.
+  task automatic blend_race(int first_offset, int steps, logic [31:0] blend_position, logic [15:0] gain,
+                            ref coef_set_t solution);
+    est_event_t event_record;
+    longint issue;
+    longint f;
+    longint start_edge;
+    longint ready_edge;
+    logic [31:0] previous_estimate = model_estimate;
+    logic [31:0] grid_before [GRID_WORDS];
+    coef_set_t pre_set;
+    coef_set_t post_set;
+    int count;
+    int after_count = 0;
+    for (int d = 0; d < steps; d++) begin
+      count = est_event_count;
+      next_estimate(count, event_record);
+      issue = event_record.issue + 128;
+      previous_estimate = event_record.accepted ? event_record.value : previous_estimate;
+      solution[0] = {16'(16'h3000 + rand_range(0, 8000)), 16'(rand_range(-3000, 3000))};
+      reg_write(A_SOL, solution[0]);
+      grid_before = tb_grid;
+      blend_ref(tb_grid, solution, gain, blend_position);
+      count = est_event_count;
+      wait_edge(issue + first_offset + d);
+      start_edge = core_edge;
+      reg_write(A_CMD, CMD_BLEND);
+      ready_edge = core_edge;
+      next_estimate(count, event_record);
+      if (event_record.issue != issue) fail($sformatf("bench error: estimate at %0d, planned %0d", event_record.issue, issue));
+      pre_set = interp_ref(grid_before, event_record.value);
+      post_set = interp_ref(tb_grid, event_record.value);
+      known_sets = '{interp_ref(grid_before, previous_estimate), interp_ref(tb_grid, previous_estimate), sb_set};
+      known_set_names = '{"old-grid-old-estimate", "blended-grid-old-estimate", "active-before"};
+      f = issue + 15;
+      strobe_at(f);
+      note($sformatf("BLEND race: estimate at %0d, BLEND sent at i%0d, PREADY at i%0d, strobe at %0d", issue,
+                     start_edge - issue, ready_edge - issue, f));
+      first_new_edge = -1;
+      took_alt = 1'b0;
+      if (start_edge + 2 > issue) begin
+        set_change_either(f + 2, f + 120, pre_set, post_set);
+        after_count++;
+      end else begin
+        set_change_either(f + 2, f + 120, post_set, pre_set, 1'b1, interp_ref(grid_before, previous_estimate));
+      end
+      wait_edge(f + 4);
+      wait_grid_idle();
+      cycles(LATENCY + 4);
+      if (start_edge + 2 > issue && (first_new_edge < 0 || first_new_edge > f + 3 || took_alt))
+        fail($sformatf("BLEND served after the estimate at %0d, strobe at %0d: first sample with a new set accepted at %0d%s, expected the old-grid set from %0d",
+                       issue, f, first_new_edge, took_alt ? " (blended grid)" : "", f + 2));
+      note_shadow(post_set);
+      strobe_soon();
+      if (took_alt && start_edge + 2 <= issue)
+        note($sformatf("BLEND sent at i%0d waited behind the interpolation", start_edge - issue));
+    end
+    note($sformatf("%0d of %0d BLEND commands were sent after the estimate", after_count, steps));
+  endtask
+
+  task automatic race_setup(logic [31:0] blend_position, logic [15:0] gain, ref coef_set_t solution);
+    fill_points(3, 6, 3, 6);
+    solution = random_set();
+    write_solution(solution);
+    reg_write(A_BLEND_GAIN, {16'h0, gain});
+    reg_write(A_BLEND_POS, blend_position);
+    set_fpd(1);
+    tx_parity = 0;
+    tx_mode = TX_FULL;
+    gamma_re = 300;
+    gamma_im = -250;
+    obs_parity = int'((core_edge + 1) % 2);
+    set_estimator(1, 6, 0);
+    obs_mode = OBS_LOAD;
+  endtask
+
+  task automatic check_cells(logic [31:0] positions [], string what);
+    foreach (positions[n]) begin
+      grid_cell_t grid_cell = cell_of(positions[n]);
+      for (int corner = 0; corner < 4; corner++) check_point(corner_point(grid_cell, corner), what);
+    end
+  endtask
+
+  // race: an estimate in each cycle of a command-started interpolation and right after a write-back
+  task automatic run_race();
+    coef_set_t solution;
+    logic [31:0] blend_position = position(1300, -1000);
+    race_setup(blend_position, 16'h5000, solution);
+    interpolate_race(-23, 32);
+    blend_race(-50, 24, blend_position, 16'h5000, solution);
+    obs_mode = OBS_OFF;
+    set_estimator(0, 6, 0);
+    wait_grid_idle();
+    check_cells('{blend_position}, "grid after the write-back races");
+    tx_stop();
+  endtask
+
+  // -----------------------------------------------------------------------------------------------
+  // blend: write-back arithmetic, the model's cases, BLEND in each cycle of an interpolation
+
+  task automatic blend_case(coef_set_t solution, logic [15:0] gain, logic [31:0] blend_position, string what,
+                            bit write_position = 1'b1);
+    logic [31:0] status;
+    blend_ref(tb_grid, solution, gain, blend_position);
+    write_solution(solution);
+    reg_write(A_BLEND_GAIN, {16'h0, gain});
+    if (write_position) reg_write(A_BLEND_POS, blend_position);
+    clear_status();
+    reg_write(A_CMD, CMD_BLEND);
+    wait_status_bit(S_BLEND_DONE, 1'b1);
+    wait_grid_idle();
+    read_status(status);
+    if (status[S_WB_SAT] !== 1'b0) fail("WB_SAT set");
+    check_cells('{blend_position}, what);
+  endtask
+
+  task automatic run_blend();
+    logic [31:0] words [8192];
+    int cases;
+    int index;
+    coef_set_t solution;
+    logic [31:0] edge_positions [6] = '{32'h4000_4000, 32'hC000_C000, 32'h4000_C000, 32'h0000_0000,
+                                        32'h3FFF_C001, 32'h7FFF_8000};
+
+    // Model cases: only the four corners are written, the rest of the grid is not read
+    $readmemh("tests/cases/blend_cases.hex", words);
+    cases = int'(words[0]);
+    if (cases < 1 || cases > 8) fail("blend_cases.hex: unexpected case count");
+    index = 1;
+    for (int c = 0; c < cases && c < 8; c++) begin
+      logic [31:0] expected_grid [GRID_WORDS];
+      logic [31:0] blended [GRID_WORDS];
+      logic [31:0] blend_position = words[index + GRID_WORDS + 9];
+      logic [15:0] gain = words[index + GRID_WORDS + 8][15:0];
+      grid_cell_t grid_cell = cell_of(blend_position);
+      foreach (solution[k]) solution[k] = words[index + GRID_WORDS + k];
+      for (int n = 0; n < GRID_WORDS; n++) begin
+        blended[n] = words[index + n];
+        expected_grid[n] = words[index + GRID_WORDS + 10 + n];
+      end
+      blend_ref(blended, solution, gain, blend_position);
+      for (int n = 0; n < GRID_WORDS; n++)
+        if (blended[n] !== expected_grid[n])
+          fail($sformatf("blend_cases.hex case %0d word %0d: model %h, bench function %h", c, n, expected_grid[n], blended[n]));
+      for (int corner = 0; corner < 4; corner++)
+        for (int k = 0; k < 8; k++) grid_write(corner_point(grid_cell, corner), k, words[index + corner_point(grid_cell, corner) * 8 + k]);
+      blend_case(solution, gain, blend_position, $sformatf("blend_cases.hex case %0d", c));
+      for (int corner = 0; corner < 4; corner++)
+        for (int k = 0; k < 8; k++)
+          if (tb_grid[corner_point(grid_cell, corner) * 8 + k] !== expected_grid[corner_point(grid_cell, corner) * 8 + k])
+            fail($sformatf("blend_cases.hex case %0d: bench grid differs from the model", c));
+      index += 2 * GRID_WORDS + 10;
+    end
+
+    // Edge positions, full gain and extreme words
+    for (int n = 0; n < 6; n++) begin
+      grid_cell_t grid_cell = cell_of(edge_positions[n]);
+      for (int corner = 0; corner < 4; corner++) begin
+        write_point(corner_point(grid_cell, corner), (n == 5) ? extreme_set(1'b0) :
+                                                     ((n % 2) ? random_full_set() : random_set()));
+      end
+      solution = (n == 5) ? extreme_set(1'b1) : ((n % 2) ? random_full_set() : random_set());
+      blend_case(solution, (n >= 4) ? 16'hFFFF : 16'(rand_range(1, 65535)), edge_positions[n],
+                 $sformatf("blend at %h", edge_positions[n]));
+    end
+
+    // A second BLEND while the write-back runs is ignored
+    begin
+      logic [31:0] blend_position = position(-3000, 5000);
+      grid_cell_t grid_cell = cell_of(blend_position);
+      solution = random_full_set();
+      for (int corner = 0; corner < 4; corner++) write_point(corner_point(grid_cell, corner), random_full_set());
+      write_solution(solution);
+      reg_write(A_BLEND_GAIN, 32'h0000_C000);
+      reg_write(A_BLEND_POS, blend_position);
+      blend_ref(tb_grid, solution, 16'hC000, blend_position);
+      reg_write(A_CMD, CMD_BLEND);
+      reg_write(A_CMD, CMD_BLEND);
+      wait_grid_idle();
+      check_cells('{blend_position}, "grid after a repeated BLEND");
+    end
+
+    // BLEND in each cycle of an interpolation
+    begin
+      logic [31:0] blend_position = position(1300, -1000);
+      race_setup(blend_position, 16'h7000, solution);
+      blend_race(-12, 22, blend_position, 16'h7000, solution);
+      obs_mode = OBS_OFF;
+      set_estimator(0, 6, 0);
+      wait_grid_idle();
+      check_cells('{blend_position}, "grid after BLEND during interpolations");
+      tx_stop();
+    end
+  endtask
+
+  // -----------------------------------------------------------------------------------------------
+  // capture: LAG, a gap before the start, strobe start, abort, refused commands, correlation
+
+  logic [31:0] neq_model [128];
+  logic [31:0] cap_drive_model [256];
+  logic [23:0] cap_fwd_model [256];
+  logic [23:0] cap_rev_model [256];
+
+  // Estimate set by one window with the estimator left off afterwards
+  task automatic set_estimate(longint rev_re, longint rev_im);
+    set_estimator(1, 6, 0);
+    queue_window_code(64, rev_re, rev_im);
+    wait_obs_idle();
+    cycles(30);
+    set_estimator(0, 6, 0);
+    check_estimate("estimate for a capture");
+  endtask
+
+  task automatic check_capture_words(bit full, string what);
+    logic [31:0] data;
+    for (int n = 0; n < 256; n++) begin
+      if (!full && n % 17 != 0 && n > 3 && n < 252) continue;
+      reg_read(A_CAP_DRIVE + 16'(4 * n), data);
+      if (data !== cap_drive_model[n]) fail($sformatf("%s: cap_drive[%0d] %h, expected %h", what, n, data, cap_drive_model[n]));
+      reg_read(A_CAP_FWD + 16'(4 * n), data);
+      if (data !== {8'h0, cap_fwd_model[n]}) fail($sformatf("%s: cap_fwd[%0d] %h, expected %h", what, n, data, cap_fwd_model[n]));
+      reg_read(A_CAP_REV + 16'(4 * n), data);
+      if (data !== {8'h0, cap_rev_model[n]}) fail($sformatf("%s: cap_rev[%0d] %h, expected %h", what, n, data, cap_rev_model[n]));
+    end
+  endtask
+
+  // Capture started with both streams stopped, so the first stored drive sample is the first output
+  // after the gap. The pair stream is placed so that one pair is sampled exactly at d0 + LAG.
+  task automatic capture_after_gap(int lag, bit full, string what);
+    longint d0;
+    int first_pair = -1;
+    reg_write(A_CAP_LAG, lag);
+    reg_write(A_CMD, CMD_CAPTURE);
+    check_status_bit(S_CAP_BUSY, 1'b1, "CAP_BUSY after CAPTURE");
+    out_edges.delete();
+    out_data.delete();
+    out_x.delete();
+    pair_log.delete();
+    log_outputs = 1'b1;
+    log_pairs = 1'b1;
+    tx_parity = int'((core_edge + 1) % 2);
+    obs_parity = (tx_parity + LATENCY + lag) % 2;
+    cycles(25);
+    tx_mode = TX_FULL;
+    obs_mode = OBS_LOAD;
+    wait_status_bit(S_CAP_DONE, 1'b1);
+    check_status_bit(S_CAP_BUSY, 1'b0, "CAP_BUSY after the capture");
+    obs_mode = OBS_OFF;
+    tx_stop();
+    log_outputs = 1'b0;
+    log_pairs = 1'b0;
+    d0 = out_edges[0];
+    foreach (pair_log[n])
+      if (pair_log[n].at_edge >= d0 + lag) begin
+        first_pair = n;
+        break;
+      end
+    if (first_pair < 0 || pair_log[first_pair].at_edge != d0 + lag || pair_log.size() < first_pair + 256 ||
+        out_data.size() < 256)
+      fail($sformatf("%s: bench error in the stream logs", what));
+    else begin
+      for (int n = 0; n < 256; n++) begin
+        cap_drive_model[n] = out_data[n];
+        cap_fwd_model[n] = pair_log[first_pair + n].fwd;
+        cap_rev_model[n] = pair_log[first_pair + n].rev;
+      end
+      check_capture_words(full, what);
+    end
+  endtask
+
+  task automatic correlate_check(int shift, bit add, bit expect_mismatch, logic [31:0] capture_estimate, string what);
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [31:0] value = ctrl_value;
+    value[11] = add;
+    value[15:12] = 4'(shift);
+    write_ctrl(value);
+    clear_status();
+    reg_write(A_CMD, CMD_CORRELATE);
+    read_status(status);
+    if (status[S_CORR_BUSY] !== 1'b1) fail($sformatf("%s: CORR_BUSY not set", what));
+    reg_write(A_CMD, CMD_CAPTURE);
+    reg_write(A_CMD, CMD_CORRELATE);
+    check_status_bit(S_CAP_REFUSED, 1'b1, "CAP_REFUSED for commands during a correlation");
+    check_status_bit(S_CAP_BUSY, 1'b0, "capture refused during a correlation");
+    wait_status_bit(S_CORR_DONE, 1'b1, 3000);
+    read_status(status);
+    if (status[S_CELL_MISMATCH] !== expect_mismatch)
+      fail($sformatf("%s: CAP_CELL_MISMATCH %b, expected %b", what, status[S_CELL_MISMATCH], expect_mismatch));
+    check_read(A_CAP_POS, capture_estimate, '1, {what, ": CAP_POS"});
+    corr_ref(neq_model, cap_fwd_model, cap_drive_model, shift, add);
+    for (int n = 0; n < 128; n++) begin
+      reg_read(A_NEQ + 16'(4 * n), data);
+      if (data !== neq_model[n]) fail($sformatf("%s: NEQ word %0d %h, expected %h", what, n, data, neq_model[n]));
+    end
+  endtask
+
+  task automatic run_capture();
+    logic [31:0] words [4096];
+    logic [31:0] estimate_a;
+    logic [31:0] estimate_b;
+    logic [31:0] data;
+    longint f;
+    int cases;
+    int index;
+    int stored;
+    coef_set_t solution;
+
+    // Normal-equation memory to known contents
+    for (int n = 0; n < 128; n++) begin
+      neq_model[n] = rand32();
+      reg_write(A_NEQ + 16'(4 * n), neq_model[n]);
+    end
+
+    // Capture after a gap in the transmit stream, LAG odd and even
+    set_estimate(-300, 200);
+    estimate_a = model_estimate;
+    capture_after_gap(37, 1'b1, "capture LAG 37");
+    correlate_check(0, 1'b0, 1'b0, estimate_a, "correlation after LAG 37");
+    capture_after_gap(0, 1'b0, "capture LAG 0");
+    correlate_check(3, 1'b1, 1'b0, estimate_a, "correlation with CORR_ADD in the same cell");
+
+    // Blend position stays where firmware put it while another capture is correlated in another cell
+    reg_write(A_BLEND_POS, estimate_a);
+    set_estimate(600, -450);
+    estimate_b = model_estimate;
+    if (cell_of(estimate_a).r0 == cell_of(estimate_b).r0 && cell_of(estimate_a).c0 == cell_of(estimate_b).c0)
+      fail("bench error: both estimates in one cell");
+    for (int corner = 0; corner < 4; corner++) begin
+      write_point(corner_point(cell_of(estimate_a), corner), random_set());
+      write_point(corner_point(cell_of(estimate_b), corner), random_set());
+    end
+    capture_after_gap(254, 1'b0, "capture LAG 254");
+    correlate_check(1, 1'b1, 1'b1, estimate_b, "correlation with CORR_ADD in another cell");
+    check_read(A_BLEND_POS, estimate_a, '1, "BLEND_POS after a second correlation");
+    solution = random_set();
+    blend_case(solution, 16'hA000, estimate_a, "blend after a second correlation", 1'b0);
+    check_cells('{estimate_b}, "cell of the second capture after the blend");
+    capture_after_gap(1, 1'b0, "capture LAG 1");
+    correlate_check(7, 1'b0, 1'b0, estimate_b, "correlation without CORR_ADD in another cell");
+
+    // Capture armed until the strobe
+    write_ctrl(ctrl_word(0, 0, 8, 2, 0, 0, 1));
+    reg_write(A_CAP_LAG, 12'd5);
+    tx_parity = 0;
+    tx_mode = TX_FULL;
+    obs_parity = 1;
+    obs_mode = OBS_LOAD;
+    reg_write(A_CMD, CMD_CAPTURE);
+    out_edges.delete();
+    out_data.delete();
+    out_x.delete();
+    log_outputs = 1'b1;
+    cycles(60);
+    check_status_bit(S_CAP_BUSY, 1'b1, "CAP_BUSY while armed");
+    check_status_bit(S_CAP_DONE, 1'b0, "CAP_DONE while armed");
+    f = core_edge + 10;
+    strobe_at(f);
+    wait_status_bit(S_CAP_DONE, 1'b1);
+    obs_mode = OBS_OFF;
+    tx_stop();
+    log_outputs = 1'b0;
+    reg_read(A_CAP_DRIVE, data);
+    stored = -1;
+    foreach (out_data[n])
+      if (out_data[n] == data && out_edges[n] >= f) begin
+        stored = n;
+        break;
+      end
+    if (stored < 0) fail("strobe capture: cap_drive[0] is no output after the strobe");
+    else begin
+      note($sformatf("strobe capture: first stored output sampled %0d edges after the strobe", out_edges[stored] - f));
+      if (out_edges[stored] > f + 6) fail("strobe capture started late");
+      reg_read(A_CAP_DRIVE + 16'h3FC, data);
+      if (data !== out_data[stored + 255]) fail("strobe capture: cap_drive[255] is not the 256th output");
+    end
+
+    // Abort while armed, and abort of a running capture
+    reg_write(A_CMD, CMD_CAPTURE);
+    reg_write(A_CMD, CMD_ABORT);
+    check_status_bit(S_CAP_BUSY, 1'b0, "CAP_BUSY after aborting an armed capture");
+    strobe_soon();
+    cycles(20);
+    check_status_bit(S_CAP_BUSY, 1'b0, "strobe after an aborted arm");
+    write_ctrl(ctrl_word(0, 0, 8, 2));
+    for (int n = 0; n < 256; n++) reg_read(A_CAP_DRIVE + 16'(4 * n), cap_drive_model[n]);
+    clear_status();
+    reg_write(A_CMD, CMD_CAPTURE);
+    out_edges.delete();
+    out_data.delete();
+    out_x.delete();
+    log_outputs = 1'b1;
+    tx_mode = TX_FULL;
+    cycles(200);
+    reg_write(A_CMD, CMD_ABORT);
+    tx_stop();
+    log_outputs = 1'b0;
+    check_status_bit(S_CAP_BUSY, 1'b0, "CAP_BUSY after aborting a running capture");
+    check_status_bit(S_CAP_DONE, 1'b0, "CAP_DONE after an abort");
+    stored = 0;
+    for (int n = 0; n < 256; n++) begin
+      reg_read(A_CAP_DRIVE + 16'(4 * n), data);
+      if (n == stored && n < out_data.size() && data == out_data[n]) stored++;
+      else if (data !== cap_drive_model[n])
+        fail($sformatf("aborted capture: cap_drive[%0d] %h is neither new nor old", n, data));
+    end
+    if (stored < 40 || stored > 200) fail($sformatf("aborted capture stored %0d samples", stored));
+
+    // Model correlation cases
+    $readmemh("tests/cases/corr_cases.hex", words);
+    cases = int'(words[0]);
+    if (cases < 1 || cases > 4) fail("corr_cases.hex: unexpected case count");
+    index = 1;
+    for (int c = 0; c < cases && c < 4; c++) begin
+      int shift = int'(words[index]);
+      bit add = words[index + 1][0];
+      logic [31:0] expected [128];
+      for (int n = 0; n < 256; n++) begin
+        cap_fwd_model[n] = words[index + 2 + n][23:0];
+        cap_drive_model[n] = words[index + 258 + n];
+        reg_write(A_CAP_FWD + 16'(4 * n), words[index + 2 + n]);
+        reg_write(A_CAP_DRIVE + 16'(4 * n), words[index + 258 + n]);
+      end
+      for (int n = 0; n < 128; n++) begin
+        neq_model[n] = words[index + 514 + n];
+        expected[n] = words[index + 642 + n];
+        reg_write(A_NEQ + 16'(4 * n), neq_model[n]);
+      end
+      corr_ref(neq_model, cap_fwd_model, cap_drive_model, shift, add);
+      for (int n = 0; n < 128; n++)
+        if (neq_model[n] !== expected[n])
+          fail($sformatf("corr_cases.hex case %0d word %0d: model %h, bench function %h", c, n, expected[n], neq_model[n]));
+      for (int n = 0; n < 128; n++) neq_model[n] = words[index + 514 + n];
+      correlate_check(shift, add, 1'b0, estimate_b, $sformatf("corr_cases.hex case %0d", c));
+      index += 770;
+    end
+  endtask
+
+  // -----------------------------------------------------------------------------------------------
+  // Resets
+
+  task automatic check_reset_values(string what);
+    check_read(A_CTRL, CTRL_RESET, '1, {what, ": CTRL"});
+    check_read(A_STATUS, 32'h0, '1, {what, ": STATUS"});
+    check_read(A_IRQ_EN, 32'h0, '1, {what, ": IRQ_EN"});
+    check_read(A_EST, 32'h0, '1, {what, ": EST"});
+    check_read(A_EST_FLOOR, 32'h100, '1, {what, ": EST_FLOOR"});
+    check_read(A_CAP_LAG, 32'h0, '1, {what, ": CAP_LAG"});
+    check_read(A_CAP_POS, 32'h0, '1, {what, ": CAP_POS"});
+    check_read(A_BLEND_POS, 32'h0, '1, {what, ": BLEND_POS"});
+    check_read(A_CONFIG, CONFIG_VALUE, '1, {what, ": CONFIG"});
+    for (int k = 0; k < K; k++) check_read(A_SOL + 16'(4 * k), 32'h0, '1, {what, ": SOL"});
+    check_read(A_BLEND_GAIN, 32'h0, '1, {what, ": BLEND_GAIN"});
+    if (irq !== 1'b0) fail({what, ": irq high"});
+  endtask
+
+  // Non-reset register contents, a capture armed, the estimator running and the predistorter on
+  task automatic busy_state(bit estimator);
+    write_solution(random_full_set());
+    reg_write(A_BLEND_GAIN, 32'h0000_4321);
+    reg_write(A_BLEND_POS, position(-5000, 7000));
+    reg_write(A_CAP_LAG, 32'd77);
+    reg_write(A_EST_FLOOR, 32'h0000_1234);
+    model_floor = 32'h1234;
+    write_ctrl(ctrl_word(ctrl_value[0], 0, 6, 1, 1, 2, 1));
+    reg_write(A_CMD, CMD_CAPTURE);
+    if (estimator) begin
+      obs_parity = int'((core_edge + 1) % 2);
+      set_estimator(1, 6, 1);
+      obs_mode = OBS_LOAD;
+    end
+    reg_write(A_IRQ_EN, 32'h0000_0FFF);
+  endtask
+
+  // Access in the first APB cycle after the core-in-reset flag has passed its four stages
+  task automatic first_access_after_core_reset(string what);
+    logic [31:0] data;
+    int response;
+    repeat (3) @(posedge apb_pclk);
+    apb_access(1'b0, A_CTRL, 32'h0, data, response);
+    if (response != OKAY || data !== CTRL_RESET)
+      fail($sformatf("%s: first access after the reset ended with response %0d, data %h", what, response, data));
+  endtask
+
+  task automatic transfer_under_reset(bit write, logic [15:0] address, logic [31:0] wdata, real delay_ns,
+                                      int which, output logic [31:0] rdata, output int response);
+    fork
+      apb_access(write, address, wdata, rdata, response);
+      begin
+        @(posedge apb_pclk);
+        #(APB_DRIVE_NS + delay_ns);
+        case (which)
+          0: core_reset_pulse(CORE_RESET_MIN_NS);
+          1: apb_reset_pulse(APB_RESET_MIN_NS);
+          default: both_reset_pulse(CORE_RESET_MIN_NS, APB_RESET_MIN_NS, real'(rand_range(0, 60)), rand32()[0]);
+        endcase
+      end
+    join
+  endtask
+
+  // Core reset at minimum length at each core_clk step of one transfer. Reads ending OKAY must carry
+  // the value from before the reset; a write ending with PSLVERR may have landed.
+  task automatic core_reset_sweep(bit write, bit grid, int steps, string what);
+    logic [31:0] data;
+    logic [31:0] wdata;
+    int response;
+    int point = 40;
+    int counts [3] = '{0, 0, 0};
+    logic [15:0] address = grid ? grid_address(point, 3) : A_EST_FLOOR;
+    for (int d = 0; d < steps; d++) begin
+      logic [31:0] old_value = grid ? tb_grid[point * 8 + 3] : 32'h00AB_CDEF;
+      if (!grid) reg_write(A_EST_FLOOR, old_value);
+      wdata = rand32();
+      transfer_under_reset(write, address, wdata, d * core_period, 0, data, response);
+      counts[response]++;
+      if (response == ABORTED) fail($sformatf("%s step %0d: transfer aborted", what, d));
+      if (!write && response == OKAY && data !== old_value)
+        fail($sformatf("%s step %0d: read ended OKAY with %h, expected %h", what, d, data, old_value));
+      wait_core_ready();
+      if (grid) begin
+        reg_read(address, data);
+        if (write && response == OKAY && data !== wdata)
+          fail($sformatf("%s step %0d: write ended OKAY but the word is %h, written %h", what, d, data, wdata));
+        if (data !== old_value && !(write && data === wdata))
+          fail($sformatf("%s step %0d: word %h is neither old %h nor written %h", what, d, data, old_value, wdata));
+        tb_grid[point * 8 + 3] = data;
+      end
+    end
+    note($sformatf("%s: %0d OKAY, %0d PSLVERR", what, counts[OKAY], counts[SLVERR]));
+    if (counts[SLVERR] == 0 || counts[OKAY] == 0) fail($sformatf("%s: the sweep did not cross the transfer", what));
+  endtask
+
+  // Grid words must be whole: old or blended
+  task automatic check_grid_whole(logic [31:0] old_grid [GRID_WORDS], logic [31:0] new_grid [GRID_WORDS],
+                                  bit every_word, string what);
+    logic [31:0] data;
+    int changed = 0;
+    for (int n = 0; n < GRID_WORDS; n++) begin
+      if (!every_word && old_grid[n] == new_grid[n]) continue;
+      reg_read(A_GRID + 16'(4 * n), data);
+      if (data !== old_grid[n] && data !== new_grid[n])
+        fail($sformatf("%s: grid word %0d is %h, old %h, new %h", what, n, data, old_grid[n], new_grid[n]));
+      if (data !== old_grid[n]) changed++;
+      tb_grid[n] = data;
+    end
+    note($sformatf("%s: %0d words written back", what, changed));
+  endtask
+
+  task automatic write_grid_all();
+    for (int n = 0; n < GRID_WORDS; n++) grid_write(n / 8, n % 8, rand32());
+  endtask
+
+  // reset_core: core reset alone in mid-traffic, in each cycle of a transfer, during a write-back and
+  // during a held write
+  task automatic run_reset_core();
+    logic [31:0] old_grid [GRID_WORDS];
+    logic [31:0] data;
+    int response;
+    coef_set_t solution;
+    logic [31:0] blend_position = position(-9000, 11000);
+
+    write_grid_all();
+    set_fpd(1);
+    interpolate_now();
+    strobe_soon();
+
+    // Mid-traffic, with the first sample and the first access right after the reset
+    for (int parity = 0; parity < 2; parity++) begin
+      tx_parity = parity;
+      tx_mode = TX_FULL;
+      busy_state(1'b1);
+      cycles(300 + rand_range(0, 40));
+      first_accept_seen = -1;
+      watch_from_edge = -1;
+      core_reset_pulse(CORE_RESET_MIN_NS);
+      watch_from_edge = core_release_edge;
+      first_access_after_core_reset("core reset in mid-traffic");
+      wait_core_ready();
+      cycles(20);
+      if (first_accept_seen < core_release_edge + 2 || first_accept_seen > core_release_edge + 5)
+        fail($sformatf("first sample after the core reset accepted %0d edges after the release edge",
+                       first_accept_seen - core_release_edge));
+      else
+        note($sformatf("first sample after the core reset accepted %0d edges after the release edge",
+                       first_accept_seen - core_release_edge));
+      obs_mode = OBS_OFF;
+      check_reset_values("core reset in mid-traffic");
+      for (int point = 39; point <= 41; point++) check_point(point, "grid after a core reset");
+
+      // Shadow and active sets are the identity set again
+      tx_stop();
+      set_fpd(1);
+      tx_mode = TX_FULL;
+      strobe_soon();
+      cycles(60);
+      tx_stop();
+    end
+    watch_from_edge = -1;
+
+    // Each core_clk cycle of a transfer
+    tx_mode = TX_FULL;
+    core_reset_sweep(1'b0, 1'b1, 34, "core reset during a grid read");
+    core_reset_sweep(1'b1, 1'b1, 34, "core reset during a grid write");
+    core_reset_sweep(1'b0, 1'b0, 34, "core reset during a register read");
+
+    // During a write-back: every word whole, old or new
+    for (int d = 0; d < 24; d++) begin
+      logic [31:0] new_grid [GRID_WORDS];
+      solution = random_full_set();
+      write_solution(solution);
+      reg_write(A_BLEND_GAIN, 32'h0000_9000);
+      reg_write(A_BLEND_POS, blend_position);
+      old_grid = tb_grid;
+      new_grid = tb_grid;
+      blend_ref(new_grid, solution, 16'h9000, blend_position);
+      transfer_under_reset(1'b1, A_CMD, CMD_BLEND, 5 * core_period + 2 * d * core_period, 0, data, response);
+      wait_core_ready();
+      check_grid_whole(old_grid, new_grid, d % 8 == 3, $sformatf("core reset during a write-back, step %0d", d));
+    end
+
+    // Held write behind a write-back, core reset while it waits; no late landing afterwards
+    for (int d = 0; d < 8; d++) begin
+      logic [31:0] new_grid [GRID_WORDS];
+      logic [31:0] wdata = rand32();
+      int index = corner_point(cell_of(blend_position), 0) * 8 + 1;
+      solution = random_full_set();
+      write_solution(solution);
+      reg_write(A_BLEND_GAIN, 32'h0000_9000);
+      reg_write(A_BLEND_POS, blend_position);
+      old_grid = tb_grid;
+      new_grid = tb_grid;
+      blend_ref(new_grid, solution, 16'h9000, blend_position);
+      reg_write(A_CMD, CMD_BLEND);
+      transfer_under_reset(1'b1, A_GRID + 16'(4 * index), wdata, (3 + 2 * d) * core_period, 0, data, response);
+      wait_core_ready();
+      reg_read(A_GRID + 16'(4 * index), data);
+      if (data !== old_grid[index] && data !== new_grid[index] && data !== wdata)
+        fail($sformatf("held write under reset: word %h is none of %h, %h, %h", data, old_grid[index],
+                       new_grid[index], wdata));
+      new_grid[index] = wdata;
+      old_grid[index] = data;
+      check_grid_whole(old_grid, new_grid, 1'b0, "held write under reset");
+      wdata = rand32();
+      grid_write(index / 8, index % 8, wdata);
+      cycles(200);
+      check_read(A_GRID + 16'(4 * index), wdata, '1, "word written after a held write under reset");
+    end
+    tx_stop();
+  endtask
+
+  // reset_apb: APB reset alone in mid-traffic and in each cycle of a held transfer
+  task automatic run_reset_apb();
+    logic [31:0] data;
+    int response;
+    coef_set_t solution;
+    logic [31:0] blend_position = position(2000, 2000);
+    logic [31:0] ctrl_expected;
+    est_event_t event_record;
+
+    fill_points(4, 5, 4, 5);
+    set_fpd(1);
+    interpolate_now();
+    strobe_soon();
+    tx_parity = 1;
+    tx_mode = TX_FULL;
+    busy_state(1'b1);
+    ctrl_expected = ctrl_value;
+
+    // Mid-traffic: core state and streams carry on
+    for (int n = 0; n < 6; n++) begin
+      transfer_under_reset(1'b0, A_IRQ_EN, 32'h0, real'(rand_range(0, 200)), 1, data, response);
+      repeat (1) @(posedge apb_pclk);
+      apb_access(1'b0, A_CTRL, 32'h0, data, response);
+      if (response != OKAY || data !== ctrl_expected)
+        fail($sformatf("first access after an APB reset: response %0d, data %h, expected %h", response, data,
+                       ctrl_expected));
+      check_read(A_IRQ_EN, 32'h0000_0FFF, '1, "IRQ_EN after an APB reset");
+      check_read(A_EST_FLOOR, 32'h0000_1234, '1, "EST_FLOOR after an APB reset");
+      check_status_bit(S_CAP_BUSY, 1'b1, "capture still armed after an APB reset");
+      cycles(rand_range(50, 150));
+    end
+    wait_estimate(event_record);
+    wait_edge(event_record.issue + 2);
+    check_estimate("estimator across APB resets");
+    obs_mode = OBS_OFF;
+    set_estimator(0, 6, 1);
+    reg_write(A_CMD, CMD_ABORT);
+    ctrl_expected = ctrl_value;
+
+    // Held grid read and write behind a write-back, APB reset at each core_clk step of the transfer.
+    // The first access after the release must be served on its own, never with the held word.
+    for (int d = 0; d < 40; d++) begin
+      logic [31:0] new_grid [GRID_WORDS];
+      bit write = d % 2;
+      int index = corner_point(cell_of(blend_position), 3) * 8 + 2;
+      logic [31:0] wdata = rand32();
+      solution = random_full_set();
+      write_solution(solution);
+      reg_write(A_BLEND_GAIN, 32'h0000_7000);
+      reg_write(A_BLEND_POS, blend_position);
+      new_grid = tb_grid;
+      blend_ref(new_grid, solution, 16'h7000, blend_position);
+      reg_write(A_CMD, CMD_BLEND);
+      transfer_under_reset(write, A_GRID + 16'(4 * index), wdata, d * core_period, 1, data, response);
+      if (response == OKAY && !write && data !== new_grid[index])
+        fail($sformatf("held read ended OKAY with %h, expected %h", data, new_grid[index]));
+      repeat (1) @(posedge apb_pclk);
+      apb_access(1'b0, A_CTRL, 32'h0, data, response);
+      if (response != OKAY || data !== ctrl_expected)
+        fail($sformatf("step %0d: first access after an APB reset: response %0d, data %h, expected %h", d,
+                       response, data, ctrl_expected));
+      wait_grid_idle();
+      reg_read(A_GRID + 16'(4 * index), data);
+      if (data !== new_grid[index] && !(write && data === wdata))
+        fail($sformatf("step %0d: word %h is neither written back %h nor written %h", d, data, new_grid[index], wdata));
+      new_grid[index] = data;
+      tb_grid = new_grid;
+      check_cells('{blend_position}, "grid after a held transfer under APB reset");
+    end
+    tx_stop();
+  endtask
+
+  // reset_both: both resets at minimum length from random states, in either order and together
+  task automatic run_reset_both();
+    logic [31:0] data;
+    int response;
+    fill_points(3, 5, 3, 5);
+    for (int n = 0; n < 14; n++) begin
+      logic [31:0] wdata = rand32();
+      int point = rand_range(30, 50);
+      int k = rand_range(0, 7);
+      logic [31:0] old_value = tb_grid[point * 8 + k];
+      bit grid_known_before = grid_known[point * 8 + k];
+      tx_mode = TX_RANDOM;
+      tx_gap_percent = 30;
+      if (n % 3 != 0) busy_state(n % 2);
+      if (n % 4 == 1) reg_write(A_CMD, CMD_INTERPOLATE);
+      cycles(rand_range(0, 200));
+
+      // Random samples leave the pipeline partly full; one sample every second cycle across the
+      // reset keeps the acceptance rule independent of the edge at which the core restarts
+      tx_mode = TX_FULL;
+      transfer_under_reset(1'b1, grid_address(point, k), wdata, real'(rand_range(0, 250)), 2, data, response);
+      wait_core_ready();
+      repeat (2) @(posedge apb_pclk);
+      obs_mode = OBS_OFF;
+      tx_stop();
+      clear_status();
+      check_reset_values($sformatf("both resets, round %0d", n));
+      reg_read(grid_address(point, k), data);
+      if (grid_known_before && data !== old_value && data !== wdata)
+        fail($sformatf("round %0d: grid word %h is neither old %h nor written %h", n, data, old_value, wdata));
+      tb_grid[point * 8 + k] = data;
+      grid_known[point * 8 + k] = 1'b1;
+      tx_stop();
+    end
+  endtask
+
+  // -----------------------------------------------------------------------------------------------
+  // Dispatcher
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": run_workload();
+      "apb": run_apb();
+      "streams": run_streams();
+      "swap": run_swap();
+      "est": run_est();
+      "interp": run_interp();
+      "race": run_race();
+      "blend": run_blend();
+      "capture": run_capture();
+      "reset_core": run_reset_core();
+      "reset_apb": run_reset_apb();
+      "reset_both": run_reset_both();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
