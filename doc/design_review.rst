@@ -1,0 +1,118 @@
+Design review
+=============
+
+The plan was reviewed before design work started, from the requirements and the plan alone. Each finding below came with a concrete failing case. The plan now carries every fix, and the last column names the testbench run (``+test=NAME``) or the flow run that shows the case is handled. A second round of cases was raised on the same plan later. Those are listed as S1 to S6.
+
+First round
+-----------
+
+====  =====================================================================  ========  ===================================================================  ==================================
+Id    Failing case                                                           Severity  Fix                                                                  Covered by
+====  =====================================================================  ========  ===================================================================  ==================================
+R1    An estimate that arrives during the interpolation that follows a      serious   A new estimate aborts a running interpolation and restarts it at     bench ``race``
+      write-back waits for it. The new set is then complete 22 cycles                  once.
+      after the estimate (26 at four orders), against 17.
+R2    An APB reset alone re-arms the bridge on its synchronizer's reset     serious   Each request carries a one-bit tag that the acknowledge echoes.      bench ``reset_apb``
+      value. The next status read takes the acknowledge of an older grid              The core drops a request whose level falls before it is served.
+      read and returns grid data without error.                                       The minimum APB reset length covers the core clearing its
+                                                                                      acknowledge.
+R3    A core reset during the return crossing clears the acknowledge and    serious   The bridge's core-in-reset flag takes priority over the              bench ``reset_core``
+      the held read data, and the bridge ends the read without error with              acknowledge, and the held crossing registers have no reset. A
+      reset data.                                                                      write that ends with PSLVERR may still have landed, and the
+                                                                                      interface says so.
+R4    The registers at an SRAM's pins clear 0.6 ns after the memory's       serious   Address and data registers at the pins have no reset, and memory    bench ``reset_core`` (every grid
+      edge, inside its hold window, so a write lands on a mix of                      enables clear synchronously. See also S2.                            word checked after a reset during
+      addresses and data.                                                                                                                                  a write-back)
+R5    A short core reset during a held write lets the core perform the      minor     The minimum core reset covers the bridge dropping its request and    bench ``reset_core`` (minimum
+      write after release, although the bridge has already ended it with              the core seeing the request low.                                     length during a write)
+      PSLVERR.
+R6    A reflection of 0.8 gives 34,953 codes, which wraps to the opposite   serious   The scaled quotient saturates to the grid square before the         bench ``est``
+      edge. A 16-bit filter stuck at one edge cannot reach the other.                 filter, the filter keeps 18 integer bits and S fraction bits, and
+                                                                                      the output is clamped again.
+R7    A floor of 0 lets the divider see P = 0, and the estimate goes to     serious   A window at or below the floor is rejected, and the floor resets    bench ``est``
+      the corner.                                                                      to a nonzero value. Since P = 0 is always rejected, the divider
+                                                                                      cannot see a zero divisor and carries no separate check.
+R8    A later capture moves a pending blend to another cell.                serious   See S1, which replaced this fix.                                     bench ``blend``, ``capture``
+R9    With truncation, synthesis removes the round, sticky and overflow     serious   The blend result register keeps every bit of the full result, and   the rounding revision's cell count
+      bits, and the rounding change then needs about 290 cells.                        synthesis is told to keep it.
+R10   The change's two registers overflow a clock leaf of seven sinks.      serious   Two capped-density regions, at the write-back stage and beside the  clock-tree report of the first
+                                                                                      status register, each get a free-running leaf of at most six         full layout pass
+                                                                                      sinks.
+R11   ``VDDARRAY!`` is an 18.9 um band of the 64x64 macro, so straps at a   serious   Metal5 straps are placed on each macro's ``VDDARRAY!`` band by      sign-off grid and macros checks
+      regular pitch can miss it.                                                       querying its pin shapes.
+R12   The cell estimate left out the multipliers (about 37 of them).        minor     The estimate was recounted, and the first synthesis sets            first synthesis record in runs/
+                                                                                      ``NUM_ORDERS`` and the outline.
+R13   The core width has little margin over the least width of about        minor     The least width is derived in the plan and checked when the         floorplan stage and its check
+      1,040 um.                                                                        floorplan is built, with the fallback written.                      script
+R14   The ``cap_rev`` pin strip was missing from the overflow report.       minor     Added to the channel list.                                           overflow report of each run
+R15   The shadow set is refreshed only by an estimate, so a grid rewrite    minor     An ``INTERPOLATE`` command, and all sets reset to the identity      bench ``interp``
+      has no effect until the next estimate.                                           set.
+R16   The estimate latency cannot be seen at the ports.                     minor     The estimate's issue edge is fixed, and the testbench holds a load  bench ``workload``
+                                                                                      with a strobe inside the interpolation and finds the completion
+                                                                                      edge from the first sample that uses the new set.
+====  =====================================================================  ========  ===================================================================  ==================================
+
+Second round
+------------
+
+====  =====================================================================  ========  ===================================================================  ==================================
+Id    Failing case                                                           Severity  Fix                                                                  Covered by
+====  =====================================================================  ========  ===================================================================  ==================================
+S1    One blend position register fails both ways. If it holds until the    serious   ``CAP_POS`` is read-only and updated at each correlation start.     bench ``blend``
+      blend, a rejected solution keeps the next capture's blend in the                 ``BLEND_POS`` is a separate register that firmware writes with the
+      wrong cell. If every correlation reloads it, a capture started                   solution, from the ``CAP_POS`` it read with those equations.
+      while firmware solves the previous one moves that blend.
+S2    ``core_rst_n`` falling just before an edge clears the write-back      serious   Both edges of the core reset are synchronized. The sequencer first  bench ``reset_core``; the sequencer
+      counters while the address registers sample them, and the write                  turns off every memory enable, then clears the other registers two  is also reached by the crossing
+      enable can still capture 1, so a blended value lands in another                  cycles later. The minimum reset length includes this delay.          check of sign-off
+      point's word.
+S3    The core-in-reset flag changes asynchronously inside the APB          serious   The flag passes two more ``apb_pclk`` synchronizer stages, and the  bench ``reset_core``, sign-off
+      domain, so ``PREADY`` can capture 1 while ``PSLVERR`` captures 0.                bridge uses only that output. The minimum core reset covers the      crossings check
+                                                                                      added delay.
+S4    A blend command during an interpolation takes over the banks, and a   serious   A blend waits until any running interpolation has completed and     bench ``race``
+      strobe during the write-back loads a set that is half new.                       any held load has been made.
+S5    A capture lag counted in samples misaligns the streams after a gap.   serious   The lag counts core cycles from the first stored drive sample to    bench ``capture``
+                                                                                      the earliest coupler pair that may be stored.
+S6    A held load can wait 21 cycles when a new estimate restarts the       serious   The interpolation fills a working set, copied whole into the        bench ``race``
+      interpolation that the load waits for.                                           shadow set on completion. An abort makes the held load at once with
+                                                                                      the last complete set, so a held load waits for one interpolation
+                                                                                      at most.
+====  =====================================================================  ========  ===================================================================  ==================================
+
+For S6 the suggested fix was to skip a command-started interpolation when an estimate is due. We chose the working set instead because it also keeps the shadow set complete at every edge, at the cost of K - 1 more 32-bit registers.
+
+Third round
+-----------
+
+The plan as changed by the first two rounds was reviewed again from the requirements, this plan and the interface alone.
+
+====  =====================================================================  ========  ===================================================================  ==================================
+Id    Failing case                                                           Severity  Fix                                                                  Covered by
+====  =====================================================================  ========  ===================================================================  ==================================
+T1    Capture rows were paired by count. With a lag of 20 cycles and one   serious   Rows are paired by time. Once a stream has started, a missing or     bench ``capture``
+      reverse valid missing at d0 + 30, rows 5 to 255 each get the pair                extra sample ends the capture with ``CAP_GAP`` and without
+      one sample late, and a wrong solution is blended without a flag.                 ``CAP_DONE``.
+T2    ``CAPTURE`` and ``CORRELATE`` in one write both start and share the   serious   A ``CMD`` write with more than one bit set ends with ``PSLVERR``    bench ``apb``
+      single-port capture memories. ``INTERPOLATE`` with ``BLEND`` starts              and does nothing.
+      a write-back beside an interpolation.
+T3    A pending blend reads ``SOL``, ``BLEND_POS`` and ``BLEND_GAIN``      serious   Writes to them end with ``PSLVERR`` while a write-back waits or      bench ``blend``
+      after firmware may have rewritten them, so a blend can mix two                   runs (``BLEND_BUSY``). A second ``BLEND`` is ignored, and a
+      solutions or land in the next cell.                                             pending write-back goes before a waiting firmware grid access.
+M1    "An interpolation runs" had no edge definition, and a strobe at the   minor     The interval is defined in the interface, from the edge after the   bench ``race``
+      estimate's issue edge could load either set.                                    start event up to the completion edge.
+M2    The reset entry and exit were not given in port edges.                minor     The interface tabulates them.                                        bench ``reset_core``
+M3    A core reset during a write-back leaves corners partly blended.       minor     Stated in the interface, with ``BLEND_DONE`` left at 0 and the      none: documented behaviour
+                                                                                      firmware's recovery.
+M4    A reset on the core-in-reset flag's stages breaks either an APB       minor     The four stages have no reset and flush during the APB reset's      bench ``reset_apb``,
+      reset alone (first access fails) or both resets together (a request              minimum length.                                                      ``reset_both``
+      served after release).
+M5    ``CAP_POS`` resets to 0, so the first added correlation after a core  minor     A valid bit, set at each correlation start, gates the check.        bench ``capture``
+      reset compares against the grid centre.
+M6    A firmware access to a capture memory while armed can meet the        minor     Such accesses end with ``PSLVERR``, as while running.              bench ``apb``
+      strobe that starts the capture.
+M7    The plan claimed held APB data was stable for two receiving cycles;   minor     Reason corrected. The constraint was already safe.                  not applicable
+      it is one.
+M8    The plan derived no outline, and at 14 um2 per cell the grid row      minor     The outline is derived from the first synthesis under Size and     floorplan stage and own outline
+      would not fit.                                                                   outline in the plan, and the least width is checked.                check
+====  =====================================================================  ========  ===================================================================  ==================================
+

@@ -1,0 +1,273 @@
+Tern-DPD plan
+=============
+
+Tern-DPD predistorts the transmit samples of one chain so that the PA stays linear while the antenna match drifts. A reflection estimator measures the load from the forward and reverse coupler streams. A grid unit turns that estimate into a set of predistortion coefficients by bilinear interpolation over a 9 by 9 grid, and the forward predistorter applies the set to every sample. A capture and correlation engine records the PA drive and the coupler streams and accumulates the normal equations. The radio firmware solves them, and the grid unit blends the solution back into the grid. The chip carries two copies of the block, one per transmit chain.
+
+The block is one flat level, ``tern_dpd``, on IHP SG13G2, clocked at 137 MHz (7.30 ns). What is seen at the ports and in the registers is in :doc:`interface`. This document gives the arithmetic, the pipelines, the memories, the clocks and the floorplan.
+
+Units
+-----
+
+==========  ==================  ==============================================================
+Instance    Module              Function
+==========  ==================  ==============================================================
+u_apb       tern_apb_bridge     APB slave in the ``apb_pclk`` domain, request and acknowledge
+                                crossing, interrupt output
+u_regs      tern_regfile        registers, address decode, firmware access to the memories
+u_est       tern_refl_est       reflection estimator
+u_grid      tern_grid           grid banks, interpolation, write-back blend, working and
+                                shadow sets
+u_fpd       tern_fpd            forward predistorter and the active set
+u_cap       tern_capture        capture memories, correlation, normal-equation memory
+==========  ==================  ==============================================================
+
+SRAMs, clock gates and synchronizers are used only through the wrappers ``tern_sram_256x32``, ``tern_sram_64x64``, ``tern_clock_gate``, ``tern_sync`` and ``tern_reset_sync``. Everything but the APB bridge runs on ``core_clk``.
+
+``NUM_ORDERS`` is the one parameter of the top. It sets the number of odd nonlinear orders (1 and 3 for 2, 1, 3 and 5 for 3), and each set has K = 2 * ``NUM_ORDERS`` complex coefficients over the two memory taps. The block is built with ``NUM_ORDERS`` = 2, for the size reasons given under Size and outline. Coefficient k = 2o + m belongs to order index o (polynomial order 2o + 1) and tap m (0 for the current sample, 1 for the previous one).
+
+Number formats
+--------------
+
+===============================  ====================================================
+Quantity                         Format
+===============================  ====================================================
+transmit and PA drive samples    16-bit signed I and Q, Q1.15
+coupler samples                  12-bit signed I and Q, Q1.11
+coefficients                     16-bit signed I and Q, Q2.14 (0x4000 is 1.0)
+reflection estimate              16-bit signed codes, 4096 per grid step
+blend gain                       16-bit unsigned, Q1.15
+normal-equation entries          32-bit signed I and Q, saturating
+===============================  ====================================================
+
+In the formulas below ``>>>`` is an arithmetic shift right, which rounds toward minus infinity, and sat_N clamps to the N-bit signed range. Products and sums are exact unless a width is given.
+
+Forward predistorter
+--------------------
+
+The predistorter evaluates the memory polynomial in Horner form over the squared magnitude, which needs half the multipliers of the direct form and a shorter chain. For the accepted sample x[n] and the previously accepted one x[n-1]:
+
+.. code-block:: text
+
+   e(v)   = (vi*vi + vq*vq) >> 15                       17-bit unsigned
+   for each tap m, with v = x[n-m]:
+     g    = a[NUM_ORDERS-1][m]                          18-bit signed
+     for o = NUM_ORDERS-2 down to 0:
+       g  = sat_18(a[o][m] + ((g * e(v)) >>> 15))       I and Q alike
+     p_m  = v * g                                       complex product
+   y      = p_0 + p_1
+   out    = sat_16((y + 2^13) >>> 14)                   round to nearest, saturate
+
+With the identity set (a[0][0] = 1.0, all others 0) the output equals the input exactly.
+
+The datapath is time-shared over two cycles. Tap 0 and tap 1 pass through one Horner chain in consecutive cycles, so the block takes one sample every second cycle (68.5 MSPS). Every multiply has a pipeline stage of its own. The latency is fixed at L = 2 * ``NUM_ORDERS`` + 7 cycles from the accepting edge to the edge at which the receiver samples the result, which includes the input register at the pins and the output register. The bypass path has the same latency, because the neighbor aligns the observation path against a fixed delay.
+
+Each coefficient is used at one pipeline stage only. The active set is held in registers per stage, and a load reaches each stage's registers when the first sample that must use it gets there. A load therefore never splits a sample between two sets.
+
+Reflection estimator
+--------------------
+
+Over a window of 2^W taken pairs (W from 6 to 12) the estimator sums, exactly:
+
+.. code-block:: text
+
+   C = sum rev * conj(fwd)        C_re = sum(rr*fr + ri*fi), C_im = sum(ri*fr - rr*fi)
+   P = sum |fwd|^2
+
+At the end of a window with P at or below the floor, no estimate is issued. Otherwise, for the real and imaginary parts alike:
+
+.. code-block:: text
+
+   q = C * 43691 / P, truncated toward zero, saturated to [-16384, +16384]
+   F = F + ((q * 128 - F) >>> S)                   filter state, 26 bits, 7 fraction bits
+   estimate = clamp(F >>> 7, -16384, +16384)
+
+43,691 codes are one unit of reflection, which makes 4096 codes per grid step of 0.09375. The quotient is saturated to the grid square before the filter, and the filter keeps 18 integer bits, so a load far outside the grid neither wraps nor sticks at the edge. The division is a restoring divider with a saturation check followed by 15 quotient bits. The estimate is issued exactly 24 cycles after the edge at which the window's last pair is sampled. The next window accumulates meanwhile, and the shortest window (64 pairs, at least 128 cycles) is longer than the divide.
+
+Grid unit
+---------
+
+The grid spans the reflection coefficient from -0.375 to +0.375 (VSWR 2.2:1) on both axes in 9 by 9 points, 0.09375 apart. Point (r, c) lies at (-0.375 + 0.09375c) + j(-0.375 + 0.09375r), so the column follows the real part and the row the imaginary part. Bank b = 2(r mod 2) + (c mod 2) holds the points of that parity, so the four corners of any cell lie in four different banks. Inside a bank the word address is {(r >> 1) * 5 + (c >> 1), k}, 25 points of up to 8 coefficients.
+
+Cell and weights come from the estimate code:
+
+.. code-block:: text
+
+   u   = clamp(code, -16384, 16384) + 16384          0 to 32768, real part for columns
+   c0  = min(u >> 12, 7)
+   fx  = u - 4096 * c0                               0 to 4096
+   w00 = (4096 - fx) * (4096 - fy)   corner (r0, c0)
+   w01 = fx * (4096 - fy)            corner (r0, c0 + 1)
+   w10 = (4096 - fx) * fy            corner (r0 + 1, c0)
+   w11 = fx * fy                     corner (r0 + 1, c0 + 1)
+
+The weights sum to 2^24. An estimate on the upper edge uses cell 7 with a fraction of 4096. Each interpolated coefficient is
+
+.. code-block:: text
+
+   v_k = (w00*a00 + w01*a01 + w10*a10 + w11*a11 + 2^23) >>> 24
+
+which needs no saturation, since it is a convex combination. A grid that is constant around the cell interpolates to exactly that value.
+
+The hardware evaluates the same sum in two steps, first along the row and then across the rows:
+
+.. code-block:: text
+
+   L0  = a00 * 4096 + fx * (a01 - a00)
+   L1  = a10 * 4096 + fx * (a11 - a10)
+   v_k = (L0 * 4096 + fy * (L1 - L0) + 2^23) >>> 24
+
+Since (4096 - fy) * L0 + fy * L1 equals the four-weight sum exactly, the result is bit for bit the same, with three multipliers of 13 bits by 17 to 29 bits per part in place of four of 25 by 16. This saved about 7,000 cells in the grid unit. The four weights are still formed once per blend, where each corner needs its own.
+
+One coefficient is read from all four banks per cycle, and the read data is registered at the macro pins. Three stages follow: corner selection and differences, the row step with fx, and the column step with fy and the rounding. The result is written into the working set, and the complete working set is copied into the shadow set in one cycle. Counting from the edge i at which the estimate is issued:
+
+=========  ==============================================================
+Edge       Step
+=========  ==============================================================
+i          estimate issued and registered
+i+1        cell, fx and fy registered
+i+2+k      bank address of coefficient k
+i+4+k      read data of coefficient k registered at the pins
+i+5+k      corners selected, differences formed
+i+6+k      row value and row-to-row step
+i+7+k      rounded coefficient k into the working set
+i+K+6      last coefficient and the working set copied into the shadow set
+=========  ==============================================================
+
+==========================  =====  =====  =====
+``NUM_ORDERS``              2      3      4
+==========================  =====  =====  =====
+interpolation, i to c       10     12     14
+specification's limit       17     17     17
+predistorter latency L      11     13     15
+specification's limit       15     15     15
+==========================  =====  =====  =====
+
+The write-back blends the solution s_k into the four corners of ``BLEND_POS`` with gain g:
+
+.. code-block:: text
+
+   gw_i = (g * w_i) >> 24                               16-bit unsigned
+   full = old * 2^15 + (s_k - old) * gw_i               35 bits
+   new  = full[30:15]                                   truncated, upper bits dropped
+
+For each coefficient the four corners are read together, then blended one per cycle through a single blend path and written back. One coefficient takes 10 cycles, so a write-back lasts 10K cycles, followed by the interpolation at the current estimate. The blend result register keeps all 35 bits. Synthesis is told to keep them, so the later rounding change only adds logic between that register and the write-data registers. The blend path, its result register and the write-data registers form one module, ``tern_grid_blend``.
+
+Capture and correlation
+-----------------------
+
+The basis is built from the forward-coupler capture with the orders and taps of the predistorter, with f[-1] = 0:
+
+.. code-block:: text
+
+   ef(v)      = (vi*vi + vq*vq) >> 11                           13-bit unsigned
+   phi_{0,m}  = f[n-m]                                          16-bit signed, Q4.11
+   phi_{o,m}  = sat_16((phi_{o-1,m} * ef(f[n-m])) >>> 11)
+   R_ij       = sum_n conj(phi_i) * phi_j       for i <= j
+   p_i        = sum_n conj(phi_i) * x[n]        x is the PA drive capture
+
+Every product is shifted right by ``CORR_SHIFT`` and added with saturation to 32 bits, per step. R is stored in row order of its upper triangle from word 0, and p from word 48. Each memory word holds {I, Q} of one entry.
+
+Memories
+--------
+
+=============================================  ================================  ==============================
+Instance                                       Macro                             Use
+=============================================  ================================  ==============================
+``u_grid.u_bank0`` to ``u_bank3``              RM_IHPSG13_1P_256x32_c2_bm_bist   grid banks
+``u_cap.u_mem_drive``, ``u_mem_fwd``,          RM_IHPSG13_1P_256x32_c2_bm_bist   captures
+``u_mem_rev``
+``u_cap.u_mem_neq``                            RM_IHPSG13_1P_64x64_c2_bm_bist    normal equations
+=============================================  ================================  ==============================
+
+The 256x32 macro is 416.64 by 118.78 um and the 64x64 macro 784.48 by 64.36 um. All signal pins are on Metal2 along one long edge, and the macros block Metal1 to Metal4. The BIST inputs are tied inactive and ``A_DLY`` is tied to 1.
+
+At the slow corner the macro's clock to data-out delay is 5.13 to 5.37 ns, depending on slew and load. With 0.22 ns of uncertainty and 5% derate that leaves about 1.3 ns of the 7.30 ns cycle for wire and the capturing register's setup, so read data goes straight into a register at the pins. The inputs need up to 0.94 ns of hold at the slow corner and have negative setup, so the address and data registers also sit at the pins, and the memories are clocked a little ahead of their registers, which helps the read path and input hold together.
+
+The address and data registers at the pins, and the registers that hold data across the APB crossing, have no asynchronous reset. The memory enables clear synchronously, and the core reset sequencer turns them off two cycles before it clears the other registers. An asynchronous clear inside the memory's hold window would otherwise corrupt a write.
+
+Size and outline
+----------------
+
+The first synthesis of the whole block, at the slow corner with registers kept, gave these counts (run record ``r01`` in runs/):
+
+==============  ==========  ==========  ===================
+``NUM_ORDERS``  Cells       Registers   Cell area (um2)
+==============  ==========  ==========  ===================
+2               52,111      4,746       683,856
+3               57,535      5,304       758,492
+4               62,885      5,862       831,801
+==============  ==========  ==========  ===================
+
+Every setting lies far above the planned 33,000 cells, because the kit has no adder cells and each multiplier maps to about 1,000 cells. We set ``NUM_ORDERS`` to 2, which is nearest the plan. The grid unit does not scale with ``NUM_ORDERS``, so its interpolation was rewritten in the two-step form above, and the block now synthesizes to 44,535 cells (43,685 without buffers) and 602,805 um2 of standard cells.
+
+The outline follows from that synthesis. Swapping every flop for its scan twin adds 65,536 um2, so the core holds 668,341 um2 of cells and 396,909 um2 of macros. At 52% the core must be 2.05 mm2, and a 3:2 die with a 10 um margin gives:
+
+=========================  ====================
+Item                       Value
+=========================  ====================
+die                        1185.60 x 1778.70 um
+core                       1165.44 x 1753.92 um
+utilization at floorplan   52.1%
+least core width           1113.3 um
+west column                202.2 um
+=========================  ====================
+
+The least width is the west column of 150 um, one macro halo, two banks of 416.64 um and the 120 um passage between them.
+
+Clocks, resets and modes
+------------------------
+
+===========  ===========  ======================================  ==========
+Clock        Port         Functional                              Scan shift
+===========  ===========  ======================================  ==========
+core_clk     core_clk     7.30 ns                                 40 ns
+apb_pclk     apb_pclk     20 ns, asynchronous to core_clk         40 ns
+===========  ===========  ======================================  ==========
+
+The two modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``scan_en`` are 1 and both clocks run at 25 MHz. There are eight scan chains, seven on ``core_clk`` and one on ``apb_pclk``, each in one clock domain, and none ends on a synchronizer's first stage. Every register group with a common enable has a clock gate with a test enable (sg13g2_slgcp_1) driven by ``scan_en``.
+
+``apb_presetn`` is asserted asynchronously and released through a two-stage synchronizer. Both edges of ``core_rst_n`` are synchronized, and a small sequencer turns off the memory enables first and asserts the internal core reset two cycles later. In test mode both paths are bypassed so that the resets are controllable from the pins.
+
+The APB crossing is a four-phase handshake with a one-bit tag. The bridge holds address, data and direction in registers without reset while the request crosses, and the core holds read data and the error bit while the acknowledge crosses back. Both levels pass two-stage synchronizers. The held data is bounded by ``set_max_delay`` of 7.3 ns with the hold check removed. It is launched with the request level, so it has settled by the time the level leaves the second synchronizer stage, and it stays stable for at least one cycle of the receiving clock before it is used. The core-in-reset flag passes four ``apb_pclk`` stages.
+
+Timing
+------
+
+The slow corner (1.08 V, 125 C) sets the period. Each register path has 7.30 ns less 0.22 ns of uncertainty and 5% derate. Hold is met at the fast corner (1.32 V, -40 C) as well, with 50 ps of uncertainty. The hardest paths are the memory reads, the multipliers of the predistorter and the interpolator, and the sum of four in the interpolator. Every port has its register at the pin, and port budgets count from the mean clock arrival at the registers.
+
+===============================  ===========  ============
+Interface                        Input delay  Output delay
+===============================  ===========  ============
+transmit samples, frame strobe   2.6 ns
+observation samples              3.3 ns
+PA drive samples                              2.9 ns
+APB and irq (``apb_pclk``)       10 ns        10 ns
+every port in ``shift``          10 ns        10 ns
+===============================  ===========  ============
+
+Floorplan
+---------
+
+No signal can cross a macro north to south, because Metal5 is the only signal layer above the macros and it runs east to west. The floorplan is built around that. From north to south:
+
+1. North band. The APB bridge and the register file sit under the north pins. ``cap_rev`` (R0, pins down) is placed in the north-east corner above a strip for its registers.
+2. Grid cluster, against the east edge. Banks 2 and 3 (R0, pins down) above, banks 0 and 1 (MX, pins up) below, all facing one grid channel that holds the read registers, the interpolator, the blend path and the write-data registers. The channel is at least 150 um tall.
+3. Middle band, the full width of the core. The predistorter sits against the west edge between the transmit and PA drive pins, and the estimator beside the coupler pins. The shadow and active sets sit between the predistorter and the grid channel.
+4. Capture cluster, against the east edge. ``cap_drive`` and ``cap_fwd`` (R0, pins down) above, ``neq`` (MX, pins up) along the south edge, facing the correlation channel.
+5. A west column of logic, 150 um or more wide, runs the full height and carries the APB, reset and clock routes north to south. The two macros of a row stand 120 um apart, which gives a second north-south passage.
+
+Every macro keeps a halo of 10 um for its pin access and hold buffers, except on the side that stands flush with the core edge. The plan first had 40 um passages and a halo on every side. The trial placement then overflowed by 126 tracks in the passage between banks 0 and 1, and a narrow gap between each east macro and the core edge was used as a north-south path and overflowed too. Widening the passages, moving the east macros flush to the core edge and derating Metal2 to 0.35 at global routing brought the overflow from 207 to 3 (run records ``r03`` to ``r06``). Partial blockages keep the placer out of the channel mouths. Two regions of capped density are kept for the later change, one at the write-back stage in the grid channel and one beside the status register.
+
+The west edge carries, from north to south: ``rev_obs_valid``, ``rev_obs_data[23:0]``, ``fwd_obs_valid``, ``fwd_obs_data[23:0]``, ``frame_strobe``, ``tx_in_valid``, ``tx_in_data[31:0]``, ``pa_out_valid``, ``pa_out_data[31:0]``, each bus from its highest bit down. This is the converter-interface neighbor's order. APB, ``irq``, clocks and resets are on the north edge, and the scan ports on the south edge.
+
+Power grid
+----------
+
+Metal1 rails follow the rows, and TopMetal1 straps run north to south every 75.6 um. The TopMetal1 straps are the block's supply pins for the chip's TopMetal2 grid, and TopMetal2 is left empty. Outside the macros the rails connect straight up to TopMetal1, because Metal1 and Metal5 both run east to west and cannot be crossed by a via stack. Over each macro, Metal5 straps cross its Metal4 supply pins. They are kept to the fewest that meet the drop limit, because Metal5 is also the only signal layer there. ``VDDARRAY!`` covers only a band of each macro (18.9 um of the 64x64's height), so its straps are placed on that band by querying the pin shapes, mirrored for MX.
+
+The specification allows 3% static drop per rail for the block. In the chip the block's drop adds to the drop of the chip grid above it, so the chip's integrator must budget the two levels together.
+
+Later functional change
+-----------------------
+
+After netlist freeze the write-back changes from truncation to round-to-nearest-even with saturation at full scale, and a sticky saturation flag appears in ``STATUS.WB_SAT``. It adds about 120 gates and two registers between the blend result register and the write-data registers. Macros, pins and the clock tree stay frozen, and the change is applied as a script on the routed database, with at most 250 cells added or moved.

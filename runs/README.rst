@@ -1,0 +1,15 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at the slow corner (setup) and the fast corner (hold, ideal clocks before the clock tree), in ns. Overflow counts global-routing tracks over capacity. The records beside this table give the cause and the fix.
+
+======  =================================  ========  ========  ======  =======  ========  =====  ==========  ======================================
+Run     Stage reached                      WNS       TNS       Hold    Cells    Overflow  DRC    Die (mm2)   Decision
+======  =================================  ========  ========  ======  =======  ========  =====  ==========  ======================================
+r01     synthesis, NUM_ORDERS 2, 3, 4      n/a       n/a       n/a     57,535   n/a       n/a    n/a         ``NUM_ORDERS`` = 2
+r02     global route, NUM_ORDERS 3         -0.301    -0.64     -0.666  57,535   185       n/a    2.285       widen the passages
+r03     global route, NUM_ORDERS 2         +0.444    0         -0.722  44,535   207       n/a    2.109       east macros flush, passages 120 um
+r04     global route                       +0.335    0         -0.718  44,535   119       n/a    2.109       try blocking the east die margin
+r05     global route                       +0.202    0         -0.721  44,535   171       n/a    2.109       reverted
+r06     global route                       +0.319    0         -0.719  44,535   3         n/a    2.109       basis for the clock tree and routing
+======  =================================  ========  ========  ======  =======  ========  =====  ==========  ======================================
