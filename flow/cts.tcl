@@ -18,6 +18,22 @@ proc microns {value} {
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_bottom-$signal_top
 
+# Netlist names
+# Verilog keeps cells and wires in one name space, and the scan enable tree names each buffer
+# and its net alike, so a net that shares an instance's name is renamed.
+set instance_names [dict create]
+foreach inst [$block getInsts] {
+  dict set instance_names [$inst getName] 1
+}
+set renamed 0
+foreach net [$block getNets] {
+  if {[dict exists $instance_names [$net getName]]} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "CTS: $renamed nets renamed apart from instances"
+
 proc stage_timing {title} {
   set lines [list $title]
   foreach corner $::corners {
@@ -31,6 +47,64 @@ proc stage_timing {title} {
   puts [join $lines "\n"]
 }
 file delete $reports/3_cts_timing_summary.txt
+
+# Port buffers
+# Every port but the clocks gets a buffer of its own, so that the outside load and drive meet
+# one known cell, and the port keeps its own net. Ports that already stand on a lone buffer keep
+# it. Timing repair takes out or bypasses buffers on short paths, so each port buffer and the
+# port's net are kept as they are.
+proc lone_buffer {net direction} {
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    return 0
+  }
+  set iterm [lindex $iterms 0]
+  if {![regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} {
+    return 0
+  }
+  return [expr {$direction eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+}
+
+set port_master [$db findMaster $port_buffer]
+set core [$block getCoreArea]
+set port_count 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set direction [$bterm getIoType]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [lsearch -exact {core_clk apb_pclk} [$bterm getName]] >= 0} {
+    continue
+  }
+  if {[lone_buffer $net $direction]} {
+    $net setDoNotTouch 1
+    [[lindex [$net getITerms] 0] getInst] setDoNotTouch 1
+    continue
+  }
+  set name "port_[regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]"
+  set buffer [odb::dbInst_create $block $port_master ${name}_buffer]
+  set inner [odb::dbNet_create $block ${name}_inner]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if {$direction eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $net
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$port_master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$port_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $net setDoNotTouch 1
+  $buffer setDoNotTouch 1
+  incr port_count
+}
+puts "CTS: $port_count port buffers added"
+global_connect
+detailed_placement
 
 # Clock trees
 # The skew bound keeps the builder from trading the tree's balance for slack, which the
@@ -315,7 +389,7 @@ estimate_parasitics -placement
 stage_timing "after the tree, before repair"
 
 # Timing repair
-repair_design
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $setup_margin_cts
 stage_timing "after setup repair"
 repair_timing -hold -hold_margin $hold_margin

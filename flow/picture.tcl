@@ -9,4 +9,14 @@ if {[info exists env(PICTURE_STAGE)]} {
 read_physical
 read_def $build/$stage.def
 
-save_image -resolution 1.0 $reports/$stage.png
+# Microns per pixel; 3.0 gives a picture about 400 pixels wide for the README
+set resolution 1.0
+if {[info exists env(PICTURE_RESOLUTION)]} {
+  set resolution $env(PICTURE_RESOLUTION)
+}
+set picture $reports/$stage.png
+if {[info exists env(PICTURE_FILE)]} {
+  set picture $env(PICTURE_FILE)
+}
+
+save_image -resolution $resolution $picture

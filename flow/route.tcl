@@ -91,6 +91,7 @@ stage_timing "global route"
 if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
   set start [clock seconds]
   global_route -start_incremental
+  repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
   repair_timing -setup -setup_margin 0.0
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
@@ -118,17 +119,14 @@ tee -file $reports/4_route_antenna_global.txt {check_antennas}
 # Detailed route
 proc route_detail {round} {
   set start [clock seconds]
-  set drc $::reports/4_route_drc_$round.rpt
-  file delete $drc
-  detailed_route -output_drc $drc -bottom_routing_layer $::signal_bottom \
-    -top_routing_layer $::signal_top -verbose 1
+  tee -variable log [list detailed_route -output_drc $::reports/4_route_drc_$round.rpt \
+    -bottom_routing_layer $::signal_bottom -top_routing_layer $::signal_top -verbose 1]
   puts "Route: detailed route, round $round, in [elapsed $start]"
-  set violations 0
-  if {[file exists $drc]} {
-    set handle [open $drc]
-    set violations [regexp -all -line {^violation type:} [read $handle]]
-    close $handle
+  set counts [regexp -all -inline {Number of violations = (\d+)} $log]
+  if {[llength $counts] == 0} {
+    error "detailed route, round $round, printed no violation count"
   }
+  set violations [lindex $counts end]
   puts "Route: $violations router violations left after round $round"
   return $violations
 }
@@ -146,15 +144,12 @@ extract_timing "detailed route, extracted"
 
 # Repair on extracted wires
 # Nets that go round the macros extract about 1.4 times larger than their global-route
-# estimate, so the paths across the macro field are repaired once more on extracted values
-# and the changed nets are routed again.
+# estimate, so the paths across the macro field are repaired again on extracted values, with
+# the margins that sign-off's wire corner asks for, and the changed nets are routed again.
 for {set round 2} {$round <= 3} {incr round} {
-  if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
-    break
-  }
   set start [clock seconds]
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
   repair_timing -setup -setup_margin $setup_margin_route
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
@@ -163,12 +158,17 @@ for {set round 2} {$round <= 3} {incr round} {
   set violations [route_detail $round]
   extract_timing "detailed route, round $round, extracted"
 }
-tee -file $reports/4_route_antenna.txt {check_antennas}
 
 # Results
 # The database is written from a fresh route check, because extraction drops the router's
 # patches.
 set violations [route_detail final]
+tee -file $reports/4_route_antenna.txt {check_antennas}
+set handle [open $reports/4_route_antenna.txt]
+if {![regexp {Found (\d+) net violations} [read $handle] -> antennas]} {
+  error "check_antennas printed no count"
+}
+close $handle
 write_db $build/4_route.odb
 write_def $build/4_route.def
 extract_timing "final, extracted"
@@ -181,4 +181,7 @@ tee -file $reports/4_route_electrical.txt {report_check_types -max_slew -max_cap
 
 if {$violations > 0} {
   error "detailed routing left $violations violations (listed in $reports/4_route_drc_final.rpt)"
+}
+if {$antennas > 0} {
+  error "$antennas nets break the antenna rules (listed in $reports/4_route_antenna.txt)"
 }

@@ -133,7 +133,10 @@ set clock_cluster_size 8
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_max_skew 0.15
-set clock_max_slew 0.20
+# Sign-off holds clock pins to 150 ps at the typical corner, where a tree built for 200 ps at
+# the slow corner reached 157 ps.
+set clock_max_slew 0.16
+set port_buffer sg13g2_buf_4
 set sram_clock_lead 0.10
 set spare_leaf_sinks 6
 set spare_leaf_clock core_clk
@@ -142,12 +145,18 @@ set hold_margin 0.05
 set sram_hold_uncertainty 0.10
 
 # Global and detailed routing
-# The passages between macro pairs need nearly every Metal2 and Metal4 track. With 0.1 left
-# off Metal2 and Metal3, seven gcell edges in the bank0-bank1 passage were still one track
-# over, so no layer is derated for the route itself.
+# The passages between macro pairs need nearly every Metal2 and Metal4 track. On the
+# NUM_ORDERS = 3 netlist, with 0.1 left off Metal2 and Metal3, seven gcell edges in the
+# bank0-bank1 passage were still one track over, so no layer is derated for the route itself.
 set route_adjustment {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
+# Detailed routing starts only from a global route with setup at least this close to met
 set route_setup_floor -0.30
-set setup_margin_route 0.05
+# Sign-off times the slow corner on its own extraction at maximum RC. Long nets of weak drivers
+# came out about 19% heavier there than in the flow's extraction, and a path that met by 0.34 ns
+# here missed by 0.18 ns there, so the repair on extracted wires keeps 0.6 ns in hand, and room
+# on slew and load as well.
+set setup_margin_route 0.60
+set electrical_margin 20
 set antenna_diode sg13g2_antennanp
 set rcx_rules platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 

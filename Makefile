@@ -1,0 +1,210 @@
+# Tern-DPD build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+TOP := tern_dpd
+BUILD := build/$(TOP)
+SYNTH_DIR := $(BUILD)/synth
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+DESIGN_JSON := design.json
+
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+NUM_ORDERS ?= $(shell sed -n 's/^.*parameter *int *NUM_ORDERS *= *\([0-9][0-9]*\).*$$/\1/p' rtl/$(TOP).sv 2>/dev/null | head -n 1)
+
+SDC_FUNC := constraints/tern_dpd_func.sdc
+SDC_SHIFT := constraints/tern_dpd_shift.sdc
+SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT)
+
+# Each stage's own script is left out of the files that every stage depends on.
+FLOW_STAGES := flow/floorplan.tcl flow/place.tcl flow/cts.tcl flow/route.tcl flow/finish.tcl flow/stream_gds.py
+FLOW_COMMON := $(filter-out $(FLOW_STAGES),$(sort $(wildcard flow/*)))
+
+include tools/tools.mk
+include scripts/checks.mk
+
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+FLOORPLAN := $(BUILD)/1_floorplan.odb
+PLACED := $(BUILD)/2_place.odb $(BUILD)/2_place.def $(BUILD)/2_place.v
+EQ_PASS := $(BUILD)/eq/passed.txt
+CTS_DB := $(BUILD)/3_cts.odb
+ROUTED := $(BUILD)/4_route.odb $(BUILD)/4_route.def $(BUILD)/4_route.spef
+FINAL := $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v
+FINAL_GDS := $(BUILD)/6_final.gds
+FINAL_PICTURE := $(BUILD)/reports/6_final.png
+
+LAYOUT_ENV = FLOW_BUILD=$(BUILD) NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) THREADS=$(THREADS)
+
+.PHONY: all synth floorplan place eq early check-floorplan check-floorplan-bad bench sim vectors ci clean FORCE
+.PHONY: cts route finish gds layout signoff-run signoff
+
+all: place
+
+# Input hashes
+# A stage is redone when the hash of its inputs' contents changes. The hash file is
+# rewritten only then, and each stage depends on its hash file alone, so the stage's
+# outputs are older than it exactly when the inputs moved, whatever the files' dates say.
+define write_hash
+	@mkdir -p $(dir $(1))
+	@hash=$$( { sha256sum $(2); echo '$(3)'; } | sha256sum | cut -c1-64 ); \
+	if [ ! -f $(1) ] || [ "$$(cat $(1))" != "$$hash" ]; then echo "$$hash" > $(1); fi
+endef
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	@test -n "$(NUM_ORDERS)" || { echo "NUM_ORDERS not found in rtl/$(TOP).sv" >&2; exit 1; }
+	$(call write_hash,$@,$(RTL_FILES) $(SYNTH_SCRIPT) tools/tools.mk $(SDC_FUNC),$(NUM_ORDERS) $(SYNTH_VERSION))
+
+$(BUILD)/floorplan.sha256: $(NETLIST) FORCE
+	$(call write_hash,$@,$(NETLIST) $(SYNTH_DIR)/stdcell_area_um2.txt flow/floorplan.tcl $(FLOW_COMMON) $(SDC_FILES) tools/tools.mk,$(LAYOUT_VERSION))
+
+$(BUILD)/place.sha256: $(FLOORPLAN) FORCE
+	$(call write_hash,$@,$(FLOORPLAN) flow/place.tcl $(FLOW_COMMON) $(SDC_FILES) tools/tools.mk,$(LAYOUT_VERSION))
+
+$(BUILD)/cts.sha256: $(PLACED) FORCE
+	$(call write_hash,$@,$(BUILD)/2_place.odb flow/cts.tcl $(FLOW_COMMON) $(SDC_FILES) tools/tools.mk,$(LAYOUT_VERSION))
+
+$(BUILD)/route.sha256: $(CTS_DB) FORCE
+	$(call write_hash,$@,$(CTS_DB) flow/route.tcl $(FLOW_COMMON) $(SDC_FILES) tools/tools.mk,$(LAYOUT_VERSION))
+
+$(BUILD)/finish.sha256: $(ROUTED) FORCE
+	$(call write_hash,$@,$(BUILD)/4_route.odb flow/finish.tcl $(FLOW_COMMON) tools/tools.mk,$(LAYOUT_VERSION))
+
+$(BUILD)/gds.sha256: $(FINAL) FORCE
+	$(call write_hash,$@,$(BUILD)/6_final.def flow/stream_gds.py $(GDS_LEFS) $(GDS_CELLS) $(GDS_TECH) $(GDS_MAP) tools/tools.mk,$(GDS_VERSION))
+
+$(BUILD)/picture.sha256: $(FINAL) FORCE
+	$(call write_hash,$@,$(BUILD)/6_final.def flow/picture.tcl flow/settings.tcl tools/tools.mk,)
+
+$(BUILD)/eq.sha256: $(PLACED) FORCE
+	$(call write_hash,$@,$(BUILD)/2_place.v $(NETLIST) $(RTL_FILES) $(EQ_JOB_SCRIPT) tools/tools.mk,$(NUM_ORDERS) $(EQ_VERSION) $(SYNTH_VERSION))
+
+# Synthesis
+synth: $(NETLIST)
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_DIR)/stages
+	printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/files.f
+	$(call SYNTH_RUN,$(SYNTH_DIR)) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	cat $(SYNTH_DIR)/summary.txt
+
+# Floorplan and placement
+floorplan: $(FLOORPLAN)
+
+$(FLOORPLAN): $(BUILD)/floorplan.sha256
+	rm -f $@
+	env $(LAYOUT_ENV) $(LAYOUT) flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || { tail -n 40 $(BUILD)/floorplan.log; exit 1; }
+	test -s $@
+
+place: $(PLACED)
+
+$(PLACED) &: $(BUILD)/place.sha256
+	rm -f $(PLACED)
+	env $(LAYOUT_ENV) $(LAYOUT) flow/place.tcl > $(BUILD)/place.log 2>&1 || { tail -n 40 $(BUILD)/place.log; exit 1; }
+	for file in $(PLACED); do test -s $$file; done
+
+# Clock trees, routing and the final views
+cts: $(CTS_DB)
+
+$(CTS_DB): $(BUILD)/cts.sha256
+	rm -f $@
+	env $(LAYOUT_ENV) $(LAYOUT) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || { tail -n 40 $(BUILD)/cts.log; exit 1; }
+	test -s $@
+
+route: $(ROUTED)
+
+$(ROUTED) &: $(BUILD)/route.sha256
+	rm -f $(ROUTED)
+	env $(LAYOUT_ENV) $(LAYOUT) flow/route.tcl > $(BUILD)/route.log 2>&1 || { tail -n 40 $(BUILD)/route.log; exit 1; }
+	for file in $(ROUTED); do test -s $$file; done
+
+finish: $(FINAL)
+
+$(FINAL) &: $(BUILD)/finish.sha256
+	rm -f $(FINAL)
+	env $(LAYOUT_ENV) $(LAYOUT) flow/finish.tcl > $(BUILD)/finish.log 2>&1 || { tail -n 40 $(BUILD)/finish.log; exit 1; }
+	for file in $(FINAL); do test -s $$file; done
+
+# The kit's cell and SRAM layouts are merged into the streamed DEF.
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS): $(BUILD)/gds.sha256
+	rm -f $@
+	$(GDS_PYTHON) flow/stream_gds.py --def $(BUILD)/6_final.def --top $(TOP) --tech $(GDS_TECH) --map $(GDS_MAP) \
+	  --lef $(GDS_LEFS) --cells $(GDS_CELLS) --out $@ > $(BUILD)/gds.log 2>&1 || { tail -n 20 $(BUILD)/gds.log; exit 1; }
+	test -s $@
+
+$(FINAL_PICTURE): $(BUILD)/picture.sha256
+	env FLOW_BUILD=$(BUILD) PICTURE_STAGE=6_final $(PICTURE) flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -n 20 $(BUILD)/picture.log; exit 1; }
+	test -s $@
+
+layout: $(FINAL_GDS) $(FINAL_PICTURE)
+
+# Equivalence of the placed netlist with the RTL
+# The checker refuses paths through links and inputs in its working folder, so it runs in
+# the resolved build folder with its inputs one level below.
+eq: $(EQ_PASS)
+
+$(EQ_PASS): $(BUILD)/eq.sha256
+	rm -rf $(BUILD)/eq
+	mkdir -p $(BUILD)/eq/in
+	$(call EQ_REFERENCE,$(BUILD)/eq/in) $(RTL_FILES) > $(BUILD)/eq/reference.log 2>&1 || { cat $(BUILD)/eq/reference.log; exit 1; }
+	cp -r $(SYNTH_DIR)/stages $(BUILD)/eq/in/stages
+	$(EQ_JOB) $(BUILD)/2_place.v $(BUILD)/eq $(TOP) "core_clk apb_pclk" $(EQ_BUDGET_S) $(THREADS)
+	cd "$$(realpath $(BUILD)/eq)" && { $(EQ_RUN) || { tail -n 20 run.log; exit 1; }; }
+	test -s $@
+
+# Checks, run every time
+early: $(PLACED)
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/2_place.def
+
+signoff-run: $(FINAL) $(FINAL_GDS)
+	signoff run $(SIGNOFF_CONFIG)
+
+# Everything from the RTL to GDS, then the sign-off command and the own checks. Both run
+# even if the other fails, and the target fails if either did.
+signoff: layout
+	status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+check-floorplan: $(PLACED)
+	env $(LAYOUT_ENV) $(LAYOUT) scripts/check_floorplan.tcl
+
+# The floorplan check must reject a bank turned to face away from its channel
+check-floorplan-bad: $(PLACED)
+	mkdir -p $(BUILD)/cases
+	env $(LAYOUT_ENV) $(LAYOUT) tests/cases/bad_floorplan/turn_bank.tcl > $(BUILD)/cases/turn_bank.log 2>&1
+	! env $(LAYOUT_ENV) FLOORPLAN_CHECK_DB=$(BUILD)/cases/bad_floorplan.odb $(LAYOUT) \
+	  scripts/check_floorplan.tcl > $(BUILD)/cases/bad_floorplan.log 2>&1
+	grep -q 'FAIL: u_grid.u_bank2 is MX' $(BUILD)/cases/bad_floorplan.log
+
+# Reference model tests, and the committed vectors against a fresh generation
+vectors:
+	python3 -m unittest discover -s model -p 'test_*.py'
+	python3 model/gen_vectors.py --check
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/$(TOP).bench
+
+# The testbench's own runs in the team's simulator, one per entry of the bench's plusargs
+sim:
+	mkdir -p $(BUILD)/sim
+	python3 -c 'import json; bench = json.load(open("$(DESIGN_JSON)"))["bench"]; print(bench["top"]); print(" ".join(["-I" + folder for folder in bench["inc"]] + bench["files"])); [print(run) for run in bench["plusargs"]]' > $(BUILD)/sim/bench.txt
+	bench_top=$$(sed -n 1p $(BUILD)/sim/bench.txt); bench_files=$$(sed -n 2p $(BUILD)/sim/bench.txt); \
+	test $$(wc -l < $(BUILD)/sim/bench.txt) -ge 3 || { echo "sim: the bench lists no runs" >&2; exit 1; }; \
+	run=0; tail -n +3 $(BUILD)/sim/bench.txt | while read -r plusargs; do \
+	  run=$$((run + 1)); log=$(BUILD)/sim/run$$run.log; \
+	  echo "sim: $$plusargs"; \
+	  $(call SIM_RUN,$$bench_top) $(RTL_FILES) $$bench_files $$plusargs > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	  tail -n 1 $$log | grep -qx 'BENCH PASS' || { tail -n 20 $$log; exit 1; }; \
+	done
+
+.NOTPARALLEL: ci
+ci: vectors bench synth floorplan place eq early check-floorplan check-floorplan-bad
+
+clean:
+	rm -rf $(BUILD) build/signoff/$(TOP) build/signoff/$(TOP).early build/signoff/$(TOP).bench
+
+FORCE:
