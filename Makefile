@@ -19,7 +19,7 @@ SDC_SHIFT := constraints/tern_dpd_shift.sdc
 SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT)
 
 # Each stage's own script is left out of the files that every stage depends on.
-FLOW_STAGES := flow/floorplan.tcl flow/place.tcl flow/cts.tcl flow/route.tcl flow/finish.tcl flow/stream_gds.py
+FLOW_STAGES := flow/floorplan.tcl flow/place.tcl flow/cts.tcl flow/route.tcl flow/finish.tcl flow/stream_gds.py flow/handoff.tcl
 FLOW_COMMON := $(filter-out $(FLOW_STAGES),$(sort $(wildcard flow/*)))
 
 include tools/tools.mk
@@ -38,7 +38,7 @@ FINAL_PICTURE := $(BUILD)/reports/6_final.png
 LAYOUT_ENV = FLOW_BUILD=$(BUILD) NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) THREADS=$(THREADS)
 
 .PHONY: all synth floorplan place eq early check-floorplan check-floorplan-bad bench sim vectors ci clean FORCE
-.PHONY: cts route finish gds layout signoff-run signoff
+.PHONY: cts route finish gds layout signoff-run signoff handoff
 
 all: place
 
@@ -162,9 +162,26 @@ early: $(PLACED)
 signoff-run: $(FINAL) $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG)
 
+# Hand-off views for chip integration: LEF abstract, Liberty and SPEF for each corner,
+# netlist, SDC and GDS, all under $(BUILD)/handoff
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typ fast
+
+handoff: $(FINAL) $(FINAL_GDS)
+	mkdir -p $(HANDOFF)
+	grep -v '^set_driving_cell' $(SDC_FUNC) > $(HANDOFF)/tern_dpd_model.sdc
+	for corner in $(HANDOFF_CORNERS); do \
+	  env $(LAYOUT_ENV) HANDOFF_CORNER=$$corner $(LAYOUT) flow/handoff.tcl > $(HANDOFF)/$$corner.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF)/$$corner.log; exit 1; }; \
+	  test -s $(HANDOFF)/tern_dpd_$$corner.lib; \
+	done
+	cp $(FINAL_GDS) $(HANDOFF)/tern_dpd.gds
+	cp $(BUILD)/reports/west_pin_order.txt $(HANDOFF)/
+	ls -l $(HANDOFF)
+
 # Everything from the RTL to GDS, then the sign-off command and the own checks. Both run
 # even if the other fails, and the target fails if either did.
-signoff: layout
+signoff: layout handoff
 	status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
