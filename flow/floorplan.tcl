@@ -120,6 +120,9 @@ foreach inst [$block getInsts] {
 }
 puts [format "Floorplan: scan flops add %.0f um2 to the synthesized %.0f um2" $scan_growth $stdcell_area]
 set stdcell_area [expr {$stdcell_area + $scan_growth}]
+set handle [open $reports/floorplan_cell_area_um2.txt w]
+puts $handle [format "%.1f" $stdcell_area]
+close $handle
 
 set macros {}
 set macro_area 0.0

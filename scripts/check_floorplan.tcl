@@ -78,7 +78,7 @@ if {abs($aspect - 1.5) > 0.005} {
   pass [format "die %.2f x %.2f um, aspect %.4f" $die_width $die_height $aspect]
 }
 
-set area_file $build/synth/stdcell_area_um2.txt
+set area_file $build/reports/floorplan_cell_area_um2.txt
 set macros {}
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -89,7 +89,7 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 if {![file readable $area_file]} {
-  fail "no synthesized cell area in $area_file"
+  fail "no floorplan cell area in $area_file"
 } else {
   set handle [open $area_file]
   set area_text [read $handle]
