@@ -60,7 +60,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 4,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",

@@ -91,6 +91,10 @@ module tern_dpd_tb;
     end
   endfunction
 
+  function automatic string signed_text(longint value);
+    return (value < 0) ? $sformatf("%0d", value) : $sformatf("+%0d", value);
+  endfunction
+
   function automatic void note(string message);
     $display("NOTE  %0t edge %0d [%s] %s", $time, core_edge, test_name, message);
   endfunction
@@ -132,9 +136,11 @@ module tern_dpd_tb;
     return {rand_sample16(), rand_sample16()};
   endfunction
 
-  // Edge counter
+  // Edge counters
   longint core_edge = 0;
+  longint apb_edge = 0;
   always @(posedge core_clk) core_edge <= core_edge + 1;
+  always @(posedge apb_pclk) apb_edge <= apb_edge + 1;
 
   task automatic cycles(int count);
     repeat (count) @(posedge core_clk);
@@ -298,6 +304,8 @@ module tern_dpd_tb;
     return (names == "") ? "" : {", matches", names};
   endfunction
   longint watch_from_edge = -1;
+  longint quiet_from = -1;
+  longint quiet_until = -1;
   longint first_accept_seen = -1;
   int overruns_seen = 0;
 
@@ -393,6 +401,9 @@ module tern_dpd_tb;
       if (pa_out_valid !== 1'b0) fail("pa_out_valid is unknown");
       return;
     end
+    if (at_edge >= quiet_from && at_edge < quiet_until)
+      fail($sformatf("pa_out_valid sampled 1 at edge %0d, inside the reset's quiet edges %0d to %0d", at_edge,
+                     quiet_from, quiet_until - 1));
     if (log_outputs) begin
       out_edges.push_back(at_edge);
       out_data.push_back(pa_out_data);
@@ -588,15 +599,13 @@ module tern_dpd_tb;
     return set;
   endfunction
 
-  // Expected effect of a strobe sampled at edge f, from the interpolations known so far.
-  // A strobe whose f+1 falls on the first or last edge of an interpolation is not planned: the
-  // specification does not say which side those edges fall on.
+  // Expected effect of a strobe sampled at edge f, from the interpolations known so far. An
+  // interpolation issued at i with completion c runs at edges i+1 to c, so f = i and f = c-1 hold the
+  // load while f = i-1 and f = c do not.
   function automatic void plan_strobe(longint f, bit measure = 1'b0);
     longint t = f + 1;
     foreach (interps[n]) begin
-      if (interps[n].start == t || interps[n].done == t)
-        fail($sformatf("bench error: strobe at %0d meets an interpolation boundary", f));
-      if (interps[n].start < t && t < interps[n].done) begin
+      if (interps[n].start < t && t <= interps[n].done) begin
         if (measure) set_change(f + 2, interps[n].done + 40, interps[n].set);
         else set_change(interps[n].done + 1, interps[n].done + 1, interps[n].set);
         return;
@@ -614,6 +623,8 @@ module tern_dpd_tb;
   // APB master
 
   int apb_last_waits = 0;
+  longint apb_setup_edge = 0;
+  longint apb_done_edge = 0;
 
   // Every transfer runs in this one process, so the access sequence is built once
   bit apb_busy = 1'b0;
@@ -641,6 +652,7 @@ module tern_dpd_tb;
         apb_pwdata = apb_request_write ? apb_request_wdata : rand32();
         @(posedge apb_pclk);
         #(APB_DRIVE_NS);
+        apb_setup_edge = apb_edge;
         apb_penable = 1'b1;
         forever begin
           @(negedge apb_pclk);
@@ -654,6 +666,7 @@ module tern_dpd_tb;
             if (apb_pslverr !== 1'b0 && apb_pslverr !== 1'b1) fail("apb_pslverr unknown with apb_pready");
             @(posedge apb_pclk);
             #(APB_DRIVE_NS);
+            apb_done_edge = apb_edge;
             break;
           end
           waits++;

@@ -53,9 +53,13 @@ package tern_tb_pkg;
   localparam int S_CORR_DONE = 9;
   localparam int S_BLEND_DONE = 10;
   localparam int S_INTERP_DONE = 11;
+  localparam int S_CAP_GAP = 12;
   localparam int S_CAP_BUSY = 16;
   localparam int S_CORR_BUSY = 17;
   localparam int S_GRID_BUSY = 18;
+  localparam int S_BLEND_BUSY = 19;
+
+  localparam logic [31:0] IRQ_EN_MASK = 32'h0000_1FFF;
 
   localparam logic [31:0] CONFIG_VALUE = {16'h0001, 8'h00, 4'(K), 1'b0, 3'(NUM_ORDERS)};
 

@@ -227,7 +227,7 @@
       reg_write(A_CTRL, value);
       check_read(A_CTRL, value & 32'h0001_FFF3, '1, "CTRL mask");
       reg_write(A_IRQ_EN, value);
-      check_read(A_IRQ_EN, value & 32'h0000_0FFF, '1, "IRQ_EN mask");
+      check_read(A_IRQ_EN, value & IRQ_EN_MASK, '1, "IRQ_EN mask");
       reg_write(A_EST_FLOOR, value);
       check_read(A_EST_FLOOR, value, '1, "EST_FLOOR");
       reg_write(A_CAP_LAG, value);
@@ -306,10 +306,47 @@
     check_read(A_CAP_REV + 16'h004, 32'h0012_3456, '1, "cap_rev[1]");
     check_read(A_NEQ + 16'h1FC, 32'h7654_3210, '1, "NEQ[63].Q");
 
+    // PSLVERR: byte addresses off the word grid leave every word alone
+    reg_write(A_EST_FLOOR, 32'h0000_5A5A);
+    reg_write(A_SOL + 16'h8, 32'h1357_9BDF);
+    grid_write(7, 2, 32'h2468_ACE0);
+    for (int n = 0; n < 36; n++) begin
+      logic [15:0] word;
+      logic [31:0] value;
+      case (n / 4)
+        0: {word, value} = {A_CTRL, CTRL_RESET};
+        1: {word, value} = {A_CMD, 32'h0};
+        2: {word, value} = {A_IRQ_EN, 32'h0};
+        3: {word, value} = {A_EST_FLOOR, 32'h0000_5A5A};
+        4: {word, value} = {A_SOL + 16'h8, 32'h1357_9BDF};
+        5: {word, value} = {grid_address(7, 2), 32'h2468_ACE0};
+        6: {word, value} = {A_CAP_DRIVE + 16'h3FC, 32'hA5A5_0001};
+        7: {word, value} = {A_NEQ + 16'h1FC, 32'h7654_3210};
+        default: {word, value} = {A_STATUS, 32'h0};
+      endcase
+      if (n % 4 == 3) check_read(word, value, '1, "word after misaligned accesses");
+      else begin
+        expect_slverr(1'b1, word + 16'(n % 4 + 1), (word == A_CMD) ? CMD_CAPTURE : ~value);
+        expect_slverr(1'b0, word + 16'(n % 4 + 1));
+      end
+    end
+    reg_write(A_EST_FLOOR, 32'h100);
+
+    // CMD writes with more than one command bit are refused whole
+    begin
+      logic [31:0] combinations [] = '{32'h03, 32'h05, 32'h09, 32'h11, 32'h06, 32'h0C, 32'h18, 32'h14, 32'h1E,
+                                       32'h1F};
+      foreach (combinations[n]) expect_slverr(1'b1, A_CMD, combinations[n]);
+      cycles(40);
+      check_read(A_STATUS, 32'h0, '1, "STATUS after refused CMD combinations");
+    end
+
     // Capture memories refuse access while a capture is armed; NEQ stays open
     write_ctrl(ctrl_word(0, 0, 8, 2, 0, 0, 1));
     reg_write(A_CMD, CMD_CAPTURE);
     check_status_bit(S_CAP_BUSY, 1'b1, "CAP_BUSY while armed");
+    expect_slverr(1'b1, A_CMD, CMD_ABORT | CMD_CAPTURE);
+    check_read(A_STATUS, 32'h0001_0000, '1, "STATUS after a refused ABORT+CAPTURE while armed");
     expect_slverr(1'b0, A_CAP_DRIVE + 16'h3FC);
     expect_slverr(1'b1, A_CAP_DRIVE + 16'h3FC, 32'h0);
     expect_slverr(1'b0, A_CAP_FWD);
@@ -545,6 +582,26 @@
       cycles(LATENCY + 4);
     end
     if (!aborted) fail("INTERPOLATE never met the running interpolation");
+
+    // Strobes on the boundary edges of an interpolation (i - 1, i, c - 1 and c), each with the samples
+    // on either parity. A strobe at i - 1 loads the set before the estimate, so the window ahead of it
+    // has no strobe and its set is not yet active.
+    begin
+      int offsets [4] = '{-1, 0, INTERP_CYCLES - 1, INTERP_CYCLES};
+      longint loads [3][2] = '{'{-350, 200}, '{150, -420}, '{420, 380}};
+      queue_window_on(0, loads[0][0], loads[0][1]);
+      wait_estimate(event_record);
+      for (int n = 0; n < 8; n++) begin
+        queue_window_on(n % 2, loads[(n + 1) % 3][0], loads[(n + 1) % 3][1]);
+        wait_estimate(event_record);
+        issue = event_record.issue;
+        first_new_edge = -1;
+        strobe_planned(issue + offsets[n / 2]);
+        wait_edge(issue + INTERP_CYCLES + LATENCY + 8);
+        note($sformatf("strobe at i%s, c - i = %0d: first sample with the new set accepted at i%s",
+                       signed_text(offsets[n / 2]), INTERP_CYCLES, signed_text(first_new_edge - issue)));
+      end
+    end
     set_estimator(0, 6, 0);
     tx_stop();
   endtask
@@ -934,6 +991,92 @@
     check_cells('{blend_position}, what);
   endtask
 
+  // Writes to SOL, BLEND_POS and BLEND_GAIN sent right behind a BLEND. A write that ends with PSLVERR
+  // must have changed nothing, one that ends OKAY must have landed, and the write-back must use the
+  // values it was started with either way.
+  task automatic blend_lock_check();
+    logic [31:0] blend_position = position(4000, -6000);
+    grid_cell_t grid_cell = cell_of(blend_position);
+    int refused [3] = '{0, 0, 0};
+    int busy_reads = 0;
+    for (int corner = 0; corner < 4; corner++) write_point(corner_point(grid_cell, corner), random_full_set());
+    for (int step = 0; step < 12; step++) begin
+      int target = step % 3;
+      int k = step % K;
+      logic [15:0] address = (target == 0) ? A_SOL + 16'(4 * k) : ((target == 1) ? A_BLEND_POS : A_BLEND_GAIN);
+      logic [31:0] mask = (target == 2) ? 32'h0000_FFFF : 32'hFFFF_FFFF;
+      logic [31:0] old_value;
+      logic [31:0] new_value = rand32();
+      logic [31:0] data;
+      logic [31:0] status_before;
+      logic [31:0] status_after;
+      int response;
+      coef_set_t solution = random_full_set();
+      logic [15:0] gain = 16'(rand_range(32'h2000, 32'hF000));
+      write_solution(solution);
+      reg_write(A_BLEND_GAIN, {16'h0, gain});
+      reg_write(A_BLEND_POS, blend_position);
+      reg_read(address, old_value);
+      blend_ref(tb_grid, solution, gain, blend_position);
+      reg_write(A_CMD, CMD_BLEND);
+
+      // Read first on the later steps: a STATUS that still shows BLEND_BUSY after it proves the read
+      // was served inside the write-back
+      status_before = 32'h0;
+      if (step >= 6) begin
+        check_read(address, old_value, '1, "blend register read behind a BLEND");
+        read_status(status_before);
+        if (status_before[S_BLEND_BUSY] === 1'b1) busy_reads++;
+      end
+      apb_access(1'b1, address, new_value, data, response);
+      reg_read(address, data);
+      read_status(status_after);
+      note($sformatf("write to %h behind a BLEND: response %0d, BLEND_BUSY after the read %b, after the write %b",
+                     address, response, status_before[S_BLEND_BUSY], status_after[S_BLEND_BUSY]));
+      if (response == SLVERR) begin
+        refused[target]++;
+        if (data !== old_value)
+          fail($sformatf("write to %h refused during a write-back, but it reads %h, was %h", address, data,
+                         old_value));
+      end else if (response == OKAY) begin
+        if (data !== (new_value & mask))
+          fail($sformatf("write to %h ended OKAY, but it reads %h, written %h", address, data, new_value));
+      end else fail($sformatf("write to %h behind a BLEND ended with response %0d", address, response));
+      if (status_after[S_BLEND_BUSY] === 1'b1 && response != SLVERR)
+        fail($sformatf("write to %h ended OKAY while a read after it still saw BLEND_BUSY", address));
+      wait_grid_idle();
+      check_status_bit(S_BLEND_BUSY, 1'b0, "BLEND_BUSY after the write-back");
+      check_cells('{blend_position}, $sformatf("write-back with a write to %h behind it", address));
+      reg_write(address, new_value);
+      check_read(address, new_value & mask, '1, "blend register written after the write-back");
+    end
+    for (int target = 0; target < 3; target++)
+      if (refused[target] == 0) fail($sformatf("no write to blend register %0d was refused behind a BLEND", target));
+    if (busy_reads == 0) fail("no blend register read was shown to fall inside a write-back");
+    note($sformatf("blend register writes refused: SOL %0d, BLEND_POS %0d, BLEND_GAIN %0d, reads inside the write-back %0d",
+                   refused[0], refused[1], refused[2], busy_reads));
+
+    // Grid accesses behind a BLEND: a read sees the written-back word, and a write lands after it
+    for (int step = 0; step < 4; step++) begin
+      int index = corner_point(grid_cell, 3) * 8 + K - 1;
+      coef_set_t solution = random_full_set();
+      logic [31:0] data;
+      write_solution(solution);
+      reg_write(A_BLEND_GAIN, 32'h0000_E000);
+      blend_ref(tb_grid, solution, 16'hE000, blend_position);
+      reg_write(A_CMD, CMD_BLEND);
+      if (step % 2 == 0) begin
+        reg_read(A_GRID + 16'(4 * index), data);
+        if (data !== tb_grid[index])
+          fail($sformatf("grid read behind a BLEND: %h, expected the written-back %h", data, tb_grid[index]));
+      end else begin
+        grid_write(index / 8, index % 8, rand32());
+      end
+      wait_grid_idle();
+      check_cells('{blend_position}, "grid access behind a BLEND");
+    end
+  endtask
+
   task automatic run_blend();
     logic [31:0] words [8192];
     int cases;
@@ -999,6 +1142,8 @@
       wait_grid_idle();
       check_cells('{blend_position}, "grid after a repeated BLEND");
     end
+
+    blend_lock_check();
 
     // BLEND in each cycle of an interpolation
     begin
@@ -1115,6 +1260,250 @@
     end
   endtask
 
+  // Rows expected in each capture memory after a capture, from the logged outputs and pairs. Rows
+  // below sure hold new words, rows from most on hold old ones, and rows between may hold either.
+  // The break edge fixes exactly which rows of the stream that broke are stored. The edge at which
+  // the other stream stops depends on the capture's pipeline, which the interface leaves open, so
+  // its samples within two edges of the break may go either way.
+  typedef struct {
+    bit gap;
+    longint end_edge;
+    int first_pair;
+    int drive_sure;
+    int drive_most;
+    int pair_sure;
+    int pair_most;
+  } cadence_t;
+
+  function automatic cadence_t cadence_expect(int lag);
+    cadence_t result;
+    longint d0 = out_edges[0];
+    longint drive_break = -1;
+    longint pair_break = -1;
+    int slack;
+    result.first_pair = -1;
+    for (int n = 1; n < 256; n++) begin
+      longint expected = d0 + 2 * n;
+      if (n >= out_edges.size() || out_edges[n] > expected) begin
+        drive_break = expected;
+        break;
+      end
+      if (out_edges[n] < expected) begin
+        drive_break = out_edges[n];
+        break;
+      end
+    end
+    foreach (pair_log[n])
+      if (pair_log[n].at_edge >= d0 + lag) begin
+        result.first_pair = n;
+        break;
+      end
+    if (result.first_pair >= 0)
+      for (int m = 1; m < 256; m++) begin
+        longint expected = pair_log[result.first_pair].at_edge + 2 * m;
+        int index = result.first_pair + m;
+        if (index >= pair_log.size() || pair_log[index].at_edge > expected) begin
+          pair_break = expected;
+          break;
+        end
+        if (pair_log[index].at_edge < expected) begin
+          pair_break = pair_log[index].at_edge;
+          break;
+        end
+      end
+    result.gap = drive_break >= 0 || pair_break >= 0;
+    if (!result.gap) begin
+      result.end_edge = -1;
+      result.drive_sure = 256;
+      result.drive_most = 256;
+      result.pair_sure = 256;
+      result.pair_most = 256;
+      return result;
+    end
+    if (drive_break < 0) result.end_edge = pair_break;
+    else if (pair_break < 0) result.end_edge = drive_break;
+    else result.end_edge = (drive_break < pair_break) ? drive_break : pair_break;
+    slack = (drive_break == result.end_edge) ? 0 : 2;
+    result.drive_sure = 0;
+    result.drive_most = 0;
+    for (int n = 0; n < 256 && n < out_edges.size(); n++) begin
+      if (out_edges[n] < result.end_edge - slack) result.drive_sure++;
+      if (out_edges[n] < result.end_edge || (slack > 0 && out_edges[n] <= result.end_edge + slack))
+        result.drive_most++;
+    end
+    slack = (pair_break == result.end_edge) ? 0 : 2;
+    result.pair_sure = 0;
+    result.pair_most = 0;
+    if (result.first_pair >= 0)
+      for (int m = 0; m < 256 && result.first_pair + m < pair_log.size(); m++) begin
+        longint at_edge = pair_log[result.first_pair + m].at_edge;
+        if (at_edge < result.end_edge - slack) result.pair_sure++;
+        if (at_edge < result.end_edge || (slack > 0 && at_edge <= result.end_edge + slack)) result.pair_most++;
+      end
+    return result;
+  endfunction
+
+  // Capture with scripted streams: both scripts start on the same edge, with a transmit sample at each
+  // entry of tx_entries, a pair at each entry of pair_entries and a forward sample alone at each entry
+  // of single_entries. With refuse_commands, refused commands and memory accesses are sent while it runs.
+  task automatic capture_cadence(int lag, int tx_entries [$], int pair_entries [$], int single_entries [$],
+                                 string what, bit refuse_commands = 1'b0);
+    int rows [$];
+    logic [31:0] old_drive [256];
+    logic [31:0] old_fwd [256];
+    logic [31:0] old_rev [256];
+    logic [31:0] data;
+    logic [31:0] status;
+    int length = 0;
+    int kinds [];
+    bit tx_valid [];
+    cadence_t expected;
+
+    for (int n = 0; n < 256; n++) if (n < 40 || n % 16 == 0 || n == 255) rows.push_back(n);
+    foreach (rows[n]) begin
+      reg_read(A_CAP_DRIVE + 16'(4 * rows[n]), old_drive[rows[n]]);
+      reg_read(A_CAP_FWD + 16'(4 * rows[n]), old_fwd[rows[n]]);
+      reg_read(A_CAP_REV + 16'(4 * rows[n]), old_rev[rows[n]]);
+    end
+
+    foreach (tx_entries[n]) if (tx_entries[n] >= length) length = tx_entries[n] + 1;
+    foreach (pair_entries[n]) if (pair_entries[n] >= length) length = pair_entries[n] + 1;
+    kinds = new[length];
+    tx_valid = new[length];
+    foreach (tx_entries[n]) tx_valid[tx_entries[n]] = 1'b1;
+    foreach (pair_entries[n]) kinds[pair_entries[n]] = 1;
+    foreach (single_entries[n]) kinds[single_entries[n]] = 2;
+
+    reg_write(A_CAP_LAG, lag);
+    clear_status();
+    repeat (8) @(posedge apb_pclk);
+    if (irq !== 1'b0) fail($sformatf("%s: irq high before the capture", what));
+    out_edges.delete();
+    out_data.delete();
+    out_x.delete();
+    pair_log.delete();
+    log_outputs = 1'b1;
+    log_pairs = 1'b1;
+    reg_write(A_CMD, CMD_CAPTURE);
+    if (refuse_commands) begin
+      expect_slverr(1'b1, A_CMD, CMD_ABORT | CMD_CAPTURE);
+      expect_slverr(1'b1, A_CMD, CMD_ABORT | CMD_CORRELATE);
+      expect_slverr(1'b0, A_CAP_DRIVE + 16'h320);
+      expect_slverr(1'b1, A_CAP_REV + 16'h01C, 32'h00DE_AD00);
+      check_read(A_STATUS, 32'h0001_0000, '1, {what, ": STATUS after refused commands"});
+    end
+
+    for (int n = 0; n < length; n++) begin
+      logic [47:0] pair = load_pair(300, -200);
+      tx_script.push_back(tx_valid[n] ? {1'b1, rand_tx()} : 33'h0);
+      case (kinds[n])
+        1: obs_script.push_back({1'b1, pair[47:24], 1'b1, pair[23:0]});
+        2: obs_script.push_back({1'b1, pair[47:24], 1'b0, 24'h0});
+        default: obs_script.push_back(50'h0);
+      endcase
+    end
+    while (tx_script.size() > 0 || obs_script.size() > 0) cycles(1);
+    cycles(LATENCY + 4);
+    wait_status_bit(S_CAP_BUSY, 1'b0, 20);
+    log_outputs = 1'b0;
+    log_pairs = 1'b0;
+
+    expected = cadence_expect(lag);
+    note($sformatf("%s: gap %0b at d0%s, drive rows %0d..%0d, pair rows %0d..%0d", what, expected.gap,
+                   signed_text(expected.end_edge - out_edges[0]), expected.drive_sure, expected.drive_most, expected.pair_sure,
+                   expected.pair_most));
+    read_status(status);
+    if (status[S_CAP_GAP] !== expected.gap || status[S_CAP_DONE] !== !expected.gap)
+      fail($sformatf("%s: CAP_GAP %b and CAP_DONE %b, expected %b and %b", what, status[S_CAP_GAP],
+                     status[S_CAP_DONE], expected.gap, !expected.gap));
+    if (expected.first_pair < 0 && !expected.gap) fail($sformatf("%s: bench error, no pairs", what));
+
+    foreach (rows[n]) begin
+      int row = rows[n];
+      logic [31:0] new_drive = (row < out_data.size()) ? out_data[row] : 32'hx;
+      logic [31:0] new_fwd = 32'hx;
+      logic [31:0] new_rev = 32'hx;
+      if (expected.first_pair >= 0 && expected.first_pair + row < pair_log.size()) begin
+        new_fwd = {8'h0, pair_log[expected.first_pair + row].fwd};
+        new_rev = {8'h0, pair_log[expected.first_pair + row].rev};
+      end
+      reg_read(A_CAP_DRIVE + 16'(4 * row), data);
+      if (!(row < expected.drive_sure ? data === new_drive :
+            (row >= expected.drive_most ? data === old_drive[row] : (data === new_drive || data === old_drive[row]))))
+        fail($sformatf("%s: cap_drive[%0d] %h, new %h, old %h", what, row, data, new_drive, old_drive[row]));
+      reg_read(A_CAP_FWD + 16'(4 * row), data);
+      if (!(row < expected.pair_sure ? data === new_fwd :
+            (row >= expected.pair_most ? data === old_fwd[row] : (data === new_fwd || data === old_fwd[row]))))
+        fail($sformatf("%s: cap_fwd[%0d] %h, new %h, old %h", what, row, data, new_fwd, old_fwd[row]));
+      reg_read(A_CAP_REV + 16'(4 * row), data);
+      if (!(row < expected.pair_sure ? data === new_rev :
+            (row >= expected.pair_most ? data === old_rev[row] : (data === new_rev || data === old_rev[row]))))
+        fail($sformatf("%s: cap_rev[%0d] %h, new %h, old %h", what, row, data, new_rev, old_rev[row]));
+    end
+  endtask
+
+  // Entries first, first + step, ... up to last
+  function automatic void entries_add(ref int entries [$], input int first, input int last, input int step = 2);
+    for (int n = first; n <= last; n += step) entries.push_back(n);
+  endfunction
+
+  // Cadence breaks at row 5, and gaps before the first rows. With a lag of 3 the pairs fall between
+  // the drive samples.
+  task automatic capture_cadence_cases();
+    string names [6] = '{"drive gap at row 5", "drive gap at row 5 before the first pair", "missing pair at row 5",
+                         "pair at an odd offset after row 4", "overrun pair during a capture",
+                         "gaps before d0 and p0"};
+    int lags [6] = '{3, 40, 3, 3, 5, 21};
+
+    for (int c = 0; c < 6; c++) begin
+      int tx [$];
+      int pairs [$];
+      int singles [$];
+      case (c)
+        0, 1: begin
+          entries_add(tx, 0, 8);
+          entries_add(tx, 12, 40);
+          entries_add(pairs, 0, 60);
+        end
+        2: begin
+          entries_add(tx, 0, 60);
+          entries_add(pairs, 0, 22);
+          entries_add(pairs, 26, 60);
+        end
+        3: begin
+          entries_add(tx, 0, 60);
+          entries_add(pairs, 0, 22);
+          entries_add(pairs, 25, 61);
+        end
+        4: begin
+          entries_add(tx, 0, 620);
+          entries_add(pairs, 0, 560);
+          pairs.push_back(217);
+        end
+        default: begin
+          entries_add(tx, 7, 7 + 2 * 299);
+          pairs = '{0, 3, 4, 9, 15, 20, 26, 27, 33, 37};
+          singles = '{12, 30};
+          entries_add(pairs, 39, 39 + 2 * 259);
+        end
+      endcase
+
+      // Only CAP_GAP raises irq on the first case
+      reg_write(A_IRQ_EN, (c == 0) ? 32'h0000_1000 : 32'h0000_0000);
+      capture_cadence(lags[c], tx, pairs, singles, names[c], c == 5);
+      repeat (8) @(posedge apb_pclk);
+      if (irq !== (c == 0))
+        fail($sformatf("%s: irq %b with IRQ_EN %h", names[c], irq, (c == 0) ? 32'h1000 : 32'h0));
+      if (c == 0) begin
+        reg_write(A_STATUS, 32'h0000_1000);
+        check_status_bit(S_CAP_GAP, 1'b0, "CAP_GAP after W1C");
+        repeat (8) @(posedge apb_pclk);
+        if (irq !== 1'b0) fail("irq still high after CAP_GAP was cleared");
+      end
+      if (c == 4) check_status_bit(S_OBS_OVERRUN, 1'b1, "OBS_OVERRUN from the dropped pair");
+    end
+  endtask
+
   task automatic run_capture();
     logic [31:0] words [4096];
     logic [31:0] estimate_a;
@@ -1135,7 +1524,12 @@
     // Capture after a gap in the transmit stream, LAG odd and even
     set_estimate(-300, 200);
     estimate_a = model_estimate;
+    if (cell_of(estimate_a).r0 == cell_of(32'h0).r0 && cell_of(estimate_a).c0 == cell_of(32'h0).c0)
+      fail("bench error: first estimate in the cell of CAP_POS 0");
     capture_after_gap(37, 1'b1, "capture LAG 37");
+
+    // First correlation after the reset adds in another cell than CAP_POS 0, with no previous position
+    correlate_check(2, 1'b1, 1'b0, estimate_a, "first CORR_ADD correlation after reset");
     correlate_check(0, 1'b0, 1'b0, estimate_a, "correlation after LAG 37");
     capture_after_gap(0, 1'b0, "capture LAG 0");
     correlate_check(3, 1'b1, 1'b0, estimate_a, "correlation with CORR_ADD in the same cell");
@@ -1254,6 +1648,8 @@
       correlate_check(shift, add, 1'b0, estimate_b, $sformatf("corr_cases.hex case %0d", c));
       index += 770;
     end
+
+    capture_cadence_cases();
   endtask
 
   // -----------------------------------------------------------------------------------------------
@@ -1370,6 +1766,152 @@
     for (int n = 0; n < GRID_WORDS; n++) grid_write(n / 8, n % 8, rand32());
   endtask
 
+  // Core reset timed against both clocks. The pin falls 0.5 ns after a core_clk edge, so r is the next
+  // edge, and rises 3 ns after one. Neither pin edge may come within 0.2 ns of an apb_pclk edge, where
+  // the flag stage that sees it would be a matter of simulator order.
+  typedef struct {
+    longint setup;
+    longint done;
+    int response;
+  } probe_t;
+
+  function automatic bit near_apb_edge(real at_ns);
+    real offset = at_ns - apb_phase;
+    offset = offset - 20.0 * $floor(offset / 20.0);
+    return offset < 0.2 || offset > 19.8;
+  endfunction
+
+  function automatic longint first_valid_edge(longint at_edge, int parity);
+    return at_edge + (((at_edge % 2) != parity) ? 1 : 0);
+  endfunction
+
+  task automatic reset_edge_table(int parity, int delay);
+    probe_t probes [$];
+    longint r = 0;
+    longint s = 0;
+    longint fall_apb = 0;
+    longint rise_apb = 0;
+    logic [31:0] data;
+    int response;
+    int start = -1;
+    int stored = 0;
+    int errors_seen = 0;
+    int late_okay = 0;
+    bit probing = 1'b1;
+    real low_ns = CORE_RESET_MIN_NS + 3.0;
+
+    // Marker words in cap_drive, then a capture of a full-rate stream
+    for (int n = 0; n < 64; n++) reg_write(A_CAP_DRIVE + 16'(4 * n), 32'hC0DE_0000 | n);
+    tx_parity = parity;
+    tx_mode = TX_FULL;
+    cycles(20);
+    out_edges.delete();
+    out_data.delete();
+    out_x.delete();
+    log_outputs = 1'b1;
+    reg_write(A_CMD, CMD_CAPTURE);
+    cycles(30 + rand_range(0, 20));
+    while (near_apb_edge($realtime + core_period) || near_apb_edge($realtime + core_period + low_ns)) cycles(1);
+
+    fork
+      begin
+        repeat (delay) @(posedge apb_pclk);
+        while (probing) begin
+          // Pause while the flag is surely set, and restart on the chosen phase after the rise
+          if (fall_apb > 0 && rise_apb == 0 && apb_edge >= fall_apb + 8) begin
+            wait (rise_apb > 0);
+            while (apb_edge < rise_apb + delay) @(posedge apb_pclk);
+          end
+          apb_access(1'b0, A_CTRL, 32'h0, data, response);
+          probes.push_back('{apb_setup_edge, apb_done_edge, response});
+        end
+      end
+      begin
+        cycles(1);
+        r = core_edge + 1;
+        fall_apb = apb_edge;
+        core_reset_model();
+        quiet_from = r + 7;
+        quiet_until = r + 1000;
+        core_rst_n = 1'b0;
+        #(low_ns);
+        core_rst_n = 1'b1;
+        s = core_edge + 1;
+        rise_apb = apb_edge;
+        quiet_until = s + 3 + LATENCY;
+        first_accept_seen = -1;
+        watch_from_edge = s;
+        hold_release();
+        repeat (14) @(posedge apb_pclk);
+        probing = 1'b0;
+      end
+    join
+    wait_core_ready();
+    cycles(LATENCY + 4);
+    log_outputs = 1'b0;
+    quiet_from = -1;
+    quiet_until = -1;
+    watch_from_edge = -1;
+
+    // Exit: the first sample accepted is the first one presented at s + 3, or at s + 4 if late
+    if (first_accept_seen != first_valid_edge(s + 3, parity) && first_accept_seen != first_valid_edge(s + 4, parity))
+      fail($sformatf("first sample after the core reset accepted at s%s, expected s%s or s%s",
+                     signed_text(first_accept_seen - s), signed_text(first_valid_edge(s + 3, parity) - s),
+                     signed_text(first_valid_edge(s + 4, parity) - s)));
+
+    // Flag: its fourth stage changes on the fourth apb_pclk edge after a pin edge, and the registered
+    // response is sampled one edge later still. So transfers end OKAY up to the fifth edge after the
+    // fall, with PSLVERR from the sixth edge after the fall to the fifth after the rise (a transfer set
+    // up before the fall may still end OKAY), and OKAY again from the seventh. The sixth is allowed
+    // either way for a synchronizer that resolves one edge late.
+    foreach (probes[n]) begin
+      longint after_fall = probes[n].done - fall_apb;
+      longint after_rise = probes[n].done - rise_apb;
+      string where = $sformatf("transfer set up at fall%s, ended at fall%s (rise%s) with response %0d",
+                               signed_text(probes[n].setup - fall_apb), signed_text(after_fall),
+                               signed_text(after_rise), probes[n].response);
+      note(where);
+      if (probes[n].response == SLVERR) errors_seen++;
+      if (after_rise >= 6 && probes[n].response == OKAY) late_okay++;
+      if (after_fall <= 5) begin
+        if (probes[n].response != OKAY) fail({"core reset flag set early: ", where});
+      end else if (after_rise <= 5) begin
+        if (probes[n].response != SLVERR && !(probes[n].response == OKAY && probes[n].setup <= fall_apb))
+          fail({"core reset flag not set: ", where});
+      end else if (after_rise >= 7) begin
+        if (probes[n].response != OKAY) fail({"core reset flag still set: ", where});
+      end
+    end
+    if (errors_seen == 0 || late_okay == 0)
+      fail($sformatf("core reset flag probes: %0d PSLVERR, %0d OKAY after the rise", errors_seen, late_okay));
+
+    // Memory enables off by r + 3: no drive sample sampled after r + 3 is stored, the rest keep the markers
+    reg_read(A_CAP_DRIVE, data);
+    foreach (out_data[n])
+      if (out_data[n] == data) begin
+        start = n;
+        break;
+      end
+    if (start < 0) fail("core reset during a capture: cap_drive[0] is no output");
+    else begin
+      for (int n = 0; n < 64; n++) begin
+        reg_read(A_CAP_DRIVE + 16'(4 * n), data);
+        if (n == stored && start + n < out_data.size() && data === out_data[start + n]) stored++;
+        else if (data !== (32'hC0DE_0000 | n))
+          fail($sformatf("core reset during a capture: cap_drive[%0d] %h is neither stored nor the marker", n, data));
+      end
+      note($sformatf("core reset during a capture: %0d rows stored, last sampled at r%s", stored,
+                     signed_text(out_edges[start + stored - 1] - r)));
+      if (stored == 0 || stored == 64) fail($sformatf("core reset during a capture: %0d rows stored", stored));
+      else if (out_edges[start + stored - 1] > r + 3)
+        fail($sformatf("core reset during a capture: a drive sample sampled at r%s was stored",
+                       signed_text(out_edges[start + stored - 1] - r)));
+    end
+    note($sformatf("core reset edges: r %0d, s %0d, first sample s%s, %0d probes", r, s, signed_text(first_accept_seen - s),
+                   probes.size()));
+    tx_stop();
+  endtask
+
   // reset_core: core reset alone in mid-traffic, in each cycle of a transfer, during a write-back and
   // during a held write
   task automatic run_reset_core();
@@ -1416,6 +1958,9 @@
       tx_stop();
     end
     watch_from_edge = -1;
+
+    // Edge table of a core reset, on both sample parities and with the flag probes on four phases
+    for (int round = 0; round < 4; round++) reset_edge_table(round % 2, round);
 
     // Each core_clk cycle of a transfer
     tx_mode = TX_FULL;
