@@ -44,41 +44,42 @@ all: place
 
 # Input hashes
 # A stage is redone when the hash of its inputs' contents changes. The hash file is
-# rewritten only then, and each stage depends on its hash file alone, so the stage's
-# outputs are older than it exactly when the inputs moved, whatever the files' dates say.
+# rewritten only then, and each stage depends on its hash file alone. The stage's outputs
+# are also removed when the hash changes, because this machine's clock has been seen to
+# step back, and a new hash file could then look older than the outputs it invalidates.
 define write_hash
 	@mkdir -p $(dir $(1))
 	@hash=$$( { sha256sum $(2); echo '$(3)'; } | sha256sum | cut -c1-64 ); \
-	if [ ! -f $(1) ] || [ "$$(cat $(1))" != "$$hash" ]; then echo "$$hash" > $(1); fi
+	if [ ! -f $(1) ] || [ "$$(cat $(1))" != "$$hash" ]; then echo "$$hash" > $(1); rm -f $(4); fi
 endef
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	@test -n "$(NUM_ORDERS)" || { echo "NUM_ORDERS not found in rtl/$(TOP).sv" >&2; exit 1; }
-	$(call write_hash,$@,$(RTL_FILES) $(SYNTH_SCRIPT) tools/tools.mk $(SDC_FUNC),$(NUM_ORDERS) $(SYNTH_VERSION))
+	$(call write_hash,$@,$(RTL_FILES) $(SYNTH_SCRIPT) tools/tools.mk $(SDC_FUNC),$(NUM_ORDERS) $(SYNTH_VERSION),$(NETLIST))
 
 $(BUILD)/floorplan.sha256: $(NETLIST) FORCE
-	$(call write_hash,$@,$(NETLIST) $(SYNTH_DIR)/stdcell_area_um2.txt flow/floorplan.tcl $(FLOW_COMMON) $(SDC_FILES) tools/tools.mk,$(LAYOUT_VERSION))
+	$(call write_hash,$@,$(NETLIST) $(SYNTH_DIR)/stdcell_area_um2.txt flow/floorplan.tcl $(FLOW_COMMON) $(SDC_FILES) tools/tools.mk,$(LAYOUT_VERSION),$(FLOORPLAN))
 
 $(BUILD)/place.sha256: $(FLOORPLAN) FORCE
-	$(call write_hash,$@,$(FLOORPLAN) flow/place.tcl $(FLOW_COMMON) $(SDC_FILES) tools/tools.mk,$(LAYOUT_VERSION))
+	$(call write_hash,$@,$(FLOORPLAN) flow/place.tcl $(FLOW_COMMON) $(SDC_FILES) tools/tools.mk,$(LAYOUT_VERSION),$(PLACED))
 
 $(BUILD)/cts.sha256: $(PLACED) FORCE
-	$(call write_hash,$@,$(BUILD)/2_place.odb flow/cts.tcl $(FLOW_COMMON) $(SDC_FILES) tools/tools.mk,$(LAYOUT_VERSION))
+	$(call write_hash,$@,$(BUILD)/2_place.odb flow/cts.tcl $(FLOW_COMMON) $(SDC_FILES) tools/tools.mk,$(LAYOUT_VERSION),$(CTS_DB))
 
 $(BUILD)/route.sha256: $(CTS_DB) FORCE
-	$(call write_hash,$@,$(CTS_DB) flow/route.tcl $(FLOW_COMMON) $(SDC_FILES) tools/tools.mk,$(LAYOUT_VERSION))
+	$(call write_hash,$@,$(CTS_DB) flow/route.tcl $(FLOW_COMMON) $(SDC_FILES) tools/tools.mk,$(LAYOUT_VERSION),$(ROUTED))
 
 $(BUILD)/finish.sha256: $(ROUTED) FORCE
-	$(call write_hash,$@,$(BUILD)/4_route.odb flow/finish.tcl $(FLOW_COMMON) tools/tools.mk,$(LAYOUT_VERSION))
+	$(call write_hash,$@,$(BUILD)/4_route.odb flow/finish.tcl $(FLOW_COMMON) tools/tools.mk,$(LAYOUT_VERSION),$(FINAL))
 
 $(BUILD)/gds.sha256: $(FINAL) FORCE
-	$(call write_hash,$@,$(BUILD)/6_final.def flow/stream_gds.py $(GDS_LEFS) $(GDS_CELLS) $(GDS_TECH) $(GDS_MAP) tools/tools.mk,$(GDS_VERSION))
+	$(call write_hash,$@,$(BUILD)/6_final.def flow/stream_gds.py $(GDS_LEFS) $(GDS_CELLS) $(GDS_TECH) $(GDS_MAP) tools/tools.mk,$(GDS_VERSION),$(FINAL_GDS))
 
 $(BUILD)/picture.sha256: $(FINAL) FORCE
-	$(call write_hash,$@,$(BUILD)/6_final.def flow/picture.tcl flow/settings.tcl tools/tools.mk,)
+	$(call write_hash,$@,$(BUILD)/6_final.def flow/picture.tcl flow/settings.tcl tools/tools.mk,,$(FINAL_PICTURE))
 
 $(BUILD)/eq.sha256: $(PLACED) FORCE
-	$(call write_hash,$@,$(BUILD)/2_place.v $(NETLIST) $(RTL_FILES) $(EQ_JOB_SCRIPT) tools/tools.mk,$(NUM_ORDERS) $(EQ_VERSION) $(SYNTH_VERSION))
+	$(call write_hash,$@,$(BUILD)/2_place.v $(NETLIST) $(RTL_FILES) $(EQ_JOB_SCRIPT) tools/tools.mk,$(NUM_ORDERS) $(EQ_VERSION) $(SYNTH_VERSION),$(EQ_PASS))
 
 # Synthesis
 synth: $(NETLIST)

@@ -111,14 +111,33 @@ proc first_stage {inst clock} {
   return 0
 }
 
-# A flop whose reset pin is tied off keeps an unknown value through reset.
+# A flop whose reset pin is tied off keeps an unknown value through reset. The tie can sit
+# behind buffers and inverter pairs that repair put on its net.
 proc has_reset {inst} {
   set iterm [$inst findITerm RESET_B]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     return 0
   }
-  foreach driver [[$iterm getNet] getITerms] {
-    if {[$driver isOutputSignal] && [string match "sg13g2_tie*" [[[$driver getInst] getMaster] getName]]} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set source ""
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        set source [$driver getInst]
+      }
+    }
+    if {$source eq ""} {
+      return 1
+    }
+    set master [[$source getMaster] getName]
+    if {[string match "sg13g2_tie*" $master]} {
+      return 0
+    }
+    if {![string match "sg13g2_buf*" $master] && ![string match "sg13g2_inv*" $master]} {
+      return 1
+    }
+    set net [[$source findITerm A] getNet]
+    if {$net eq "NULL"} {
       return 0
     }
   }
