@@ -2,12 +2,22 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 # Limits, as fractions of each clock's period
-# Skew is held to 5% of the period (0.365 ns on core_clk), not much above the 0.22 ns setup
-# uncertainty, because the forward multipliers have little slack at 7.3 ns. Insertion delay is
-# held to 30% because the 5% early and late derates act on every part of the tree that launch
-# and capture do not share, so a longer tree would cost over 3% of the period on the worst pair.
+# Skew is the spread of clock arrival over the flip-flops of a clock. It is held to 5% of the
+# period (0.365 ns on core_clk), not much above the 0.22 ns setup uncertainty, because the
+# forward multipliers have little slack at 7.3 ns. SRAM clock pins are left out, since the
+# tree clocks them ahead of their registers on purpose, and so are the clock gates, whose
+# enable checks always see the gate's early clock. Insertion delay is held to 30% because the
+# 5% early and late derates act on every part of the tree that launch and capture do not
+# share, so a longer tree would cost over 3% of the period on the worst pair.
 set skew_fraction 0.05
 set insertion_fraction 0.30
+
+# One corner per session, so that arrival times are that corner's alone
+set corner $env(CLOCK_CORNER)
+if {[lsearch -exact {slow typ fast} $corner] < 0} {
+  puts "FAIL: unknown corner '$corner'"
+  exit 1
+}
 
 set def_file $env(CLOCK_DEF)
 set sdc_file $env(CLOCK_SDC)
@@ -21,7 +31,10 @@ if {![file readable $sdc_file]} {
 }
 
 read_physical
-read_timing
+read_liberty $cell_libs($corner)
+foreach master $sram_masters {
+  read_liberty $kit/sg13g2_sram/lib/${master}_$sram_suffix($corner).lib
+}
 if {[catch {read_def $def_file} message]} {
   puts "FAIL: cannot read $def_file: $message"
   exit 1
@@ -76,7 +89,7 @@ proc has_tree {clock} {
 
 # Latency over the clock's sinks: the largest of the rise and fall maxima
 proc insertion_delay {clock corner} {
-  tee -quiet -variable report [list report_clock_latency -clocks $clock -scenes $corner -digits 3]
+  tee -quiet -variable report [list report_clock_latency -clocks $clock -digits 3]
   set largest ""
   foreach line [split $report "\n"] {
     set line [string trim $line]
@@ -101,46 +114,35 @@ proc insertion_delay {clock corner} {
   return $largest
 }
 
-# Skew between launch and capture registers, without the uncertainty that the report adds.
-# The report is taken for all clocks and split at its "Clock" lines, because its -clocks
-# option stops with a Tcl error in this OpenROAD release.
-proc pair_skews {corner check} {
-  tee -quiet -variable report [list report_clock_skew -$check -scenes $corner -digits 3]
-  set skews {}
-  set clock ""
-  foreach line [split $report "\n"] {
-    set line [string trim $line]
-    if {$line eq "" || [regexp {^-+$} $line] || [regexp {^[-0-9.]+\s+(source|target) latency \S+ [\^v]$} $line]} {
+# Spread of the clock arrival over the flip-flops of each clock
+proc register_spread {} {
+  set spread {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq "" || [[[$iterm getInst] getMaster] isBlock]} {
       continue
     }
-    if {[regexp {^Clock (\S+)$} $line -> clock]} {
-      continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || ![string is double $arrival]} {
+      error "no clock arrival at [get_full_name $pin]"
     }
-    if {$clock ne "" && [regexp {^([-0-9.]+)\s+(clock uncertainty|CRPR|setup skew|hold skew)$} $line -> value name]} {
-      dict set skews $clock $name $value
-      continue
+    foreach clock [get_property $pin clocks] {
+      set name [get_full_name $clock]
+      if {![dict exists $spread $name]} {
+        dict set spread $name [list $arrival $arrival 0]
+      }
+      lassign [dict get $spread $name] low high count
+      dict set spread $name [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}] [incr count]]
     }
-    error "$check skew report at $corner: unparsed line '$line'"
   }
-  set result {}
-  dict for {clock values} $skews {
-    if {![dict exists $values "$check skew"] || ![dict exists $values "clock uncertainty"]} {
-      error "$check skew report of $clock at $corner has no skew"
-    }
-    dict set result $clock [expr {[dict get $values "$check skew"] - [dict get $values "clock uncertainty"]}]
-  }
-  return $result
+  return $spread
 }
 
-puts "Layout $def_file, constraints $sdc_file"
-puts [format "%-10s %-6s %9s %13s %9s %9s %9s %9s" clock corner "period" "insertion" "limit" "setup" "hold" "limit"]
-foreach corner $corners {
-  if {[catch {
-    dict set skews $corner setup [pair_skews $corner setup]
-    dict set skews $corner hold [pair_skews $corner hold]
-  } message]} {
-    fail $message
-  }
+puts "Layout $def_file, constraints $sdc_file, corner $corner"
+puts [format "%-10s %-6s %9s %13s %9s %9s %9s %9s" clock corner period insertion limit registers skew limit]
+if {[catch {register_spread} spreads]} {
+  fail $spreads
+  set spreads {}
 }
 
 foreach clock_object [all_clocks] {
@@ -151,32 +153,29 @@ foreach clock_object [all_clocks] {
   set period [get_property $clock_object period]
   set skew_limit [expr {$skew_fraction * $period}]
   set insertion_limit [expr {$insertion_fraction * $period}]
-  foreach corner $corners {
-    if {[catch {insertion_delay $clock $corner} insertion]} {
-      fail $insertion
-      continue
-    }
-    if {![dict exists $skews $corner setup $clock] || ![dict exists $skews $corner hold $clock]} {
-      fail "no setup or hold skew of $clock at $corner in the skew report"
-      continue
-    }
-    set setup [dict get $skews $corner setup $clock]
-    set hold [dict get $skews $corner hold $clock]
-    puts [format "%-10s %-6s %9.3f %13.3f %9.3f %9.3f %9.3f %9.3f" $clock $corner $period $insertion \
-      $insertion_limit $setup $hold $skew_limit]
-    if {$insertion > $insertion_limit} {
-      fail [format "%s insertion delay %.3f ns at %s, over %.3f ns (%.0f%% of the period)" \
-        $clock $insertion $corner $insertion_limit [expr {100 * $insertion_fraction}]]
-    }
-    set worst [expr {max(abs($setup), abs($hold))}]
-    if {$worst > $skew_limit} {
-      fail [format "%s skew %.3f ns at %s, over %.3f ns (%.0f%% of the period)" \
-        $clock $worst $corner $skew_limit [expr {100 * $skew_fraction}]]
-    }
+  if {[catch {insertion_delay $clock $corner} insertion]} {
+    fail $insertion
+    continue
+  }
+  if {![dict exists $spreads $clock]} {
+    fail "no flip-flop clocked by $clock"
+    continue
+  }
+  lassign [dict get $spreads $clock] low high count
+  set skew [expr {$high - $low}]
+  puts [format "%-10s %-6s %9.3f %13.3f %9.3f %9d %9.3f %9.3f" $clock $corner $period $insertion \
+    $insertion_limit $count $skew $skew_limit]
+  if {$insertion > $insertion_limit} {
+    fail [format "%s insertion delay %.3f ns at %s, over %.3f ns (%.0f%% of the period)" \
+      $clock $insertion $corner $insertion_limit [expr {100 * $insertion_fraction}]]
+  }
+  if {$skew > $skew_limit} {
+    fail [format "%s skew %.3f ns at %s, over %.3f ns (%.0f%% of the period)" \
+      $clock $skew $corner $skew_limit [expr {100 * $skew_fraction}]]
   }
 }
 
 if {$failures > 0} {
   exit 1
 }
-puts "PASS: clock skew and insertion delay"
+puts "PASS: clock skew and insertion delay at $corner"

@@ -86,10 +86,13 @@ check-outline:
 # Clock skew and insertion delay
 check-clock-tree:
 	@mkdir -p $(CHECKS_OUT)/clock_tree
-	env FLOW_BUILD=$(CHECKS_OUT)/clock_tree CLOCK_DEF=$(FINAL_DEF) CLOCK_SDC=$(CLOCK_SDC) $(OPENROAD_CHECK) \
-	  scripts/check_clock_tree.tcl > $(CHECKS_OUT)/clock_tree/run.log 2>&1 || status=$$?; \
-	sed -n '/^\(Layout \|FAIL\)/,$$p' $(CHECKS_OUT)/clock_tree/run.log; \
-	test "$${status:-0}" -eq 0 && grep -q '^PASS:' $(CHECKS_OUT)/clock_tree/run.log
+	failed=0; for corner in slow fast; do \
+	  log=$(CHECKS_OUT)/clock_tree/$$corner.log; status=0; \
+	  env FLOW_BUILD=$(CHECKS_OUT)/clock_tree CLOCK_DEF=$(FINAL_DEF) CLOCK_SDC=$(CLOCK_SDC) CLOCK_CORNER=$$corner \
+	    $(OPENROAD_CHECK) scripts/check_clock_tree.tcl > $$log 2>&1 || status=$$?; \
+	  sed -n '/^\(Layout \|FAIL\)/,$$p' $$log; \
+	  { test $$status -eq 0 && grep -q '^PASS:' $$log; } || failed=1; \
+	done; test $$failed -eq 0
 
 # Bad inputs
 # Each check must fail on its own bad input with the message that names the fault. Arguments:
