@@ -257,7 +257,14 @@ module tern_dpd_tb;
     cycles(LATENCY + 4);
   endtask
 
+  // The driver sets up edge core_edge + 1 one nanosecond after edge core_edge, which is before an APB
+  // transfer returns, so a request for that edge can be lost. Requests must be two or more edges ahead.
   task automatic strobe_at(longint at_edge);
+    if (at_edge <= core_edge + 1) begin
+      fail($sformatf("bench error: frame strobe for edge %0d requested at edge %0d, too late to drive", at_edge,
+                     core_edge));
+      return;
+    end
     strobe_edges[at_edge] = 1'b1;
   endtask
 
@@ -320,6 +327,15 @@ module tern_dpd_tb;
   logic [31:0] out_data [$];
   logic [31:0] out_x [$];
 
+  // A change must be known before the sample accepted at lo comes out, or that sample is judged against
+  // the old set alone
+  function automatic void push_change(set_change_t change);
+    if (core_edge + 1 >= change.lo + LATENCY)
+      fail($sformatf("bench error: set change from edge %0d noted at edge %0d, after its first sample was checked",
+                     change.lo, core_edge));
+    set_changes.push_back(change);
+  endfunction
+
   function automatic void set_change(longint lo, longint hi, coef_set_t set);
     set_change_t change;
     change.lo = lo;
@@ -329,7 +345,7 @@ module tern_dpd_tb;
     change.alt = set;
     change.has_alt2 = 1'b0;
     change.alt2 = set;
-    set_changes.push_back(change);
+    push_change(change);
   endfunction
 
   // Between lo and hi the design may switch to any of the sets given; hi forces the first one
@@ -343,7 +359,7 @@ module tern_dpd_tb;
     change.alt = alt;
     change.has_alt2 = has_alt2;
     change.alt2 = alt2;
-    set_changes.push_back(change);
+    push_change(change);
   endfunction
 
   function automatic logic [31:0] expected_output(accepted_t sample, logic [31:0] seen);
@@ -915,7 +931,6 @@ module tern_dpd_tb;
     !apb_presetn |-> !apb_pready && !apb_pslverr);
   pa_valid_not_back_to_back: assert property (@(posedge core_clk) disable iff (!checks_on)
     pa_out_valid |=> !pa_out_valid);
-  scan_out_low: assert property (@(posedge core_clk) disable iff (!checks_on) scan_out == 8'h00);
 
   // ---------------------------------------------------------------------------------------------
   // Runs

@@ -112,6 +112,12 @@ package tern_tb_pkg;
     return set;
   endfunction
 
+  function automatic bit same_set(coef_set_t a, coef_set_t b);
+    foreach (a[k])
+      if (a[k] !== b[k]) return 1'b0;
+    return 1'b1;
+  endfunction
+
   // Predistorter
   function automatic logic [31:0] fpd_ref(logic [31:0] x_now, logic [31:0] x_prev, coef_set_t set);
     /*verilator no_inline_task*/

@@ -833,6 +833,8 @@
   // INTERPOLATE sent so that it lands at a swept edge around an estimate. When the command is known to
   // have been served by the estimate's issue edge (its PREADY came at most 2 edges after it), the new set
   // must be complete for a strobe at i + 15; otherwise the restarted interpolation may hold the load.
+  // Each step learns of one estimate and races the next, 128 edges later, because the model sees an
+  // estimate only 24 edges ahead and the sweep starts earlier than that.
   task automatic interpolate_race(int first_offset, int steps);
     est_event_t event_record;
     longint issue;
@@ -842,40 +844,50 @@
     coef_set_t new_set;
     int count;
     int definite = 0;
-    logic [31:0] previous_estimate = model_estimate;
+    logic [31:0] previous_estimate;
     for (int d = 0; d < steps; d++) begin
       count = est_event_count;
       next_estimate(count, event_record);
-      issue = event_record.issue;
-      new_set = interps[$].set;
-      known_sets = '{interp_ref(tb_grid, previous_estimate), sb_set};
-      known_set_names = '{"shadow-before-the-estimate", "active-before"};
       previous_estimate = event_record.value;
+      issue = event_record.issue + 128;
+
+      f = issue + 15;
+      strobe_at(f);
+      count = est_event_count;
       wait_edge(issue + first_offset + d);
       start_edge = core_edge;
       reg_write(A_CMD, CMD_INTERPOLATE);
       ready_edge = core_edge;
-      f = issue + 15;
-      strobe_at(f);
+
+      next_estimate(count, event_record);
+      if (event_record.issue != issue || !event_record.accepted)
+        fail($sformatf("bench error: estimate at %0d (accepted %0b), planned %0d", event_record.issue,
+                       event_record.accepted, issue));
+      new_set = interp_ref(tb_grid, event_record.value);
+      known_sets = '{interp_ref(tb_grid, previous_estimate), sb_set};
+      known_set_names = '{"shadow-before-the-estimate", "active-before"};
       if (ready_edge - 2 <= issue) begin
         set_change(f + 2, f + 2, new_set);
         definite++;
       end else begin
         set_change(f + 2, f + 40, new_set);
       end
-      note($sformatf("INTERPOLATE race: sent at i%0d, PREADY at i%0d", start_edge - issue, ready_edge - issue));
+      note($sformatf("INTERPOLATE race: estimate at %0d, sent at i%0d, PREADY at i%0d, strobe at %0d", issue,
+                     start_edge - issue, ready_edge - issue, f));
       wait_edge(f + 4);
     end
     if (definite < steps / 3)
-      fail($sformatf("only %0d of %0d INTERPOLATE commands were known to be served before the estimate", definite,
-                     steps));
+      fail($sformatf("only %0d of %0d INTERPOLATE commands were known to be served before the estimate (needs %0d)",
+                     definite, steps, steps / 3));
   endtask
 
   // BLEND sent at a swept edge around the next estimate i, strobe at i + 15. Allowed outcomes: the
   // write-back ended first and the interpolation at the new estimate used the blended grid; the BLEND
   // waited behind the interpolation, which used the old grid; or the write-back still ran at f+1 with the
   // estimate waiting, so the load took the shadow set as it stood (old grid, old estimate). A BLEND known
-  // to be served after i must give the old-grid set exactly at f + 2.
+  // to be served after i must give the old-grid set exactly at f + 2, and every sample from there is
+  // checked against it. That set can equal the active one or differ from it in a few LSBs, so the first
+  // sample that changes says nothing about the load edge.
   task automatic blend_race(int first_offset, int steps, logic [31:0] blend_position, logic [15:0] gain,
                             ref coef_set_t solution);
     est_event_t event_record;
@@ -887,8 +899,11 @@
     logic [31:0] grid_before [GRID_WORDS];
     coef_set_t pre_set;
     coef_set_t post_set;
+    coef_set_t active_before;
+    bit served_after;
     int count;
     int after_count = 0;
+    int unchanged_count = 0;
     for (int d = 0; d < steps; d++) begin
       count = est_event_count;
       next_estimate(count, event_record);
@@ -898,41 +913,62 @@
       reg_write(A_SOL, solution[0]);
       grid_before = tb_grid;
       blend_ref(tb_grid, solution, gain, blend_position);
+
+      f = issue + 15;
+      strobe_at(f);
       count = est_event_count;
       wait_edge(issue + first_offset + d);
       start_edge = core_edge;
-      reg_write(A_CMD, CMD_BLEND);
-      ready_edge = core_edge;
-      next_estimate(count, event_record);
-      if (event_record.issue != issue) fail($sformatf("bench error: estimate at %0d, planned %0d", event_record.issue, issue));
-      pre_set = interp_ref(grid_before, event_record.value);
-      post_set = interp_ref(tb_grid, event_record.value);
-      known_sets = '{interp_ref(grid_before, previous_estimate), interp_ref(tb_grid, previous_estimate), sb_set};
-      known_set_names = '{"old-grid-old-estimate", "blended-grid-old-estimate", "active-before"};
-      f = issue + 15;
-      strobe_at(f);
-      note($sformatf("BLEND race: estimate at %0d, BLEND sent at i%0d, PREADY at i%0d, strobe at %0d", issue,
-                     start_edge - issue, ready_edge - issue, f));
+      served_after = start_edge + 2 > issue;
       first_new_edge = -1;
       took_alt = 1'b0;
-      if (start_edge + 2 > issue) begin
-        set_change_either(f + 2, f + 120, pre_set, post_set);
-        after_count++;
-      end else begin
-        set_change_either(f + 2, f + 120, post_set, pre_set, 1'b1, interp_ref(grid_before, previous_estimate));
-      end
+
+      // The write can end as late as i + 28, when the sample at f + 2 is already out, so the expected
+      // change is noted as soon as the estimate is known and not after the write.
+      fork
+        begin
+          reg_write(A_CMD, CMD_BLEND);
+          ready_edge = core_edge;
+        end
+        begin
+          next_estimate(count, event_record);
+          if (event_record.issue != issue)
+            fail($sformatf("bench error: estimate at %0d, planned %0d", event_record.issue, issue));
+          pre_set = interp_ref(grid_before, event_record.value);
+          post_set = interp_ref(tb_grid, event_record.value);
+          active_before = sb_set;
+          known_sets = '{interp_ref(grid_before, previous_estimate), interp_ref(tb_grid, previous_estimate), sb_set};
+          known_set_names = '{"old-grid-old-estimate", "blended-grid-old-estimate", "active-before"};
+          if (served_after)
+            set_change(f + 2, f + 2, pre_set);
+          else
+            set_change_either(f + 2, f + 120, post_set, pre_set, 1'b1, interp_ref(grid_before, previous_estimate));
+        end
+      join
+      note($sformatf("BLEND race: estimate at %0d, BLEND sent at i%0d, PREADY at i%0d, strobe at %0d", issue,
+                     start_edge - issue, ready_edge - issue, f));
+      if (served_after) after_count++;
+
       wait_edge(f + 4);
       wait_grid_idle();
       cycles(LATENCY + 4);
-      if (start_edge + 2 > issue && (first_new_edge < 0 || first_new_edge > f + 3 || took_alt))
-        fail($sformatf("BLEND served after the estimate at %0d, strobe at %0d: first sample with a new set accepted at %0d%s, expected the old-grid set from %0d",
-                       issue, f, first_new_edge, took_alt ? " (blended grid)" : "", f + 2));
+      if (served_after) begin
+        if (first_new_edge < 0 || first_new_edge > f + 3)
+          fail($sformatf("BLEND served after the estimate at %0d, strobe at %0d: first sample checked against the old-grid set accepted at %0d, expected %0d or %0d",
+                         issue, f, first_new_edge, f + 2, f + 3));
+        if (same_set(pre_set, active_before)) begin
+          unchanged_count++;
+          note($sformatf("BLEND race at %0d: the old-grid set was already active, so the load at %0d changes no sample",
+                         issue, f + 1));
+        end
+      end
       note_shadow(post_set);
       strobe_soon();
-      if (took_alt && start_edge + 2 <= issue)
+      if (took_alt && !served_after)
         note($sformatf("BLEND sent at i%0d waited behind the interpolation", start_edge - issue));
     end
-    note($sformatf("%0d of %0d BLEND commands were sent after the estimate", after_count, steps));
+    note($sformatf("%0d of %0d BLEND commands were sent after the estimate, %0d of them with no visible load",
+                   after_count, steps, unchanged_count));
   endtask
 
   task automatic race_setup(logic [31:0] blend_position, logic [15:0] gain, ref coef_set_t solution);
@@ -963,7 +999,7 @@
     coef_set_t solution;
     logic [31:0] blend_position = position(1300, -1000);
     race_setup(blend_position, 16'h5000, solution);
-    interpolate_race(-23, 32);
+    interpolate_race(-28, 32);
     blend_race(-50, 24, blend_position, 16'h5000, solution);
     obs_mode = OBS_OFF;
     set_estimator(0, 6, 0);
