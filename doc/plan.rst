@@ -260,6 +260,13 @@ Every macro keeps a halo of 10 um for its pin access and hold buffers, except on
 
 The west edge carries, from north to south: ``rev_obs_valid``, ``rev_obs_data[23:0]``, ``fwd_obs_valid``, ``fwd_obs_data[23:0]``, ``frame_strobe``, ``tx_in_valid``, ``tx_in_data[31:0]``, ``pa_out_valid``, ``pa_out_data[31:0]``, each bus from its highest bit down. This is the converter-interface neighbor's order. APB, ``irq``, clocks and resets are on the north edge, and the scan ports on the south edge.
 
+Clock trees
+-----------
+
+The kit's fanout limit of 8 binds clock nets too, so every leaf of the trees drives 8 sinks at most. The ``core_clk`` tree drives about 4,400 flip-flops, 64 clock gates and the eight SRAMs through 7 levels, and the ``apb_pclk`` tree about 100 flip-flops. The SRAMs sit on branches that reach them 0.10 to 0.24 ns ahead of their pin registers, which the read path and the input hold of the macros both need. Skew is bounded when the tree is built, so that the builder does not trade it for timing. The port registers are held near the mean arrival, because the port budgets count from it.
+
+In run r07, each of the two capped-density regions has a free-running leaf of 4 sinks (``clknet_leaf_113_core_clk`` at the write-back stage, ``clknet_leaf_105_core_clk`` beside the register file). The later change can hang its two registers on them and stay within the fanout of 8. The clock-tree report of the flow lists every leaf of both regions.
+
 Power grid
 ----------
 

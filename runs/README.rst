@@ -12,4 +12,5 @@ r03     global route, NUM_ORDERS 2         +0.444    0         -0.722  44,535   
 r04     global route                       +0.335    0         -0.718  44,535   119       n/a    2.109       try blocking the east die margin
 r05     global route                       +0.202    0         -0.721  44,535   171       n/a    2.109       reverted
 r06     global route                       +0.319    0         -0.719  44,535   3         n/a    2.109       basis for the clock tree and routing
+r07     GDS and whole sign-off             +0.665    0         +0.090  44,535   0         0      2.109       gatesim and mutants left open
 ======  =================================  ========  ========  ======  =======  ========  =====  ==========  ======================================
