@@ -204,7 +204,7 @@ vectors:
 	python3 model/gen_vectors.py --check
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/$(TOP).bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP).bench
 
 # The testbench's own runs in the team's simulator, one per entry of the bench's plusargs
 sim:
