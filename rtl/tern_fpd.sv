@@ -100,9 +100,10 @@ module tern_fpd #(
 
   // A stage register loads from the shadow set up to 2*NUM_ORDERS-1 cycles after the pulse.
   // The grid unit copies a new shadow set at most once per interpolation (K+6 cycles), so
-  // the set cannot change under a load in progress.
+  // the set cannot change under a load in progress. The check waits for reset, because the
+  // load pipeline holds any value at power-up.
   shadow_stable_during_load : assert property (
-    @(posedge clk) (|load_delay) |-> $stable(shadow_set)
+    @(posedge clk) disable iff (!rst_n) (|load_delay) |-> $stable(shadow_set)
   );
 
   // active set

@@ -46,6 +46,8 @@ module tern_dpd_tb;
   logic        apb_pready;
   logic        apb_pslverr;
   logic        irq;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
   logic [7:0]  scan_out;
 
   tern_dpd dut (
@@ -71,8 +73,8 @@ module tern_dpd_tb;
     .apb_pready    (apb_pready),
     .apb_pslverr   (apb_pslverr),
     .irq           (irq),
-    .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
     .scan_in       (8'h00),
     .scan_out      (scan_out)
   );
@@ -596,6 +598,7 @@ module tern_dpd_tb;
     record.set = interp_ref(tb_grid, position);
     interps.push_back(record);
   endfunction
+
 
   // Shadow set known complete at the current edge, after a command-started interpolation or write-back
   function automatic void note_shadow(coef_set_t set);

@@ -511,7 +511,8 @@
     int shift = 0;
     bit aborted = 1'b0;
 
-    fill_points(3, 6, 3, 6);
+    // Rows 2 to 6: one load of this run reaches the cell at row 2
+    fill_points(2, 6, 3, 6);
     set_fpd(1);
     tx_parity = 1;
     tx_mode = TX_FULL;
@@ -972,7 +973,7 @@
   endtask
 
   task automatic race_setup(logic [31:0] blend_position, logic [15:0] gain, ref coef_set_t solution);
-    fill_points(3, 6, 3, 6);
+    fill_points(2, 6, 3, 6);
     solution = random_set();
     write_solution(solution);
     reg_write(A_BLEND_GAIN, {16'h0, gain});
@@ -1685,6 +1686,25 @@
       index += 770;
     end
 
+    // Core reset in mid-correlation, then a correlation from zero over the kept memories
+    for (int round = 0; round < 3; round++) begin
+      logic [31:0] data;
+      reg_write(A_CMD, CMD_CORRELATE);
+      cycles(rand_range(100, 3400));
+      core_reset_pulse(CORE_RESET_MIN_NS);
+      wait_core_ready();
+      clear_status();
+      reg_write(A_CMD, CMD_CORRELATE);
+      wait_status_bit(S_CORR_DONE, 1'b1, 3000);
+      corr_ref(neq_model, cap_fwd_model, cap_drive_model, 0, 1'b0);
+      for (int n = 0; n < 128; n++) begin
+        reg_read(A_NEQ + 16'(4 * n), data);
+        if (data !== neq_model[n])
+          fail($sformatf("correlation after a core reset, round %0d: NEQ word %0d %h, expected %h", round, n, data,
+                         neq_model[n]));
+      end
+    end
+
     capture_cadence_cases();
   endtask
 
@@ -1948,6 +1968,162 @@
     tx_stop();
   endtask
 
+  // APB reset released under a transfer whose setup phase fell inside it. The core pin is held low by
+  // the caller, so the bridge ends the transfer with PSLVERR without going to the core and the edge of
+  // PREADY depends on the APB side alone. The pin rises between apb_pclk edges, release_ns after one.
+  task automatic apb_release_under_core_reset(int ready_offset, real release_ns, string what);
+    longint first_high;
+    longint ready_edge = -1;
+    @(posedge apb_pclk);
+    #(APB_DRIVE_NS);
+    apb_presetn = 1'b0;
+
+    // Setup and access phases inside the reset
+    @(posedge apb_pclk);
+    #(APB_DRIVE_NS);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = A_CTRL;
+    @(posedge apb_pclk);
+    #(APB_DRIVE_NS);
+    apb_penable = 1'b1;
+    repeat (6) @(posedge apb_pclk);
+    #(release_ns);
+    apb_presetn = 1'b1;
+    first_high = apb_edge + 1;
+
+    for (int n = 0; n < 12 && ready_edge < 0; n++) begin
+      @(negedge apb_pclk);
+      if (apb_pready === 1'b1) begin
+        ready_edge = apb_edge + 1;
+        if (apb_pslverr !== 1'b1) fail($sformatf("%s: transfer ended without PSLVERR", what));
+      end
+    end
+    @(posedge apb_pclk);
+    #(APB_DRIVE_NS);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+
+    if (ready_edge < 0)
+      fail($sformatf("%s: no PREADY within 12 apb_pclk edges of the release", what));
+    else if (ready_edge - first_high != ready_offset)
+      fail($sformatf("%s: PREADY first sampled high %0d edges after the first edge that saw the pin high, expected %0d",
+                     what, ready_edge - first_high, ready_offset));
+    else
+      note($sformatf("%s: PREADY at the release edge +%0d", what, ready_offset));
+  endtask
+
+  // In test mode the internal reset is taken to follow the pin directly. An output may still be sampled
+  // valid at r, the first edge that sees the pin low, and never after it, and the first sample presented
+  // at s, the first edge that sees the pin high, must be accepted.
+  task automatic test_mode_fall(real low_ns);
+    cycles(1);
+    core_reset_model();
+    quiet_from = core_edge + 2;
+    quiet_until = core_edge + 100000;
+    core_rst_n = 1'b0;
+    #(low_ns);
+  endtask
+
+  task automatic test_mode_release(int parity, string what);
+    longint s;
+    @(posedge core_clk);
+    #(3.0);
+    core_rst_n = 1'b1;
+    s = core_edge + 1;
+    quiet_until = s + LATENCY;
+    first_accept_seen = -1;
+    watch_from_edge = s;
+    hold_release();
+    wait_core_ready();
+    cycles(LATENCY + 4);
+    quiet_from = -1;
+    quiet_until = -1;
+    watch_from_edge = -1;
+    if (first_accept_seen != first_valid_edge(s, parity))
+      fail($sformatf("%s: first sample accepted at s%s, expected s%s", what, signed_text(first_accept_seen - s),
+                     signed_text(first_valid_edge(s, parity) - s)));
+    else
+      note($sformatf("%s: first sample accepted at s%s", what, signed_text(first_accept_seen - s)));
+  endtask
+
+  task automatic run_test_mode();
+    logic [31:0] words [12];
+    int point = 60;
+
+    // Enter with both pins low
+    tx_stop();
+    core_reset_model();
+    core_rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    repeat (4) @(posedge apb_pclk);
+    test_mode = 1'b1;
+    repeat (4) @(posedge apb_pclk);
+    apb_release_under_core_reset(2, 5.0, "test mode, APB reset released with the core in reset");
+    apb_release_under_core_reset(2, 15.0, "test mode, APB reset released with the core in reset");
+    tx_parity = 0;
+    tx_mode = TX_FULL;
+    cycles(6);
+    test_mode_release(0, "test mode, core reset released");
+    tx_stop();
+    check_reset_values("test mode");
+
+    // Grid, capture memories and normal-equation memory
+    write_point(point, random_full_set());
+    check_point(point, "grid word in test mode");
+    foreach (words[n]) words[n] = rand32();
+    for (int n = 0; n < 4; n++) begin
+      reg_write(A_CAP_DRIVE + 16'(4 * n), words[n]);
+      reg_write(A_CAP_FWD + 16'(4 * n), words[4 + n]);
+      reg_write(A_CAP_REV + 16'(4 * n), words[8 + n]);
+    end
+    for (int n = 0; n < 4; n++) begin
+      check_read(A_CAP_DRIVE + 16'(4 * n), words[n], '1, "cap_drive in test mode");
+      check_read(A_CAP_FWD + 16'(4 * n), words[4 + n], 32'h00FF_FFFF, "cap_fwd in test mode");
+      check_read(A_CAP_REV + 16'(4 * n), words[8 + n], 32'h00FF_FFFF, "cap_rev in test mode");
+    end
+
+    // Predistorter with an interpolated set
+    write_point(40, random_set());
+    set_fpd(1);
+    interpolate_now();
+    tx_parity = 1;
+    tx_mode = TX_FULL;
+    strobe_soon();
+    cycles(40);
+
+    // Core reset from the pin in mid-traffic; memories keep their words
+    test_mode_fall(CORE_RESET_MIN_NS);
+    test_mode_release(1, "test mode, core reset in mid-traffic");
+    tx_stop();
+    check_reset_values("test mode, after a core reset");
+    check_point(point, "grid word after a core reset in test mode");
+    check_point(40, "grid word after a core reset in test mode");
+    for (int n = 0; n < 4; n++)
+      check_read(A_CAP_DRIVE + 16'(4 * n), words[n], '1, "cap_drive after a core reset in test mode");
+
+    // Identity set after the reset
+    set_fpd(1);
+    tx_mode = TX_FULL;
+    strobe_soon();
+    cycles(30);
+    tx_stop();
+
+    // Leave with both pins low
+    core_reset_model();
+    core_rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    repeat (4) @(posedge apb_pclk);
+    test_mode = 1'b0;
+    repeat (8) @(posedge apb_pclk);
+    core_rst_n = 1'b1;
+    apb_presetn = 1'b1;
+    hold_release();
+    wait_core_ready();
+    check_reset_values("after test mode");
+  endtask
+
   // reset_core: core reset alone in mid-traffic, in each cycle of a transfer, during a write-back and
   // during a held write
   task automatic run_reset_core();
@@ -2119,6 +2295,17 @@
       check_cells('{blend_position}, "grid after a held transfer under APB reset");
     end
     tx_stop();
+
+    // Release edge with the core in reset, four phases of the pin against apb_pclk
+    core_reset_model();
+    core_rst_n = 1'b0;
+    repeat (8) @(posedge apb_pclk);
+    for (int round = 0; round < 4; round++)
+      apb_release_under_core_reset(4, 3.0 + 4.0 * round, "APB reset released with the core in reset");
+    core_rst_n = 1'b1;
+    hold_release();
+    wait_core_ready();
+    check_reset_values("APB reset released with the core in reset");
   endtask
 
   // reset_both: both resets at minimum length from random states, in either order and together
@@ -2155,6 +2342,8 @@
       grid_known[point * 8 + k] = 1'b1;
       tx_stop();
     end
+
+    run_test_mode();
   endtask
 
   // -----------------------------------------------------------------------------------------------
