@@ -13,4 +13,7 @@ r04     global route                       +0.335    0         -0.718  44,535   
 r05     global route                       +0.202    0         -0.721  44,535   171       n/a    2.109       reverted
 r06     global route                       +0.319    0         -0.719  44,535   3         n/a    2.109       basis for the clock tree and routing
 r07     GDS and whole sign-off             +0.665    0         +0.090  44,535   0         0      2.109       gatesim and mutants left open
+r08     GDS and whole sign-off             +0.665    0         +0.090  44,535   0         0      2.109       gatesim passes, mutants 25 of 30
 ======  =================================  ========  ========  ======  =======  ========  =====  ==========  ======================================
+
+The RTL was frozen after r07, with the die of 1185.60 by 1778.70 um that r07 used. The only RTL change after r07, made before r08, is the reset guard of one assertion in the predistorter, which synthesis does not see.
