@@ -38,7 +38,7 @@ FINAL_PICTURE := $(BUILD)/reports/6_final.png
 LAYOUT_ENV = FLOW_BUILD=$(BUILD) NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) THREADS=$(THREADS)
 
 .PHONY: all synth floorplan place eq early check-floorplan check-floorplan-bad bench sim vectors ci clean FORCE
-.PHONY: cts route finish gds layout signoff-run signoff handoff
+.PHONY: cts route finish gds layout signoff-run signoff handoff eco-rtl bench-eco
 
 all: place
 
@@ -205,6 +205,27 @@ vectors:
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP).bench
+
+# Rounding revision
+# The base RTL stays as frozen. The revision's RTL is a copy with the patch in eco/ applied.
+ECO_BUILD := build/$(TOP)_eco
+ECO_RTL := $(ECO_BUILD)/rtl
+ECO_PATCH := eco/wb_round.patch
+ECO_CONFIG := signoff/$(TOP)_eco.toml
+
+$(ECO_BUILD)/rtl.sha256: FORCE
+	$(call write_hash,$@,$(RTL_FILES) $(ECO_PATCH),,$(ECO_RTL)/applied.txt)
+
+$(ECO_RTL)/applied.txt: $(ECO_BUILD)/rtl.sha256
+	rm -rf $(ECO_RTL)
+	mkdir -p $(ECO_RTL)
+	cp $(RTL_FILES) $(ECO_RTL)/
+	patch --batch --forward -d $(ECO_BUILD) -p1 < $(ECO_PATCH) > $@
+
+eco-rtl: $(ECO_RTL)/applied.txt
+
+bench-eco: eco-rtl
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP)_eco.bench
 
 # The testbench's own runs in the team's simulator, one per entry of the bench's plusargs
 sim:

@@ -96,3 +96,10 @@ max = 15
 [[goal]]
 figure = "bench_max_estimate_latency_cycles"
 max = 17
+
+# Outline, fixed at RTL freeze: the 3:2 die of 1185.60 x 1778.70 um that 52% starting
+# utilization gives
+[[goal]]
+figure = "die_area_um2"
+min = 2108800
+max = 2108850
