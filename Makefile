@@ -163,20 +163,30 @@ early: $(PLACED)
 signoff-run: $(FINAL) $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG)
 
-# Hand-off views for chip integration: LEF abstract, Liberty and SPEF for each corner,
-# netlist, SDC and GDS, all under $(BUILD)/handoff
+# Hand-off views for chip integration: LEF abstract, netlist, GDS, Liberty and SPEF for each
+# corner, Liberty of the scan ports in shift, and the SDC of each mode, all under $(BUILD)/handoff
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift
 
 handoff: $(FINAL) $(FINAL_GDS)
-	mkdir -p $(HANDOFF)
-	grep -v '^set_driving_cell' $(SDC_FUNC) > $(HANDOFF)/tern_dpd_model.sdc
-	for corner in $(HANDOFF_CORNERS); do \
-	  env $(LAYOUT_ENV) HANDOFF_CORNER=$$corner $(LAYOUT) flow/handoff.tcl > $(HANDOFF)/$$corner.log 2>&1 \
-	    || { tail -n 20 $(HANDOFF)/$$corner.log; exit 1; }; \
-	  test -s $(HANDOFF)/tern_dpd_$$corner.lib; \
+	rm -rf $(HANDOFF) $(BUILD)/handoff_work
+	mkdir -p $(HANDOFF) $(BUILD)/handoff_work
+	for mode in $(HANDOFF_MODES); do \
+	  grep -v '^set_driving_cell' constraints/$(TOP)_$$mode.sdc > $(BUILD)/handoff_work/$(TOP)_$${mode}_model.sdc; \
+	  env $(LAYOUT_ENV) HANDOFF_CORNER=slow HANDOFF_MODE=$$mode HANDOFF_VIEW=sdc HANDOFF_SDC=constraints/$(TOP)_$$mode.sdc \
+	    $(LAYOUT) flow/handoff.tcl > $(BUILD)/handoff_work/sdc_$$mode.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/handoff_work/sdc_$$mode.log; exit 1; }; \
+	  test -s $(HANDOFF)/$(TOP)_$$mode.sdc; \
 	done
-	cp $(FINAL_GDS) $(HANDOFF)/tern_dpd.gds
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  log=$(BUILD)/handoff_work/$${mode}_$$corner.log; \
+	  env $(LAYOUT_ENV) HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_VIEW=model \
+	    $(LAYOUT) flow/handoff.tcl > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	done; done
+	cp $(FINAL_GDS) $(HANDOFF)/$(TOP).gds
+	cp $(BUILD)/6_final.def $(HANDOFF)/$(TOP).def
+	cp $(BUILD)/6_final.odb $(HANDOFF)/$(TOP).odb
 	cp $(BUILD)/reports/west_pin_order.txt $(HANDOFF)/
 	ls -l $(HANDOFF)
 

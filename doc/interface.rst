@@ -110,9 +110,44 @@ firmware grid access while a          the write-back goes first, and the access 
 write-back waits
 =====================================  ===========================================================================
 
-A write-back blends the solution ``SOL[k]`` into the four grid points around ``BLEND_POS`` by their interpolation weights, with the gain ``BLEND_GAIN``, one coefficient after another. In this revision the blended value is truncated toward minus infinity, and a result beyond the 16-bit range wraps. At the end ``STATUS.BLEND_DONE`` is set and an interpolation at the current estimate starts. While a write-back waits or runs (``STATUS.BLEND_BUSY``), writes to ``SOL``, ``BLEND_POS`` and ``BLEND_GAIN`` end with ``PSLVERR`` and change nothing, so the blend always uses the values it was started with.
+A write-back blends the solution ``SOL[k]`` into the four grid points around ``BLEND_POS`` by their interpolation weights, with the gain ``BLEND_GAIN``, one coefficient after another. How the blended value is reduced to 16 bits depends on the revision (see below). At the end ``STATUS.BLEND_DONE`` is set and an interpolation at the current estimate starts. While a write-back waits or runs (``STATUS.BLEND_BUSY``), writes to ``SOL``, ``BLEND_POS`` and ``BLEND_GAIN`` end with ``PSLVERR`` and change nothing, so the blend always uses the values it was started with.
 
 A core reset during a write-back stops it between memory writes. Each grid word then holds its old or its new value, but the four corners of a coefficient, and the coefficients of a point, can be left partly blended. ``BLEND_DONE`` stays 0, and firmware should rewrite the four points of ``BLEND_POS``.
+
+Write-back rounding
+~~~~~~~~~~~~~~~~~~~
+
+The block exists in two revisions, which differ only here. ``CONFIG[31:16]`` reads the revision. The blended value is the 35-bit ``full`` of the plan, in which bit 15 is the stored coefficient's least significant bit.
+
+==========  ========  ===================================================================================
+Revision    CONFIG    Stored coefficient
+==========  ========  ===================================================================================
+base        0x0001    ``full[30:15]``, truncated toward minus infinity, and a result beyond 16 bits wraps
+rounding    0x0002    ``full / 2^15`` rounded to nearest with ties to even, then saturated to
+                      [-32768, +32767]
+==========  ========  ===================================================================================
+
+The I and Q parts are rounded and saturated alone. A tie (``full[14:0]`` = 0x4000) rounds up when ``full[15]`` is 1 and down when it is 0, so the stored value is even. Both limits are the full 16-bit range of the Q2.14 format, so the negative limit is -32768 (-2.0) and not -32767. Some examples, with ``full`` written as the value of ``full / 2^15``:
+
+=============  ==========  ===============
+full / 2^15    base        rounding
+=============  ==========  ===============
+5.5            5           6
+4.5            4           4
+4.5 + 2^-15    4           5
+4.5 - 2^-15    4           4
+-4.5           -5          -4
+-5.5           -6          -6
+32767.5        -32768      32767, saturated
+-32768.5       32767       -32768, saturated
+40000.0        -25536      32767, saturated
+=============  ==========  ===============
+
+A blend can leave the 16-bit range when ``BLEND_GAIN`` is above 1.0, because the new value then overshoots the solution, or when rounding carries a value of 32767.5 or more upward.
+
+In the rounding revision ``STATUS.WB_SAT`` is set by every write-back word whose I or Q part saturated. It is sticky like the other status bits, so firmware clears it by writing 1 to ``STATUS[6]``, and ``IRQ_EN[6]`` takes it into ``irq``. A word that did not saturate leaves the bit as it was. The bit is set two core cycles after the saturated word is loaded into the bank's write-data register, one cycle after the word is written into the grid memory. A clearing write and a saturating word that set the bit in the same cycle leave it set, as for every sticky bit. A ``STATUS`` read that is served in the cycle in which the bit is set returns the old value, and every later read returns 1. For the last word of a write-back ``WB_SAT`` is set one core cycle after ``BLEND_DONE``, so the read in which firmware first sees ``BLEND_DONE`` may still show ``WB_SAT`` = 0 for that word. Firmware reads ``STATUS`` once more before it takes the flag of a completed write-back. Clearing needs a 1 written to the bit, so a flag set between a read and the clearing write of other bits is never lost.
+
+In the base revision ``WB_SAT`` reads 0 and ignores writes.
 
 Capture and correlation
 -----------------------
@@ -181,7 +216,7 @@ Bit   Name                Kind    Set by
 3     EST_LOW_POWER       sticky  a window at or below the floor
 4     EST_NEW             sticky  an issued estimate
 5     CAP_REFUSED         sticky  a refused ``CAPTURE`` or ``CORRELATE``
-6     WB_SAT              sticky  reserved for the rounding revision, reads 0
+6     WB_SAT              sticky  a saturated write-back word (rounding revision, reads 0 in the base)
 7     CAP_CELL_MISMATCH   sticky  an added correlation in another grid cell
 8     CAP_DONE            sticky  a completed capture
 9     CORR_DONE           sticky  a completed correlation

@@ -148,7 +148,8 @@ The write-back blends the solution s_k into the four corners of ``BLEND_POS`` wi
 
    gw_i = (g * w_i) >> 24                               16-bit unsigned
    full = old * 2^15 + (s_k - old) * gw_i               35 bits
-   new  = full[30:15]                                   truncated, upper bits dropped
+   new  = full[30:15]                                   base: truncated, upper bits dropped
+   new  = sat_16(round_even(full / 2^15))               rounding revision
 
 For each coefficient the four corners are read together, then blended one per cycle through a single blend path and written back. One coefficient takes 10 cycles, so a write-back lasts 10K cycles, followed by the interpolation at the current estimate. The blend result register keeps all 35 bits. Synthesis is told to keep them, so the later rounding change only adds logic between that register and the write-data registers. The blend path, its result register and the write-data registers form one module, ``tern_grid_blend``.
 
@@ -277,4 +278,16 @@ The specification allows 3% static drop per rail for the block. In the chip the 
 Later functional change
 -----------------------
 
-After netlist freeze the write-back changes from truncation to round-to-nearest-even with saturation at full scale, and a sticky saturation flag appears in ``STATUS.WB_SAT``. It adds about 120 gates and two registers between the blend result register and the write-data registers. Macros, pins and the clock tree stay frozen, and the change is applied as a script on the routed database, with at most 250 cells added or moved.
+After netlist freeze the write-back changes from truncation to round-to-nearest-even with saturation at full scale, and a sticky saturation flag appears in ``STATUS.WB_SAT``. The interface gives the rule and the flag's timing. Both revisions are delivered, and ``CONFIG`` tells them apart (revision 0x0001 and 0x0002).
+
+The frozen RTL stays as it is, and the change is a patch in ``eco/`` that the build applies to a copy. It adds one module, ``tern_wb_round``, twice after the blend result register, one register ``sat_q`` for the saturation event in the blend path, and one register ``wb_sat_q`` at the far end of that event's path in the register file. The revision number in ``CONFIG`` changes with it. The rounding sits entirely between the kept 35-bit result register and the multiplexers in front of the write-data registers, so the ECO only moves those multiplexers' inputs from ``full[30:15]`` to the rounded value.
+
+For each part, with f = ``full``:
+
+.. code-block:: text
+
+   up      = f[14] and (f[13:0] != 0 or f[15])       above half, or a tie with an odd result
+   rounded = f[34:15] + up                           21 bits
+   new     = 0x7fff if rounded > 32767, 0x8000 if rounded < -32768, else rounded[15:0]
+
+Macros, pins and the clock tree stay frozen. The change is applied as a script on the routed database, with at most 250 cells added or moved. Its two registers are placed in the write-back channel and beside the register file. Each joins one of the free-running clock leaves of four sinks that the clock tree stage leaves in those two regions, and an existing scan chain.

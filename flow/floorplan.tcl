@@ -333,14 +333,14 @@ set west_span [expr {([llength $west_pins] - 1) * $west_pin_pitch}]
 set pin_y [snap_down [expr {$band_centre + $west_span / 2.0}] 0.42]
 set order_file [open $reports/west_pin_order.txt w]
 puts $order_file "# West-edge pin order, north to south, written by flow/floorplan.tcl"
-puts $order_file "# position  port  y_um"
+puts $order_file "# position  port  layer  y_um"
 set position 1
 foreach pin $west_pins {
   if {[$block findBTerm $pin] eq "NULL"} {
     error "port $pin is missing from the netlist"
   }
   place_pin -pin_name $pin -layer $west_layer -location [list 0 $pin_y] -force_to_die_boundary
-  puts $order_file [format "%3d  %-16s  %.2f" $position $pin $pin_y]
+  puts $order_file [format "%3d  %-16s  %-6s  %.2f" $position $pin $west_layer $pin_y]
   set pin_y [expr {$pin_y - $west_pin_pitch}]
   incr position
 }

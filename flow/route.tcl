@@ -39,6 +39,34 @@ proc elapsed {start} {
   return [format "%.1f min" [expr {([clock seconds] - $start) / 60.0}]]
 }
 
+# Port diodes
+# The chip's routes into our inputs see no driver inside the abstract, so every input gets a
+# diode beside its pin, on the port's own net ahead of the port buffer. The abstract then
+# gives each input pin the diode's diffusion area beside its gate area.
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set core [$block getCoreArea]
+set diode_count 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pin_box [$bterm getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - [$diode_master getWidth], ([$pin_box xMin] + [$pin_box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$diode_master getHeight], ([$pin_box yMin] + [$pin_box yMax]) / 2))}]
+  set diode [odb::dbInst_create $block $diode_master port_diode_[regsub -all {[][]} [$bterm getName] _]]
+  set net [$bterm getNet]
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  [$diode findITerm A] connect $net
+  $net setDoNotTouch $kept
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  incr diode_count
+}
+puts "Antenna: $diode_count port diodes"
+detailed_placement
+global_connect
+
 # Global route
 # The route is allowed to end with overflow, so that the channels can be read before the stage
 # stops on it.

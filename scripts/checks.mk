@@ -13,6 +13,7 @@ FLOORPLAN_DEF ?= $(BUILD)/1_floorplan.def
 FINAL_DEF ?= $(BUILD)/6_final.def
 FINAL_GDS ?= $(BUILD)/6_final.gds
 CLOCK_SDC ?= $(SDC_FUNC)
+ABSTRACT_LEF ?= $(BUILD)/handoff/tern_dpd.lef
 XPROP_ARGS ?=
 
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
@@ -21,7 +22,8 @@ KIT_RULES := $(KIT_KLAYOUT)/drc/rule_decks/sg13g2_tech_default.json
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 OPENROAD_CHECK = openroad -exit -no_splash -threads $(THREADS)
 
-OWN_CHECKS := check-scan-shift check-xprop-rtl check-xprop-netlist check-gds-topmetal2 check-outline check-clock-tree
+OWN_CHECKS := check-scan-shift check-xprop-rtl check-xprop-netlist check-gds-topmetal2 check-outline check-clock-tree \
+	check-lef-antenna
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS)
 
@@ -94,6 +96,11 @@ check-clock-tree:
 	  { test $$status -eq 0 && grep -q '^PASS:' $$log; } || failed=1; \
 	done; test $$failed -eq 0
 
+# Antenna areas of the abstract's pins
+check-lef-antenna:
+	@mkdir -p $(CHECKS_OUT)
+	python3 scripts/check_lef_antenna.py $(ABSTRACT_LEF) | tee $(CHECKS_OUT)/lef_antenna.log
+
 # Bad inputs
 # Each check must fail on its own bad input with the message that names the fault. Arguments:
 # case name, make target and settings, expected message, a second expected message or none.
@@ -121,4 +128,7 @@ own-checks-bad:
 	  FAIL: die aspect (height over width) 0.6667)
 	$(call expect_failure,unbalanced_clock,check-clock-tree FINAL_DEF=$(CASES)/unbalanced_clock.def \
 	  CLOCK_SDC=$(CASES)/unbalanced_clock.sdc CHECKS_OUT=$(CHECKS_OUT)/bad,FAIL: core_clk skew,FAIL: no clock tree for apb_pclk)
+	python3 $(CASES)/strip_pin_diode.py $(ABSTRACT_LEF) $(CHECKS_OUT)/bad/no_pin_diode.lef
+	$(call expect_failure,no_pin_diode,check-lef-antenna ABSTRACT_LEF=$(CHECKS_OUT)/bad/no_pin_diode.lef \
+	  CHECKS_OUT=$(CHECKS_OUT)/bad,FAIL: input apb_psel: gate area)
 	@echo "own checks failed on every bad input as expected"
