@@ -18,6 +18,11 @@ SYNTH_ENV = SYNTH_FILE_LIST=$(1)/files.f NUM_ORDERS=$(NUM_ORDERS) SDC_FUNC=$(SDC
 	SDC_LIBRARY_DIR=/opt/signoff SYNTH_OUT=$(1) SYNTH_THREADS=$(SYNTH_THREADS)
 SYNTH_RUN = env $(call SYNTH_ENV,$(1)) gatesyn --run-record $(1)/run.json $(SYNTH_SCRIPT)
 
+# The rounding ECO's added logic, synthesized alone. Arguments: output folder, source files.
+ECO_SYNTH_SCRIPT := tools/eco_synth.tcl
+ECO_SYNTH_RUN = env ECO_SYNTH_OUT=$(1) ECO_SYNTH_FILES="$(2)" ECO_SYNTH_SDC=$(3) SYNTH_THREADS=$(SYNTH_THREADS) \
+	gatesyn --run-record $(1)/run.json $(ECO_SYNTH_SCRIPT)
+
 # Layout
 LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null)
 LAYOUT = laypnr -exit -no_splash -threads $(THREADS)
