@@ -19,7 +19,8 @@ SDC_SHIFT := constraints/tern_dpd_shift.sdc
 SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT)
 
 # Each stage's own script is left out of the files that every stage depends on.
-FLOW_STAGES := flow/floorplan.tcl flow/place.tcl flow/cts.tcl flow/route.tcl flow/finish.tcl flow/stream_gds.py flow/handoff.tcl
+FLOW_STAGES := flow/floorplan.tcl flow/place.tcl flow/cts.tcl flow/route.tcl flow/finish.tcl flow/stream_gds.py flow/handoff.tcl \
+	flow/eco_wb_round.tcl
 FLOW_COMMON := $(filter-out $(FLOW_STAGES),$(sort $(wildcard flow/*)))
 
 include tools/tools.mk
@@ -38,7 +39,7 @@ FINAL_PICTURE := $(BUILD)/reports/6_final.png
 LAYOUT_ENV = FLOW_BUILD=$(BUILD) NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) THREADS=$(THREADS)
 
 .PHONY: all synth floorplan place eq early check-floorplan check-floorplan-bad bench sim vectors ci clean FORCE
-.PHONY: cts route finish gds layout signoff-run signoff handoff eco-rtl bench-eco
+.PHONY: cts route finish gds layout signoff-run signoff handoff eco-rtl bench-eco eco-layout eco-eq eco-handoff
 
 all: place
 
@@ -169,26 +170,31 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 
-handoff: $(FINAL) $(FINAL_GDS)
-	rm -rf $(HANDOFF) $(BUILD)/handoff_work
-	mkdir -p $(HANDOFF) $(BUILD)/handoff_work
+# Arguments: layout folder, and the environment of its layout stages
+define handoff_views
+	rm -rf $(1)/handoff $(1)/handoff_work
+	mkdir -p $(1)/handoff $(1)/handoff_work
 	for mode in $(HANDOFF_MODES); do \
-	  grep -v '^set_driving_cell' constraints/$(TOP)_$$mode.sdc > $(BUILD)/handoff_work/$(TOP)_$${mode}_model.sdc; \
-	  env $(LAYOUT_ENV) HANDOFF_CORNER=slow HANDOFF_MODE=$$mode HANDOFF_VIEW=sdc HANDOFF_SDC=constraints/$(TOP)_$$mode.sdc \
-	    $(LAYOUT) flow/handoff.tcl > $(BUILD)/handoff_work/sdc_$$mode.log 2>&1 \
-	    || { tail -n 20 $(BUILD)/handoff_work/sdc_$$mode.log; exit 1; }; \
-	  test -s $(HANDOFF)/$(TOP)_$$mode.sdc; \
+	  grep -v '^set_driving_cell' constraints/$(TOP)_$$mode.sdc > $(1)/handoff_work/$(TOP)_$${mode}_model.sdc; \
+	  env $(2) HANDOFF_CORNER=slow HANDOFF_MODE=$$mode HANDOFF_VIEW=sdc HANDOFF_SDC=constraints/$(TOP)_$$mode.sdc \
+	    $(LAYOUT) flow/handoff.tcl > $(1)/handoff_work/sdc_$$mode.log 2>&1 \
+	    || { tail -n 20 $(1)/handoff_work/sdc_$$mode.log; exit 1; }; \
+	  test -s $(1)/handoff/$(TOP)_$$mode.sdc; \
 	done
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-	  log=$(BUILD)/handoff_work/$${mode}_$$corner.log; \
-	  env $(LAYOUT_ENV) HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_VIEW=model \
+	  log=$(1)/handoff_work/$${mode}_$$corner.log; \
+	  env $(2) HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_VIEW=model \
 	    $(LAYOUT) flow/handoff.tcl > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
 	done; done
-	cp $(FINAL_GDS) $(HANDOFF)/$(TOP).gds
-	cp $(BUILD)/6_final.def $(HANDOFF)/$(TOP).def
-	cp $(BUILD)/6_final.odb $(HANDOFF)/$(TOP).odb
-	cp $(BUILD)/reports/west_pin_order.txt $(HANDOFF)/
-	ls -l $(HANDOFF)
+	cp $(1)/6_final.gds $(1)/handoff/$(TOP).gds
+	cp $(1)/6_final.def $(1)/handoff/$(TOP).def
+	cp $(1)/6_final.odb $(1)/handoff/$(TOP).odb
+	cp $(BUILD)/reports/west_pin_order.txt $(1)/handoff/
+	ls -l $(1)/handoff
+endef
+
+handoff: $(FINAL) $(FINAL_GDS)
+	$(call handoff_views,$(BUILD),$(LAYOUT_ENV))
 
 # Everything from the RTL to GDS, then the sign-off command and the own checks. Both run
 # even if the other fails, and the target fails if either did.
@@ -236,6 +242,87 @@ eco-rtl: $(ECO_RTL)/applied.txt
 
 bench-eco: eco-rtl
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP)_eco.bench
+
+# The revision's own synthesis is the reference netlist of its sign-off. Its layout is the ECO
+# on the base revision's routed database, never a new run of the stages.
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_RTL)/%,$(RTL_FILES)) $(ECO_RTL)/tern_wb_round.sv
+ECO_SYNTH_DIR := $(ECO_BUILD)/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_DELTA_DIR := $(ECO_BUILD)/delta
+ECO_DELTA := $(ECO_DELTA_DIR)/tern_wb_round_delta.v
+ECO_DELTA_FILES = $(ECO_RTL)/tern_wb_round.sv eco/wb_round_delta.sv
+ECO_DELTA_SDC := constraints/tern_wb_round_delta.sdc
+ECO_FINAL := $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v
+ECO_GDS := $(ECO_BUILD)/6_final.gds
+ECO_PICTURE := $(ECO_BUILD)/reports/6_final.png
+ECO_EQ_PASS := $(ECO_BUILD)/eq/passed.txt
+ECO_LAYOUT_ENV = FLOW_BUILD=$(ECO_BUILD) ECO_BASE=$(BUILD) ECO_NETLIST=$(ECO_DELTA) SDC_FUNC=$(SDC_FUNC) \
+	SDC_SHIFT=$(SDC_SHIFT) THREADS=$(THREADS)
+
+$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_RTL)/applied.txt FORCE
+	$(call write_hash,$@,$(ECO_RTL_FILES) $(SYNTH_SCRIPT) tools/tools.mk $(SDC_FUNC),$(NUM_ORDERS) $(SYNTH_VERSION),$(ECO_NETLIST))
+
+$(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
+	rm -rf $(ECO_SYNTH_DIR)/stages
+	printf '%s\n' $(ECO_RTL_FILES) > $(ECO_SYNTH_DIR)/files.f
+	$(call SYNTH_RUN,$(ECO_SYNTH_DIR)) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	cat $(ECO_SYNTH_DIR)/summary.txt
+
+$(ECO_DELTA_DIR)/inputs.sha256: $(ECO_RTL)/applied.txt FORCE
+	$(call write_hash,$@,$(ECO_DELTA_FILES) $(ECO_DELTA_SDC) $(ECO_SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_VERSION),$(ECO_DELTA))
+
+$(ECO_DELTA): $(ECO_DELTA_DIR)/inputs.sha256
+	$(call ECO_SYNTH_RUN,$(ECO_DELTA_DIR),$(ECO_DELTA_FILES),$(ECO_DELTA_SDC)) > $(ECO_DELTA_DIR)/synth.log 2>&1 \
+	  || { tail -n 30 $(ECO_DELTA_DIR)/synth.log; exit 1; }
+	test -s $@
+
+$(ECO_BUILD)/eco.sha256: $(FINAL) $(ECO_DELTA) FORCE
+	$(call write_hash,$@,$(BUILD)/6_final.odb $(BUILD)/reports/capped_regions.txt $(BUILD)/reports/scan_chains.txt \
+	  $(ECO_DELTA) flow/eco_wb_round.tcl $(FLOW_COMMON) $(SDC_FUNC) tools/tools.mk,$(LAYOUT_VERSION),$(ECO_FINAL))
+
+$(ECO_FINAL) &: $(ECO_BUILD)/eco.sha256
+	rm -f $(ECO_FINAL)
+	env $(ECO_LAYOUT_ENV) $(LAYOUT) flow/eco_wb_round.tcl > $(ECO_BUILD)/eco.log 2>&1 || { tail -n 40 $(ECO_BUILD)/eco.log; exit 1; }
+	for file in $(ECO_FINAL); do test -s $$file; done
+	grep '^ECO:' $(ECO_BUILD)/eco.log
+	cat $(ECO_BUILD)/reports/eco_timing_summary.txt
+	head -n 1 $(ECO_BUILD)/reports/eco_cells.txt
+
+$(ECO_BUILD)/gds.sha256: $(ECO_FINAL) FORCE
+	$(call write_hash,$@,$(ECO_BUILD)/6_final.def flow/stream_gds.py $(GDS_LEFS) $(GDS_CELLS) $(GDS_TECH) $(GDS_MAP) tools/tools.mk,$(GDS_VERSION),$(ECO_GDS))
+
+$(ECO_GDS): $(ECO_BUILD)/gds.sha256
+	rm -f $@
+	$(GDS_PYTHON) flow/stream_gds.py --def $(ECO_BUILD)/6_final.def --top $(TOP) --tech $(GDS_TECH) --map $(GDS_MAP) \
+	  --lef $(GDS_LEFS) --cells $(GDS_CELLS) --out $@ > $(ECO_BUILD)/gds.log 2>&1 || { tail -n 20 $(ECO_BUILD)/gds.log; exit 1; }
+	test -s $@
+
+$(ECO_BUILD)/picture.sha256: $(ECO_FINAL) FORCE
+	$(call write_hash,$@,$(ECO_BUILD)/6_final.def flow/picture.tcl flow/settings.tcl tools/tools.mk,,$(ECO_PICTURE))
+
+$(ECO_PICTURE): $(ECO_BUILD)/picture.sha256
+	env FLOW_BUILD=$(ECO_BUILD) PICTURE_STAGE=6_final $(PICTURE) flow/picture.tcl > $(ECO_BUILD)/picture.log 2>&1 || { tail -n 20 $(ECO_BUILD)/picture.log; exit 1; }
+	test -s $@
+
+eco-layout: $(ECO_GDS) $(ECO_PICTURE)
+
+# The routed ECO netlist against the patched RTL
+$(ECO_BUILD)/eq.sha256: $(ECO_FINAL) FORCE
+	$(call write_hash,$@,$(ECO_BUILD)/6_final.v $(ECO_RTL_FILES) $(EQ_JOB_SCRIPT) tools/tools.mk,$(NUM_ORDERS) $(EQ_VERSION) $(SYNTH_VERSION),$(ECO_EQ_PASS))
+
+$(ECO_EQ_PASS): $(ECO_BUILD)/eq.sha256 $(NETLIST)
+	rm -rf $(ECO_BUILD)/eq
+	mkdir -p $(ECO_BUILD)/eq/in
+	$(call EQ_REFERENCE,$(ECO_BUILD)/eq/in) $(ECO_RTL_FILES) > $(ECO_BUILD)/eq/reference.log 2>&1 || { cat $(ECO_BUILD)/eq/reference.log; exit 1; }
+	cp -r $(SYNTH_DIR)/stages $(ECO_BUILD)/eq/in/stages
+	$(EQ_JOB) $(ECO_BUILD)/6_final.v $(ECO_BUILD)/eq $(TOP) "core_clk apb_pclk" $(EQ_BUDGET_S) $(THREADS)
+	cd "$$(realpath $(ECO_BUILD)/eq)" && { $(EQ_RUN) || { tail -n 20 run.log; exit 1; }; }
+	test -s $@
+
+eco-eq: $(ECO_EQ_PASS)
+
+eco-handoff: $(ECO_FINAL) $(ECO_GDS)
+	$(call handoff_views,$(ECO_BUILD),$(ECO_LAYOUT_ENV))
 
 # The testbench's own runs in the team's simulator, one per entry of the bench's plusargs
 sim:

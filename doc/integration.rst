@@ -1,0 +1,196 @@
+Tern-DPD integration notes
+==========================
+
+Tern-DPD is a flat hard block, ``tern_dpd``, on IHP SG13G2. The chip carries two instances of it, one per transmit chain, and each instance predistorts the samples of its chain. Each instance has separate clocks, resets, APB slave, interrupt and scan ports. Both take the same views, and the chip decodes a separate ``apb_psel`` for each. An instance decodes all 16 bits of ``apb_paddr``, so it takes a 64 KiB window of the chip's APB map.
+
+These notes give what the chip needs to place, connect, time and check the block. Ports and registers are in *Tern-DPD interface*, and the reasons behind the block's numbers are in *Tern-DPD plan*. Figures name the run that made them. The records are in ``runs/``.
+
+Outline and pins
+----------------
+
+The outline is 1185.60 by 1778.70 um (run r07, kept since the RTL freeze), about 2.11 mm2 per instance. The abstract obstructs Metal1 to TopMetal1 over the whole outline, so the chip routes no signal through the block, and TopMetal2 is left free for the chip.
+
+=====  =========  ==================================================================
+Edge   Layer      Pins
+=====  =========  ==================================================================
+west   Metal3     sample streams in the converter interface's order, north to south
+north  Metal4     APB, ``irq``, ``core_clk``, ``core_rst_n``, ``apb_pclk``, ``apb_presetn``
+south  Metal4     ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+=====  =========  ==================================================================
+
+The order and position of the 117 west pins are in *West-edge pins*, which is generated from the floorplan. The west edge faces the instance's converter-interface neighbor, so each instance is placed with its west edge toward the neighbor of its chain. A copy mirrored east to west (MY) keeps the north-to-south order.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the base revision into ``build/tern_dpd/handoff``, and ``make eco-handoff`` those of the rounding revision into ``build/tern_dpd_eco/handoff``.
+
+==================================  =======================================================
+File                                Contents
+==================================  =======================================================
+``tern_dpd.gds``                    layout, with the kit's cell and SRAM layouts merged in
+``tern_dpd.lef``                    abstract, with antenna areas on every signal pin
+``tern_dpd.v``                      routed netlist, scan chains stitched
+``tern_dpd_<corner>.lib``           timing model in functional mode, for slow, typ and fast
+``tern_dpd_shift_<corner>.lib``     timing model in scan shift, for slow, typ and fast
+``tern_dpd_<corner>.spef``          parasitics for flat timing
+``tern_dpd_func.sdc``               block constraints, functional mode, flattened
+``tern_dpd_shift.sdc``              block constraints, scan shift, flattened
+``tern_dpd.def``, ``tern_dpd.odb``  routed layout database
+``west_pin_order.txt``              west pin order as the floorplan placed it
+==================================  =======================================================
+
+The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V, -40 C). The kit characterizes the SRAMs at -55 C for the fast corner, and that is what the fast model holds. The extraction rules that the flow uses hold a single model, so the three SPEF files carry the same nominal extraction and differ only in rounding. They are not RC corners, and sign-off extracts each corner separately.
+
+Each hand-off is listed with the size and SHA-256 of its files in a manifest under ``runs/`` (``make handoff-manifest``), and ``make check-handoff`` checks a folder before it goes out. It fails if an expected view is missing or empty, if a text view names a path of this machine, or if the west pins of the abstract differ from *West-edge pins*. The GDS holds the time it was written, so its hash changes at every stream even when the layout does not.
+
+PLACEHOLDER: the run whose layout the delivered base hand-off holds, and its manifest in ``runs/``.
+
+Clocks
+------
+
+=========  ==========  =========================  ==========
+Clock      Functional  Relation                   Scan shift
+=========  ==========  =========================  ==========
+core_clk   137 MHz     asynchronous to apb_pclk   25 MHz
+apb_pclk   50 MHz      asynchronous to core_clk   25 MHz
+=========  ==========  =========================  ==========
+
+The block is closed with 0.22 ns of setup and 0.05 ns of hold uncertainty and a derate of 5% on cells and wires. All crossings between the two clocks are inside the block, so the chip needs no constraint between them, and the two can come from unrelated sources. The one rule is that the ``core_clk`` period must be no longer than the ``apb_pclk`` period.
+
+Every port has its register at the pin. The port budgets count from the mean arrival of the clock at the block's registers, and they are the time that the chip may use outside the block. For an input the chip must deliver the data that long after the clock edge at the latest, and must hold it past the edge. For an output the chip's path from the pin to its capturing register, setup included, may take that long.
+
+=================================================  ============  =======  =======
+Ports                                              Clock         Input    Output
+=================================================  ============  =======  =======
+``tx_in_valid``, ``tx_in_data``, ``frame_strobe``  core_clk      2.6 ns
+``fwd_obs_*``, ``rev_obs_*``                       core_clk      3.3 ns
+``pa_out_valid``, ``pa_out_data``                  core_clk               2.9 ns
+APB ports and ``irq``                              apb_pclk      10 ns    10 ns
+``scan_in[6:0]``, ``scan_out[6:0]``                core_clk      3.0 ns   3.0 ns
+``scan_in[7]``, ``scan_out[7]``                    apb_pclk      10 ns    10 ns
+every port, scan shift                             either clock  10 ns    10 ns
+=================================================  ============  =======  =======
+
+The minimum input and output delay is 0 ns on all ports. The block was closed against ``sg13g2_buf_4`` driving each input and 10 fF on each output. The timing models include the block's clock insertion, so the chip times its side of each port against the Liberty views.
+
+In run r08 the block met setup by 0.665 ns at the slow corner and hold by 0.090 ns at the fast corner in functional mode, and setup by 5.27 ns in scan shift.
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously, and each is released through a synchronizer inside the block, so the chip can drive them from any source. Both clocks must run while a reset is asserted.
+
+===========  ==========================================  ========================
+Reset        Minimum low time                            At the functional clocks
+===========  ==========================================  ========================
+core_rst_n   8 ``apb_pclk`` plus 8 ``core_clk`` periods  218 ns
+apb_presetn  4 ``apb_pclk`` plus 8 ``core_clk`` periods  138 ns
+===========  ==========================================  ========================
+
+A core reset stops the memories first and clears the rest of the core two cycles later. Memory contents survive it. While the bridge sees the core in reset, every APB transfer ends with ``PSLVERR``, from 3 to 4 ``apb_pclk`` periods after ``core_rst_n`` falls until 3 to 4 periods after it rises. In test mode both synchronizers are bypassed, so the resets then act straight from the pins.
+
+Power
+-----
+
+The supply pins are VDD and VSS on TopMetal1. They are straps 4 um wide that run north to south over nearly the whole height (y = 11.12 to 1765.48 um), 75.6 um apart on each net, with VDD and VSS alternating every 37.8 um. VDD has 15 straps and VSS 16. The block has no shape on TopMetal2, so the chip's TopMetal2 grid runs east to west over the block and connects to the straps of its net through TopVia2. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are joined to VDD and their ``VSS!`` to VSS inside the block.
+
+The specification allows 3% static drop per rail at the block's level, and in a hierarchy that limit is shared between the levels. In the chip, the drop of the chip's grid down to the block's TopMetal1 pins and the drop inside the block, from those pins to its cells, must therefore stay within 3% per rail together. In run r08 the drop inside the block was 0.064% on the worse rail, computed with the TopMetal1 pins as ideal sources, so the block uses that share and leaves about 2.9% to the chip's grid. The same run gave 19.9 mW for one instance over the bench workload.
+
+TopMetal2
+---------
+
+The project's TopMetal2 check found no shape on that layer in the block's GDS (run r07), so nothing of the block's needs clearance there, and the chip can use all of it over the block for its grid and its routes. The chip's lines over the block must meet the kit's rules, and the one to watch with wide grid lines is TM2.bR, which keeps two TopMetal2 lines at least 5 um apart where they run side by side for more than 50 um and one of them is wider than 5 um. For example, two 10 um supply lines that cross the block's 1185.60 um width side by side need a gap of 5 um or more.
+
+Antenna
+-------
+
+The route stage places an antenna diode (``sg13g2_antennanp``) beside each input pin, on the port's net ahead of its first buffer. The abstract gives each input pin its gate area and the diode's diffusion area (the kit's 2.0154 um2), and each output pin the diffusion area of its driver. The routes inside the block passed sign-off's antenna check in run r07, and the kit's stricter antenna deck was not run. The chip must still check its routes into and out of the block with these areas, because the block cannot see them.
+
+PLACEHOLDER: range of ``ANTENNAGATEAREA`` on the input pins of the delivered abstract, and the run that made it.
+
+Metal fill
+----------
+
+The block's rows are filled with the kit's plain filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``). Decap cells are left out, because they break the kit's rule M1.b. The GDS has no metal, active or poly fill, and the kit's density rules were not run on the block (run r07). The chip must generate fill over the block's area as over the rest of the die, on the merged GDS and not from the abstract, which obstructs all layers below TopMetal2, and then run the kit's density rules on the whole chip.
+
+Scan and test mode
+------------------
+
+The block has eight scan chains. Chains 0 to 6 are clocked by ``core_clk`` and chain 7 by ``apb_pclk``, each chain stays in one clock domain, and none ends on a synchronizer's first stage.
+
+=================  ==========  ==========
+Signal             Functional  Scan shift
+=================  ==========  ==========
+``test_mode``      0           1
+``scan_en``        0           1
+``core_rst_n``     as needed   1
+``apb_presetn``    as needed   1
+``core_clk``       137 MHz     25 MHz
+``apb_pclk``       50 MHz      25 MHz
+=================  ==========  ==========
+
+The chip must hold ``test_mode`` and ``scan_en`` at 0 in functional use, because the functional constraints assume both at 0. During shift the tester holds both resets inactive, since an asserted reset would clear the chains through the bypassed synchronizers, and must clock ``apb_pclk`` as well as ``core_clk``. The clock gates all open when ``scan_en`` is 1. Note that the RTL ties ``scan_out`` to 0 and the chains exist only in the netlist, so a chip simulation on the RTL sees no chain. Capture cycles (``scan_en`` 0 with ``test_mode`` 1) are timed by neither mode's constraints.
+
+The SRAMs are not on the chains, and their BIST ports are tied off. They can be tested through APB instead, since firmware can read and write each memory at its address.
+
+PLACEHOLDER: length of each chain in the delivered netlist, and the run that made it. The rounding revision adds its two registers to existing chains.
+
+SRAMs
+-----
+
+The eight SRAMs are the kit's single-port macros, four ``RM_IHPSG13_1P_256x32_c2_bm_bist`` for the grid banks, three more for the captures and one ``RM_IHPSG13_1P_64x64_c2_bm_bist`` for the normal equations. They have port A only, so there is no B port and no ``B_DLY``. The wrappers tie these pins:
+
+===============================  ========================  ===================================================
+Pin                              Tie                       Why
+===============================  ========================  ===================================================
+``A_DLY``                        1                         the kit's datasheet asks for it always
+all ``A_BIST_*`` pins            0                         BIST port unused
+``A_BM``                         all 1 on the 256x32       whole-word writes
+``A_REN``                        inverse of ``A_WEN``      a read whenever the macro is on and not writing
+===============================  ========================  ===================================================
+
+On the 64x64 macro ``A_BM`` is driven by the capture unit, with the whole word enabled for a correlation write and one 32-bit half for a firmware write.
+
+Firmware
+--------
+
+The interface gives the registers in full. In brief, firmware brings a block up like this:
+
+1. Hold both resets for their minimum time with both clocks running, then release them.
+2. Read ``CONFIG`` for the revision and ``K``.
+3. Write the whole grid at 0x1000 (81 points of ``K`` coefficients). The grid memories have no reset, and an interpolation reads whatever they hold.
+4. Set ``CTRL.WINDOW``, ``CTRL.SMOOTH`` and ``EST_FLOOR``, then set ``CTRL.EST_EN`` and ``CTRL.FPD_EN``. Until a frame strobe loads the result of the first interpolation, the predistorter uses the identity set and the output equals the input.
+5. Enable the interrupts it waits on in ``IRQ_EN``.
+
+Each adaptation step then runs as follows:
+
+1. Write ``CMD.CAPTURE``, or set ``CTRL.CAP_ON_STROBE`` first to start the capture at the next frame strobe, and wait for ``STATUS.CAP_DONE``. ``STATUS.CAP_GAP`` means a stream broke its cadence, and the capture must be repeated.
+2. Write ``CMD.CORRELATE`` and wait for ``STATUS.CORR_DONE``, then read the normal equations at 0x3000 and ``CAP_POS``.
+3. Solve, write ``SOL[k]``, ``BLEND_GAIN`` and ``BLEND_POS`` (the ``CAP_POS`` just read), and write ``CMD.BLEND``.
+4. Wait for ``STATUS.BLEND_DONE``. The write-back ends with an interpolation, and the next frame strobe loads the new set. In the rounding revision firmware reads ``STATUS`` once more before it takes ``WB_SAT`` for that write-back.
+
+Status bits are cleared by writing 1 to them. A ``CMD`` write with more than one bit set, and a write to ``SOL``, ``BLEND_POS`` or ``BLEND_GAIN`` while a write-back waits or runs, end with ``PSLVERR`` and do nothing.
+
+Revisions
+---------
+
+The block is delivered in two revisions, which differ only in how a write-back reduces the blended value to 16 bits. The rounding revision is the base layout with an ECO of at most 250 cells added or moved. Macros, pins and the clock tree are those of the base, so the chip can take either revision into the same place. Its two new registers sit in the two capped-density regions that the floorplan kept for them.
+
+=================  ====================================  ==================================================
+Item               Base                                  Rounding
+=================  ====================================  ==================================================
+``CONFIG[31:16]``  0x0001                                0x0002
+write-back         truncated toward minus infinity, a    rounded to nearest with ties to even, then
+                   result beyond 16 bits wraps           saturated to -32768 and +32767
+``STATUS.WB_SAT``  reads 0                               set by a saturated write-back word, sticky
+layout             base flow                             base layout and the ECO
+hand-off folder    ``build/tern_dpd/handoff``            ``build/tern_dpd_eco/handoff``
+manifest           ``runs/tern_dpd_handoff.rst``         ``runs/tern_dpd_eco_handoff.rst``
+=================  ====================================  ==================================================
+
+PLACEHOLDER: cells added and moved by the ECO, and the run that measured them.
+
+PLACEHOLDER: setup and hold slack of the rounding revision in both modes, and its sign-off run.
+
+PLACEHOLDER: the run whose layout the delivered rounding hand-off holds, and its manifest in ``runs/``.

@@ -1,0 +1,75 @@
+// Logic that the write-back rounding ECO adds to the routed base layout.
+// Its inputs and outputs are nets of the base netlist, named in the ECO script.
+// The ECO is proved against the patched RTL, not against this module.
+module tern_wb_round_delta (
+  input  logic               blend_clk,
+  input  logic               blend_rst_n,
+  input  logic               regs_clk,
+  input  logic               regs_rst_n,
+  input  logic signed [34:0] full_re,
+  input  logic signed [34:0] full_im,
+  input  logic               write_valid,
+  input  logic               status_sat_hold,
+  input  logic [9:0]         offset,
+  input  logic [1:0]         state,
+  input  logic               grid_pending,
+  input  logic               grid_ack,
+  input  logic               cap_pending,
+  input  logic               cap_ack,
+  input  logic               reply_bit16,
+  input  logic               reply_bit17,
+  output logic [15:0]        round_re,
+  output logic [15:0]        round_im,
+  output logic               status_sat_next,
+  output logic               ack_bit16,
+  output logic               ack_bit17
+);
+
+  // Rounding and saturation event, write-back channel
+  logic saturated_re;
+  logic saturated_im;
+  logic sat_q;
+
+  tern_wb_round u_round_re (
+    .full      (full_re),
+    .value     (round_re),
+    .saturated (saturated_re)
+  );
+
+  tern_wb_round u_round_im (
+    .full      (full_im),
+    .value     (round_im),
+    .saturated (saturated_im)
+  );
+
+  always_ff @(posedge blend_clk or negedge blend_rst_n) begin
+    if (!blend_rst_n) begin
+      sat_q <= 1'b0;
+    end else begin
+      sat_q <= write_valid & (saturated_re | saturated_im);
+    end
+  end
+
+  // Sticky flag, register file
+  logic wb_sat_q;
+
+  always_ff @(posedge regs_clk or negedge regs_rst_n) begin
+    if (!regs_rst_n) begin
+      wb_sat_q <= 1'b0;
+    end else begin
+      wb_sat_q <= sat_q;
+    end
+  end
+
+  assign status_sat_next = status_sat_hold | wb_sat_q;
+
+  // Revision field of CONFIG
+  // The base read data of a CONFIG read has bit 16 set and bit 17 clear, so both flip to give
+  // revision 2. A unit's read data in the MEMORY state is passed through unchanged.
+  logic config_read;
+
+  assign config_read = (offset == 10'h009) & ~((state == 2'b10) & ((grid_pending & grid_ack) | (cap_pending & cap_ack)));
+  assign ack_bit16 = reply_bit16 ^ config_read;
+  assign ack_bit17 = reply_bit17 ^ config_read;
+
+endmodule
