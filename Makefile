@@ -25,6 +25,7 @@ FLOW_COMMON := $(filter-out $(FLOW_STAGES),$(sort $(wildcard flow/*)))
 
 include tools/tools.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOORPLAN := $(BUILD)/1_floorplan.odb
@@ -39,7 +40,7 @@ FINAL_PICTURE := $(BUILD)/reports/6_final.png
 LAYOUT_ENV = FLOW_BUILD=$(BUILD) NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) THREADS=$(THREADS)
 
 .PHONY: all synth floorplan place eq early check-floorplan check-floorplan-bad bench sim vectors ci clean FORCE
-.PHONY: cts route finish gds layout signoff-run signoff handoff eco-rtl bench-eco eco-layout eco-eq eco-handoff
+.PHONY: cts route finish gds layout signoff-run signoff handoff eco-rtl bench-eco eco-layout eco-eq eco-handoff eco-room
 
 all: place
 
@@ -323,6 +324,19 @@ eco-eq: $(ECO_EQ_PASS)
 
 eco-handoff: $(ECO_FINAL) $(ECO_GDS)
 	$(call handoff_views,$(ECO_BUILD),$(ECO_LAYOUT_ENV))
+
+# Room in the regions the ECO used, on the base layout and after the change
+eco-room: $(ECO_FINAL)
+	boxes=$$(awk '!/^#/ && NF == 5 {print "--box", $$1, $$2, $$3, $$4, $$5}' $(ECO_BUILD)/reports/eco_boxes.txt); \
+	test -n "$$boxes" || { echo "no ECO boxes in $(ECO_BUILD)/reports/eco_boxes.txt"; exit 1; }; \
+	for layout in $(BUILD) $(ECO_BUILD); do \
+	  python3 scripts/region_room.py $$layout/6_final.def --regions $(BUILD)/reports/capped_regions.txt \
+	    $$boxes --only write-back_stage --only register_file \
+	    --only eco_write_back_stage --only eco_register_file > $$layout/reports/eco_room.txt \
+	    || { cat $$layout/reports/eco_room.txt; exit 1; }; \
+	done
+	@echo "== before the ECO"; cat $(BUILD)/reports/eco_room.txt
+	@echo "== after the ECO"; cat $(ECO_BUILD)/reports/eco_room.txt
 
 # The testbench's own runs in the team's simulator, one per entry of the bench's plusargs
 sim:

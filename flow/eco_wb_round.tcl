@@ -259,11 +259,73 @@ set regs_leaf [spare_leaf register_file]
 # drives a register's D pin in place of the net that drove it.
 set stage_valid [register {u_grid.u_blend.stage_valid[2]}]
 set status_flop [register {u_regs.status_q[6]}]
+
+# Reset of a new register
+# It takes the branch of the core's reset tree nearest to its leaf that has room under the
+# fanout limit, found among the reset nets of the registers that share the root of the
+# neighbouring register's reset.
+proc reset_root {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc reset_branch {reference leaf} {
+  set root [reset_root [pin_net $reference RESET_B]]
+  lassign [[[net_driver $leaf] getInst] getLocation] lx ly
+  set best ""
+  set best_distance 1e30
+  set seen [dict create]
+  foreach inst [$::block getInsts] {
+    set iterm [$inst findITerm RESET_B]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    if {[net_loads $net] >= 8 || [reset_root $net] ne $root} {
+      continue
+    }
+    lassign [[[net_driver $net] getInst] getLocation] x y
+    set distance [expr {abs($x - $lx) + abs($y - $ly)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no branch of [$reference getName]'s reset tree has room for another register"
+  }
+  return $best
+}
+
+proc net_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 set inputs [dict create \
   blend_clk $blend_leaf \
-  blend_rst_n [pin_net $stage_valid RESET_B] \
+  blend_rst_n [reset_branch $stage_valid $blend_leaf] \
   regs_clk $regs_leaf \
-  regs_rst_n [pin_net $status_flop RESET_B] \
+  regs_rst_n [reset_branch $status_flop $regs_leaf] \
   write_valid [pin_net $stage_valid Q] \
   status_sat_hold [pin_net $status_flop D] \
   grid_pending [pin_net [register u_regs.grid_pending_q] Q] \
@@ -286,6 +348,49 @@ foreach bit {16 17} {
   dict set inputs reply_bit$bit [pin_net $flop D]
   lappend ack_flops ack_bit$bit $flop
 }
+
+# Taps
+# The CONFIG decode reads register-file flops that already drive up to eight loads, and its
+# two copies lie hundreds of um from them. Each such signal gets a buffer of its own beside its
+# source, so the base net takes one load and no long wire. A net that is already at the fanout
+# limit of 8 is tapped behind one of its buffers instead.
+set tap_signals {grid_pending grid_ack cap_pending cap_ack state[0] state[1]}
+for {set bit 0} {$bit < 10} {incr bit} {
+  lappend tap_signals "offset\[$bit\]"
+}
+set tap_sources [dict create]
+foreach signal $tap_signals {
+  set net [dict get $inputs $signal]
+  if {[net_loads $net] >= 8} {
+    set found ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL" && [net_loads $output] < 8} {
+          set found $output
+          break
+        }
+      }
+    }
+    if {$found eq ""} {
+      error "$signal ([$net getName]) is at the fanout limit and has no buffer with room to tap"
+    }
+    set net $found
+  }
+  set name [regsub -all {[^A-Za-z0-9]+} $signal _]
+  dict set inputs tap_source_$name $net
+  dict set tap_sources tap_$name $net
+  set tapped "tap_$signal"
+  set renamed {}
+  foreach cell $delta_cells {
+    lassign $cell master cell_name connections
+    lappend renamed [list $master $cell_name [lmap item $connections {expr {$item eq $signal ? $tapped : $item}}]]
+  }
+  set delta_cells $renamed
+  lappend delta_cells [list sg13g2_buf_2 tap_$name [list A tap_source_$name X $tapped]]
+}
+puts "ECO: [llength $tap_signals] register-file signals tapped through buffers"
 
 # Nets that change, for rerouting
 set touched [dict create]
@@ -505,6 +610,11 @@ foreach cell $delta_cells {
     dict set target $name [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
   }
 }
+# Taps sit beside the driver of the net they tap
+dict for {name net} $tap_sources {
+  dict set target $name [[[net_driver $net] getInst] getLocation]
+}
+
 # Cells that feed only one base register's D pin sit beside that register
 foreach {output flop} [list status_sat_next $status_flop {*}$ack_flops] {
   foreach cell [cone $output] {
@@ -689,6 +799,24 @@ check_placement -verbose
 set outside_count [llength [lsort -unique -index 0 [concat {} [expr {[info exists outside] ? $outside : {}}]]]]
 puts [format "ECO: cells placed %.1f um from their targets on average, %.1f um at most" \
   [expr {[tcl::mathop::+ {*}$shifts] / [llength $shifts]}] [tcl::mathfunc::max {*}$shifts]]
+set handle [open $reports/eco_boxes.txt w]
+puts $handle "# Boxes around the ECO's new cells, by group, written by flow/eco_wb_round.tcl"
+puts $handle "# name  x0 y0 x1 y1 (um)"
+foreach group {write-back_stage register_file} {
+  set xs {}
+  set ys {}
+  dict for {name inst} $cell_inst {
+    if {[dict get $group_of $name] eq $group} {
+      set box [$inst getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+  }
+  puts $handle [format "eco_%s  %.2f %.2f %.2f %.2f" [string map {- _} $group] \
+    [microns [tcl::mathfunc::min {*}$xs]] [microns [tcl::mathfunc::min {*}$ys]] \
+    [microns [tcl::mathfunc::max {*}$xs]] [microns [tcl::mathfunc::max {*}$ys]]]
+}
+close $handle
 puts "ECO: $outside_count new cells lie outside their capped region, beside the registers they feed"
 puts "ECO: [llength $added] cells placed into the fill, [llength $resized] fillers resized,\
   [llength $added_fill] fillers added, [llength $removed_fill] fillers removed"

@@ -56,5 +56,19 @@ scheme = "qualified"
 from = ["u_apb.write_q", "u_apb.address_q", "u_apb.wdata_q", "u_apb.tag_q", "u_regs.ack_tag_q", "u_regs.ack_err_q", "u_regs.ack_rdata_q"]
 reason = "held stable while the request or acknowledge level crosses, and taken only once the synchronized level is seen"
 
+# The ECO starts from the base revision's routed and filled layout. Macros, pins, the outline and
+# the clock tree stay as they are.
+[frozen]
+start = "build/tern_dpd/6_final.def"
+keep = ["pins", "pin_order", "outline", "clock_tree"]
+except = ["u_grid.u_blend.sat_q$_DFF_PP0_", "u_regs.wb_sat_q$_DFF_PP0_"]
+reason = "the change's two new registers join the spare free-running core_clk leaves that the clock tree left in the write-back and register-file regions; no clock cell moves or changes"
+
+# The ECO's own bound, from the specification of the change
+[[goal]]
+figure = "eco_cells_added_or_moved"
+value = "cells_added + cells_moved"
+max = 250
+
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
