@@ -62,6 +62,12 @@ EQ_JOB_SCRIPT := tools/equivalence_job.tcl
 EQ_JOB = tclsh $(EQ_JOB_SCRIPT)
 EQ_RUN = eqcheck --config job.yaml > run.log 2>&1 && grep -m 1 'Verdict: EQUIVALENT' run.log > passed.txt
 
+# A routed netlist after an ECO is compared with its revision's own synthesis register by
+# register, and that synthesis with the RTL as above. A direct comparison of a routed netlist
+# with the RTL did not finish in 900 s, for the base and the ECO alike.
+EQ_PAIR_JOB_SCRIPT := tools/equivalence_pair_job.tcl
+EQ_PAIR_JOB = tclsh $(EQ_PAIR_JOB_SCRIPT)
+
 # Netlist simulation
 # A placed or routed netlist runs on the kit's cell models from an unknown start, with the
 # specify blocks off. The SRAMs take the same behavioural models as in the RTL runs.
