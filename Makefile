@@ -40,7 +40,7 @@ FINAL_PICTURE := $(BUILD)/reports/6_final.png
 LAYOUT_ENV = FLOW_BUILD=$(BUILD) NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) THREADS=$(THREADS)
 
 .PHONY: all synth floorplan place eq early check-floorplan check-floorplan-bad bench sim vectors ci clean FORCE
-.PHONY: cts route finish gds layout signoff-run signoff handoff eco-rtl bench-eco eco-layout eco-eq eco-handoff eco-room
+.PHONY: cts route finish gds layout signoff-run signoff handoff eco-rtl eco-diff-check bench-eco eco-layout eco-eq eco-handoff eco-room eco-synth signoff-base signoff-eco own-checks-base own-checks-eco check-handoff-both
 
 all: place
 
@@ -197,12 +197,51 @@ endef
 handoff: $(FINAL) $(FINAL_GDS)
 	$(call handoff_views,$(BUILD),$(LAYOUT_ENV))
 
-# Everything from the RTL to GDS, then the sign-off command and the own checks. Both run
-# even if the other fails, and the target fails if either did.
-signoff: layout handoff
-	status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	exit $$status
+# Everything from the RTL to GDS for both revisions, then the sign-off command and the own
+# checks on each. The checks all run even if one fails, and the target fails if any did. Each
+# step's wall time goes into build/signoff_steps.txt for the run record.
+STEP_LOG := build/signoff_steps.txt
+BUILD_STEPS := synth layout handoff eq eco-rtl eco-synth eco-layout eco-handoff eco-eq eco-room
+CHECK_STEPS := signoff-base own-checks-base signoff-eco own-checks-eco check-handoff-both
+
+define timed_step
+	start=$$(date +%s.%N); status=0; $(MAKE) --no-print-directory $(1) || status=$$?; \
+	printf '%-20s %8.1f s  exit %d\n' $(1) $$(awk "BEGIN {print $$(date +%s.%N) - $$start}") $$status >> $(STEP_LOG); \
+	test $$status -eq 0
+endef
+
+signoff:
+	mkdir -p build
+	printf 'commit %s  threads %s  started %s\n' "$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' (modified)')" \
+	  $(THREADS) "$$(date -u +%FT%TZ)" > $(STEP_LOG)
+	for step in $(BUILD_STEPS); do $(call timed_step,$$step) || exit 1; done
+	failed=""; for step in $(CHECK_STEPS); do $(call timed_step,$$step) || failed="$$failed $$step"; done; \
+	cat $(STEP_LOG); \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+eco-synth: $(ECO_NETLIST)
+
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures, and
+# SIGNOFF_ARGS=--release applies the release bars.
+SIGNOFF_ARGS ?=
+
+signoff-base: $(FINAL) $(FINAL_GDS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
+
+signoff-eco: $(ECO_FINAL) $(ECO_GDS)
+	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
+
+own-checks-base:
+	$(MAKE) --no-print-directory own-checks
+
+# The revision's own checks read its layout, its RTL and its hand-off, and the base floorplan
+own-checks-eco:
+	$(MAKE) --no-print-directory own-checks BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" \
+	  FLOORPLAN_DEF=$(BUILD)/1_floorplan.def CHECKS_OUT=$(ECO_BUILD)/checks
+
+check-handoff-both:
+	$(MAKE) --no-print-directory check-handoff
+	$(MAKE) --no-print-directory check-handoff HANDOFF_DIR=$(ECO_BUILD)/handoff
 
 check-floorplan: $(PLACED)
 	env $(LAYOUT_ENV) $(LAYOUT) scripts/check_floorplan.tcl
@@ -240,6 +279,14 @@ $(ECO_RTL)/applied.txt: $(ECO_BUILD)/rtl.sha256
 	patch --batch --forward -d $(ECO_BUILD) -p1 < $(ECO_PATCH) > $@
 
 eco-rtl: $(ECO_RTL)/applied.txt
+
+# The patch may touch only the blend path and the register file, and add the rounding module
+eco-diff-check: eco-rtl
+	diff -rq rtl $(ECO_RTL) | sort > $(ECO_BUILD)/rtl_changes.txt || true
+	printf '%s\n' "Files rtl/tern_grid_blend.sv and $(ECO_RTL)/tern_grid_blend.sv differ" \
+	  "Files rtl/tern_regfile.sv and $(ECO_RTL)/tern_regfile.sv differ" \
+	  "Only in $(ECO_RTL): applied.txt" "Only in $(ECO_RTL): tern_wb_round.sv" | sort > $(ECO_BUILD)/rtl_expected.txt
+	diff $(ECO_BUILD)/rtl_expected.txt $(ECO_BUILD)/rtl_changes.txt
 
 bench-eco: eco-rtl
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP)_eco.bench
@@ -307,18 +354,23 @@ $(ECO_PICTURE): $(ECO_BUILD)/picture.sha256
 
 eco-layout: $(ECO_GDS) $(ECO_PICTURE)
 
-# The routed ECO netlist against the patched RTL
-$(ECO_BUILD)/eq.sha256: $(ECO_FINAL) FORCE
-	$(call write_hash,$@,$(ECO_BUILD)/6_final.v $(ECO_RTL_FILES) $(EQ_JOB_SCRIPT) tools/tools.mk,$(NUM_ORDERS) $(EQ_VERSION) $(SYNTH_VERSION),$(ECO_EQ_PASS))
+# The routed ECO netlist against the patched RTL, in two proofs: the revision's synthesis
+# against its RTL, with the synthesis stages as hints, and the routed netlist against that
+# synthesis, register by register.
+$(ECO_BUILD)/eq.sha256: $(ECO_FINAL) $(ECO_NETLIST) FORCE
+	$(call write_hash,$@,$(ECO_BUILD)/6_final.v $(ECO_NETLIST) $(ECO_RTL_FILES) $(EQ_JOB_SCRIPT) $(EQ_PAIR_JOB_SCRIPT) tools/tools.mk,$(NUM_ORDERS) $(EQ_VERSION) $(SYNTH_VERSION),$(ECO_EQ_PASS))
 
-$(ECO_EQ_PASS): $(ECO_BUILD)/eq.sha256 $(NETLIST)
+$(ECO_EQ_PASS): $(ECO_BUILD)/eq.sha256
 	rm -rf $(ECO_BUILD)/eq
-	mkdir -p $(ECO_BUILD)/eq/in
-	$(call EQ_REFERENCE,$(ECO_BUILD)/eq/in) $(ECO_RTL_FILES) > $(ECO_BUILD)/eq/reference.log 2>&1 || { cat $(ECO_BUILD)/eq/reference.log; exit 1; }
-	cp -r $(SYNTH_DIR)/stages $(ECO_BUILD)/eq/in/stages
-	$(EQ_JOB) $(ECO_BUILD)/6_final.v $(ECO_BUILD)/eq $(TOP) "core_clk apb_pclk" $(EQ_BUDGET_S) $(THREADS)
-	cd "$$(realpath $(ECO_BUILD)/eq)" && { $(EQ_RUN) || { tail -n 20 run.log; exit 1; }; }
-	test -s $@
+	mkdir -p $(ECO_BUILD)/eq/rtl/in $(ECO_BUILD)/eq/layout
+	$(call EQ_REFERENCE,$(ECO_BUILD)/eq/rtl/in) $(ECO_RTL_FILES) > $(ECO_BUILD)/eq/rtl/reference.log 2>&1 \
+	  || { cat $(ECO_BUILD)/eq/rtl/reference.log; exit 1; }
+	cp -r $(ECO_SYNTH_DIR)/stages $(ECO_BUILD)/eq/rtl/in/stages
+	$(EQ_JOB) $(ECO_NETLIST) $(ECO_BUILD)/eq/rtl $(TOP) "core_clk apb_pclk" $(EQ_BUDGET_S) $(THREADS)
+	cd "$$(realpath $(ECO_BUILD)/eq/rtl)" && { $(EQ_RUN) || { tail -n 20 run.log; exit 1; }; }
+	$(EQ_PAIR_JOB) $(ECO_NETLIST) $(ECO_BUILD)/6_final.v $(ECO_BUILD)/eq/layout $(TOP) "core_clk apb_pclk" $(EQ_BUDGET_S) $(THREADS)
+	cd "$$(realpath $(ECO_BUILD)/eq/layout)" && { $(EQ_RUN) || { tail -n 20 run.log; exit 1; }; }
+	cat $(ECO_BUILD)/eq/rtl/passed.txt $(ECO_BUILD)/eq/layout/passed.txt > $@
 
 eco-eq: $(ECO_EQ_PASS)
 
@@ -352,7 +404,7 @@ sim:
 	done
 
 .NOTPARALLEL: ci
-ci: vectors bench synth floorplan place eq early check-floorplan check-floorplan-bad
+ci: vectors bench bench-eco eco-diff-check synth floorplan place eq early check-floorplan check-floorplan-bad check-west-pins-doc
 
 clean:
 	rm -rf $(BUILD) build/signoff/$(TOP) build/signoff/$(TOP).early build/signoff/$(TOP).bench

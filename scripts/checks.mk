@@ -25,7 +25,7 @@ OPENROAD_CHECK = openroad -exit -no_splash -threads $(THREADS)
 OWN_CHECKS := check-scan-shift check-xprop-rtl check-xprop-netlist check-gds-topmetal2 check-outline check-clock-tree \
 	check-lef-antenna
 
-.PHONY: own-checks own-checks-bad $(OWN_CHECKS)
+.PHONY: own-checks own-checks-bad antenna-strict $(OWN_CHECKS)
 
 # Every check runs, and the target fails if any of them did
 own-checks:
@@ -101,6 +101,25 @@ check-lef-antenna:
 	@mkdir -p $(CHECKS_OUT)
 	python3 scripts/check_lef_antenna.py $(ABSTRACT_LEF) | tee $(CHECKS_OUT)/lef_antenna.log
 
+# Antennas in the GDS, stricter than the kit's deck
+# The kit's deck lets a driver that joins a net only on a higher metal protect the lower ones.
+# This copy counts a diode only on the metal that reaches it, which is how the chip's routes into
+# the block's inputs will see it. It takes about ten minutes, so it runs on demand and its result
+# goes into the run record. The copy lives in the build folder.
+KIT_ANTENNA_DECK := $(KIT_KLAYOUT)/drc/rule_decks/antenna.drc
+ANTENNA_OUT ?= $(CHECKS_OUT)/antenna
+
+antenna-strict:
+	@mkdir -p $(ANTENNA_OUT)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(dir $(KIT_ANTENNA_DECK))'|" $(KIT_ANTENNA_DECK) > $(ANTENNA_OUT)/strict.drc
+	test $$(diff $(KIT_ANTENNA_DECK) $(ANTENNA_OUT)/strict.drc | grep -c '^>') -eq 4 \
+	  || { echo "FAIL: the strict deck did not take all four edits, so the kit's deck has changed"; exit 1; }
+	timeout $(CHECK_TIMEOUT) klayout -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(FINAL_GDS) -rd topcell=$(TOP) \
+	  -rd report=$(ANTENNA_OUT)/antenna.lyrdb > $(ANTENNA_OUT)/run.log 2>&1 \
+	  || { tail -n 20 $(ANTENNA_OUT)/run.log; echo "FAIL: the antenna deck did not finish"; exit 1; }
+	python3 scripts/antenna_summary.py $(ANTENNA_OUT)/antenna.lyrdb $(ANTENNA_OUT)/run.log | tee $(ANTENNA_OUT)/summary.txt
+
 # Bad inputs
 # Each check must fail on its own bad input with the message that names the fault. Arguments:
 # case name, make target and settings, expected message, a second expected message or none.
@@ -131,4 +150,9 @@ own-checks-bad:
 	python3 $(CASES)/strip_pin_diode.py $(ABSTRACT_LEF) $(CHECKS_OUT)/bad/no_pin_diode.lef
 	$(call expect_failure,no_pin_diode,check-lef-antenna ABSTRACT_LEF=$(CHECKS_OUT)/bad/no_pin_diode.lef \
 	  CHECKS_OUT=$(CHECKS_OUT)/bad,FAIL: input apb_psel: gate area)
+	python3 $(CASES)/antenna_marker.py $(CHECKS_OUT)/bad/antenna.lyrdb $(CHECKS_OUT)/bad/antenna.log
+	@echo "== bad case antenna_marker"
+	! python3 scripts/antenna_summary.py $(CHECKS_OUT)/bad/antenna.lyrdb $(CHECKS_OUT)/bad/antenna.log \
+	  > $(CHECKS_OUT)/bad/antenna_marker.log
+	grep -m 1 -F 'FAIL: Ant.b_Metal2: 1 markers' $(CHECKS_OUT)/bad/antenna_marker.log
 	@echo "own checks failed on every bad input as expected"
