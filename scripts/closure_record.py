@@ -4,6 +4,7 @@
 import argparse
 import hashlib
 import json
+import fnmatch
 import re
 import sys
 from collections import Counter, defaultdict
@@ -431,6 +432,7 @@ def register_group(name):
 
 
 # RTL comments that say why a register runs on the free clock
+REASONS = Path(__file__).resolve().parent / "ungated_reasons.txt"
 REASON = re.compile(r"free[- ]running|free clock|ungated|not gated|no clock gate|every cycle|each cycle", re.I)
 
 
@@ -549,6 +551,27 @@ def clock_section(signoff, reports, netlist, flops, macros, buffers, out):
     out.append("")
 
 
+def read_reasons(path):
+    reasons = []
+    for number, line in enumerate(read_text(path).splitlines(), start=1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        fields = line.split(None, 1)
+        if len(fields) != 2:
+            fail(f"{path}:{number}: unparsed reason line '{line}'")
+        reasons.append((fields[0], fields[1].strip()))
+    if not reasons:
+        fail(f"{path}: no reasons")
+    return reasons
+
+
+def listed_reason(reasons, group):
+    for pattern, reason in reasons:
+        if fnmatch.fnmatchcase(group, pattern):
+            return reason
+    return ""
+
+
 def gating_section(netlist, flops, sources, top, out):
     out += ["Clock gating", "------------", ""]
     gated = sum(1 for _, _, is_gated in flops.values() if is_gated)
@@ -559,12 +582,20 @@ def gating_section(netlist, flops, sources, top, out):
         parts.append(f"{behind} of {total} on {clock}")
     out.append(f"{gated} of {len(flops)} flops ({100.0 * gated / len(flops):.1f}%) are behind a clock gate "
                f"({', '.join(parts)}), traced from each flop's clock pin in {literal(netlist.path.name)}. "
-               "The ungated flops by register, with the reason where an RTL comment gives one:")
+               "The ungated flops by register, each with the reason that an RTL comment gives, else the "
+               f"one listed in {literal(REASONS.relative_to(ROOT).as_posix())}:")
     out.append("")
     groups = Counter((root, register_group(name)) for name, (root, _, is_gated) in flops.items() if not is_gated)
     rows = []
+    reasons = read_reasons(REASONS)
+    missing = []
     for (root, group), count in sorted(groups.items(), key=lambda item: (-item[1], item[0][1])):
-        rows.append([literal(group), root, count, sources.reason(top, group)])
+        reason = sources.reason(top, group) or listed_reason(reasons, group)
+        if not reason:
+            missing.append(group)
+        rows.append([literal(group), root, count, reason])
+    if missing:
+        fail(f"no reason for the ungated register groups {', '.join(missing)}; add them to {REASONS}")
     out += table(["Register", "Clock", "Flops", "Reason"], rows)
     out.append("")
 
