@@ -1,6 +1,6 @@
 diff -ruN a/rtl/tern_grid_blend.sv b/rtl/tern_grid_blend.sv
---- a/rtl/tern_grid_blend.sv	2026-12-25 05:25:09.166599624 +0000
-+++ b/rtl/tern_grid_blend.sv	2026-12-25 05:25:20.981607482 +0000
+--- a/rtl/tern_grid_blend.sv	2026-12-25 07:17:26.849545485 +0000
++++ b/rtl/tern_grid_blend.sv	2026-12-25 07:17:26.862667477 +0000
 @@ -2,9 +2,9 @@
  //
  // One corner word per cycle moves towards the solution by its share of the
@@ -74,8 +74,8 @@ diff -ruN a/rtl/tern_grid_blend.sv b/rtl/tern_grid_blend.sv
  
  endmodule
 diff -ruN a/rtl/tern_regfile.sv b/rtl/tern_regfile.sv
---- a/rtl/tern_regfile.sv	2026-12-25 05:25:09.166779872 +0000
-+++ b/rtl/tern_regfile.sv	2026-12-25 05:25:20.982237862 +0000
+--- a/rtl/tern_regfile.sv	2026-12-25 07:17:26.850058826 +0000
++++ b/rtl/tern_regfile.sv	2026-12-25 07:17:26.862897007 +0000
 @@ -100,7 +100,7 @@
    localparam logic [9:0] OFFSET_CONFIG = 10'h009;
    localparam logic [9:0] OFFSET_BLEND_GAIN = 10'h050;
@@ -115,7 +115,7 @@ diff -ruN a/rtl/tern_regfile.sv b/rtl/tern_regfile.sv
      low_power_event,
 diff -ruN a/rtl/tern_wb_round.sv b/rtl/tern_wb_round.sv
 --- a/rtl/tern_wb_round.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/tern_wb_round.sv	2026-12-25 05:25:20.836390637 +0000
++++ b/rtl/tern_wb_round.sv	2026-12-25 07:17:26.871694774 +0000
 @@ -0,0 +1,30 @@
 +// Write-back rounding of one blended part: round half to even at full[15],
 +// then clamp to the 16-bit range. Ties go up only when the kept part is odd.
@@ -131,7 +131,7 @@ diff -ruN a/rtl/tern_wb_round.sv b/rtl/tern_wb_round.sv
 +  logic               below;
 +
 +  assign round_up = full[14] & ((|full[13:0]) | full[15]);
-+  assign rounded = 21'(full[34:15]) + 21'(round_up);
++  assign rounded = 21'(full >>> 15) + 21'(round_up);
 +  assign above = rounded > 21'sd32767;
 +  assign below = rounded < -21'sd32768;
 +  assign saturated = above | below;
