@@ -197,52 +197,6 @@ endef
 handoff: $(FINAL) $(FINAL_GDS)
 	$(call handoff_views,$(BUILD),$(LAYOUT_ENV))
 
-# Everything from the RTL to GDS for both revisions, then the sign-off command and the own
-# checks on each. The checks all run even if one fails, and the target fails if any did. Each
-# step's wall time goes into build/signoff_steps.txt for the run record.
-STEP_LOG := build/signoff_steps.txt
-BUILD_STEPS := synth layout handoff eq eco-rtl eco-synth eco-layout eco-handoff eco-eq eco-room
-CHECK_STEPS := signoff-base own-checks-base signoff-eco own-checks-eco check-handoff-both
-
-define timed_step
-	start=$$(date +%s.%N); status=0; $(MAKE) --no-print-directory $(1) || status=$$?; \
-	printf '%-20s %8.1f s  exit %d\n' $(1) $$(awk "BEGIN {print $$(date +%s.%N) - $$start}") $$status >> $(STEP_LOG); \
-	test $$status -eq 0
-endef
-
-signoff:
-	mkdir -p build
-	printf 'commit %s  threads %s  started %s\n' "$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' (modified)')" \
-	  $(THREADS) "$$(date -u +%FT%TZ)" > $(STEP_LOG)
-	for step in $(BUILD_STEPS); do $(call timed_step,$$step) || exit 1; done
-	failed=""; for step in $(CHECK_STEPS); do $(call timed_step,$$step) || failed="$$failed $$step"; done; \
-	cat $(STEP_LOG); \
-	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
-
-eco-synth: $(ECO_NETLIST)
-
-# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures, and
-# SIGNOFF_ARGS=--release applies the release bars.
-SIGNOFF_ARGS ?=
-
-signoff-base: $(FINAL) $(FINAL_GDS)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
-
-signoff-eco: $(ECO_FINAL) $(ECO_GDS)
-	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
-
-own-checks-base:
-	$(MAKE) --no-print-directory own-checks
-
-# The revision's own checks read its layout, its RTL and its hand-off, and the base floorplan
-own-checks-eco:
-	$(MAKE) --no-print-directory own-checks BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" \
-	  FLOORPLAN_DEF=$(BUILD)/1_floorplan.def CHECKS_OUT=$(ECO_BUILD)/checks
-
-check-handoff-both:
-	$(MAKE) --no-print-directory check-handoff
-	$(MAKE) --no-print-directory check-handoff HANDOFF_DIR=$(ECO_BUILD)/handoff
-
 check-floorplan: $(PLACED)
 	env $(LAYOUT_ENV) $(LAYOUT) scripts/check_floorplan.tcl
 
@@ -402,6 +356,52 @@ sim:
 	  $(call SIM_RUN,$$bench_top) $(RTL_FILES) $$bench_files $$plusargs > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
 	  tail -n 1 $$log | grep -qx 'BENCH PASS' || { tail -n 20 $$log; exit 1; }; \
 	done
+
+# Everything from the RTL to GDS for both revisions, then the sign-off command and the own
+# checks on each. The checks all run even if one fails, and the target fails if any did. Each
+# step's wall time goes into build/signoff_steps.txt for the run record.
+STEP_LOG := build/signoff_steps.txt
+BUILD_STEPS := synth layout handoff eq eco-rtl eco-synth eco-layout eco-handoff eco-eq eco-room
+CHECK_STEPS := signoff-base own-checks-base signoff-eco own-checks-eco check-handoff-both
+
+define timed_step
+	start=$$(date +%s.%N); status=0; $(MAKE) --no-print-directory $(1) || status=$$?; \
+	printf '%-20s %8.1f s  exit %d\n' $(1) $$(awk "BEGIN {print $$(date +%s.%N) - $$start}") $$status >> $(STEP_LOG); \
+	test $$status -eq 0
+endef
+
+signoff:
+	mkdir -p build
+	printf 'commit %s  threads %s  started %s\n' "$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' (modified)')" \
+	  $(THREADS) "$$(date -u +%FT%TZ)" > $(STEP_LOG)
+	for step in $(BUILD_STEPS); do $(call timed_step,$$step) || exit 1; done
+	failed=""; for step in $(CHECK_STEPS); do $(call timed_step,$$step) || failed="$$failed $$step"; done; \
+	cat $(STEP_LOG); \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+eco-synth: $(ECO_NETLIST)
+
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures, and
+# SIGNOFF_ARGS=--release applies the release bars.
+SIGNOFF_ARGS ?=
+
+signoff-base: $(FINAL) $(FINAL_GDS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
+
+signoff-eco: $(ECO_FINAL) $(ECO_GDS)
+	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
+
+own-checks-base:
+	$(MAKE) --no-print-directory own-checks
+
+# The revision's own checks read its layout, its RTL and its hand-off, and the base floorplan
+own-checks-eco:
+	$(MAKE) --no-print-directory own-checks BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" \
+	  FLOORPLAN_DEF=$(BUILD)/1_floorplan.def CHECKS_OUT=$(ECO_BUILD)/checks
+
+check-handoff-both:
+	$(MAKE) --no-print-directory check-handoff
+	$(MAKE) --no-print-directory check-handoff HANDOFF_DIR=$(ECO_BUILD)/handoff
 
 .NOTPARALLEL: ci
 ci: vectors bench bench-eco eco-diff-check synth floorplan place eq early check-floorplan check-floorplan-bad check-west-pins-doc

@@ -5,6 +5,12 @@ set base $env(ECO_BASE)
 read_timing
 read_db $base/6_final.odb
 set_wire_parasitics
+
+# Base timing, on the base layout's own extraction, to choose where the new logic taps in
+set ::clock_tree_built 1
+read_sdc $env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+read_spef $base/4_route.spef
 set_thread_count [expr {min(8, $env(THREADS))}]
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -351,32 +357,48 @@ foreach bit {16 17} {
 
 # Taps
 # The CONFIG decode reads register-file flops that already drive up to eight loads, and its
-# two copies lie hundreds of um from them. Each such signal gets a buffer of its own beside its
-# source, so the base net takes one load and no long wire. A net that is already at the fanout
-# limit of 8 is tapped behind one of its buffers instead.
+# two copies lie hundreds of um from them. Each such signal gets a buffer of its own beside the
+# point where it is tapped, so the base net takes one load and no long wire. The base read paths
+# from the address register have 0.1 ns to spare, so the tap goes where the signal has most.
 set tap_signals {grid_pending grid_ack cap_pending cap_ack state[0] state[1]}
 for {set bit 0} {$bit < 10} {incr bit} {
   lappend tap_signals "offset\[$bit\]"
 }
 set tap_sources [dict create]
+proc driver_slack {net} {
+  set driver [net_driver $net]
+  set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  return [get_property $pin slack_max]
+}
+
+# Candidates are the signal's own net and the nets behind its buffers, two levels deep, and the
+# one with the most setup slack at its driver, and room under the fanout limit, is tapped.
 foreach signal $tap_signals {
-  set net [dict get $inputs $signal]
-  if {[net_loads $net] >= 8} {
-    set found ""
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
-        set output [[$inst findITerm X] getNet]
-        if {$output ne "NULL" && [net_loads $output] < 8} {
-          set found $output
-          break
+  set candidates [list [dict get $inputs $signal]]
+  foreach level {1 2} {
+    foreach net $candidates {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+          set output [[$inst findITerm X] getNet]
+          if {$output ne "NULL" && [lsearch -exact $candidates $output] < 0} {
+            lappend candidates $output
+          }
         }
       }
     }
-    if {$found eq ""} {
-      error "$signal ([$net getName]) is at the fanout limit and has no buffer with room to tap"
+  }
+  set net ""
+  set best_slack -1e30
+  foreach candidate $candidates {
+    set slack [driver_slack $candidate]
+    if {[net_loads $candidate] < 8 && $slack > $best_slack} {
+      set net $candidate
+      set best_slack $slack
     }
-    set net $found
+  }
+  if {$net eq ""} {
+    error "$signal ([[dict get $inputs $signal] getName]) is at the fanout limit and has no buffer with room to tap"
   }
   set name [regsub -all {[^A-Za-z0-9]+} $signal _]
   dict set inputs tap_source_$name $net
