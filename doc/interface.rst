@@ -138,12 +138,13 @@ full / 2^15    base        rounding
 4.5 - 2^-15    4           4
 -4.5           -5          -4
 -5.5           -6          -6
-32767.5        -32768      32767, saturated
--32768.5       32767       -32768, saturated
+32767.5        32767       32767, saturated
+-32768.5       32767       -32768
 40000.0        -25536      32767, saturated
+-40000.0       25536       -32768, saturated
 =============  ==========  ===============
 
-A blend can leave the 16-bit range when ``BLEND_GAIN`` is above 1.0, because the new value then overshoots the solution, or when rounding carries a value of 32767.5 or more upward.
+A blend can leave the 16-bit range when ``BLEND_GAIN`` is above 1.0, because the new value then overshoots the solution, or when rounding carries a value of 32767.5 or more upward. A value of -32768.5 is a tie whose floor, -32769, is odd, so it rounds up to -32768 and does not saturate.
 
 In the rounding revision ``STATUS.WB_SAT`` is set by every write-back word whose I or Q part saturated. It is sticky like the other status bits, so firmware clears it by writing 1 to ``STATUS[6]``, and ``IRQ_EN[6]`` takes it into ``irq``. A word that did not saturate leaves the bit as it was. The bit is set two core cycles after the saturated word is loaded into the bank's write-data register, one cycle after the word is written into the grid memory. A clearing write and a saturating word that set the bit in the same cycle leave it set, as for every sticky bit. A ``STATUS`` read that is served in the cycle in which the bit is set returns the old value, and every later read returns 1. For the last word of a write-back ``WB_SAT`` is set one core cycle after ``BLEND_DONE``, so the read in which firmware first sees ``BLEND_DONE`` may still show ``WB_SAT`` = 0 for that word. Firmware reads ``STATUS`` once more before it takes the flag of a completed write-back. Clearing needs a 1 written to the bit, so a flag set between a read and the clearing write of other bits is never lost.
 

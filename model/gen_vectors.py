@@ -182,6 +182,65 @@ def est_vectors():
     return words + expected
 
 
+# Quotients at the clamp. Every pair has the forward sample (f, 0), so q = trunc(R * 43691 / (64 f))
+# per part, where R is the sum of that part of the reverse samples over the 64 pairs. With S = 0 the
+# estimate is the clamped quotient itself.
+QUOTIENT_TARGETS = [
+    (16384, 16384),
+    (16383, 16385),
+    (16385, 16383),
+    (-16384, -16384),
+    (-16383, -16385),
+    (-16385, -16383),
+    (16384, -16384),
+    (0, 16384),
+]
+
+
+def reverse_sum(target, forward, count):
+    """A reverse sum R near target * count * forward / 43691 whose quotient is target."""
+    guess = target * count * forward // tm.CODES_PER_UNIT
+    for distance in range(4 * count):
+        for total in (guess - distance, guess + distance):
+            if tm.divide_toward_zero(total * tm.CODES_PER_UNIT, count * forward) == target:
+                return total
+    raise AssertionError("est limits: no reverse sum for %d" % target)
+
+
+def spread(total, count):
+    base, extra = divmod(total, count)
+    return [base + (1 if n < extra else 0) for n in range(count)]
+
+
+def est_limit_vectors():
+    window_log2 = 6
+    smooth = 0
+    floor = 0x100
+    windows = []
+    expected = []
+    estimator = tm.ReflectionEstimator(smooth, floor)
+    for n, target in enumerate(QUOTIENT_TARGETS):
+        forward = 2047 if n % 2 else -2048
+        count = 1 << window_log2
+        parts = [spread(reverse_sum(part, forward, count), count) for part in target]
+        pairs = [((forward, 0), (parts[0][m], parts[1][m])) for m in range(count)]
+        c_re, c_im, power = tm.window_sums(pairs)
+        for part, want in zip((c_re, c_im), target):
+            exact = tm.divide_toward_zero(part * tm.CODES_PER_UNIT, power)
+            if exact != want or abs(exact) >= 1 << 15:
+                raise AssertionError("est limits: quotient %d, wanted %d" % (exact, want))
+        estimate = estimator.end_window(pairs)
+        if estimate != tuple(tm.clamp(part, -tm.CODE_LIMIT, tm.CODE_LIMIT) for part in target):
+            raise AssertionError("est limits: estimate %r for %r" % (estimate, target))
+        windows.append(pairs)
+        expected.append(tm.pack_iq(*estimate))
+
+    words = [window_log2, smooth, floor, len(windows)]
+    for pairs in windows:
+        words += pair_words(pairs)
+    return words + expected
+
+
 # Grid
 
 def random_grid(rng):
@@ -270,6 +329,107 @@ def blend_vectors():
     return words
 
 
+# Write-back rounding. Each case lists per part (coefficient k, I or Q) the old word of the heavy
+# corner and the solution; the position is a grid point, so that corner's gain weight is the gain.
+WRITE_BACK_DIRECTED = [
+    # (name, gain, [(old_i, s_i, old_q, s_q) for k = 0 .. K-1], clear WB_SAT before)
+    ("ties", 0x4000,
+     [(100, 101, 101, 102), (-101, -100, -100, -99), (4, 5, 5, 6), (-4, -5, -5, -6)], True),
+    ("saturation at +32767", 0xFFFF,
+     [(-30000, 30000, 1000, 1100), (7, 7, -7, -7), (0, 0, 0, 0), (1, 1, 1, 1)], False),
+    ("one LSB off a tie, gain 0x4001", 0x4001,
+     [(100, 101, 4, 5), (102, 101, -100, -101), (-100, -99, -5, -4), (0, 1, 0, -1)], False),
+    ("one LSB off a tie, gain 0x3FFF", 0x3FFF,
+     [(4, 5, 101, 102), (-4, -5, -99, -100), (-6, -5, 32766, 32767), (-32767, -32768, 0, 1)], True),
+    ("saturation at -32768", 0xFFFF,
+     [(0, 0, 0, 0), (5, 5, 30000, -30000), (-3, -3, 3, 3), (0, 0, 0, 0)], True),
+    ("40000.0", 0xF000,
+     [(10000, 26000, 2, 2), (3, 3, 4, 4), (5, 5, 6, 6), (7, 7, 8, 8)], True),
+    ("32767.5 carried up", 0xC000,
+     [(32766, 32767, 0, 0), (0, 0, 0, 0), (0, 0, 0, 0), (0, 0, 0, 0)], True),
+    ("ties at the limits", 0xC000,
+     [(32765, 32766, -32767, -32768), (-32766, -32767, 32767, 32767), (-32768, -32768, 1, 1), (0, 0, 0, 0)],
+     True),
+]
+
+WRITE_BACK_RANDOM = [
+    # (gain, position, push the heavy corner against the solution)
+    (0x4000, (-5000, 7321), False),
+    (0x8000, (4096, -8192), False),
+    (0xFFF0, (-12288 + 180, 8192 + 95), True),
+    (0xB000, (2600, -3100), True),
+]
+
+
+def write_back_case(gain, position, corner_words, solutions, clear_first):
+    """Words of one case: gain, position, 32 old corner words, 8 solutions, 32 words after in each
+    revision and a flag word (bit 0 base wraps, bit 1 WB_SAT in the rounding revision, bit 2 clear
+    WB_SAT before the case)."""
+    row, column, _ = tm.cell_weights(*position)
+    grid = [0] * tm.GRID_WORDS
+    for corner, (r, c) in enumerate(tm.corner_points(row, column)):
+        for k in range(8):
+            grid[tm.grid_word_index(r, c, k)] = corner_words[corner][k]
+    words = [gain, tm.pack_iq(*position)]
+    for r, c in tm.corner_points(row, column):
+        words += [grid[tm.grid_word_index(r, c, k)] for k in range(8)]
+    words += solutions
+    flags = 4 if clear_first else 0
+    for bit, revision in enumerate((tm.REVISION_BASE, tm.REVISION_ROUNDING)):
+        after, beyond = tm.write_back(grid, solutions, gain, position[0], position[1], NUM_ORDERS, revision)
+        for r, c in tm.corner_points(row, column):
+            words += [after[tm.grid_word_index(r, c, k)] for k in range(8)]
+        flags |= beyond << bit
+    return words + [flags]
+
+
+def write_back_vectors():
+    rng = random.Random(3106)
+    size = 2 * NUM_ORDERS
+    cases = []
+
+    for name, gain, parts, clear_first in WRITE_BACK_DIRECTED:
+        corner_words = [[rng.getrandbits(32) for _ in range(8)] for _ in range(4)]
+        solutions = [0] * 8
+        for k, (old_i, s_i, old_q, s_q) in enumerate(parts[:size]):
+            corner_words[0][k] = tm.pack_iq(old_i, old_q)
+            solutions[k] = tm.pack_iq(s_i, s_q)
+        cases.append((name, write_back_case(gain, (0, 0), corner_words, solutions, clear_first)))
+
+    for gain, position, push in WRITE_BACK_RANDOM:
+        corner_words = [[rng.getrandbits(32) for _ in range(8)] for _ in range(4)]
+        solutions = [rng.getrandbits(32) for _ in range(size)] + [0] * (8 - size)
+        if push:
+            for k in range(size):
+                s_i = rng.randint(20000, 32767) * rng.choice((-1, 1))
+                s_q = rng.randint(20000, 32767) * rng.choice((-1, 1))
+                solutions[k] = tm.pack_iq(s_i, s_q)
+                corner_words[0][k] = tm.pack_iq(tm.saturate(-s_i + rng.randint(-2000, 2000), 16),
+                                                tm.saturate(-s_q + rng.randint(-2000, 2000), 16))
+        cases.append(("random", write_back_case(gain, position, corner_words, solutions, True)))
+
+    # Every directed case must fall where its name says, in the rounding revision
+    flags = {name: words[-1] for name, words in cases}
+    in_range = ("ties", "one LSB off a tie, gain 0x4001", "one LSB off a tie, gain 0x3FFF", "ties at the limits")
+    for name in in_range:
+        if flags[name] & 2:
+            raise AssertionError("write-back: %s saturates" % name)
+    for name in ("saturation at +32767", "saturation at -32768", "40000.0", "32767.5 carried up"):
+        if not flags[name] & 2:
+            raise AssertionError("write-back: %s does not saturate" % name)
+    if not flags["ties at the limits"] & 1:
+        raise AssertionError("write-back: the ties at the limits do not wrap in the base")
+    sequence = [words[-1] for _, words in cases]
+    kept_set = any(sequence[n - 1] & 2 and not sequence[n] & 6 for n in range(1, len(sequence)))
+    if not kept_set:
+        raise AssertionError("write-back: no case without saturation follows a saturating one uncleared")
+
+    words = [len(cases)]
+    for _, case_words in cases:
+        words += case_words
+    return words
+
+
 # Correlation
 
 def capture_streams(rng):
@@ -329,12 +489,60 @@ def corr_vectors():
     return words
 
 
+# Full-scale coupler samples: the order-1 basis reaches its extremes, -4096 at (-2048, -2048) and
+# +4092 at (2047, -2048), far inside the 16-bit saturation of the basis.
+FULL_SCALE_PARTS = (-2048, 2047)
+
+
+def full_scale_streams(rng):
+    fwd = []
+    drive = []
+    for n in range(tm.CAPTURE_LENGTH):
+        if n < 4:
+            forward = ((-2048, -2048), (2047, -2048), (-2048, 2047), (2047, 2047))[n]
+        else:
+            forward = (rng.choice(FULL_SCALE_PARTS), rng.choice(FULL_SCALE_PARTS))
+        fwd.append(forward)
+        drive.append((rng.choice((-32768, 32767)), rng.choice((-32768, 32767))))
+    return fwd, drive
+
+
+def corr_limit_vectors():
+    rng = random.Random(3107)
+    cases = []
+    for shift in (0, 9):
+        fwd, drive = full_scale_streams(rng)
+        basis = [part for n in range(tm.CAPTURE_LENGTH)
+                 for phi in tm.basis_row(fwd[n], fwd[n - 1] if n else (0, 0), NUM_ORDERS)[2:]
+                 for part in phi]
+        if min(basis) != -4096 or max(basis) != 4092:
+            raise AssertionError("corr limits: order-1 basis spans %d to %d" % (min(basis), max(basis)))
+        before = [(tm.to_signed(rng.getrandbits(32), 32), tm.to_signed(rng.getrandbits(32), 32))
+                  for _ in range(tm.NEQ_ENTRIES)]
+        cases.append((shift, 0, fwd, drive, before))
+
+    words = [len(cases)]
+    for shift, add, fwd, drive, before in cases:
+        after, saturations = tm.correlate(fwd, drive, NUM_ORDERS, shift, add, before)
+        if (shift == 0) != (saturations > 0):
+            raise AssertionError("corr limits: shift %d gives %d saturations" % (shift, saturations))
+        words += [shift, add]
+        words += [tm.pack_iq(*sample, bits=12) for sample in fwd]
+        words += [tm.pack_iq(*sample) for sample in drive]
+        words += entry_words(before)
+        words += entry_words(after)
+    return words
+
+
 VECTOR_FILES = {
     "fpd_orders%d.hex" % NUM_ORDERS: fpd_vectors,
     "est_windows.hex": est_vectors,
     "interp_cases.hex": interp_vectors,
     "blend_cases.hex": blend_vectors,
     "corr_cases.hex": corr_vectors,
+    "est_limits.hex": est_limit_vectors,
+    "wb_round_cases.hex": write_back_vectors,
+    "corr_limits.hex": corr_limit_vectors,
 }
 
 

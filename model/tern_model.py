@@ -235,7 +235,11 @@ def interpolate(grid, code_re, code_im, count=WORDS_PER_POINT):
     return result
 
 
-# Write-back blend, base revision
+# Write-back blend
+
+REVISION_BASE = 0x0001
+REVISION_ROUNDING = 0x0002
+
 
 def blend_gain_weights(gain, weights):
     return [((gain & 0xFFFF) * weight) >> 24 for weight in weights]
@@ -245,24 +249,61 @@ def blend_full(old, solution, gain_weight):
     return old * (1 << 15) + (solution - old) * gain_weight
 
 
-def blend_value(old, solution, gain_weight):
-    # Bits 30:15 are stored as they stand, so a result beyond 16 bits wraps.
-    return to_signed(blend_full(old, solution, gain_weight) >> 15, 16)
+def round_half_even(value, shift):
+    kept = value >> shift
+    rest = value & ((1 << shift) - 1)
+    half = 1 << (shift - 1)
+    if rest > half or (rest == half and kept & 1):
+        kept += 1
+    return kept
 
 
-def blend(grid, solutions, gain, code_re, code_im, num_orders):
-    """Returns the grid after a write-back at the position (code_re, code_im)."""
+def blend_part(old, solution, gain_weight, revision=REVISION_BASE):
+    """Returns (stored value, out of range) for one I or Q part.
+
+    The base keeps bits 30:15, so a result beyond 16 bits wraps. The rounding revision rounds
+    at bit 15 with ties to even and then saturates.
+    """
+    full = blend_full(old, solution, gain_weight)
+    if revision == REVISION_BASE:
+        kept = full >> 15
+        return to_signed(kept, 16), kept != to_signed(kept, 16)
+    if revision != REVISION_ROUNDING:
+        raise ValueError("unknown revision 0x%04x" % revision)
+    rounded = round_half_even(full, 15)
+    stored = saturate(rounded, 16)
+    return stored, stored != rounded
+
+
+def blend_value(old, solution, gain_weight, revision=REVISION_BASE):
+    return blend_part(old, solution, gain_weight, revision)[0]
+
+
+def write_back(grid, solutions, gain, code_re, code_im, num_orders, revision=REVISION_BASE):
+    """Returns (grid, out of range) after a write-back at the position (code_re, code_im).
+
+    out of range is set when any part left 16 bits: it wrapped in the base revision and
+    saturated, setting STATUS.WB_SAT, in the rounding revision.
+    """
     row, column, weights = cell_weights(code_re, code_im)
     gain_weights = blend_gain_weights(gain, weights)
     updated = list(grid)
+    out_of_range = False
     for k in range(2 * num_orders):
         s_i, s_q = unpack_iq(solutions[k])
         for gain_weight, (r, c) in zip(gain_weights, corner_points(row, column)):
             index = grid_word_index(r, c, k)
             old_i, old_q = unpack_iq(grid[index])
-            updated[index] = pack_iq(blend_value(old_i, s_i, gain_weight),
-                                     blend_value(old_q, s_q, gain_weight))
-    return updated
+            new_i, beyond_i = blend_part(old_i, s_i, gain_weight, revision)
+            new_q, beyond_q = blend_part(old_q, s_q, gain_weight, revision)
+            updated[index] = pack_iq(new_i, new_q)
+            out_of_range = out_of_range or beyond_i or beyond_q
+    return updated, out_of_range
+
+
+def blend(grid, solutions, gain, code_re, code_im, num_orders, revision=REVISION_BASE):
+    """Returns the grid after a write-back at the position (code_re, code_im)."""
+    return write_back(grid, solutions, gain, code_re, code_im, num_orders, revision)[0]
 
 
 # Correlation

@@ -197,6 +197,83 @@ class BlendTest(unittest.TestCase):
             expected = tm.pack_iq(-100, 300) if k < 4 else tm.pack_iq(100, 100)
             self.assertEqual(after[tm.grid_word_index(4, 4, k)], expected)
 
+    def test_base_revision_is_the_default(self):
+        self.assertEqual(tm.blend_value(-30000, 30000, 65535),
+                         tm.blend_value(-30000, 30000, 65535, tm.REVISION_BASE))
+        self.assertEqual(tm.blend_part(-30000, 30000, 65535), (24462, True))
+        self.assertEqual(tm.blend_part(1000, 2001, 16384), (1500, False))
+
+    def test_unknown_revision_is_refused(self):
+        with self.assertRaises(ValueError):
+            tm.blend_part(0, 0, 0, 3)
+
+
+class RoundingTest(unittest.TestCase):
+    """Write-back of the rounding revision, with full given as a multiple of 2^-15 of the stored LSB."""
+
+    @staticmethod
+    def stored(full, revision=tm.REVISION_ROUNDING):
+        # old = 0 and gw = 1 make full equal to the solution
+        return tm.blend_part(0, full, 1, revision)
+
+    def test_ties_round_to_even(self):
+        self.assertEqual(self.stored(5 * 32768 + 16384), (6, False))
+        self.assertEqual(self.stored(4 * 32768 + 16384), (4, False))
+        self.assertEqual(self.stored(0 * 32768 + 16384), (0, False))
+        self.assertEqual(self.stored(1 * 32768 + 16384), (2, False))
+
+    def test_one_lsb_either_side_of_a_tie(self):
+        self.assertEqual(self.stored(4 * 32768 + 16385), (5, False))
+        self.assertEqual(self.stored(4 * 32768 + 16383), (4, False))
+        self.assertEqual(self.stored(5 * 32768 + 16385), (6, False))
+        self.assertEqual(self.stored(5 * 32768 + 16383), (5, False))
+
+    def test_negative_values(self):
+        self.assertEqual(self.stored(-4 * 32768 - 16384), (-4, False))
+        self.assertEqual(self.stored(-5 * 32768 - 16384), (-6, False))
+        self.assertEqual(self.stored(-4 * 32768 - 16385), (-5, False))
+        self.assertEqual(self.stored(-4 * 32768 - 16383), (-4, False))
+        self.assertEqual(self.stored(-1), (0, False))
+        self.assertEqual(self.stored(-16384), (0, False))
+        self.assertEqual(self.stored(-16385), (-1, False))
+
+    def test_base_truncates_the_same_values(self):
+        self.assertEqual(self.stored(5 * 32768 + 16384, tm.REVISION_BASE), (5, False))
+        self.assertEqual(self.stored(4 * 32768 + 16385, tm.REVISION_BASE), (4, False))
+        self.assertEqual(self.stored(-4 * 32768 - 16384, tm.REVISION_BASE), (-5, False))
+        self.assertEqual(self.stored(-1, tm.REVISION_BASE), (-1, False))
+
+    def test_saturation_at_both_limits(self):
+        self.assertEqual(self.stored(32767 * 32768), (32767, False))
+        self.assertEqual(self.stored(32767 * 32768 + 16383), (32767, False))
+        self.assertEqual(self.stored(32767 * 32768 + 16384), (32767, True))
+        self.assertEqual(self.stored(40000 * 32768), (32767, True))
+        self.assertEqual(self.stored(-32768 * 32768), (-32768, False))
+        self.assertEqual(self.stored(-32768 * 32768 - 16384), (-32768, False))
+        self.assertEqual(self.stored(-32768 * 32768 - 16385), (-32768, True))
+        self.assertEqual(self.stored(-40000 * 32768), (-32768, True))
+
+    def test_base_wraps_where_rounding_saturates(self):
+        self.assertEqual(self.stored(32767 * 32768 + 16384, tm.REVISION_BASE), (32767, False))
+        self.assertEqual(self.stored(40000 * 32768, tm.REVISION_BASE), (-25536, True))
+        self.assertEqual(self.stored(-32768 * 32768 - 16384, tm.REVISION_BASE), (32767, True))
+
+    def test_gain_above_one_saturates(self):
+        # -30000 + 60000 * 65535 / 32768 = 89998.2
+        self.assertEqual(tm.blend_part(-30000, 30000, 65535, tm.REVISION_ROUNDING), (32767, True))
+        self.assertEqual(tm.blend_part(30000, -30000, 65535, tm.REVISION_ROUNDING), (-32768, True))
+
+    def test_write_back_flag(self):
+        grid = [tm.pack_iq(-30000, 5)] * tm.GRID_WORDS
+        solutions = [tm.pack_iq(30000, 5)] + [tm.pack_iq(-30000, 5)] * 7
+        after, beyond = tm.write_back(grid, solutions, 0xFFFF, 0, 0, 2, tm.REVISION_ROUNDING)
+        self.assertTrue(beyond)
+        self.assertEqual(after[tm.grid_word_index(4, 4, 0)], tm.pack_iq(32767, 5))
+        self.assertEqual(after[tm.grid_word_index(4, 4, 1)], grid[0])
+        after, beyond = tm.write_back(grid, [grid[0]] * 8, 0xFFFF, 0, 0, 2, tm.REVISION_ROUNDING)
+        self.assertFalse(beyond)
+        self.assertEqual(after, grid)
+
 
 class CorrelationTest(unittest.TestCase):
     def test_upper_triangle_order(self):
@@ -263,6 +340,9 @@ class VectorTest(unittest.TestCase):
         "interp_cases.hex": 648 + 1 + 8 * (128 + 1 + 8),
         "blend_cases.hex": 1 + 3 * (648 + 8 + 1 + 1 + 648),
         "corr_cases.hex": 1 + 2 * (2 + 256 + 256 + 128 + 128),
+        "est_limits.hex": 4 + 8 * 128 + 8,
+        "wb_round_cases.hex": 1 + 12 * (2 + 32 + 8 + 32 + 32 + 1),
+        "corr_limits.hex": 1 + 2 * (2 + 256 + 256 + 128 + 128),
     }
 
     @staticmethod
@@ -297,18 +377,45 @@ class VectorTest(unittest.TestCase):
         self.assertNotEqual(gen_vectors.word_mismatches(words, words[:-1]), [])
 
     def test_mutated_blend_changes_file(self):
-        def rounded(old, solution, gain_weight):
+        def rounded(old, solution, gain_weight, revision=tm.REVISION_BASE):
             full = tm.blend_full(old, solution, gain_weight)
-            return tm.to_signed((full + (1 << 14)) >> 15, 16)
+            return tm.to_signed((full + (1 << 14)) >> 15, 16), False
 
         reference = hashlib.sha256(self.committed("blend_cases.hex").encode()).hexdigest()
-        original = tm.blend_value
-        tm.blend_value = rounded
+        original = tm.blend_part
+        tm.blend_part = rounded
         try:
             mutated = gen_vectors.format_words(gen_vectors.blend_vectors())
         finally:
-            tm.blend_value = original
+            tm.blend_part = original
         self.assertNotEqual(hashlib.sha256(mutated.encode()).hexdigest(), reference)
+
+    def test_ties_away_from_zero_change_rounding_file(self):
+        def half_up(value, shift):
+            return (value + (1 << (shift - 1))) >> shift
+
+        original = tm.round_half_even
+        tm.round_half_even = half_up
+        try:
+            mutated = gen_vectors.format_words(gen_vectors.write_back_vectors())
+        finally:
+            tm.round_half_even = original
+        self.assertNotEqual(mutated, self.committed("wb_round_cases.hex"))
+
+    def test_quotient_compare_changes_limit_file(self):
+        def clamp_below(c_part, power):
+            return tm.clamp(tm.divide_toward_zero(c_part * tm.CODES_PER_UNIT, power), -tm.CODE_LIMIT + 1,
+                            tm.CODE_LIMIT - 1)
+
+        original = tm.scaled_quotient
+        tm.scaled_quotient = clamp_below
+        try:
+            mutated = gen_vectors.format_words(gen_vectors.est_limit_vectors())
+        except AssertionError:
+            mutated = None
+        finally:
+            tm.scaled_quotient = original
+        self.assertNotEqual(mutated, self.committed("est_limits.hex"))
 
     def test_mutated_quotient_changes_file(self):
         def floored(c_part, power):

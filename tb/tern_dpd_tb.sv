@@ -721,10 +721,29 @@ module tern_dpd_tb;
     if (response != OKAY) fail($sformatf("write %h to %h ended with response %0d", data, address, response));
   endtask
 
+  // Revision from CONFIG[31:16], read once after the power-on reset
+  bit rounding_revision = 1'b0;
+  logic [31:0] config_expected = config_value(REVISION_BASE);
+
   task automatic reg_read(logic [15:0] address, output logic [31:0] data);
     int response;
     apb_access(1'b0, address, 32'h0, data, response);
     if (response != OKAY) fail($sformatf("read of %h ended with response %0d", address, response));
+    if (address == A_STATUS && !rounding_revision && response == OKAY && data[S_WB_SAT] !== 1'b0)
+      fail($sformatf("STATUS %h: WB_SAT set in the base revision", data));
+  endtask
+
+  task automatic read_revision();
+    logic [31:0] data;
+    reg_read(A_CONFIG, data);
+    case (data[31:16])
+      REVISION_BASE: rounding_revision = 1'b0;
+      REVISION_ROUNDING: rounding_revision = 1'b1;
+      default: fail($sformatf("CONFIG %h: revision %h is neither the base %h nor the rounding revision %h", data,
+                              data[31:16], REVISION_BASE, REVISION_ROUNDING));
+    endcase
+    config_expected = config_value(rounding_revision ? REVISION_ROUNDING : REVISION_BASE);
+    note($sformatf("CONFIG %h, %s revision", data, rounding_revision ? "rounding" : "base"));
   endtask
 
   task automatic check_read(logic [15:0] address, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF,
@@ -833,6 +852,7 @@ module tern_dpd_tb;
   localparam real APB_RESET_MIN_NS = 4 * 20.0 + 8 * 7.3;
 
   longint core_release_edge = 0;
+  longint core_rise_apb_edge = 0;
 
   function automatic void core_reset_model();
     foreach (pending[n]) pending[n].uncertain = 1'b1;
@@ -869,6 +889,7 @@ module tern_dpd_tb;
     core_rst_n = 1'b0;
     #(low_ns);
     core_rst_n = 1'b1;
+    core_rise_apb_edge = apb_edge;
     hold_release();
   endtask
 
@@ -969,6 +990,7 @@ module tern_dpd_tb;
     join_none
 
     power_on_reset();
+    read_revision();
     run_test(test_name);
 
     cycles(LATENCY + 8);

@@ -61,7 +61,13 @@ package tern_tb_pkg;
 
   localparam logic [31:0] IRQ_EN_MASK = 32'h0000_1FFF;
 
-  localparam logic [31:0] CONFIG_VALUE = {16'h0001, 8'h00, 4'(K), 1'b0, 3'(NUM_ORDERS)};
+  // Revisions in CONFIG[31:16]
+  localparam logic [15:0] REVISION_BASE = 16'h0001;
+  localparam logic [15:0] REVISION_ROUNDING = 16'h0002;
+
+  function automatic logic [31:0] config_value(logic [15:0] revision);
+    return {revision, 8'h00, 4'(K), 1'b0, 3'(NUM_ORDERS)};
+  endfunction
 
   // Functions marked no_inline_task stay out of line, which keeps the simulator's build of the bench
   // short; they touch no module state.
@@ -237,27 +243,39 @@ package tern_tb_pkg;
     return set;
   endfunction
 
-  // Write-back of one corner word
-  function automatic logic [15:0] blend_part(longint old_value, longint solution, longint gain_weight);
+  // Write-back of one part: {beyond 16 bits, stored value}. The base keeps full[30:15], so such a
+  // result wraps; the rounding revision rounds at bit 15 with ties to even, then saturates.
+  function automatic logic [16:0] blend_part(longint old_value, longint solution, longint gain_weight,
+                                             bit rounding);
     /*verilator no_inline_task*/
-    longint d = solution - old_value;
-    logic [63:0] full = 64'(old_value * 32768 + d * gain_weight);
-    return full[30:15];
+    longint full = old_value * 32768 + (solution - old_value) * gain_weight;
+    longint kept = full >>> 15;
+    longint rest = full & 32767;
+    bit beyond;
+    if (rounding && (rest > 16384 || (rest == 16384 && kept[0]))) kept++;
+    beyond = kept > 32767 || kept < -32768;
+    if (rounding) kept = sat(kept, 16);
+    return {beyond, kept[15:0]};
   endfunction
 
-  function automatic void blend_ref(ref logic [31:0] grid [GRID_WORDS], input coef_set_t solution,
-                                    input logic [15:0] gain, input logic [31:0] position);
+  // Returns 1 when any part left 16 bits (wrapped, or saturated with WB_SAT in the rounding revision)
+  function automatic bit blend_ref(ref logic [31:0] grid [GRID_WORDS], input coef_set_t solution,
+                                   input logic [15:0] gain, input logic [31:0] position, input bit rounding);
     /*verilator no_inline_task*/
     grid_cell_t grid_cell = cell_of(position);
+    bit beyond = 1'b0;
     for (int k = 0; k < K; k++) begin
       for (int corner = 0; corner < 4; corner++) begin
         int index = corner_point(grid_cell, corner) * 8 + k;
         longint gain_weight = (longint'(gain) * grid_cell.w[corner]) >> 24;
         logic [31:0] old_word = grid[index];
-        grid[index] = {blend_part(hi16(old_word), hi16(solution[k]), gain_weight),
-                       blend_part(lo16(old_word), lo16(solution[k]), gain_weight)};
+        logic [16:0] part_re = blend_part(hi16(old_word), hi16(solution[k]), gain_weight, rounding);
+        logic [16:0] part_im = blend_part(lo16(old_word), lo16(solution[k]), gain_weight, rounding);
+        grid[index] = {part_re[15:0], part_im[15:0]};
+        beyond |= part_re[16] | part_im[16];
       end
     end
+    return beyond;
   endfunction
 
   // Correlation

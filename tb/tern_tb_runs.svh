@@ -214,7 +214,7 @@
     check_read(A_CAP_LAG, 32'h0, '1, "CAP_LAG reset");
     check_read(A_CAP_POS, 32'h0, '1, "CAP_POS reset");
     check_read(A_BLEND_POS, 32'h0, '1, "BLEND_POS reset");
-    check_read(A_CONFIG, CONFIG_VALUE, '1, "CONFIG");
+    check_read(A_CONFIG, config_expected, '1, "CONFIG");
     for (int k = 0; k < 8; k++) check_read(A_SOL + 16'(4 * k), 32'h0, '1, "SOL reset");
     check_read(A_BLEND_GAIN, 32'h0, '1, "BLEND_GAIN reset");
     if (irq !== 1'b0) fail("irq not low after reset");
@@ -253,7 +253,7 @@
     reg_write(A_CONFIG, 32'hFFFF_FFFF);
     check_read(A_EST, 32'h0, '1, "EST after write");
     check_read(A_CAP_POS, 32'h0, '1, "CAP_POS after write");
-    check_read(A_CONFIG, CONFIG_VALUE, '1, "CONFIG after write");
+    check_read(A_CONFIG, config_expected, '1, "CONFIG after write");
     reg_write(A_STATUS, 32'hFFFF_0000);
     check_read(A_STATUS, 32'h0, '1, "STATUS after write of live bits");
 
@@ -386,7 +386,7 @@
     begin
       coef_set_t solution;
       for (int k = 0; k < 8; k++) reg_read(A_SOL + 16'(4 * k), solution[k]);
-      blend_ref(tb_grid, solution, 16'h6000, position(-16384 + 1000, -16384 + 2000));
+      void'(blend_ref(tb_grid, solution, 16'h6000, position(-16384 + 1000, -16384 + 2000), rounding_revision));
     end
     reg_write(A_CMD, CMD_BLEND);
     reg_read(grid_address(10, 0), data);
@@ -626,21 +626,18 @@
     clear_status();
   endtask
 
-  task automatic run_est();
+  // A file of the model's estimator windows: W, S, the floor, the window count, the pairs and each EST word
+  task automatic est_file_check(string file_name);
     logic [31:0] words [4096];
     int window;
     int smooth;
     int windows;
     int index;
-    longint gammas [10][2] = '{'{1536, 0}, '{-1536, 0}, '{0, 1536}, '{0, -1536}, '{2048, -2048},
-                               '{-2048, 2048}, '{3277, 0}, '{0, 3277}, '{-3277, -3277}, '{3277, -3277}};
-
-    // Model windows from reset
-    $readmemh("tests/cases/est_windows.hex", words);
+    $readmemh(file_name, words);
     window = int'(words[0]);
     smooth = int'(words[1]);
     windows = int'(words[3]);
-    if (window < 6 || window > 9 || windows < 1 || windows > 16) fail("est_windows.hex: unexpected header");
+    if (window < 6 || window > 9 || windows < 1 || windows > 16) fail($sformatf("%s: unexpected header", file_name));
     else begin
       reg_write(A_EST_FLOOR, words[2]);
       model_floor = words[2];
@@ -653,14 +650,24 @@
           queue_pair(words[index][23:0], words[index + 1][23:0], 1);
           index += 2;
         end
-        est_window_check($sformatf("est_windows.hex window %0d", w));
+        est_window_check($sformatf("%s window %0d", file_name, w));
         event_record = est_events[$];
         if (expected == 32'hFFFF_FFFF ? event_record.accepted : (!event_record.accepted || event_record.value !== expected))
-          fail($sformatf("est_windows.hex window %0d: model %h, bench function %h (accepted %0b)", w, expected,
+          fail($sformatf("%s window %0d: model %h, bench function %h (accepted %0b)", file_name, w, expected,
                          event_record.value, event_record.accepted));
       end
       set_estimator(0, 6, 0);
     end
+  endtask
+
+  task automatic run_est();
+    longint gammas [10][2] = '{'{1536, 0}, '{-1536, 0}, '{0, 1536}, '{0, -1536}, '{2048, -2048},
+                               '{-2048, 2048}, '{3277, 0}, '{0, 3277}, '{-3277, -3277}, '{3277, -3277}};
+
+    // Model windows from reset, then quotients of exactly 16384 (not saturated in the divider) and one
+    // code either side, on both parts and both signs
+    est_file_check("tests/cases/est_windows.hex");
+    est_file_check("tests/cases/est_limits.hex");
 
     // Zero forward power at the reset floor and at floor 0, and power around the floor
     reg_write(A_EST_FLOOR, 32'h100);
@@ -913,7 +920,7 @@
       solution[0] = {16'(16'h3000 + rand_range(0, 8000)), 16'(rand_range(-3000, 3000))};
       reg_write(A_SOL, solution[0]);
       grid_before = tb_grid;
-      blend_ref(tb_grid, solution, gain, blend_position);
+      void'(blend_ref(tb_grid, solution, gain, blend_position, rounding_revision));
 
       f = issue + 15;
       strobe_at(f);
@@ -1015,7 +1022,7 @@
   task automatic blend_case(coef_set_t solution, logic [15:0] gain, logic [31:0] blend_position, string what,
                             bit write_position = 1'b1);
     logic [31:0] status;
-    blend_ref(tb_grid, solution, gain, blend_position);
+    bit saturates = blend_ref(tb_grid, solution, gain, blend_position, rounding_revision) && rounding_revision;
     write_solution(solution);
     reg_write(A_BLEND_GAIN, {16'h0, gain});
     if (write_position) reg_write(A_BLEND_POS, blend_position);
@@ -1024,7 +1031,7 @@
     wait_status_bit(S_BLEND_DONE, 1'b1);
     wait_grid_idle();
     read_status(status);
-    if (status[S_WB_SAT] !== 1'b0) fail("WB_SAT set");
+    if (status[S_WB_SAT] !== saturates) fail($sformatf("%s: WB_SAT %b, expected %b", what, status[S_WB_SAT], saturates));
     check_cells('{blend_position}, what);
   endtask
 
@@ -1054,7 +1061,7 @@
       reg_write(A_BLEND_GAIN, {16'h0, gain});
       reg_write(A_BLEND_POS, blend_position);
       reg_read(address, old_value);
-      blend_ref(tb_grid, solution, gain, blend_position);
+      void'(blend_ref(tb_grid, solution, gain, blend_position, rounding_revision));
       reg_write(A_CMD, CMD_BLEND);
 
       // Read first on the later steps: a STATUS that still shows BLEND_BUSY after it proves the read
@@ -1100,7 +1107,7 @@
       logic [31:0] data;
       write_solution(solution);
       reg_write(A_BLEND_GAIN, 32'h0000_E000);
-      blend_ref(tb_grid, solution, 16'hE000, blend_position);
+      void'(blend_ref(tb_grid, solution, 16'hE000, blend_position, rounding_revision));
       reg_write(A_CMD, CMD_BLEND);
       if (step % 2 == 0) begin
         reg_read(A_GRID + 16'(4 * index), data);
@@ -1112,6 +1119,265 @@
       wait_grid_idle();
       check_cells('{blend_position}, "grid access behind a BLEND");
     end
+  endtask
+
+  // The model's write-back cases with the results of both revisions: ties with even and odd results,
+  // one LSB of full either side of a tie, both limits, 32767.5 carried up, and random cases. Each case
+  // may first clear WB_SAT, and with IRQ_EN[6] set irq must follow the bit.
+  task automatic write_back_file_cases();
+    logic [31:0] words [2048];
+    int cases;
+    int index = 1;
+    bit flag = 1'b0;
+    $readmemh("tests/cases/wb_round_cases.hex", words);
+    cases = int'(words[0]);
+    if (cases < 1 || cases > 16) fail("wb_round_cases.hex: unexpected case count");
+    clear_status();
+    reg_write(A_IRQ_EN, 32'h0000_0040);
+    for (int c = 0; c < cases && c < 16; c++) begin
+      logic [15:0] gain = words[index][15:0];
+      logic [31:0] blend_position = words[index + 1];
+      logic [31:0] flags = words[index + 106];
+      grid_cell_t grid_cell = cell_of(blend_position);
+      coef_set_t solution;
+      logic [31:0] data;
+      bit saturates;
+      string what = $sformatf("wb_round_cases.hex case %0d", c);
+
+      for (int corner = 0; corner < 4; corner++)
+        for (int k = 0; k < 8; k++) grid_write(corner_point(grid_cell, corner), k, words[index + 2 + 8 * corner + k]);
+      foreach (solution[k]) solution[k] = words[index + 34 + k];
+
+      // Bench function against the model, in both revisions
+      for (int revision = 0; revision < 2; revision++) begin
+        logic [31:0] blended [GRID_WORDS] = tb_grid;
+        bit beyond = blend_ref(blended, solution, gain, blend_position, revision[0]);
+        if (beyond !== flags[revision])
+          fail($sformatf("%s, %s revision: model flag %b, bench function %b", what, revision ? "rounding" : "base",
+                         flags[revision], beyond));
+        for (int corner = 0; corner < 4; corner++)
+          for (int k = 0; k < 8; k++)
+            if (blended[corner_point(grid_cell, corner) * 8 + k] !== words[index + 42 + 32 * revision + 8 * corner + k])
+              fail($sformatf("%s, %s revision, corner %0d k %0d: model %h, bench function %h", what,
+                             revision ? "rounding" : "base", corner, k,
+                             words[index + 42 + 32 * revision + 8 * corner + k],
+                             blended[corner_point(grid_cell, corner) * 8 + k]));
+      end
+
+      // BLEND_DONE is cleared before every case, WB_SAT only where the case asks for it
+      if (flags[2] && flag) begin
+        reg_write(A_STATUS, 32'h0000_0440);
+        flag = 1'b0;
+        repeat (8) @(posedge apb_pclk);
+        if (irq !== 1'b0) fail($sformatf("%s: irq still high after WB_SAT was cleared", what));
+      end else begin
+        reg_write(A_STATUS, 32'h0000_0400);
+      end
+      saturates = blend_ref(tb_grid, solution, gain, blend_position, rounding_revision) && rounding_revision;
+      write_solution(solution);
+      reg_write(A_BLEND_GAIN, {16'h0, gain});
+      reg_write(A_BLEND_POS, blend_position);
+      reg_write(A_CMD, CMD_BLEND);
+      wait_status_bit(S_BLEND_DONE, 1'b1);
+      wait_grid_idle();
+      if (saturates) note($sformatf("%s: gain %h at %h saturates, WB_SAT %b before", what, gain, blend_position, flag));
+      else note($sformatf("%s: gain %h at %h, no saturation, WB_SAT %b before", what, gain, blend_position, flag));
+      flag |= saturates;
+      check_status_bit(S_WB_SAT, flag, what);
+      repeat (8) @(posedge apb_pclk);
+      if (irq !== flag) fail($sformatf("%s: irq %b with WB_SAT %b and IRQ_EN[6] set", what, irq, flag));
+      for (int corner = 0; corner < 4; corner++)
+        for (int k = 0; k < 8; k++) begin
+          int point = corner_point(grid_cell, corner);
+          reg_read(grid_address(point, k), data);
+          if (data !== words[index + 42 + 32 * rounding_revision + 8 * corner + k])
+            fail($sformatf("%s: grid point %0d k %0d %h, model %h", what, point, k, data,
+                           words[index + 42 + 32 * rounding_revision + 8 * corner + k]));
+        end
+      index += 107;
+    end
+    reg_write(A_IRQ_EN, 32'h0);
+    clear_status();
+  endtask
+
+  // One write-back whose only saturating word is the heavy corner's I part of the last coefficient,
+  // with a STATUS read or a clearing write requested offset cycles after the BLEND. The BLEND starts on
+  // an apb_pclk edge of a fixed phase against core_clk (73 apb_pclk periods are exactly 200 core_clk
+  // periods at 20 ns and 7.3 ns), so a read and a clear at the same offset are served in the same cycle.
+  // With hold, an estimate is issued hold cycles after the first core_clk edge that follows the BLEND's
+  // setup edge, and a BLEND served during its interpolation waits for it. Returns WB_SAT as the read
+  // saw it, or as it stood after the write-back for a clear.
+  task automatic wb_sat_probe(logic [31:0] blend_position, int phase, int offset, bit clear, output bit seen,
+                              input bit hold = 1'b0, input int hold_offset = 0);
+    grid_cell_t grid_cell = cell_of(blend_position);
+    int heavy = -1;
+    int index;
+    logic [31:0] data;
+    logic [31:0] status;
+    int response;
+    realtime start_time;
+    coef_set_t solution;
+    for (int corner = 0; corner < 4; corner++) if (grid_cell.w[corner] == 64'sd1 <<< 24) heavy = corner_point(grid_cell, corner);
+    if (heavy < 0) begin
+      fail("bench error: the collision position is no grid point");
+      return;
+    end
+    index = heavy * 8 + K - 1;
+    foreach (solution[k]) solution[k] = tb_grid[heavy * 8 + k];
+    solution[K - 1] = pack16(30000, 5);
+    grid_write(heavy, K - 1, pack16(-30000, 5));
+    write_solution(solution);
+    if (rounding_revision) begin
+      logic [31:0] blended [GRID_WORDS] = tb_grid;
+      if (!blend_ref(blended, solution, 16'hFFFF, blend_position, 1'b1))
+        fail("bench error: the collision write-back does not saturate");
+    end
+    void'(blend_ref(tb_grid, solution, 16'hFFFF, blend_position, rounding_revision));
+    reg_write(A_STATUS, 32'h0000_0440);
+
+    // Request the BLEND right after the edge before the aligned one. A held probe looks for an aligned
+    // edge far enough ahead to queue the estimate's window first.
+    @(posedge apb_pclk);
+    #(1.0);
+    if (hold) begin
+      longint aligned = apb_edge + 80;
+      real aligned_time;
+      longint issue;
+      est_event_t event_record;
+      int count = est_event_count;
+      while (aligned % 73 != phase) aligned++;
+      aligned_time = $realtime - 1.0 + apb_period * real'(aligned - apb_edge);
+      issue = longint'($floor((aligned_time - core_period / 2.0) / core_period)) + 2 + hold_offset;
+      wait_edge(issue - EST_ISSUE_DELAY - 127);
+      queue_window_code(64, -300, 200);
+      while (apb_edge + 1 < aligned) begin
+        @(posedge apb_pclk);
+        #(1.0);
+      end
+      if (est_event_count != count + 1 || est_events[$].issue != issue)
+        fail($sformatf("bench error: held probe estimate at %0d, planned %0d", est_events[$].issue, issue));
+    end else begin
+      while ((apb_edge + 1) % 73 != phase) begin
+        @(posedge apb_pclk);
+        #(1.0);
+      end
+    end
+    start_time = $realtime + apb_period - 1.0;
+    reg_write(A_CMD, CMD_BLEND);
+    if ($realtime > start_time + 200.0 + offset * core_period)
+      fail("bench error: the collision probe was requested before the BLEND returned");
+    #(start_time + 200.0 + offset * core_period - $realtime);
+    if (clear) begin
+      reg_write(A_STATUS, 32'h0000_0040);
+      wait_grid_idle();
+      read_status(status);
+      seen = status[S_WB_SAT];
+    end else begin
+      apb_access(1'b0, A_STATUS, 32'h0, data, response);
+      if (response != OKAY) fail($sformatf("STATUS read in a write-back ended with response %0d", response));
+      seen = data[S_WB_SAT];
+      if (!rounding_revision && seen !== 1'b0) fail($sformatf("STATUS %h: WB_SAT set in the base revision", data));
+      wait_grid_idle();
+      check_status_bit(S_WB_SAT, rounding_revision, "WB_SAT after the collision write-back");
+    end
+    check_read(grid_address(heavy, K - 1), tb_grid[index], '1, "saturating word of the collision write-back");
+  endtask
+
+  // A clearing write swept across the write-back that sets WB_SAT, in steps of one core cycle, with a
+  // read at each step in the same cycle. Heavy corners 00, 01, 10 and 11 move the setting word by one
+  // place each, and each corner has a phase of its own. A read before the set returns 0 and a clear
+  // before it or in its cycle leaves the bit set, so at every step the clear must leave 1 exactly where
+  // the read returned 0. In the base revision every probe must see 0.
+  task automatic wb_sat_collision_sweep();
+    logic [31:0] positions [4] = '{32'h0000_0000, 32'h4000_0000, 32'h0000_4000, 32'h4000_4000};
+    int set_count = 0;
+    int clear_count = 0;
+    clear_status();
+    foreach (positions[corner]) begin
+      int phase = (11 * corner + int'(seed % 73)) % 73;
+      int low = 0;
+      int high = 63;
+      bit seen;
+      bit read_seen [12];
+      bit clear_seen [12];
+      grid_cell_t grid_cell = cell_of(positions[corner]);
+      for (int c = 0; c < 4; c++) write_point(corner_point(grid_cell, c), random_set());
+      reg_write(A_BLEND_GAIN, 32'h0000_FFFF);
+      reg_write(A_BLEND_POS, positions[corner]);
+
+      if (!rounding_revision) begin
+        for (int offset = 0; offset < 64; offset += 9) begin
+          wb_sat_probe(positions[corner], phase, offset, 1'b0, seen);
+          wb_sat_probe(positions[corner], phase, offset, 1'b1, seen);
+        end
+        continue;
+      end
+
+      // First offset whose read sees the bit set
+      wb_sat_probe(positions[corner], phase, low, 1'b0, seen);
+      if (seen) fail($sformatf("corner %0d: a read at offset %0d already sees WB_SAT", corner, low));
+      wb_sat_probe(positions[corner], phase, high, 1'b0, seen);
+      if (!seen) fail($sformatf("corner %0d: a read at offset %0d still misses WB_SAT", corner, high));
+      while (high - low > 1) begin
+        int middle = (low + high) / 2;
+        wb_sat_probe(positions[corner], phase, middle, 1'b0, seen);
+        if (seen) high = middle;
+        else low = middle;
+      end
+
+      // Reads and clears around it, one core cycle apart
+      for (int n = 0; n < 12; n++) begin
+        int offset = high - 6 + n;
+        wb_sat_probe(positions[corner], phase, offset, 1'b0, read_seen[n]);
+        wb_sat_probe(positions[corner], phase, offset, 1'b1, clear_seen[n]);
+        if (clear_seen[n]) set_count++;
+        else clear_count++;
+        if (clear_seen[n] === read_seen[n])
+          fail($sformatf("corner %0d offset %0d: a read saw WB_SAT %b and a clear in the same cycle left %b", corner,
+                         offset, read_seen[n], clear_seen[n]));
+        if (n > 0 && (read_seen[n] < read_seen[n - 1] || clear_seen[n] > clear_seen[n - 1]))
+          fail($sformatf("corner %0d offset %0d: WB_SAT read %b and cleared to %b after %b and %b one cycle earlier",
+                         corner, offset, read_seen[n], clear_seen[n], read_seen[n - 1], clear_seen[n - 1]));
+      end
+      note($sformatf("corner %0d, phase %0d: first read that sees WB_SAT at offset %0d; clears %0d..%0d: %b%b%b%b%b%b%b%b%b%b%b%b",
+                     corner, phase, high, high - 6, high + 5, clear_seen[0], clear_seen[1], clear_seen[2],
+                     clear_seen[3], clear_seen[4], clear_seen[5], clear_seen[6], clear_seen[7], clear_seen[8],
+                     clear_seen[9], clear_seen[10], clear_seen[11]));
+
+      // The probes above are served only on core_clk edges that follow an apb_pclk edge, so they may
+      // miss the setting edge itself. Here the set moves instead: an estimate issued in the cycles
+      // before the BLEND is served holds the write-back until the interpolation completes, one cycle
+      // later for each cycle that the estimate moves. Four probe offsets cover the span of the hold.
+      if (corner == 0) begin
+        int held_set = 0;
+        int held_clear = 0;
+        string pattern = "";
+        set_estimator(1, 6, 0);
+        for (int hold_offset = -6; hold_offset <= 10; hold_offset++)
+          for (int m = 0; m < 4; m++) begin
+            bit read_value;
+            bit clear_value;
+            wb_sat_probe(positions[corner], phase, high + 3 * m, 1'b0, read_value, 1'b1, hold_offset);
+            wb_sat_probe(positions[corner], phase, high + 3 * m, 1'b1, clear_value, 1'b1, hold_offset);
+            if (clear_value) held_set++;
+            else held_clear++;
+            pattern = {pattern, clear_value ? "1" : "0", (m == 3) ? " " : ""};
+            if (clear_value === read_value)
+              fail($sformatf("estimate at %s, offset %0d: a read saw WB_SAT %b and a clear in the same cycle left %b",
+                             signed_text(hold_offset), high + 3 * m, read_value, clear_value));
+          end
+        set_estimator(0, 6, 0);
+        note($sformatf("held write-backs, estimate at -6..+10, offsets %0d, %0d, %0d, %0d: clears left %s", high,
+                       high + 3, high + 6, high + 9, pattern));
+        if (held_set == 0 || held_clear == 0)
+          fail($sformatf("held write-backs: %0d clears left WB_SAT set and %0d cleared it; both must occur", held_set,
+                         held_clear));
+      end
+    end
+    if (rounding_revision && (set_count == 0 || clear_count == 0))
+      fail($sformatf("collision sweep: %0d clears left WB_SAT set and %0d cleared it; both must occur", set_count,
+                     clear_count));
+    clear_status();
   endtask
 
   task automatic run_blend();
@@ -1138,17 +1404,20 @@
         blended[n] = words[index + n];
         expected_grid[n] = words[index + GRID_WORDS + 10 + n];
       end
-      blend_ref(blended, solution, gain, blend_position);
+      void'(blend_ref(blended, solution, gain, blend_position, 1'b0));
       for (int n = 0; n < GRID_WORDS; n++)
         if (blended[n] !== expected_grid[n])
           fail($sformatf("blend_cases.hex case %0d word %0d: model %h, bench function %h", c, n, expected_grid[n], blended[n]));
       for (int corner = 0; corner < 4; corner++)
         for (int k = 0; k < 8; k++) grid_write(corner_point(grid_cell, corner), k, words[index + corner_point(grid_cell, corner) * 8 + k]);
       blend_case(solution, gain, blend_position, $sformatf("blend_cases.hex case %0d", c));
-      for (int corner = 0; corner < 4; corner++)
-        for (int k = 0; k < 8; k++)
-          if (tb_grid[corner_point(grid_cell, corner) * 8 + k] !== expected_grid[corner_point(grid_cell, corner) * 8 + k])
-            fail($sformatf("blend_cases.hex case %0d: bench grid differs from the model", c));
+
+      // The file holds the base revision; the rounding revision's cases are in wb_round_cases.hex
+      if (!rounding_revision)
+        for (int corner = 0; corner < 4; corner++)
+          for (int k = 0; k < 8; k++)
+            if (tb_grid[corner_point(grid_cell, corner) * 8 + k] !== expected_grid[corner_point(grid_cell, corner) * 8 + k])
+              fail($sformatf("blend_cases.hex case %0d: bench grid differs from the model", c));
       index += 2 * GRID_WORDS + 10;
     end
 
@@ -1173,12 +1442,16 @@
       write_solution(solution);
       reg_write(A_BLEND_GAIN, 32'h0000_C000);
       reg_write(A_BLEND_POS, blend_position);
-      blend_ref(tb_grid, solution, 16'hC000, blend_position);
+      void'(blend_ref(tb_grid, solution, 16'hC000, blend_position, rounding_revision));
       reg_write(A_CMD, CMD_BLEND);
       reg_write(A_CMD, CMD_BLEND);
       wait_grid_idle();
       check_cells('{blend_position}, "grid after a repeated BLEND");
     end
+
+    // Rounding and saturation against the model, then WB_SAT against a clear in the cycle that sets it
+    write_back_file_cases();
+    wb_sat_collision_sweep();
 
     blend_lock_check();
 
@@ -1541,14 +1814,45 @@
     end
   endtask
 
-  task automatic run_capture();
+  // A file of the model's correlation cases, written into the capture and normal-equation memories
+  task automatic corr_file_check(string file_name, logic [31:0] capture_estimate);
     logic [31:0] words [4096];
+    int cases;
+    int index = 1;
+    $readmemh(file_name, words);
+    cases = int'(words[0]);
+    if (cases < 1 || cases > 4) fail($sformatf("%s: unexpected case count", file_name));
+    for (int c = 0; c < cases && c < 4; c++) begin
+      int shift = int'(words[index]);
+      bit add = words[index + 1][0];
+      logic [31:0] expected [128];
+      for (int n = 0; n < 256; n++) begin
+        cap_fwd_model[n] = words[index + 2 + n][23:0];
+        cap_drive_model[n] = words[index + 258 + n];
+        reg_write(A_CAP_FWD + 16'(4 * n), words[index + 2 + n]);
+        reg_write(A_CAP_DRIVE + 16'(4 * n), words[index + 258 + n]);
+      end
+      for (int n = 0; n < 128; n++) begin
+        neq_model[n] = words[index + 514 + n];
+        expected[n] = words[index + 642 + n];
+        reg_write(A_NEQ + 16'(4 * n), neq_model[n]);
+      end
+      corr_ref(neq_model, cap_fwd_model, cap_drive_model, shift, add);
+      for (int n = 0; n < 128; n++)
+        if (neq_model[n] !== expected[n])
+          fail($sformatf("%s case %0d word %0d: model %h, bench function %h", file_name, c, n, expected[n],
+                         neq_model[n]));
+      for (int n = 0; n < 128; n++) neq_model[n] = words[index + 514 + n];
+      correlate_check(shift, add, 1'b0, capture_estimate, $sformatf("%s case %0d", file_name, c));
+      index += 770;
+    end
+  endtask
+
+  task automatic run_capture();
     logic [31:0] estimate_a;
     logic [31:0] estimate_b;
     logic [31:0] data;
     longint f;
-    int cases;
-    int index;
     int stored;
     coef_set_t solution;
 
@@ -1657,51 +1961,35 @@
     end
     if (stored < 40 || stored > 200) fail($sformatf("aborted capture stored %0d samples", stored));
 
-    // Model correlation cases
-    $readmemh("tests/cases/corr_cases.hex", words);
-    cases = int'(words[0]);
-    if (cases < 1 || cases > 4) fail("corr_cases.hex: unexpected case count");
-    index = 1;
-    for (int c = 0; c < cases && c < 4; c++) begin
-      int shift = int'(words[index]);
-      bit add = words[index + 1][0];
-      logic [31:0] expected [128];
-      for (int n = 0; n < 256; n++) begin
-        cap_fwd_model[n] = words[index + 2 + n][23:0];
-        cap_drive_model[n] = words[index + 258 + n];
-        reg_write(A_CAP_FWD + 16'(4 * n), words[index + 2 + n]);
-        reg_write(A_CAP_DRIVE + 16'(4 * n), words[index + 258 + n]);
-      end
-      for (int n = 0; n < 128; n++) begin
-        neq_model[n] = words[index + 514 + n];
-        expected[n] = words[index + 642 + n];
-        reg_write(A_NEQ + 16'(4 * n), neq_model[n]);
-      end
-      corr_ref(neq_model, cap_fwd_model, cap_drive_model, shift, add);
-      for (int n = 0; n < 128; n++)
-        if (neq_model[n] !== expected[n])
-          fail($sformatf("corr_cases.hex case %0d word %0d: model %h, bench function %h", c, n, expected[n], neq_model[n]));
-      for (int n = 0; n < 128; n++) neq_model[n] = words[index + 514 + n];
-      correlate_check(shift, add, 1'b0, estimate_b, $sformatf("corr_cases.hex case %0d", c));
-      index += 770;
-    end
+    // Model correlation cases, then full-scale coupler samples, where the order-1 basis reaches -4096
+    // and +4092 and the shift-0 sums saturate
+    corr_file_check("tests/cases/corr_cases.hex", estimate_b);
+    corr_file_check("tests/cases/corr_limits.hex", estimate_b);
 
-    // Core reset in mid-correlation, then a correlation from zero over the kept memories
-    for (int round = 0; round < 3; round++) begin
-      logic [31:0] data;
-      reg_write(A_CMD, CMD_CORRELATE);
-      cycles(rand_range(100, 3400));
-      core_reset_pulse(CORE_RESET_MIN_NS);
-      wait_core_ready();
-      clear_status();
-      reg_write(A_CMD, CMD_CORRELATE);
-      wait_status_bit(S_CORR_DONE, 1'b1, 3000);
-      corr_ref(neq_model, cap_fwd_model, cap_drive_model, 0, 1'b0);
-      for (int n = 0; n < 128; n++) begin
-        reg_read(A_NEQ + 16'(4 * n), data);
-        if (data !== neq_model[n])
-          fail($sformatf("correlation after a core reset, round %0d: NEQ word %0d %h, expected %h", round, n, data,
-                         neq_model[n]));
+    // Core reset in mid-correlation, then a correlation from zero over the kept memories. The first
+    // round is at a random point; the others fall among the R entries, among the p entries and in the
+    // last entry, which starts about 3,340 cycles after the command.
+    begin
+      int offsets [4] = '{0, 1200, 3000, 3560};
+      offsets[0] = rand_range(100, 3400);
+      foreach (offsets[round]) begin
+        logic [31:0] data;
+        reg_write(A_CMD, CMD_CORRELATE);
+        cycles(offsets[round]);
+        check_status_bit(S_CORR_BUSY, 1'b1, "CORR_BUSY before the core reset");
+        core_reset_pulse(CORE_RESET_MIN_NS);
+        wait_core_ready();
+        check_status_bit(S_CORR_BUSY, 1'b0, "CORR_BUSY after a core reset in mid-correlation");
+        clear_status();
+        reg_write(A_CMD, CMD_CORRELATE);
+        wait_status_bit(S_CORR_DONE, 1'b1, 3000);
+        corr_ref(neq_model, cap_fwd_model, cap_drive_model, 0, 1'b0);
+        for (int n = 0; n < 128; n++) begin
+          reg_read(A_NEQ + 16'(4 * n), data);
+          if (data !== neq_model[n])
+            fail($sformatf("correlation after a core reset at %0d cycles, round %0d: NEQ word %0d %h, expected %h",
+                           offsets[round], round, n, data, neq_model[n]));
+        end
       end
     end
 
@@ -1720,7 +2008,7 @@
     check_read(A_CAP_LAG, 32'h0, '1, {what, ": CAP_LAG"});
     check_read(A_CAP_POS, 32'h0, '1, {what, ": CAP_POS"});
     check_read(A_BLEND_POS, 32'h0, '1, {what, ": BLEND_POS"});
-    check_read(A_CONFIG, CONFIG_VALUE, '1, {what, ": CONFIG"});
+    check_read(A_CONFIG, config_expected, '1, {what, ": CONFIG"});
     for (int k = 0; k < K; k++) check_read(A_SOL + 16'(4 * k), 32'h0, '1, {what, ": SOL"});
     check_read(A_BLEND_GAIN, 32'h0, '1, {what, ": BLEND_GAIN"});
     if (irq !== 1'b0) fail({what, ": irq high"});
@@ -1770,15 +2058,51 @@
     join
   endtask
 
+  // Reads from the rise of the core pin on. Transfers may end with PSLVERR while the core-in-reset flag
+  // can still be set (up to the sixth apb_pclk edge after the rise). The first one that ends OKAY must
+  // carry one of the expected words and take the wait states of an idle transfer.
+  task automatic next_transfer_check(logic [15:0] address, logic [31:0] expected, logic [31:0] alternative,
+                                     int waits_low, int waits_high, string what);
+    logic [31:0] data;
+    int response;
+    for (int n = 0; n < 8; n++) begin
+      apb_access(1'b0, address, 32'h0, data, response);
+      if (response == OKAY) begin
+        if (data !== expected && data !== alternative)
+          fail($sformatf("%s: first read after the reset gave %h, expected %h", what, data, expected));
+        if (apb_last_waits < waits_low || apb_last_waits > waits_high)
+          fail($sformatf("%s: first read after the reset took %0d wait states, idle %0d to %0d", what, apb_last_waits,
+                         waits_low, waits_high));
+        return;
+      end
+      if (response != SLVERR) fail($sformatf("%s: read after the reset ended with response %0d", what, response));
+      else if (apb_done_edge - core_rise_apb_edge >= 7)
+        fail($sformatf("%s: read ending %0d apb_pclk edges after the rise ended with PSLVERR", what,
+                       apb_done_edge - core_rise_apb_edge));
+    end
+    fail($sformatf("%s: no read after the reset ended OKAY", what));
+  endtask
+
   // Core reset at minimum length at each core_clk step of one transfer. Reads ending OKAY must carry
-  // the value from before the reset; a write ending with PSLVERR may have landed.
+  // the value from before the reset; a write ending with PSLVERR may have landed, but never after the
+  // reset. The first transfer after the reset must be served normally.
   task automatic core_reset_sweep(bit write, bit grid, int steps, string what);
     logic [31:0] data;
     logic [31:0] wdata;
     int response;
     int point = 40;
     int counts [3] = '{0, 0, 0};
+    int waits_low = 1000;
+    int waits_high = 0;
     logic [15:0] address = grid ? grid_address(point, 3) : A_EST_FLOOR;
+
+    // Wait states of an idle transfer to the same address
+    for (int n = 0; n < 6; n++) begin
+      reg_read(address, data);
+      if (apb_last_waits < waits_low) waits_low = apb_last_waits;
+      if (apb_last_waits > waits_high) waits_high = apb_last_waits;
+    end
+
     for (int d = 0; d < steps; d++) begin
       logic [31:0] old_value = grid ? tb_grid[point * 8 + 3] : 32'h00AB_CDEF;
       if (!grid) reg_write(A_EST_FLOOR, old_value);
@@ -1788,6 +2112,11 @@
       if (response == ABORTED) fail($sformatf("%s step %0d: transfer aborted", what, d));
       if (!write && response == OKAY && data !== old_value)
         fail($sformatf("%s step %0d: read ended OKAY with %h, expected %h", what, d, data, old_value));
+      if (grid)
+        next_transfer_check(address, old_value, write ? wdata : old_value, waits_low, waits_high,
+                            $sformatf("%s step %0d", what, d));
+      else
+        next_transfer_check(address, 32'h100, 32'h100, waits_low, waits_high, $sformatf("%s step %0d", what, d));
       wait_core_ready();
       if (grid) begin
         reg_read(address, data);
@@ -1796,9 +2125,12 @@
         if (data !== old_value && !(write && data === wdata))
           fail($sformatf("%s step %0d: word %h is neither old %h nor written %h", what, d, data, old_value, wdata));
         tb_grid[point * 8 + 3] = data;
+      end else begin
+        check_read(address, 32'h100, '1, $sformatf("%s step %0d: EST_FLOOR after the reset", what, d));
       end
     end
-    note($sformatf("%s: %0d OKAY, %0d PSLVERR", what, counts[OKAY], counts[SLVERR]));
+    note($sformatf("%s: %0d OKAY, %0d PSLVERR, idle wait states %0d to %0d", what, counts[OKAY], counts[SLVERR],
+                   waits_low, waits_high));
     if (counts[SLVERR] == 0 || counts[OKAY] == 0) fail($sformatf("%s: the sweep did not cross the transfer", what));
   endtask
 
@@ -2144,6 +2476,12 @@
       tx_mode = TX_FULL;
       busy_state(1'b1);
       cycles(300 + rand_range(0, 40));
+
+      // The pin falls 0.5 ns after edge e and rises 0.1 ns before e + 30 (s), so the last edge in
+      // reset is s + 2, or s + 3 if the synchronizer resolves late. The pairs fall on s + 2 in one
+      // round and on s + 3 in the other, where a coupler register that went on sampling through the
+      // reset would leave an unpaired sample and OBS_UNPAIRED behind.
+      if ((core_edge + 32 + parity) % 2 != obs_parity) cycles(1);
       first_accept_seen = -1;
       watch_from_edge = -1;
       core_reset_pulse(CORE_RESET_MIN_NS);
@@ -2179,6 +2517,7 @@
     core_reset_sweep(1'b0, 1'b1, 34, "core reset during a grid read");
     core_reset_sweep(1'b1, 1'b1, 34, "core reset during a grid write");
     core_reset_sweep(1'b0, 1'b0, 34, "core reset during a register read");
+    core_reset_sweep(1'b1, 1'b0, 34, "core reset during a register write");
 
     // During a write-back: every word whole, old or new
     for (int d = 0; d < 24; d++) begin
@@ -2189,7 +2528,7 @@
       reg_write(A_BLEND_POS, blend_position);
       old_grid = tb_grid;
       new_grid = tb_grid;
-      blend_ref(new_grid, solution, 16'h9000, blend_position);
+      void'(blend_ref(new_grid, solution, 16'h9000, blend_position, rounding_revision));
       transfer_under_reset(1'b1, A_CMD, CMD_BLEND, 5 * core_period + 2 * d * core_period, 0, data, response);
       wait_core_ready();
       check_grid_whole(old_grid, new_grid, d % 8 == 3, $sformatf("core reset during a write-back, step %0d", d));
@@ -2206,7 +2545,7 @@
       reg_write(A_BLEND_POS, blend_position);
       old_grid = tb_grid;
       new_grid = tb_grid;
-      blend_ref(new_grid, solution, 16'h9000, blend_position);
+      void'(blend_ref(new_grid, solution, 16'h9000, blend_position, rounding_revision));
       reg_write(A_CMD, CMD_BLEND);
       transfer_under_reset(1'b1, A_GRID + 16'(4 * index), wdata, (3 + 2 * d) * core_period, 0, data, response);
       wait_core_ready();
@@ -2256,6 +2595,20 @@
       check_status_bit(S_CAP_BUSY, 1'b1, "capture still armed after an APB reset");
       cycles(rand_range(50, 150));
     end
+
+    // APB reset in steps of 1 ns across the rise of a register request, so that in some step the core
+    // sees the request for one cycle only and must drop it
+    for (int n = 0; n < 25; n++) begin
+      transfer_under_reset(1'b0, A_IRQ_EN, 32'h0, 16.0 + n, 1, data, response);
+      if (response == OKAY && data !== 32'h0000_0FFF)
+        fail($sformatf("step %0d: read under an APB reset ended OKAY with %h", n, data));
+      repeat (1) @(posedge apb_pclk);
+      apb_access(1'b0, A_CTRL, 32'h0, data, response);
+      if (response != OKAY || data !== ctrl_expected)
+        fail($sformatf("step %0d: first access after an APB reset at the request: response %0d, data %h, expected %h",
+                       n, response, data, ctrl_expected));
+    end
+    check_read(A_IRQ_EN, 32'h0000_0FFF, '1, "IRQ_EN after APB resets at the request");
     wait_estimate(event_record);
     wait_edge(event_record.issue + 2);
     check_estimate("estimator across APB resets");
@@ -2276,7 +2629,7 @@
       reg_write(A_BLEND_GAIN, 32'h0000_7000);
       reg_write(A_BLEND_POS, blend_position);
       new_grid = tb_grid;
-      blend_ref(new_grid, solution, 16'h7000, blend_position);
+      void'(blend_ref(new_grid, solution, 16'h7000, blend_position, rounding_revision));
       reg_write(A_CMD, CMD_BLEND);
       transfer_under_reset(write, A_GRID + 16'(4 * index), wdata, d * core_period, 1, data, response);
       if (response == OKAY && !write && data !== new_grid[index])
