@@ -44,7 +44,7 @@ The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V, -40 C
 
 Each hand-off is listed with the size and SHA-256 of its files in a manifest under ``runs/`` (``make handoff-manifest``), and ``make check-handoff`` checks a folder before it goes out. It fails if an expected view is missing or empty, if a text view names a path of this machine, or if the west pins of the abstract differ from *West-edge pins*. The GDS holds the time it was written, so its hash changes at every stream even when the layout does not.
 
-PLACEHOLDER: the run whose layout the delivered base hand-off holds, and its manifest in ``runs/``.
+The delivered base hand-off holds the layout of run r10, listed in ``runs/tern_dpd_handoff.rst``.
 
 Clocks
 ------
@@ -105,9 +105,9 @@ The project's TopMetal2 check found no shape on that layer in the block's GDS (r
 Antenna
 -------
 
-The route stage places an antenna diode (``sg13g2_antennanp``) beside each input pin, on the port's net ahead of its first buffer. The abstract gives each input pin its gate area and the diode's diffusion area (the kit's 2.0154 um2), and each output pin the diffusion area of its driver. The routes inside the block passed sign-off's antenna check in run r07, and the kit's stricter antenna deck was not run. The chip must still check its routes into and out of the block with these areas, because the block cannot see them.
+The route stage places an antenna diode (``sg13g2_antennanp``) beside each input pin, on the port's net ahead of its first buffer. The abstract gives each input pin its gate area and the diode's diffusion area (the kit's 2.0154 um2), and each output pin the diffusion area of its driver. The routes inside the block pass sign-off's antenna check, and the kit's antenna deck in a stricter form, which counts a diode only on the metal that reaches it, found no marker in the GDS of either revision (run r10, ``make antenna-strict``). The chip must still check its routes into and out of the block with these areas, because the block cannot see them.
 
-PLACEHOLDER: range of ``ANTENNAGATEAREA`` on the input pins of the delivered abstract, and the run that made it.
+In the abstract of run r10 the 149 input pins have gate areas from 0.3146 to 1.4508 um2 (the clock inputs are the largest) and each a diffusion area of 2.0154 um2, and all 76 outputs give their driver's diffusion area. ``make check-lef-antenna`` fails on a pin without them.
 
 Metal fill
 ----------
@@ -134,7 +134,7 @@ The chip must hold ``test_mode`` and ``scan_en`` at 0 in functional use, because
 
 The SRAMs are not on the chains, and their BIST ports are tied off. They can be tested through APB instead, since firmware can read and write each memory at its address.
 
-PLACEHOLDER: length of each chain in the delivered netlist, and the run that made it. The rounding revision adds its two registers to existing chains.
+In run r10 chains 0 to 6 hold 631, 631, 631, 632, 631, 631 and 632 flops and chain 7 holds 96. The rounding revision adds its two registers to chains 5 and 6, which then hold 632 and 633.
 
 SRAMs
 -----
@@ -193,4 +193,4 @@ PLACEHOLDER: cells added and moved by the ECO, and the run that measured them.
 
 PLACEHOLDER: setup and hold slack of the rounding revision in both modes, and its sign-off run.
 
-PLACEHOLDER: the run whose layout the delivered rounding hand-off holds, and its manifest in ``runs/``.
+The delivered rounding hand-off holds the ECO layout of run r10, listed in ``runs/tern_dpd_eco_handoff.rst``.

@@ -66,12 +66,13 @@ proc has_tree {clock} {
   }
   set loads 0
   set direct {}
+  # The port's antenna diode is no clock load.
   foreach iterm [[$term getNet] getITerms] {
-    if {![$iterm isInputSignal]} {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || [$master getType] eq "CORE_ANTENNACELL"} {
       continue
     }
     incr loads
-    set master [[$iterm getInst] getMaster]
     if {[$master isBlock] || ![regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
       lappend direct "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }

@@ -115,8 +115,8 @@ antenna-strict:
 	  -e "s|^ *script_dir = .*|script_dir = '$(dir $(KIT_ANTENNA_DECK))'|" $(KIT_ANTENNA_DECK) > $(ANTENNA_OUT)/strict.drc
 	test $$(diff $(KIT_ANTENNA_DECK) $(ANTENNA_OUT)/strict.drc | grep -c '^>') -eq 4 \
 	  || { echo "FAIL: the strict deck did not take all four edits, so the kit's deck has changed"; exit 1; }
-	timeout $(CHECK_TIMEOUT) klayout -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(FINAL_GDS) -rd topcell=$(TOP) \
-	  -rd report=$(ANTENNA_OUT)/antenna.lyrdb > $(ANTENNA_OUT)/run.log 2>&1 \
+	timeout $(CHECK_TIMEOUT) klayout -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(abspath $(FINAL_GDS)) -rd topcell=$(TOP) \
+	  -rd report=$(abspath $(ANTENNA_OUT))/antenna.lyrdb > $(ANTENNA_OUT)/run.log 2>&1 \
 	  || { tail -n 20 $(ANTENNA_OUT)/run.log; echo "FAIL: the antenna deck did not finish"; exit 1; }
 	python3 scripts/antenna_summary.py $(ANTENNA_OUT)/antenna.lyrdb $(ANTENNA_OUT)/run.log | tee $(ANTENNA_OUT)/summary.txt
 
