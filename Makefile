@@ -385,11 +385,21 @@ eco-synth: $(ECO_NETLIST)
 # SIGNOFF_ARGS=--release applies the release bars.
 SIGNOFF_ARGS ?=
 
+# Each revision's sign-off report goes into its hand-off folder beside the database it judged,
+# with the paths of this machine made relative to the project.
+signoff_report = sed -e "s|$$(realpath build)|build|g; s|$(CURDIR)/||g" $(1) > $(2)
+
 signoff-base: $(FINAL) $(FINAL_GDS)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff_base.log \
+	  || status=$$?; \
+	if [ -d $(HANDOFF) ]; then $(call signoff_report,build/signoff_base.log,$(HANDOFF)/$(TOP)_signoff.txt); fi; \
+	exit $$status
 
 signoff-eco: $(ECO_FINAL) $(ECO_GDS)
-	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
+	status=0; signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff_eco.log \
+	  || status=$$?; \
+	if [ -d $(ECO_BUILD)/handoff ]; then $(call signoff_report,build/signoff_eco.log,$(ECO_BUILD)/handoff/$(TOP)_signoff.txt); fi; \
+	exit $$status
 
 own-checks-base:
 	$(MAKE) --no-print-directory own-checks

@@ -74,7 +74,7 @@ every port, scan shift                             either clock  10 ns    10 ns
 
 The minimum input and output delay is 0 ns on all ports. The block was closed against ``sg13g2_buf_4`` driving each input and 10 fF on each output. The timing models include the block's clock insertion, so the chip times its side of each port against the Liberty views.
 
-In run r08 the block met setup by 0.665 ns at the slow corner and hold by 0.090 ns at the fast corner in functional mode, and setup by 5.27 ns in scan shift.
+In run r10 the base revision met setup by 0.587 ns at the slow corner and hold by 0.091 ns at the fast corner in functional mode, and setup by 5.40 ns in scan shift.
 
 Resets
 ------
@@ -95,12 +95,12 @@ Power
 
 The supply pins are VDD and VSS on TopMetal1. They are straps 4 um wide that run north to south over nearly the whole height (y = 11.12 to 1765.48 um), 75.6 um apart on each net, with VDD and VSS alternating every 37.8 um. VDD has 15 straps and VSS 16. The block has no shape on TopMetal2, so the chip's TopMetal2 grid runs east to west over the block and connects to the straps of its net through TopVia2. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are joined to VDD and their ``VSS!`` to VSS inside the block.
 
-The specification allows 3% static drop per rail at the block's level, and in a hierarchy that limit is shared between the levels. In the chip, the drop of the chip's grid down to the block's TopMetal1 pins and the drop inside the block, from those pins to its cells, must therefore stay within 3% per rail together. In run r08 the drop inside the block was 0.064% on the worse rail, computed with the TopMetal1 pins as ideal sources, so the block uses that share and leaves about 2.9% to the chip's grid. The same run gave 19.9 mW for one instance over the bench workload.
+The specification allows 3% static drop per rail at the block's level, and in a hierarchy that limit is shared between the levels. In the chip, the drop of the chip's grid down to the block's TopMetal1 pins and the drop inside the block, from those pins to its cells, must therefore stay within 3% per rail together. In run r10 the drop inside the block was 0.062% on the worse rail, computed with the TopMetal1 pins as ideal sources, so the block uses that share and leaves about 2.9% to the chip's grid. The same run gave 19.9 mW for one instance over the bench workload, for either revision.
 
 TopMetal2
 ---------
 
-The project's TopMetal2 check found no shape on that layer in the block's GDS (run r07), so nothing of the block's needs clearance there, and the chip can use all of it over the block for its grid and its routes. The chip's lines over the block must meet the kit's rules, and the one to watch with wide grid lines is TM2.bR, which keeps two TopMetal2 lines at least 5 um apart where they run side by side for more than 50 um and one of them is wider than 5 um. For example, two 10 um supply lines that cross the block's 1185.60 um width side by side need a gap of 5 um or more.
+The project's TopMetal2 check found no shape on that layer in the block's GDS (run r10, both revisions), so nothing of the block's needs clearance there, and the chip can use all of it over the block for its grid and its routes. The chip's lines over the block must meet the kit's rules, and the one to watch with wide grid lines is TM2.bR, which keeps two TopMetal2 lines at least 5 um apart where they run side by side for more than 50 um and one of them is wider than 5 um. For example, two 10 um supply lines that cross the block's 1185.60 um width side by side need a gap of 5 um or more.
 
 Antenna
 -------
@@ -112,7 +112,7 @@ In the abstract of run r10 the 149 input pins have gate areas from 0.3146 to 1.4
 Metal fill
 ----------
 
-The block's rows are filled with the kit's plain filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``). Decap cells are left out, because they break the kit's rule M1.b. The GDS has no metal, active or poly fill, and the kit's density rules were not run on the block (run r07). The chip must generate fill over the block's area as over the rest of the die, on the merged GDS and not from the abstract, which obstructs all layers below TopMetal2, and then run the kit's density rules on the whole chip.
+The block's rows are filled with the kit's plain filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``). Decap cells are left out, because they break the kit's rule M1.b. The GDS has no metal, active or poly fill, and the kit's density rules were not run on the block. The chip must generate fill over the block's area as over the rest of the die, on the merged GDS and not from the abstract, which obstructs all layers below TopMetal2, and then run the kit's density rules on the whole chip.
 
 Scan and test mode
 ------------------
@@ -189,8 +189,8 @@ hand-off folder    ``build/tern_dpd/handoff``            ``build/tern_dpd_eco/ha
 manifest           ``runs/tern_dpd_handoff.rst``         ``runs/tern_dpd_eco_handoff.rst``
 =================  ====================================  ==================================================
 
-PLACEHOLDER: cells added and moved by the ECO, and the run that measured them.
+The ECO adds 208 cells and moves none by sign-off's count (run r10), against the specification's bound of 250. It leaves macros, pins, the outline and the clock tree as they are, except for the two new registers on spare clock leaves.
 
-PLACEHOLDER: setup and hold slack of the rounding revision in both modes, and its sign-off run.
+In run r10 the rounding revision met setup by 0.483 ns at the slow corner and hold by 0.091 ns at the fast corner in functional mode, and setup by 5.38 ns in scan shift.
 
 The delivered rounding hand-off holds the ECO layout of run r10, listed in ``runs/tern_dpd_eco_handoff.rst``.

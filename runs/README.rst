@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Slack is at the slow corner (setup) and the fast corner (hold, ideal clocks before the clock tree), in ns. Overflow counts global-routing tracks over capacity. The records beside this table give the cause and the fix.
+Each row is one run of the flow that decided something. From r09 on, slack is sign-off's. The rounding revision's cells are its own synthesis's, and its layout has no global route of its own. Slack is at the slow corner (setup) and the fast corner (hold, ideal clocks before the clock tree), in ns. Overflow counts global-routing tracks over capacity. The records beside this table give the cause and the fix.
 
 ======  =================================  ========  ========  ======  =======  ========  =====  ==========  ======================================
 Run     Stage reached                      WNS       TNS       Hold    Cells    Overflow  DRC    Die (mm2)   Decision
@@ -14,6 +14,11 @@ r05     global route                       +0.202    0         -0.721  44,535   
 r06     global route                       +0.319    0         -0.719  44,535   3         n/a    2.109       basis for the clock tree and routing
 r07     GDS and whole sign-off             +0.665    0         +0.090  44,535   0         0      2.109       gatesim and mutants left open
 r08     GDS and whole sign-off             +0.665    0         +0.090  44,535   0         0      2.109       gatesim passes, mutants 25 of 30
+r09     rounding ECO, six layouts          +0.483    0         +0.091  45,048   n/a       0      2.109       ECO closed, 0 cells moved
+r10     both revisions, whole sign-off     +0.587    0         +0.091  44,527   0         0      2.109       OPEN, mutant bar only
+r10     rounding revision                  +0.483    0         +0.091  45,048   n/a       0      2.109       OPEN, 208 cells added by the ECO
 ======  =================================  ========  ========  ======  =======  ========  =====  ==========  ======================================
 
 The RTL was frozen after r07, with the die of 1185.60 by 1778.70 um that r07 used. The only RTL change after r07, made before r08, is the reset guard of one assertion in the predistorter, which synthesis does not see.
+
+From r09 on the base layout has an antenna diode at each input port, which cost the slow corner 0.08 ns of setup (+0.665 ns in r08, +0.587 ns in r10). r10 is the first whole run from an empty build, and ``r10_closure_base.rst`` holds the closure excerpts from its sign-off reports. The hand-off manifests of r10 are ``tern_dpd_handoff.rst`` and ``tern_dpd_eco_handoff.rst``.

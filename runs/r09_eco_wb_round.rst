@@ -1,22 +1,18 @@
 r09: the rounding ECO on the routed base layout
 ===============================================
 
-This run built the rounding revision as an ECO on the base revision's final database, the one with the port diodes, and closed its timing. Each row below is one ECO layout from the same base database. Slack is setup at the slow corner, from the flow's own extraction unless marked as sign-off's. Cells are the stage's count of cells added, filler included, and nothing moved in any row.
+This run built the rounding revision as an ECO on the base revision's final database, the one with the port diodes, and closed its timing. Each row below is one ECO layout from the same base database. Slack is setup at the slow corner and hold at the fast corner, from the flow's own extraction unless marked as sign-off's. Cells are the stage's count of cells added, filler included, and nothing moved in any row.
 
-=====  ============================================================  ===========  ==========  =====
-Step   Change                                                        Setup (ns)   Hold (ns)   Added
-=====  ============================================================  ===========  ==========  =====
-1      added logic synthesized with no budget, placed in its         -5.663       +0.071      166
-       capped regions
-2      logic synthesized to a budget, each cell placed into the      -0.745       +0.071      137
-       fill nearest its own nets
-3      CONFIG decode copied for bit 16, cells that feed one          -0.060       +0.071      176
-       register placed beside it, buffer on each rounded bit
-4      register-file signals tapped through buffers, new resets on   +0.111 (so)  +0.091 (so) 199
-       reset branches with room
-5      rounding sign-extends the blended value (bench failure)       -0.047 (so)  +0.091 (so) 223
-6      taps where the signal has most slack                          +0.483 (so)  +0.091 (so) 223
-=====  ============================================================  ===========  ==========  =====
+====  ==========================================================================================================  ================  ================  =====
+Step  Change                                                                                                      Setup (ns)        Hold (ns)         Added
+====  ==========================================================================================================  ================  ================  =====
+1     added logic synthesized with no budget, placed in its capped regions                                        -5.663            +0.071            166
+2     logic synthesized to a budget, each cell placed into the fill nearest its own nets                          -0.745            +0.071            137
+3     CONFIG decode copied for bit 16, cells that feed one register placed beside it, buffer on each rounded bit  -0.060            +0.071            176
+4     register-file signals tapped through buffers, new resets on reset branches with room                        +0.111, sign-off  +0.091, sign-off  199
+5     rounding sign-extends the blended value (bench failure)                                                     -0.047, sign-off  +0.091, sign-off  223
+6     taps where the signal has most slack                                                                        +0.483, sign-off  +0.091, sign-off  223
+====  ==========================================================================================================  ================  ================  =====
 
 Step 1 missed by 5.7 ns. Synthesis of the added logic had no path to time, so it built the carry of the rounding as a ripple of 16 gates, and every rounded bit drove four write-data multiplexers from an X1 gate::
 

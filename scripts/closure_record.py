@@ -777,6 +777,9 @@ def overflow_section(reports, flow, out):
 def header(signoff, flow, mixed, out):
     report = json.loads(read_text(signoff / "report.json"))
     judged = {key: value for key, value in report.get("inputs", {}).items() if key.endswith("6_final.def")}
+    # An ECO's run also names the base layout it started from; the flow folder picks the one judged.
+    if len(judged) > 1:
+        judged = {key: value for key, value in judged.items() if Path(key).parent.name == flow.name}
     if len(judged) != 1:
         fail(f"{signoff / 'report.json'}: names no single 6_final.def among its inputs")
     (key, judged_hash), = judged.items()
