@@ -17,6 +17,7 @@ r08     GDS and whole sign-off             +0.665    0         +0.090  44,535   
 r09     rounding ECO, six layouts          +0.483    0         +0.091  45,048   n/a       0      2.109       ECO closed, 0 cells moved
 r10     both revisions, whole sign-off     +0.587    0         +0.091  44,527   0         0      2.109       OPEN, mutant bar only
 r10     rounding revision                  +0.483    0         +0.091  45,048   n/a       0      2.109       OPEN, 208 cells added by the ECO
+r11     release run, base revision         +0.587    0         +0.091  44,527   0         0      2.109       FAIL on the open mutant bar
 ======  =================================  ========  ========  ======  =======  ========  =====  ==========  ======================================
 
 The RTL was frozen after r07, with the die of 1185.60 by 1778.70 um that r07 used. The only RTL change after r07, made before r08, is the reset guard of one assertion in the predistorter, which synthesis does not see.
