@@ -112,7 +112,25 @@ In the abstract of run r10 the 149 input pins have gate areas from 0.3146 to 1.4
 Metal fill
 ----------
 
-The block's rows are filled with the kit's plain filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``). Decap cells are left out, because they break the kit's rule M1.b. The GDS has no metal, active or poly fill, and the kit's density rules were not run on the block. The chip must generate fill over the block's area as over the rest of the die, on the merged GDS and not from the abstract, which obstructs all layers below TopMetal2, and then run the kit's density rules on the whole chip.
+The block's rows are filled with the kit's plain filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``). Decap cells are left out, because they break the kit's rule M1.b. The GDS has no metal, active or poly fill. The chip must generate fill over the block's area as over the rest of the die, on the merged GDS and not from the abstract, which obstructs all layers below TopMetal2, and then run the kit's density rules on the whole chip.
+
+The kit's density deck was run on the GDS of both revisions (run r12, ``make density-kit``). No maximum-density or slit rule has a marker, so the block's own shapes leave the chip room to fill. Every minimum-density rule from Activ up to TopMetal2 but GatPoly has markers, which is the fill the chip must add over the block:
+
+==========  ===============  =================  ===========  ===========
+Layer       Base revision    Rounding revision  Minimum      Maximum
+==========  ===============  =================  ===========  ===========
+Activ       32.24%           32.26%             35%          55%
+GatPoly     21.58%           21.56%             15%
+Metal1      26.21%           26.24%             35%          60%
+Metal2      13.37%           13.45%             35%          60%
+Metal3      16.51%           16.60%             35%          60%
+Metal4      15.43%           15.53%             35%          60%
+Metal5       7.24%            7.27%             35%          60%
+TopMetal1   10.32%           10.32%             25%          70%
+TopMetal2    0.00%            0.00%             25%          70%
+==========  ===============  =================  ===========  ===========
+
+The rules with markers are AFil.g, M1.j to M5.j, TM1.c and TM2.c (global minimum), and M2Fil.h to M5Fil.h (25% in each 800 by 800 um window, eight windows each). TopMetal1 carries the supply pins, which leave room for fill beside them, and the chip's TopMetal2 grid and fill over the block count toward TM2.c.
 
 Scan and test mode
 ------------------
@@ -130,7 +148,7 @@ Signal             Functional  Scan shift
 ``apb_pclk``       50 MHz      25 MHz
 =================  ==========  ==========
 
-The chip must hold ``test_mode`` and ``scan_en`` at 0 in functional use, because the functional constraints assume both at 0. During shift the tester holds both resets inactive, since an asserted reset would clear the chains through the bypassed synchronizers, and must clock ``apb_pclk`` as well as ``core_clk``. The clock gates all open when ``scan_en`` is 1. Note that the RTL ties ``scan_out`` to 0 and the chains exist only in the netlist, so a chip simulation on the RTL sees no chain. Capture cycles (``scan_en`` 0 with ``test_mode`` 1) are timed by neither mode's constraints.
+The chip must hold ``test_mode`` and ``scan_en`` at 0 in functional use, because the functional constraints assume both at 0. During shift the tester holds both resets inactive, since an asserted reset would clear the chains through the bypassed synchronizers, and must clock ``apb_pclk`` as well as ``core_clk``. The clock gates all open when ``scan_en`` is 1. Note that the RTL ties ``scan_out`` to 0 and the chains exist only in the netlist, so a chip simulation on the RTL sees no chain. Capture cycles (``scan_en`` 0 with ``test_mode`` 1) are timed by neither sign-off mode. An own check times them on the routed layout with the constraints ``constraints/tern_dpd_capture.sdc`` (both clocks at 25 MHz, resets held inactive, crossings bounded as in the functional mode), on the flow's extraction, one corner per session (``make check-capture-timing``). In run r12 the worst capture slacks were +5.53 ns setup and +0.234 ns hold at the slow corner, and +6.57 ns setup and +0.071 ns hold at the fast corner, in the base revision; the rounding revision's were +5.51, +0.235, +6.57 and +0.071 ns. The worst setup paths are crossings under their 7.3 ns bound; every path within one clock has at least 26.9 ns to spare at the slow corner.
 
 The SRAMs are not on the chains, and their BIST ports are tied off. They can be tested through APB instead, since firmware can read and write each memory at its address.
 

@@ -14,16 +14,23 @@ FINAL_DEF ?= $(BUILD)/6_final.def
 FINAL_GDS ?= $(BUILD)/6_final.gds
 CLOCK_SDC ?= $(SDC_FUNC)
 ABSTRACT_LEF ?= $(BUILD)/handoff/tern_dpd.lef
+CAPTURE_SDC ?= constraints/$(TOP)_capture.sdc
+# The routed layout's extraction: the base revision keeps it from the route stage, since fill
+# adds no wire, and the rounding revision writes its own after the ECO's reroute.
+CAPTURE_SPEF ?= $(firstword $(wildcard $(BUILD)/6_final.spef) $(BUILD)/4_route.spef)
 XPROP_ARGS ?=
 
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
 KIT_LAYERS := $(KIT_KLAYOUT)/sg13g2.lyp
 KIT_RULES := $(KIT_KLAYOUT)/drc/rule_decks/sg13g2_tech_default.json
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+# The clock tree check reads OpenROAD's latency report. The layout tool's report of derated
+# latencies differs in form and leaves out pessimism removal, so that check stays in OpenROAD,
+# which reads the layout as DEF. The outline and capture checks run in the layout tool.
 OPENROAD_CHECK = openroad -exit -no_splash -threads $(THREADS)
 
 OWN_CHECKS := check-scan-shift check-xprop-rtl check-xprop-netlist check-gds-topmetal2 check-outline check-clock-tree \
-	check-lef-antenna
+	check-lef-antenna check-capture-timing
 
 .PHONY: own-checks own-checks-bad antenna-strict $(OWN_CHECKS)
 
@@ -80,7 +87,7 @@ check-gds-topmetal2:
 # Outline at the floorplan
 check-outline:
 	@mkdir -p $(CHECKS_OUT)/outline
-	env FLOW_BUILD=$(CHECKS_OUT)/outline OUTLINE_DEF=$(FLOORPLAN_DEF) $(OPENROAD_CHECK) scripts/check_outline.tcl \
+	env FLOW_BUILD=$(CHECKS_OUT)/outline OUTLINE_DEF=$(FLOORPLAN_DEF) $(LAYOUT) scripts/check_outline.tcl \
 	  > $(CHECKS_OUT)/outline/run.log 2>&1 || status=$$?; \
 	sed -n '/^\(Floorplan DEF\|FAIL\)/,$$p' $(CHECKS_OUT)/outline/run.log; \
 	test "$${status:-0}" -eq 0 && grep -q '^PASS:' $(CHECKS_OUT)/outline/run.log
@@ -94,6 +101,19 @@ check-clock-tree:
 	    $(OPENROAD_CHECK) scripts/check_clock_tree.tcl > $$log 2>&1 || status=$$?; \
 	  sed -n '/^\(Layout \|FAIL\)/,$$p' $$log; \
 	  { test $$status -eq 0 && grep -q '^PASS:' $$log; } || failed=1; \
+	done; test $$failed -eq 0
+
+# Setup and hold of the scan capture cycle, which neither sign-off mode times
+check-capture-timing:
+	@mkdir -p $(CHECKS_OUT)/capture
+	failed=0; for corner in slow fast; do \
+	  log=$(CHECKS_OUT)/capture/$$corner.log; status=0; \
+	  env FLOW_BUILD=$(CHECKS_OUT)/capture CAPTURE_DEF=$(FINAL_DEF) CAPTURE_SPEF=$(CAPTURE_SPEF) \
+	    CAPTURE_SDC=$(CAPTURE_SDC) CAPTURE_CORNER=$$corner \
+	    timeout $(CHECK_TIMEOUT) $(LAYOUT) scripts/check_capture_timing.tcl > $$log 2>&1 || status=$$?; \
+	  grep -E '^(capture |FAIL|PASS)' $$log || true; \
+	  if [ $$status -eq 124 ]; then echo "FAIL: capture timing at $$corner timed out, log $$log"; fi; \
+	  { test $$status -eq 0 && grep -q '^PASS:' $$log; } || { failed=1; echo "FAIL: capture timing at $$corner, log $$log"; }; \
 	done; test $$failed -eq 0
 
 # Antenna areas of the abstract's pins
@@ -133,6 +153,24 @@ define expect_failure
 	done
 endef
 
+# The kit's density rules on the GDS
+# The block has no metal or Activ fill, since the chip fills after assembly. The summary lists
+# each minimum-density marker as fill that the chip must add, and fails on any other marker.
+# It takes about five minutes, so it runs on demand and its result goes into the run record.
+KIT_DRC_RUNNER := $(KIT_KLAYOUT)/drc/run_drc.py
+DENSITY_OUT ?= $(CHECKS_OUT)/density
+DENSITY_THREADS ?= 4
+
+.PHONY: density-kit
+density-kit:
+	@rm -rf $(DENSITY_OUT) && mkdir -p $(DENSITY_OUT)
+	timeout $(CHECK_TIMEOUT) $(KLAYOUT_PYTHON) $(KIT_DRC_RUNNER) --path=$(abspath $(FINAL_GDS)) --topcell=$(TOP) \
+	  --density_only --density_thr=$(DENSITY_THREADS) --run_dir=$(abspath $(DENSITY_OUT)) > $(DENSITY_OUT)/runner.log 2>&1 \
+	  || grep -q 'Violations were detected' $(DENSITY_OUT)/runner.log \
+	  || { tail -n 20 $(DENSITY_OUT)/runner.log; echo "FAIL: the density deck did not finish"; exit 1; }
+	python3 scripts/density_summary.py $(DENSITY_OUT)/*_density.lyrdb $(DENSITY_OUT)/*_density.log \
+	  | tee $(DENSITY_OUT)/summary.txt
+
 own-checks-bad:
 	@mkdir -p $(CHECKS_OUT)/bad
 	python3 $(CASES)/move_scan_flop.py $(SCAN_CHAINS) $(CHECKS_OUT)/bad/scan_chains.txt
@@ -147,9 +185,19 @@ own-checks-bad:
 	  FAIL: die aspect (height over width) 0.6667)
 	$(call expect_failure,unbalanced_clock,check-clock-tree FINAL_DEF=$(CASES)/unbalanced_clock.def \
 	  CLOCK_SDC=$(CASES)/unbalanced_clock.sdc CHECKS_OUT=$(CHECKS_OUT)/bad,FAIL: core_clk skew,FAIL: no clock tree for apb_pclk)
+	$(call expect_failure,capture_tight_hold,check-capture-timing CAPTURE_SDC=$(CASES)/capture_tight_hold.sdc \
+	  CHECKS_OUT=$(CHECKS_OUT)/bad,FAIL: capture hold slack)
+	$(call expect_failure,capture_no_clock,check-capture-timing CAPTURE_SDC=$(CASES)/capture_no_clock.sdc \
+	  CHECKS_OUT=$(CHECKS_OUT)/bad,FAIL: check_setup reports unclocked registers)
 	python3 $(CASES)/strip_pin_diode.py $(ABSTRACT_LEF) $(CHECKS_OUT)/bad/no_pin_diode.lef
 	$(call expect_failure,no_pin_diode,check-lef-antenna ABSTRACT_LEF=$(CHECKS_OUT)/bad/no_pin_diode.lef \
 	  CHECKS_OUT=$(CHECKS_OUT)/bad,FAIL: input apb_psel: gate area)
+	python3 $(CASES)/density_marker.py $(CHECKS_OUT)/bad/density.lyrdb $(CHECKS_OUT)/bad/density.log
+	@echo "== bad case density_marker"
+	! python3 scripts/density_summary.py $(CHECKS_OUT)/bad/density.lyrdb $(CHECKS_OUT)/bad/density.log \
+	  > $(CHECKS_OUT)/bad/density_marker.log
+	grep -m 1 -F 'FAIL: M1.k: 1 markers' $(CHECKS_OUT)/bad/density_marker.log
+	grep -m 1 -F 'FAIL: Metal1 density 61.50% is over its maximum' $(CHECKS_OUT)/bad/density_marker.log
 	python3 $(CASES)/antenna_marker.py $(CHECKS_OUT)/bad/antenna.lyrdb $(CHECKS_OUT)/bad/antenna.log
 	@echo "== bad case antenna_marker"
 	! python3 scripts/antenna_summary.py $(CHECKS_OUT)/bad/antenna.lyrdb $(CHECKS_OUT)/bad/antenna.log \
