@@ -483,7 +483,7 @@ class Sources:
         return ""
 
 
-def clock_section(signoff, reports, netlist, flops, macros, buffers, out):
+def clock_section(signoff, reports, netlist, flops, macros, buffers, out, eco=False):
     out += ["Clock trees", "-----------", ""]
     arrivals = {}
     for role in ("slow", "fast"):
@@ -532,7 +532,8 @@ def clock_section(signoff, reports, netlist, flops, macros, buffers, out):
                f"timing (``sink`` rows of ``sta.tsv``), SRAM clock pins left out. Levels (buffers and clock gates "
                f"from the port to a flop) and buffers are traced in {literal(netlist.path.name)}. The SRAM lead is "
                f"how much earlier the SRAM clock pin is clocked than the registers at its pins, from "
-               f"{literal(lead_report.name)}, written at the clock tree stage before routing.")
+               f"{literal(lead_report.name)}, written at the clock tree stage before routing"
+               + (" of the base revision, whose tree the ECO keeps." if eco else "."))
     out.append("")
     out += table(["Clock", "Corner", "Flops", "Insertion min (ns)", "Insertion max (ns)", "Skew (ns)", "Levels",
                   "Buffers", "SRAM lead (ns)"], rows)
@@ -624,7 +625,7 @@ def scan_section(reports, netlist, out):
     out.append("")
 
 
-def hold_section(flow, netlist, sizes, out):
+def hold_section(flow, netlist, sizes, out, eco=False):
     rows = []
     for stage in ("place", "cts", "route"):
         log = flow / f"{stage}.log"
@@ -635,7 +636,8 @@ def hold_section(flow, netlist, sizes, out):
     masters = Counter(netlist.masters[name] for name in held)
     area = sum(sizes[netlist.masters[name]] for name in held)
     out += ["Hold buffers", "------------", ""]
-    out.append(f"Hold buffers inserted by the repair of each stage, from its log in {literal(str(flow))}. The final "
+    out.append(f"Hold buffers inserted by the repair of each stage, from its log in {literal(str(flow))}"
+               + (", the base revision's build, since the ECO stage runs no hold repair" if eco else "") + ". The final "
                "netlist holds "
                f"{len(held)} cells named ``hold<n>`` with {area:.0f} um2 ("
                + ", ".join(f"{count} {master}" for master, count in masters.most_common()) + ").")
@@ -700,19 +702,28 @@ def charge_units(netlist, sizes):
     return charged, area
 
 
-def area_section(reports, netlist, sizes, out):
+def area_section(reports, netlist, sizes, out, signoff=None):
     charged, area = charge_units(netlist, sizes)
     macro_area = defaultdict(float)
     for name, master in netlist.masters.items():
         if "A_CLK" in netlist.pins[name]:
             macro_area[unit_of(name) or "top"] += sizes[master]
     total = sum(area.values())
-    report = reports / "6_final_utilization.txt"
-    match = re.search(r"Design area (\d+) um\^2", read_text(report))
-    if not match:
-        fail(f"{report}: no design area")
-    if abs(total - float(match.group(1))) > max(2.0, 1e-4 * total):
-        fail(f"cell area of {netlist.path} adds up to {total:.0f} um2, {report} has {match.group(1)} um2")
+    if signoff is None:
+        report = reports / "6_final_utilization.txt"
+        match = re.search(r"Design area (\d+) um\^2", read_text(report))
+        if not match:
+            fail(f"{report}: no design area")
+        stated = float(match.group(1))
+    else:
+        # An ECO's build has no area report of its own: sign-off's figures of the same layout stand in.
+        report = signoff / "report.json"
+        figures = json.loads(read_text(report)).get("figures", {})
+        if not all(isinstance(figures.get(key), (int, float)) for key in ("cell_area_um2", "macro_area_um2")):
+            fail(f"{report}: no cell_area_um2 and macro_area_um2 figures")
+        stated = figures["cell_area_um2"] + figures["macro_area_um2"]
+    if abs(total - stated) > max(2.0, 1e-4 * total):
+        fail(f"cell area of {netlist.path} adds up to {total:.0f} um2, {report} has {stated:.0f} um2")
     cells = total - sum(macro_area.values())
     rows = []
     for key in sorted(area, key=lambda item: (not item.startswith("u_"), -area[item])):
@@ -721,7 +732,7 @@ def area_section(reports, netlist, sizes, out):
                      f"{macro_area[key]:.0f}" if macro_area.get(key) else ""])
     out += ["Cell area by unit", "-----------------", ""]
     out.append(f"From {literal(netlist.path.name)} and the LEF sizes, {total:.0f} um2 in all as in "
-               f"{literal(report.name)}. The netlist is flat, so a cell without a unit prefix (logic, buffers, "
+               f"{literal(report.name)}{' (cell and macro area)' if signoff is not None else ''}. The netlist is flat, so a cell without a unit prefix (logic, buffers, "
                "hold and port buffers) is charged to the unit whose registers, macros or output ports its output "
                "reaches. Cells that reach more than one unit, such as the reset and scan enable trees, are "
                "shared, and the clock tree buffers stand apart.")
@@ -730,7 +741,7 @@ def area_section(reports, netlist, sizes, out):
     out.append("")
 
 
-def overflow_section(reports, flow, out):
+def overflow_section(reports, flow, out, eco_reports=None):
     route_log = read_text(flow / "route.log")
     stages = [("placement", reports / "2_place_overflow.txt"), ("route", reports / "4_route_congestion.txt")]
     if "Route: repair on global routes" in route_log:
@@ -762,6 +773,14 @@ def overflow_section(reports, flow, out):
         fail(f"{reports / '4_route_congestion.txt'} gives {channels} and {tables['route']['whole design'][1]} tracks, "
              f"route.log {logged[0][0]} and {logged[0][1]}")
     out += ["Global-routing overflow", "-----------------------", ""]
+    if eco_reports is not None:
+        path = eco_reports / "eco_congestion.rpt"
+        spots = len(re.findall(r"^violation type:", read_text(path), re.M))
+        out.append(f"The ECO kept the base revision's global route and routed its changed nets incrementally; its "
+                   f"incremental global route reported {spots} congested gcell edge{'' if spots == 1 else 's'} in "
+                   f"{literal(path.name)}, and sign-off's routing and DRC checks judge the detailed route. The "
+                   "figures below are the base revision's.")
+        out.append("")
     sources = [f"{literal(path.name)} ({stage})" for stage, path in stages]
     out.append("Tracks over capacity by macro channel, from " + ", ".join(sources[:-1]) + " and " + sources[-1]
                + ". The route figures agree with the route log. Each cell gives the overflowing gcell edges and "
@@ -811,6 +830,9 @@ def main():
     parser.add_argument("reports", type=Path, help="the flow's report folder (build/tern_dpd/reports)")
     parser.add_argument("output", type=Path, help="reStructuredText excerpt to write")
     parser.add_argument("--rtl", type=Path, default=ROOT / "rtl", help="RTL folder for the reasons")
+    parser.add_argument("--base-flow", type=Path,
+                        help="for an ECO build: the base revision's flow folder, whose stage logs and clock tree "
+                             "reports the ECO kept")
     parser.add_argument("--mixed-builds", action="store_true",
                         help="write the record even if sign-off judged another layout than the flow folder holds")
     args = parser.parse_args()
@@ -820,16 +842,19 @@ def main():
         out = []
         header(args.signoff, flow, args.mixed_builds, out)
         timing_section(args.signoff, out)
-        sizes, outputs = parse_lefs(flow_lefs(flow))
+        eco = args.base_flow is not None
+        stages = args.base_flow if eco else flow
+        stage_reports = stages / "reports" if eco else args.reports
+        sizes, outputs = parse_lefs(flow_lefs(stages))
         netlist = Netlist(flow / "6_final.v", sizes, outputs)
         flops, macros, buffers = trace_clocks(netlist)
         top = re.search(r"^module\s+(\w+)", read_text(netlist.path), re.M).group(1)
-        clock_section(args.signoff, args.reports, netlist, flops, macros, buffers, out)
+        clock_section(args.signoff, stage_reports, netlist, flops, macros, buffers, out, eco)
         gating_section(netlist, flops, Sources(args.rtl), top, out)
         scan_section(args.reports, netlist, out)
-        hold_section(flow, netlist, sizes, out)
-        area_section(args.reports, netlist, sizes, out)
-        overflow_section(args.reports, flow, out)
+        hold_section(stages, netlist, sizes, out, eco)
+        area_section(args.reports, netlist, sizes, out, args.signoff if eco else None)
+        overflow_section(stage_reports, stages, out, args.reports if eco else None)
     except Missing as error:
         print(f"FAIL: {error}")
         return 1
