@@ -68,6 +68,20 @@ EQ_RUN = eqcheck --config job.yaml > run.log 2>&1 && grep -m 1 'Verdict: EQUIVAL
 EQ_PAIR_JOB_SCRIPT := tools/equivalence_pair_job.tcl
 EQ_PAIR_JOB = tclsh $(EQ_PAIR_JOB_SCRIPT)
 
+# Equivalent mutants
+# A mutant that survives the sign-off draw is written as an RTL edit. The unmutated module is the
+# reference, the mutated copy is synthesized with its stages as hints, and eqcheck must find them
+# equal. Arguments: work folder, top module; then the RTL files.
+MUTANT_EQ_REFERENCE = gatesyn ref --top $(2) --lib $(firstword $(SLOW_LIBS)) --threads $(THREADS) \
+	--findings $(1)/ref.findings -o $(1)/ref.v
+MUTANT_EQ_SYNTH = gatesyn --top $(2) --lib $(firstword $(SLOW_LIBS)) \
+	--lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef --same-polarity --threads $(THREADS) \
+	--stages $(1)/stages -o $(1)/netlist.v
+MUTANT_EQ_JOB = tclsh tools/mutant_equivalence_job.tcl
+MUTANT_EQ_BUDGET_S ?= 600
+MUTANT_EQ_RUN = status=0; eqcheck --config job.yaml > run.log 2>&1 || status=$$?; grep -m 1 'Verdict:' run.log || true; \
+	test $$status -eq 0 && grep -q 'Verdict: EQUIVALENT' run.log
+
 # Netlist simulation
 # A placed or routed netlist runs on the kit's cell models from an unknown start, with the
 # specify blocks off. The SRAMs take the same behavioural models as in the RTL runs.
