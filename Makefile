@@ -414,7 +414,8 @@ check-handoff-both:
 	$(MAKE) --no-print-directory check-handoff HANDOFF_DIR=$(ECO_BUILD)/handoff
 
 .NOTPARALLEL: ci
-ci: vectors bench bench-eco eco-diff-check synth floorplan place eq early check-floorplan check-floorplan-bad check-west-pins-doc
+ci: vectors bench bench-eco check-equivalent-mutants eco-diff-check synth floorplan place eq early check-floorplan check-floorplan-bad \
+	check-west-pins-doc
 
 clean:
 	rm -rf $(BUILD) build/signoff/$(TOP) build/signoff/$(TOP).early build/signoff/$(TOP).bench

@@ -278,9 +278,9 @@ The specification allows 3% static drop per rail for the block. In the chip the 
 Verification limits
 -------------------
 
-Five of the mutants that sign-off draws from the RTL change nothing that the ports can show, and the testbench has a directed case for each that shows so.
+Five of the mutants that sign-off draws from the RTL change nothing that the ports can show, and the testbench has a directed case for each that shows so. One of them is proved equivalent to the design; the other four differ only in internal state that no output reaches. Counting the equivalent one out, the benches catch 25 of the 29 mutants that differ from the design (86.2%), against the bar of 85%; the sign-off command counts 25 of 30 (83.3%).
 
-* The estimator clamps each quotient to 16384 after the divider. A compare bit of that clamp forced to 1 changes the compare only for a quotient of exactly 16384, where both arms give 16384, so the change is equivalent. The ``est`` run drives quotients of exactly 16384, 16383 and 16385 on both parts and both signs.
+* The estimator clamps each quotient to 16384 after the divider. A compare bit of that clamp forced to 1 changes the compare only for a quotient of exactly 16384, where both arms give 16384, so the change is equivalent. ``make check-equivalent-mutants`` proves it: the RTL with that bit forced, synthesized, is equal to the unmutated estimator module under the flow's equivalence checker, and the same check finds the difference when the bit is forced to 0 instead. The sign-off command's own prover stops undecided at its frame limit on this mutant and counts it as a survivor. The ``est`` run drives quotients of exactly 16384, 16383 and 16385 on both parts and both signs.
 * The register file's request synchronizer has a reset of its own, which it does not need. The bridge drops its request at most 4 ``apb_pclk`` periods after ``core_rst_n`` falls, and the synchronizer holds the low level two ``core_clk`` cycles later, about 95 ns in all. The minimum core reset of 218.4 ns (8 ``apb_pclk`` plus 8 ``core_clk`` periods) therefore leaves it at 0, and an APB reset alone never reaches it. The ``reset_core`` run applies a minimum-length reset at every ``core_clk`` step of four kinds of transfer.
 * ``cap_fwd`` keeps 12 bits per part even when firmware writes it, so the squared magnitude reaches at most 4096 after its shift, and the order-1 basis lies between -4096 (at f = -2048 - j2048) and +4092 (at f = 2047 - j2048). Its saturation at 16 bits never acts at ``NUM_ORDERS`` = 2, and a changed limit of 32751 cannot be seen either. The ``capture`` run correlates captures at both extremes.
 * A correlation depends only on the 256 stored rows, ``CORR_SHIFT``, ``CORR_ADD`` and, with ``CORR_ADD`` = 1, the previous memory contents, because each row's basis is built from the capture with f[-1] = 0. What the basis stage and the row issue hold before a correlation starts, after a core reset in mid-correlation too, cannot reach an output, so the reset of ``u_cap.u_basis.phi_re`` and of ``u_cap.issue_p`` cannot be seen. This rests on the definition and the runs, not on a proof. The ``capture`` run resets the core at three points of a correlation and checks the next one against the model.

@@ -30,7 +30,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 OPENROAD_CHECK = openroad -exit -no_splash -threads $(THREADS)
 
 OWN_CHECKS := check-scan-shift check-xprop-rtl check-xprop-netlist check-gds-topmetal2 check-outline check-clock-tree \
-	check-lef-antenna check-capture-timing
+	check-lef-antenna check-capture-timing check-equivalent-mutants
 
 .PHONY: own-checks own-checks-bad antenna-strict $(OWN_CHECKS)
 
@@ -116,6 +116,33 @@ check-capture-timing:
 	  { test $$status -eq 0 && grep -q '^PASS:' $$log; } || { failed=1; echo "FAIL: capture timing at $$corner, log $$log"; }; \
 	done; test $$failed -eq 0
 
+# Surviving mutants that are equivalent to the design
+# Each case under tests/cases/equivalent_mutants is a survivor of the sign-off draw written as an
+# RTL edit. The mutated copy of the RTL is synthesized and proved equal to the unmutated module;
+# the check fails unless every proof ends equivalent.
+MUTANT_CASES ?= $(sort $(wildcard tests/cases/equivalent_mutants/*.txt))
+
+.PHONY: mutant-equivalence
+check-equivalent-mutants:
+	@test -n "$(MUTANT_CASES)" || { echo "FAIL: no equivalent-mutant cases"; exit 1; }
+	failed=0; for case in $(MUTANT_CASES); do \
+	  $(MAKE) --no-print-directory mutant-equivalence MUTANT_CASE=$$case || failed=1; \
+	done; test $$failed -eq 0
+
+mutant-equivalence:
+	@name=$(basename $(notdir $(MUTANT_CASE))); dir=$(CHECKS_OUT)/mutants/$$name; \
+	rm -rf $$dir && mkdir -p $$dir/rtl $$dir/eq/in; \
+	python3 scripts/apply_mutation.py $(MUTANT_CASE) $$dir/rtl $(RTL_FILES) > $$dir/case.txt \
+	  || { cat $$dir/case.txt; echo "FAIL: mutant $$name: the mutation does not apply"; exit 1; }; \
+	top=$$(sed -n 's/^top //p' $$dir/case.txt); clocks=$$(sed -n 's/^clocks //p' $$dir/case.txt); \
+	$(call MUTANT_EQ_REFERENCE,$$dir/eq/in,$$top) $(RTL_FILES) > $$dir/reference.log 2>&1 \
+	  || { tail -n 20 $$dir/reference.log; echo "FAIL: mutant $$name: no reference"; exit 1; }; \
+	$(call MUTANT_EQ_SYNTH,$$dir/eq/in,$$top) $$dir/rtl/*.sv > $$dir/synth.log 2>&1 \
+	  || { tail -n 20 $$dir/synth.log; echo "FAIL: mutant $$name: the mutated copy does not synthesize"; exit 1; }; \
+	$(MUTANT_EQ_JOB) $$dir/eq $$top "$$clocks" $(MUTANT_EQ_BUDGET_S) $(THREADS); \
+	cd "$$(realpath $$dir/eq)" && { $(MUTANT_EQ_RUN) && echo "PASS: mutant $$name is equivalent to $$top"; } \
+	  || { echo "FAIL: mutant $$name: not proved equivalent to $$top, log $$dir/eq/run.log"; exit 1; }
+
 # Antenna areas of the abstract's pins
 check-lef-antenna:
 	@mkdir -p $(CHECKS_OUT)
@@ -189,6 +216,9 @@ own-checks-bad:
 	  CHECKS_OUT=$(CHECKS_OUT)/bad,FAIL: capture hold slack)
 	$(call expect_failure,capture_no_clock,check-capture-timing CAPTURE_SDC=$(CASES)/capture_no_clock.sdc \
 	  CHECKS_OUT=$(CHECKS_OUT)/bad,FAIL: check_setup reports unclocked registers)
+	$(call expect_failure,quotient_clamp_bit11_low,check-equivalent-mutants \
+	  MUTANT_CASES=$(CASES)/quotient_clamp_bit11_low.txt CHECKS_OUT=$(CHECKS_OUT)/bad,\
+	  Verdict: NOT-EQUIVALENT,FAIL: mutant quotient_clamp_bit11_low: not proved equivalent)
 	python3 $(CASES)/strip_pin_diode.py $(ABSTRACT_LEF) $(CHECKS_OUT)/bad/no_pin_diode.lef
 	$(call expect_failure,no_pin_diode,check-lef-antenna ABSTRACT_LEF=$(CHECKS_OUT)/bad/no_pin_diode.lef \
 	  CHECKS_OUT=$(CHECKS_OUT)/bad,FAIL: input apb_psel: gate area)
