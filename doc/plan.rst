@@ -285,6 +285,11 @@ Five of the mutants that sign-off draws from the RTL change nothing that the por
 * ``cap_fwd`` keeps 12 bits per part even when firmware writes it, so the squared magnitude reaches at most 4096 after its shift, and the order-1 basis lies between -4096 (at f = -2048 - j2048) and +4092 (at f = 2047 - j2048). Its saturation at 16 bits never acts at ``NUM_ORDERS`` = 2, and a changed limit of 32751 cannot be seen either. The ``capture`` run correlates captures at both extremes.
 * A correlation depends only on the 256 stored rows, ``CORR_SHIFT``, ``CORR_ADD`` and, with ``CORR_ADD`` = 1, the previous memory contents, because each row's basis is built from the capture with f[-1] = 0. What the basis stage and the row issue hold before a correlation starts, after a core reset in mid-correlation too, cannot reach an output, so the reset of ``u_cap.u_basis.phi_re`` and of ``u_cap.issue_p`` cannot be seen. This rests on the definition and the runs, not on a proof. The ``capture`` run resets the core at three points of a correlation and checks the next one against the model.
 
+The control draw, which has its own lower bar, leaves two survivors of the same kind. Neither has a directed test, because neither can be seen at the ports within the interface:
+
+* ``u_cap.u_basis.chain_tag`` without its reset. The row tags run on the free clock and take the reset tag of the stage before them at every edge, so a core reset clears them within ``NUM_ORDERS`` cycles, far inside the minimum reset.
+* ``history_first`` inverted in the core reset sequencer's forced-reset term. The term with the inversion acts only when the synchronized request is high for one cycle between two lows, that is, when ``core_rst_n`` is released for less than about two ``core_clk`` cycles, and in the first cycles of a simulation that starts from zero. Either way the sequencer then holds the internal reset for one cycle where the design releases it for three, and the reset that follows clears every register that has one. The APB bridge reads ``core_rst_n`` itself, not the sequencer. No run drives such a short release, so this rests on reasoning only.
+
 Later functional change
 -----------------------
 
