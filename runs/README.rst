@@ -19,8 +19,10 @@ r10     both revisions, whole sign-off     +0.587    0         +0.091  44,527   
 r10     rounding revision                  +0.483    0         +0.091  45,048   n/a       0      2.109       OPEN, 208 cells added by the ECO
 r11     release run, base revision         +0.587    0         +0.091  44,527   0         0      2.109       FAIL on the open mutant bar
 r12     release run, rounding revision     +0.483    0         +0.091  45,048   n/a       0      2.109       FAIL on the open mutant bar
+r13     release run, both, empty build     +0.587    0         +0.091  44,527   0         0      2.109       FAIL on the mutant bar only
+r13     rounding revision                  +0.483    0         +0.091  45,048   n/a       0      2.109       layouts equal to r10's
 ======  =================================  ========  ========  ======  =======  ========  =====  ==========  ======================================
 
 The RTL was frozen after r07, with the die of 1185.60 by 1778.70 um that r07 used. The only RTL change after r07, made before r08, is the reset guard of one assertion in the predistorter, which synthesis does not see.
 
-From r09 on the base layout has an antenna diode at each input port, which cost the slow corner 0.08 ns of setup (+0.665 ns in r08, +0.587 ns in r10). r10 is the first whole run from an empty build, and ``r10_closure_base.rst`` holds the closure excerpts from its sign-off reports. The hand-off manifests of r10 are ``tern_dpd_handoff.rst`` and ``tern_dpd_eco_handoff.rst``. ``r12_release_eco_checks.rst`` records the rounding revision's release run and the first scan capture timing and density runs on both r10 layouts.
+From r09 on the base layout has an antenna diode at each input port, which cost the slow corner 0.08 ns of setup (+0.665 ns in r08, +0.587 ns in r10). r10 is the first whole run from an empty build, and ``r10_closure_base.rst`` holds the closure excerpts from its sign-off reports. The hand-off manifests of r10 are ``tern_dpd_handoff.rst`` and ``tern_dpd_eco_handoff.rst``. ``r12_release_eco_checks.rst`` records the rounding revision's release run and the first scan capture timing and density runs on both r10 layouts. ``r13_release.rst`` is the release run of both revisions from an empty build, which gave r10's layouts to the bit; ``r13_closure_eco.rst`` holds the rounding revision's closure excerpt, and the hand-off manifests list the r13 folders.
