@@ -40,11 +40,11 @@ File                                Contents
 ``west_pin_order.txt``              west pin order as the floorplan placed it
 ==================================  =======================================================
 
-The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V, -40 C). The kit characterizes the SRAMs at -55 C for the fast corner, and that is what the fast model holds. The extraction rules that the flow uses hold a single model, so the three SPEF files carry the same nominal extraction and differ only in rounding. They are not RC corners, and sign-off extracts each corner separately.
+The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V, -40 C). The kit characterizes the SRAMs at -55 C for the fast corner, and that is what the fast model holds. Each timing model is written in a session with only its own corner's libraries loaded, so the fast model carries the fast corner's delays: in the r13 hand-off the rising clock-to-output of ``apb_pready`` at the smallest table point is 1.183 ns in the slow model, 0.744 ns in typ and 0.503 ns in fast. With several corners loaded at once, a fast model would take the slow delays and hide hold misses at the chip. The extraction rules that the flow uses hold a single model, so the three SPEF files carry the same nominal extraction and differ only in rounding. They are not RC corners, and sign-off extracts each corner separately.
 
 Each hand-off is listed with the size and SHA-256 of its files in a manifest under ``runs/`` (``make handoff-manifest``), and ``make check-handoff`` checks a folder before it goes out. It fails if an expected view is missing or empty, if a text view names a path of this machine, or if the west pins of the abstract differ from *West-edge pins*. The GDS holds the time it was written, so its hash changes at every stream even when the layout does not.
 
-The delivered base hand-off holds the layout of run r10, listed in ``runs/tern_dpd_handoff.rst``.
+The delivered hand-offs hold the layouts of the release run r13, which are r10's to the bit, listed in ``runs/tern_dpd_handoff.rst`` and ``runs/tern_dpd_eco_handoff.rst``.
 
 Clocks
 ------
