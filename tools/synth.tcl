@@ -52,6 +52,9 @@ read_sdc -read_dir $sdc_library $sdc_file
 # here because only the instantiated gate cells carry this name.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
+# The revision field's tie cells stay, one per bit, so that a metal change can flip a bit.
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sg13g2_tie*"]
+
 synthesize -stages $out_dir/stages
 
 # Netlist and reports

@@ -40,13 +40,15 @@ GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 PICTURE = env QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
 
 # Simulation
-# SRAM models are the kit's behavioural ones; the clock gate has a model of our own.
+# SRAM models are the kit's behavioural ones; the clock gate and tie cells have models of our own.
 SIM_MODELS := \
 	-DFUNCTIONAL \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	tb/models/sg13g2_slgcp_1.sv
+	tb/models/sg13g2_slgcp_1.sv \
+	tb/models/sg13g2_tiehi.sv \
+	tb/models/sg13g2_tielo.sv
 SIM_RUN = poppy sim --threads $(THREADS) --top $(1) $(SIM_MODELS)
 
 # Equivalence
