@@ -8,6 +8,7 @@
     "rtl/tern_sram_64x64.sv",
     "rtl/tern_core_reset.sv",
     "rtl/tern_apb_bridge.sv",
+    "rtl/tern_revision.sv",
     "rtl/tern_regfile.sv",
     "rtl/tern_est_divider.sv",
     "rtl/tern_refl_est.sv",

@@ -18,11 +18,8 @@ set_input_delay -clock blend_clk 0.9 [get_ports {full_re[*] full_im[*] write_val
 set_output_delay -clock blend_clk 4.2 [get_ports {round_re[*] round_im[*]}]
 
 # Register file
-# The base read data reaches the acknowledge registers late, so only a single gate is left
-# for the revision's CONFIG bits.
-set_input_delay -clock regs_clk 1.2 [get_ports {offset[*] state[*] grid_pending grid_ack cap_pending cap_ack}]
-set_input_delay -clock regs_clk 5.0 [get_ports {reply_bit16 reply_bit17 status_sat_hold}]
-set_output_delay -clock regs_clk 0.8 [get_ports {ack_bit16 ack_bit17 status_sat_next}]
+set_input_delay -clock regs_clk 5.0 [get_ports status_sat_hold]
+set_output_delay -clock regs_clk 0.8 [get_ports status_sat_next]
 
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/tern_grid_blend.sv b/rtl/tern_grid_blend.sv
---- a/rtl/tern_grid_blend.sv	2026-12-25 07:17:26.849545485 +0000
-+++ b/rtl/tern_grid_blend.sv	2026-12-25 07:17:26.862667477 +0000
+--- a/rtl/tern_grid_blend.sv	2026-12-25 15:17:36.822374801 +0000
++++ b/rtl/tern_grid_blend.sv	2026-12-25 15:17:36.831011507 +0000
 @@ -2,9 +2,9 @@
  //
  // One corner word per cycle moves towards the solution by its share of the
@@ -74,18 +74,18 @@ diff -ruN a/rtl/tern_grid_blend.sv b/rtl/tern_grid_blend.sv
  
  endmodule
 diff -ruN a/rtl/tern_regfile.sv b/rtl/tern_regfile.sv
---- a/rtl/tern_regfile.sv	2026-12-25 07:17:26.850058826 +0000
-+++ b/rtl/tern_regfile.sv	2026-12-25 07:17:26.862897007 +0000
-@@ -100,7 +100,7 @@
-   localparam logic [9:0] OFFSET_CONFIG = 10'h009;
-   localparam logic [9:0] OFFSET_BLEND_GAIN = 10'h050;
+--- a/rtl/tern_regfile.sv	2026-12-25 15:17:36.822702835 +0000
++++ b/rtl/tern_regfile.sv	2026-12-25 15:17:36.837372824 +0000
+@@ -106,7 +106,7 @@
+   logic [31:0] config_value;
  
--  localparam logic [31:0] CONFIG_VALUE = {16'h0001, 8'h00, 4'(K), 1'b0, 3'(NUM_ORDERS)};
-+  localparam logic [31:0] CONFIG_VALUE = {16'h0002, 8'h00, 4'(K), 1'b0, 3'(NUM_ORDERS)};
- 
-   typedef enum logic [1:0] {
-     IDLE,
-@@ -503,6 +503,18 @@
+   tern_revision #(
+-    .REVISION (16'h0001)
++    .REVISION (16'h0002)
+   ) u_revision (
+     .revision (revision)
+   );
+@@ -514,6 +514,18 @@
  
    // STATUS
    // A hardware event and a clearing write in the same cycle leave the bit set.
@@ -104,7 +104,7 @@ diff -ruN a/rtl/tern_regfile.sv b/rtl/tern_regfile.sv
    assign status_events = {
      gap_event,
      interp_done_event,
-@@ -510,7 +522,7 @@
+@@ -521,7 +533,7 @@
      corr_done_event,
      cap_done_event,
      cell_mismatch_event,
@@ -115,7 +115,7 @@ diff -ruN a/rtl/tern_regfile.sv b/rtl/tern_regfile.sv
      low_power_event,
 diff -ruN a/rtl/tern_wb_round.sv b/rtl/tern_wb_round.sv
 --- a/rtl/tern_wb_round.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/tern_wb_round.sv	2026-12-25 07:17:26.871694774 +0000
++++ b/rtl/tern_wb_round.sv	2026-12-25 15:17:36.831737105 +0000
 @@ -0,0 +1,30 @@
 +// Write-back rounding of one blended part: round half to even at full[15],
 +// then clamp to the 16-bit range. Ties go up only when the kept part is odd.

@@ -10,19 +10,9 @@ module tern_wb_round_delta (
   input  logic signed [34:0] full_im,
   input  logic               write_valid,
   input  logic               status_sat_hold,
-  input  logic [9:0]         offset,
-  input  logic [1:0]         state,
-  input  logic               grid_pending,
-  input  logic               grid_ack,
-  input  logic               cap_pending,
-  input  logic               cap_ack,
-  input  logic               reply_bit16,
-  input  logic               reply_bit17,
   output logic [15:0]        round_re,
   output logic [15:0]        round_im,
-  output logic               status_sat_next,
-  output logic               ack_bit16,
-  output logic               ack_bit17
+  output logic               status_sat_next
 );
 
   // Rounding and saturation event, write-back channel
@@ -62,14 +52,5 @@ module tern_wb_round_delta (
   end
 
   assign status_sat_next = status_sat_hold | wb_sat_q;
-
-  // Revision field of CONFIG
-  // The base read data of a CONFIG read has bit 16 set and bit 17 clear, so both flip to give
-  // revision 2. A unit's read data in the MEMORY state is passed through unchanged.
-  logic config_read;
-
-  assign config_read = (offset == 10'h009) & ~((state == 2'b10) & ((grid_pending & grid_ack) | (cap_pending & cap_ack)));
-  assign ack_bit16 = reply_bit16 ^ config_read;
-  assign ack_bit17 = reply_bit17 ^ config_read;
 
 endmodule

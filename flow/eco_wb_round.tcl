@@ -129,44 +129,6 @@ proc cone {net} {
   return $cells
 }
 
-# Second CONFIG decode
-# The two acknowledge registers of the CONFIG bits lie 600 um apart, so bit 16 gets a copy of
-# the decode of its own, and each copy is placed beside its register. Synthesis would merge
-# the copies, so the ECO makes the second one here.
-set xor_cell ""
-foreach cell $delta_cells {
-  if {[cell_output $cell] eq "ack_bit16"} {
-    set xor_cell $cell
-  }
-}
-if {$xor_cell eq ""} {
-  error "no cell drives ack_bit16 in the ECO netlist"
-}
-set decode_net ""
-foreach {pin net} [lindex $xor_cell 2] {
-  if {$net ni {ack_bit16 reply_bit16}} {
-    set decode_net $net
-  }
-}
-set copies {}
-set copied_nets [dict create]
-foreach cell [cone $decode_net] {
-  dict set copied_nets [cell_output $cell] "[cell_output $cell]_copy"
-}
-foreach cell [cone $decode_net] {
-  lassign $cell master name connections
-  set renamed {}
-  foreach {pin net} $connections {
-    lappend renamed $pin [expr {[dict exists $copied_nets $net] ? [dict get $copied_nets $net] : $net}]
-  }
-  lappend copies [list $master ${name}copy_ $renamed]
-}
-set index [lsearch -exact $delta_cells $xor_cell]
-lset delta_cells $index 2 [lmap {pin net} [lindex $xor_cell 2] {list $pin [expr {$net eq $decode_net ? [dict get $copied_nets $net] : $net}]}]
-lset delta_cells $index 2 [concat {*}[lindex $delta_cells $index 2]]
-lappend delta_cells {*}$copies
-puts "ECO: CONFIG decode of [llength $copies] cells copied for bit 16"
-
 # Drivers of the rounded bits
 # Each rounded bit feeds a multiplexer in each of the four banks' write-data groups, which
 # span 650 um of the grid channel, so it gets a buffer of its own among them.
@@ -333,86 +295,11 @@ set inputs [dict create \
   regs_clk $regs_leaf \
   regs_rst_n [reset_branch $status_flop $regs_leaf] \
   write_valid [pin_net $stage_valid Q] \
-  status_sat_hold [pin_net $status_flop D] \
-  grid_pending [pin_net [register u_regs.grid_pending_q] Q] \
-  grid_ack [pin_net [register u_grid.fw_ack] Q] \
-  cap_pending [pin_net [register u_regs.cap_pending_q] Q] \
-  cap_ack [pin_net [register u_cap.fw_ack] Q]]
+  status_sat_hold [pin_net $status_flop D]]
 for {set bit 0} {$bit < 35} {incr bit} {
   dict set inputs "full_re\[$bit\]" [pin_net [register "u_grid.u_blend.full_re\[$bit\]"] Q]
   dict set inputs "full_im\[$bit\]" [pin_net [register "u_grid.u_blend.full_im\[$bit\]"] Q]
 }
-for {set bit 0} {$bit < 10} {incr bit} {
-  dict set inputs "offset\[$bit\]" [pin_net [register "u_regs.address_q\[$bit\]"] Q]
-}
-for {set bit 0} {$bit < 2} {incr bit} {
-  dict set inputs "state\[$bit\]" [pin_net [register "u_regs.state_q\[$bit\]"] Q]
-}
-set ack_flops {}
-foreach bit {16 17} {
-  set flop [register "u_regs.ack_rdata_q\[$bit\]"]
-  dict set inputs reply_bit$bit [pin_net $flop D]
-  lappend ack_flops ack_bit$bit $flop
-}
-
-# Taps
-# The CONFIG decode reads register-file flops that already drive up to eight loads, and its
-# two copies lie hundreds of um from them. Each such signal gets a buffer of its own beside the
-# point where it is tapped, so the base net takes one load and no long wire. The base read paths
-# from the address register have 0.1 ns to spare, so the tap goes where the signal has most.
-set tap_signals {grid_pending grid_ack cap_pending cap_ack state[0] state[1]}
-for {set bit 0} {$bit < 10} {incr bit} {
-  lappend tap_signals "offset\[$bit\]"
-}
-set tap_sources [dict create]
-proc driver_slack {net} {
-  set driver [net_driver $net]
-  set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
-  return [get_property $pin slack_max]
-}
-
-# Candidates are the signal's own net and the nets behind its buffers, two levels deep, and the
-# one with the most setup slack at its driver, and room under the fanout limit, is tapped.
-foreach signal $tap_signals {
-  set candidates [list [dict get $inputs $signal]]
-  foreach level {1 2} {
-    foreach net $candidates {
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
-          set output [[$inst findITerm X] getNet]
-          if {$output ne "NULL" && [lsearch -exact $candidates $output] < 0} {
-            lappend candidates $output
-          }
-        }
-      }
-    }
-  }
-  set net ""
-  set best_slack -1e30
-  foreach candidate $candidates {
-    set slack [driver_slack $candidate]
-    if {[net_loads $candidate] < 8 && $slack > $best_slack} {
-      set net $candidate
-      set best_slack $slack
-    }
-  }
-  if {$net eq ""} {
-    error "$signal ([[dict get $inputs $signal] getName]) is at the fanout limit and has no buffer with room to tap"
-  }
-  set name [regsub -all {[^A-Za-z0-9]+} $signal _]
-  dict set inputs tap_source_$name $net
-  dict set tap_sources tap_$name $net
-  set tapped "tap_$signal"
-  set renamed {}
-  foreach cell $delta_cells {
-    lassign $cell master cell_name connections
-    lappend renamed [list $master $cell_name [lmap item $connections {expr {$item eq $signal ? $tapped : $item}}]]
-  }
-  set delta_cells $renamed
-  lappend delta_cells [list sg13g2_buf_2 tap_$name [list A tap_source_$name X $tapped]]
-}
-puts "ECO: [llength $tap_signals] register-file signals tapped through buffers"
 
 # Nets that change, for rerouting
 set touched [dict create]
@@ -546,16 +433,57 @@ foreach part {re im} {
 puts "ECO: $moved_loads multiplexer inputs moved to the rounded value"
 
 # D pins that take the new next state
-foreach {output flop} [list status_sat_next $status_flop {*}$ack_flops] {
+foreach {output flop} [list status_sat_next $status_flop] {
   set iterm [$flop findITerm D]
   touch [$iterm getNet]
   $iterm disconnect
   $iterm connect [delta_net $output]
 }
 
+# Revision 0x0002
+# CONFIG's revision bits come from tie cells, one per bit. Bits 0 and 1 trade their readers,
+# so the base's tie-high now feeds bit 1 and its tie-low bit 0, and no cell is added.
+proc revision_tie {bit} {
+  set inst [$::block findInst "u_regs.u_revision.g_bit\\\[$bit\\\].g_tie.u_tie"]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst "u_regs.u_revision.g_bit\[$bit\].g_tie.u_tie"]
+  }
+  if {$inst eq "NULL"} {
+    error "revision tie cell of bit $bit is not in the base layout"
+  }
+  return $inst
+}
+
+proc tie_readers {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set net [$iterm getNet]
+      return [list $net [lmap reader [$net getITerms] {expr {[$reader isInputSignal] ? $reader : [continue]}}]]
+    }
+  }
+  error "[$inst getName] drives nothing"
+}
+
+lassign [tie_readers [revision_tie 0]] bit0_net bit0_readers
+lassign [tie_readers [revision_tie 1]] bit1_net bit1_readers
+if {[[[revision_tie 0] getMaster] getName] ne "sg13g2_tiehi" || [[[revision_tie 1] getMaster] getName] ne "sg13g2_tielo"} {
+  error "the base revision's bits 0 and 1 are not 1 and 0"
+}
+foreach reader $bit0_readers {
+  $reader disconnect
+  $reader connect $bit1_net
+}
+foreach reader $bit1_readers {
+  $reader disconnect
+  $reader connect $bit0_net
+}
+touch $bit0_net
+touch $bit1_net
+puts "ECO: revision bits 0 and 1 swapped their tie cells ([llength $bit0_readers] and [llength $bit1_readers] readers)"
+
 # Groups
-# The rounding and the saturation event stay in the write-back region, the flag and the CONFIG
-# read data beside the register file. Cells joined by nets of their own belong together.
+# The rounding and the saturation event stay in the write-back region, the flag beside the
+# register file. Cells joined by nets of their own belong together.
 set group_of [dict create]
 set changed 1
 foreach cell $delta_cells {
@@ -632,13 +560,8 @@ foreach cell $delta_cells {
     dict set target $name [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
   }
 }
-# Taps sit beside the driver of the net they tap
-dict for {name net} $tap_sources {
-  dict set target $name [[[net_driver $net] getInst] getLocation]
-}
-
 # Cells that feed only one base register's D pin sit beside that register
-foreach {output flop} [list status_sat_next $status_flop {*}$ack_flops] {
+foreach {output flop} [list status_sat_next $status_flop] {
   foreach cell [cone $output] {
     dict set target [lindex $cell 1] [$flop getLocation]
   }

@@ -100,7 +100,18 @@ module tern_regfile #(
   localparam logic [9:0] OFFSET_CONFIG = 10'h009;
   localparam logic [9:0] OFFSET_BLEND_GAIN = 10'h050;
 
-  localparam logic [31:0] CONFIG_VALUE = {16'h0001, 8'h00, 4'(K), 1'b0, 3'(NUM_ORDERS)};
+  // Revision field
+  // Tie cells rather than a constant, so that a metal change can flip a bit.
+  logic [15:0] revision;
+  logic [31:0] config_value;
+
+  tern_revision #(
+    .REVISION (16'h0001)
+  ) u_revision (
+    .revision (revision)
+  );
+
+  assign config_value = {revision, 8'h00, 4'(K), 1'b0, 3'(NUM_ORDERS)};
 
   typedef enum logic [1:0] {
     IDLE,
@@ -345,7 +356,7 @@ module tern_regfile #(
       OFFSET_CAP_LAG: register_rdata = {20'd0, lag_q};
       OFFSET_CAP_POS: register_rdata = {cap_pos_re, cap_pos_im};
       OFFSET_BLEND_POS: register_rdata = blend_pos_q;
-      OFFSET_CONFIG: register_rdata = CONFIG_VALUE;
+      OFFSET_CONFIG: register_rdata = config_value;
       OFFSET_BLEND_GAIN: register_rdata = {16'd0, blend_gain_q};
       default: begin
         if (in_solution) begin
