@@ -29,6 +29,18 @@ if {$unconnected > 0} {
   error "$unconnected supply pins are not connected"
 }
 
+# Spare cells and revision ties
+# The build stops if any spare cell lost its master, place or dont_touch on the way.
+source [file join [file dirname [info script]] .. scripts check_spares.tcl]
+set spare_failures [spare_check_failures $block $reports/spare_cells.txt]
+foreach failure $spare_failures {
+  puts "Spares: $failure"
+}
+if {[llength $spare_failures] > 0} {
+  error "[llength $spare_failures] spare cells changed since the floorplan"
+}
+puts "Finish: spare cells and revision ties as placed"
+
 # Results
 tee -file $reports/6_final_utilization.txt {report_design_area}
 write_db $build/6_final.odb

@@ -137,12 +137,7 @@ if {[llength $macros] != 8} {
   error "expected 8 SRAM macros, found [llength $macros]"
 }
 
-# The die keeps exactly 3:2, so the core follows from (w - 2m)(1.5 w - 2m) = area.
-set core_target [expr {($stdcell_area + $macro_area) / $target_utilization}]
-set m $core_margin
-set die_width_raw [expr {(5.0 * $m + sqrt(25.0 * $m * $m - 6.0 * (4.0 * $m * $m - $core_target))) / 3.0}]
-set die_width [snap_up $die_width_raw $site_width]
-set die_height [snap_up [expr {$die_aspect * $die_width}] 0.42]
+# Frozen outline
 set core_x0 [snap_up $core_margin $site_width]
 set core_y0 [snap_up $core_margin $row_height]
 set core_x1 [expr {$core_x0 + [snap_down [expr {$die_width - 2 * $core_x0}] $site_width]}]
@@ -412,6 +407,166 @@ if {$plain > 0} {
 }
 puts "Scan: $swapped flops replaced by their scan twins"
 
+# Spare cells
+# Clusters sit where the registers that late changes touch lie in the release 1.0 layout. Gate
+# inputs and unused flop pins go to the cluster's own tie cells, at most eight pins a tie, and
+# the gate outputs stay open. Each cluster takes two rows, flops below and gates above, at the
+# free place nearest its centre. Gates and ties are dont_touch. The flops can't be, since the
+# tree builder stops on a dont_touch flop, so every spare cell is fixed in place instead.
+source [file join [file dirname [info script]] spare_plan.tcl]
+set spare_flops {flop0 sg13g2_sdfrbpq_1 flop1 sg13g2_sdfrbpq_1}
+set spare_gates {
+  inv sg13g2_inv_2 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 aoi21 sg13g2_a21oi_1 oai21 sg13g2_o21ai_1
+  mux2 sg13g2_mux2_1 xor2 sg13g2_xor2_1 buf sg13g2_buf_2 tiehi sg13g2_tiehi tielo0 sg13g2_tielo
+  tielo1 sg13g2_tielo
+}
+set spare_ties {
+  flop0 {D tielo0 RESET_B tiehi} flop1 {D tielo0 RESET_B tiehi}
+  inv {A tielo0} nor2 {A tielo0 B tielo0} buf {A tielo0}
+  nand2 {A tiehi B tiehi} oai21 {A1 tiehi A2 tiehi B1 tiehi}
+  aoi21 {A1 tielo1 A2 tielo1 B1 tielo1} mux2 {A0 tielo1 A1 tielo1 S tielo1} xor2 {A tielo1 B tielo1}
+}
+set tie_outputs {tiehi L_HI tielo0 L_LO tielo1 L_LO}
+
+proc row_width {kinds} {
+  set width 0
+  foreach {kind master} $kinds {
+    incr width [[$::db findMaster $master] getWidth]
+  }
+  return $width
+}
+
+# Free space: rows as cut around the macros, less blockages and clusters already placed
+set row_spans [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set taken {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc row_holds {y x0 x1} {
+  if {![dict exists $::row_spans $y]} {
+    return ""
+  }
+  foreach span [dict get $::row_spans $y] {
+    lassign $span start end orient
+    if {$start <= $x0 && $x1 <= $end} {
+      return $orient
+    }
+  }
+  return ""
+}
+
+proc area_free {x0 y0 x1 y1} {
+  foreach box $::taken {
+    lassign $box bx0 by0 bx1 by1
+    if {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set site_dbu [expr {round($site_width * $dbu)}]
+set row_dbu [expr {round($row_height * $dbu)}]
+set core_x0_dbu [expr {round($core_x0 * $dbu)}]
+set core_y0_dbu [expr {round($core_y0 * $dbu)}]
+set cluster_width [expr {max([row_width $spare_flops], [row_width $spare_gates])}]
+set cluster_gap [expr {2 * $site_dbu}]
+set step [expr {10 * $site_dbu}]
+set core_clock [[$block findBTerm core_clk] getNet]
+set spare_list [open $reports/spare_cells.txt w]
+puts $spare_list "# Spare cells as placed by flow/floorplan.tcl: name master x y (um) orientation"
+set spare_count 0
+set spare_area 0.0
+set spare_keep {}
+
+foreach cluster $spare_clusters {
+  lassign $cluster region index centre_x centre_y
+  set prefix "spare_${region}_$index"
+  set cx [expr {round($centre_x * $dbu)}]
+  set cy [expr {round($centre_y * $dbu)}]
+  set base_row [expr {round(double($cy - $core_y0_dbu) / $row_dbu)}]
+  set base_x [expr {$core_x0_dbu + round(double($cx - $cluster_width / 2 - $core_x0_dbu) / $site_dbu) * $site_dbu}]
+
+  # Nearest free place, tried in rings of growing distance
+  set candidates {}
+  for {set dr -40} {$dr <= 40} {incr dr} {
+    for {set dx -30} {$dx <= 30} {incr dx} {
+      lappend candidates [list [expr {abs($dr) * $row_dbu + abs($dx) * $step}] $dr $dx]
+    }
+  }
+  set found ""
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate distance dr dx
+    set x0 [expr {$base_x + $dx * $step}]
+    set x1 [expr {$x0 + $cluster_width}]
+    set y0 [expr {$core_y0_dbu + ($base_row + $dr) * $row_dbu}]
+    set lower [row_holds $y0 $x0 $x1]
+    set upper [row_holds [expr {$y0 + $row_dbu}] $x0 $x1]
+    if {$lower ne "" && $upper ne "" && [area_free [expr {$x0 - $cluster_gap}] $y0 [expr {$x1 + $cluster_gap}] [expr {$y0 + 2 * $row_dbu}]]} {
+      set found [list $x0 $y0 $lower $upper]
+      break
+    }
+  }
+  if {$found eq ""} {
+    error "no free place for spare cluster $prefix near $centre_x $centre_y"
+  }
+  lassign $found x0 y0 lower upper
+  lappend taken [list $x0 $y0 [expr {$x0 + $cluster_width}] [expr {$y0 + 2 * $row_dbu}]]
+
+  # Cells
+  set cells [dict create]
+  foreach {kinds y orient} [list $spare_flops $y0 $lower $spare_gates [expr {$y0 + $row_dbu}] $upper] {
+    set x $x0
+    foreach {kind master_name} $kinds {
+      set master [$db findMaster $master_name]
+      set inst [odb::dbInst_create $block $master "${prefix}_$kind"]
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      if {![string match flop* $kind]} {
+        lappend spare_keep $inst
+      }
+      dict set cells $kind $inst
+      puts $spare_list [format "%-28s %-18s %9.3f %9.3f %s" [$inst getName] $master_name [microns $x] [microns $y] $orient]
+      set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+      incr spare_count
+      incr x [$master getWidth]
+    }
+  }
+
+  # Ties and connections
+  set tie_nets [dict create]
+  foreach {kind pin} $tie_outputs {
+    set net [odb::dbNet_create $block "${prefix}_$kind"]
+    [[dict get $cells $kind] findITerm $pin] connect $net
+    dict set tie_nets $kind $net
+  }
+  foreach {kind pins} $spare_ties {
+    foreach {pin tie} $pins {
+      [[dict get $cells $kind] findITerm $pin] connect [dict get $tie_nets $tie]
+    }
+  }
+  foreach kind {flop0 flop1} {
+    set flop [dict get $cells $kind]
+    [$flop findITerm CLK] connect $core_clock
+    [$flop findITerm SCE] connect $scan_enable
+  }
+}
+close $spare_list
+puts [format "Spares: %d cells in %d clusters, %.0f um2" $spare_count [llength $spare_clusters] $spare_area]
+set stdcell_area [expr {$stdcell_area + $spare_area}]
+set handle [open $reports/floorplan_cell_area_um2.txt w]
+puts $handle [format "%.1f" $stdcell_area]
+close $handle
+puts [format "Floorplan: utilization with the spares %.2f%%" \
+  [expr {100.0 * ($stdcell_area + $macro_area) / ($core_width * $core_height)}]]
+
 # Supply connections
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VDD -pin_pattern {^VDD!$} -power
@@ -542,6 +697,20 @@ if {$unconnected > 0} {
 }
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# Spare gates and ties are kept once all their pins are connected, and so are the revision
+# field's tie cells, which repair would otherwise merge with their neighbours.
+foreach inst [$block getInsts] {
+  if {[string match {u_regs.u_revision.*} [string map {\\ {}} [$inst getName]]]} {
+    lappend spare_keep $inst
+  }
+}
+if {[llength $spare_keep] != [expr {11 * [llength $spare_clusters] + 16}]} {
+  error "expected the spare gates and ties and 16 revision ties to keep, found [llength $spare_keep]"
+}
+foreach inst $spare_keep {
+  $inst setDoNotTouch 1
+}
 
 report_design_area
 write_db $build/1_floorplan.odb

@@ -74,8 +74,9 @@ proc make_block_tracks {} {
 }
 
 # Floorplan
-set target_utilization 0.52
-set die_aspect 1.5
+# The outline is frozen at the RTL freeze. Its derivation stays in the plan.
+set die_width 1185.60
+set die_height 1778.70
 set core_margin 10.0
 set macro_halo 10.0
 set row_passage 120.0
@@ -149,6 +150,9 @@ set sram_hold_uncertainty 0.10
 # NUM_ORDERS = 3 netlist, with 0.1 left off Metal2 and Metal3, seven gcell edges in the
 # bank0-bank1 passage were still one track over, so no layer is derated for the route itself.
 set route_adjustment {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
+# A metal-only ECO routes its nets on Metal2 and Metal3 alone, so that Via3 and every layer
+# above keep their masks.
+set eco_route_top Metal3
 # Detailed routing starts only from a global route with setup at least this close to met
 set route_setup_floor -0.30
 # Sign-off times the slow corner on its own extraction at maximum RC. Long nets of weak drivers

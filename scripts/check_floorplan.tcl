@@ -61,8 +61,8 @@ foreach {name value} {signal_top Metal5 supply_top TopMetal1 chip_layer TopMetal
     fail "flow setting $name is [set $name], the target is $value"
   }
 }
-if {abs($target_utilization - 0.52) > 1e-6 || abs($die_aspect - 1.5) > 1e-6} {
-  fail "flow sets utilization $target_utilization and aspect $die_aspect, the targets are 0.52 and 1.5"
+if {abs($die_width - 1185.60) > 1e-6 || abs($die_height - 1778.70) > 1e-6} {
+  fail "flow sets the die to $die_width x $die_height um, the frozen outline is 1185.60 x 1778.70 um"
 }
 
 # Outline and utilization
