@@ -40,7 +40,9 @@ FINAL_PICTURE := $(BUILD)/reports/6_final.png
 LAYOUT_ENV = FLOW_BUILD=$(BUILD) NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) THREADS=$(THREADS)
 
 .PHONY: all synth floorplan place eq early check-floorplan check-floorplan-bad bench sim vectors ci clean FORCE
-.PHONY: cts route finish gds layout signoff-run signoff handoff eco-rtl eco-diff-check bench-eco eco-layout eco-eq eco-handoff eco-room eco-synth signoff-base signoff-eco own-checks-base own-checks-eco check-handoff-both
+.PHONY: cts route finish gds layout signoff-run signoff handoff eco-rtl eco-diff-check bench-eco eco-layout eco-eq eco-handoff eco-room eco-synth signoff-base signoff-eco own-checks-base own-checks-eco check-handoff-all
+.PHONY: metal-rtl metal-diff-check bench-metal metal-synth metal-layout metal-eq metal-handoff signoff-metal own-checks-metal
+.PHONY: check-spares check-held-layers metal-checks-bad
 
 all: place
 
@@ -72,7 +74,7 @@ $(BUILD)/route.sha256: $(CTS_DB) FORCE
 	$(call write_hash,$@,$(CTS_DB) flow/route.tcl $(FLOW_COMMON) $(SDC_FILES) tools/tools.mk,$(LAYOUT_VERSION),$(ROUTED))
 
 $(BUILD)/finish.sha256: $(ROUTED) FORCE
-	$(call write_hash,$@,$(BUILD)/4_route.odb flow/finish.tcl $(FLOW_COMMON) tools/tools.mk,$(LAYOUT_VERSION),$(FINAL))
+	$(call write_hash,$@,$(BUILD)/4_route.odb flow/finish.tcl scripts/check_spares.tcl $(FLOW_COMMON) tools/tools.mk,$(LAYOUT_VERSION),$(FINAL))
 
 $(BUILD)/gds.sha256: $(FINAL) FORCE
 	$(call write_hash,$@,$(BUILD)/6_final.def flow/stream_gds.py $(GDS_LEFS) $(GDS_CELLS) $(GDS_TECH) $(GDS_MAP) tools/tools.mk,$(GDS_VERSION),$(FINAL_GDS))
@@ -344,6 +346,138 @@ eco-room: $(ECO_FINAL)
 	@echo "== before the ECO"; cat $(BUILD)/reports/eco_room.txt
 	@echo "== after the ECO"; cat $(ECO_BUILD)/reports/eco_room.txt
 
+# Frame-enable revision
+# Its RTL is the rounding revision's with a second patch. Its layout is a metal-only ECO on the
+# rounding revision's routed layout, made from spare cells: the netlist edit, the cut of the
+# branches to pins that left their nets, and the route of the new branches, each a step of its own.
+METAL_BUILD := build/$(TOP)_metal
+METAL_RTL := $(METAL_BUILD)/rtl
+METAL_PATCH := eco/frame_enable.patch
+METAL_PAIRS := eco/frame_enable_pairs.txt
+METAL_CONFIG := signoff/$(TOP)_metal.toml
+METAL_RTL_FILES := $(patsubst rtl/%,$(METAL_RTL)/%,$(RTL_FILES)) $(METAL_RTL)/tern_wb_round.sv
+METAL_SYNTH_DIR := $(METAL_BUILD)/synth
+METAL_NETLIST := $(METAL_SYNTH_DIR)/$(TOP).v
+METAL_EDIT := $(METAL_BUILD)/eco_netlist.def $(METAL_BUILD)/eco_removed_pins.txt $(METAL_BUILD)/eco_touched_nets.txt
+METAL_TRIMMED := $(METAL_BUILD)/eco_trimmed.def
+METAL_FINAL := $(METAL_BUILD)/6_final.odb $(METAL_BUILD)/6_final.def $(METAL_BUILD)/6_final.v
+METAL_GDS := $(METAL_BUILD)/6_final.gds
+METAL_PICTURE := $(METAL_BUILD)/reports/6_final.png
+METAL_LAYERS := $(METAL_BUILD)/reports/eco_layers.txt
+METAL_EQ_PASS := $(METAL_BUILD)/eq/passed.txt
+METAL_LAYOUT_ENV = FLOW_BUILD=$(METAL_BUILD) ECO_BASE=$(ECO_BUILD) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) \
+	THREADS=$(THREADS)
+TECH_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
+
+$(METAL_BUILD)/rtl.sha256: FORCE
+	$(call write_hash,$@,$(RTL_FILES) $(ECO_PATCH) $(METAL_PATCH),,$(METAL_RTL)/applied.txt)
+
+$(METAL_RTL)/applied.txt: $(METAL_BUILD)/rtl.sha256
+	rm -rf $(METAL_RTL)
+	mkdir -p $(METAL_RTL)
+	cp $(RTL_FILES) $(METAL_RTL)/
+	patch --batch --forward -d $(METAL_BUILD) -p1 < $(ECO_PATCH) > $@
+	patch --batch --forward -d $(METAL_BUILD) -p1 < $(METAL_PATCH) >> $@
+
+metal-rtl: $(METAL_RTL)/applied.txt
+
+# The second patch may touch only the predistorter and the register file
+metal-diff-check: metal-rtl eco-rtl
+	diff -rq $(ECO_RTL) $(METAL_RTL) | sort > $(METAL_BUILD)/rtl_changes.txt || true
+	printf '%s\n' "Files $(ECO_RTL)/applied.txt and $(METAL_RTL)/applied.txt differ" \
+	  "Files $(ECO_RTL)/tern_fpd.sv and $(METAL_RTL)/tern_fpd.sv differ" \
+	  "Files $(ECO_RTL)/tern_regfile.sv and $(METAL_RTL)/tern_regfile.sv differ" | sort > $(METAL_BUILD)/rtl_expected.txt
+	diff $(METAL_BUILD)/rtl_expected.txt $(METAL_BUILD)/rtl_changes.txt
+
+bench-metal: metal-rtl
+	signoff run $(METAL_CONFIG) --only lock,design,bench,coverage --out build/signoff/$(TOP)_metal.bench
+
+# The revision's own synthesis is the reference netlist of its sign-off and of its proofs.
+$(METAL_SYNTH_DIR)/inputs.sha256: $(METAL_RTL)/applied.txt FORCE
+	$(call write_hash,$@,$(METAL_RTL_FILES) $(SYNTH_SCRIPT) tools/tools.mk $(SDC_FUNC),$(NUM_ORDERS) $(SYNTH_VERSION),$(METAL_NETLIST))
+
+$(METAL_NETLIST): $(METAL_SYNTH_DIR)/inputs.sha256
+	rm -rf $(METAL_SYNTH_DIR)/stages
+	printf '%s\n' $(METAL_RTL_FILES) > $(METAL_SYNTH_DIR)/files.f
+	$(call SYNTH_RUN,$(METAL_SYNTH_DIR)) > $(METAL_SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(METAL_SYNTH_DIR)/synth.log; exit 1; }
+	cat $(METAL_SYNTH_DIR)/summary.txt
+
+metal-synth: $(METAL_NETLIST)
+
+$(METAL_BUILD)/edit.sha256: $(ECO_FINAL) FORCE
+	$(call write_hash,$@,$(ECO_BUILD)/6_final.odb flow/eco_frame_enable.tcl $(FLOW_COMMON) $(SDC_FUNC) tools/tools.mk,$(LAYOUT_VERSION),$(METAL_EDIT))
+
+$(METAL_EDIT) &: $(METAL_BUILD)/edit.sha256
+	rm -f $(METAL_EDIT)
+	env $(METAL_LAYOUT_ENV) $(LAYOUT) flow/eco_frame_enable.tcl > $(METAL_BUILD)/eco.log 2>&1 || { tail -n 40 $(METAL_BUILD)/eco.log; exit 1; }
+	grep '^ECO:' $(METAL_BUILD)/eco.log
+
+$(METAL_TRIMMED): $(METAL_EDIT) flow/trim_stubs.py
+	python3 flow/trim_stubs.py --def $(METAL_BUILD)/eco_netlist.def --removed $(METAL_BUILD)/eco_removed_pins.txt \
+	  --lef $(TECH_LEF) --held-from Via3 --out $@
+
+$(METAL_BUILD)/route.sha256: $(METAL_TRIMMED) FORCE
+	$(call write_hash,$@,$(METAL_TRIMMED) $(METAL_BUILD)/eco_touched_nets.txt flow/eco_frame_enable_route.tcl $(FLOW_COMMON) \
+	  $(SDC_FUNC) tools/tools.mk,$(LAYOUT_VERSION),$(METAL_FINAL))
+
+$(METAL_FINAL) &: $(METAL_BUILD)/route.sha256
+	rm -f $(METAL_FINAL)
+	env $(METAL_LAYOUT_ENV) $(LAYOUT) flow/eco_frame_enable_route.tcl > $(METAL_BUILD)/route.log 2>&1 \
+	  || { tail -n 40 $(METAL_BUILD)/route.log; exit 1; }
+	for file in $(METAL_FINAL); do test -s $$file; done
+	grep '^ECO route:' $(METAL_BUILD)/route.log
+	cat $(METAL_BUILD)/reports/eco_timing_summary.txt
+	env SPARE_CHECK_DB=$(METAL_BUILD)/6_final.odb SPARE_LIST=$(BUILD)/reports/spare_cells.txt \
+	  $(LAYOUT) scripts/check_spares.tcl > $(METAL_BUILD)/spare_check.log 2>&1 || { grep FAIL $(METAL_BUILD)/spare_check.log; exit 1; }
+
+# Layers whose wiring changed against the rounding revision's layout
+$(METAL_LAYERS): $(METAL_FINAL) scripts/layer_diff.py
+	python3 scripts/layer_diff.py --start $(ECO_BUILD)/6_final.def --result $(METAL_BUILD)/6_final.def --lef $(TECH_LEF) \
+	  --out $@
+
+$(METAL_BUILD)/gds.sha256: $(METAL_FINAL) FORCE
+	$(call write_hash,$@,$(METAL_BUILD)/6_final.def flow/stream_gds.py $(GDS_LEFS) $(GDS_CELLS) $(GDS_TECH) $(GDS_MAP) tools/tools.mk,$(GDS_VERSION),$(METAL_GDS))
+
+$(METAL_GDS): $(METAL_BUILD)/gds.sha256
+	rm -f $@
+	$(GDS_PYTHON) flow/stream_gds.py --def $(METAL_BUILD)/6_final.def --top $(TOP) --tech $(GDS_TECH) --map $(GDS_MAP) \
+	  --lef $(GDS_LEFS) --cells $(GDS_CELLS) --out $@ > $(METAL_BUILD)/gds.log 2>&1 || { tail -n 20 $(METAL_BUILD)/gds.log; exit 1; }
+	test -s $@
+
+$(METAL_BUILD)/picture.sha256: $(METAL_FINAL) FORCE
+	$(call write_hash,$@,$(METAL_BUILD)/6_final.def flow/picture.tcl flow/settings.tcl tools/tools.mk,,$(METAL_PICTURE))
+
+$(METAL_PICTURE): $(METAL_BUILD)/picture.sha256
+	env FLOW_BUILD=$(METAL_BUILD) PICTURE_STAGE=6_final $(PICTURE) flow/picture.tcl > $(METAL_BUILD)/picture.log 2>&1 || { tail -n 20 $(METAL_BUILD)/picture.log; exit 1; }
+	test -s $@
+
+metal-layout: $(METAL_GDS) $(METAL_PICTURE) $(METAL_LAYERS)
+	cat $(METAL_LAYERS)
+
+# The routed netlist against the patched RTL, as for the rounding revision, with the used spare
+# flop paired with its RTL register by the pairs file
+$(METAL_BUILD)/eq.sha256: $(METAL_FINAL) $(METAL_NETLIST) FORCE
+	$(call write_hash,$@,$(METAL_BUILD)/6_final.v $(METAL_NETLIST) $(METAL_RTL_FILES) $(METAL_PAIRS) $(EQ_JOB_SCRIPT) \
+	  $(EQ_PAIR_JOB_SCRIPT) tools/tools.mk,$(NUM_ORDERS) $(EQ_VERSION) $(SYNTH_VERSION),$(METAL_EQ_PASS))
+
+$(METAL_EQ_PASS): $(METAL_BUILD)/eq.sha256
+	rm -rf $(METAL_BUILD)/eq
+	mkdir -p $(METAL_BUILD)/eq/rtl/in $(METAL_BUILD)/eq/layout
+	$(call EQ_REFERENCE,$(METAL_BUILD)/eq/rtl/in) $(METAL_RTL_FILES) > $(METAL_BUILD)/eq/rtl/reference.log 2>&1 \
+	  || { cat $(METAL_BUILD)/eq/rtl/reference.log; exit 1; }
+	cp -r $(METAL_SYNTH_DIR)/stages $(METAL_BUILD)/eq/rtl/in/stages
+	$(EQ_JOB) $(METAL_NETLIST) $(METAL_BUILD)/eq/rtl $(TOP) "core_clk apb_pclk" $(EQ_BUDGET_S) $(THREADS)
+	cd "$$(realpath $(METAL_BUILD)/eq/rtl)" && { $(EQ_RUN) || { tail -n 20 run.log; exit 1; }; }
+	$(EQ_PAIR_JOB) $(METAL_NETLIST) $(METAL_BUILD)/6_final.v $(METAL_BUILD)/eq/layout $(TOP) "core_clk apb_pclk" \
+	  $(EQ_BUDGET_S) $(THREADS) $(METAL_PAIRS)
+	cd "$$(realpath $(METAL_BUILD)/eq/layout)" && { $(EQ_RUN) || { tail -n 20 run.log; exit 1; }; }
+	cat $(METAL_BUILD)/eq/rtl/passed.txt $(METAL_BUILD)/eq/layout/passed.txt > $@
+
+metal-eq: $(METAL_EQ_PASS)
+
+metal-handoff: $(METAL_FINAL) $(METAL_GDS)
+	$(call handoff_views,$(METAL_BUILD),$(METAL_LAYOUT_ENV))
+
 # The testbench's own runs in the team's simulator, one per entry of the bench's plusargs
 sim:
 	mkdir -p $(BUILD)/sim
@@ -361,8 +495,9 @@ sim:
 # checks on each. The checks all run even if one fails, and the target fails if any did. Each
 # step's wall time goes into build/signoff_steps.txt for the run record.
 STEP_LOG := build/signoff_steps.txt
-BUILD_STEPS := synth layout handoff eq eco-rtl eco-synth eco-layout eco-handoff eco-eq eco-room
-CHECK_STEPS := signoff-base own-checks-base signoff-eco own-checks-eco check-handoff-both
+BUILD_STEPS := synth layout handoff eq eco-rtl eco-synth eco-layout eco-handoff eco-eq eco-room \
+	metal-rtl metal-synth metal-layout metal-handoff metal-eq
+CHECK_STEPS := signoff-base own-checks-base signoff-eco own-checks-eco signoff-metal own-checks-metal check-handoff-all
 
 define timed_step
 	start=$$(date +%s.%N); status=0; $(MAKE) --no-print-directory $(1) || status=$$?; \
@@ -401,6 +536,12 @@ signoff-eco: $(ECO_FINAL) $(ECO_GDS)
 	if [ -d $(ECO_BUILD)/handoff ]; then $(call signoff_report,build/signoff_eco.log,$(ECO_BUILD)/handoff/$(TOP)_signoff.txt); fi; \
 	exit $$status
 
+signoff-metal: $(METAL_FINAL) $(METAL_GDS)
+	status=0; signoff run $(METAL_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff_metal.log \
+	  || status=$$?; \
+	if [ -d $(METAL_BUILD)/handoff ]; then $(call signoff_report,build/signoff_metal.log,$(METAL_BUILD)/handoff/$(TOP)_signoff.txt); fi; \
+	exit $$status
+
 own-checks-base:
 	$(MAKE) --no-print-directory own-checks
 
@@ -409,9 +550,17 @@ own-checks-eco:
 	$(MAKE) --no-print-directory own-checks BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" \
 	  FLOORPLAN_DEF=$(BUILD)/1_floorplan.def CHECKS_OUT=$(ECO_BUILD)/checks
 
-check-handoff-both:
+# The frame-enable revision also checks that its held layers kept their wiring
+own-checks-metal:
+	status=0; $(MAKE) --no-print-directory own-checks BUILD=$(METAL_BUILD) RTL_FILES="$(METAL_RTL_FILES)" \
+	  FLOORPLAN_DEF=$(BUILD)/1_floorplan.def CHECKS_OUT=$(METAL_BUILD)/checks || status=1; \
+	echo "== check-held-layers"; $(MAKE) --no-print-directory check-held-layers || status=1; \
+	exit $$status
+
+check-handoff-all:
 	$(MAKE) --no-print-directory check-handoff
 	$(MAKE) --no-print-directory check-handoff HANDOFF_DIR=$(ECO_BUILD)/handoff
+	$(MAKE) --no-print-directory check-handoff HANDOFF_DIR=$(METAL_BUILD)/handoff
 
 .NOTPARALLEL: ci
 ci: vectors bench bench-eco check-equivalent-mutants eco-diff-check synth floorplan place eq early check-floorplan check-floorplan-bad \

@@ -30,7 +30,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 OPENROAD_CHECK = openroad -exit -no_splash -threads $(THREADS)
 
 OWN_CHECKS := check-scan-shift check-xprop-rtl check-xprop-netlist check-gds-topmetal2 check-outline check-clock-tree \
-	check-lef-antenna check-capture-timing check-equivalent-mutants
+	check-lef-antenna check-capture-timing check-equivalent-mutants check-spares
 
 .PHONY: own-checks own-checks-bad antenna-strict $(OWN_CHECKS)
 
@@ -102,6 +102,22 @@ check-clock-tree:
 	  sed -n '/^\(Layout \|FAIL\)/,$$p' $$log; \
 	  { test $$status -eq 0 && grep -q '^PASS:' $$log; } || failed=1; \
 	done; test $$failed -eq 0
+
+# Spare cells and revision ties of a routed layout against the base floorplan's list
+SPARE_LIST := build/$(TOP)/reports/spare_cells.txt
+SPARE_DB ?= $(BUILD)/6_final.odb
+check-spares:
+	@mkdir -p $(CHECKS_OUT)/spares
+	env SPARE_CHECK_DB=$(SPARE_DB) SPARE_LIST=$(SPARE_LIST) $(LAYOUT) scripts/check_spares.tcl \
+	  > $(CHECKS_OUT)/spares/run.log 2>&1 || status=$$?; \
+	grep '^\(PASS\|FAIL\)' $(CHECKS_OUT)/spares/run.log; \
+	test "$${status:-0}" -eq 0 && grep -q '^PASS:' $(CHECKS_OUT)/spares/run.log
+
+# Layers that a metal-only change holds, against the measured difference from its start
+HELD_CONFIG ?= signoff/$(TOP)_metal.toml
+HELD_LAYER_REPORT ?= build/$(TOP)_metal/reports/eco_layers.txt
+check-held-layers:
+	python3 scripts/check_held_layers.py --config $(HELD_CONFIG) --layers $(HELD_LAYER_REPORT)
 
 # Setup and hold of the scan capture cycle, which neither sign-off mode times
 check-capture-timing:
@@ -197,6 +213,37 @@ density-kit:
 	  || { tail -n 20 $(DENSITY_OUT)/runner.log; echo "FAIL: the density deck did not finish"; exit 1; }
 	python3 scripts/density_summary.py $(DENSITY_OUT)/*_density.lyrdb $(DENSITY_OUT)/*_density.log \
 	  | tee $(DENSITY_OUT)/summary.txt
+
+# Bad inputs of the spare, held-layer and pairing checks, on copies of the three layouts
+METAL_CHECKS_OUT := build/$(TOP)_metal/checks
+metal-checks-bad:
+	@mkdir -p $(METAL_CHECKS_OUT)/bad $(CHECKS_OUT)/bad
+	env CASE_DB=build/$(TOP)/6_final.odb CASE_OUT=$(METAL_CHECKS_OUT)/bad/spare_moved.odb \
+	  $(LAYOUT) $(CASES)/spare_moved.tcl > $(METAL_CHECKS_OUT)/bad/spare_moved_case.log 2>&1
+	$(call expect_failure,spare_moved,check-spares SPARE_DB=$(METAL_CHECKS_OUT)/bad/spare_moved.odb \
+	  CHECKS_OUT=$(METAL_CHECKS_OUT)/bad,FAIL: spare_regfile_0_inv moved to,FAIL: spare_regfile_0_nand2 is sg13g2_nand2_2)
+	grep -m 1 -F 'FAIL: spare_regfile_0_xor2 is not dont_touch' $(CHECKS_OUT)/bad/spare_moved.log
+	env CASE_DB=build/$(TOP)_metal/6_final.odb CASE_OUT=$(METAL_CHECKS_OUT)/bad/spare_reset_tied.odb \
+	  $(LAYOUT) $(CASES)/spare_reset_tied.tcl > $(METAL_CHECKS_OUT)/bad/spare_reset_tied_case.log 2>&1
+	$(call expect_failure,spare_reset_tied,check-spares SPARE_DB=$(METAL_CHECKS_OUT)/bad/spare_reset_tied.odb \
+	  CHECKS_OUT=$(METAL_CHECKS_OUT)/bad,FAIL: spare_fpdctl_2_flop0 is in use and keeps its reset tied off)
+	python3 scripts/layer_diff.py --start build/$(TOP)/6_final.def --result build/$(TOP)_eco/6_final.def \
+	  --lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef --out $(METAL_CHECKS_OUT)/bad/rounding_layers.txt > /dev/null
+	$(call expect_failure,held_layers_changed,check-held-layers \
+	  HELD_LAYER_REPORT=$(METAL_CHECKS_OUT)/bad/rounding_layers.txt,FAIL: held layer Metal5 changed)
+	@echo "== bad case wrong_pairing"
+	rm -rf $(METAL_CHECKS_OUT)/bad/wrong_pairing && mkdir -p $(METAL_CHECKS_OUT)/bad/wrong_pairing
+	! $(EQ_PAIR_JOB) build/$(TOP)_metal/synth/$(TOP).v build/$(TOP)_metal/6_final.v $(METAL_CHECKS_OUT)/bad/wrong_pairing \
+	  $(TOP) "core_clk apb_pclk" 600 $(THREADS) $(CASES)/frame_enable_pairs_wrong.txt > $(METAL_CHECKS_OUT)/bad/wrong_pairing.log 2>&1
+	grep -m 1 -F 'error: unused spare flop spare_fpdctl_2_flop0 reaches' $(METAL_CHECKS_OUT)/bad/wrong_pairing.log
+	@echo "== bad case rounding_layout"
+	rm -rf $(METAL_CHECKS_OUT)/bad/rounding_layout && mkdir -p $(METAL_CHECKS_OUT)/bad/rounding_layout
+	$(EQ_PAIR_JOB) build/$(TOP)_metal/synth/$(TOP).v build/$(TOP)_eco/6_final.v $(METAL_CHECKS_OUT)/bad/rounding_layout \
+	  $(TOP) "core_clk apb_pclk" 600 $(THREADS) eco/frame_enable_pairs.txt > $(METAL_CHECKS_OUT)/bad/rounding_layout.log 2>&1
+	cd "$$(realpath $(METAL_CHECKS_OUT)/bad/rounding_layout)" && ! { $(EQ_RUN); }
+	grep -m 1 'Verdict:' $(METAL_CHECKS_OUT)/bad/rounding_layout/run.log
+	! grep -q 'Verdict: EQUIVALENT' $(METAL_CHECKS_OUT)/bad/rounding_layout/run.log
+	@echo "the spare, held-layer and pairing checks failed on every bad input as expected"
 
 own-checks-bad:
 	@mkdir -p $(CHECKS_OUT)/bad
