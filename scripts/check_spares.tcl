@@ -5,6 +5,31 @@
 # per bit. Sourced by the last layout stage, and run alone on a layout for the own checks:
 #   SPARE_CHECK_DB=layout.odb SPARE_LIST=spare_cells.txt (layout tool) scripts/check_spares.tcl
 
+# True where a pin hangs on a tie cell, directly or behind buffers
+proc spare_tie_driven {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set source ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set source [$pin getInst]
+      }
+    }
+    if {$source eq ""} {
+      return 0
+    }
+    set master [[$source getMaster] getName]
+    if {[string match sg13g2_tie* $master]} {
+      return 1
+    }
+    if {![string match sg13g2_buf* $master]} {
+      return 0
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  return 0
+}
+
 proc spare_check_failures {block list_file} {
   set failures {}
   if {![file readable $list_file]} {
@@ -49,6 +74,19 @@ proc spare_check_failures {block list_file} {
     }
     if {![string match *_flop* $name] && ![$inst isDoNotTouch]} {
       lappend failures "$name is not dont_touch"
+    }
+  }
+  # A spare flop in use must take its reset from the core reset tree, not from its tie.
+  dict for {name state} $expected {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![string match *_flop* $name]} {
+      continue
+    }
+    if {[spare_tie_driven [$inst findITerm D]] || [$inst findITerm RESET_B] eq "NULL"} {
+      continue
+    }
+    if {[spare_tie_driven [$inst findITerm RESET_B]]} {
+      lappend failures "$name is in use and keeps its reset tied off"
     }
   }
   foreach inst [$block getInsts] {
