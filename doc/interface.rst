@@ -59,7 +59,7 @@ coefficients K          4      6      8
 
 The block is built with ``NUM_ORDERS`` = 2, and ``CONFIG`` reports the value.
 
-With ``CTRL.FPD_EN`` = 0 the output is the accepted input, unchanged. With ``FPD_EN`` = 1 the output is the memory polynomial of the plan over the accepted sample and the previously accepted one, computed with the active coefficient set. The previous sample is 0 after a core reset.
+With the predistorter off (``CTRL.FPD_EN`` = 0, applied as Predistorter enable gives) the output is the accepted input, unchanged. With it on, the output is the memory polynomial of the plan over the accepted sample and the previously accepted one, computed with the active coefficient set. The previous sample is 0 after a core reset.
 
 Coefficient sets and the frame strobe
 -------------------------------------
@@ -72,6 +72,31 @@ A load never splits a sample: every sample is computed with one set.
 * If an interpolation runs at edge f+1, the load is held. An interpolation runs from the edge after its start event is registered (i+1 for an estimate issued at edge i) up to and including its completion edge c. A strobe sampled at the same edge as the estimate's issue (f = i) therefore finds it running. When the interpolation completes and the shadow set is updated at edge c, samples accepted at edge c+1 or later use the new set.
 * If the running interpolation is aborted at edge a (a new estimate or an ``INTERPOLATE`` command restarts it), the held load is made at once with the shadow set as it stands, which is the last complete set. Samples accepted at edge a+1 or later use it. The restarted interpolation's result waits for the next strobe. A held load therefore waits for one interpolation at most.
 * A strobe while a load is already held has no further effect.
+
+Predistorter enable
+-------------------
+
+``CTRL.FPD_EN`` turns the predistorter on. ``CTRL`` reads the bit back as written in every revision, but the edge from which samples use it depends on the revision (see Write-back rounding for the list).
+
+In the base and rounding revisions the bit acts at once. A sample accepted at edge n uses the new value if the APB transfer that wrote it ended before edge n, and the old value if the transfer's setup phase started after edge n. A sample in between may use either, and once one sample has used the new value every later one does.
+
+In the frame-enable revision the enable is loaded together with the active set, by every load that a frame strobe makes, so the predistorter switches on or off only where a set starts and never within a frame. Each load takes ``FPD_EN`` as it stands at that moment, also when the shadow set is unchanged since the last load. A write is compared with one edge of the load:
+
+=======================================  ======================  ===================================
+Load                                     Write compared with     First sample with the loaded enable
+=======================================  ======================  ===================================
+strobe sampled at f, no interpolation    edge f                  accepted at f+2
+running at f+1
+held, made as the interpolation          edge c                  accepted at c+1
+completes at edge c
+held, made at an abort at edge a         edge a                  accepted at a+1
+=======================================  ======================  ===================================
+
+A write whose transfer ended before that edge is taken by the load. One whose setup phase starts after the edge waits for the next load. A write in between is taken by one of the two, and the enable then switches exactly at that load and not between them. The transfer ends at the ``apb_pclk`` edge at which ``PREADY`` is sampled 1, and the setup phase starts at the ``apb_pclk`` edge after which ``PSEL`` is 1 and ``PENABLE`` is 0.
+
+A strobe whose load is held therefore switches the enable only when the held load is made, with ``FPD_EN`` as it stands then. A second strobe while the load is held adds nothing, as for the set. For example, firmware that writes ``FPD_EN`` = 1 and receives ``PREADY`` before the edge of a strobe that finds an interpolation running sees the predistorter come on with the interpolated set, from the first sample accepted at c+1.
+
+A core reset clears ``FPD_EN`` and the enable, so the predistorter stays off until the first load after the reset that takes a 1. Until that load the active set is the identity set, with which the output equals the input whether the predistorter is on or off.
 
 Reflection estimate
 -------------------
@@ -117,15 +142,16 @@ A core reset during a write-back stops it between memory writes. Each grid word 
 Write-back rounding
 ~~~~~~~~~~~~~~~~~~~
 
-The block exists in two revisions, which differ only here. ``CONFIG[31:16]`` reads the revision. The blended value is the 35-bit ``full`` of the plan, in which bit 15 is the stored coefficient's least significant bit.
+The block exists in three revisions, and ``CONFIG[31:16]`` reads which one it is. The base and rounding revisions differ only here. The frame-enable revision stores coefficients as the rounding revision does and differs from it only in when ``CTRL.FPD_EN`` acts (see Predistorter enable). The blended value is the 35-bit ``full`` of the plan, in which bit 15 is the stored coefficient's least significant bit.
 
-==========  ========  ===================================================================================
-Revision    CONFIG    Stored coefficient
-==========  ========  ===================================================================================
-base        0x0001    ``full[30:15]``, truncated toward minus infinity, and a result beyond 16 bits wraps
-rounding    0x0002    ``full / 2^15`` rounded to nearest with ties to even, then saturated to
-                      [-32768, +32767]
-==========  ========  ===================================================================================
+============  ========  ===================================================================================  =====================
+Revision      CONFIG    Stored coefficient                                                                   ``FPD_EN`` acts
+============  ========  ===================================================================================  =====================
+base          0x0001    ``full[30:15]``, truncated toward minus infinity, and a result beyond 16 bits wraps  at once
+rounding      0x0002    ``full / 2^15`` rounded to nearest with ties to even, then saturated to              at once
+                        [-32768, +32767]
+frame-enable  0x0003    as in the rounding revision                                                          at the next set load
+============  ========  ===================================================================================  =====================
 
 The I and Q parts are rounded and saturated alone. A tie (``full[14:0]`` = 0x4000) rounds up when ``full[15]`` is 1 and down when it is 0, so the stored value is even. Both limits are the full 16-bit range of the Q2.14 format, so the negative limit is -32768 (-2.0) and not -32767. Some examples, with ``full`` written as the value of ``full / 2^15``:
 
@@ -146,7 +172,7 @@ full / 2^15    base        rounding
 
 A blend can leave the 16-bit range when ``BLEND_GAIN`` is above 1.0, because the new value then overshoots the solution, or when rounding carries a value of 32767.5 or more upward. A value of -32768.5 is a tie whose floor, -32769, is odd, so it rounds up to -32768 and does not saturate.
 
-In the rounding revision ``STATUS.WB_SAT`` is set by every write-back word whose I or Q part saturated. It is sticky like the other status bits, so firmware clears it by writing 1 to ``STATUS[6]``, and ``IRQ_EN[6]`` takes it into ``irq``. A word that did not saturate leaves the bit as it was. The bit is set two core cycles after the saturated word is loaded into the bank's write-data register, one cycle after the word is written into the grid memory. A clearing write and a saturating word that set the bit in the same cycle leave it set, as for every sticky bit. A ``STATUS`` read that is served in the cycle in which the bit is set returns the old value, and every later read returns 1. For the last word of a write-back ``WB_SAT`` is set one core cycle after ``BLEND_DONE``, so the read in which firmware first sees ``BLEND_DONE`` may still show ``WB_SAT`` = 0 for that word. Firmware reads ``STATUS`` once more before it takes the flag of a completed write-back. Clearing needs a 1 written to the bit, so a flag set between a read and the clearing write of other bits is never lost.
+In the rounding and frame-enable revisions ``STATUS.WB_SAT`` is set by every write-back word whose I or Q part saturated. It is sticky like the other status bits, so firmware clears it by writing 1 to ``STATUS[6]``, and ``IRQ_EN[6]`` takes it into ``irq``. A word that did not saturate leaves the bit as it was. The bit is set two core cycles after the saturated word is loaded into the bank's write-data register, one cycle after the word is written into the grid memory. A clearing write and a saturating word that set the bit in the same cycle leave it set, as for every sticky bit. A ``STATUS`` read that is served in the cycle in which the bit is set returns the old value, and every later read returns 1. For the last word of a write-back ``WB_SAT`` is set one core cycle after ``BLEND_DONE``, so the read in which firmware first sees ``BLEND_DONE`` may still show ``WB_SAT`` = 0 for that word. Firmware reads ``STATUS`` once more before it takes the flag of a completed write-back. Clearing needs a 1 written to the bit, so a flag set between a read and the clearing write of other bits is never lost.
 
 In the base revision ``WB_SAT`` reads 0 and ignores writes.
 
@@ -194,7 +220,7 @@ Address    Name            Access     Contents (reset value)
 0x0018     CAP_LAG         RW         [11:0] lag in core cycles (0)
 0x001C     CAP_POS         R          {re, im} estimate of the last correlated capture (0)
 0x0020     BLEND_POS       RW         {re, im} position of the next blend (0)
-0x0024     CONFIG          R          [2:0] NUM_ORDERS, [7:4] K, [31:16] revision (0x0001)
+0x0024     CONFIG          R          [2:0] NUM_ORDERS, [7:4] K, [31:16] revision (0x0001 to 0x0003, see Write-back rounding)
 0x0100+4k  SOL[k]          RW         {I, Q} solution coefficient k, k = 0 to 7 (0); k >= K reads 0
 0x0140     BLEND_GAIN      RW         [15:0] Q1.15 (0)
 0x1000     grid            RW         word (r * 9 + c) * 8 + k, {I, Q}; points 0 to 80
@@ -217,7 +243,7 @@ Bit   Name                Kind    Set by
 3     EST_LOW_POWER       sticky  a window at or below the floor
 4     EST_NEW             sticky  an issued estimate
 5     CAP_REFUSED         sticky  a refused ``CAPTURE`` or ``CORRELATE``
-6     WB_SAT              sticky  a saturated write-back word (rounding revision, reads 0 in the base)
+6     WB_SAT              sticky  a saturated write-back word (rounding and frame-enable revisions, reads 0 in the base)
 7     CAP_CELL_MISMATCH   sticky  an added correlation in another grid cell
 8     CAP_DONE            sticky  a completed capture
 9     CORR_DONE           sticky  a completed correlation

@@ -16,6 +16,31 @@ NEQ_P_WORD = 48
 CAPTURE_LENGTH = 256
 
 
+# Revisions in CONFIG[31:16]
+# The rounding revision changes the write-back, and the frame-enable revision, built on it, makes
+# CTRL.FPD_EN wait for the next set load.
+
+REVISION_BASE = 0x0001
+REVISION_ROUNDING = 0x0002
+REVISION_FRAME_ENABLE = 0x0003
+REVISIONS = (REVISION_BASE, REVISION_ROUNDING, REVISION_FRAME_ENABLE)
+
+
+def check_revision(revision):
+    if revision not in REVISIONS:
+        raise ValueError("unknown revision 0x%04x" % revision)
+
+
+def rounds_write_back(revision):
+    check_revision(revision)
+    return revision != REVISION_BASE
+
+
+def enable_waits_for_load(revision):
+    check_revision(revision)
+    return revision == REVISION_FRAME_ENABLE
+
+
 # Integer helpers
 
 def to_signed(value, bits):
@@ -86,23 +111,41 @@ def predistort_sample(coefficients, num_orders, current, previous):
 
 
 class Predistorter:
-    def __init__(self, num_orders=3, coefficients=None):
+    """Accepted samples in order, with the set loads and CTRL.FPD_EN writes between them.
+
+    enabled is the enable that the next sample uses. It follows fpd_en (CTRL.FPD_EN as written)
+    at once in the base and rounding revisions, and only at a set load in the frame-enable one.
+    """
+
+    def __init__(self, num_orders=3, coefficients=None, revision=REVISION_BASE, enabled=True):
         if not 2 <= num_orders <= 4:
             raise ValueError("NUM_ORDERS must be 2 to 4")
+        check_revision(revision)
         self.num_orders = num_orders
-        self.enabled = True
+        self.revision = revision
         self.reset()
+        self.write_enable(enabled)
         if coefficients is not None:
             self.load(coefficients)
 
     def reset(self):
+        # A core reset also clears CTRL, so the enable is 0 in every revision.
         self.coefficients = identity_set(self.num_orders)
         self.previous = (0, 0)
+        self.fpd_en = False
+        self.enabled = False
+
+    def write_enable(self, value):
+        self.fpd_en = bool(value)
+        if not enable_waits_for_load(self.revision):
+            self.enabled = self.fpd_en
 
     def load(self, coefficients):
         if len(coefficients) != 2 * self.num_orders:
             raise ValueError("a set holds 2 * NUM_ORDERS coefficients")
         self.coefficients = list(coefficients)
+        if enable_waits_for_load(self.revision):
+            self.enabled = self.fpd_en
 
     def accept(self, sample):
         # The previous-sample state follows every accepted sample, also in bypass.
@@ -112,6 +155,43 @@ class Predistorter:
             out = sample
         self.previous = sample
         return out
+
+
+# Set loads and CTRL writes in port terms
+
+def load_edge(strobe_edge, interpolation=None, abort_edge=None):
+    """Returns the first accepting edge that uses the set loaded by a strobe sampled at strobe_edge.
+
+    interpolation is (i, c) of the interpolation nearest the strobe, issued at edge i and complete
+    at edge c. It runs at edges i+1 to c, and a strobe that finds it running at strobe_edge + 1 has
+    its load held until c, or until abort_edge when a new start aborts it. In the frame-enable
+    revision the enable is loaded with the set, so this is also the first edge of the new enable.
+    """
+    if interpolation is None:
+        return strobe_edge + 2
+    issue, completion = interpolation
+    if not issue <= strobe_edge < completion:
+        return strobe_edge + 2
+    if abort_edge is None:
+        return completion + 1
+    if not strobe_edge < abort_edge <= completion:
+        raise ValueError("an abort must come after the strobe and by the completion edge")
+    return abort_edge + 1
+
+
+def write_seen(setup_ns, end_ns, edge_ns):
+    """Returns whether a CTRL write is seen at an edge: True, False, or None where either is allowed.
+
+    The write's setup phase starts at setup_ns and PREADY is sampled at end_ns. A write that ended
+    before the edge is seen there, and one whose setup phase starts after it is not. The edge is
+    the accepting edge of a sample in the base and rounding revisions. In the frame-enable revision
+    it is the strobe's edge f, or the edge c or a at which a held load is released.
+    """
+    if end_ns < edge_ns:
+        return True
+    if setup_ns > edge_ns:
+        return False
+    return None
 
 
 # Reflection estimator
@@ -237,10 +317,6 @@ def interpolate(grid, code_re, code_im, count=WORDS_PER_POINT):
 
 # Write-back blend
 
-REVISION_BASE = 0x0001
-REVISION_ROUNDING = 0x0002
-
-
 def blend_gain_weights(gain, weights):
     return [((gain & 0xFFFF) * weight) >> 24 for weight in weights]
 
@@ -261,15 +337,13 @@ def round_half_even(value, shift):
 def blend_part(old, solution, gain_weight, revision=REVISION_BASE):
     """Returns (stored value, out of range) for one I or Q part.
 
-    The base keeps bits 30:15, so a result beyond 16 bits wraps. The rounding revision rounds
-    at bit 15 with ties to even and then saturates.
+    The base keeps bits 30:15, so a result beyond 16 bits wraps. The rounding and frame-enable
+    revisions round at bit 15 with ties to even and then saturate.
     """
     full = blend_full(old, solution, gain_weight)
-    if revision == REVISION_BASE:
+    if not rounds_write_back(revision):
         kept = full >> 15
         return to_signed(kept, 16), kept != to_signed(kept, 16)
-    if revision != REVISION_ROUNDING:
-        raise ValueError("unknown revision 0x%04x" % revision)
     rounded = round_half_even(full, 15)
     stored = saturate(rounded, 16)
     return stored, stored != rounded
@@ -283,7 +357,7 @@ def write_back(grid, solutions, gain, code_re, code_im, num_orders, revision=REV
     """Returns (grid, out of range) after a write-back at the position (code_re, code_im).
 
     out of range is set when any part left 16 bits: it wrapped in the base revision and
-    saturated, setting STATUS.WB_SAT, in the rounding revision.
+    saturated, setting STATUS.WB_SAT, in the two later ones.
     """
     row, column, weights = cell_weights(code_re, code_im)
     gain_weights = blend_gain_weights(gain, weights)

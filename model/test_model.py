@@ -69,6 +69,84 @@ class PredistorterTest(unittest.TestCase):
         self.assertEqual(predistorter.accept((32767, -32768)), (32767, -32768))
 
 
+class FrameEnableTest(unittest.TestCase):
+    SET = [(0x5000, -0x0800), (0x0400, 0x0200), (-0x0600, 0x0100), (0x0080, -0x0040)]
+    SAMPLE = (12000, -9000)
+
+    def predistorted(self):
+        return tm.predistort_sample(self.SET, 2, self.SAMPLE, (0, 0))
+
+    def test_earlier_revisions_switch_at_once(self):
+        for revision in (tm.REVISION_BASE, tm.REVISION_ROUNDING):
+            predistorter = tm.Predistorter(2, self.SET, revision, enabled=False)
+            self.assertEqual(predistorter.accept(self.SAMPLE), self.SAMPLE)
+            predistorter.write_enable(True)
+            predistorter.previous = (0, 0)
+            self.assertEqual(predistorter.accept(self.SAMPLE), self.predistorted())
+
+    def test_enable_waits_for_the_next_load(self):
+        predistorter = tm.Predistorter(2, self.SET, tm.REVISION_FRAME_ENABLE, enabled=False)
+        predistorter.write_enable(True)
+        self.assertTrue(predistorter.fpd_en)
+        self.assertEqual(predistorter.accept(self.SAMPLE), self.SAMPLE)
+        predistorter.load(self.SET)
+        predistorter.previous = (0, 0)
+        self.assertEqual(predistorter.accept(self.SAMPLE), self.predistorted())
+
+        # Switched off the same way: still on until the load
+        predistorter.write_enable(False)
+        predistorter.previous = (0, 0)
+        self.assertEqual(predistorter.accept(self.SAMPLE), self.predistorted())
+        predistorter.load(self.SET)
+        self.assertEqual(predistorter.accept(self.SAMPLE), self.SAMPLE)
+
+    def test_load_takes_the_enable_as_it_stands(self):
+        predistorter = tm.Predistorter(2, self.SET, tm.REVISION_FRAME_ENABLE, enabled=False)
+        predistorter.write_enable(True)
+        predistorter.write_enable(False)
+        predistorter.load(self.SET)
+        self.assertFalse(predistorter.enabled)
+
+    def test_core_reset_clears_the_enable(self):
+        for revision in tm.REVISIONS:
+            predistorter = tm.Predistorter(2, self.SET, revision)
+            self.assertTrue(predistorter.enabled)
+            predistorter.reset()
+            self.assertFalse(predistorter.enabled)
+            self.assertFalse(predistorter.fpd_en)
+            self.assertEqual(predistorter.accept(self.SAMPLE), self.SAMPLE)
+
+    def test_reset_enable_is_hidden_by_the_identity_set(self):
+        # The active set is the identity set after a reset too, so the enable's own reset value
+        # cannot be seen before the first load.
+        rng = random.Random(4)
+        for _ in range(200):
+            sample = (rng.randint(-32768, 32767), rng.randint(-32768, 32767))
+            previous = (rng.randint(-32768, 32767), rng.randint(-32768, 32767))
+            self.assertEqual(tm.predistort_sample(tm.identity_set(2), 2, sample, previous), sample)
+
+    def test_load_edges(self):
+        # Idle grid: from f + 2
+        self.assertEqual(tm.load_edge(100), 102)
+        # Interpolation issued at 100, complete at 110, runs at edges 101 to 110
+        self.assertEqual(tm.load_edge(99, (100, 110)), 101)
+        self.assertEqual(tm.load_edge(100, (100, 110)), 111)
+        self.assertEqual(tm.load_edge(109, (100, 110)), 111)
+        self.assertEqual(tm.load_edge(110, (100, 110)), 112)
+        # Held load released by an abort at edge a: from a + 1
+        self.assertEqual(tm.load_edge(103, (100, 110), abort_edge=106), 107)
+        with self.assertRaises(ValueError):
+            tm.load_edge(103, (100, 110), abort_edge=103)
+
+    def test_write_against_an_edge(self):
+        # Setup phase from 100 ns, PREADY sampled at 200 ns
+        self.assertIs(tm.write_seen(100.0, 200.0, 200.5), True)
+        self.assertIs(tm.write_seen(100.0, 200.0, 99.5), False)
+        self.assertIsNone(tm.write_seen(100.0, 200.0, 150.0))
+        self.assertIsNone(tm.write_seen(100.0, 200.0, 200.0))
+        self.assertIsNone(tm.write_seen(100.0, 200.0, 100.0))
+
+
 class EstimatorTest(unittest.TestCase):
     def test_reflection_0p1_0p05(self):
         # C / P = 0.1 + 0.05j: 0.1 * 43691 = 4369.1 and 0.05 * 43691 = 2184.55
@@ -204,8 +282,16 @@ class BlendTest(unittest.TestCase):
         self.assertEqual(tm.blend_part(1000, 2001, 16384), (1500, False))
 
     def test_unknown_revision_is_refused(self):
-        with self.assertRaises(ValueError):
-            tm.blend_part(0, 0, 0, 3)
+        for revision in (0, 4):
+            with self.assertRaises(ValueError):
+                tm.blend_part(0, 0, 0, revision)
+            with self.assertRaises(ValueError):
+                tm.Predistorter(2, revision=revision)
+
+    def test_frame_enable_revision_rounds(self):
+        for full in (5 * 32768 + 16384, -4 * 32768 - 16384, 40000 * 32768, -32768 * 32768 - 16384):
+            self.assertEqual(tm.blend_part(0, full, 32768, tm.REVISION_FRAME_ENABLE),
+                             tm.blend_part(0, full, 32768, tm.REVISION_ROUNDING))
 
 
 class RoundingTest(unittest.TestCase):

@@ -253,6 +253,12 @@ module tern_dpd_tb;
     end
   end
 
+  // Time of each strobe's edge, for the CTRL writes timed against it
+  real strobe_ns [longint];
+
+  always @(posedge core_clk)
+    if (strobe_edges.exists(core_edge + 1)) strobe_ns[core_edge + 1] = $realtime;
+
   task automatic tx_stop();
     tx_mode = TX_OFF;
     tx_data_queue.delete();
@@ -277,7 +283,9 @@ module tern_dpd_tb;
     longint at_edge;
     logic [31:0] x;
     logic [31:0] prev;
+    real accept_ns;
     bit fpd_en;
+    bit enable_open;
     bit uncertain;
   } accepted_t;
 
@@ -285,6 +293,7 @@ module tern_dpd_tb;
     longint lo;
     longint hi;
     coef_set_t set;
+    bit enable;
     bit has_alt;
     coef_set_t alt;
     bit has_alt2;
@@ -295,12 +304,24 @@ module tern_dpd_tb;
   set_change_t set_changes [$];
   coef_set_t sb_set;
   bit sb_fpd_en = 1'b0;
+  bit frame_enable_revision = 1'b0;
+  bit sb_enable = 1'b0;
   bit sb_hold = 1'b0;
   bit accepted_last = 1'b0;
   logic [31:0] last_x = 32'h0;
   longint first_new_edge = -1;
   bit took_alt = 1'b0;
   bit seen_previous_set = 1'b0;
+
+  // CTRL as the bench last wrote it. In the frame-enable revision a set change takes FPD_EN from it.
+  logic [31:0] ctrl_value = CTRL_RESET;
+
+  // A CTRL write of FPD_EN while samples flow, in the base and rounding revisions
+  bit enable_open_now = 1'b0;
+  bit enable_switched = 1'b0;
+  longint enable_switch_edge = -1;
+  real enable_switch_ns = 0.0;
+  real enable_write_end_ns = 0.0;
 
   // Sets named in a mismatch report when the output matches one of them
   coef_set_t known_sets [$];
@@ -343,6 +364,7 @@ module tern_dpd_tb;
     change.lo = lo;
     change.hi = hi;
     change.set = set;
+    change.enable = ctrl_value[0];
     change.has_alt = 1'b0;
     change.alt = set;
     change.has_alt2 = 1'b0;
@@ -357,6 +379,7 @@ module tern_dpd_tb;
     change.lo = lo;
     change.hi = hi;
     change.set = set;
+    change.enable = ctrl_value[0];
     change.has_alt = 1'b1;
     change.alt = alt;
     change.has_alt2 = has_alt2;
@@ -364,44 +387,96 @@ module tern_dpd_tb;
     push_change(change);
   endfunction
 
+  // Set that the last noted change leaves active
+  function automatic coef_set_t planned_set();
+    return (set_changes.size() > 0) ? set_changes[$].set : sb_set;
+  endfunction
+
+  // Frame-enable revision: a load that changes the enable alone, between lo and hi as for a set
+  function automatic void enable_change(longint lo, longint hi, bit enable);
+    set_change_t change;
+    change.lo = lo;
+    change.hi = hi;
+    change.set = planned_set();
+    change.enable = enable;
+    change.has_alt = 1'b0;
+    change.alt = change.set;
+    change.has_alt2 = 1'b0;
+    change.alt2 = change.set;
+    push_change(change);
+  endfunction
+
+  function automatic logic [31:0] state_output(accepted_t sample, coef_set_t set, bit enable);
+    return enable ? fpd_ref(sample.x, sample.prev, set) : sample.x;
+  endfunction
+
+  // The enable goes with the set in the frame-enable revision and with the sample in the others
+  function automatic bit change_enable(set_change_t change);
+    return frame_enable_revision ? change.enable : 1'b1;
+  endfunction
+
+  // which: 0 to 2 for the set, alt and alt2 seen at the output, -1 for the set forced at hi
+  function automatic void take_change(accepted_t sample, int which);
+    sb_set = (which == 1) ? set_changes[0].alt : ((which == 2) ? set_changes[0].alt2 : set_changes[0].set);
+    if (frame_enable_revision) sb_enable = set_changes[0].enable;
+    first_new_edge = sample.at_edge;
+    if (which >= 0) took_alt = which != 0;
+    void'(set_changes.pop_front());
+  endfunction
+
+  // Base and rounding revisions: a sample accepted while a CTRL write of FPD_EN is under way uses the
+  // old value if its edge came before the setup phase and the new one if it came after the transfer
+  // ended. In between it may use either, and once one sample has used the new value every later one
+  // must. A sample is judged after the setup phase has started, so apb_setup_ns is this write's.
+  function automatic logic [31:0] open_write_output(accepted_t sample, logic [31:0] seen);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    while (set_changes.size() > 0 && sample.at_edge >= set_changes[0].hi) take_change(sample, -1);
+    if (set_changes.size() > 0 && sample.at_edge >= set_changes[0].lo)
+      fail($sformatf("bench error: a set change from edge %0d meets a CTRL write", set_changes[0].lo));
+    old_value = state_output(sample, sb_set, sample.fpd_en);
+    new_value = state_output(sample, sb_set, !sample.fpd_en);
+    if (write_seen(apb_setup_ns, enable_write_end_ns, sample.accept_ns) == NOT_SEEN) return old_value;
+    if (!enable_switched && (write_seen(apb_setup_ns, enable_write_end_ns, sample.accept_ns) == SEEN ||
+                             (seen == new_value && seen != old_value))) begin
+      enable_switched = 1'b1;
+      enable_switch_edge = sample.at_edge;
+      enable_switch_ns = sample.accept_ns;
+    end
+    return enable_switched ? new_value : old_value;
+  endfunction
+
   function automatic logic [31:0] expected_output(accepted_t sample, logic [31:0] seen);
     logic [31:0] old_value;
     logic [31:0] new_value;
-    if (!sample.fpd_en) return sample.x;
+    if (!frame_enable_revision) begin
+      if (sample.enable_open) return open_write_output(sample, seen);
+      if (!sample.fpd_en) return sample.x;
+    end
     seen_previous_set = 1'b0;
     while (set_changes.size() > 0 && sample.at_edge >= set_changes[0].hi) begin
-      if (seen == fpd_ref(sample.x, sample.prev, sb_set)) seen_previous_set = 1'b1;
-      sb_set = set_changes[0].set;
-      first_new_edge = sample.at_edge;
-      void'(set_changes.pop_front());
+      if (seen == state_output(sample, sb_set, frame_enable_revision ? sb_enable : 1'b1)) seen_previous_set = 1'b1;
+      take_change(sample, -1);
     end
-    old_value = fpd_ref(sample.x, sample.prev, sb_set);
+    old_value = state_output(sample, sb_set, frame_enable_revision ? sb_enable : 1'b1);
     if (set_changes.size() > 0 && sample.at_edge >= set_changes[0].lo) begin
-      new_value = fpd_ref(sample.x, sample.prev, set_changes[0].set);
+      bit enable = change_enable(set_changes[0]);
+      new_value = state_output(sample, set_changes[0].set, enable);
       if (seen == new_value && seen != old_value) begin
-        sb_set = set_changes[0].set;
-        first_new_edge = sample.at_edge;
-        took_alt = 1'b0;
-        void'(set_changes.pop_front());
+        take_change(sample, 0);
         return new_value;
       end
       if (set_changes[0].has_alt) begin
-        logic [31:0] alt_value = fpd_ref(sample.x, sample.prev, set_changes[0].alt);
+        logic [31:0] alt_value = state_output(sample, set_changes[0].alt, enable);
         if (seen == alt_value && seen != old_value) begin
-          sb_set = set_changes[0].alt;
-          first_new_edge = sample.at_edge;
-          took_alt = 1'b1;
-          void'(set_changes.pop_front());
+          take_change(sample, 1);
           return alt_value;
         end
       end
       if (set_changes[0].has_alt2) begin
-        logic [31:0] alt2_value = fpd_ref(sample.x, sample.prev, set_changes[0].alt2);
+        logic [31:0] alt2_value = state_output(sample, set_changes[0].alt2, enable);
         if (seen == alt2_value && seen != old_value) begin
-          sb_set = set_changes[0].alt2;
-          first_new_edge = sample.at_edge;
-          took_alt = 1'b1;
-          void'(set_changes.pop_front());
+          take_change(sample, 2);
           return alt2_value;
         end
       end
@@ -442,8 +517,9 @@ module tern_dpd_tb;
         fail($sformatf("sample accepted at edge %0d came out after %0d edges, expected %0d", pending[0].at_edge,
                        latency, LATENCY));
       else if (pa_out_data !== expected)
-        fail($sformatf("pa_out_data %h, expected %h (x %h, prev %h, accepted at edge %0d, fpd_en %0b)%s%s",
-                       pa_out_data, expected, pending[0].x, pending[0].prev, pending[0].at_edge, pending[0].fpd_en,
+        fail($sformatf("pa_out_data %h, expected %h (x %h, prev %h, accepted at edge %0d, enable %0b)%s%s",
+                       pa_out_data, expected, pending[0].x, pending[0].prev, pending[0].at_edge,
+                       frame_enable_revision ? sb_enable : pending[0].fpd_en,
                        seen_previous_set ? ", still the set before the change" : "",
                        matching_sets(pending[0], pa_out_data)));
       void'(pending.pop_front());
@@ -456,7 +532,9 @@ module tern_dpd_tb;
       sample.at_edge = at_edge;
       sample.x = tx_in_data;
       sample.prev = last_x;
+      sample.accept_ns = $realtime + core_period / 2.0;
       sample.fpd_en = sb_fpd_en;
+      sample.enable_open = enable_open_now;
       sample.uncertain = sb_hold;
       pending.push_back(sample);
       last_x = tx_in_data;
@@ -644,6 +722,8 @@ module tern_dpd_tb;
   int apb_last_waits = 0;
   longint apb_setup_edge = 0;
   longint apb_done_edge = 0;
+  real apb_setup_ns = 0.0;
+  real apb_end_ns = 0.0;
 
   // Every transfer runs in this one process, so the access sequence is built once
   bit apb_busy = 1'b0;
@@ -660,6 +740,7 @@ module tern_dpd_tb;
       waits = 0;
       apb_result_rdata = 'x;
       @(posedge apb_pclk);
+      apb_setup_ns = $realtime;
       #(APB_DRIVE_NS);
       if (!apb_presetn) begin
         apb_result_response = ABORTED;
@@ -684,6 +765,7 @@ module tern_dpd_tb;
             apb_result_response = (apb_pslverr === 1'b1) ? SLVERR : OKAY;
             if (apb_pslverr !== 1'b0 && apb_pslverr !== 1'b1) fail("apb_pslverr unknown with apb_pready");
             @(posedge apb_pclk);
+            apb_end_ns = $realtime;
             #(APB_DRIVE_NS);
             apb_done_edge = apb_edge;
             break;
@@ -721,7 +803,8 @@ module tern_dpd_tb;
     if (response != OKAY) fail($sformatf("write %h to %h ended with response %0d", data, address, response));
   endtask
 
-  // Revision from CONFIG[31:16], read once after the power-on reset
+  // Revision from CONFIG[31:16], read once after the power-on reset. The frame-enable revision
+  // rounds its write-back as the rounding revision does.
   bit rounding_revision = 1'b0;
   logic [31:0] config_expected = config_value(REVISION_BASE);
 
@@ -735,15 +818,18 @@ module tern_dpd_tb;
 
   task automatic read_revision();
     logic [31:0] data;
+    logic [15:0] revision = REVISION_BASE;
     reg_read(A_CONFIG, data);
     case (data[31:16])
-      REVISION_BASE: rounding_revision = 1'b0;
-      REVISION_ROUNDING: rounding_revision = 1'b1;
-      default: fail($sformatf("CONFIG %h: revision %h is neither the base %h nor the rounding revision %h", data,
-                              data[31:16], REVISION_BASE, REVISION_ROUNDING));
+      REVISION_BASE, REVISION_ROUNDING, REVISION_FRAME_ENABLE: revision = data[31:16];
+      default: fail($sformatf("CONFIG %h: revision %h is none of the base %h, the rounding revision %h and the frame-enable revision %h",
+                              data, data[31:16], REVISION_BASE, REVISION_ROUNDING, REVISION_FRAME_ENABLE));
     endcase
-    config_expected = config_value(rounding_revision ? REVISION_ROUNDING : REVISION_BASE);
-    note($sformatf("CONFIG %h, %s revision", data, rounding_revision ? "rounding" : "base"));
+    rounding_revision = revision != REVISION_BASE;
+    frame_enable_revision = revision == REVISION_FRAME_ENABLE;
+    config_expected = config_value(revision);
+    note($sformatf("CONFIG %h, %s revision", data,
+                   frame_enable_revision ? "frame-enable" : (rounding_revision ? "rounding" : "base")));
   endtask
 
   task automatic check_read(logic [15:0] address, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF,
@@ -811,9 +897,6 @@ module tern_dpd_tb;
     for (int k = 0; k < 8; k++) reg_write(A_SOL + 16'(4 * k), set[k]);
   endtask
 
-  // CTRL as the bench last wrote it
-  logic [31:0] ctrl_value = CTRL_RESET;
-
   task automatic write_ctrl(logic [31:0] value);
     reg_write(A_CTRL, value);
     ctrl_value = value;
@@ -843,6 +926,19 @@ module tern_dpd_tb;
     value[0] = enable;
     write_ctrl(value);
     sb_fpd_en = enable;
+  endtask
+
+  // FPD_EN changes while samples flow. The base and rounding revisions may switch at any sample
+  // accepted during the transfer, and the caller checks the switch against apb_setup_ns and
+  // apb_end_ns. In the frame-enable revision the caller notes the load that takes the value.
+  task automatic set_fpd_running(bit enable);
+    enable_switched = 1'b0;
+    enable_switch_edge = -1;
+    enable_write_end_ns = 1.0e12;
+    enable_open_now = 1'b1;
+    set_fpd(enable);
+    enable_write_end_ns = apb_end_ns;
+    enable_open_now = 1'b0;
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -877,6 +973,7 @@ module tern_dpd_tb;
       begin
         wait_edge(release_edge + 5);
         sb_set = identity_set();
+        sb_enable = 1'b0;
         set_changes.delete();
         last_x = 32'h0;
         sb_hold = 1'b0;

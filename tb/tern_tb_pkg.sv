@@ -64,6 +64,7 @@ package tern_tb_pkg;
   // Revisions in CONFIG[31:16]
   localparam logic [15:0] REVISION_BASE = 16'h0001;
   localparam logic [15:0] REVISION_ROUNDING = 16'h0002;
+  localparam logic [15:0] REVISION_FRAME_ENABLE = 16'h0003;
 
   function automatic logic [31:0] config_value(logic [15:0] revision);
     return {revision, 8'h00, 4'(K), 1'b0, 3'(NUM_ORDERS)};
@@ -122,6 +123,20 @@ package tern_tb_pkg;
     foreach (a[k])
       if (a[k] !== b[k]) return 1'b0;
     return 1'b1;
+  endfunction
+
+  // CTRL write against an edge: SEEN, NOT_SEEN, or EITHER where the specification leaves it open. The
+  // edge is a sample's accepting edge in the base and rounding revisions, and in the frame-enable
+  // revision the strobe's edge f, or the edge c or a at which a held load is released.
+  localparam int NOT_SEEN = 0;
+  localparam int SEEN = 1;
+  localparam int EITHER = 2;
+
+  function automatic int write_seen(real setup_ns, real end_ns, real edge_ns);
+    /*verilator no_inline_task*/
+    if (end_ns < edge_ns) return SEEN;
+    if (setup_ns > edge_ns) return NOT_SEEN;
+    return EITHER;
   endfunction
 
   // Predistorter

@@ -502,6 +502,98 @@
     queue_window_load(64, g_re, g_im);
   endtask
 
+  // First sample accepted at or after an edge, with samples on the edges of tx_parity
+  function automatic longint first_sample_at(longint at_edge);
+    return at_edge + longint'((at_edge % 2) != tx_parity);
+  endfunction
+
+  // FPD_EN written around a strobe at f, with the setup phase swept from about 22 edges before f to
+  // a few edges after it. A second strobe at f2 takes every write that f missed. The frame-enable
+  // revision must switch at the first sample from f + 2 or from f2 + 2, as the write's setup and
+  // end against f allow; the others must switch within the transfer. The steps alternate the parity
+  // of f against the samples.
+  task automatic enable_write_sweep();
+    int verdicts [3] = '{0, 0, 0};
+    int outcomes [2] = '{0, 0};
+    real switch_min_ns = 1.0e9;
+    real switch_max_ns = -1.0e9;
+    for (int d = 0; d < 26; d++) begin
+      bit enable = !ctrl_value[0];
+      longint start = core_edge + 4;
+      longint f = start + 22;
+      longint f2;
+      int verdict;
+      if (f % 2 != d % 2) f++;
+      f2 = f + 30;
+      strobe_at(f);
+      strobe_at(f2);
+      if (frame_enable_revision) enable_change(f + 2, f2 + 2, enable);
+      first_new_edge = -1;
+      wait_edge(start + d);
+      set_fpd_running(enable);
+      wait_edge(f2 + LATENCY + 4);
+      verdict = write_seen(apb_setup_ns, apb_end_ns, strobe_ns[f]);
+      verdicts[verdict]++;
+      if (frame_enable_revision) begin
+        longint at_f = first_sample_at(f + 2);
+        longint at_f2 = first_sample_at(f2 + 2);
+        if (first_new_edge != at_f && first_new_edge != at_f2)
+          fail($sformatf("FPD_EN %0b written from %.1f to %.1f ns, strobes at %0d and %0d: first sample with the new enable accepted at %0d, expected %0d or %0d",
+                         enable, apb_setup_ns, apb_end_ns, f, f2, first_new_edge, at_f, at_f2));
+        else begin
+          int outcome = (first_new_edge == at_f) ? SEEN : NOT_SEEN;
+          outcomes[outcome]++;
+          if (verdict != EITHER && outcome != verdict)
+            fail($sformatf("FPD_EN %0b written from %.1f to %.1f ns, strobe at %0d (%.1f ns): %s, expected %s",
+                           enable, apb_setup_ns, apb_end_ns, f, strobe_ns[f],
+                           (outcome == SEEN) ? "taken by that strobe" : "left for the next strobe",
+                           (verdict == SEEN) ? "taken by it" : "left for the next"));
+        end
+      end else if (enable_switch_edge >= 0) begin
+        if (enable_switch_ns - apb_setup_ns < switch_min_ns) switch_min_ns = enable_switch_ns - apb_setup_ns;
+        if (enable_switch_ns - apb_setup_ns > switch_max_ns) switch_max_ns = enable_switch_ns - apb_setup_ns;
+      end
+    end
+    if (frame_enable_revision)
+      note($sformatf("FPD_EN against a strobe: %0d writes ended before it, %0d started after it, %0d in between; %0d taken by it, %0d by the next",
+                     verdicts[SEEN], verdicts[NOT_SEEN], verdicts[EITHER], outcomes[SEEN], outcomes[NOT_SEEN]));
+    else
+      note($sformatf("FPD_EN at once: first sample with the new value accepted %.1f to %.1f ns after the setup phase started",
+                     switch_min_ns, switch_max_ns));
+    if (verdicts[SEEN] == 0 || verdicts[NOT_SEEN] == 0)
+      fail("bench error: the FPD_EN sweep missed the writes that end before the strobe or start after it");
+  endtask
+
+  // FPD_EN written before a strobe at i + 3 that finds the interpolation running. In the frame-enable
+  // revision the enable switches with the held load, from c + 1, and not from f + 2; in the others it
+  // switches during the write. Switched off with the estimate issued on an even edge, then on with
+  // one on an odd edge, so c + 1 falls on a sample once and between two samples once.
+  task automatic enable_held_load();
+    est_event_t event_record;
+    for (int n = 0; n < 2; n++) begin
+      longint issue;
+      longint f;
+      longint first;
+      queue_window_on(n, n ? -250 : 350, n ? 300 : -150);
+      wait_estimate(event_record);
+      issue = event_record.issue;
+      f = issue + 3;
+      strobe_at(f);
+      set_fpd_running(n == 1);
+      plan_strobe(f);
+      wait_edge(issue + 8);
+      first_new_edge = -1;
+      wait_edge(issue + INTERP_CYCLES + LATENCY + 8);
+      if (write_seen(apb_setup_ns, apb_end_ns, strobe_ns[f]) != SEEN)
+        fail($sformatf("bench error: FPD_EN write ended at %.1f ns, after the strobe at %0d (%.1f ns)", apb_end_ns,
+                       f, strobe_ns[f]));
+      first = first_sample_at(issue + INTERP_CYCLES + 1);
+      if ((frame_enable_revision || ctrl_value[0]) && first_new_edge != first)
+        fail($sformatf("held load with FPD_EN %0b: first sample with the new set and enable accepted at %0d, expected %0d (estimate at %0d, strobe at %0d)",
+                       ctrl_value[0], first_new_edge, first, issue, f));
+    end
+  endtask
+
   task automatic run_swap();
     est_event_t event_record;
     coef_set_t set_b;
@@ -603,6 +695,13 @@
                        signed_text(offsets[n / 2]), INTERP_CYCLES, signed_text(first_new_edge - issue)));
       end
     end
+
+    // FPD_EN against the strobe, on samples large enough that every output shows the enable
+    for (int n = 0; n < 2000; n++)
+      tx_data_queue.push_back({16'(rand_range(4000, 24000) * (rand_range(0, 1) ? 1 : -1)),
+                               16'(rand_range(4000, 24000) * (rand_range(0, 1) ? 1 : -1))});
+    enable_write_sweep();
+    enable_held_load();
     set_estimator(0, 6, 0);
     tx_stop();
   endtask
@@ -2501,10 +2600,25 @@
 
       // Shadow and active sets are the identity set again
       tx_stop();
-      set_fpd(1);
       tx_mode = TX_FULL;
       strobe_soon();
       cycles(60);
+
+      // FPD_EN 1 and an interpolated set, both first loaded from f + 2 in the frame-enable revision.
+      // f + 2 falls on a sample in the first round and between two samples in the second.
+      set_fpd(1);
+      interpolate_now();
+      cycles(30);
+      first_new_edge = -1;
+      begin
+        longint f = core_edge + 4;
+        if ((f + parity) % 2 != tx_parity) f++;
+        strobe_planned(f);
+        wait_edge(f + LATENCY + 6);
+        if (first_new_edge != first_sample_at(f + 2))
+          fail($sformatf("first load after a core reset: first sample with the new set accepted at %0d, expected %0d",
+                         first_new_edge, first_sample_at(f + 2)));
+      end
       tx_stop();
     end
     watch_from_edge = -1;
