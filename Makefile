@@ -192,7 +192,7 @@ define handoff_views
 	cp $(1)/6_final.gds $(1)/handoff/$(TOP).gds
 	cp $(1)/6_final.def $(1)/handoff/$(TOP).def
 	cp $(1)/6_final.odb $(1)/handoff/$(TOP).odb
-	cp $(BUILD)/reports/west_pin_order.txt $(1)/handoff/
+	cp $(BUILD)/reports/west_pin_order.txt $(BUILD)/reports/spare_cells.txt $(1)/handoff/
 	ls -l $(1)/handoff
 endef
 
@@ -244,8 +244,9 @@ eco-diff-check: eco-rtl
 	  "Only in $(ECO_RTL): applied.txt" "Only in $(ECO_RTL): tern_wb_round.sv" | sort > $(ECO_BUILD)/rtl_expected.txt
 	diff $(ECO_BUILD)/rtl_expected.txt $(ECO_BUILD)/rtl_changes.txt
 
+ECO_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 bench-eco: eco-rtl
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP)_eco.bench
+	signoff run $(ECO_CONFIG) --only $(ECO_BENCH_CHECKS) --out build/signoff/$(TOP)_eco.bench
 
 # The revision's own synthesis is the reference netlist of its sign-off. Its layout is the ECO
 # on the base revision's routed database, never a new run of the stages.
@@ -390,7 +391,7 @@ metal-diff-check: metal-rtl eco-rtl
 	diff $(METAL_BUILD)/rtl_expected.txt $(METAL_BUILD)/rtl_changes.txt
 
 bench-metal: metal-rtl
-	signoff run $(METAL_CONFIG) --only lock,design,bench,coverage --out build/signoff/$(TOP)_metal.bench
+	signoff run $(METAL_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP)_metal.bench
 
 # The revision's own synthesis is the reference netlist of its sign-off and of its proofs.
 $(METAL_SYNTH_DIR)/inputs.sha256: $(METAL_RTL)/applied.txt FORCE
@@ -562,9 +563,12 @@ check-handoff-all:
 	$(MAKE) --no-print-directory check-handoff HANDOFF_DIR=$(ECO_BUILD)/handoff
 	$(MAKE) --no-print-directory check-handoff HANDOFF_DIR=$(METAL_BUILD)/handoff
 
+# CI draws mutants in the base and frame-enable revisions. The rounding revision's bench and
+# coverage run here too, and its mutants in its sign-off run.
 .NOTPARALLEL: ci
-ci: vectors bench bench-eco check-equivalent-mutants eco-diff-check synth floorplan place eq early check-floorplan check-floorplan-bad \
-	check-west-pins-doc
+ci: ECO_BENCH_CHECKS := lock,design,bench,coverage
+ci: vectors bench bench-eco bench-metal check-equivalent-mutants eco-diff-check metal-diff-check synth floorplan place eq \
+	early check-floorplan check-floorplan-bad check-west-pins-doc
 
 clean:
 	rm -rf $(BUILD) build/signoff/$(TOP) build/signoff/$(TOP).early build/signoff/$(TOP).bench
