@@ -215,6 +215,8 @@ west column                202.2 um
 
 The least width is the west column of 150 um, one macro halo, two banks of 416.64 um and the 120 um passage between them.
 
+The outline was frozen at RTL freeze. The floorplan takes the die above as a setting and no longer derives it from the netlist, because 530 um2 more cells would have moved the derived die by one site and broken the specification's outline goal. The revision ties and the spare cells below raise the utilization at floorplan from 52.1% to 52.5%.
+
 Clocks, resets and modes
 ------------------------
 
@@ -275,6 +277,47 @@ Metal1 rails follow the rows, and TopMetal1 straps run north to south every 75.6
 
 The specification allows 3% static drop per rail for the block. In the chip the block's drop adds to the drop of the chip grid above it, so the chip's integrator must budget the two levels together.
 
+Spare cells
+-----------
+
+A late functional change after the base layers are frozen can only be made in metal if the layout already holds unused cells near the logic that changes. The layout carries 36 clusters of spare cells for that, placed in the floorplan before global placement. Each cluster holds 13 cells in two adjacent rows, 33.6 um wide:
+
+========================  =====  =================================================
+Kind                      Cells  Use
+========================  =====  =================================================
+sg13g2_sdfrbpq_1          2      a register with reset, already scanned and clocked
+sg13g2_inv_2              1
+sg13g2_nand2_1            1
+sg13g2_nor2_1             1
+sg13g2_a21oi_1            1
+sg13g2_o21ai_1            1
+sg13g2_mux2_1             1      a load enable in front of a spare flop
+sg13g2_xor2_1             1      a polarity or parity change
+sg13g2_buf_2              1      a long new connection
+sg13g2_tiehi              1      ties of the cluster's own unused inputs
+sg13g2_tielo              2
+========================  =====  =================================================
+
+That is 360 spare gates and flops, 0.82% of the 43,654 synthesized logic cells without buffers, or 468 cells and 8,295 um2 with the ties (1.07%). The clusters follow the registers that late changes touch, measured in release 1.0's routed layout rather than taken from unit names. For each region, ``scripts/spare_plan.py`` splits its registers into equal groups by repeated halving along the longer side and puts a cluster at the median of each group, so that dense register groups get more clusters. The centres are committed in ``flow/spare_plan.tcl``, and each cluster goes to the free place nearest its centre:
+
+====================  ========  ====================================================
+Region                Clusters  Registers
+====================  ========  ====================================================
+``regfile``           10        the register file
+``writeback``         8         blend pipeline, write-data registers, write-back control
+``fpdctl``            6         predistorter control (accept, set load, bypass, valid)
+``est``               6         estimator control (pairs, window, phases, events)
+``capctl``            6         capture and correlation control
+====================  ========  ====================================================
+
+The cells are named ``spare_<region>_<k>_<kind>`` (``spare_fpdctl_2_mux2``, ``spare_regfile_7_flop1``). Every gate input goes to one of the cluster's three ties, at most eight pins each, and the gate outputs stay open. Gates and ties are dont_touch. The flops cannot be, because the clock tree builder stops on a dont_touch flop, so every spare cell is fixed in place instead, and the last layout stage stops the build if any spare cell has changed master, place or dont_touch.
+
+The spare flops are clocked from the free-running ``core_clk`` tree, so the tree builder hangs each on its nearest leaf, and using one later changes no clock cell or sink. They sit in the scan chains like every other flop, so a register made from one is scanned without new scan wiring, and they raise the seven core chains to 641 or 642 flops. Their D input is tied low and their reset pin is tied high. A change that uses one must move its reset to a branch of the core reset tree that has room, and the spare check fails a spare flop in use whose reset is still tied.
+
+The revision field of ``CONFIG`` comes from one tie cell per bit (``u_regs.u_revision``), which the synthesis and every layout step keep, so that a metal change flips a bit by moving its single reader to a tie of the other polarity. The rounding revision swaps the readers of bits 0 and 1, and the frame-enable revision moves bit 0's reader to bit 1's tie-high.
+
+Unused spare flops have no partner in any synthesis. The RTL proofs compare registers freely and pass without them. The register-by-register proofs of a revision's layout take them out of their copy of the layout netlist and tie their outputs low, after showing that those outputs reach nothing but scan inputs, which ``scan_en`` held at 0 does not read. A used spare flop is paired with its RTL register by name through ``eco/frame_enable_pairs.txt``. Naming the wrong spare there, or comparing the rounding layout with the frame-enable RTL, fails (``make metal-checks-bad``).
+
 Verification limits
 -------------------
 
@@ -295,7 +338,7 @@ Later functional change
 
 After netlist freeze the write-back changes from truncation to round-to-nearest-even with saturation at full scale, and a sticky saturation flag appears in ``STATUS.WB_SAT``. The interface gives the rule and the flag's timing. Both revisions are delivered, and ``CONFIG`` tells them apart (revision 0x0001 and 0x0002).
 
-The frozen RTL stays as it is, and the change is a patch in ``eco/`` that the build applies to a copy. It adds one module, ``tern_wb_round``, twice after the blend result register, one register ``sat_q`` for the saturation event in the blend path, and one register ``wb_sat_q`` at the far end of that event's path in the register file. The revision number in ``CONFIG`` changes with it. The rounding sits entirely between the kept 35-bit result register and the multiplexers in front of the write-data registers, so the ECO only moves those multiplexers' inputs from ``full[30:15]`` to the rounded value.
+The frozen RTL stays as it is, and the change is a patch in ``eco/`` that the build applies to a copy. It adds one module, ``tern_wb_round``, twice after the blend result register, one register ``sat_q`` for the saturation event in the blend path, and one register ``wb_sat_q`` at the far end of that event's path in the register file. The revision number in ``CONFIG`` changes with it, through the revision parameter of ``u_regs.u_revision``, and the layout swaps the readers of two tie cells for it. The rounding sits entirely between the kept 35-bit result register and the multiplexers in front of the write-data registers, so the ECO only moves those multiplexers' inputs from ``full[30:15]`` to the rounded value.
 
 For each part, with f = ``full``:
 
@@ -306,3 +349,35 @@ For each part, with f = ``full``:
    new     = 0x7fff if rounded > 32767, 0x8000 if rounded < -32768, else rounded[15:0]
 
 Macros, pins and the clock tree stay frozen. The change is applied as a script on the routed database, with at most 250 cells added or moved. Its two registers are placed in the write-back channel and beside the register file. Each joins one of the free-running clock leaves of four sinks that the clock tree stage leaves in those two regions, and an existing scan chain.
+
+Frame-enable change
+-------------------
+
+The third revision makes ``CTRL.FPD_EN`` take effect only at a set load, so that the predistorter switches on or off with a coefficient set and never within a frame. It is built on the rounding revision, and ``CONFIG`` reads revision 0x0003. The timing at the ports is in the interface, under Predistorter enable. The revision will be made in the layout by a metal-only ECO from spare cells, so the RTL change is kept to one register. A second patch in ``eco/``, applied after the rounding patch, adds it to ``tern_fpd`` and sets the revision parameter of ``tern_revision`` to 0x0003:
+
+.. code-block:: systemverilog
+
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       active_enable <= 1'b0;
+     end else if (set_load) begin
+       active_enable <= fpd_enable;
+     end
+   end
+
+``active_enable`` takes the place of ``fpd_enable`` at both of its readers in the predistorter, the bypass flag of the last accepted sample (``sample_bypass``) and the tap-1 bypass flag (``bypass_e``). Nothing else changes, and ``CTRL`` still reads back ``ctrl_q[0]`` as written.
+
+The register loads on ``set_load`` itself, not on a stage of ``load_delay``. A sample takes its bypass flag in the cycle in which it is accepted, for both taps, and coefficient k loads at ``load_delay[u]`` when the first sample that must use it reaches the stage that reads it, so the first sample on a new set is the one accepted in the cycle after ``set_load``. Loading the enable at ``set_load`` makes that same sample the first with the new enable, whereas ``load_delay[1]`` would give the first sample of every new set the old enable. A held load needs nothing extra, because the grid unit raises ``set_load`` only when the held load is made.
+
+A register with an asynchronous clear and a load enable maps onto exactly one spare scan flop with reset, ``sg13g2_sdfrbpq_1``, and one spare ``sg13g2_mux2_1`` in front of its D input. The multiplexer's select is ``set_load``, its input A1 is ``fpd_enable`` and its input A0 is the flop's own output. The inversion that the readers need is already in the gates that read ``fpd_enable``, so only their input net changes. The load enable is a multiplexer and not a clock gate, because a gated clock would need a spare clock gate and a new branch of the clock tree. Like the rounding change's registers, the flop takes a free-running ``core_clk`` leaf, a branch of the core reset tree and a place in a scan chain.
+
+===================================  =========================================  =================================
+Net                                  Driver                                     New use
+===================================  =========================================  =================================
+``core_clk``, a free-running leaf    clock tree                                 flop clock
+core reset (``rst_n`` of ``u_fpd``)  core reset sequencer, through its tree     flop ``RESET_B``
+``u_grid.set_load``                  register in the grid unit                  multiplexer select
+``u_regs.ctrl_q[0]``                 ``CTRL`` register (``fpd_enable``)         multiplexer input A1
+===================================  =========================================  =================================
+
+In the routed rounding revision ``u_regs.ctrl_q[0]`` drives the ``CTRL`` read multiplexer, the inverter in front of ``sample_bypass``, the AOI gate that forms ``bypass_e`` and the scan input of the next flop in its chain. The inverter and the AOI gate move to the new flop's output, and the other two loads stay.
