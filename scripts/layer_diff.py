@@ -96,6 +96,13 @@ def elements(routing, vias, special):
     return found
 
 
+def wire_length(element):
+    if element[0] != "wire":
+        return 0
+    (x0, y0, _), (x1, y1, _) = element[3], element[4]
+    return abs(int(x1) - int(x0)) + abs(int(y1) - int(y0))
+
+
 def wiring(path, vias):
     with open(path) as handle:
         text = handle.read()
@@ -130,12 +137,19 @@ def main():
     args = parser.parse_args()
 
     types, vias = lef_layers(args.lef)
+    with open(args.result) as handle:
+        units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", handle.read(4096))
+    if not units:
+        sys.exit(f"{args.result}: no UNITS line")
+    scale = int(units.group(1))
     start = wiring(args.start, vias)
     result = wiring(args.result, vias)
 
     added = collections.Counter()
     removed = collections.Counter()
     nets = collections.defaultdict(set)
+    wire_added = collections.Counter()
+    wire_removed = collections.Counter()
     for key in set(start) | set(result):
         before = start.get(key, collections.Counter())
         after = result.get(key, collections.Counter())
@@ -143,10 +157,12 @@ def main():
             for layer in layers:
                 added[layer] += count
                 nets[layer].add(key[1])
+            wire_added[key[1]] += count * wire_length(element)
         for (layer_list, element), count in (before - after).items():
             for layer in layer_list:
                 removed[layer] += count
                 nets[layer].add(key[1])
+            wire_removed[key[1]] += count * wire_length(element)
 
     routing_layers = [name for name, kind in types.items() if kind in ("ROUTING", "CUT")]
     changed = [layer for layer in routing_layers if added[layer] or removed[layer]]
@@ -156,6 +172,8 @@ def main():
             handle.write(f"{layer:10s} {types[layer]:8s} {added[layer]:6d} {removed[layer]:6d} {len(nets[layer]):5d}\n")
         for layer in changed:
             handle.write(f"nets {layer} " + " ".join(sorted(nets[layer])) + "\n")
+        for net in sorted(set(wire_added) | set(wire_removed)):
+            handle.write(f"wire {net} added {wire_added[net] / scale:.1f} um removed {wire_removed[net] / scale:.1f} um\n")
         handle.write("changed " + " ".join(changed) + "\n")
         handle.write("unchanged " + " ".join(l for l in routing_layers if l not in changed) + "\n")
     print(open(args.out).read(), end="")
