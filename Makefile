@@ -551,10 +551,12 @@ own-checks-eco:
 	$(MAKE) --no-print-directory own-checks BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" \
 	  FLOORPLAN_DEF=$(BUILD)/1_floorplan.def CHECKS_OUT=$(ECO_BUILD)/checks
 
-# The frame-enable revision also checks that its held layers kept their wiring
+# The frame-enable revision also checks that its held layers kept their wiring. Its ECO changes
+# no scan connection, so its chains are the rounding revision's.
 own-checks-metal:
 	status=0; $(MAKE) --no-print-directory own-checks BUILD=$(METAL_BUILD) RTL_FILES="$(METAL_RTL_FILES)" \
-	  FLOORPLAN_DEF=$(BUILD)/1_floorplan.def CHECKS_OUT=$(METAL_BUILD)/checks || status=1; \
+	  FLOORPLAN_DEF=$(BUILD)/1_floorplan.def SCAN_CHAINS=$(ECO_BUILD)/reports/scan_chains.txt \
+	  CHECKS_OUT=$(METAL_BUILD)/checks || status=1; \
 	echo "== check-held-layers"; $(MAKE) --no-print-directory check-held-layers || status=1; \
 	exit $$status
 

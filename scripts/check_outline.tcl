@@ -2,6 +2,9 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 # Specification targets
+# The outline was fixed at RTL freeze from the netlist's 52% starting utilization. The spare
+# cells were added after the freeze, so they are counted apart.
+set frozen_die {1185.60 1778.70}
 set utilization_target 52.0
 set utilization_tolerance 0.5
 set aspect_target 1.5
@@ -36,12 +39,17 @@ proc square_microns {width height} {
 # synthesized ones. Fill and other physical-only cells are left out.
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
 set cells 0
 set macros 0
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [square_microns [$master getWidth] [$master getHeight]]
-  if {[$master isBlock]} {
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spares
+  } elseif {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     incr macros
   } elseif {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP}} {
@@ -67,11 +75,17 @@ puts [format "die %.2f x %.2f um (west-east edges %.2f um), aspect %.4f" $die_wi
 puts [format "core %.2f x %.2f um, %.0f um2" [expr {double([$core dx]) / $dbu}] \
   [expr {double([$core dy]) / $dbu}] $core_area]
 puts [format "%d cells %.0f um2, %d macros %.0f um2, utilization %.2f%%" $cells $cell_area $macros $macro_area $utilization]
+puts [format "%d spare cells %.0f um2, utilization with them %.2f%%" $spares $spare_area \
+  [expr {100.0 * ($cell_area + $spare_area + $macro_area) / $core_area}]]
 
 set failed 0
 if {abs($utilization - $utilization_target) > $utilization_tolerance} {
   puts [format "FAIL: utilization %.2f%%, the target is %.1f%% within %.1f points" \
     $utilization $utilization_target $utilization_tolerance]
+  set failed 1
+}
+if {abs($die_width - [lindex $frozen_die 0]) > 0.005 || abs($die_height - [lindex $frozen_die 1]) > 0.005} {
+  puts [format "FAIL: die %.2f x %.2f um, the frozen outline is %.2f x %.2f um" $die_width $die_height {*}$frozen_die]
   set failed 1
 }
 if {abs($aspect - $aspect_target) > $aspect_tolerance} {
