@@ -95,4 +95,4 @@ if {abs($aspect - $aspect_target) > $aspect_tolerance} {
 if {$failed} {
   exit 1
 }
-puts "PASS: utilization and die aspect"
+puts "PASS: frozen outline, utilization and die aspect"
