@@ -116,3 +116,36 @@ M8    The plan derived no outline, and at 14 um2 per cell the grid row      mino
       would not fit.                                                                   outline in the plan, and the least width is checked.                check
 ====  =====================================================================  ========  ===================================================================  ==================================
 
+Release 1.1
+-----------
+
+The spare cells and the metal-only frame-enable change were reviewed against release 1.0's layout and the plan.
+
+====  =====================================================================  ========  ====================================================================  ==================================
+Id    Failing case                                                           Severity  Fix                                                                   Covered by
+====  =====================================================================  ========  ====================================================================  ==================================
+V1    The floorplan rederived the die from the synthesized area at every     serious   The die and core are settings at their frozen size. The plan keeps    floorplan check (frozen size),
+      build. 530 um2 more cells would have moved it by one site and broken             the derivation.                                                       signoff ``goals`` (outline)
+      the specification's outline goal.
+V2    The capped regions missed the rounding ECO's logic: 185 of its 208     serious   Spare clusters are placed where the changed registers lie in release  ``scripts/spare_report.py`` in
+      cells lay outside them, beside the blend and write-data registers.               1.0's routed layout, not by unit name, and the record gives each      run r14: distance from every
+                                                                                       changed register group's distance to its nearest cluster.             changed group to a cluster
+V3    Spare cells that a later step moves or resizes, or whose dont_touch    serious   Spares are fixed before global placement, gates and ties are          last layout stage;
+      is lost, no longer match the cells that a metal change counts on.                dont_touch, and the last layout stage fails on any change.            ``make metal-checks-bad``
+                                                                                                                                                             (``spare_moved``)
+V4    A spare flop put to use with its reset still tied high holds an        serious   The spare check fails a used spare flop whose reset hangs on a tie.   ``make metal-checks-bad``
+      unknown value after reset.                                                       The frame-enable ECO takes a branch of the core reset tree.           (``spare_reset_tied``)
+V5    A used spare flop keeps its spare name, so a register-by-register      serious   The layout proof pairs it with its RTL register through               ``make metal-eq``;
+      proof cannot pair it, and a free-register proof cannot tell which                ``eco/frame_enable_pairs.txt``, and unused spares leave the           ``make metal-checks-bad``
+      spare stands for the register.                                                   proof only after their outputs are shown to reach scan inputs alone.  (``wrong_pairing``,
+                                                                                                                                                             ``rounding_layout``)
+V6    Held masks that the router changes anyway. It moves neighbours and     serious   The layers whose wiring must not change are measured against the      ``make check-held-layers``;
+      cleans dead-end branches on any layer, so a metal ECO can touch a                start and held by the configuration and an own check. The cut of      signoff ``frozen``;
+      mask that was meant to stay.                                                     removed branches stops below Via3.                                    ``make metal-checks-bad``
+                                                                                                                                                             (``held_layers_changed``)
+V7    A ``CTRL`` write that meets a frame strobe had no outcome given at     serious   The interface defines which strobe takes the write, with a window in  bench ``swap`` and ``race``
+      the ports, so the enable could switch within a frame or be missed.               which either strobe may, and the bench accepts either there.          (frame-enable revision)
+V8    The base revision's worst setup path, ``u_regs.wdata_q`` (1.46 ns      minor     Met in all three revisions. The base lost 0.37 ns on it against       signoff ``slack``, run r14
+      clock to output) into the capture write-data registers across the                release 1.0, because the spares moved the placement of the capture
+      die, may lose its slack to the spare clusters.                                   write-data multiplexers (see the run record).
+====  =====================================================================  ========  ====================================================================  ==================================

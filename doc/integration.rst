@@ -23,7 +23,7 @@ The order and position of the 117 west pins are in *West-edge pins*, which is ge
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the base revision into ``build/tern_dpd/handoff``, and ``make eco-handoff`` those of the rounding revision into ``build/tern_dpd_eco/handoff``.
+``make handoff`` writes the views of the base revision into ``build/tern_dpd/handoff``, ``make eco-handoff`` those of the rounding revision into ``build/tern_dpd_eco/handoff``, and ``make metal-handoff`` those of the frame-enable revision into ``build/tern_dpd_metal/handoff``.
 
 ==================================  =======================================================
 File                                Contents
@@ -38,6 +38,7 @@ File                                Contents
 ``tern_dpd_shift.sdc``              block constraints, scan shift, flattened
 ``tern_dpd.def``, ``tern_dpd.odb``  routed layout database
 ``west_pin_order.txt``              west pin order as the floorplan placed it
+``spare_cells.txt``                 every spare cell with its master, place and orientation
 ==================================  =======================================================
 
 The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V, -40 C). The kit characterizes the SRAMs at -55 C for the fast corner, and that is what the fast model holds. Each timing model is written in a session with only its own corner's libraries loaded, so the fast model carries the fast corner's delays: in the r13 hand-off the rising clock-to-output of ``apb_pready`` at the smallest table point is 1.183 ns in the slow model, 0.744 ns in typ and 0.503 ns in fast. With several corners loaded at once, a fast model would take the slow delays and hide hold misses at the chip. The extraction rules that the flow uses hold a single model, so the three SPEF files carry the same nominal extraction and differ only in rounding. They are not RC corners, and sign-off extracts each corner separately.
@@ -132,6 +133,15 @@ TopMetal2    0.00%            0.00%             25%          70%
 
 The rules with markers are AFil.g, M1.j to M5.j, TM1.c and TM2.c (global minimum), and M2Fil.h to M5Fil.h (25% in each 800 by 800 um window, eight windows each). TopMetal1 carries the supply pins, which leave room for fill beside them, and the chip's TopMetal2 grid and fill over the block count toward TM2.c.
 
+Spare cells
+-----------
+
+From release 1.1 the layout carries 36 clusters of spare cells for metal-only changes, 468 cells in all: 72 scan flops with reset (``sg13g2_sdfrbpq_1``), 36 each of ``sg13g2_inv_2``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1`` and ``sg13g2_buf_2``, and 108 ties. The clusters sit beside the register file (10), the write-back path (8), the predistorter control (6), the estimator control (6) and the capture control (6). *Tern-DPD plan*, Spare cells, gives the reasons.
+
+A chip ECO flow finds them by name, ``spare_<region>_<k>_<kind>`` (for example ``spare_regfile_3_nand2`` or ``spare_capctl_0_flop1``), in the netlist, the DEF and the database, and ``spare_cells.txt`` in every hand-off lists each with its master, place and orientation. All are fixed in place, and the gates and ties are dont_touch. Gate inputs hang on the cluster's own ties and the gate outputs are open. The spare flops are clocked from the free-running ``core_clk`` tree and sit in the scan chains, with D tied low and the reset tied high, so a change that uses one must connect its reset to the core reset tree. The frame-enable revision uses ``spare_fpdctl_2_flop0`` and ``spare_fpdctl_2_mux2``, and the other 466 are free.
+
+The revision field of ``CONFIG`` comes from one tie cell per bit, ``u_regs.u_revision.g_bit[n].g_tie.u_tie``. A metal change flips a bit by moving the bit's single reader to a tie of the other polarity.
+
 Scan and test mode
 ------------------
 
@@ -193,22 +203,27 @@ Status bits are cleared by writing 1 to them. A ``CMD`` write with more than one
 Revisions
 ---------
 
-The block is delivered in two revisions, which differ only in how a write-back reduces the blended value to 16 bits. The rounding revision is the base layout with an ECO of at most 250 cells added or moved. Macros, pins and the clock tree are those of the base, so the chip can take either revision into the same place. Its two new registers sit in the two capped-density regions that the floorplan kept for them.
+The block is delivered in three revisions of release 1.1. They share macros, pins, the outline and the clock tree, so the chip can take any of them into the same place.
 
-=================  ====================================  ==================================================
-Item               Base                                  Rounding
-=================  ====================================  ==================================================
-``CONFIG[31:16]``  0x0001                                0x0002
-write-back         truncated toward minus infinity, a    rounded to nearest with ties to even, then
-                   result beyond 16 bits wraps           saturated to -32768 and +32767
-``STATUS.WB_SAT``  reads 0                               set by a saturated write-back word, sticky
-layout             base flow                             base layout and the ECO
-hand-off folder    ``build/tern_dpd/handoff``            ``build/tern_dpd_eco/handoff``
-manifest           ``runs/tern_dpd_handoff.rst``         ``runs/tern_dpd_eco_handoff.rst``
-=================  ====================================  ==================================================
+=================  =================================  =================================  ===================================
+Item               Base                               Rounding                           Frame enable
+=================  =================================  =================================  ===================================
+``CONFIG[31:16]``  0x0001                             0x0002                             0x0003
+write-back         truncated toward minus             rounded to nearest with ties       as the rounding revision
+                   infinity, a result beyond 16       to even, then saturated to
+                   bits wraps                         -32768 and +32767
+``STATUS.WB_SAT``  reads 0                            set by a saturated write-back      as the rounding revision
+                                                      word, sticky
+``CTRL.FPD_EN``    acts at once                       acts at once                       taken at the edge at which a
+                                                                                         frame strobe loads a
+                                                                                         coefficient set
+layout             base flow                          base layout and an ECO of          rounding layout and a
+                                                      added cells                        metal-only ECO
+hand-off folder    ``build/tern_dpd/handoff``         ``build/tern_dpd_eco/handoff``     ``build/tern_dpd_metal/handoff``
+manifest           ``runs/tern_dpd_handoff.rst``      ``runs/tern_dpd_eco_handoff.rst``  ``runs/tern_dpd_metal_handoff.rst``
+=================  =================================  =================================  ===================================
 
-The ECO adds 208 cells and moves none by sign-off's count (run r10), against the specification's bound of 250. It leaves macros, pins, the outline and the clock tree as they are, except for the two new registers on spare clock leaves.
+The rounding revision adds 182 cells and moves none by sign-off's count (run r15), against the specification's bound of 250. Its two new registers hang on spare free-running clock leaves.
 
-In run r10 the rounding revision met setup by 0.483 ns at the slow corner and hold by 0.091 ns at the fast corner in functional mode, and setup by 5.38 ns in scan shift.
+The frame-enable revision adds, removes, resizes and moves no cell, fill included. It uses one spare flop and one spare multiplexer of the cluster ``spare_fpdctl_2`` and rewires CONFIG bit 0 to a tie-high. Measured against the rounding layout, its wiring changed on Metal1 to Metal4 and Via1 to Via3 on 15 nets, and Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged, as are all layers below Metal1, so the change needs seven new masks. Metal4 and Via3 changed in two places: the multiplexer's input joins the ``CTRL.FPD_EN`` register's net at its Metal4 riser, and one neighbouring net stepped onto Metal4 to make room. The interface gives the enable's timing.
 
-The delivered rounding hand-off holds the ECO layout of run r10, listed in ``runs/tern_dpd_eco_handoff.rst``.

@@ -353,7 +353,7 @@ Macros, pins and the clock tree stay frozen. The change is applied as a script o
 Frame-enable change
 -------------------
 
-The third revision makes ``CTRL.FPD_EN`` take effect only at a set load, so that the predistorter switches on or off with a coefficient set and never within a frame. It is built on the rounding revision, and ``CONFIG`` reads revision 0x0003. The timing at the ports is in the interface, under Predistorter enable. The revision will be made in the layout by a metal-only ECO from spare cells, so the RTL change is kept to one register. A second patch in ``eco/``, applied after the rounding patch, adds it to ``tern_fpd`` and sets the revision parameter of ``tern_revision`` to 0x0003:
+The third revision makes ``CTRL.FPD_EN`` take effect only at a set load, so that the predistorter switches on or off with a coefficient set and never within a frame. It is built on the rounding revision, and ``CONFIG`` reads revision 0x0003. The timing at the ports is in the interface, under Predistorter enable. The revision is made in the layout by a metal-only ECO from spare cells, so the RTL change is kept to one register. A second patch in ``eco/``, applied after the rounding patch, adds it to ``tern_fpd`` and sets the revision parameter of ``tern_revision`` to 0x0003:
 
 .. code-block:: systemverilog
 
@@ -369,7 +369,7 @@ The third revision makes ``CTRL.FPD_EN`` take effect only at a set load, so that
 
 The register loads on ``set_load`` itself, not on a stage of ``load_delay``. A sample takes its bypass flag in the cycle in which it is accepted, for both taps, and coefficient k loads at ``load_delay[u]`` when the first sample that must use it reaches the stage that reads it, so the first sample on a new set is the one accepted in the cycle after ``set_load``. Loading the enable at ``set_load`` makes that same sample the first with the new enable, whereas ``load_delay[1]`` would give the first sample of every new set the old enable. A held load needs nothing extra, because the grid unit raises ``set_load`` only when the held load is made.
 
-A register with an asynchronous clear and a load enable maps onto exactly one spare scan flop with reset, ``sg13g2_sdfrbpq_1``, and one spare ``sg13g2_mux2_1`` in front of its D input. The multiplexer's select is ``set_load``, its input A1 is ``fpd_enable`` and its input A0 is the flop's own output. The inversion that the readers need is already in the gates that read ``fpd_enable``, so only their input net changes. The load enable is a multiplexer and not a clock gate, because a gated clock would need a spare clock gate and a new branch of the clock tree. Like the rounding change's registers, the flop takes a free-running ``core_clk`` leaf, a branch of the core reset tree and a place in a scan chain.
+A register with an asynchronous clear and a load enable maps onto exactly one spare scan flop with reset, ``sg13g2_sdfrbpq_1``, and one spare ``sg13g2_mux2_1`` in front of its D input. The multiplexer's select is ``set_load``, its input A1 is ``fpd_enable`` and its input A0 is the flop's own output. The inversion that the readers need is already in the gates that read ``fpd_enable``, so only their input net changes. The load enable is a multiplexer and not a clock gate, because a gated clock would need a spare clock gate and a new branch of the clock tree. The spare flop already hangs on a free-running ``core_clk`` leaf and sits in a scan chain, and the ECO gives it a branch of the core reset tree.
 
 ===================================  =========================================  =================================
 Net                                  Driver                                     New use
@@ -381,3 +381,5 @@ core reset (``rst_n`` of ``u_fpd``)  core reset sequencer, through its tree     
 ===================================  =========================================  =================================
 
 In the routed rounding revision ``u_regs.ctrl_q[0]`` drives the ``CTRL`` read multiplexer, the inverter in front of ``sample_bypass``, the AOI gate that forms ``bypass_e`` and the scan input of the next flop in its chain. The inverter and the AOI gate move to the new flop's output, and the other two loads stay.
+
+The ECO (``flow/eco_frame_enable.tcl``) takes the spare cluster nearest the two readers, ``spare_fpdctl_2`` in release 1.1, and changes only connections. It then cuts from the DEF the vias onto the pins that left a net, with the wire that then ends in nothing below Via3 (``flow/trim_stubs.py``), and the router adds the new branches on Metal2 and Metal3 (``flow/eco_frame_enable_route.tcl``). No cell is added, removed, resized or moved. ``scripts/layer_diff.py`` measures the wiring against the rounding layout layer by layer, and the layers it finds unchanged, Via4 and above, are the ones the configuration holds. CONFIG bit 0's reader moves from the tie-low that the rounding revision gave it to the tie-high of bit 1.

@@ -2,33 +2,53 @@ name,figure,value
 tern_dpd,bench_cycles_per_sample,2
 tern_dpd,bench_estimate_latency_cycles,11
 tern_dpd,bench_sample_latency_cycles,11
-tern_dpd,cell_area_um2,729169
+tern_dpd,cell_area_um2,746480
 tern_dpd,core_area_um2,2.04409e+06
 tern_dpd,die_area_um2,2.10883e+06
 tern_dpd,excepted_endpoints,372
 tern_dpd,exceptions,16
-tern_dpd,hold_slack_ns,0.090921
+tern_dpd,hold_slack_ns,0.090446
 tern_dpd,max_delays_ns,7.3
 tern_dpd,period_ns,7.3
-tern_dpd,power_mw,19.8903
-tern_dpd,setup_slack_ns,0.587121
-tern_dpd,synth_cells,44527
-tern_dpd,timed_endpoints,23198
-tern_dpd,wire_length_um,2.54762e+06
+tern_dpd,power_mw,20.5966
+tern_dpd,setup_slack_ns,0.213444
+tern_dpd,synth_cells,44571
+tern_dpd,timed_endpoints,23342
+tern_dpd,wire_length_um,2.59069e+06
 tern_dpd_eco,bench_cycles_per_sample,2
 tern_dpd_eco,bench_estimate_latency_cycles,11
 tern_dpd_eco,bench_sample_latency_cycles,11
-tern_dpd_eco,cell_area_um2,731406
+tern_dpd_eco,cell_area_um2,748438
 tern_dpd_eco,core_area_um2,2.04409e+06
 tern_dpd_eco,die_area_um2,2.10883e+06
-tern_dpd_eco,eco_cells_added_or_moved,208
+tern_dpd_eco,eco_cells_added_or_moved,182
 tern_dpd_eco,excepted_endpoints,372
 tern_dpd_eco,exceptions,16
-tern_dpd_eco,hold_slack_ns,0.091169
+tern_dpd_eco,hold_slack_ns,0.090549
 tern_dpd_eco,max_delays_ns,7.3
 tern_dpd_eco,period_ns,7.3
-tern_dpd_eco,power_mw,19.9117
-tern_dpd_eco,setup_slack_ns,0.482785
-tern_dpd_eco,synth_cells,45048
-tern_dpd_eco,timed_endpoints,23208
-tern_dpd_eco,wire_length_um,2.57973e+06
+tern_dpd_eco,power_mw,20.6124
+tern_dpd_eco,setup_slack_ns,0.412531
+tern_dpd_eco,synth_cells,44530
+tern_dpd_eco,timed_endpoints,23352
+tern_dpd_eco,wire_length_um,2.60733e+06
+tern_dpd_metal,bench_cycles_per_sample,2
+tern_dpd_metal,bench_estimate_latency_cycles,11
+tern_dpd_metal,bench_sample_latency_cycles,11
+tern_dpd_metal,cell_area_um2,748438
+tern_dpd_metal,core_area_um2,2.04409e+06
+tern_dpd_metal,die_area_um2,2.10883e+06
+tern_dpd_metal,excepted_endpoints,372
+tern_dpd_metal,exceptions,16
+tern_dpd_metal,hold_slack_ns,0.090549
+tern_dpd_metal,max_delays_ns,7.3
+tern_dpd_metal,metal_cells_added,0
+tern_dpd_metal,metal_cells_moved,0
+tern_dpd_metal,metal_cells_removed,0
+tern_dpd_metal,metal_cells_resized,0
+tern_dpd_metal,period_ns,7.3
+tern_dpd_metal,power_mw,20.6084
+tern_dpd_metal,setup_slack_ns,0.412531
+tern_dpd_metal,synth_cells,44843
+tern_dpd_metal,timed_endpoints,23355
+tern_dpd_metal,wire_length_um,2.60757e+06
