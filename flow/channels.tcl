@@ -112,3 +112,25 @@ proc report_channel_overflow {congestion_file overflow_file} {
   close $report
   return [list $total_overflow $design_overflow]
 }
+
+# Overflow from the router's own table of a verbose global route. Its marker file gives the
+# places, but the router writes none when there is no overflow and keeps an earlier route's
+# markers when the new one has none (GRT-1279), so the file is made empty for a clean route
+# and must otherwise be the route's own.
+proc router_overflow {log markers} {
+  set total ""
+  foreach line [split $log "\n"] {
+    if {[regexp {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $line -> total]} {
+      break
+    }
+  }
+  if {$total eq ""} {
+    error "global route printed no congestion table"
+  }
+  if {$total == 0} {
+    close [open $markers w]
+  } elseif {![file exists $markers] || [string first GRT-1279 $log] >= 0} {
+    error "global route left $total tracks of overflow but wrote no markers of its own"
+  }
+  return $total
+}

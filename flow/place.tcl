@@ -387,7 +387,8 @@ foreach line [split $setup_log "\n"] {
 }
 
 # Global route and overflow per channel
-global_route -congestion_report_file $reports/2_place_congestion.rpt -allow_congestion
+tee -variable place_route_log [list global_route -congestion_report_file $reports/2_place_congestion.rpt \
+  -allow_congestion -verbose]
 estimate_parasitics -global_routing
 tee -variable routed_slack {report_worst_slack -max -digits 3}
 tee -variable routed_total {report_tns -max -digits 3}
@@ -398,8 +399,12 @@ puts $summary [string trim $routed_total]
 close $summary
 
 source [file join [file dirname [info script]] channels.tcl]
+set router_total [router_overflow $place_route_log $reports/2_place_congestion.rpt]
 lassign [report_channel_overflow $reports/2_place_congestion.rpt $reports/2_place_overflow.txt] \
   total_overflow design_overflow
+if {$design_overflow != $router_total} {
+  error "congestion markers add up to $design_overflow tracks, the router's table to $router_total"
+}
 
 # Density in the capped regions
 set region_file [open $reports/capped_regions.txt]

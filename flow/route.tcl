@@ -76,25 +76,10 @@ foreach {layer adjustment} $route_adjustment {
 }
 source [file join [file dirname [info script]] channels.tcl]
 
-# The router's own table gives the total. Its marker file gives the places, but it keeps the
-# markers of an earlier route when the new one has none (GRT-1279), so it is read only when the
-# table shows overflow, and must then agree with it.
+# The router's own table gives the total, and the markers must agree with it.
 proc route_overflow {log file} {
-  set total ""
-  foreach line [split $log "\n"] {
-    if {[regexp {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $line -> total]} {
-      break
-    }
-  }
-  if {$total eq ""} {
-    error "global route printed no congestion table"
-  }
   set markers $::reports/$file.rpt
-  if {$total == 0} {
-    close [open $markers w]
-  } elseif {![file exists $markers] || [string first GRT-1279 $log] >= 0} {
-    error "global route left $total tracks of overflow but wrote no markers of its own"
-  }
+  set total [router_overflow $log $markers]
   lassign [report_channel_overflow $markers $::reports/$file.txt] channel_overflow design_overflow
   if {$design_overflow != $total} {
     error "congestion markers add up to $design_overflow tracks, the router's table to $total"
