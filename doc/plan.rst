@@ -333,6 +333,8 @@ The control draw, which has its own lower bar, leaves two survivors of the same 
 * ``u_cap.u_basis.chain_tag`` without its reset. The row tags run on the free clock and take the reset tag of the stage before them at every edge, so a core reset clears them within ``NUM_ORDERS`` cycles, far inside the minimum reset.
 * ``history_first`` inverted in the core reset sequencer's forced-reset term. The term with the inversion acts only when the synchronized request is high for one cycle between two lows, that is, when ``core_rst_n`` is released for less than about two ``core_clk`` cycles, and in the first cycles of a simulation that starts from zero. Either way the sequencer then holds the internal reset for one cycle where the design releases it for three, and the reset that follows clears every register that has one. The APB bridge reads ``core_rst_n`` itself, not the sequencer. No run drives such a short release, so this rests on reasoning only.
 
+The frame-enable revision's bench has two known gaps. The enable's reset value cannot be seen at the ports: after a core reset the active set is the identity set, whose output equals the input whether the predistorter is on or off, and copies of the RTL with the enable resetting to 1, or with no reset, pass all twelve runs. No mutant was drawn in that register in r14. The window in which a write may or may not be taken by a held load is not exercised either, because a held load is made 73 ns after its strobe at most and an APB write takes at least 100 ns, so the runs check the writes that clearly precede or follow the held strobe.
+
 Later functional change
 -----------------------
 
