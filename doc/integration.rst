@@ -41,11 +41,11 @@ File                                Contents
 ``spare_cells.txt``                 every spare cell with its master, place and orientation
 ==================================  =======================================================
 
-The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V, -40 C). The kit characterizes the SRAMs at -55 C for the fast corner, and that is what the fast model holds. Each timing model is written in a session with only its own corner's libraries loaded, so the fast model carries the fast corner's delays: in the r13 hand-off the rising clock-to-output of ``apb_pready`` at the smallest table point is 1.183 ns in the slow model, 0.744 ns in typ and 0.503 ns in fast. With several corners loaded at once, a fast model would take the slow delays and hide hold misses at the chip. The extraction rules that the flow uses hold a single model, so the three SPEF files carry the same nominal extraction and differ only in rounding. They are not RC corners, and sign-off extracts each corner separately.
+The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V, -40 C). The kit characterizes the SRAMs at -55 C for the fast corner, and that is what the fast model holds. Each timing model is written in a session with only its own corner's libraries loaded, so the fast model carries the fast corner's delays: in the base revision's r15 hand-off the rising clock-to-output of ``apb_pready`` at the smallest table point is 1.129 ns in the slow model, 0.710 ns in typ and 0.481 ns in fast. With several corners loaded at once, a fast model would take the slow delays and hide hold misses at the chip. The extraction rules that the flow uses hold a single model, so the three SPEF files carry the same nominal extraction and differ only in rounding. They are not RC corners, and sign-off extracts each corner separately.
 
 Each hand-off is listed with the size and SHA-256 of its files in a manifest under ``runs/`` (``make handoff-manifest``), and ``make check-handoff`` checks a folder before it goes out. It fails if an expected view is missing or empty, if a text view names a path of this machine, or if the west pins of the abstract differ from *West-edge pins*. The GDS holds the time it was written, so its hash changes at every stream even when the layout does not.
 
-The delivered hand-offs hold the layouts of the release run r13, which are r10's to the bit, listed in ``runs/tern_dpd_handoff.rst`` and ``runs/tern_dpd_eco_handoff.rst``.
+The delivered hand-offs of release 1.1 hold the layouts of its release run r15, listed in ``runs/tern_dpd_handoff.rst``, ``runs/tern_dpd_eco_handoff.rst`` and ``runs/tern_dpd_metal_handoff.rst``. Release 1.0's hand-offs are those of r13, at commit 994c791.
 
 Clocks
 ------
@@ -75,7 +75,7 @@ every port, scan shift                             either clock  10 ns    10 ns
 
 The minimum input and output delay is 0 ns on all ports. The block was closed against ``sg13g2_buf_4`` driving each input and 10 fF on each output. The timing models include the block's clock insertion, so the chip times its side of each port against the Liberty views.
 
-In run r10 the base revision met setup by 0.587 ns at the slow corner and hold by 0.091 ns at the fast corner in functional mode, and setup by 5.40 ns in scan shift.
+In run r15 the base revision met setup by 0.213 ns at the slow corner and hold by 0.090 ns at the fast corner in functional mode, and setup by 5.55 ns in scan shift. The rounding and frame-enable revisions met setup by 0.413 ns and hold by 0.091 ns.
 
 Resets
 ------
@@ -96,26 +96,26 @@ Power
 
 The supply pins are VDD and VSS on TopMetal1. They are straps 4 um wide that run north to south over nearly the whole height (y = 11.12 to 1765.48 um), 75.6 um apart on each net, with VDD and VSS alternating every 37.8 um. VDD has 15 straps and VSS 16. The block has no shape on TopMetal2, so the chip's TopMetal2 grid runs east to west over the block and connects to the straps of its net through TopVia2. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are joined to VDD and their ``VSS!`` to VSS inside the block.
 
-The specification allows 3% static drop per rail at the block's level, and in a hierarchy that limit is shared between the levels. In the chip, the drop of the chip's grid down to the block's TopMetal1 pins and the drop inside the block, from those pins to its cells, must therefore stay within 3% per rail together. In run r10 the drop inside the block was 0.062% on the worse rail, computed with the TopMetal1 pins as ideal sources, so the block uses that share and leaves about 2.9% to the chip's grid. The same run gave 19.9 mW for one instance over the bench workload, for either revision.
+The specification allows 3% static drop per rail at the block's level, and in a hierarchy that limit is shared between the levels. In the chip, the drop of the chip's grid down to the block's TopMetal1 pins and the drop inside the block, from those pins to its cells, must therefore stay within 3% per rail together. In run r15 the drop inside the block was 0.060% on the worse rail in every revision, computed with the TopMetal1 pins as ideal sources, so the block uses that share and leaves about 2.9% to the chip's grid. The same run gave 20.6 mW for one instance over the bench workload, for each revision.
 
 TopMetal2
 ---------
 
-The project's TopMetal2 check found no shape on that layer in the block's GDS (run r10, both revisions), so nothing of the block's needs clearance there, and the chip can use all of it over the block for its grid and its routes. The chip's lines over the block must meet the kit's rules, and the one to watch with wide grid lines is TM2.bR, which keeps two TopMetal2 lines at least 5 um apart where they run side by side for more than 50 um and one of them is wider than 5 um. For example, two 10 um supply lines that cross the block's 1185.60 um width side by side need a gap of 5 um or more.
+The project's TopMetal2 check found no shape on that layer in the block's GDS (run r15, all three revisions), so nothing of the block's needs clearance there, and the chip can use all of it over the block for its grid and its routes. The chip's lines over the block must meet the kit's rules, and the one to watch with wide grid lines is TM2.bR, which keeps two TopMetal2 lines at least 5 um apart where they run side by side for more than 50 um and one of them is wider than 5 um. For example, two 10 um supply lines that cross the block's 1185.60 um width side by side need a gap of 5 um or more.
 
 Antenna
 -------
 
-The route stage places an antenna diode (``sg13g2_antennanp``) beside each input pin, on the port's net ahead of its first buffer. The abstract gives each input pin its gate area and the diode's diffusion area (the kit's 2.0154 um2), and each output pin the diffusion area of its driver. The routes inside the block pass sign-off's antenna check, and the kit's antenna deck in a stricter form, which counts a diode only on the metal that reaches it, found no marker in the GDS of either revision (run r10, ``make antenna-strict``). The chip must still check its routes into and out of the block with these areas, because the block cannot see them.
+The route stage places an antenna diode (``sg13g2_antennanp``) beside each input pin, on the port's net ahead of its first buffer. The abstract gives each input pin its gate area and the diode's diffusion area (the kit's 2.0154 um2), and each output pin the diffusion area of its driver. The routes inside the block pass sign-off's antenna check, and the kit's antenna deck in a stricter form, which counts a diode only on the metal that reaches it, found no marker in the GDS of either release 1.0 revision (run r10, ``make antenna-strict``) nor in the frame-enable revision's GDS of release 1.1, whose routing the metal change touched. It was not run on the 1.1 base and rounding GDS. The chip must still check its routes into and out of the block with these areas, because the block cannot see them.
 
-In the abstract of run r10 the 149 input pins have gate areas from 0.3146 to 1.4508 um2 (the clock inputs are the largest) and each a diffusion area of 2.0154 um2, and all 76 outputs give their driver's diffusion area. ``make check-lef-antenna`` fails on a pin without them.
+In the abstract of run r15 the 149 input pins have gate areas from 0.3146 to 1.4508 um2 (the clock inputs are the largest) and each a diffusion area of 2.0154 um2, and all 76 outputs give their driver's diffusion area. ``make check-lef-antenna`` fails on a pin without them.
 
 Metal fill
 ----------
 
 The block's rows are filled with the kit's plain filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``). Decap cells are left out, because they break the kit's rule M1.b. The GDS has no metal, active or poly fill. The chip must generate fill over the block's area as over the rest of the die, on the merged GDS and not from the abstract, which obstructs all layers below TopMetal2, and then run the kit's density rules on the whole chip.
 
-The kit's density deck was run on the GDS of both revisions (run r12, ``make density-kit``). No maximum-density or slit rule has a marker, so the block's own shapes leave the chip room to fill. Every minimum-density rule from Activ up to TopMetal2 but GatPoly has markers, which is the fill the chip must add over the block:
+The kit's density deck was run on the GDS of both release 1.0 revisions (run r12, ``make density-kit``), and not on release 1.1's, whose spare cells add 8,295 um2 of cells and no metal fill. No maximum-density or slit rule has a marker, so the block's own shapes leave the chip room to fill. Every minimum-density rule from Activ up to TopMetal2 but GatPoly has markers, which is the fill the chip must add over the block:
 
 ==========  ===============  =================  ===========  ===========
 Layer       Base revision    Rounding revision  Minimum      Maximum
@@ -158,11 +158,11 @@ Signal             Functional  Scan shift
 ``apb_pclk``       50 MHz      25 MHz
 =================  ==========  ==========
 
-The chip must hold ``test_mode`` and ``scan_en`` at 0 in functional use, because the functional constraints assume both at 0. During shift the tester holds both resets inactive, since an asserted reset would clear the chains through the bypassed synchronizers, and must clock ``apb_pclk`` as well as ``core_clk``. The clock gates all open when ``scan_en`` is 1. Note that the RTL ties ``scan_out`` to 0 and the chains exist only in the netlist, so a chip simulation on the RTL sees no chain. Capture cycles (``scan_en`` 0 with ``test_mode`` 1) are timed by neither sign-off mode. An own check times them on the routed layout with the constraints ``constraints/tern_dpd_capture.sdc`` (both clocks at 25 MHz, resets held inactive, crossings bounded as in the functional mode), on the flow's extraction, one corner per session (``make check-capture-timing``). In run r12 the worst capture slacks were +5.53 ns setup and +0.234 ns hold at the slow corner, and +6.57 ns setup and +0.071 ns hold at the fast corner, in the base revision; the rounding revision's were +5.51, +0.235, +6.57 and +0.071 ns. The worst setup paths are crossings under their 7.3 ns bound; every path within one clock has at least 26.9 ns to spare at the slow corner.
+The chip must hold ``test_mode`` and ``scan_en`` at 0 in functional use, because the functional constraints assume both at 0. During shift the tester holds both resets inactive, since an asserted reset would clear the chains through the bypassed synchronizers, and must clock ``apb_pclk`` as well as ``core_clk``. The clock gates all open when ``scan_en`` is 1. Note that the RTL ties ``scan_out`` to 0 and the chains exist only in the netlist, so a chip simulation on the RTL sees no chain. Capture cycles (``scan_en`` 0 with ``test_mode`` 1) are timed by neither sign-off mode. An own check times them on the routed layout with the constraints ``constraints/tern_dpd_capture.sdc`` (both clocks at 25 MHz, resets held inactive, crossings bounded as in the functional mode), on the flow's extraction, one corner per session (``make check-capture-timing``). In run r15 the worst capture slacks were +5.554 ns setup and +0.293 ns hold at the slow corner, and +6.593 ns setup and +0.060 ns hold at the fast corner, in the base revision; the rounding and frame-enable revisions' were the same but for +0.059 ns of hold at the fast corner. The worst setup paths are crossings under their 7.3 ns bound.
 
 The SRAMs are not on the chains, and their BIST ports are tied off. They can be tested through APB instead, since firmware can read and write each memory at its address.
 
-In run r10 chains 0 to 6 hold 631, 631, 631, 632, 631, 631 and 632 flops and chain 7 holds 96. The rounding revision adds its two registers to chains 5 and 6, which then hold 632 and 633.
+In release 1.1 (runs r14 and r15) chains 0 to 6 hold 641, 642, 641, 642, 641, 642 and 642 flops, the 72 spare flops among them, and chain 7 holds 96. The rounding revision adds its two registers to chain 6, which then holds 644, and the frame-enable revision keeps the rounding revision's chains.
 
 SRAMs
 -----

@@ -24,10 +24,13 @@ r13     rounding revision                  +0.483    0         +0.091  45,048   
 r14     1.1 base, spares, partial sign-off +0.213    0         +0.090  44,571   0         0      2.109       spares cost the worst path 0.37 ns
 r14     1.1 rounding revision              +0.413    0         +0.091  44,530   n/a       0      2.109       182 cells added, 0 moved
 r14     1.1 frame-enable revision          +0.413    0         +0.091  44,843   n/a       0      2.109       metal only, Via4 and above held
+r15     release run 1.1, three, empty      +0.213    0         +0.090  44,571   0         0      2.109       base FAIL on the mutant bar only
+r15     rounding revision                  +0.413    0         +0.091  44,530   n/a       0      2.109       FAIL on the mutant bar only
+r15     frame-enable revision              +0.413    0         +0.091  44,843   n/a       0      2.109       SIGNOFF PASS
 ======  =================================  ========  ========  ======  =======  ========  =====  ==========  ======================================
 
 The RTL was frozen after r07, with the die of 1185.60 by 1778.70 um that r07 used. The only RTL change after r07, made before r08, is the reset guard of one assertion in the predistorter, which synthesis does not see.
 
 From r09 on the base layout has an antenna diode at each input port, which cost the slow corner 0.08 ns of setup (+0.665 ns in r08, +0.587 ns in r10). r10 is the first whole run from an empty build, and ``r10_closure_base.rst`` holds the closure excerpts from its sign-off reports. The hand-off manifests of r10 are ``tern_dpd_handoff.rst`` and ``tern_dpd_eco_handoff.rst``. ``r12_release_eco_checks.rst`` records the rounding revision's release run and the first scan capture timing and density runs on both r10 layouts. ``r13_release.rst`` is the release run of both revisions from an empty build, which gave r10's layouts to the bit; ``r13_closure_eco.rst`` holds the rounding revision's closure excerpt, and the hand-off manifests list the r13 folders.
 
-Release 1.1 starts at r14. Its base revision has spare cells and a revision field of tie cells, and the outline is a setting. ``r14_release11_layouts.rst`` records the three layouts with the sign-off command's logic, layout, deck and timing groups, the spare report, the metal ECO's measured layer difference and the record runs that renewed ``signoff.csv``. ``r14_base_routed.png`` and ``r14_metal_routed.png`` are its pictures.
+Release 1.1 starts at r14. Its base revision has spare cells and a revision field of tie cells, and the outline is a setting. ``r14_release11_layouts.rst`` records the three layouts with the sign-off command's logic, layout, deck and timing groups, the spare report, the metal ECO's measured layer difference and the record runs that renewed ``signoff.csv``. ``r14_base_routed.png`` and ``r14_metal_routed.png`` are its pictures. ``r15_release11.rst`` is the release run of release 1.1 from an empty build, which rebuilt r14's layouts to the bit; ``r15_closure_base.rst`` and ``r15_closure_eco.rst`` hold its closure excerpts, and the three hand-off manifests list its folders.
