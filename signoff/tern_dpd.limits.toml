@@ -103,3 +103,14 @@ max = 17
 figure = "die_area_um2"
 min = 2108800
 max = 2108850
+
+# The die's sides: the long side runs north to south and carries the west-edge pins
+[[goal]]
+figure = "die_width_um"
+min = 1185.595
+max = 1185.605
+
+[[goal]]
+figure = "die_height_um"
+min = 1778.695
+max = 1778.705
