@@ -37,7 +37,10 @@ FINAL := $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v
 FINAL_GDS := $(BUILD)/6_final.gds
 FINAL_PICTURE := $(BUILD)/reports/6_final.png
 
-LAYOUT_ENV = FLOW_BUILD=$(BUILD) NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) THREADS=$(THREADS)
+# A speed grade's settings file overrides the base revision's flow settings.
+FLOW_GRADE_SETTINGS ?=
+LAYOUT_ENV = FLOW_BUILD=$(BUILD) NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) THREADS=$(THREADS) \
+	$(if $(FLOW_GRADE_SETTINGS),FLOW_GRADE_SETTINGS=$(FLOW_GRADE_SETTINGS))
 
 .PHONY: all synth floorplan place eq early check-floorplan check-floorplan-bad bench sim vectors ci clean FORCE
 .PHONY: cts route finish gds layout signoff-run signoff handoff eco-rtl eco-diff-check bench-eco eco-layout eco-eq eco-handoff eco-room eco-synth signoff-base signoff-eco own-checks-base own-checks-eco check-handoff-all
@@ -172,14 +175,15 @@ signoff-run: $(FINAL) $(FINAL_GDS)
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
+HANDOFF_SDC_PREFIX ?= constraints/$(TOP)
 
 # Arguments: layout folder, and the environment of its layout stages
 define handoff_views
 	rm -rf $(1)/handoff $(1)/handoff_work
 	mkdir -p $(1)/handoff $(1)/handoff_work
 	for mode in $(HANDOFF_MODES); do \
-	  grep -v '^set_driving_cell' constraints/$(TOP)_$$mode.sdc > $(1)/handoff_work/$(TOP)_$${mode}_model.sdc; \
-	  env $(2) HANDOFF_CORNER=slow HANDOFF_MODE=$$mode HANDOFF_VIEW=sdc HANDOFF_SDC=constraints/$(TOP)_$$mode.sdc \
+	  grep -v '^set_driving_cell' $(HANDOFF_SDC_PREFIX)_$$mode.sdc > $(1)/handoff_work/$(TOP)_$${mode}_model.sdc; \
+	  env $(2) HANDOFF_CORNER=slow HANDOFF_MODE=$$mode HANDOFF_VIEW=sdc HANDOFF_SDC=$(HANDOFF_SDC_PREFIX)_$$mode.sdc \
 	    $(LAYOUT) flow/handoff.tcl > $(1)/handoff_work/sdc_$$mode.log 2>&1 \
 	    || { tail -n 20 $(1)/handoff_work/sdc_$$mode.log; exit 1; }; \
 	  test -s $(1)/handoff/$(TOP)_$$mode.sdc; \
@@ -479,6 +483,46 @@ metal-eq: $(METAL_EQ_PASS)
 metal-handoff: $(METAL_FINAL) $(METAL_GDS)
 	$(call handoff_views,$(METAL_BUILD),$(METAL_LAYOUT_ENV))
 
+# 150 MHz grade
+# The frame-enable function at a 6.666 ns core clock, hardened from its RTL as a layout of its
+# own on the base revision's die, pins, macro rows and power grid. Its targets are the base
+# revision's, run on the grade's build folder, RTL copy, constraints and flow settings.
+GRADE_BUILD := build/$(TOP)_150
+GRADE_RTL := $(GRADE_BUILD)/rtl
+GRADE_RTL_FILES := $(patsubst rtl/%,$(GRADE_RTL)/%,$(RTL_FILES)) $(GRADE_RTL)/tern_wb_round.sv
+GRADE_CONFIG := signoff/$(TOP)_150.toml
+GRADE_VARS = BUILD=$(GRADE_BUILD) RTL_FILES="$(GRADE_RTL_FILES)" DESIGN_JSON=design_150.json \
+	SIGNOFF_CONFIG=$(GRADE_CONFIG) SDC_FUNC=constraints/$(TOP)_150_func.sdc SDC_SHIFT=constraints/$(TOP)_150_shift.sdc \
+	CAPTURE_SDC=constraints/$(TOP)_150_capture.sdc HANDOFF_SDC_PREFIX=constraints/$(TOP)_150 \
+	FLOW_GRADE_SETTINGS=flow/grade_150.tcl SPARE_LIST=$(GRADE_BUILD)/reports/spare_cells.txt
+GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_VARS)
+
+$(GRADE_BUILD)/rtl.sha256: FORCE
+	$(call write_hash,$@,$(RTL_FILES) $(ECO_PATCH) $(METAL_PATCH),,$(GRADE_RTL)/applied.txt)
+
+$(GRADE_RTL)/applied.txt: $(GRADE_BUILD)/rtl.sha256
+	rm -rf $(GRADE_RTL)
+	mkdir -p $(GRADE_RTL)
+	cp $(RTL_FILES) $(GRADE_RTL)/
+	patch --batch --forward -d $(GRADE_BUILD) -p1 < $(ECO_PATCH) > $@
+	patch --batch --forward -d $(GRADE_BUILD) -p1 < $(METAL_PATCH) >> $@
+
+.PHONY: grade-rtl grade-synth grade-place grade-layout grade-eq grade-handoff grade-early bench-grade signoff-grade
+.PHONY: own-checks-grade
+grade-rtl: $(GRADE_RTL)/applied.txt
+
+grade-synth grade-place grade-layout grade-eq grade-handoff grade-early: grade-rtl
+	$(GRADE_MAKE) $(patsubst grade-%,%,$@)
+
+bench-grade: grade-rtl
+	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP)_150.bench
+
+signoff-grade: grade-rtl
+	$(GRADE_MAKE) signoff-level SIGNOFF_LOG=build/signoff_grade.log
+
+own-checks-grade: grade-rtl
+	$(GRADE_MAKE) own-checks CHECKS_OUT=$(GRADE_BUILD)/checks
+
 # The testbench's own runs in the team's simulator, one per entry of the bench's plusargs
 sim:
 	mkdir -p $(BUILD)/sim
@@ -541,6 +585,13 @@ signoff-metal: $(METAL_FINAL) $(METAL_GDS)
 	status=0; signoff run $(METAL_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff_metal.log \
 	  || status=$$?; \
 	if [ -d $(METAL_BUILD)/handoff ]; then $(call signoff_report,build/signoff_metal.log,$(METAL_BUILD)/handoff/$(TOP)_signoff.txt); fi; \
+	exit $$status
+
+# Any level from its own build variables, as the grade's targets call it
+SIGNOFF_LOG ?= build/signoff_$(TOP).log
+signoff-level: $(FINAL) $(FINAL_GDS)
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG) || status=$$?; \
+	if [ -d $(HANDOFF) ]; then $(call signoff_report,$(SIGNOFF_LOG),$(HANDOFF)/$(TOP)_signoff.txt); fi; \
 	exit $$status
 
 own-checks-base:

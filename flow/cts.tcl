@@ -209,7 +209,7 @@ foreach macro $macros {
     error "no registers at the pins of [$macro getName]"
   }
   set clock_pin [$macro findITerm A_CLK]
-  for {set step 0} {$step < 2} {incr step} {
+  for {set step 0} {$step < $sram_lead_steps} {incr step} {
     set sum 0.0
     foreach inst $registers {
       set sum [expr {$sum + [pin_arrival $inst CLK]}]
@@ -389,7 +389,7 @@ estimate_parasitics -placement
 stage_timing "after the tree, before repair"
 
 # Timing repair
-repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin_cts
 stage_timing "after setup repair"
 repair_timing -hold -hold_margin $hold_margin

@@ -199,6 +199,12 @@ set grid_logic [module_area $grid_channel_units]
 set grid_channel [expr {max($grid_channel_least, $grid_logic / $channel_density / $row_width)}]
 set cap_logic [module_area $correlation_channel_units]
 set correlation_channel [expr {max($correlation_channel_least, $cap_logic / $channel_density / $row_width)}]
+
+# A speed grade takes the base revision's channels, so that its macros stand where the base's do
+if {[info exists frozen_channels]} {
+  lassign $frozen_channels grid_channel correlation_channel
+  puts [format "Floorplan: channels frozen at %.2f um (grid) and %.2f um (correlation)" $grid_channel $correlation_channel]
+}
 puts [format "Floorplan: grid logic %.0f um2, grid channel %.2f um" $grid_logic $grid_channel]
 puts [format "Floorplan: capture logic %.0f um2, correlation channel %.2f um" $cap_logic $correlation_channel]
 
@@ -344,12 +350,23 @@ close $order_file
 # North and south pins
 # North pins stay clear of cap_rev and south pins clear of neq, because no signal
 # crosses a macro north to south.
-set_io_pin_constraint -pin_names $north_pins \
-  -region top:[expr {$core_x0 + 20}]-[expr {$east_x - $macro_halo - 20}]
-set_io_pin_constraint -pin_names $south_pins \
-  -region bottom:[expr {$core_x0 + 20}]-[expr {min($west_x, $neq_x) - $macro_halo - 20}]
-place_pins -hor_layers $west_layer -ver_layers $edge_layer -exclude left:* -exclude right:* \
-  -min_distance 2 -min_distance_in_tracks
+# A speed grade takes the base revision's north and south pins as they are.
+if {[info exists edge_pin_table]} {
+  source $edge_pin_table
+  foreach entry $edge_pins {
+    lassign $entry side pin layer x y width height
+    place_pin -pin_name $pin -layer $layer -location [list $x $y] -pin_size [list $width $height] \
+      -force_to_die_boundary
+  }
+  puts "Floorplan: [llength $edge_pins] north and south pins from $edge_pin_table"
+} else {
+  set_io_pin_constraint -pin_names $north_pins \
+    -region top:[expr {$core_x0 + 20}]-[expr {$east_x - $macro_halo - 20}]
+  set_io_pin_constraint -pin_names $south_pins \
+    -region bottom:[expr {$core_x0 + 20}]-[expr {min($west_x, $neq_x) - $macro_halo - 20}]
+  place_pins -hor_layers $west_layer -ver_layers $edge_layer -exclude left:* -exclude right:* \
+    -min_distance 2 -min_distance_in_tracks
+}
 
 foreach pin [concat $north_pins $south_pins] {
   set bterm [$block findBTerm $pin]
@@ -413,7 +430,7 @@ puts "Scan: $swapped flops replaced by their scan twins"
 # the gate outputs stay open. Each cluster takes two rows, flops below and gates above, at the
 # free place nearest its centre. Gates and ties are dont_touch. The flops can't be, since the
 # tree builder stops on a dont_touch flop, so every spare cell is fixed in place instead.
-source [file join [file dirname [info script]] spare_plan.tcl]
+source $spare_plan
 set spare_flops {flop0 sg13g2_sdfrbpq_1 flop1 sg13g2_sdfrbpq_1}
 set spare_gates {
   inv sg13g2_inv_2 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 aoi21 sg13g2_a21oi_1 oai21 sg13g2_o21ai_1

@@ -351,10 +351,118 @@ foreach sink $sinks {
 puts "Scan: enable tree of $buffer_count buffers in $level levels"
 global_connect
 
+# Firmware write data
+# The write-data register sits in the register file by the north edge and feeds write data
+# in the grid and capture units across the die. Synthesis buffered it with single-drive cells
+# that knew nothing of distance, and repair kept them on the long wires. Where a setting names
+# such registers, each is taken at double drive, its synthesis buffers go, and every group of
+# loads away from it gets a buffer of its own at the group's centre.
+if {[info exists write_data_registers]} {
+  set strong_flop [$db findMaster $write_data_flop]
+  set group_buffer [$db findMaster $write_data_buffer]
+  set reach [expr {round($write_data_reach * $dbu)}]
+
+  proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    return $loads
+  }
+
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {[string match $write_data_registers [string map {\\ {}} [$inst getName]]]} {
+      lappend registers $inst
+    }
+  }
+  if {[llength $registers] == 0} {
+    error "no register matches $write_data_registers"
+  }
+
+  set removed 0
+  set added 0
+  foreach register $registers {
+    $register swapMaster $strong_flop
+    set net [[$register findITerm Q] getNet]
+
+    # Synthesis buffers, flattened into the register's own net
+    set found 1
+    while {$found} {
+      set found 0
+      foreach iterm [net_loads $net] {
+        set load [$iterm getInst]
+        if {[regexp {^sg13g2_buf_} [[$load getMaster] getName]]} {
+          set output [[$load findITerm X] getNet]
+          foreach sink [net_loads $output] {
+            $sink disconnect
+            $sink connect $net
+          }
+          odb::dbInst_destroy $load
+          odb::dbNet_destroy $output
+          incr removed
+          set found 1
+        }
+      }
+    }
+
+    # Groups of loads within reach of each other
+    lassign [$register getLocation] origin_x origin_y
+    set groups {}
+    foreach iterm [net_loads $net] {
+      lassign [[$iterm getInst] getLocation] x y
+      set joined 0
+      for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [lindex $groups $index] gx gy members
+        if {abs($x - $gx) + abs($y - $gy) <= $reach} {
+          lappend members [list $x $y $iterm]
+          set count [llength $members]
+          set gx [expr {$gx + ($x - $gx) / $count}]
+          set gy [expr {$gy + ($y - $gy) / $count}]
+          lset groups $index [list $gx $gy $members]
+          set joined 1
+          break
+        }
+      }
+      if {!$joined} {
+        lappend groups [list $x $y [list [list $x $y $iterm]]]
+      }
+    }
+
+    # A buffer for each group out of reach of the register
+    set index 0
+    foreach group $groups {
+      lassign $group gx gy members
+      if {abs($gx - $origin_x) + abs($gy - $origin_y) <= $reach} {
+        continue
+      }
+      set name "[string map {\\ {} . _ [ _ ] _ \$ _} [$register getName]]_group_$index"
+      set buffer [odb::dbInst_create $block $group_buffer $name]
+      set group_net [odb::dbNet_create $block $name]
+      [$buffer findITerm X] connect $group_net
+      [$buffer findITerm A] connect $net
+      foreach member $members {
+        set iterm [lindex $member 2]
+        $iterm disconnect
+        $iterm connect $group_net
+      }
+      $buffer setLocation $gx $gy
+      $buffer setPlacementStatus PLACED
+      incr index
+      incr added
+    }
+  }
+  puts "Write data: [llength $registers] registers at $write_data_flop, $removed synthesis buffers removed,\
+    $added group buffers added"
+  global_connect
+}
+
 # Legal placement and electrical repair
 detailed_placement
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 detailed_placement
 global_connect
 check_placement -verbose

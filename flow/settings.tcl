@@ -90,6 +90,7 @@ set correlation_channel_units {u_cap}
 set mouth_depth 40.0
 set mouth_density 40
 set spare_density 75
+set spare_plan [file join [file dirname [info script]] spare_plan.tcl]
 
 # Power grid
 set rail_width 0.44
@@ -99,6 +100,8 @@ set macro_strap_width 4.0
 
 # Placement
 set place_density 0.60
+# Longest wire that electrical repair leaves without a buffer, in um, where 0 sets no limit
+set max_wire_length 0
 set routing_adjustment {Metal2 0.35 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 set scan_chains_core 7
 set scan_chains_apb 1
@@ -139,6 +142,7 @@ set clock_max_skew 0.15
 set clock_max_slew 0.16
 set port_buffer sg13g2_buf_4
 set sram_clock_lead 0.10
+set sram_lead_steps 2
 set spare_leaf_sinks 6
 set spare_leaf_clock core_clk
 set setup_margin_cts 0.10
@@ -166,3 +170,9 @@ set rcx_rules platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 
 # Finishing
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Speed grade
+# A grade's own file sets the values in which its layout differs from the base revision's.
+if {[info exists env(FLOW_GRADE_SETTINGS)]} {
+  source $env(FLOW_GRADE_SETTINGS)
+}

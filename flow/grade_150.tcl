@@ -1,0 +1,33 @@
+# 150 MHz grade
+
+# Macro rows
+# The base revision's floorplan derives these from its own netlist (grid channel 309.83 um,
+# correlation channel 255.97 um). The grade takes them as they are, so that its macros, pins
+# and power grid match the base's and the chip can take either in the same place.
+set frozen_channels {309.83 255.97}
+set edge_pin_table [file join [file dirname [info script]] edge_pins.tcl]
+
+# SRAM clock lead
+# A read at the slow corner takes 5.39 to 5.64 ns with derate, against 6.446 ns of period less
+# setup uncertainty, so the SRAMs are clocked further ahead of their pin registers.
+set sram_clock_lead 0.35
+set sram_lead_steps 3
+
+# Firmware write data
+# At 7.30 ns its path to the capture write data kept a single-drive NAND and two single-drive
+# synthesis buffers on a wire of over a millimetre (+0.213 ns in release 1.1). The tree is
+# rebuilt at placement with the register at double drive and a buffer at each group of loads.
+set write_data_registers {u_regs.wdata_q*}
+set write_data_flop sg13g2_sdfrbpq_2
+set write_data_buffer sg13g2_buf_4
+set write_data_reach 150.0
+
+# Long wires
+# Sign-off's extraction of a long net behind a single-drive cell came out far slower than the
+# flow's, 0.66 ns on one firmware read path, so no wire of over 300 um (about 30 fF by the
+# technology LEF's plate and edge values) is left to a small driver.
+set max_wire_length 300
+
+# Spare cells
+# The same clusters as the base revision's, centred on the grade's own registers
+set spare_plan [file join [file dirname [info script]] spare_plan_150.tcl]
