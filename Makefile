@@ -520,8 +520,12 @@ bench-grade: grade-rtl
 signoff-grade: grade-rtl
 	$(GRADE_MAKE) signoff-level SIGNOFF_LOG=build/signoff_grade.log
 
+# The grade's own checks, and its floorplan held to the targets and to the base revision's layout
 own-checks-grade: grade-rtl
-	$(GRADE_MAKE) own-checks CHECKS_OUT=$(GRADE_BUILD)/checks
+	status=0; $(GRADE_MAKE) own-checks CHECKS_OUT=$(GRADE_BUILD)/checks || status=1; \
+	echo "== check-same-floorplan"; $(GRADE_MAKE) check-same-floorplan CHECKS_OUT=$(GRADE_BUILD)/checks || status=1; \
+	echo "== check-floorplan"; $(GRADE_MAKE) check-floorplan || status=1; \
+	exit $$status
 
 # The testbench's own runs in the team's simulator, one per entry of the bench's plusargs
 sim:
@@ -616,12 +620,21 @@ check-handoff-all:
 	$(MAKE) --no-print-directory check-handoff HANDOFF_DIR=$(ECO_BUILD)/handoff
 	$(MAKE) --no-print-directory check-handoff HANDOFF_DIR=$(METAL_BUILD)/handoff
 
-# CI draws mutants in the base and frame-enable revisions. The rounding revision's bench and
-# coverage run here too, and its mutants in its sign-off run.
+# CI draws mutants in the base revision and the 150 MHz grade. The rounding revision's bench and
+# coverage run here too, and its mutants in its sign-off run. The frame-enable revision has the
+# grade's RTL, so CI runs that RTL's bench once, at the grade's period, and the 7.30 ns runs are
+# left to the frame-enable revision's sign-off run. The grade's flow runs through placement as
+# the base's does.
 .NOTPARALLEL: ci
 ci: ECO_BENCH_CHECKS := lock,design,bench,coverage
-ci: vectors bench bench-eco bench-metal check-equivalent-mutants eco-diff-check metal-diff-check synth floorplan place eq \
-	early check-floorplan check-floorplan-bad check-west-pins-doc
+ci: vectors bench bench-eco bench-grade check-equivalent-mutants eco-diff-check metal-diff-check synth floorplan place eq \
+	early check-floorplan check-floorplan-bad check-west-pins-doc grade-place grade-eq grade-early ci-grade-floorplan
+
+.PHONY: ci-grade-floorplan
+ci-grade-floorplan: grade-place place
+	$(GRADE_MAKE) check-floorplan
+	$(GRADE_MAKE) check-same-floorplan FINAL_DEF=$(GRADE_BUILD)/2_place.def SAME_FLOORPLAN_REFERENCE=$(BUILD)/2_place.def \
+	  CHECKS_OUT=$(GRADE_BUILD)/checks
 
 clean:
 	rm -rf $(BUILD) build/signoff/$(TOP) build/signoff/$(TOP).early build/signoff/$(TOP).bench

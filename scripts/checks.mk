@@ -32,7 +32,7 @@ OPENROAD_CHECK = openroad -exit -no_splash -threads $(THREADS)
 OWN_CHECKS := check-scan-shift check-xprop-rtl check-xprop-netlist check-gds-topmetal2 check-outline check-clock-tree \
 	check-lef-antenna check-capture-timing check-equivalent-mutants check-spares
 
-.PHONY: own-checks own-checks-bad antenna-strict $(OWN_CHECKS)
+.PHONY: own-checks own-checks-bad antenna-strict check-same-floorplan $(OWN_CHECKS)
 
 # Every check runs, and the target fails if any of them did
 own-checks:
@@ -112,6 +112,12 @@ check-spares:
 	  > $(CHECKS_OUT)/spares/run.log 2>&1 || status=$$?; \
 	grep '^\(PASS\|FAIL\)' $(CHECKS_OUT)/spares/run.log; \
 	test "$${status:-0}" -eq 0 && grep -q '^PASS:' $(CHECKS_OUT)/spares/run.log
+
+# Die, signal pins, macros and power grid of a speed grade against the base revision's layout
+SAME_FLOORPLAN_REFERENCE ?= build/$(TOP)/6_final.def
+check-same-floorplan:
+	@mkdir -p $(CHECKS_OUT)
+	python3 scripts/compare_floorplans.py $(SAME_FLOORPLAN_REFERENCE) $(FINAL_DEF) | tee $(CHECKS_OUT)/same_floorplan.log
 
 # Layers that a metal-only change holds, against the measured difference from its start
 HELD_CONFIG ?= signoff/$(TOP)_metal.toml
@@ -269,6 +275,9 @@ own-checks-bad:
 	python3 $(CASES)/strip_pin_diode.py $(ABSTRACT_LEF) $(CHECKS_OUT)/bad/no_pin_diode.lef
 	$(call expect_failure,no_pin_diode,check-lef-antenna ABSTRACT_LEF=$(CHECKS_OUT)/bad/no_pin_diode.lef \
 	  CHECKS_OUT=$(CHECKS_OUT)/bad,FAIL: input apb_psel: gate area)
+	python3 $(CASES)/shift_macro.py $(SAME_FLOORPLAN_REFERENCE) $(CHECKS_OUT)/bad/shifted_macro.def
+	$(call expect_failure,shifted_macro,check-same-floorplan FINAL_DEF=$(CHECKS_OUT)/bad/shifted_macro.def \
+	  CHECKS_OUT=$(CHECKS_OUT)/bad,FAIL: macro u_grid.u_bank1.u_macro differs)
 	python3 $(CASES)/density_marker.py $(CHECKS_OUT)/bad/density.lyrdb $(CHECKS_OUT)/bad/density.log
 	@echo "== bad case density_marker"
 	! python3 scripts/density_summary.py $(CHECKS_OUT)/bad/density.lyrdb $(CHECKS_OUT)/bad/density.log \
