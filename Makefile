@@ -494,7 +494,7 @@ GRADE_CONFIG := signoff/$(TOP)_150.toml
 GRADE_VARS = BUILD=$(GRADE_BUILD) RTL_FILES="$(GRADE_RTL_FILES)" DESIGN_JSON=design_150.json \
 	SIGNOFF_CONFIG=$(GRADE_CONFIG) SDC_FUNC=constraints/$(TOP)_150_func.sdc SDC_SHIFT=constraints/$(TOP)_150_shift.sdc \
 	CAPTURE_SDC=constraints/$(TOP)_150_capture.sdc HANDOFF_SDC_PREFIX=constraints/$(TOP)_150 \
-	FLOW_GRADE_SETTINGS=flow/grade_150.tcl SPARE_LIST=$(GRADE_BUILD)/reports/spare_cells.txt
+	FLOW_GRADE_SETTINGS=flow/grade_150.tcl SPARE_LIST=$(GRADE_BUILD)/reports/spare_cells.txt OUTLINE_TOLERANCE=1.0
 GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_VARS)
 
 $(GRADE_BUILD)/rtl.sha256: FORCE
@@ -540,13 +540,14 @@ sim:
 	  tail -n 1 $$log | grep -qx 'BENCH PASS' || { tail -n 20 $$log; exit 1; }; \
 	done
 
-# Everything from the RTL to GDS for both revisions, then the sign-off command and the own
-# checks on each. The checks all run even if one fails, and the target fails if any did. Each
+# Everything from the RTL to GDS for the three revisions and the 150 MHz grade, then the sign-off
+# command and the own checks on each. The checks all run even if one fails, and the target fails if any did. Each
 # step's wall time goes into build/signoff_steps.txt for the run record.
 STEP_LOG := build/signoff_steps.txt
 BUILD_STEPS := synth layout handoff eq eco-rtl eco-synth eco-layout eco-handoff eco-eq eco-room \
-	metal-rtl metal-synth metal-layout metal-handoff metal-eq
-CHECK_STEPS := signoff-base own-checks-base signoff-eco own-checks-eco signoff-metal own-checks-metal check-handoff-all
+	metal-rtl metal-synth metal-layout metal-handoff metal-eq grade-rtl grade-synth grade-layout grade-handoff grade-eq
+CHECK_STEPS := signoff-base own-checks-base signoff-eco own-checks-eco signoff-metal own-checks-metal \
+	signoff-grade own-checks-grade check-handoff-all
 
 define timed_step
 	start=$$(date +%s.%N); status=0; $(MAKE) --no-print-directory $(1) || status=$$?; \
@@ -556,8 +557,9 @@ endef
 
 signoff:
 	mkdir -p build
-	printf 'commit %s  threads %s  started %s\n' "$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' (modified)')" \
-	  $(THREADS) "$$(date -u +%FT%TZ)" > $(STEP_LOG)
+	printf 'commit %s  threads %s  sign-off jobs %s  started %s\n' \
+	  "$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' (modified)')" $(THREADS) $(SIGNOFF_JOBS) \
+	  "$$(date -u +%FT%TZ)" > $(STEP_LOG)
 	for step in $(BUILD_STEPS); do $(call timed_step,$$step) || exit 1; done
 	failed=""; for step in $(CHECK_STEPS); do $(call timed_step,$$step) || failed="$$failed $$step"; done; \
 	cat $(STEP_LOG); \
@@ -568,25 +570,27 @@ eco-synth: $(ECO_NETLIST)
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures, and
 # SIGNOFF_ARGS=--release applies the release bars.
 SIGNOFF_ARGS ?=
+# The sign-off command's own parallel jobs, apart from the layout's pinned thread count
+SIGNOFF_JOBS ?= $(THREADS)
 
 # Each revision's sign-off report goes into its hand-off folder beside the database it judged,
 # with the paths of this machine made relative to the project.
 signoff_report = sed -e "s|$$(realpath build)|build|g; s|$(CURDIR)/||g" $(1) > $(2)
 
 signoff-base: $(FINAL) $(FINAL_GDS)
-	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff_base.log \
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff_base.log \
 	  || status=$$?; \
 	if [ -d $(HANDOFF) ]; then $(call signoff_report,build/signoff_base.log,$(HANDOFF)/$(TOP)_signoff.txt); fi; \
 	exit $$status
 
 signoff-eco: $(ECO_FINAL) $(ECO_GDS)
-	status=0; signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff_eco.log \
+	status=0; signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff_eco.log \
 	  || status=$$?; \
 	if [ -d $(ECO_BUILD)/handoff ]; then $(call signoff_report,build/signoff_eco.log,$(ECO_BUILD)/handoff/$(TOP)_signoff.txt); fi; \
 	exit $$status
 
 signoff-metal: $(METAL_FINAL) $(METAL_GDS)
-	status=0; signoff run $(METAL_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff_metal.log \
+	status=0; signoff run $(METAL_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff_metal.log \
 	  || status=$$?; \
 	if [ -d $(METAL_BUILD)/handoff ]; then $(call signoff_report,build/signoff_metal.log,$(METAL_BUILD)/handoff/$(TOP)_signoff.txt); fi; \
 	exit $$status
@@ -594,7 +598,7 @@ signoff-metal: $(METAL_FINAL) $(METAL_GDS)
 # Any level from its own build variables, as the grade's targets call it
 SIGNOFF_LOG ?= build/signoff_$(TOP).log
 signoff-level: $(FINAL) $(FINAL_GDS)
-	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG) || status=$$?; \
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG) || status=$$?; \
 	if [ -d $(HANDOFF) ]; then $(call signoff_report,$(SIGNOFF_LOG),$(HANDOFF)/$(TOP)_signoff.txt); fi; \
 	exit $$status
 
@@ -619,6 +623,7 @@ check-handoff-all:
 	$(MAKE) --no-print-directory check-handoff
 	$(MAKE) --no-print-directory check-handoff HANDOFF_DIR=$(ECO_BUILD)/handoff
 	$(MAKE) --no-print-directory check-handoff HANDOFF_DIR=$(METAL_BUILD)/handoff
+	$(MAKE) --no-print-directory check-handoff HANDOFF_DIR=$(GRADE_BUILD)/handoff
 
 # CI draws mutants in the base revision and the 150 MHz grade. The rounding revision's bench and
 # coverage run here too, and its mutants in its sign-off run. The frame-enable revision has the

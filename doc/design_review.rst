@@ -9,75 +9,75 @@ First round
 ====  =====================================================================  ========  ===================================================================  ==================================
 Id    Failing case                                                           Severity  Fix                                                                  Covered by
 ====  =====================================================================  ========  ===================================================================  ==================================
-R1    An estimate that arrives during the interpolation that follows a      serious   A new estimate aborts a running interpolation and restarts it at     bench ``race``
+R1    An estimate that arrives during the interpolation that follows a       serious   A new estimate aborts a running interpolation and restarts it at     bench ``race``
       write-back waits for it. The new set is then complete 22 cycles                  once.
       after the estimate (26 at four orders), against 17.
-R2    An APB reset alone re-arms the bridge on its synchronizer's reset     serious   Each request carries a one-bit tag that the acknowledge echoes.      bench ``reset_apb``
-      value. The next status read takes the acknowledge of an older grid              The core drops a request whose level falls before it is served.
-      read and returns grid data without error.                                       The minimum APB reset length covers the core clearing its
-                                                                                      acknowledge.
-R3    A core reset during the return crossing clears the acknowledge and    serious   The bridge's core-in-reset flag takes priority over the              bench ``reset_core``
+R2    An APB reset alone re-arms the bridge on its synchronizer's reset      serious   Each request carries a one-bit tag that the acknowledge echoes.      bench ``reset_apb``
+      value. The next status read takes the acknowledge of an older grid               The core drops a request whose level falls before it is served.
+      read and returns grid data without error.                                        The minimum APB reset length covers the core clearing its
+                                                                                       acknowledge.
+R3    A core reset during the return crossing clears the acknowledge and     serious   The bridge's core-in-reset flag takes priority over the              bench ``reset_core``
       the held read data, and the bridge ends the read without error with              acknowledge, and the held crossing registers have no reset. A
       reset data.                                                                      write that ends with PSLVERR may still have landed, and the
-                                                                                      interface says so.
-R4    The registers at an SRAM's pins clear 0.6 ns after the memory's       serious   Address and data registers at the pins have no reset, and memory    bench ``reset_core`` (every grid
-      edge, inside its hold window, so a write lands on a mix of                      enables clear synchronously. See also S2.                            word checked after a reset during
-      addresses and data.                                                                                                                                  a write-back)
-R5    A short core reset during a held write lets the core perform the      minor     The minimum core reset covers the bridge dropping its request and    bench ``reset_core`` (minimum
-      write after release, although the bridge has already ended it with              the core seeing the request low.                                     length during a write)
+                                                                                       interface says so.
+R4    The registers at an SRAM's pins clear 0.6 ns after the memory's        serious   Address and data registers at the pins have no reset, and memory     bench ``reset_core`` (every grid
+      edge, inside its hold window, so a write lands on a mix of                       enables clear synchronously. See also S2.                            word checked after a reset during
+      addresses and data.                                                                                                                                   a write-back)
+R5    A short core reset during a held write lets the core perform the       minor     The minimum core reset covers the bridge dropping its request and    bench ``reset_core`` (minimum
+      write after release, although the bridge has already ended it with               the core seeing the request low.                                     length during a write)
       PSLVERR.
-R6    A reflection of 0.8 gives 34,953 codes, which wraps to the opposite   serious   The scaled quotient saturates to the grid square before the         bench ``est``
-      edge. A 16-bit filter stuck at one edge cannot reach the other.                 filter, the filter keeps 18 integer bits and S fraction bits, and
-                                                                                      the output is clamped again.
-R7    A floor of 0 lets the divider see P = 0, and the estimate goes to     serious   A window at or below the floor is rejected, and the floor resets    bench ``est``
+R6    A reflection of 0.8 gives 34,953 codes, which wraps to the opposite    serious   The scaled quotient saturates to the grid square before the          bench ``est``
+      edge. A 16-bit filter stuck at one edge cannot reach the other.                  filter, the filter keeps 18 integer bits and S fraction bits, and
+                                                                                       the output is clamped again.
+R7    A floor of 0 lets the divider see P = 0, and the estimate goes to      serious   A window at or below the floor is rejected, and the floor resets     bench ``est``
       the corner.                                                                      to a nonzero value. Since P = 0 is always rejected, the divider
-                                                                                      cannot see a zero divisor and carries no separate check.
-R8    A later capture moves a pending blend to another cell.                serious   See S1, which replaced this fix.                                     bench ``blend``, ``capture``
-R9    With truncation, synthesis removes the round, sticky and overflow     serious   The blend result register keeps every bit of the full result, and   the rounding revision's cell count
+                                                                                       cannot see a zero divisor and carries no separate check.
+R8    A later capture moves a pending blend to another cell.                 serious   See S1, which replaced this fix.                                     bench ``blend``, ``capture``
+R9    With truncation, synthesis removes the round, sticky and overflow      serious   The blend result register keeps every bit of the full result, and    the rounding revision's cell count
       bits, and the rounding change then needs about 290 cells.                        synthesis is told to keep it.
-R10   The change's two registers overflow a clock leaf of seven sinks.      serious   Two capped-density regions, at the write-back stage and beside the  clock-tree report of the first
-                                                                                      status register, each get a free-running leaf of at most six         full layout pass
-                                                                                      sinks.
-R11   ``VDDARRAY!`` is an 18.9 um band of the 64x64 macro, so straps at a   serious   Metal5 straps are placed on each macro's ``VDDARRAY!`` band by      sign-off grid and macros checks
+R10   The change's two registers overflow a clock leaf of seven sinks.       serious   Two capped-density regions, at the write-back stage and beside the   clock-tree report of the first
+                                                                                       status register, each get a free-running leaf of at most six         full layout pass
+                                                                                       sinks.
+R11   ``VDDARRAY!`` is an 18.9 um band of the 64x64 macro, so straps at a    serious   Metal5 straps are placed on each macro's ``VDDARRAY!`` band by       sign-off grid and macros checks
       regular pitch can miss it.                                                       querying its pin shapes.
-R12   The cell estimate left out the multipliers (about 37 of them).        minor     The estimate was recounted, and the first synthesis sets            first synthesis record in runs/
-                                                                                      ``NUM_ORDERS`` and the outline.
-R13   The core width has little margin over the least width of about        minor     The least width is derived in the plan and checked when the         floorplan stage and its check
-      1,040 um.                                                                        floorplan is built, with the fallback written.                      script
-R14   The ``cap_rev`` pin strip was missing from the overflow report.       minor     Added to the channel list.                                           overflow report of each run
-R15   The shadow set is refreshed only by an estimate, so a grid rewrite    minor     An ``INTERPOLATE`` command, and all sets reset to the identity      bench ``interp``
+R12   The cell estimate left out the multipliers (about 37 of them).         minor     The estimate was recounted, and the first synthesis sets             first synthesis record in runs/
+                                                                                       ``NUM_ORDERS`` and the outline.
+R13   The core width has little margin over the least width of about         minor     The least width is derived in the plan and checked when the          floorplan stage and its check
+      1,040 um.                                                                        floorplan is built, with the fallback written.                       script
+R14   The ``cap_rev`` pin strip was missing from the overflow report.        minor     Added to the channel list.                                           overflow report of each run
+R15   The shadow set is refreshed only by an estimate, so a grid rewrite     minor     An ``INTERPOLATE`` command, and all sets reset to the identity       bench ``interp``
       has no effect until the next estimate.                                           set.
-R16   The estimate latency cannot be seen at the ports.                     minor     The estimate's issue edge is fixed, and the testbench holds a load  bench ``workload``
-                                                                                      with a strobe inside the interpolation and finds the completion
-                                                                                      edge from the first sample that uses the new set.
+R16   The estimate latency cannot be seen at the ports.                      minor     The estimate's issue edge is fixed, and the testbench holds a load   bench ``workload``
+                                                                                       with a strobe inside the interpolation and finds the completion
+                                                                                       edge from the first sample that uses the new set.
 ====  =====================================================================  ========  ===================================================================  ==================================
 
 Second round
 ------------
 
-====  =====================================================================  ========  ===================================================================  ==================================
+====  =====================================================================  ========  ===================================================================  ===================================
 Id    Failing case                                                           Severity  Fix                                                                  Covered by
-====  =====================================================================  ========  ===================================================================  ==================================
-S1    One blend position register fails both ways. If it holds until the    serious   ``CAP_POS`` is read-only and updated at each correlation start.     bench ``blend``
+====  =====================================================================  ========  ===================================================================  ===================================
+S1    One blend position register fails both ways. If it holds until the     serious   ``CAP_POS`` is read-only and updated at each correlation start.      bench ``blend``
       blend, a rejected solution keeps the next capture's blend in the                 ``BLEND_POS`` is a separate register that firmware writes with the
       wrong cell. If every correlation reloads it, a capture started                   solution, from the ``CAP_POS`` it read with those equations.
       while firmware solves the previous one moves that blend.
-S2    ``core_rst_n`` falling just before an edge clears the write-back      serious   Both edges of the core reset are synchronized. The sequencer first  bench ``reset_core``; the sequencer
-      counters while the address registers sample them, and the write                  turns off every memory enable, then clears the other registers two  is also reached by the crossing
+S2    ``core_rst_n`` falling just before an edge clears the write-back       serious   Both edges of the core reset are synchronized. The sequencer first   bench ``reset_core``; the sequencer
+      counters while the address registers sample them, and the write                  turns off every memory enable, then clears the other registers two   is also reached by the crossing
       enable can still capture 1, so a blended value lands in another                  cycles later. The minimum reset length includes this delay.          check of sign-off
       point's word.
-S3    The core-in-reset flag changes asynchronously inside the APB          serious   The flag passes two more ``apb_pclk`` synchronizer stages, and the  bench ``reset_core``, sign-off
+S3    The core-in-reset flag changes asynchronously inside the APB           serious   The flag passes two more ``apb_pclk`` synchronizer stages, and the   bench ``reset_core``, sign-off
       domain, so ``PREADY`` can capture 1 while ``PSLVERR`` captures 0.                bridge uses only that output. The minimum core reset covers the      crossings check
-                                                                                      added delay.
-S4    A blend command during an interpolation takes over the banks, and a   serious   A blend waits until any running interpolation has completed and     bench ``race``
+                                                                                       added delay.
+S4    A blend command during an interpolation takes over the banks, and a    serious   A blend waits until any running interpolation has completed and      bench ``race``
       strobe during the write-back loads a set that is half new.                       any held load has been made.
-S5    A capture lag counted in samples misaligns the streams after a gap.   serious   The lag counts core cycles from the first stored drive sample to    bench ``capture``
-                                                                                      the earliest coupler pair that may be stored.
-S6    A held load can wait 21 cycles when a new estimate restarts the       serious   The interpolation fills a working set, copied whole into the        bench ``race``
+S5    A capture lag counted in samples misaligns the streams after a gap.    serious   The lag counts core cycles from the first stored drive sample to     bench ``capture``
+                                                                                       the earliest coupler pair that may be stored.
+S6    A held load can wait 21 cycles when a new estimate restarts the        serious   The interpolation fills a working set, copied whole into the         bench ``race``
       interpolation that the load waits for.                                           shadow set on completion. An abort makes the held load at once with
-                                                                                      the last complete set, so a held load waits for one interpolation
-                                                                                      at most.
-====  =====================================================================  ========  ===================================================================  ==================================
+                                                                                       the last complete set, so a held load waits for one interpolation
+                                                                                       at most.
+====  =====================================================================  ========  ===================================================================  ===================================
 
 For S6 the suggested fix was to skip a command-started interpolation when an estimate is due. We chose the working set instead because it also keeps the shadow set complete at every edge, at the cost of K - 1 more 32-bit registers.
 
@@ -89,31 +89,31 @@ The plan as changed by the first two rounds was reviewed again from the requirem
 ====  =====================================================================  ========  ===================================================================  ==================================
 Id    Failing case                                                           Severity  Fix                                                                  Covered by
 ====  =====================================================================  ========  ===================================================================  ==================================
-T1    Capture rows were paired by count. With a lag of 20 cycles and one   serious   Rows are paired by time. Once a stream has started, a missing or     bench ``capture``
+T1    Capture rows were paired by count. With a lag of 20 cycles and one     serious   Rows are paired by time. Once a stream has started, a missing or     bench ``capture``
       reverse valid missing at d0 + 30, rows 5 to 255 each get the pair                extra sample ends the capture with ``CAP_GAP`` and without
       one sample late, and a wrong solution is blended without a flag.                 ``CAP_DONE``.
-T2    ``CAPTURE`` and ``CORRELATE`` in one write both start and share the   serious   A ``CMD`` write with more than one bit set ends with ``PSLVERR``    bench ``apb``
+T2    ``CAPTURE`` and ``CORRELATE`` in one write both start and share the    serious   A ``CMD`` write with more than one bit set ends with ``PSLVERR``     bench ``apb``
       single-port capture memories. ``INTERPOLATE`` with ``BLEND`` starts              and does nothing.
       a write-back beside an interpolation.
-T3    A pending blend reads ``SOL``, ``BLEND_POS`` and ``BLEND_GAIN``      serious   Writes to them end with ``PSLVERR`` while a write-back waits or      bench ``blend``
+T3    A pending blend reads ``SOL``, ``BLEND_POS`` and ``BLEND_GAIN``        serious   Writes to them end with ``PSLVERR`` while a write-back waits or      bench ``blend``
       after firmware may have rewritten them, so a blend can mix two                   runs (``BLEND_BUSY``). A second ``BLEND`` is ignored, and a
-      solutions or land in the next cell.                                             pending write-back goes before a waiting firmware grid access.
-M1    "An interpolation runs" had no edge definition, and a strobe at the   minor     The interval is defined in the interface, from the edge after the   bench ``race``
-      estimate's issue edge could load either set.                                    start event up to the completion edge.
-M2    The reset entry and exit were not given in port edges.                minor     The interface tabulates them.                                        bench ``reset_core``
-M3    A core reset during a write-back leaves corners partly blended.       minor     Stated in the interface, with ``BLEND_DONE`` left at 0 and the      none: documented behaviour
-                                                                                      firmware's recovery.
-M4    A reset on the core-in-reset flag's stages breaks either an APB       minor     The four stages have no reset and flush during the APB reset's      bench ``reset_apb``,
+      solutions or land in the next cell.                                              pending write-back goes before a waiting firmware grid access.
+M1    "An interpolation runs" had no edge definition, and a strobe at the    minor     The interval is defined in the interface, from the edge after the    bench ``race``
+      estimate's issue edge could load either set.                                     start event up to the completion edge.
+M2    The reset entry and exit were not given in port edges.                 minor     The interface tabulates them.                                        bench ``reset_core``
+M3    A core reset during a write-back leaves corners partly blended.        minor     Stated in the interface, with ``BLEND_DONE`` left at 0 and the       none: documented behaviour
+                                                                                       firmware's recovery.
+M4    A reset on the core-in-reset flag's stages breaks either an APB        minor     The four stages have no reset and flush during the APB reset's       bench ``reset_apb``,
       reset alone (first access fails) or both resets together (a request              minimum length.                                                      ``reset_both``
       served after release).
-M5    ``CAP_POS`` resets to 0, so the first added correlation after a core  minor     A valid bit, set at each correlation start, gates the check.        bench ``capture``
+M5    ``CAP_POS`` resets to 0, so the first added correlation after a core   minor     A valid bit, set at each correlation start, gates the check.         bench ``capture``
       reset compares against the grid centre.
-M6    A firmware access to a capture memory while armed can meet the        minor     Such accesses end with ``PSLVERR``, as while running.              bench ``apb``
+M6    A firmware access to a capture memory while armed can meet the         minor     Such accesses end with ``PSLVERR``, as while running.                bench ``apb``
       strobe that starts the capture.
-M7    The plan claimed held APB data was stable for two receiving cycles;   minor     Reason corrected. The constraint was already safe.                  not applicable
+M7    The plan claimed held APB data was stable for two receiving cycles;    minor     Reason corrected. The constraint was already safe.                   not applicable
       it is one.
-M8    The plan derived no outline, and at 14 um2 per cell the grid row      minor     The outline is derived from the first synthesis under Size and     floorplan stage and own outline
-      would not fit.                                                                   outline in the plan, and the least width is checked.                check
+M8    The plan derived no outline, and at 14 um2 per cell the grid row       minor     The outline is derived from the first synthesis under Size and       floorplan stage and own outline
+      would not fit.                                                                   outline in the plan, and the least width is checked.                 check
 ====  =====================================================================  ========  ===================================================================  ==================================
 
 Release 1.1
@@ -148,4 +148,53 @@ V7    A ``CTRL`` write that meets a frame strobe had no outcome given at     ser
 V8    The base revision's worst setup path, ``u_regs.wdata_q`` (1.46 ns      minor     Met in all three revisions. The base lost 0.37 ns on it against       signoff ``slack``, run r14
       clock to output) into the capture write-data registers across the                release 1.0, because the spares moved the placement of the capture
       die, may lose its slack to the spare clusters.                                   write-data multiplexers (see the run record).
+====  =====================================================================  ========  ====================================================================  ==================================
+
+150 MHz grade
+-------------
+
+The plan of the 150 MHz grade was reviewed by reading, against its budgets, its limits and the locked testbench, and every number of its budget table was recomputed. G1 to G3 are that review's findings. C1 to C6 were found while the grade was closed, in the placed and routed layouts of runs r16 and r17, and are kept here with the same columns.
+
+====  =====================================================================  ========  ====================================================================  ==================================
+Id    Failing case                                                           Severity  Fix                                                                   Covered by
+====  =====================================================================  ========  ====================================================================  ==================================
+G1    The plan let the grade add a pipeline stage within the latency         serious   The grade is cycle for cycle the frame-enable revision. Timing is     bench at 6.666 ns, all twelve runs
+      limits of 15 and 17 cycles, but the locked testbench checks the                  fixed in the layout, by sizing, buffering and the memory clock lead.  (signoff ``bench``, run r17),
+      sample latency (11), interpolation time (10) and estimate issue                  No RTL change was needed.                                             figures 11 and 11 cycles
+      delay (24) exactly. One more register in the predistorter gives a
+      latency of 12, which meets the goal and fails the bench.
+G2    The outline goal bounds the die area only. A die of 1778.70 x          serious   Goals on ``die_width_um`` and ``die_height_um`` in both locked        signoff ``goals``, every revision
+      1185.60 um (turned) or 1200.00 x 1757.35 um has the same area and                limits files. The grade's floorplan is also held to the base          and the grade;
+      passes, yet fits neither the 3:2 shape with the long west edge nor               revision's die, pins, macros and supply shapes.                       ``make check-same-floorplan``
+      the chip's place for the grade.
+G3    The locked bench takes its minimum reset lengths and its write-back    medium    Listed in the plan's verification limits as a weaker test at the      plan, Verification limits at
+      collision sweep from the 137 MHz period: the core reset is held                  grade. The bench takes both from the clocks' periods in a change      6.666 ns
+      218.4 ns against a minimum of 213.3 ns at 6.666 ns, and 73 APB                   after the grade, and is locked again.
+      periods are no longer a whole number of core periods, so the sweep's
+      phase steps no longer move.
+C1    ``u_regs.wdata_q`` into the capture write data kept a single-drive     serious   At placement the 32 write-data registers are taken at double drive,   runs r16 and r17: the path from
+      NAND for 1.31 ns of a wire across the die (+0.213 ns at 7.30 ns in               their 55 synthesis buffers go, and each group of loads beyond 150 um  ``wdata_q[16]``, +0.574 ns before,
+      release 1.1, about -0.42 ns at 6.666 ns). In the grade's first                   gets a buffer of its own at its centre.                               no longer among any endpoint's
+      layout the same path still took 5.3 ns, and met by +0.574 ns only                                                                                      worst after; signoff ``slack``
+      because its capture clock came 0.55 ns late.
+C2    The capture reads, +0.58 ns at 7.30 ns in release 1.1, are about       serious   The memories are clocked 0.35 ns ahead of their pin registers in up   signoff ``slack``, run r17; the
+      0.06 ns short at 6.666 ns.                                                       to three steps up the tree (plan, Memory clock lead). The inputs'     memories' input setup at slow and
+                                                                                       setup and hold at both corners were read after the change.            hold at fast in run r17
+C3    The firmware read paths (``u_regs.address_q`` through the capture      serious   Electrical repair leaves no wire of over 300 um to one driver in the  runs r16 and r17: -0.302 ns
+      and grid read multiplexers to ``ack_rdata_q`` and ``fw_rdata``) cross            grade, so that no single-drive cell drives a long net.                before, +0.403 ns after at the
+      the die and back. In one layout they fell to -0.302 ns at sign-off                                                                                     worst; signoff ``slack``
+      while the flow read +0.25 ns: sign-off counts the coupling of long
+      wires, which slows a single-drive cell on a long net far more than
+      the flow's timing shows.
+C4    The first floorplan of the grade placed the 108 north and south pins   serious   The grade places the north and south pins from a table written from   ``make check-same-floorplan``, and
+      by connectivity, so 99 of them left the base revision's places, and              release 1.1's base floorplan, and takes the base channel heights.     its bad case ``shifted_macro``
+      its channel heights follow its own netlist, which would move the                 A check holds the grade's layout to the base's die, signal pins,      (``make own-checks-bad``)
+      macro rows as soon as the logic grows.                                           macros and supply shapes.
+C5    The spare clusters of the grade, placed from its own layout, may       medium    Measured: the worst firmware read path passes within 4 um of two      ``scripts/spare_path_reach.py``,
+      take room from its worst paths, as the 1.1 base lost 0.374 ns to                 register-file clusters. A layout without spares read -0.031 ns on     run r17; the control layout of r16
+      its clusters.                                                                    that class and +0.403 ns with them, so the clusters are not what
+                                                                                       sets it; no cluster was moved.
+C6    The grade's netlist, synthesized for 6.666 ns, fills the frozen die    minor     The grade's outline check holds it within 1 point, as the floorplan   ``make check-outline`` (grade),
+      to 52.52%, which the outline check's half point around 52% fails.                check does for every revision. The 52% belongs to the 137 MHz         ``make check-floorplan``
+                                                                                       netlist from which the die was derived.
 ====  =====================================================================  ========  ====================================================================  ==================================

@@ -10,9 +10,9 @@ Ports
 
 Every input has its register at the pin and every output comes from a register.
 
-==================  =====  =====  ==========  ===============================================
+==================  =====  =====  ==========  ================================================
 Port                Dir    Width  Clock       Function
-==================  =====  =====  ==========  ===============================================
+==================  =====  =====  ==========  ================================================
 core_clk            in     1                  core clock, 137 MHz
 core_rst_n          in     1      async       core reset, active low
 apb_pclk            in     1                  APB clock, 50 MHz, asynchronous to core_clk
@@ -39,7 +39,7 @@ scan_en             in     1                  scan shift enable, 0 in functional
 test_mode           in     1                  test mode, 0 in functional mode
 scan_in             in     8                  scan chain inputs
 scan_out            out    8                  scan chain outputs
-==================  =====  =====  ==========  ===============================================
+==================  =====  =====  ==========  ================================================
 
 ``pa_out_data`` keeps its last value while ``pa_out_valid`` is 0. ``irq`` is registered in the ``apb_pclk`` domain.
 
@@ -131,7 +131,7 @@ frame strobe during an interpolation   the load is held (see above)
 frame strobe during a write-back       the load is made at once from the shadow set, which is complete
 firmware grid access during an         the APB transfer waits (``PREADY`` low) until the unit is idle, then the
 interpolation or write-back            access is done alone
-firmware grid access while a          the write-back goes first, and the access waits until the unit is idle
+firmware grid access while a           the write-back goes first, and the access waits until the unit is idle
 write-back waits
 =====================================  ===========================================================================
 
@@ -155,9 +155,9 @@ frame-enable  0x0003    as in the rounding revision                             
 
 The I and Q parts are rounded and saturated alone. A tie (``full[14:0]`` = 0x4000) rounds up when ``full[15]`` is 1 and down when it is 0, so the stored value is even. Both limits are the full 16-bit range of the Q2.14 format, so the negative limit is -32768 (-2.0) and not -32767. Some examples, with ``full`` written as the value of ``full / 2^15``:
 
-=============  ==========  ===============
+=============  ==========  =================
 full / 2^15    base        rounding
-=============  ==========  ===============
+=============  ==========  =================
 5.5            5           6
 4.5            4           4
 4.5 + 2^-15    4           5
@@ -168,7 +168,7 @@ full / 2^15    base        rounding
 -32768.5       32767       -32768
 40000.0        -25536      32767, saturated
 -40000.0       25536       -32768, saturated
-=============  ==========  ===============
+=============  ==========  =================
 
 A blend can leave the 16-bit range when ``BLEND_GAIN`` is above 1.0, because the new value then overshoots the solution, or when rounding carries a value of 32767.5 or more upward. A value of -32768.5 is a tie whose floor, -32769, is odd, so it rounds up to -32768 and does not saturate.
 
@@ -206,9 +206,9 @@ Registers
 
 Registers are 32 bits wide and accessed as whole words. Reserved bits read 0 and ignore writes.
 
-=========  ==============  =========  ==========================================================================
+=========  ==============  =========  =======================================================================================
 Address    Name            Access     Contents (reset value)
-=========  ==============  =========  ==========================================================================
+=========  ==============  =========  =======================================================================================
 0x0000     CTRL            RW         [0] FPD_EN (0), [1] EST_EN (0), [7:4] WINDOW (8), [10:8] SMOOTH (2),
                                       [11] CORR_ADD (0), [15:12] CORR_SHIFT (0), [16] CAP_ON_STROBE (0)
 0x0004     CMD             W          [0] CAPTURE, [1] CAPTURE_ABORT, [2] CORRELATE, [3] INTERPOLATE,
@@ -228,15 +228,15 @@ Address    Name            Access     Contents (reset value)
 0x2400     cap_fwd         RW         word i, [23:0] {I, Q}
 0x2800     cap_rev         RW         word i, [23:0] {I, Q}
 0x3000     normal eq.      RW         entry e = 0 to 63 at 0x3000 + 8e (I) and 0x3004 + 8e (Q)
-=========  ==============  =========  ==========================================================================
+=========  ==============  =========  =======================================================================================
 
 A ``CMD`` write with more than one of its bits set ends with ``PSLVERR`` and does nothing.
 
 STATUS bits:
 
-====  ==================  ======  ===============================================================
+====  ==================  ======  ======================================================================================
 Bit   Name                Kind    Set by
-====  ==================  ======  ===============================================================
+====  ==================  ======  ======================================================================================
 0     FPD_OVERRUN         sticky  a transmit valid right after an accepted sample
 1     OBS_UNPAIRED        sticky  a coupler valid on one stream alone
 2     OBS_OVERRUN         sticky  a pair right after a taken pair
@@ -254,7 +254,7 @@ Bit   Name                Kind    Set by
 17    CORR_BUSY           live    a correlation runs
 18    GRID_BUSY           live    an interpolation or write-back runs or waits, or a load is held
 19    BLEND_BUSY          live    a write-back waits or runs
-====  ==================  ======  ===============================================================
+====  ==================  ======  ======================================================================================
 
 Writing 1 to a sticky bit clears it. If hardware sets a bit in the same cycle, the bit stays set. ``irq`` is the OR of ``STATUS[12:0]`` and ``IRQ_EN``, and follows within a few ``apb_pclk`` cycles.
 
@@ -281,10 +281,10 @@ The bridge learns that the core is in reset through four ``apb_pclk`` synchroniz
 ==============  ============================================================  ===========================================
 Reset           Minimum low time                                              Why
 ==============  ============================================================  ===========================================
-core_rst_n      8 ``apb_pclk`` periods plus 8 ``core_clk`` periods           the bridge must see the reset and drop its
+core_rst_n      8 ``apb_pclk`` periods plus 8 ``core_clk`` periods            the bridge must see the reset and drop its
                 (218 ns at the functional clocks)                             request, and the core must see the request
                                                                               low before it leaves reset
-apb_presetn     4 ``apb_pclk`` periods plus 8 ``core_clk`` periods           the core must drop an unserved request and
+apb_presetn     4 ``apb_pclk`` periods plus 8 ``core_clk`` periods            the core must drop an unserved request and
                 (138 ns at the functional clocks)                             clear a pending acknowledge before the
                                                                               bridge can start again
 ==============  ============================================================  ===========================================

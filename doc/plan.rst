@@ -3,7 +3,7 @@ Tern-DPD plan
 
 Tern-DPD predistorts the transmit samples of one chain so that the PA stays linear while the antenna match drifts. A reflection estimator measures the load from the forward and reverse coupler streams. A grid unit turns that estimate into a set of predistortion coefficients by bilinear interpolation over a 9 by 9 grid, and the forward predistorter applies the set to every sample. A capture and correlation engine records the PA drive and the coupler streams and accumulates the normal equations. The radio firmware solves them, and the grid unit blends the solution back into the grid. The chip carries two copies of the block, one per transmit chain.
 
-The block is one flat level, ``tern_dpd``, on IHP SG13G2, clocked at 137 MHz (7.30 ns). What is seen at the ports and in the registers is in :doc:`interface`. This document gives the arithmetic, the pipelines, the memories, the clocks and the floorplan.
+The block is one flat level, ``tern_dpd``, on IHP SG13G2, clocked at 137 MHz (7.30 ns), with a 150 MHz grade of the same function on the same die (see the last section). What is seen at the ports and in the registers is in :doc:`interface`. This document gives the arithmetic, the pipelines, the memories, the clocks and the floorplan.
 
 Units
 -----
@@ -385,3 +385,62 @@ core reset (``rst_n`` of ``u_fpd``)  core reset sequencer, through its tree     
 In the routed rounding revision ``u_regs.ctrl_q[0]`` drives the ``CTRL`` read multiplexer, the inverter in front of ``sample_bypass``, the AOI gate that forms ``bypass_e`` and the scan input of the next flop in its chain. The inverter and the AOI gate move to the new flop's output, and the other two loads stay.
 
 The ECO (``flow/eco_frame_enable.tcl``) takes the spare cluster nearest the two readers, ``spare_fpdctl_2`` in release 1.1, and changes only connections. It then cuts from the DEF the vias onto the pins that left a net, with the wire that then ends in nothing below Via3 (``flow/trim_stubs.py``), and the router adds the new branches on Metal2 and Metal3 (``flow/eco_frame_enable_route.tcl``). No cell is added, removed, resized or moved. ``scripts/layer_diff.py`` measures the wiring against the rounding layout layer by layer, and the layers it finds unchanged, Via4 and above, are the ones the configuration holds. CONFIG bit 0's reader moves from the tie-low that the rounding revision gave it to the tie-high of bit 1.
+
+150 MHz grade
+-------------
+
+A faster part runs ``core_clk`` at 150 MHz (6.666 ns), so the predistorter takes 75 MSPS. The grade has the frame-enable revision's function, the base RTL with both patches, hardened from that RTL as a layout of its own, and it reads the same ``CONFIG`` (0x0003). It keeps the base revision's die, pins, west-edge order, macro rows and power grid, so that the chip can take it in the same place. APB stays at 50 MHz and scan shift at 25 MHz, and the port budgets stay in ns, because the converter-interface neighbor is hardened and its delays do not scale with our clock. The level is ``tern_dpd_150``, with its own configuration, constraints (``constraints/tern_dpd_150_*.sdc``) and build folder, ``build/tern_dpd_150``.
+
+The grade is cycle for cycle the frame-enable revision. The locked testbench checks the sample latency (11 cycles), the interpolation time (10) and the estimate issue delay (24) exactly, so no pipeline stage can be added, and every fix below is in the layout. No RTL change was needed.
+
+Budgets at 6.666 ns
+~~~~~~~~~~~~~~~~~~~
+
+Each register path has the period less 0.22 ns of setup uncertainty, under the same 5% derate.
+
+=========================================  ================  ================
+Item                                       7.30 ns           6.666 ns
+=========================================  ================  ================
+period less setup uncertainty              7.08 ns           6.446 ns
+memory read at slow, 5% derate             5.39 to 5.64 ns   5.39 to 5.64 ns
+left for wire and setup after a read       1.44 to 1.69 ns   0.81 to 1.06 ns
+transmit input to its register             4.48 ns           3.85 ns
+observation input to its register          3.78 ns           3.15 ns
+register to ``pa_out_*``                   4.18 ns           3.55 ns
+crossing and reset ``set_max_delay``       7.3 ns            6.666 ns
+hold at fast, every register               0.05 ns           0.05 ns
+=========================================  ================  ================
+
+A crossing still needs only one ``core_clk`` period. Held data is launched with the request level and read two synchronizer stages later, so a bound of one period leaves it settled a whole cycle before use at either clock. Hold does not depend on the period, so the hold budgets and the memories' extra 0.10 ns of hold uncertainty in the flow stay as they are.
+
+In release 1.1 every path with less than 0.634 ns of slack at 7.30 ns fails at 6.666 ns. Those were the firmware write data (+0.213 to +0.413 ns), whose worst path kept a single-drive NAND for 1.31 ns of a wire across the die, and the capture memories' reads into their pin registers (+0.58 to +0.62 ns).
+
+Memory clock lead
+~~~~~~~~~~~~~~~~~
+
+A read launches at the memory's clock pin and is taken at its pin register, so every ns by which the memory is clocked ahead of that register adds to the read. The lead is bounded from four sides:
+
+* The read needs 5.64 ns of access with derate, about 0.2 ns to reach a register at the pins and up to 0.51 ns of the register's setup, 6.35 ns against 6.446 ns. That leaves 0.10 ns, and in release 1.1 the reads were 0.06 ns short of the new period, because their registers are not always at the pins.
+* The tree builder's arrivals are estimates before routing. In release 1.1 the leads measured at the tree stage (0.13 to 0.23 ns) came out lower at sign-off, so the lead is set with room for that.
+* The memory's inputs take the lead from their own setup. With up to 0.97 ns of setup at the slow corner (``A_WEN`` and ``A_MEN`` at a slow input slew), about 0.4 ns of clock to output and 0.3 ns of wire, a pin register's path needs about 1.7 ns, so the inputs could give up over 4 ns.
+* The pin registers' hold on the read data loses the lead at the fast corner, where release 1.1 held the read data by 1.85 ns or more.
+
+We set the grade's lead to 0.35 ns, in up to three steps up the tree. That clears the read's shortfall with room for the tree's estimate, and it is far inside both the input setup and the read data hold. The input hold at the fast corner gains the lead as well.
+
+Fixes
+~~~~~
+
+The grade's layout differs from the base revision's through ``flow/grade_150.tcl`` alone, which the flow's settings file reads last for the grade:
+
+* Macro rows and pins. The base floorplan derives its channel heights from its own netlist, which gives 309.83 um for the grid channel and 255.97 um for the correlation channel. The grade takes those heights as they are, and places the 108 north and south pins at the base revision's positions, which ``scripts/edge_pins.py`` wrote into ``flow/edge_pins.tcl`` from release 1.1's base floorplan. The west pins and the power grid follow from the die and the macros. ``make check-same-floorplan`` holds the grade's layout to the base revision's die, signal pins, macros and supply shapes.
+* Firmware write data. ``u_regs.wdata_q`` sits by the north edge and feeds write data in the grid and capture units across the die. At placement each of its 32 registers is taken at double drive (``sg13g2_sdfrbpq_2``), the 55 synthesis buffers on its nets are removed, and each group of loads more than 150 um from the register gets a buffer of its own at the group's centre (193 in all).
+* Long wires. Sign-off times a long net behind a single-drive cell far slower than the flow, because it counts the coupling of the neighbouring wires. On one firmware read path the two differed by 0.66 ns. Electrical repair therefore leaves no wire of over 300 um, about 30 fF by the technology LEF's plate and edge values, to one driver. At that load a single-drive cell takes about 0.3 ns at the slow corner.
+* Memory clock lead, as above.
+* Spare cells. The grade has the base revision's 36 clusters of 13 cells, at centres that ``scripts/spare_plan.py`` measured in the grade's own routed layout (``flow/spare_plan_150.tcl``).
+
+What each fix gained, and the experiments that were not taken, are in the run records ``r16`` and ``r17``.
+
+Verification limits at 6.666 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked testbench runs at the grade's period, and two of its runs are weaker there. Its reset runs keep the minimum lengths of the 137 MHz clocks: the core reset is held 218.4 ns against the grade's minimum of 213.3 ns (8 ``apb_pclk`` plus 8 ``core_clk`` periods), 0.76 of a core cycle longer than the minimum, so a reset that is one cycle too short for the grade would still pass. Its write-back collision sweep assumes the 137 MHz ratio of the two clocks, in which 73 APB periods are a whole number of core periods, so at 6.666 ns the sweep's phase steps no longer move through every core cycle. The bench takes both lengths and the sweep from the clocks' periods in a change after the grade, and is locked again then.

@@ -7,6 +7,10 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 set frozen_die {1185.60 1778.70}
 set utilization_target 52.0
 set utilization_tolerance 0.5
+# A speed grade takes the frozen die with a netlist of its own, which may fill it a little more.
+if {[info exists env(OUTLINE_UTILIZATION_TOLERANCE)]} {
+  set utilization_tolerance $env(OUTLINE_UTILIZATION_TOLERANCE)
+}
 set aspect_target 1.5
 set aspect_tolerance 0.005
 

@@ -85,9 +85,12 @@ check-gds-topmetal2:
 	  | tee $(CHECKS_OUT)/gds_topmetal2.log
 
 # Outline at the floorplan
+# OUTLINE_TOLERANCE, in points of utilization, is set by a speed grade alone.
+OUTLINE_TOLERANCE ?=
 check-outline:
 	@mkdir -p $(CHECKS_OUT)/outline
-	env FLOW_BUILD=$(CHECKS_OUT)/outline OUTLINE_DEF=$(FLOORPLAN_DEF) $(LAYOUT) scripts/check_outline.tcl \
+	env FLOW_BUILD=$(CHECKS_OUT)/outline OUTLINE_DEF=$(FLOORPLAN_DEF) \
+	  $(if $(OUTLINE_TOLERANCE),OUTLINE_UTILIZATION_TOLERANCE=$(OUTLINE_TOLERANCE)) $(LAYOUT) scripts/check_outline.tcl \
 	  > $(CHECKS_OUT)/outline/run.log 2>&1 || status=$$?; \
 	sed -n '/^\(Floorplan DEF\|FAIL\)/,$$p' $(CHECKS_OUT)/outline/run.log; \
 	test "$${status:-0}" -eq 0 && grep -q '^PASS:' $(CHECKS_OUT)/outline/run.log
@@ -102,6 +105,23 @@ check-clock-tree:
 	  sed -n '/^\(Layout \|FAIL\)/,$$p' $$log; \
 	  { test $$status -eq 0 && grep -q '^PASS:' $$log; } || failed=1; \
 	done; test $$failed -eq 0
+
+# Clock slew at every pin of the trees, at each corner and mode, on the flow's extraction
+# The constraints set no slew limit on clock paths, and sign-off holds the flops' clock pins at
+# the typical corner. This holds every pin of the trees, the root's input too, to the limit that
+# the trees are built for. It runs on demand and its result goes into the run record.
+CLOCK_SLEW_SPEF ?= $(CAPTURE_SPEF)
+.PHONY: clock-slew
+clock-slew:
+	@mkdir -p $(CHECKS_OUT)/clock_slew
+	failed=0; for mode in func shift; do for corner in slow typ fast; do \
+	  sdc=$(SDC_FUNC); if [ $$mode = shift ]; then sdc=$(SDC_SHIFT); fi; \
+	  log=$(CHECKS_OUT)/clock_slew/$${mode}_$$corner.log; status=0; \
+	  env FLOW_BUILD=$(CHECKS_OUT)/clock_slew CLOCK_DEF=$(FINAL_DEF) CLOCK_SDC=$$sdc CLOCK_SPEF=$(CLOCK_SLEW_SPEF) \
+	    CLOCK_CORNER=$$corner $(OPENROAD_CHECK) scripts/check_clock_slew.tcl > $$log 2>&1 || status=$$?; \
+	  echo "$$mode:"; sed -n '/^\(Layout \|FAIL\)/,$$p' $$log; \
+	  { test $$status -eq 0 && grep -q '^PASS:' $$log; } || failed=1; \
+	done; done; test $$failed -eq 0
 
 # Spare cells and revision ties of a routed layout against the base floorplan's list
 SPARE_LIST := build/$(TOP)/reports/spare_cells.txt

@@ -187,7 +187,10 @@ def parse_path(block, source):
 def parse_paths(path):
     text = read_text(path)
     blocks = re.split(r"^(?=Startpoint: )", text, flags=re.M)
-    if blocks[0].strip():
+    # The timer warns once when two clocks share no period that it can expand, as the 150 MHz
+    # grade's 6.666 ns and 20 ns do. Every path between them is bounded by set_max_delay.
+    lead = [line for line in blocks[0].splitlines() if line.strip()]
+    if any(not line.startswith("[WARNING STA-1010] No common period was found between clocks") for line in lead):
         fail(f"{path}: text before the first path")
     paths = [parse_path(block, path) for block in blocks[1:]]
     if not paths:

@@ -1,0 +1,135 @@
+# Slew at every pin of the clock trees, for one corner and mode, on the routed extraction
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+# The trees are built to the flow's clock slew limit at the slow corner, and every corner and
+# mode is held to that same limit.
+set slew_limit $clock_max_slew
+
+set corner $env(CLOCK_CORNER)
+if {[lsearch -exact {slow typ fast} $corner] < 0} {
+  puts "FAIL: unknown corner '$corner'"
+  exit 1
+}
+foreach {name file} [list layout $env(CLOCK_DEF) parasitics $env(CLOCK_SPEF) constraints $env(CLOCK_SDC)] {
+  if {![file readable $file]} {
+    puts "FAIL: no $name at $file"
+    exit 1
+  }
+}
+
+read_physical
+read_liberty $cell_libs($corner)
+foreach master $sram_masters {
+  read_liberty $kit/sg13g2_sram/lib/${master}_$sram_suffix($corner).lib
+}
+if {[catch {read_def $env(CLOCK_DEF)} message]} {
+  puts "FAIL: cannot read $env(CLOCK_DEF): $message"
+  exit 1
+}
+if {[catch {read_sdc $env(CLOCK_SDC)} message]} {
+  puts "FAIL: cannot read $env(CLOCK_SDC): $message"
+  exit 1
+}
+set_propagated_clock [all_clocks]
+if {[catch {read_spef $env(CLOCK_SPEF)} message]} {
+  puts "FAIL: cannot read $env(CLOCK_SPEF): $message"
+  exit 1
+}
+set block [ord::get_db_block]
+
+# Clock network
+# From each clock port through buffers, inverters and clock gates to the clock pins that end it.
+# A gate's enable is data, so a gate is followed from its clock input alone.
+proc tree_pins {port} {
+  set term [$::block findBTerm $port]
+  if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+    return {}
+  }
+  set pins {}
+  set nets [list [$term getNet]]
+  set seen [dict create]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master getType] eq "CORE_ANTENNACELL"} {
+        continue
+      }
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      lappend pins $name
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin_name [[$iterm getMTerm] getName]
+      if {[regexp {^sg13g2_(buf|inv)_} [$master getName]] ||
+          ([regexp {^sg13g2_s?lgcp_} [$master getName]] && $pin_name eq "CLK")} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+puts "Layout $env(CLOCK_DEF), constraints $env(CLOCK_SDC), corner $corner, limit [format %.3f $slew_limit] ns"
+set failures 0
+foreach clock_object [all_clocks] {
+  set clock [get_full_name $clock_object]
+  set port [get_full_name [get_property $clock_object sources]]
+  set names [tree_pins $port]
+  if {[llength $names] == 0} {
+    puts "FAIL: $clock has no clock network from port $port"
+    incr failures
+    continue
+  }
+  set worst 0.0
+  set worst_pin ""
+  set over 0
+  foreach name $names {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      puts "FAIL: $name is not a pin that the timer knows"
+      incr failures
+      continue
+    }
+    set slew 0.0
+    foreach property {slew_max_rise slew_max_fall} {
+      set value [get_property $pin $property]
+      if {![string is double -strict $value]} {
+        puts "FAIL: no $property at $name"
+        incr failures
+        continue
+      }
+      set slew [expr {max($slew, $value)}]
+    }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin $name
+    }
+    if {$slew > $slew_limit} {
+      incr over
+      if {[info exists ::env(CLOCK_SLEW_LIST)]} {
+        puts [format "over %.3f %s" $slew $name]
+      }
+    }
+  }
+  puts [format "%-10s %6d pins, worst %.3f ns at %s, %d over" $clock [llength $names] $worst $worst_pin $over]
+  if {$over > 0} {
+    puts [format "FAIL: %s clock slew %.3f ns at %s, over %.3f ns, at %d pins" $clock $worst $corner $slew_limit $over]
+    incr failures
+  }
+}
+
+if {$failures > 0} {
+  exit 1
+}
+puts "PASS: clock slew at $corner"
