@@ -227,3 +227,38 @@ The rounding revision adds 182 cells and moves none by sign-off's count (run r15
 
 The frame-enable revision adds, removes, resizes and moves no cell, fill included. It uses one spare flop and one spare multiplexer of the cluster ``spare_fpdctl_2`` and rewires CONFIG bit 0 to a tie-high. Measured against the rounding layout, its wiring changed on Metal1 to Metal4 and Via1 to Via3 on 15 nets, and Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged, as are all layers below Metal1, so the change needs seven new masks. Metal4 and Via3 changed in two places: the multiplexer's input joins the ``CTRL.FPD_EN`` register's net at its Metal4 riser, and one neighbouring net stepped onto Metal4 to make room. The interface gives the enable's timing.
 
+
+150 MHz grade
+-------------
+
+Release 1.2 adds a faster part, the 150 MHz grade, as a fourth layout (``tern_dpd_150``). Its function is the frame-enable revision's, hardened from that RTL for a ``core_clk`` of 6.666 ns, and it is cycle for cycle the same: the same registers, the same sample latency of 11 cycles, and one sample every two cycles, which is 75 MSPS at 150 MHz. Both instances of a chip take the same grade.
+
+What is the same
+~~~~~~~~~~~~~~~~
+
+The grade takes the base revision's place in the chip unchanged. Its die (1185.60 by 1778.70 um), all 225 signal pins with their layers and places, the west-edge order of *West-edge pins*, the eight macros and the supply pins on TopMetal1 are those of the base layout, and ``make check-same-floorplan`` holds the grade's layout to them. The ports, registers and their timing in *Tern-DPD interface* apply as for the frame-enable revision. The port budgets stay in ns, so the chip's side of every port keeps the budget of the table under Clocks. The grade carries its own 36 spare clusters, placed by the same plan from its own layout, so a metal change to it uses its own ``spare_cells.txt``, not the base revision's.
+
+What differs
+~~~~~~~~~~~~
+
+=============================  =====================================  ==================================
+Item                           Frame-enable revision                  150 MHz grade
+=============================  =====================================  ==================================
+``core_clk``, functional       137 MHz (7.30 ns)                      150 MHz (6.666 ns) at most
+``CONFIG[31:16]``              0x0003                                 0x0003
+layout                         metal-only ECO of the rounding         its own, from the RTL
+                               layout
+setup, slow corner             +0.413 ns (r15)                        +0.403 ns (r17)
+hold, fast corner              +0.091 ns (r15)                        +0.127 ns (r17)
+power, workload, typ corner    20.6 mW (r15)                          22.7 mW (r17)
+static drop, worse rail        0.060% (r15)                           0.079% (r17)
+core reset, minimum low time   218 ns                                 213 ns
+hand-off folder                ``build/tern_dpd_metal/handoff``       ``build/tern_dpd_150/handoff``
+manifest                       ``runs/tern_dpd_metal_handoff.rst``    ``runs/tern_dpd_150_handoff.rst``
+=============================  =====================================  ==================================
+
+The minimum low times of both resets follow the clocks as the Resets table gives them: at 150 MHz the core reset needs 213.3 ns and the APB reset 133.3 ns. The rule that the ``core_clk`` period is no longer than the ``apb_pclk`` period holds as before.
+
+The chip cannot tell the grades apart from the block's registers. ``CONFIG`` reads revision 0x0003 in both, because the function is the same and the testbench accepts no other value, so firmware drives both alike. The grade is the chip's own choice at integration, and the chip records it where it records its other build options. Its hand-off views carry the same cell name, ``tern_dpd``, and the same timing library names as the other revisions, so the chip takes its views from one folder and never mixes two grades in one library.
+
+The timing models of the grade are written from its own constraints, at 6.666 ns, with the clock insertion of its own tree. In run r17 the grade met setup by 0.403 ns at the slow corner and hold by 0.127 ns at the fast corner in functional mode, and scan shift by 5.20 ns. Its memories are clocked about 0.35 ns ahead of their pin registers (*Tern-DPD plan*, 150 MHz grade), which changes nothing at the ports.
