@@ -23,7 +23,7 @@ The order and position of the 117 west pins are in *West-edge pins*, which is ge
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the base revision into ``build/tern_dpd/handoff``, ``make eco-handoff`` those of the rounding revision into ``build/tern_dpd_eco/handoff``, and ``make metal-handoff`` those of the frame-enable revision into ``build/tern_dpd_metal/handoff``.
+``make handoff`` writes the views of the base revision into ``build/tern_dpd/handoff``, ``make eco-handoff`` those of the rounding revision into ``build/tern_dpd_eco/handoff``, ``make metal-handoff`` those of the frame-enable revision into ``build/tern_dpd_metal/handoff``, and ``make grade-handoff`` those of the 150 MHz grade into ``build/tern_dpd_150/handoff``.
 
 ==================================  =======================================================
 File                                Contents
@@ -45,7 +45,7 @@ The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V, -40 C
 
 Each hand-off is listed with the size and SHA-256 of its files in a manifest under ``runs/`` (``make handoff-manifest``), and ``make check-handoff`` checks a folder before it goes out. It fails if an expected view is missing or empty, if a text view names a path of this machine, or if the west pins of the abstract differ from *West-edge pins*. The GDS holds the time it was written, so its hash changes at every stream even when the layout does not.
 
-The delivered hand-offs of release 1.1 hold the layouts of its release run r15, listed in ``runs/tern_dpd_handoff.rst``, ``runs/tern_dpd_eco_handoff.rst`` and ``runs/tern_dpd_metal_handoff.rst``. Release 1.0's hand-offs are those of r13, at commit 994c791.
+The delivered hand-offs of release 1.2 hold the layouts of its release run r18, listed in ``runs/tern_dpd_handoff.rst``, ``runs/tern_dpd_eco_handoff.rst``, ``runs/tern_dpd_metal_handoff.rst`` and ``runs/tern_dpd_150_handoff.rst``. The three 137 MHz layouts are release 1.1's to the bit. Release 1.1's hand-offs are those of r15, at commit 7dc0d62, and release 1.0's those of r13, at commit 994c791.
 
 Clocks
 ------
@@ -106,7 +106,7 @@ The project's TopMetal2 check found no shape on that layer in the block's GDS (r
 Antenna
 -------
 
-The route stage places an antenna diode (``sg13g2_antennanp``) beside each input pin, on the port's net ahead of its first buffer. The abstract gives each input pin its gate area and the diode's diffusion area (the kit's 2.0154 um2), and each output pin the diffusion area of its driver. The routes inside the block pass sign-off's antenna check, and the kit's antenna deck in a stricter form, which counts a diode only on the metal that reaches it, found no marker in the GDS of either release 1.0 revision (run r10, ``make antenna-strict``) nor in the frame-enable revision's GDS of release 1.1, whose routing the metal change touched. It was not run on the 1.1 base and rounding GDS. The chip must still check its routes into and out of the block with these areas, because the block cannot see them.
+The route stage places an antenna diode (``sg13g2_antennanp``) beside each input pin, on the port's net ahead of its first buffer. The abstract gives each input pin its gate area and the diode's diffusion area (the kit's 2.0154 um2), and each output pin the diffusion area of its driver. The routes inside the block pass sign-off's antenna check, and the kit's antenna deck in a stricter form, which counts a diode only on the metal that reaches it, found no marker in the GDS of any of the four layouts of release 1.2 (``make antenna-strict``, recorded in run r18), as before in release 1.0's (r10). The chip must still check its routes into and out of the block with these areas, because the block cannot see them.
 
 In the abstract of run r15 the 149 input pins have gate areas from 0.3146 to 1.4508 um2 (the clock inputs are the largest) and each a diffusion area of 2.0154 um2, and all 76 outputs give their driver's diffusion area. ``make check-lef-antenna`` fails on a pin without them.
 
@@ -115,21 +115,21 @@ Metal fill
 
 The block's rows are filled with the kit's plain filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``). Decap cells are left out, because they break the kit's rule M1.b. The GDS has no metal, active or poly fill. The chip must generate fill over the block's area as over the rest of the die, on the merged GDS and not from the abstract, which obstructs all layers below TopMetal2, and then run the kit's density rules on the whole chip.
 
-The kit's density deck was run on the GDS of both release 1.0 revisions (run r12, ``make density-kit``), and not on release 1.1's, whose spare cells add 8,295 um2 of cells and no metal fill. No maximum-density or slit rule has a marker, so the block's own shapes leave the chip room to fill. Every minimum-density rule from Activ up to TopMetal2 but GatPoly has markers, which is the fill the chip must add over the block:
+The kit's density deck ran on the GDS of the four layouts of release 1.2 (``make density-kit``, recorded in run r18), and on release 1.0's in r12. No maximum-density or slit rule has a marker, so the block's own shapes leave the chip room to fill. Every minimum-density rule from Activ up to TopMetal2 but GatPoly has markers, which is the fill the chip must add over the block:
 
-==========  ===============  =================  ===========  ===========
-Layer       Base revision    Rounding revision  Minimum      Maximum
-==========  ===============  =================  ===========  ===========
-Activ       32.24%           32.26%             35%          55%
-GatPoly     21.58%           21.56%             15%
-Metal1      26.21%           26.24%             35%          60%
-Metal2      13.37%           13.45%             35%          60%
-Metal3      16.51%           16.60%             35%          60%
-Metal4      15.43%           15.53%             35%          60%
-Metal5       7.24%            7.27%             35%          60%
-TopMetal1   10.32%           10.32%             25%          70%
-TopMetal2    0.00%            0.00%             25%          70%
-==========  ===============  =================  ===========  ===========
+=========  ========  ========  ============  =============  ========  ========
+Layer      Base      Rounding  Frame enable  150 MHz grade  Minimum   Maximum
+=========  ========  ========  ============  =============  ========  ========
+Activ      32.39%    32.40%    32.40%        32.71%         35%       55%
+GatPoly    21.41%    21.39%    21.39%        20.96%         15%
+Metal1     26.47%    26.50%    26.50%        27.07%         35%       60%
+Metal2     13.56%    13.59%    13.59%        14.07%         35%       60%
+Metal3     16.77%    16.83%    16.83%        17.41%         35%       60%
+Metal4     15.31%    15.35%    15.35%        15.77%         35%       60%
+Metal5     7.31%     7.34%     7.34%         7.00%          35%       60%
+TopMetal1  10.32%    10.32%    10.32%        10.32%         25%       70%
+TopMetal2  0.00%     0.00%     0.00%         0.00%          25%       70%
+=========  ========  ========  ============  =============  ========  ========
 
 The rules with markers are AFil.g, M1.j to M5.j, TM1.c and TM2.c (global minimum), and M2Fil.h to M5Fil.h (25% in each 800 by 800 um window, eight windows each). TopMetal1 carries the supply pins, which leave room for fill beside them, and the chip's TopMetal2 grid and fill over the block count toward TM2.c.
 
@@ -162,7 +162,7 @@ The chip must hold ``test_mode`` and ``scan_en`` at 0 in functional use, because
 
 The SRAMs are not on the chains, and their BIST ports are tied off. They can be tested through APB instead, since firmware can read and write each memory at its address.
 
-In release 1.1 (runs r14 and r15) chains 0 to 6 hold 641, 642, 641, 642, 641, 642 and 642 flops, the 72 spare flops among them, and chain 7 holds 96. The rounding revision adds its two registers to chain 6, which then holds 644, and the frame-enable revision keeps the rounding revision's chains.
+In release 1.1 (runs r14 and r15) chains 0 to 6 hold 641, 642, 641, 642, 641, 642 and 642 flops, the 72 spare flops among them, and chain 7 holds 96. The rounding revision adds its two registers to chain 6, which then holds 644, and the frame-enable revision keeps the rounding revision's chains. The 150 MHz grade, built from its own RTL, holds 642 flops in each of chains 0 to 6 and 96 in chain 7 (run r17), its 72 spare flops among them.
 
 SRAMs
 -----
@@ -203,7 +203,7 @@ Status bits are cleared by writing 1 to them. A ``CMD`` write with more than one
 Revisions
 ---------
 
-The block is delivered in three revisions of release 1.1. They share macros, pins, the outline and the clock tree, so the chip can take any of them into the same place.
+The block is delivered in three revisions, with the 150 MHz grade of the frame-enable function beside them (see the next section). The revisions share macros, pins, the outline and the clock tree, so the chip can take any of them into the same place.
 
 =================  =================================  =================================  ===================================
 Item               Base                               Rounding                           Frame enable

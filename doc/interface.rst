@@ -13,7 +13,7 @@ Every input has its register at the pin and every output comes from a register.
 ==================  =====  =====  ==========  ================================================
 Port                Dir    Width  Clock       Function
 ==================  =====  =====  ==========  ================================================
-core_clk            in     1                  core clock, 137 MHz
+core_clk            in     1                  core clock, 137 MHz (150 MHz in the grade)
 core_rst_n          in     1      async       core reset, active low
 apb_pclk            in     1                  APB clock, 50 MHz, asynchronous to core_clk
 apb_presetn         in     1      async       APB reset, active low
@@ -142,7 +142,7 @@ A core reset during a write-back stops it between memory writes. Each grid word 
 Write-back rounding
 ~~~~~~~~~~~~~~~~~~~
 
-The block exists in three revisions, and ``CONFIG[31:16]`` reads which one it is. The base and rounding revisions differ only here. The frame-enable revision stores coefficients as the rounding revision does and differs from it only in when ``CTRL.FPD_EN`` acts (see Predistorter enable). The blended value is the 35-bit ``full`` of the plan, in which bit 15 is the stored coefficient's least significant bit.
+The block exists in three revisions, and ``CONFIG[31:16]`` reads which one it is. The 150 MHz grade has the frame-enable revision's function, registers and timing in cycles, and reads 0x0003 as that revision does. The base and rounding revisions differ only here. The frame-enable revision stores coefficients as the rounding revision does and differs from it only in when ``CTRL.FPD_EN`` acts (see Predistorter enable). The blended value is the 35-bit ``full`` of the plan, in which bit 15 is the stored coefficient's least significant bit.
 
 ============  ========  ===================================================================================  =====================
 Revision      CONFIG    Stored coefficient                                                                   ``FPD_EN`` acts
