@@ -248,10 +248,10 @@ Item                           Frame-enable revision                  150 MHz gr
 ``CONFIG[31:16]``              0x0003                                 0x0003
 layout                         metal-only ECO of the rounding         its own, from the RTL
                                layout
-setup, slow corner             +0.413 ns (r15)                        +0.403 ns (r17)
-hold, fast corner              +0.091 ns (r15)                        +0.127 ns (r17)
-power, workload, typ corner    20.6 mW (r15)                          22.7 mW (r17)
-static drop, worse rail        0.060% (r15)                           0.079% (r17)
+setup, slow corner             +0.413 ns (r18)                        +0.403 ns (r18)
+hold, fast corner              +0.091 ns (r18)                        +0.127 ns (r18)
+power, workload, typ corner    20.6 mW (r18)                          22.7 mW (r18)
+static drop, worse rail        0.060% (r18)                           0.079% (r18)
 core reset, minimum low time   218 ns                                 213 ns
 hand-off folder                ``build/tern_dpd_metal/handoff``       ``build/tern_dpd_150/handoff``
 manifest                       ``runs/tern_dpd_metal_handoff.rst``    ``runs/tern_dpd_150_handoff.rst``
@@ -261,4 +261,4 @@ The minimum low times of both resets follow the clocks as the Resets table gives
 
 The chip cannot tell the grades apart from the block's registers. ``CONFIG`` reads revision 0x0003 in both, because the function is the same and the testbench accepts no other value, so firmware drives both alike. The grade is the chip's own choice at integration, and the chip records it where it records its other build options. Its hand-off views carry the same cell name, ``tern_dpd``, and the same timing library names as the other revisions, so the chip takes its views from one folder and never mixes two grades in one library.
 
-The timing models of the grade are written from its own constraints, at 6.666 ns, with the clock insertion of its own tree. In run r17 the grade met setup by 0.403 ns at the slow corner and hold by 0.127 ns at the fast corner in functional mode, and scan shift by 5.20 ns. Its memories are clocked about 0.35 ns ahead of their pin registers (*Tern-DPD plan*, 150 MHz grade), which changes nothing at the ports.
+The timing models of the grade are written from its own constraints, at 6.666 ns, with the clock insertion of its own tree. In the release run r18, as in r17, the grade met setup by 0.403 ns at the slow corner and hold by 0.127 ns at the fast corner in functional mode, and scan shift by 5.20 ns. Its memories are clocked about 0.35 ns ahead of their pin registers (*Tern-DPD plan*, 150 MHz grade), which changes nothing at the ports.

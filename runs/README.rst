@@ -3,34 +3,42 @@ Runs
 
 Each row is one run of the flow that decided something. From r09 on, slack is sign-off's. The rounding revision's cells are its own synthesis's, and its layout has no global route of its own. Slack is at the slow corner (setup) and the fast corner (hold, ideal clocks before the clock tree), in ns. Overflow counts global-routing tracks over capacity. The records beside this table give the cause and the fix.
 
-======  =================================  ========  ========  ======  =======  ========  =====  ==========  ======================================
-Run     Stage reached                      WNS       TNS       Hold    Cells    Overflow  DRC    Die (mm2)   Decision
-======  =================================  ========  ========  ======  =======  ========  =====  ==========  ======================================
-r01     synthesis, NUM_ORDERS 2, 3, 4      n/a       n/a       n/a     57,535   n/a       n/a    n/a         ``NUM_ORDERS`` = 2
-r02     global route, NUM_ORDERS 3         -0.301    -0.64     -0.666  57,535   185       n/a    2.285       widen the passages
-r03     global route, NUM_ORDERS 2         +0.444    0         -0.722  44,535   207       n/a    2.109       east macros flush, passages 120 um
-r04     global route                       +0.335    0         -0.718  44,535   119       n/a    2.109       try blocking the east die margin
-r05     global route                       +0.202    0         -0.721  44,535   171       n/a    2.109       reverted
-r06     global route                       +0.319    0         -0.719  44,535   3         n/a    2.109       basis for the clock tree and routing
-r07     GDS and whole sign-off             +0.665    0         +0.090  44,535   0         0      2.109       gatesim and mutants left open
-r08     GDS and whole sign-off             +0.665    0         +0.090  44,535   0         0      2.109       gatesim passes, mutants 25 of 30
-r09     rounding ECO, six layouts          +0.483    0         +0.091  45,048   n/a       0      2.109       ECO closed, 0 cells moved
-r10     both revisions, whole sign-off     +0.587    0         +0.091  44,527   0         0      2.109       OPEN, mutant bar only
-r10     rounding revision                  +0.483    0         +0.091  45,048   n/a       0      2.109       OPEN, 208 cells added by the ECO
-r11     release run, base revision         +0.587    0         +0.091  44,527   0         0      2.109       FAIL on the open mutant bar
-r12     release run, rounding revision     +0.483    0         +0.091  45,048   n/a       0      2.109       FAIL on the open mutant bar
-r13     release run, both, empty build     +0.587    0         +0.091  44,527   0         0      2.109       FAIL on the mutant bar only
-r13     rounding revision                  +0.483    0         +0.091  45,048   n/a       0      2.109       layouts equal to r10's
-r14     1.1 base, spares, partial sign-off +0.213    0         +0.090  44,571   0         0      2.109       spares cost the worst path 0.37 ns
-r14     1.1 rounding revision              +0.413    0         +0.091  44,530   n/a       0      2.109       182 cells added, 0 moved
-r14     1.1 frame-enable revision          +0.413    0         +0.091  44,843   n/a       0      2.109       metal only, Via4 and above held
-r15     release run 1.1, three, empty      +0.213    0         +0.090  44,571   0         0      2.109       base FAIL on the mutant bar only
-r15     rounding revision                  +0.413    0         +0.091  44,530   n/a       0      2.109       FAIL on the mutant bar only
-r15     frame-enable revision              +0.413    0         +0.091  44,843   n/a       0      2.109       SIGNOFF PASS
-======  =================================  ========  ========  ======  =======  ========  =====  ==========  ======================================
+===  ==================================  ======  =====  ======  ======  ========  ===  =========  =========================================
+Run  Stage reached                       WNS     TNS    Hold    Cells   Overflow  DRC  Die (mm2)  Decision
+===  ==================================  ======  =====  ======  ======  ========  ===  =========  =========================================
+r01  synthesis, NUM_ORDERS 2, 3, 4       n/a     n/a    n/a     57,535  n/a       n/a  n/a        ``NUM_ORDERS`` = 2
+r02  global route, NUM_ORDERS 3          -0.301  -0.64  -0.666  57,535  185       n/a  2.285      widen the passages
+r03  global route, NUM_ORDERS 2          +0.444  0      -0.722  44,535  207       n/a  2.109      east macros flush, passages 120 um
+r04  global route                        +0.335  0      -0.718  44,535  119       n/a  2.109      try blocking the east die margin
+r05  global route                        +0.202  0      -0.721  44,535  171       n/a  2.109      reverted
+r06  global route                        +0.319  0      -0.719  44,535  3         n/a  2.109      basis for the clock tree and routing
+r07  GDS and whole sign-off              +0.665  0      +0.090  44,535  0         0    2.109      gatesim and mutants left open
+r08  GDS and whole sign-off              +0.665  0      +0.090  44,535  0         0    2.109      gatesim passes, mutants 25 of 30
+r09  rounding ECO, six layouts           +0.483  0      +0.091  45,048  n/a       0    2.109      ECO closed, 0 cells moved
+r10  both revisions, whole sign-off      +0.587  0      +0.091  44,527  0         0    2.109      OPEN, mutant bar only
+r10  rounding revision                   +0.483  0      +0.091  45,048  n/a       0    2.109      OPEN, 208 cells added by the ECO
+r11  release run, base revision          +0.587  0      +0.091  44,527  0         0    2.109      FAIL on the open mutant bar
+r12  release run, rounding revision      +0.483  0      +0.091  45,048  n/a       0    2.109      FAIL on the open mutant bar
+r13  release run, both, empty build      +0.587  0      +0.091  44,527  0         0    2.109      FAIL on the mutant bar only
+r13  rounding revision                   +0.483  0      +0.091  45,048  n/a       0    2.109      layouts equal to r10's
+r14  1.1 base, spares, partial sign-off  +0.213  0      +0.090  44,571  0         0    2.109      spares cost the worst path 0.37 ns
+r14  1.1 rounding revision               +0.413  0      +0.091  44,530  n/a       0    2.109      182 cells added, 0 moved
+r14  1.1 frame-enable revision           +0.413  0      +0.091  44,843  n/a       0    2.109      metal only, Via4 and above held
+r15  release run 1.1, three, empty       +0.213  0      +0.090  44,571  0         0    2.109      base FAIL on the mutant bar only
+r15  rounding revision                   +0.413  0      +0.091  44,530  n/a       0    2.109      FAIL on the mutant bar only
+r15  frame-enable revision               +0.413  0      +0.091  44,843  n/a       0    2.109      SIGNOFF PASS
+r16  150 MHz grade, layouts g1 to g4     +0.403  0      +0.127  45,340  0         n/a  2.109      write-data tree, 300 um wires, own spares
+r17  150 MHz grade, whole sign-off       +0.403  0      +0.127  45,340  0         0    2.109      SIGNOFF PASS, figures recorded
+r18  release run 1.2, four, empty        +0.213  0      +0.090  44,571  0         0    2.109      base FAIL on the mutant bar only
+r18  rounding revision                   +0.413  0      +0.091  44,530  n/a       0    2.109      FAIL on the mutant bar only
+r18  frame-enable revision               +0.413  0      +0.091  44,843  n/a       0    2.109      SIGNOFF PASS
+r18  150 MHz grade                       +0.403  0      +0.127  45,340  0         0    2.109      SIGNOFF PASS
+===  ==================================  ======  =====  ======  ======  ========  ===  =========  =========================================
 
 The RTL was frozen after r07, with the die of 1185.60 by 1778.70 um that r07 used. The only RTL change after r07, made before r08, is the reset guard of one assertion in the predistorter, which synthesis does not see.
 
 From r09 on the base layout has an antenna diode at each input port, which cost the slow corner 0.08 ns of setup (+0.665 ns in r08, +0.587 ns in r10). r10 is the first whole run from an empty build, and ``r10_closure_base.rst`` holds the closure excerpts from its sign-off reports. The hand-off manifests of r10 are ``tern_dpd_handoff.rst`` and ``tern_dpd_eco_handoff.rst``. ``r12_release_eco_checks.rst`` records the rounding revision's release run and the first scan capture timing and density runs on both r10 layouts. ``r13_release.rst`` is the release run of both revisions from an empty build, which gave r10's layouts to the bit; ``r13_closure_eco.rst`` holds the rounding revision's closure excerpt, and the hand-off manifests list the r13 folders.
 
 Release 1.1 starts at r14. Its base revision has spare cells and a revision field of tie cells, and the outline is a setting. ``r14_release11_layouts.rst`` records the three layouts with the sign-off command's logic, layout, deck and timing groups, the spare report, the metal ECO's measured layer difference and the record runs that renewed ``signoff.csv``. ``r14_base_routed.png`` and ``r14_metal_routed.png`` are its pictures. ``r15_release11.rst`` is the release run of release 1.1 from an empty build, which rebuilt r14's layouts to the bit; ``r15_closure_base.rst`` and ``r15_closure_eco.rst`` hold its closure excerpts, and the three hand-off manifests list its folders.
+
+Release 1.2 starts at r16, which closed the 150 MHz grade in four layouts, each timed by sign-off (``r16_grade_closure.rst``). r17 is the grade's first whole sign-off run, which wrote its row of ``signoff.csv`` (``r17_grade_signoff.rst``). ``r18_release12.rst`` is the release run of release 1.2 from an empty build, with the four verdicts, the decks on every GDS and the step times; ``r18_closure_grade.rst`` holds the grade's closure excerpt, and the four hand-off manifests list its folders. ``r17_grade_routed.png`` is the grade's picture.
