@@ -31,11 +31,45 @@ if {[catch {read_sdc $env(CLOCK_SDC)} message]} {
   exit 1
 }
 set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+proc worst_slew {object} {
+  set slew 0.0
+  foreach property {slew_max_rise slew_max_fall} {
+    set value [get_property $object $property]
+    if {![string is double -strict $value]} {
+      return ""
+    }
+    set slew [expr {max($slew, $value)}]
+  }
+  return $slew
+}
+
+# Port nets
+# The chip's driver sets the slew at a clock port, and the block's own wire from the port to the
+# root buffer adds to it. The root input's slew is taken before and after the extraction is read,
+# so the difference is what the wire adds.
+proc root_pins {port} {
+  set pins {}
+  foreach iterm [[[$::block findBTerm $port] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL" && [$iterm isInputSignal]} {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $pins
+}
+
+set bare_slew [dict create]
+foreach clock_object [all_clocks] {
+  foreach root [root_pins [get_full_name [get_property $clock_object sources]]] {
+    dict set bare_slew $root [worst_slew [get_pins $root]]
+  }
+}
+
 if {[catch {read_spef $env(CLOCK_SPEF)} message]} {
   puts "FAIL: cannot read $env(CLOCK_SPEF): $message"
   exit 1
 }
-set block [ord::get_db_block]
 
 # Clock network
 # From each clock port through buffers, inverters and clock gates to the clock pins that end it.
@@ -101,15 +135,11 @@ foreach clock_object [all_clocks] {
       incr failures
       continue
     }
-    set slew 0.0
-    foreach property {slew_max_rise slew_max_fall} {
-      set value [get_property $pin $property]
-      if {![string is double -strict $value]} {
-        puts "FAIL: no $property at $name"
-        incr failures
-        continue
-      }
-      set slew [expr {max($slew, $value)}]
+    set slew [worst_slew $pin]
+    if {$slew eq ""} {
+      puts "FAIL: no slew at $name"
+      incr failures
+      continue
     }
     if {$slew > $worst} {
       set worst $slew
@@ -123,6 +153,18 @@ foreach clock_object [all_clocks] {
     }
   }
   puts [format "%-10s %6d pins, worst %.3f ns at %s, %d over" $clock [llength $names] $worst $worst_pin $over]
+
+  foreach root [root_pins $port] {
+    report_wire_length -net [[[$block findBTerm $port] getNet] getName] -detailed_route
+    set root_slew [worst_slew [get_pins $root]]
+    if {$root_slew eq "" || [dict get $bare_slew $root] eq ""} {
+      puts "FAIL: no slew at $root"
+      incr failures
+      continue
+    }
+    puts [format "%-10s root input %s slew %.3f ns, %.3f ns without the port net's wire" \
+      $clock $root $root_slew [dict get $bare_slew $root]]
+  }
   if {$over > 0} {
     puts [format "FAIL: %s clock slew %.3f ns at %s, over %.3f ns, at %d pins" $clock $worst $corner $slew_limit $over]
     incr failures

@@ -109,7 +109,8 @@ check-clock-tree:
 # Clock slew at every pin of the trees, at each corner and mode, on the flow's extraction
 # The constraints set no slew limit on clock paths, and sign-off holds the flops' clock pins at
 # the typical corner. This holds every pin of the trees, the root's input too, to the limit that
-# the trees are built for. It runs on demand and its result goes into the run record.
+# the trees are built for. It also gives the routed length of each clock port's net and the root
+# input's slew without that wire. It runs on demand and its result goes into the run record.
 CLOCK_SLEW_SPEF ?= $(CAPTURE_SPEF)
 .PHONY: clock-slew
 clock-slew:
@@ -122,6 +123,12 @@ clock-slew:
 	  echo "$$mode:"; sed -n '/^\(Layout \|FAIL\)/,$$p' $$log; \
 	  { test $$status -eq 0 && grep -q '^PASS:' $$log; } || failed=1; \
 	done; done; test $$failed -eq 0
+
+# Workload power of the level's last sign-off run by class, on demand
+SIGNOFF_POWER ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))/power
+.PHONY: power-classes
+power-classes:
+	python3 scripts/power_classes.py $(SIGNOFF_POWER) $(FINAL_DEF)
 
 # Spare cells and revision ties of a routed layout against the base floorplan's list
 SPARE_LIST := build/$(TOP)/reports/spare_cells.txt
