@@ -220,7 +220,7 @@ vectors:
 	python3 model/gen_vectors.py --check
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP).bench
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP).bench
 
 # Rounding revision
 # The base RTL stays as frozen. The revision's RTL is a copy with the patch in eco/ applied.
@@ -250,7 +250,7 @@ eco-diff-check: eco-rtl
 
 ECO_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 bench-eco: eco-rtl
-	signoff run $(ECO_CONFIG) --only $(ECO_BENCH_CHECKS) --out build/signoff/$(TOP)_eco.bench
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --only $(ECO_BENCH_CHECKS) --out build/signoff/$(TOP)_eco.bench
 
 # The revision's own synthesis is the reference netlist of its sign-off. Its layout is the ECO
 # on the base revision's routed database, never a new run of the stages.
@@ -395,7 +395,7 @@ metal-diff-check: metal-rtl eco-rtl
 	diff $(METAL_BUILD)/rtl_expected.txt $(METAL_BUILD)/rtl_changes.txt
 
 bench-metal: metal-rtl
-	signoff run $(METAL_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP)_metal.bench
+	signoff run $(METAL_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP)_metal.bench
 
 # The revision's own synthesis is the reference netlist of its sign-off and of its proofs.
 $(METAL_SYNTH_DIR)/inputs.sha256: $(METAL_RTL)/applied.txt FORCE
@@ -515,7 +515,7 @@ grade-synth grade-place grade-layout grade-eq grade-handoff grade-early: grade-r
 	$(GRADE_MAKE) $(patsubst grade-%,%,$@)
 
 bench-grade: grade-rtl
-	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP)_150.bench
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP)_150.bench
 
 signoff-grade: grade-rtl
 	$(GRADE_MAKE) signoff-level SIGNOFF_LOG=build/signoff_grade.log
@@ -630,10 +630,29 @@ check-handoff-all:
 # grade's RTL, so CI runs that RTL's bench once, at the grade's period, and the 7.30 ns runs are
 # left to the frame-enable revision's sign-off run. The grade's flow runs through placement as
 # the base's does.
-.NOTPARALLEL: ci
-ci: ECO_BENCH_CHECKS := lock,design,bench,coverage
-ci: vectors bench bench-eco bench-grade check-equivalent-mutants eco-diff-check metal-diff-check synth floorplan place eq \
-	early check-floorplan check-floorplan-bad check-west-pins-doc grade-place grade-eq grade-early ci-grade-floorplan
+# The three benches and the flow run side by side with their own share of the cores. Each lane is
+# serial inside, and the RTL copies are made before the lanes start, so no two lanes write the
+# same file.
+.PHONY: ci ci-prepare ci-bench-base ci-bench-grade ci-bench-eco ci-flow
+ci: ci-prepare
+	$(MAKE) --no-print-directory -j4 --output-sync=recurse ci-bench-base ci-bench-grade ci-bench-eco ci-flow
+
+.NOTPARALLEL: ci-prepare
+ci-prepare: vectors eco-rtl metal-rtl grade-rtl
+
+ci-bench-base:
+	$(MAKE) --no-print-directory -j1 bench SIGNOFF_JOBS=4
+
+ci-bench-grade:
+	$(MAKE) --no-print-directory -j1 bench-grade SIGNOFF_JOBS=4
+
+ci-bench-eco:
+	$(MAKE) --no-print-directory -j1 bench-eco SIGNOFF_JOBS=3 ECO_BENCH_CHECKS=lock,design,bench,coverage
+
+ci-flow:
+	$(MAKE) --no-print-directory -j1 THREADS=4 SYNTH_THREADS=4 check-equivalent-mutants eco-diff-check \
+	  metal-diff-check synth floorplan place eq early check-floorplan check-floorplan-bad check-west-pins-doc \
+	  grade-place grade-eq grade-early ci-grade-floorplan
 
 .PHONY: ci-grade-floorplan
 ci-grade-floorplan: grade-place place
