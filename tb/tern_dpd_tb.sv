@@ -1088,7 +1088,8 @@ module tern_dpd_tb;
 
     power_on_reset();
     read_revision();
-    run_test(test_name);
+    run_go = 1'b1;
+    wait (run_done);
 
     cycles(LATENCY + 8);
     if (pending.size() > 0) begin

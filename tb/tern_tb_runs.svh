@@ -2816,20 +2816,113 @@
   // -----------------------------------------------------------------------------------------------
   // Dispatcher
 
-  task automatic run_test(string name);
-    case (name)
-      "workload": run_workload();
-      "apb": run_apb();
-      "streams": run_streams();
-      "swap": run_swap();
-      "est": run_est();
-      "interp": run_interp();
-      "race": run_race();
-      "blend": run_blend();
-      "capture": run_capture();
-      "reset_core": run_reset_core();
-      "reset_apb": run_reset_apb();
-      "reset_both": run_reset_both();
-      default: fail($sformatf("unknown test %s", name));
-    endcase
-  endtask
+  // One process a run
+  // Verilator, which sign-off uses, builds each process as one C++ function with every task it calls
+  // inlined. With all runs behind one dispatcher that function took ten minutes to compile, and with a
+  // process a run the whole bench compiles in about half a minute.
+  bit run_go = 1'b0;
+  bit run_done = 1'b0;
+
+  initial begin
+    wait (run_go);
+    if (test_name == "workload") begin
+      run_workload();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "apb") begin
+      run_apb();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "streams") begin
+      run_streams();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "swap") begin
+      run_swap();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "est") begin
+      run_est();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "interp") begin
+      run_interp();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "race") begin
+      run_race();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "blend") begin
+      run_blend();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "capture") begin
+      run_capture();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "reset_core") begin
+      run_reset_core();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "reset_apb") begin
+      run_reset_apb();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "reset_both") begin
+      run_reset_both();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (!(test_name inside {"workload", "apb", "streams", "swap", "est", "interp", "race", "blend", "capture", "reset_core", "reset_apb", "reset_both"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      run_done = 1'b1;
+    end
+  end
