@@ -57,6 +57,8 @@ core_clk   137 MHz     asynchronous to apb_pclk   25 MHz
 apb_pclk   50 MHz      asynchronous to core_clk   25 MHz
 =========  ==========  =========================  ==========
 
+The ``core_clk`` pin sits on the north edge, and in the three 137 MHz layouts the tree's root buffer was placed near the middle of the die. The block's own wire from the pin to that buffer is 1289 um long. With the chip's driver modelled as ``sg13g2_buf_4``, the root buffer's input sees 0.356 ns of slew at the slow corner, of which the driver into the buffer's pin alone gives 0.056 ns and the wire adds 0.300 ns (0.268 and 0.037 ns at the typical corner, 0.222 and 0.025 ns at the fast one). In the 150 MHz grade the root buffer is placed 164 um of wire from the pin, and the same figures are 0.074 and 0.056 ns at the slow corner. A stronger driver helps the 137 MHz layouts little, because most of the slew comes from the wire. ``make clock-slew`` gives these figures for each layout. Sign-off's clock check holds the flops' clock pins, not the root's input, and passes on every layout.
+
 The block is closed with 0.22 ns of setup and 0.05 ns of hold uncertainty and a derate of 5% on cells and wires. All crossings between the two clocks are inside the block, so the chip needs no constraint between them, and the two can come from unrelated sources. The one rule is that the ``core_clk`` period must be no longer than the ``apb_pclk`` period.
 
 Every port has its register at the pin. The port budgets count from the mean arrival of the clock at the block's registers, and they are the time that the chip may use outside the block. For an input the chip must deliver the data that long after the clock edge at the latest, and must hold it past the edge. For an output the chip's path from the pin to its capturing register, setup included, may take that long.

@@ -84,7 +84,7 @@ Layout           Slow                        Typical                     Fast
 150 MHz grade    0.269 ns, 28 pins over      0.194 ns, 11 pins over      0.152 ns, none over
 ===============  ==========================  ==========================  ==========================
 
-In the 137 MHz layouts the worst pin is the root buffer's input, which the chip's driver sets (the constraints model it as ``sg13g2_buf_4``). In the grade it is an upper net of the tree that drives four leaf buffers, and in this layout also three SRAM clock pins that the memory clock lead moved onto it. A trial layout that gave each net with an SRAM clock pin the strongest buffer left that net at 0.274 ns, so the tree builder's sizing of the net, not the lead, sets it. ``apb_pclk`` stays under 0.14 ns everywhere. This is listed as open in the README.
+In the 137 MHz layouts the worst pin is the root buffer's input. The chip's driver (the constraints model it as ``sg13g2_buf_4``) does not set that slew alone, as this record first said: the root buffer was placed near the middle of the die, and the block's own 1289 um wire from the ``core_clk`` pin to it adds 0.300 of the 0.356 ns at the slow corner. The driver into the buffer's pin alone gives 0.056 ns. The measurement, with the script's port-wire line added later, is in *Tern-DPD integration notes*, Clocks. In the grade it is an upper net of the tree that drives four leaf buffers, and in this layout also three SRAM clock pins that the memory clock lead moved onto it. A trial layout that gave each net with an SRAM clock pin the strongest buffer left that net at 0.274 ns, so the tree builder's sizing of the net, not the lead, sets it. ``apb_pclk`` stays under 0.14 ns everywhere. This is listed as open in the README.
 
 Wall time by step
 -----------------
