@@ -25,8 +25,8 @@ module tern_dpd_tb;
 
   logic core_clk = 1'b0;
   logic apb_pclk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic apb_presetn = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic apb_presetn = 1'b1;
 
   logic        tx_in_valid = 1'b0;
   logic [31:0] tx_in_data = 32'h0;
@@ -722,6 +722,9 @@ module tern_dpd_tb;
   int apb_last_waits = 0;
   longint apb_setup_edge = 0;
   longint apb_done_edge = 0;
+  longint apb_start_apb_edge = 0;
+  longint apb_start_core_edge = 0;
+  longint apb_end_core_edge = 0;
   real apb_setup_ns = 0.0;
   real apb_end_ns = 0.0;
 
@@ -742,6 +745,8 @@ module tern_dpd_tb;
       @(posedge apb_pclk);
       apb_setup_ns = $realtime;
       #(APB_DRIVE_NS);
+      apb_start_apb_edge = apb_edge;
+      apb_start_core_edge = core_edge;
       if (!apb_presetn) begin
         apb_result_response = ABORTED;
       end else begin
@@ -768,6 +773,7 @@ module tern_dpd_tb;
             apb_end_ns = $realtime;
             #(APB_DRIVE_NS);
             apb_done_edge = apb_edge;
+            apb_end_core_edge = core_edge;
             break;
           end
           waits++;
@@ -944,11 +950,47 @@ module tern_dpd_tb;
   // ---------------------------------------------------------------------------------------------
   // Resets
 
-  localparam real CORE_RESET_MIN_NS = 8 * 20.0 + 8 * 7.3;
-  localparam real APB_RESET_MIN_NS = 4 * 20.0 + 8 * 7.3;
+  // Minimum low times from the interface's table, set from the run's periods
+  real core_reset_min_ns = 0.0;
+  real apb_reset_min_ns = 0.0;
+  localparam real EDGE_MARGIN_NS = 0.3;
 
   longint core_release_edge = 0;
   longint core_rise_apb_edge = 0;
+
+  // Distance from a time to the nearest rising edge of each clock
+  function automatic real core_edge_distance(real at_ns);
+    real offset = at_ns - core_period / 2.0;
+    offset = offset - core_period * $floor(offset / core_period);
+    return (offset < core_period - offset) ? offset : core_period - offset;
+  endfunction
+
+  function automatic real apb_edge_distance(real at_ns);
+    real offset = at_ns - apb_phase - apb_period / 2.0;
+    offset = offset - apb_period * $floor(offset / apb_period);
+    return (offset < apb_period - offset) ? offset : apb_period - offset;
+  endfunction
+
+  function automatic bit clear_of_edges(real at_ns);
+    return core_edge_distance(at_ns) >= EDGE_MARGIN_NS && apb_edge_distance(at_ns) >= EDGE_MARGIN_NS;
+  endfunction
+
+  // Number of the first core_clk edge after a time; edge n rises at (n - 0.5) periods
+  function automatic longint core_edge_after(real at_ns);
+    return longint'($floor(at_ns / core_period + 0.5)) + 1;
+  endfunction
+
+  // Earliest start from earliest_ns at which a pulse of low_ns puts neither pin edge near a clock edge.
+  // The pulse keeps its length; only its start moves.
+  function automatic real pulse_start(real earliest_ns, real low_ns);
+    real start = earliest_ns;
+    while (!clear_of_edges(start) || !clear_of_edges(start + low_ns)) start += 0.05;
+    return start;
+  endfunction
+
+  task automatic wait_until(real at_ns);
+    if (at_ns > $realtime) #(at_ns - $realtime);
+  endtask
 
   function automatic void core_reset_model();
     foreach (pending[n]) pending[n].uncertain = 1'b1;
@@ -1022,12 +1064,26 @@ module tern_dpd_tb;
     #(TEST_NS);
   endtask
 
+  // Both pins fall together once both clocks run, and each is held for exactly its minimum. The design
+  // runs from its start state until then.
   task automatic power_on_reset();
+    real start;
+    repeat (2) @(posedge apb_pclk);
+    start = pulse_start($realtime + 1.0, core_reset_min_ns);
+    while (!clear_of_edges(start + apb_reset_min_ns)) start = pulse_start(start + 0.05, core_reset_min_ns);
+    wait_until(start);
     core_rst_n = 1'b0;
     apb_presetn = 1'b0;
-    repeat (12) @(posedge apb_pclk);
-    core_rst_n = 1'b1;
-    apb_presetn = 1'b1;
+    fork
+      begin
+        #(apb_reset_min_ns);
+        apb_presetn = 1'b1;
+      end
+      begin
+        #(core_reset_min_ns);
+        core_rst_n = 1'b1;
+      end
+    join
     repeat (8) @(posedge apb_pclk);
     cycles(2);
     sb_set = identity_set();
@@ -1062,16 +1118,20 @@ module tern_dpd_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("apb_period_ns=%f", apb_period));
+    core_reset_min_ns = 8.0 * apb_period + 8.0 * core_period;
+    apb_reset_min_ns = 4.0 * apb_period + 8.0 * core_period;
     random = new(32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B));
     void'(rand32());
-    apb_phase = 0.5 + real'(rand32() % 1900) / 100.0;
+    apb_phase = 0.5 + real'(rand32() % 1900) / 1900.0 * (apb_period - 1.0);
     sb_set = identity_set();
     foreach (tb_grid[n]) begin
       tb_grid[n] = 32'h0;
       grid_known[n] = 1'b0;
     end
-    $display("NOTE  test %s seed %0d core period %.3f ns apb phase %.2f ns", test_name, seed, core_period,
-             apb_phase);
+    $display("NOTE  test %s seed %0d core period %.3f ns apb period %.3f ns apb phase %.2f ns", test_name, seed,
+             core_period, apb_period, apb_phase);
+    $display("NOTE  minimum resets: core %.3f ns, APB %.3f ns", core_reset_min_ns, apb_reset_min_ns);
 
     fork
       forever #(core_period / 2.0) core_clk = ~core_clk;

@@ -2076,7 +2076,7 @@
         reg_write(A_CMD, CMD_CORRELATE);
         cycles(offsets[round]);
         check_status_bit(S_CORR_BUSY, 1'b1, "CORR_BUSY before the core reset");
-        core_reset_pulse(CORE_RESET_MIN_NS);
+        core_reset_pulse(core_reset_min_ns);
         wait_core_ready();
         check_status_bit(S_CORR_BUSY, 1'b0, "CORR_BUSY after a core reset in mid-correlation");
         clear_status();
@@ -2141,21 +2141,86 @@
       fail($sformatf("%s: first access after the reset ended with response %0d, data %h", what, response, data));
   endtask
 
+  // Edges of each clock from the setup phase to the fall of the last reset in a transfer
+  int reset_core_phase = 0;
+  int reset_apb_phase = 0;
+
   task automatic transfer_under_reset(bit write, logic [15:0] address, logic [31:0] wdata, real delay_ns,
                                       int which, output logic [31:0] rdata, output int response);
+    longint start_core;
+    longint start_apb;
     fork
       apb_access(write, address, wdata, rdata, response);
       begin
         @(posedge apb_pclk);
-        #(APB_DRIVE_NS + delay_ns);
+        #(APB_DRIVE_NS);
+        start_core = core_edge;
+        start_apb = apb_edge;
+        #(delay_ns);
+        reset_core_phase = int'(core_edge - start_core);
+        reset_apb_phase = int'(apb_edge - start_apb);
         case (which)
-          0: core_reset_pulse(CORE_RESET_MIN_NS);
-          1: apb_reset_pulse(APB_RESET_MIN_NS);
-          default: both_reset_pulse(CORE_RESET_MIN_NS, APB_RESET_MIN_NS, real'(rand_range(0, 60)), rand32()[0]);
+          0: core_reset_pulse(core_reset_min_ns);
+          1: apb_reset_pulse(apb_reset_min_ns);
+          default: both_reset_pulse(core_reset_min_ns, apb_reset_min_ns, real'(rand_range(0, int'(3.0 * apb_period))),
+                                    rand32()[0]);
         endcase
       end
     join
   endtask
+
+  // Reset sweeps over a transfer. Reference transfers give its length in edges of both clocks, from the
+  // setup phase to the edge that samples PREADY, and each step notes the edges before its reset.
+  int sweep_core_cycles = 0;
+  int sweep_apb_cycles = 0;
+  real sweep_length_ns = 0.0;
+  bit sweep_core_hit [int];
+  bit sweep_apb_hit [int];
+
+  function automatic void sweep_begin();
+    sweep_core_cycles = 0;
+    sweep_apb_cycles = 0;
+    sweep_length_ns = 0.0;
+    sweep_core_hit.delete();
+    sweep_apb_hit.delete();
+  endfunction
+
+  function automatic void sweep_measure();
+    if (apb_end_core_edge - apb_start_core_edge > sweep_core_cycles)
+      sweep_core_cycles = int'(apb_end_core_edge - apb_start_core_edge);
+    if (apb_done_edge - apb_start_apb_edge > sweep_apb_cycles)
+      sweep_apb_cycles = int'(apb_done_edge - apb_start_apb_edge);
+    if (apb_end_ns - apb_setup_ns > sweep_length_ns) sweep_length_ns = apb_end_ns - apb_setup_ns;
+  endfunction
+
+  // One step per cycle of the faster clock, over the transfer and tail_ns beyond it
+  function automatic real sweep_step_ns();
+    return (core_period < apb_period) ? core_period : apb_period;
+  endfunction
+
+  function automatic int sweep_steps(real tail_ns);
+    return int'($ceil((sweep_length_ns + tail_ns) / sweep_step_ns())) + 1;
+  endfunction
+
+  function automatic void sweep_mark();
+    sweep_core_hit[reset_core_phase] = 1'b1;
+    sweep_apb_hit[reset_apb_phase] = 1'b1;
+  endfunction
+
+  function automatic void sweep_report(string what, string pin, real low_ns, int steps);
+    int core_covered = 0;
+    int apb_covered = 0;
+    while (sweep_core_hit.exists(core_covered)) core_covered++;
+    while (sweep_apb_hit.exists(apb_covered)) apb_covered++;
+    note($sformatf("%s: %s reset %.3f ns in %0d steps of %.3f ns, covered core cycles 0..%0d of %0d and apb cycles 0..%0d of %0d of the transfer (%.1f ns), reaching core cycle %0d",
+                   what, pin, low_ns, steps, sweep_step_ns(),
+                   ((core_covered < sweep_core_cycles) ? core_covered : sweep_core_cycles) - 1, sweep_core_cycles,
+                   ((apb_covered < sweep_apb_cycles) ? apb_covered : sweep_apb_cycles) - 1, sweep_apb_cycles,
+                   sweep_length_ns, core_covered - 1));
+    if (sweep_core_cycles == 0 || core_covered < sweep_core_cycles || apb_covered < sweep_apb_cycles)
+      fail($sformatf("%s: the sweep covered %0d of %0d core cycles and %0d of %0d apb cycles of the transfer", what,
+                     core_covered, sweep_core_cycles, apb_covered, sweep_apb_cycles));
+  endfunction
 
   // Reads from the rise of the core pin on. Transfers may end with PSLVERR while the core-in-reset flag
   // can still be set (up to the sixth apb_pclk edge after the rise). The first one that ends OKAY must
@@ -2185,7 +2250,7 @@
   // Core reset at minimum length at each core_clk step of one transfer. Reads ending OKAY must carry
   // the value from before the reset; a write ending with PSLVERR may have landed, but never after the
   // reset. The first transfer after the reset must be served normally.
-  task automatic core_reset_sweep(bit write, bit grid, int steps, string what);
+  task automatic core_reset_sweep(bit write, bit grid, string what);
     logic [31:0] data;
     logic [31:0] wdata;
     int response;
@@ -2194,19 +2259,32 @@
     int waits_low = 1000;
     int waits_high = 0;
     logic [15:0] address = grid ? grid_address(point, 3) : A_EST_FLOOR;
+    int steps;
 
-    // Wait states of an idle transfer to the same address
+    // Wait states of an idle transfer to the same address, and the length of the swept one
+    sweep_begin();
     for (int n = 0; n < 6; n++) begin
       reg_read(address, data);
       if (apb_last_waits < waits_low) waits_low = apb_last_waits;
       if (apb_last_waits > waits_high) waits_high = apb_last_waits;
+      if (!write) sweep_measure();
+    end
+    if (!grid) reg_write(A_EST_FLOOR, 32'h00AB_CDEF);
+    if (write) begin
+      for (int n = 0; n < 6; n++) begin
+        reg_write(address, grid ? tb_grid[point * 8 + 3] : 32'h00AB_CDEF);
+        sweep_measure();
+      end
     end
 
+    // The tail reaches the resets that the bridge's flag sees only after the transfer has ended
+    steps = sweep_steps(4.0 * apb_period);
     for (int d = 0; d < steps; d++) begin
       logic [31:0] old_value = grid ? tb_grid[point * 8 + 3] : 32'h00AB_CDEF;
       if (!grid) reg_write(A_EST_FLOOR, old_value);
       wdata = rand32();
-      transfer_under_reset(write, address, wdata, d * core_period, 0, data, response);
+      transfer_under_reset(write, address, wdata, d * sweep_step_ns(), 0, data, response);
+      sweep_mark();
       counts[response]++;
       if (response == ABORTED) fail($sformatf("%s step %0d: transfer aborted", what, d));
       if (!write && response == OKAY && data !== old_value)
@@ -2230,6 +2308,7 @@
     end
     note($sformatf("%s: %0d OKAY, %0d PSLVERR, idle wait states %0d to %0d", what, counts[OKAY], counts[SLVERR],
                    waits_low, waits_high));
+    sweep_report(what, "core", core_reset_min_ns, steps);
     if (counts[SLVERR] == 0 || counts[OKAY] == 0) fail($sformatf("%s: the sweep did not cross the transfer", what));
   endtask
 
@@ -2253,20 +2332,14 @@
     for (int n = 0; n < GRID_WORDS; n++) grid_write(n / 8, n % 8, rand32());
   endtask
 
-  // Core reset timed against both clocks. The pin falls 0.5 ns after a core_clk edge, so r is the next
-  // edge, and rises 3 ns after one. Neither pin edge may come within 0.2 ns of an apb_pclk edge, where
-  // the flag stage that sees it would be a matter of simulator order.
+  // Core reset of exactly the minimum, timed against both clocks. Its start is moved so that neither pin
+  // edge comes within EDGE_MARGIN_NS of a rising edge of either clock, where the stage that sees it
+  // would be a matter of simulator order. r and s are the first core_clk edges after the fall and the rise.
   typedef struct {
     longint setup;
     longint done;
     int response;
   } probe_t;
-
-  function automatic bit near_apb_edge(real at_ns);
-    real offset = at_ns - apb_phase;
-    offset = offset - 20.0 * $floor(offset / 20.0);
-    return offset < 0.2 || offset > 19.8;
-  endfunction
 
   function automatic longint first_valid_edge(longint at_edge, int parity);
     return at_edge + (((at_edge % 2) != parity) ? 1 : 0);
@@ -2285,7 +2358,8 @@
     int errors_seen = 0;
     int late_okay = 0;
     bit probing = 1'b1;
-    real low_ns = CORE_RESET_MIN_NS + 3.0;
+    real low_ns = core_reset_min_ns;
+    real start_ns;
 
     // Marker words in cap_drive, then a capture of a full-rate stream
     for (int n = 0; n < 64; n++) reg_write(A_CAP_DRIVE + 16'(4 * n), 32'hC0DE_0000 | n);
@@ -2298,7 +2372,7 @@
     log_outputs = 1'b1;
     reg_write(A_CMD, CMD_CAPTURE);
     cycles(30 + rand_range(0, 20));
-    while (near_apb_edge($realtime + core_period) || near_apb_edge($realtime + core_period + low_ns)) cycles(1);
+    start_ns = pulse_start($realtime + core_period, low_ns);
 
     fork
       begin
@@ -2314,7 +2388,7 @@
         end
       end
       begin
-        cycles(1);
+        wait_until(start_ns);
         r = core_edge + 1;
         fall_apb = apb_edge;
         core_reset_model();
@@ -2399,14 +2473,18 @@
     tx_stop();
   endtask
 
-  // APB reset released under a transfer whose setup phase fell inside it. The core pin is held low by
-  // the caller, so the bridge ends the transfer with PSLVERR without going to the core and the edge of
-  // PREADY depends on the APB side alone. The pin rises between apb_pclk edges, release_ns after one.
+  // APB reset of exactly the minimum, released under a transfer whose setup phase fell inside it. The
+  // core pin is held low by the caller, so the bridge ends the transfer with PSLVERR without going to the
+  // core and the edge of PREADY depends on the APB side alone. The pin rises between apb_pclk edges,
+  // release_ns after one, and falls the minimum before that.
   task automatic apb_release_under_core_reset(int ready_offset, real release_ns, string what);
     longint first_high;
     longint ready_edge = -1;
+    real release_at;
     @(posedge apb_pclk);
-    #(APB_DRIVE_NS);
+    release_at = $realtime + release_ns
+                 + apb_period * $ceil((APB_DRIVE_NS + apb_reset_min_ns - release_ns) / apb_period);
+    wait_until(release_at - apb_reset_min_ns);
     apb_presetn = 1'b0;
 
     // Setup and access phases inside the reset
@@ -2419,8 +2497,7 @@
     @(posedge apb_pclk);
     #(APB_DRIVE_NS);
     apb_penable = 1'b1;
-    repeat (6) @(posedge apb_pclk);
-    #(release_ns);
+    wait_until(release_at);
     apb_presetn = 1'b1;
     first_high = apb_edge + 1;
 
@@ -2442,14 +2519,14 @@
       fail($sformatf("%s: PREADY first sampled high %0d edges after the first edge that saw the pin high, expected %0d",
                      what, ready_edge - first_high, ready_offset));
     else
-      note($sformatf("%s: PREADY at the release edge +%0d", what, ready_offset));
+      note($sformatf("%s: APB reset %.3f ns, PREADY at the release edge +%0d", what, apb_reset_min_ns, ready_offset));
   endtask
 
   // In test mode the internal reset is taken to follow the pin directly. An output may still be sampled
   // valid at r, the first edge that sees the pin low, and never after it, and the first sample presented
   // at s, the first edge that sees the pin high, must be accepted.
   task automatic test_mode_fall(real low_ns);
-    cycles(1);
+    wait_until(pulse_start($realtime + core_period, low_ns));
     core_reset_model();
     quiet_from = core_edge + 2;
     quiet_until = core_edge + 100000;
@@ -2457,10 +2534,11 @@
     #(low_ns);
   endtask
 
-  task automatic test_mode_release(int parity, string what);
+  // After test_mode_fall the pin rises at once, so the pulse has exactly its length. Otherwise it rises
+  // at the next time clear of both clocks' edges.
+  task automatic test_mode_release(int parity, string what, bit timed = 1'b0);
     longint s;
-    @(posedge core_clk);
-    #(3.0);
+    if (!timed) wait_until(pulse_start($realtime + 0.5, 0.0));
     core_rst_n = 1'b1;
     s = core_edge + 1;
     quiet_until = s + LATENCY;
@@ -2525,8 +2603,8 @@
     cycles(40);
 
     // Core reset from the pin in mid-traffic; memories keep their words
-    test_mode_fall(CORE_RESET_MIN_NS);
-    test_mode_release(1, "test mode, core reset in mid-traffic");
+    test_mode_fall(core_reset_min_ns);
+    test_mode_release(1, $sformatf("test mode, core reset of %.3f ns in mid-traffic", core_reset_min_ns), 1'b1);
     tx_stop();
     check_reset_values("test mode, after a core reset");
     check_point(point, "grid word after a core reset in test mode");
@@ -2563,6 +2641,9 @@
     int response;
     coef_set_t solution;
     logic [31:0] blend_position = position(-9000, 11000);
+    int held_steps;
+    real write_back_span_ns;
+    int write_back_points;
 
     write_grid_all();
     set_fpd(1);
@@ -2576,14 +2657,20 @@
       busy_state(1'b1);
       cycles(300 + rand_range(0, 40));
 
-      // The pin falls 0.5 ns after edge e and rises 0.1 ns before e + 30 (s), so the last edge in
-      // reset is s + 2, or s + 3 if the synchronizer resolves late. The pairs fall on s + 2 in one
-      // round and on s + 3 in the other, where a coupler register that went on sampling through the
-      // reset would leave an unpaired sample and OBS_UNPAIRED behind.
-      if ((core_edge + 32 + parity) % 2 != obs_parity) cycles(1);
+      // The last edge in reset is s + 2, or s + 3 if the synchronizer resolves late. The pairs fall on
+      // s + 2 in one round and on s + 3 in the other, where a coupler register that went on sampling
+      // through the reset would leave an unpaired sample and OBS_UNPAIRED behind. The start of the
+      // pulse moves until s has the parity for that.
+      begin
+        real start_ns = pulse_start($realtime, core_reset_min_ns);
+        while ((core_edge_after(start_ns + core_reset_min_ns) + 2 + parity) % 2 != obs_parity)
+          start_ns = pulse_start(start_ns + core_period / 2.0, core_reset_min_ns);
+        wait_until(start_ns);
+      end
       first_accept_seen = -1;
       watch_from_edge = -1;
-      core_reset_pulse(CORE_RESET_MIN_NS);
+      core_reset_pulse(core_reset_min_ns);
+      note($sformatf("core reset in mid-traffic: %.3f ns, pairs on s + %0d", core_reset_min_ns, 2 + parity));
       watch_from_edge = core_release_edge;
       first_access_after_core_reset("core reset in mid-traffic");
       wait_core_ready();
@@ -2628,13 +2715,35 @@
 
     // Each core_clk cycle of a transfer
     tx_mode = TX_FULL;
-    core_reset_sweep(1'b0, 1'b1, 34, "core reset during a grid read");
-    core_reset_sweep(1'b1, 1'b1, 34, "core reset during a grid write");
-    core_reset_sweep(1'b0, 1'b0, 34, "core reset during a register read");
-    core_reset_sweep(1'b1, 1'b0, 34, "core reset during a register write");
+    core_reset_sweep(1'b0, 1'b1, "core reset during a grid read");
+    core_reset_sweep(1'b1, 1'b1, "core reset during a grid write");
+    core_reset_sweep(1'b0, 1'b0, "core reset during a register read");
+    core_reset_sweep(1'b1, 1'b0, "core reset during a register write");
 
-    // During a write-back: every word whole, old or new
-    for (int d = 0; d < 24; d++) begin
+    // During a write-back: every word whole, old or new. A BLEND and a grid read held behind it, without
+    // a reset, give the span of the sweep, which steps every second core cycle from 5 cycles after the
+    // BLEND's setup phase.
+    begin
+      logic [31:0] new_grid [GRID_WORDS];
+      int index = corner_point(cell_of(blend_position), 0) * 8;
+      real blend_setup_ns;
+      solution = random_full_set();
+      write_solution(solution);
+      reg_write(A_BLEND_GAIN, 32'h0000_9000);
+      reg_write(A_BLEND_POS, blend_position);
+      new_grid = tb_grid;
+      void'(blend_ref(new_grid, solution, 16'h9000, blend_position, rounding_revision));
+      reg_write(A_CMD, CMD_BLEND);
+      blend_setup_ns = apb_setup_ns;
+      check_read(A_GRID + 16'(4 * index), new_grid[index], '1, "grid read held behind a BLEND");
+      write_back_span_ns = apb_end_ns - blend_setup_ns;
+      wait_grid_idle();
+      tb_grid = new_grid;
+      write_back_points = int'($ceil((write_back_span_ns - 5.0 * core_period) / (2.0 * core_period))) + 1;
+      note($sformatf("core reset %.3f ns at %0d points of a write-back, every second core cycle from 5 to %0d cycles after the BLEND's setup phase (%.1f ns to the end of a held read)",
+                     core_reset_min_ns, write_back_points, 5 + 2 * (write_back_points - 1), write_back_span_ns));
+    end
+    for (int d = 0; d < write_back_points; d++) begin
       logic [31:0] new_grid [GRID_WORDS];
       solution = random_full_set();
       write_solution(solution);
@@ -2648,8 +2757,11 @@
       check_grid_whole(old_grid, new_grid, d % 8 == 3, $sformatf("core reset during a write-back, step %0d", d));
     end
 
-    // Held write behind a write-back, core reset while it waits; no late landing afterwards
-    for (int d = 0; d < 8; d++) begin
+    // Held write behind a write-back, core reset at each step while it waits; no late landing afterwards.
+    // A held write without a reset gives the length of the sweep.
+    sweep_begin();
+    held_steps = 0;
+    for (int d = 0; d < held_steps + 1; d++) begin
       logic [31:0] new_grid [GRID_WORDS];
       logic [31:0] wdata = rand32();
       int index = corner_point(cell_of(blend_position), 0) * 8 + 1;
@@ -2661,7 +2773,15 @@
       new_grid = tb_grid;
       void'(blend_ref(new_grid, solution, 16'h9000, blend_position, rounding_revision));
       reg_write(A_CMD, CMD_BLEND);
-      transfer_under_reset(1'b1, A_GRID + 16'(4 * index), wdata, (3 + 2 * d) * core_period, 0, data, response);
+      if (d == 0) begin
+        apb_access(1'b1, A_GRID + 16'(4 * index), wdata, data, response);
+        sweep_measure();
+        if (response != OKAY) fail($sformatf("held write without a reset ended with response %0d", response));
+        held_steps = sweep_steps(0.0);
+      end else begin
+        transfer_under_reset(1'b1, A_GRID + 16'(4 * index), wdata, (d - 1) * sweep_step_ns(), 0, data, response);
+        sweep_mark();
+      end
       wait_core_ready();
       reg_read(A_GRID + 16'(4 * index), data);
       if (data !== old_grid[index] && data !== new_grid[index] && data !== wdata)
@@ -2675,6 +2795,7 @@
       cycles(200);
       check_read(A_GRID + 16'(4 * index), wdata, '1, "word written after a held write under reset");
     end
+    sweep_report("core reset during a held grid write", "core", core_reset_min_ns, held_steps);
     tx_stop();
   endtask
 
@@ -2686,6 +2807,8 @@
     logic [31:0] blend_position = position(2000, 2000);
     logic [31:0] ctrl_expected;
     est_event_t event_record;
+    int request_steps;
+    int held_steps;
 
     fill_points(4, 5, 4, 5);
     set_fpd(1);
@@ -2698,7 +2821,7 @@
 
     // Mid-traffic: core state and streams carry on
     for (int n = 0; n < 6; n++) begin
-      transfer_under_reset(1'b0, A_IRQ_EN, 32'h0, real'(rand_range(0, 200)), 1, data, response);
+      transfer_under_reset(1'b0, A_IRQ_EN, 32'h0, real'(rand_range(0, int'(10.0 * apb_period))), 1, data, response);
       repeat (1) @(posedge apb_pclk);
       apb_access(1'b0, A_CTRL, 32'h0, data, response);
       if (response != OKAY || data !== ctrl_expected)
@@ -2710,10 +2833,14 @@
       cycles(rand_range(50, 150));
     end
 
-    // APB reset in steps of 1 ns across the rise of a register request, so that in some step the core
-    // sees the request for one cycle only and must drop it
-    for (int n = 0; n < 25; n++) begin
-      transfer_under_reset(1'b0, A_IRQ_EN, 32'h0, 16.0 + n, 1, data, response);
+    // APB reset in steps of 1 ns across the rise of a register request, from 2 ns before the edge that
+    // takes the setup phase to three core cycles after it, so that in some step the core sees the request
+    // for one cycle only and must drop it
+    request_steps = int'($ceil(3.0 * core_period + 2.0)) + 1;
+    note($sformatf("APB reset %.3f ns across the rise of a request: %0d steps of 1 ns from %.1f ns after the setup phase",
+                   apb_reset_min_ns, request_steps, apb_period - 2.0));
+    for (int n = 0; n < request_steps; n++) begin
+      transfer_under_reset(1'b0, A_IRQ_EN, 32'h0, apb_period - 4.0 + n, 1, data, response);
       if (response == OKAY && data !== 32'h0000_0FFF)
         fail($sformatf("step %0d: read under an APB reset ended OKAY with %h", n, data));
       repeat (1) @(posedge apb_pclk);
@@ -2731,11 +2858,15 @@
     reg_write(A_CMD, CMD_ABORT);
     ctrl_expected = ctrl_value;
 
-    // Held grid read and write behind a write-back, APB reset at each core_clk step of the transfer.
-    // The first access after the release must be served on its own, never with the held word.
-    for (int d = 0; d < 40; d++) begin
+    // Held grid read and write behind a write-back, APB reset at each step of the transfer, both kinds at
+    // each step. The first access after the release must be served on its own, never with the held word.
+    // Two held transfers without a reset give the length of the sweep.
+    sweep_begin();
+    held_steps = 0;
+    for (int d = 0; d < 2 * held_steps + 2; d++) begin
       logic [31:0] new_grid [GRID_WORDS];
       bit write = d % 2;
+      bit reference = d < 2;
       int index = corner_point(cell_of(blend_position), 3) * 8 + 2;
       logic [31:0] wdata = rand32();
       solution = random_full_set();
@@ -2745,7 +2876,15 @@
       new_grid = tb_grid;
       void'(blend_ref(new_grid, solution, 16'h7000, blend_position, rounding_revision));
       reg_write(A_CMD, CMD_BLEND);
-      transfer_under_reset(write, A_GRID + 16'(4 * index), wdata, d * core_period, 1, data, response);
+      if (reference) begin
+        apb_access(write, A_GRID + 16'(4 * index), wdata, data, response);
+        sweep_measure();
+        if (response != OKAY) fail($sformatf("held transfer without a reset ended with response %0d", response));
+        if (d == 1) held_steps = sweep_steps(0.0);
+      end else begin
+        transfer_under_reset(write, A_GRID + 16'(4 * index), wdata, ((d - 2) / 2) * sweep_step_ns(), 1, data, response);
+        sweep_mark();
+      end
       if (response == OKAY && !write && data !== new_grid[index])
         fail($sformatf("held read ended OKAY with %h, expected %h", data, new_grid[index]));
       repeat (1) @(posedge apb_pclk);
@@ -2761,6 +2900,7 @@
       tb_grid = new_grid;
       check_cells('{blend_position}, "grid after a held transfer under APB reset");
     end
+    sweep_report("APB reset during a held grid read and write", "APB", apb_reset_min_ns, held_steps);
     tx_stop();
 
     // Release edge with the core in reset, four phases of the pin against apb_pclk
@@ -2775,10 +2915,30 @@
     check_reset_values("APB reset released with the core in reset");
   endtask
 
+  // Random words in the capture memories, and in the registers that the models do not follow
+  task automatic random_capture_words();
+    for (int n = 0; n < 4; n++) begin
+      int row = rand_range(0, 255);
+      reg_write(A_CAP_DRIVE + 16'(4 * row), rand32());
+      reg_write(A_CAP_FWD + 16'(4 * row), rand32());
+      reg_write(A_CAP_REV + 16'(4 * row), rand32());
+    end
+  endtask
+
+  task automatic random_registers();
+    write_solution(random_full_set());
+    reg_write(A_BLEND_GAIN, rand32());
+    reg_write(A_BLEND_POS, rand32());
+    reg_write(A_CAP_LAG, rand32());
+    reg_write(A_IRQ_EN, rand32());
+  endtask
+
   // reset_both: both resets at minimum length from random states, in either order and together
   task automatic run_reset_both();
     logic [31:0] data;
     int response;
+    note($sformatf("both resets: core %.3f ns and APB %.3f ns, apart by 0 to %.0f ns in either order", core_reset_min_ns,
+                   apb_reset_min_ns, 3.0 * apb_period));
     fill_points(3, 5, 3, 5);
     for (int n = 0; n < 14; n++) begin
       logic [31:0] wdata = rand32();
@@ -2788,14 +2948,17 @@
       bit grid_known_before = grid_known[point * 8 + k];
       tx_mode = TX_RANDOM;
       tx_gap_percent = 30;
+      random_capture_words();
       if (n % 3 != 0) busy_state(n % 2);
+      random_registers();
       if (n % 4 == 1) reg_write(A_CMD, CMD_INTERPOLATE);
       cycles(rand_range(0, 200));
 
       // Random samples leave the pipeline partly full; one sample every second cycle across the
       // reset keeps the acceptance rule independent of the edge at which the core restarts
       tx_mode = TX_FULL;
-      transfer_under_reset(1'b1, grid_address(point, k), wdata, real'(rand_range(0, 250)), 2, data, response);
+      transfer_under_reset(1'b1, grid_address(point, k), wdata, real'(rand_range(0, int'(12.5 * apb_period))), 2, data,
+                           response);
       wait_core_ready();
       repeat (2) @(posedge apb_pclk);
       obs_mode = OBS_OFF;
