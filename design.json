@@ -73,9 +73,9 @@
       "+test=race +seed=7",
       "+test=blend +seed=8",
       "+test=capture +seed=9",
-      "+test=reset_core +seed=10",
-      "+test=reset_apb +seed=11",
-      "+test=reset_both +seed=12"
+      "+test=reset_core +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=reset_apb +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_both +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
     ]
   },
   "spec": "doc/interface.rst",
