@@ -2145,8 +2145,10 @@
   int reset_core_phase = 0;
   int reset_apb_phase = 0;
 
+  // With late_edge above 0 the reset falls just after that apb_pclk edge of the transfer, the latest phase
+  // for the bridge's flag, and delay_ns is not used.
   task automatic transfer_under_reset(bit write, logic [15:0] address, logic [31:0] wdata, real delay_ns,
-                                      int which, output logic [31:0] rdata, output int response);
+                                      int which, output logic [31:0] rdata, output int response, input int late_edge = 0);
     longint start_core;
     longint start_apb;
     fork
@@ -2156,7 +2158,10 @@
         #(APB_DRIVE_NS);
         start_core = core_edge;
         start_apb = apb_edge;
-        #(delay_ns);
+        if (late_edge > 0)
+          wait_until(pulse_start($realtime - APB_DRIVE_NS + late_edge * apb_period + EDGE_MARGIN_NS, core_reset_min_ns));
+        else
+          #(delay_ns);
         reset_core_phase = int'(core_edge - start_core);
         reset_apb_phase = int'(apb_edge - start_apb);
         case (which)
@@ -2261,9 +2266,12 @@
     logic [15:0] address = grid ? grid_address(point, 3) : A_EST_FLOOR;
     int steps;
 
-    // Wait states of an idle transfer to the same address, and the length of the swept one
+    // Wait states of an idle transfer to the same address, and the length of the swept one. Each read
+    // follows a gap, as the first read after a reset does, so the core's answer to the one before has
+    // cleared, and the gaps vary the phase of the two clocks.
     sweep_begin();
-    for (int n = 0; n < 6; n++) begin
+    for (int n = 0; n < 24; n++) begin
+      repeat (rand_range(6, 12)) @(posedge apb_pclk);
       reg_read(address, data);
       if (apb_last_waits < waits_low) waits_low = apb_last_waits;
       if (apb_last_waits > waits_high) waits_high = apb_last_waits;
@@ -2277,14 +2285,23 @@
       end
     end
 
-    // The tail reaches the resets that the bridge's flag sees only after the transfer has ended
+    // The tail reaches the resets that the bridge's flag sees only after the transfer has ended. After
+    // the steps, one reset falls just after each apb_pclk edge of the transfer, where the bridge sees it
+    // latest; the minimum holds at every phase, so the design must meet it there too.
     steps = sweep_steps(4.0 * apb_period);
-    for (int d = 0; d < steps; d++) begin
+    for (int d = 0; d < steps + sweep_apb_cycles; d++) begin
       logic [31:0] old_value = grid ? tb_grid[point * 8 + 3] : 32'h00AB_CDEF;
       if (!grid) reg_write(A_EST_FLOOR, old_value);
       wdata = rand32();
-      transfer_under_reset(write, address, wdata, d * sweep_step_ns(), 0, data, response);
-      sweep_mark();
+      if (d < steps) begin
+        transfer_under_reset(write, address, wdata, d * sweep_step_ns(), 0, data, response);
+        sweep_mark();
+      end else begin
+        // The bus stays idle until the flag clears, so a request still up when the core leaves reset
+        // keeps the transfer the bridge holds
+        transfer_under_reset(write, address, wdata, 0.0, 0, data, response, d - steps + 1);
+        wait_core_ready();
+      end
       counts[response]++;
       if (response == ABORTED) fail($sformatf("%s step %0d: transfer aborted", what, d));
       if (!write && response == OKAY && data !== old_value)
@@ -2309,6 +2326,7 @@
     note($sformatf("%s: %0d OKAY, %0d PSLVERR, idle wait states %0d to %0d", what, counts[OKAY], counts[SLVERR],
                    waits_low, waits_high));
     sweep_report(what, "core", core_reset_min_ns, steps);
+    note($sformatf("%s: %0d more resets, each just after an apb_pclk edge of the transfer", what, sweep_apb_cycles));
     if (counts[SLVERR] == 0 || counts[OKAY] == 0) fail($sformatf("%s: the sweep did not cross the transfer", what));
   endtask
 
@@ -2358,6 +2376,7 @@
     int errors_seen = 0;
     int late_okay = 0;
     bit probing = 1'b1;
+    logic [31:0] drive_words [64];
     real low_ns = core_reset_min_ns;
     real start_ns;
 
@@ -2446,21 +2465,27 @@
     if (errors_seen == 0 || late_okay == 0)
       fail($sformatf("core reset flag probes: %0d PSLVERR, %0d OKAY after the rise", errors_seen, late_okay));
 
-    // Memory enables off by r + 3: no drive sample sampled after r + 3 is stored, the rest keep the markers
-    reg_read(A_CAP_DRIVE, data);
-    foreach (out_data[n])
-      if (out_data[n] == data) begin
+    // Memory enables off by r + 3: no drive sample sampled after r + 3 is stored, the rest keep the markers.
+    // A word can come out more than once (full-scale samples repeat), so the capture's first row is the
+    // output from which the most rows match.
+    for (int n = 0; n < 64; n++) begin
+      reg_read(A_CAP_DRIVE + 16'(4 * n), data);
+      drive_words[n] = data;
+    end
+    foreach (out_data[n]) begin
+      int matched = 0;
+      while (matched < 64 && n + matched < out_data.size() && drive_words[matched] === out_data[n + matched]) matched++;
+      if (matched > stored) begin
         start = n;
-        break;
+        stored = matched;
       end
+    end
     if (start < 0) fail("core reset during a capture: cap_drive[0] is no output");
     else begin
-      for (int n = 0; n < 64; n++) begin
-        reg_read(A_CAP_DRIVE + 16'(4 * n), data);
-        if (n == stored && start + n < out_data.size() && data === out_data[start + n]) stored++;
-        else if (data !== (32'hC0DE_0000 | n))
-          fail($sformatf("core reset during a capture: cap_drive[%0d] %h is neither stored nor the marker", n, data));
-      end
+      for (int n = stored; n < 64; n++)
+        if (drive_words[n] !== (32'hC0DE_0000 | n))
+          fail($sformatf("core reset during a capture: cap_drive[%0d] %h is neither stored nor the marker", n,
+                         drive_words[n]));
       note($sformatf("core reset during a capture: %0d rows stored, last sampled at r%s", stored,
                      signed_text(out_edges[start + stored - 1] - r)));
       if (stored == 0 || stored == 64) fail($sformatf("core reset during a capture: %0d rows stored", stored));
