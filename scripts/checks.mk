@@ -310,3 +310,36 @@ own-checks-bad:
 	  > $(CHECKS_OUT)/bad/antenna_marker.log
 	grep -m 1 -F 'FAIL: Ant.b_Metal2: 1 markers' $(CHECKS_OUT)/bad/antenna_marker.log
 	@echo "own checks failed on every bad input as expected"
+
+# The testbench's reset runs on a copy of the RTL whose core reset needs one core_clk cycle more than
+# the minimum. reset_core must fail on the copy at both clock periods and pass on the RTL as it stands.
+# reset_apb and reset_both cannot catch the copy, because an APB reset clears the bridge's request at once.
+BAD_RESET_OUT := $(CHECKS_OUT)/bad_reset
+BAD_RESET_RTL := $(patsubst rtl/%,$(BAD_RESET_OUT)/rtl/%,$(RTL_FILES))
+BAD_RESET_RUN := +test=reset_core +seed=10
+BENCH_RUN_RTL ?= $(RTL_FILES)
+BENCH_RUN_ARGS ?=
+BENCH_RUN_LOG ?= $(CHECKS_OUT)/bench_run.log
+
+.PHONY: bench-run bench-bad-reset
+bench-run:
+	@mkdir -p $(dir $(BENCH_RUN_LOG))
+	$(call simulate,$(BENCH_RUN_LOG),BENCH PASS,^ERROR|^BENCH,\
+	  $(call SIM_RUN,tern_dpd_tb) $(BENCH_RUN_RTL) -Itb tb/tern_tb_pkg.sv tb/tern_dpd_tb.sv $(BENCH_RUN_ARGS))
+
+bench-bad-reset:
+	@rm -rf $(BAD_RESET_OUT) && mkdir -p $(BAD_RESET_OUT)/rtl $(CHECKS_OUT)/bad
+	cp $(RTL_FILES) $(BAD_RESET_OUT)/rtl/
+	patch --batch --forward -d $(BAD_RESET_OUT) -p1 < $(CASES)/core_reset_one_cycle_long.patch > $(BAD_RESET_OUT)/applied.txt
+	@for period in 7.3 6.666; do \
+	  echo "== reset_core at $$period ns on the RTL as it stands"; \
+	  $(MAKE) -s --no-print-directory bench-run BENCH_RUN_LOG=$(BAD_RESET_OUT)/rtl_$$period.log \
+	    BENCH_RUN_ARGS='$(BAD_RESET_RUN) +period_ns='$$period || exit 1; \
+	done
+	$(call expect_failure,core_reset_one_cycle_long_7.3,bench-run BENCH_RUN_RTL='$(BAD_RESET_RTL)' \
+	  BENCH_RUN_LOG=$(BAD_RESET_OUT)/copy_7.3.log BENCH_RUN_ARGS='$(BAD_RESET_RUN) +period_ns=7.3',\
+	  EST_FLOOR after the reset read 0014:,first read after the reset gave)
+	$(call expect_failure,core_reset_one_cycle_long_6.666,bench-run BENCH_RUN_RTL='$(BAD_RESET_RTL)' \
+	  BENCH_RUN_LOG=$(BAD_RESET_OUT)/copy_6.666.log BENCH_RUN_ARGS='$(BAD_RESET_RUN) +period_ns=6.666',\
+	  EST_FLOOR after the reset read 0014:,first read after the reset gave)
+	@echo "reset_core failed on the copy at 7.3 and 6.666 ns and passed on the RTL as it stands"
