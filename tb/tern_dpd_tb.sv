@@ -1084,6 +1084,8 @@ module tern_dpd_tb;
         core_rst_n = 1'b1;
       end
     join
+    note($sformatf("power-on reset: both pins fell together, core %.3f ns, APB %.3f ns", core_reset_min_ns,
+                   apb_reset_min_ns));
     repeat (8) @(posedge apb_pclk);
     cycles(2);
     sb_set = identity_set();

@@ -2862,7 +2862,7 @@
     // takes the setup phase to three core cycles after it, so that in some step the core sees the request
     // for one cycle only and must drop it
     request_steps = int'($ceil(3.0 * core_period + 2.0)) + 1;
-    note($sformatf("APB reset %.3f ns across the rise of a request: %0d steps of 1 ns from %.1f ns after the setup phase",
+    note($sformatf("APB reset %.3f ns across the rise of a request: %0d steps of 1 ns from %.1f ns after the setup phase starts",
                    apb_reset_min_ns, request_steps, apb_period - 2.0));
     for (int n = 0; n < request_steps; n++) begin
       transfer_under_reset(1'b0, A_IRQ_EN, 32'h0, apb_period - 4.0 + n, 1, data, response);
