@@ -2287,7 +2287,7 @@
 
     // The tail reaches the resets that the bridge's flag sees only after the transfer has ended. After
     // the steps, one reset falls just after each apb_pclk edge of the transfer, where the bridge sees it
-    // latest; the minimum holds at every phase, so the design must meet it there too.
+    // latest. The minimum holds at every phase, so the design must meet it there too.
     steps = sweep_steps(4.0 * apb_period);
     for (int d = 0; d < steps + sweep_apb_cycles; d++) begin
       logic [31:0] old_value = grid ? tb_grid[point * 8 + 3] : 32'h00AB_CDEF;
