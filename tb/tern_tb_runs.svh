@@ -2594,8 +2594,8 @@
     repeat (4) @(posedge apb_pclk);
     test_mode = 1'b1;
     repeat (4) @(posedge apb_pclk);
-    apb_release_under_core_reset(2, 5.0, "test mode, APB reset released with the core in reset");
-    apb_release_under_core_reset(2, 15.0, "test mode, APB reset released with the core in reset");
+    apb_release_under_core_reset(2, 0.25 * apb_period, "test mode, APB reset released with the core in reset");
+    apb_release_under_core_reset(2, 0.75 * apb_period, "test mode, APB reset released with the core in reset");
     tx_parity = 0;
     tx_mode = TX_FULL;
     cycles(6);
@@ -2933,7 +2933,7 @@
     core_rst_n = 1'b0;
     repeat (8) @(posedge apb_pclk);
     for (int round = 0; round < 4; round++)
-      apb_release_under_core_reset(4, 3.0 + 4.0 * round, "APB reset released with the core in reset");
+      apb_release_under_core_reset(4, (0.15 + 0.2 * round) * apb_period, "APB reset released with the core in reset");
     core_rst_n = 1'b1;
     hold_release();
     wait_core_ready();
