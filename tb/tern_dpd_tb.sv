@@ -957,6 +957,7 @@ module tern_dpd_tb;
 
   longint core_release_edge = 0;
   longint core_rise_apb_edge = 0;
+  longint apb_rise_apb_edge = 0;
 
   // Distance from a time to the nearest rising edge of each clock
   function automatic real core_edge_distance(real at_ns);
@@ -1036,6 +1037,7 @@ module tern_dpd_tb;
     apb_presetn = 1'b0;
     #(low_ns);
     apb_presetn = 1'b1;
+    apb_rise_apb_edge = apb_edge;
   endtask
 
   // Both pins low together, overlapping by offset_ns in either order
@@ -1047,6 +1049,7 @@ module tern_dpd_tb;
         core_rst_n = 1'b0;
         #(core_low_ns);
         core_rst_n = 1'b1;
+        core_rise_apb_edge = apb_edge;
         hold_release();
       end
       begin

@@ -2962,6 +2962,7 @@
   task automatic run_reset_both();
     logic [31:0] data;
     int response;
+    int first_cycle_rounds = 0;
     note($sformatf("both resets: core %.3f ns and APB %.3f ns, apart by 0 to %.0f ns in either order", core_reset_min_ns,
                    apb_reset_min_ns, 3.0 * apb_period));
     fill_points(3, 5, 3, 5);
@@ -2984,6 +2985,23 @@
       tx_mode = TX_FULL;
       transfer_under_reset(1'b1, grid_address(point, k), wdata, real'(rand_range(0, int'(12.5 * apb_period))), 2, data,
                            response);
+
+      // First cycle after both: the core-in-reset flag clears on the fourth apb_pclk edge after the core
+      // pin rises, and the APB side takes a setup phase from the second edge after its pin rises
+      begin
+        longint ready_edge = core_rise_apb_edge + 3;
+        if (apb_rise_apb_edge + 1 > ready_edge) ready_edge = apb_rise_apb_edge + 1;
+        if (apb_edge > ready_edge) begin
+          fail($sformatf("round %0d: bench error, the transfer under reset returned after the first cycle", n));
+        end else begin
+          while (apb_edge < ready_edge) @(posedge apb_pclk);
+          apb_access(1'b0, A_CTRL, 32'h0, data, response);
+          if (response != OKAY || data !== CTRL_RESET)
+            fail($sformatf("round %0d: first access after both resets ended with response %0d, data %h", n, response,
+                           data));
+          else first_cycle_rounds++;
+        end
+      end
       wait_core_ready();
       repeat (2) @(posedge apb_pclk);
       obs_mode = OBS_OFF;
@@ -2998,6 +3016,7 @@
       tx_stop();
     end
 
+    note($sformatf("both resets: %0d rounds with an access in the first cycle after both", first_cycle_rounds));
     run_test_mode();
   endtask
 
