@@ -3024,8 +3024,8 @@
   // Dispatcher
 
   // One process a run
-  // Verilator, which sign-off uses, builds each process as one C++ function with every task it calls
-  // inlined. With all runs behind one dispatcher that function took ten minutes to compile, and with a
+  // Sign-off builds the bench with Verilator, which makes each process one C++ function with every task
+  // it calls inlined. With all runs behind one dispatcher that function took ten minutes to compile, and with a
   // process a run the whole bench compiles in about half a minute.
   bit run_go = 1'b0;
   bit run_done = 1'b0;
