@@ -594,6 +594,170 @@
     end
   endtask
 
+  function automatic longint to_ps(real ns);
+    return longint'(ns * 1000.0);
+  endfunction
+
+  function automatic logic [31:0] large_tx();
+    return {16'(rand_range(4000, 24000) * (rand_range(0, 1) ? 1 : -1)),
+            16'(rand_range(4000, 24000) * (rand_range(0, 1) ? 1 : -1))};
+  endfunction
+
+  // FPD_EN written so that the transfer ends in each core cycle from a strobe at f = i, which finds the
+  // interpolation running, to the held load at c = i + 10 and on until the setup phase starts after c.
+  // Each step picks an apb_pclk edge for the setup phase, predicts the end from the last transfer, and
+  // places the window of pairs so that i falls the wanted number of cycles before that end. A second
+  // strobe at f2 takes every write that the held load missed. The frame-enable revision must switch at
+  // the first sample from c + 1 or from f2 + 2, as the write against edge c allows; the others must
+  // switch within the transfer.
+  task automatic enable_window_sweep();
+    longint loads [2][2] = '{'{350, -150}, '{-250, 300}};
+    longint core_ref;
+    longint core_ref_ps;
+    longint core_step_ps;
+    longint apb_ref;
+    longint apb_ref_ps;
+    longint apb_step_ps;
+    longint transfer_ps;
+    int last;
+    int steps = 0;
+    int missing = 0;
+    int verdicts [3] = '{0, 0, 0};
+    int outcomes [2] = '{0, 0};
+    int ends [$];
+    bit covered [];
+    string text = "";
+    real switch_min_ns = 1.0e9;
+    real switch_max_ns = -1.0e9;
+
+    // Edge times of both clocks, in ps
+    cycles(1);
+    core_ref = core_edge;
+    core_ref_ps = to_ps($realtime - TEST_NS);
+    cycles(100);
+    core_step_ps = (to_ps($realtime - TEST_NS) - core_ref_ps) / 100;
+    @(posedge apb_pclk);
+    #(1.0);
+    apb_ref = apb_edge;
+    apb_ref_ps = to_ps($realtime - 1.0);
+    repeat (10) @(posedge apb_pclk);
+    #(1.0);
+    apb_step_ps = (to_ps($realtime - 1.0) - apb_ref_ps) / 10;
+
+    // A CTRL write that changes nothing gives the first transfer time
+    write_ctrl(ctrl_value);
+    transfer_ps = to_ps(apb_end_ns) - to_ps(apb_setup_ns);
+    last = INTERP_CYCLES + int'((transfer_ps + core_step_ps - 1) / core_step_ps) + 1;
+    covered = new[last + 1];
+
+    while (steps < 3 * (last + 1)) begin
+      int target = -1;
+      bit enable = !ctrl_value[0];
+      longint setup_edge = apb_edge + 4;
+      longint end_ps;
+      longint issue;
+      longint f;
+      longint c;
+      longint f2;
+      longint setup_ps;
+      longint c_ps;
+      int offset;
+      int verdict;
+      foreach (covered[n]) if (!covered[n] && target < 0) target = n;
+      if (target < 0) break;
+
+      // Setup edge far enough ahead for the window of pairs
+      forever begin
+        end_ps = apb_ref_ps + (setup_edge - apb_ref) * apb_step_ps + transfer_ps;
+        issue = core_ref + (end_ps - core_ref_ps) / core_step_ps - target;
+        if (issue - EST_ISSUE_DELAY - 127 > core_edge + 1) break;
+        setup_edge++;
+      end
+      f = issue;
+      c = issue + INTERP_CYCLES;
+      f2 = issue + last + 8;
+      strobe_at(f);
+      strobe_at(f2);
+      repeat (150) tx_data_queue.push_back(large_tx());
+      first_new_edge = -1;
+      wait_edge(issue - EST_ISSUE_DELAY - 127);
+      queue_window_load(64, loads[steps % 2][0], loads[steps % 2][1]);
+
+      // The changes are noted when the window closes, while the write may still be under way
+      fork
+        begin
+          while (apb_edge + 1 < setup_edge) begin
+            @(posedge apb_pclk);
+            #(1.0);
+          end
+          if (apb_edge + 1 != setup_edge)
+            fail($sformatf("bench error: FPD_EN write planned for apb_pclk edge %0d, requested after edge %0d", setup_edge,
+                           apb_edge));
+          set_fpd_running(enable);
+        end
+        begin
+          wait_edge(issue - EST_ISSUE_DELAY + 1);
+          if (est_events.size() == 0 || est_events[$].issue != issue)
+            fail($sformatf("bench error: window sweep estimate planned at %0d, issued at %0d", issue,
+                           (est_events.size() > 0) ? est_events[$].issue : -1));
+          if (ctrl_value[0] == enable) fail("bench error: FPD_EN written before the held load was noted");
+          plan_strobe(f);
+          if (frame_enable_revision) enable_change(c + 1, f2 + 2, enable);
+        end
+      join
+      wait_edge(f2 + LATENCY + 4);
+      steps++;
+
+      setup_ps = to_ps(apb_setup_ns);
+      end_ps = to_ps(apb_end_ns);
+      transfer_ps = end_ps - setup_ps;
+      c_ps = to_ps(strobe_ns[f]) + INTERP_CYCLES * core_step_ps;
+      offset = (end_ps < to_ps(strobe_ns[f])) ? -1 : int'((end_ps - to_ps(strobe_ns[f])) / core_step_ps);
+      if (offset >= 0 && offset <= last) covered[offset] = 1'b1;
+      ends.push_back(offset);
+      verdict = write_seen(real'(setup_ps), real'(end_ps), real'(c_ps));
+      verdicts[verdict]++;
+      if (write_seen(apb_setup_ns, apb_end_ns, strobe_ns[f2]) != SEEN)
+        fail($sformatf("bench error: FPD_EN write ended at %.3f ns, after the second strobe at %0d", apb_end_ns, f2));
+
+      if (frame_enable_revision) begin
+        longint at_c = first_sample_at(c + 1);
+        longint at_f2 = first_sample_at(f2 + 2);
+        if (first_new_edge != at_c && first_new_edge != at_f2)
+          fail($sformatf("FPD_EN %0b written from %.3f to %.3f ns, strobe at %0d held until %0d, next strobe at %0d: first sample with the new enable accepted at %0d, expected %0d or %0d",
+                         enable, apb_setup_ns, apb_end_ns, f, c, f2, first_new_edge, at_c, at_f2));
+        else begin
+          int outcome = (first_new_edge == at_c) ? SEEN : NOT_SEEN;
+          outcomes[outcome]++;
+          if (verdict != EITHER && outcome != verdict)
+            fail($sformatf("FPD_EN %0b written from %.3f to %.3f ns, held load at %0d (%.3f ns): %s, expected %s",
+                           enable, apb_setup_ns, apb_end_ns, c, real'(c_ps) / 1000.0,
+                           (outcome == SEEN) ? "taken by the held load" : "left for the next strobe",
+                           (verdict == SEEN) ? "taken by it" : "left for the next"));
+        end
+      end else if (enable_switch_edge >= 0) begin
+        if (enable_switch_ns - apb_setup_ns < switch_min_ns) switch_min_ns = enable_switch_ns - apb_setup_ns;
+        if (enable_switch_ns - apb_setup_ns > switch_max_ns) switch_max_ns = enable_switch_ns - apb_setup_ns;
+      end
+    end
+
+    foreach (ends[n]) text = {text, " ", (ends[n] < 0) ? "before" : $sformatf("f+%0d", ends[n])};
+    foreach (covered[n]) if (!covered[n]) missing++;
+    note($sformatf("FPD_EN against a held load: window f = i to c = i + %0d, swept to f + %0d; %0d writes ended in%s",
+                   INTERP_CYCLES, last, steps, text));
+    if (frame_enable_revision)
+      note($sformatf("FPD_EN against a held load: %0d writes ended before c, %0d started after it, %0d in between; %0d taken by the held load, %0d by the next strobe",
+                     verdicts[SEEN], verdicts[NOT_SEEN], verdicts[EITHER], outcomes[SEEN], outcomes[NOT_SEEN]));
+    else
+      note($sformatf("FPD_EN at once, writes ending around a held load: first sample with the new value accepted %.1f to %.1f ns after the setup phase started",
+                     switch_min_ns, switch_max_ns));
+    if (missing > 0)
+      fail($sformatf("held-load window: writes ended in %0d of the %0d cycles from f to f + %0d", last + 1 - missing,
+                     last + 1, last));
+    if (verdicts[SEEN] == 0 || verdicts[NOT_SEEN] == 0)
+      fail("bench error: the held-load sweep missed the writes that end before c or start after it");
+  endtask
+
   task automatic run_swap();
     est_event_t event_record;
     coef_set_t set_b;
@@ -697,11 +861,10 @@
     end
 
     // FPD_EN against the strobe, on samples large enough that every output shows the enable
-    for (int n = 0; n < 2000; n++)
-      tx_data_queue.push_back({16'(rand_range(4000, 24000) * (rand_range(0, 1) ? 1 : -1)),
-                               16'(rand_range(4000, 24000) * (rand_range(0, 1) ? 1 : -1))});
+    for (int n = 0; n < 2000; n++) tx_data_queue.push_back(large_tx());
     enable_write_sweep();
     enable_held_load();
+    enable_window_sweep();
     set_estimator(0, 6, 0);
     tx_stop();
   endtask
