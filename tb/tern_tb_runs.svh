@@ -37,6 +37,62 @@
     return pack16(re, im);
   endfunction
 
+  // Edge times of both clocks in ps, measured once, so that planned edges compare exactly at any ratio
+  longint core_ref = -1;
+  longint core_ref_ps = 0;
+  longint core_step_ps = 0;
+  longint apb_ref = -1;
+  longint apb_ref_ps = 0;
+  longint apb_step_ps = 0;
+
+  function automatic longint to_ps(real ns);
+    return longint'(ns * 1000.0);
+  endfunction
+
+  task automatic measure_clocks();
+    if (core_ref >= 0) return;
+    cycles(1);
+    core_ref = core_edge;
+    core_ref_ps = to_ps($realtime - TEST_NS);
+    cycles(100);
+    core_step_ps = (to_ps($realtime - TEST_NS) - core_ref_ps) / 100;
+    @(posedge apb_pclk);
+    #(1.0);
+    apb_ref = apb_edge;
+    apb_ref_ps = to_ps($realtime - 1.0);
+    repeat (10) @(posedge apb_pclk);
+    #(1.0);
+    apb_step_ps = (to_ps($realtime - 1.0) - apb_ref_ps) / 10;
+  endtask
+
+  function automatic longint apb_edge_ps(longint apb_index);
+    return apb_ref_ps + (apb_index - apb_ref) * apb_step_ps;
+  endfunction
+
+  function automatic longint core_edge_ps(longint edge_index);
+    return core_ref_ps + (edge_index - core_ref) * core_step_ps;
+  endfunction
+
+  // Last core_clk edge at or before a time, and the first one strictly after it
+  function automatic longint core_edge_at(longint at_ps);
+    return core_ref + (at_ps - core_ref_ps) / core_step_ps;
+  endfunction
+
+  function automatic longint core_edge_after(longint at_ps);
+    return core_edge_at(at_ps) + 1;
+  endfunction
+
+  // Returns right after apb_pclk edge apb_index - 1, so that a transfer requested now sets up at apb_index
+  task automatic wait_apb_setup(longint apb_index, string what);
+    while (apb_edge + 1 < apb_index) begin
+      @(posedge apb_pclk);
+      #(1.0);
+    end
+    if (apb_edge + 1 != apb_index)
+      fail($sformatf("bench error: %s planned for apb_pclk edge %0d, requested after edge %0d", what, apb_index,
+                     apb_edge));
+  endtask
+
   // Writes random sets to the points of rows and columns first..last
   task automatic fill_points(int first_row, int last_row, int first_col, int last_col);
     for (int r = first_row; r <= last_row; r++)
@@ -594,10 +650,6 @@
     end
   endtask
 
-  function automatic longint to_ps(real ns);
-    return longint'(ns * 1000.0);
-  endfunction
-
   function automatic logic [31:0] large_tx();
     return {16'(rand_range(4000, 24000) * (rand_range(0, 1) ? 1 : -1)),
             16'(rand_range(4000, 24000) * (rand_range(0, 1) ? 1 : -1))};
@@ -612,12 +664,6 @@
   // switch within the transfer.
   task automatic enable_window_sweep();
     longint loads [2][2] = '{'{350, -150}, '{-250, 300}};
-    longint core_ref;
-    longint core_ref_ps;
-    longint core_step_ps;
-    longint apb_ref;
-    longint apb_ref_ps;
-    longint apb_step_ps;
     longint transfer_ps;
     int last;
     int steps = 0;
@@ -630,19 +676,7 @@
     real switch_min_ns = 1.0e9;
     real switch_max_ns = -1.0e9;
 
-    // Edge times of both clocks, in ps
-    cycles(1);
-    core_ref = core_edge;
-    core_ref_ps = to_ps($realtime - TEST_NS);
-    cycles(100);
-    core_step_ps = (to_ps($realtime - TEST_NS) - core_ref_ps) / 100;
-    @(posedge apb_pclk);
-    #(1.0);
-    apb_ref = apb_edge;
-    apb_ref_ps = to_ps($realtime - 1.0);
-    repeat (10) @(posedge apb_pclk);
-    #(1.0);
-    apb_step_ps = (to_ps($realtime - 1.0) - apb_ref_ps) / 10;
+    measure_clocks();
 
     // A CTRL write that changes nothing gives the first transfer time
     write_ctrl(ctrl_value);
@@ -668,8 +702,8 @@
 
       // Setup edge far enough ahead for the window of pairs
       forever begin
-        end_ps = apb_ref_ps + (setup_edge - apb_ref) * apb_step_ps + transfer_ps;
-        issue = core_ref + (end_ps - core_ref_ps) / core_step_ps - target;
+        end_ps = apb_edge_ps(setup_edge) + transfer_ps;
+        issue = core_edge_at(end_ps) - target;
         if (issue - EST_ISSUE_DELAY - 127 > core_edge + 1) break;
         setup_edge++;
       end
@@ -686,13 +720,7 @@
       // The changes are noted when the window closes, while the write may still be under way
       fork
         begin
-          while (apb_edge + 1 < setup_edge) begin
-            @(posedge apb_pclk);
-            #(1.0);
-          end
-          if (apb_edge + 1 != setup_edge)
-            fail($sformatf("bench error: FPD_EN write planned for apb_pclk edge %0d, requested after edge %0d", setup_edge,
-                           apb_edge));
+          wait_apb_setup(setup_edge, "FPD_EN write");
           set_fpd_running(enable);
         end
         begin
@@ -1306,6 +1334,8 @@
     int refused [3] = '{0, 0, 0};
     int busy_reads = 0;
     for (int corner = 0; corner < 4; corner++) write_point(corner_point(grid_cell, corner), random_full_set());
+    measure_clocks();
+    set_estimator(1, 6, 0);
     for (int step = 0; step < 12; step++) begin
       int target = step % 3;
       int k = step % K;
@@ -1324,12 +1354,15 @@
       reg_write(A_BLEND_POS, blend_position);
       reg_read(address, old_value);
       void'(blend_ref(tb_grid, solution, gain, blend_position, rounding_revision));
-      reg_write(A_CMD, CMD_BLEND);
 
       // Read first on the later steps: a STATUS that still shows BLEND_BUSY after it proves the read
-      // was served inside the write-back
+      // was served inside the write-back. Those BLENDs are held behind an interpolation, because at
+      // 6.666 ns a write-back that starts at once is often over before the STATUS read is served.
       status_before = 32'h0;
-      if (step >= 6) begin
+      if (step < 6) reg_write(A_CMD, CMD_BLEND);
+      else begin
+        longint blend_setup;
+        blend_held(core_edge + EST_ISSUE_DELAY + 130, blend_setup);
         check_read(address, old_value, '1, "blend register read behind a BLEND");
         read_status(status_before);
         if (status_before[S_BLEND_BUSY] === 1'b1) busy_reads++;
@@ -1358,6 +1391,7 @@
     end
     for (int target = 0; target < 3; target++)
       if (refused[target] == 0) fail($sformatf("no write to blend register %0d was refused behind a BLEND", target));
+    set_estimator(0, 6, 0);
     if (busy_reads == 0) fail("no blend register read was shown to fall inside a write-back");
     note($sformatf("blend register writes refused: SOL %0d, BLEND_POS %0d, BLEND_GAIN %0d, reads inside the write-back %0d",
                    refused[0], refused[1], refused[2], busy_reads));
@@ -1381,6 +1415,21 @@
       wait_grid_idle();
       check_cells('{blend_position}, "grid access behind a BLEND");
     end
+  endtask
+
+  // BLEND set up so that the core takes it two to six cycles after an estimate issued at i, while the
+  // interpolation runs, so the write-back waits until that interpolation completes. The estimator must be
+  // on with W = 6 and the pair streams quiet. Returns when the BLEND write has ended.
+  task automatic blend_held(longint issue, output longint blend_setup);
+    blend_setup = apb_edge + 1;
+    while (core_edge_after(apb_edge_ps(blend_setup + 1)) < issue - 2) blend_setup++;
+    wait_edge(issue - EST_ISSUE_DELAY - 127);
+    queue_window_code(64, -300, 200);
+    wait_apb_setup(blend_setup, "held BLEND");
+    reg_write(A_CMD, CMD_BLEND);
+    if (est_events.size() == 0 || est_events[$].issue != issue)
+      fail($sformatf("bench error: estimate for a held BLEND planned at %0d, issued at %0d", issue,
+                     (est_events.size() > 0) ? est_events[$].issue : -1));
   endtask
 
   // The model's write-back cases with the results of both revisions: ties with even and odd results,
@@ -1462,23 +1511,37 @@
     clear_status();
   endtask
 
+  localparam int WB_PROBE_GAP = 9;
+  localparam int WB_OFFSET_LOW = 28;
+  localparam int WB_OFFSET_HIGH = 84;
+
+  // Probe transfer of the last wb_sat_probe, and the spread of the probes' request edges against the
+  // core_clk edges that take them, in ps
+  longint probe_setup_ps = 0;
+  longint probe_end_ps = 0;
+  longint probe_lead_min_ps = 0;
+  longint probe_lead_max_ps = 0;
+
   // One write-back whose only saturating word is the heavy corner's I part of the last coefficient,
-  // with a STATUS read or a clearing write requested offset cycles after the BLEND. The BLEND starts on
-  // an apb_pclk edge of a fixed phase against core_clk (73 apb_pclk periods are exactly 200 core_clk
-  // periods at 20 ns and 7.3 ns), so a read and a clear at the same offset are served in the same cycle.
-  // With hold, an estimate is issued hold cycles after the first core_clk edge that follows the BLEND's
-  // setup edge, and a BLEND served during its interpolation waits for it. Returns WB_SAT as the read
-  // saw it, or as it stood after the write-back for a clear.
-  task automatic wb_sat_probe(logic [31:0] blend_position, int phase, int offset, bit clear, output bit seen,
-                              input bit hold = 1'b0, input int hold_offset = 0);
+  // with a STATUS read or a clearing write as the probe. The probe is set up on a planned apb_pclk edge
+  // P, so its request reaches the core at a known edge e, the first core_clk edge after P + 1. An
+  // estimate issued at i = e - offset holds the write-back until its interpolation completes, because
+  // the BLEND is set up so that the core takes it within the interpolation. The setting of WB_SAT then
+  // lies a fixed number of cycles after i, and a read and a clear at the same offset meet it in the same
+  // cycle whatever the ratio of the clocks. Returns WB_SAT as the read saw it, or as it stood after the
+  // write-back for a clear.
+  task automatic wb_sat_probe(logic [31:0] blend_position, int offset, bit clear, output bit seen);
     grid_cell_t grid_cell = cell_of(blend_position);
     int heavy = -1;
     int index;
     logic [31:0] data;
     logic [31:0] status;
     int response;
-    realtime start_time;
     coef_set_t solution;
+    longint probe_setup;
+    longint blend_setup;
+    longint request;
+    longint issue;
     for (int corner = 0; corner < 4; corner++) if (grid_cell.w[corner] == 64'sd1 <<< 24) heavy = corner_point(grid_cell, corner);
     if (heavy < 0) begin
       fail("bench error: the collision position is no grid point");
@@ -1497,45 +1560,39 @@
     void'(blend_ref(tb_grid, solution, 16'hFFFF, blend_position, rounding_revision));
     reg_write(A_STATUS, 32'h0000_0440);
 
-    // Request the BLEND right after the edge before the aligned one. A held probe looks for an aligned
-    // edge far enough ahead to queue the estimate's window first.
-    @(posedge apb_pclk);
-    #(1.0);
-    if (hold) begin
-      longint aligned = apb_edge + 80;
-      real aligned_time;
-      longint issue;
-      est_event_t event_record;
-      int count = est_event_count;
-      while (aligned % 73 != phase) aligned++;
-      aligned_time = $realtime - 1.0 + apb_period * real'(aligned - apb_edge);
-      issue = longint'($floor((aligned_time - core_period / 2.0) / core_period)) + 2 + hold_offset;
-      wait_edge(issue - EST_ISSUE_DELAY - 127);
-      queue_window_code(64, -300, 200);
-      while (apb_edge + 1 < aligned) begin
-        @(posedge apb_pclk);
-        #(1.0);
-      end
-      if (est_event_count != count + 1 || est_events[$].issue != issue)
-        fail($sformatf("bench error: held probe estimate at %0d, planned %0d", est_events[$].issue, issue));
-    end else begin
-      while ((apb_edge + 1) % 73 != phase) begin
-        @(posedge apb_pclk);
-        #(1.0);
-      end
+    // Probe edge far enough ahead for the window of pairs
+    probe_setup = apb_edge + 4;
+    forever begin
+      request = core_edge_after(apb_edge_ps(probe_setup + 1));
+      issue = request - offset;
+      if (issue - EST_ISSUE_DELAY - 127 > core_edge + 1) break;
+      probe_setup++;
     end
-    start_time = $realtime + apb_period - 1.0;
-    reg_write(A_CMD, CMD_BLEND);
-    if ($realtime > start_time + 200.0 + offset * core_period)
-      fail("bench error: the collision probe was requested before the BLEND returned");
-    #(start_time + 200.0 + offset * core_period - $realtime);
+    begin
+      longint lead_ps = core_edge_ps(request) - apb_edge_ps(probe_setup + 1);
+      if (lead_ps < probe_lead_min_ps) probe_lead_min_ps = lead_ps;
+      if (lead_ps > probe_lead_max_ps) probe_lead_max_ps = lead_ps;
+    end
+    blend_held(issue, blend_setup);
+    if (probe_setup - blend_setup < WB_PROBE_GAP)
+      fail($sformatf("bench error: collision probe at offset %0d set up %0d apb_pclk edges after its BLEND, fewer than %0d",
+                     offset, probe_setup - blend_setup, WB_PROBE_GAP));
+    if (apb_done_edge + 3 > probe_setup)
+      fail($sformatf("bench error: collision BLEND ended at apb_pclk edge %0d, too close to its probe at %0d",
+                     apb_done_edge, probe_setup));
+    wait_apb_setup(probe_setup, "collision probe");
+
     if (clear) begin
       reg_write(A_STATUS, 32'h0000_0040);
+      probe_setup_ps = to_ps(apb_setup_ns);
+      probe_end_ps = to_ps(apb_end_ns);
       wait_grid_idle();
       read_status(status);
       seen = status[S_WB_SAT];
     end else begin
       apb_access(1'b0, A_STATUS, 32'h0, data, response);
+      probe_setup_ps = to_ps(apb_setup_ns);
+      probe_end_ps = to_ps(apb_end_ns);
       if (response != OKAY) fail($sformatf("STATUS read in a write-back ended with response %0d", response));
       seen = data[S_WB_SAT];
       if (!rounding_revision && seen !== 1'b0) fail($sformatf("STATUS %h: WB_SAT set in the base revision", data));
@@ -1546,99 +1603,98 @@
   endtask
 
   // A clearing write swept across the write-back that sets WB_SAT, in steps of one core cycle, with a
-  // read at each step in the same cycle. Heavy corners 00, 01, 10 and 11 move the setting word by one
-  // place each, and each corner has a phase of its own. A read before the set returns 0 and a clear
-  // before it or in its cycle leaves the bit set, so at every step the clear must leave 1 exactly where
-  // the read returned 0. In the base revision every probe must see 0.
+  // read at each step at the same offset. Heavy corners 00, 01, 10 and 11 move the setting word by one
+  // place each. A read served before the set or in its cycle returns 0, and a clear served then leaves
+  // the bit set, so at every step the clear must leave 1 exactly where the read returned 0. In the base
+  // revision every probe must see 0.
   task automatic wb_sat_collision_sweep();
     logic [31:0] positions [4] = '{32'h0000_0000, 32'h4000_0000, 32'h0000_4000, 32'h4000_4000};
     int set_count = 0;
     int clear_count = 0;
+    measure_clocks();
     clear_status();
+    set_estimator(1, 6, 0);
     foreach (positions[corner]) begin
-      int phase = (11 * corner + int'(seed % 73)) % 73;
-      int low = 0;
-      int high = 63;
+      int low = WB_OFFSET_LOW;
+      int high = WB_OFFSET_HIGH;
       bit seen;
-      bit read_seen [12];
-      bit clear_seen [12];
       grid_cell_t grid_cell = cell_of(positions[corner]);
+      probe_lead_min_ps = 1000000;
+      probe_lead_max_ps = -1;
       for (int c = 0; c < 4; c++) write_point(corner_point(grid_cell, c), random_set());
       reg_write(A_BLEND_GAIN, 32'h0000_FFFF);
       reg_write(A_BLEND_POS, positions[corner]);
 
       if (!rounding_revision) begin
-        for (int offset = 0; offset < 64; offset += 9) begin
-          wb_sat_probe(positions[corner], phase, offset, 1'b0, seen);
-          wb_sat_probe(positions[corner], phase, offset, 1'b1, seen);
+        for (int offset = low; offset <= high; offset += 9) begin
+          wb_sat_probe(positions[corner], offset, 1'b0, seen);
+          wb_sat_probe(positions[corner], offset, 1'b1, seen);
         end
         continue;
       end
 
       // First offset whose read sees the bit set
-      wb_sat_probe(positions[corner], phase, low, 1'b0, seen);
+      wb_sat_probe(positions[corner], low, 1'b0, seen);
       if (seen) fail($sformatf("corner %0d: a read at offset %0d already sees WB_SAT", corner, low));
-      wb_sat_probe(positions[corner], phase, high, 1'b0, seen);
+      wb_sat_probe(positions[corner], high, 1'b0, seen);
       if (!seen) fail($sformatf("corner %0d: a read at offset %0d still misses WB_SAT", corner, high));
       while (high - low > 1) begin
         int middle = (low + high) / 2;
-        wb_sat_probe(positions[corner], phase, middle, 1'b0, seen);
+        wb_sat_probe(positions[corner], middle, 1'b0, seen);
         if (seen) high = middle;
         else low = middle;
       end
 
-      // Reads and clears around it, one core cycle apart
-      for (int n = 0; n < 12; n++) begin
-        int offset = high - 6 + n;
-        wb_sat_probe(positions[corner], phase, offset, 1'b0, read_seen[n]);
-        wb_sat_probe(positions[corner], phase, offset, 1'b1, clear_seen[n]);
-        if (clear_seen[n]) set_count++;
-        else clear_count++;
-        if (clear_seen[n] === read_seen[n])
-          fail($sformatf("corner %0d offset %0d: a read saw WB_SAT %b and a clear in the same cycle left %b", corner,
-                         offset, read_seen[n], clear_seen[n]));
-        if (n > 0 && (read_seen[n] < read_seen[n - 1] || clear_seen[n] > clear_seen[n - 1]))
-          fail($sformatf("corner %0d offset %0d: WB_SAT read %b and cleared to %b after %b and %b one cycle earlier",
-                         corner, offset, read_seen[n], clear_seen[n], read_seen[n - 1], clear_seen[n - 1]));
-      end
-      note($sformatf("corner %0d, phase %0d: first read that sees WB_SAT at offset %0d; clears %0d..%0d: %b%b%b%b%b%b%b%b%b%b%b%b",
-                     corner, phase, high, high - 6, high + 5, clear_seen[0], clear_seen[1], clear_seen[2],
-                     clear_seen[3], clear_seen[4], clear_seen[5], clear_seen[6], clear_seen[7], clear_seen[8],
-                     clear_seen[9], clear_seen[10], clear_seen[11]));
-
-      // The probes above are served only on core_clk edges that follow an apb_pclk edge, so they may
-      // miss the setting edge itself. Here the set moves instead: an estimate issued in the cycles
-      // before the BLEND is served holds the write-back until the interpolation completes, one cycle
-      // later for each cycle that the estimate moves. Four probe offsets cover the span of the hold.
-      if (corner == 0) begin
-        int held_set = 0;
-        int held_clear = 0;
-        string pattern = "";
-        set_estimator(1, 6, 0);
-        for (int hold_offset = -6; hold_offset <= 10; hold_offset++)
-          for (int m = 0; m < 4; m++) begin
-            bit read_value;
-            bit clear_value;
-            wb_sat_probe(positions[corner], phase, high + 3 * m, 1'b0, read_value, 1'b1, hold_offset);
-            wb_sat_probe(positions[corner], phase, high + 3 * m, 1'b1, clear_value, 1'b1, hold_offset);
-            if (clear_value) held_set++;
-            else held_clear++;
-            pattern = {pattern, clear_value ? "1" : "0", (m == 3) ? " " : ""};
-            if (clear_value === read_value)
-              fail($sformatf("estimate at %s, offset %0d: a read saw WB_SAT %b and a clear in the same cycle left %b",
-                             signed_text(hold_offset), high + 3 * m, read_value, clear_value));
-          end
-        set_estimator(0, 6, 0);
-        note($sformatf("held write-backs, estimate at -6..+10, offsets %0d, %0d, %0d, %0d: clears left %s", high,
-                       high + 3, high + 6, high + 9, pattern));
-        if (held_set == 0 || held_clear == 0)
-          fail($sformatf("held write-backs: %0d clears left WB_SAT set and %0d cleared it; both must occur", held_set,
-                         held_clear));
+      // Reads and clears at every offset from one probe length before it to one probe length after it, so
+      // that the set moves across the whole probe transfer wherever the core serves it
+      begin
+        int cycles_long = int'((probe_end_ps - probe_setup_ps + core_step_ps - 1) / core_step_ps);
+        int apb_long = int'((probe_end_ps - probe_setup_ps) / apb_step_ps);
+        int first = high - cycles_long;
+        int last = high + cycles_long;
+        int switches = 0;
+        bit read_seen [$];
+        bit clear_seen [$];
+        string reads = "";
+        string clears = "";
+        if (first < WB_OFFSET_LOW) begin
+          fail($sformatf("bench error: corner %0d sweep from offset %0d, below the lowest offset %0d", corner, first,
+                         WB_OFFSET_LOW));
+          first = WB_OFFSET_LOW;
+        end
+        for (int offset = first; offset <= last; offset++) begin
+          bit read_value;
+          bit clear_value;
+          wb_sat_probe(positions[corner], offset, 1'b0, read_value);
+          wb_sat_probe(positions[corner], offset, 1'b1, clear_value);
+          read_seen.push_back(read_value);
+          clear_seen.push_back(clear_value);
+          reads = {reads, read_value ? "1" : "0"};
+          clears = {clears, clear_value ? "1" : "0"};
+          if (clear_value) set_count++;
+          else clear_count++;
+          if (clear_value === read_value)
+            fail($sformatf("corner %0d offset %0d: a read saw WB_SAT %b and a clear in the same cycle left %b", corner,
+                           offset, read_value, clear_value));
+          if (read_seen.size() > 1 && (read_value < read_seen[$ - 1] || clear_value > clear_seen[$ - 1]))
+            fail($sformatf("corner %0d offset %0d: WB_SAT read %b and cleared to %b after %b and %b one cycle earlier",
+                           corner, offset, read_value, clear_value, read_seen[$ - 1], clear_seen[$ - 1]));
+          if (read_seen.size() > 1 && read_value != read_seen[$ - 1]) switches++;
+        end
+        note($sformatf("corner %0d: probe of %0d core_clk and %0d apb_pclk cycles, set moved across it at offsets %0d..%0d (%0d of %0d), requests %.3f to %.3f ns before the taking edge, reads %s, clears %s",
+                       corner, cycles_long, apb_long, first, last, last - first + 1, 2 * cycles_long + 1,
+                       real'(probe_lead_min_ps) / 1000.0, real'(probe_lead_max_ps) / 1000.0, reads, clears));
+        if (last - first + 1 < 2 * cycles_long + 1)
+          fail($sformatf("corner %0d: the set moved across %0d offsets, fewer than the %0d a probe of %0d cycles needs",
+                         corner, last - first + 1, 2 * cycles_long + 1, cycles_long));
+        if (switches != 1 || read_seen[0] !== 1'b0 || read_seen[$] !== 1'b1)
+          fail($sformatf("corner %0d: reads %s do not switch from 0 to 1 once", corner, reads));
       end
     end
     if (rounding_revision && (set_count == 0 || clear_count == 0))
       fail($sformatf("collision sweep: %0d clears left WB_SAT set and %0d cleared it; both must occur", set_count,
                      clear_count));
+    set_estimator(0, 6, 0);
     clear_status();
   endtask
 
