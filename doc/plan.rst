@@ -333,7 +333,7 @@ The control draw, which has its own lower bar, leaves two survivors of the same 
 * ``u_cap.u_basis.chain_tag`` without its reset. The row tags run on the free clock and take the reset tag of the stage before them at every edge, so a core reset clears them within ``NUM_ORDERS`` cycles, far inside the minimum reset.
 * ``history_first`` inverted in the core reset sequencer's forced-reset term. The term with the inversion acts only when the synchronized request is high for one cycle between two lows, that is, when ``core_rst_n`` is released for less than about two ``core_clk`` cycles, and in the first cycles of a simulation that starts from zero. Either way the sequencer then holds the internal reset for one cycle where the design releases it for three, and the reset that follows clears every register that has one. The APB bridge reads ``core_rst_n`` itself, not the sequencer. No run drives such a short release, so this rests on reasoning only.
 
-The frame-enable revision's bench has two known gaps. The enable's reset value cannot be seen at the ports: after a core reset the active set is the identity set, whose output equals the input whether the predistorter is on or off, and copies of the RTL with the enable resetting to 1, or with no reset, pass all twelve runs. No mutant was drawn in that register in r14. The window in which a write may or may not be taken by a held load is not exercised either, because a held load is made 73 ns after its strobe at most and an APB write takes at least 100 ns, so the runs check the writes that clearly precede or follow the held strobe.
+The frame-enable revision's bench has two known gaps. The enable's reset value cannot be seen at the ports: after a core reset the active set is the identity set, whose output equals the input whether the predistorter is on or off, and copies of the RTL with the enable resetting to 1, or with no reset, pass all twelve runs. No mutant was drawn in that register in r14. A held load is made 73 ns after its strobe at most and an APB write takes at least 100 ns, so no write can start after the strobe and end before the load. ``swap`` ends writes in every core cycle from the strobe through the load and on until their setup phase passes it, and holds each to the interface's rule. The RTL serves a write 64 to 78 ns before its ``PREADY``, so at these clocks a write that ends before the load was served before the strobe or in the first cycles of the hold, and a copy whose held load takes ``FPD_EN`` as it stood at the strobe passes every run. That copy keeps to the interface's rule at these clocks, so when within the hold the load reads the enable is not seen at the ports.
 
 Later functional change
 -----------------------
@@ -443,4 +443,4 @@ What each fix gained, and the experiments that were not taken, are in the run re
 Verification limits at 6.666 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The locked testbench runs at the grade's period, and two of its runs are weaker there. Its reset runs keep the minimum lengths of the 137 MHz clocks: the core reset is held 218.4 ns against the grade's minimum of 213.3 ns (8 ``apb_pclk`` plus 8 ``core_clk`` periods), 0.76 of a core cycle longer than the minimum, so a reset that is one cycle too short for the grade would still pass. Its write-back collision sweep assumes the 137 MHz ratio of the two clocks, in which 73 APB periods are a whole number of core periods, so at 6.666 ns the sweep's phase steps no longer move through every core cycle. The bench takes both lengths and the sweep from the clocks' periods in a change after the grade, and is locked again then.
+The locked testbench runs at the grade's period, and its reset runs are weaker there. They keep the minimum lengths of the 137 MHz clocks: the core reset is held 218.4 ns against the grade's minimum of 213.3 ns (8 ``apb_pclk`` plus 8 ``core_clk`` periods), 0.76 of a core cycle longer than the minimum, so a reset that is one cycle too short for the grade would still pass. The bench takes those lengths from the clocks' periods in a change after the grade, and is locked again then. The write-back collision sweep first assumed the 137 MHz ratio of the two clocks, in which 73 APB periods are a whole number of core periods. It now plans its probes on both clocks' measured edges and moves the set across a whole probe transfer in single core cycles at any ratio (Top-level testbench, Revisions).

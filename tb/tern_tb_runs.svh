@@ -655,13 +655,11 @@
             16'(rand_range(4000, 24000) * (rand_range(0, 1) ? 1 : -1))};
   endfunction
 
-  // FPD_EN written so that the transfer ends in each core cycle from a strobe at f = i, which finds the
-  // interpolation running, to the held load at c = i + 10 and on until the setup phase starts after c.
-  // Each step picks an apb_pclk edge for the setup phase, predicts the end from the last transfer, and
-  // places the window of pairs so that i falls the wanted number of cycles before that end. A second
-  // strobe at f2 takes every write that the held load missed. The frame-enable revision must switch at
-  // the first sample from c + 1 or from f2 + 2, as the write against edge c allows; the others must
-  // switch within the transfer.
+  // FPD_EN written so that the transfer ends in each core cycle from a held strobe at f = i to its load at
+  // c = i + 10 and on until the setup phase starts after c. The write keeps its apb_pclk edge and the
+  // window of pairs moves, so the steps reach every cycle at any ratio of the clocks. The frame-enable
+  // revision must switch at the first sample from c + 1 or from f2 + 2, as the write against edge c
+  // allows; the others must switch within the transfer.
   task automatic enable_window_sweep();
     longint loads [2][2] = '{'{350, -150}, '{-250, 300}};
     longint transfer_ps;
@@ -678,7 +676,7 @@
 
     measure_clocks();
 
-    // A CTRL write that changes nothing gives the first transfer time
+    // First transfer time
     write_ctrl(ctrl_value);
     transfer_ps = to_ps(apb_end_ns) - to_ps(apb_setup_ns);
     last = INTERP_CYCLES + int'((transfer_ps + core_step_ps - 1) / core_step_ps) + 1;
@@ -1511,25 +1509,23 @@
     clear_status();
   endtask
 
+  // A probe set up fewer than 9 apb_pclk edges after its BLEND can find the BLEND's acknowledge still
+  // high and start late, which would move it against the set. That rules out offsets below 28.
   localparam int WB_PROBE_GAP = 9;
   localparam int WB_OFFSET_LOW = 28;
   localparam int WB_OFFSET_HIGH = 84;
 
-  // Probe transfer of the last wb_sat_probe, and the spread of the probes' request edges against the
-  // core_clk edges that take them, in ps
+  // Last probe transfer, and the lead of the probes' request edges on the core_clk edges that take them
   longint probe_setup_ps = 0;
   longint probe_end_ps = 0;
   longint probe_lead_min_ps = 0;
   longint probe_lead_max_ps = 0;
 
   // One write-back whose only saturating word is the heavy corner's I part of the last coefficient,
-  // with a STATUS read or a clearing write as the probe. The probe is set up on a planned apb_pclk edge
-  // P, so its request reaches the core at a known edge e, the first core_clk edge after P + 1. An
-  // estimate issued at i = e - offset holds the write-back until its interpolation completes, because
-  // the BLEND is set up so that the core takes it within the interpolation. The setting of WB_SAT then
-  // lies a fixed number of cycles after i, and a read and a clear at the same offset meet it in the same
-  // cycle whatever the ratio of the clocks. Returns WB_SAT as the read saw it, or as it stood after the
-  // write-back for a clear.
+  // with a STATUS read or a clearing write as the probe. The probe's request reaches the core at e, the
+  // first core_clk edge after its planned apb_pclk edge P + 1, and an estimate at i = e - offset holds
+  // the write-back, so the set lies a fixed number of cycles after i at any ratio of the clocks.
+  // Returns WB_SAT as the read saw it, or as it stood after the write-back for a clear.
   task automatic wb_sat_probe(logic [31:0] blend_position, int offset, bit clear, output bit seen);
     grid_cell_t grid_cell = cell_of(blend_position);
     int heavy = -1;
