@@ -443,4 +443,4 @@ What each fix gained, and the experiments that were not taken, are in the run re
 Verification limits at 6.666 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The locked testbench runs at the grade's period, and its reset runs are weaker there. They keep the minimum lengths of the 137 MHz clocks: the core reset is held 218.4 ns against the grade's minimum of 213.3 ns (8 ``apb_pclk`` plus 8 ``core_clk`` periods), 0.76 of a core cycle longer than the minimum, so a reset that is one cycle too short for the grade would still pass. The bench takes those lengths from the clocks' periods in a change after the grade, and is locked again then. The write-back collision sweep first assumed the 137 MHz ratio of the two clocks, in which 73 APB periods are a whole number of core periods. It now plans its probes on both clocks' measured edges and moves the set across a whole probe transfer in single core cycles at any ratio (Top-level testbench, Revisions).
+The locked testbench runs at the grade's period, and its reset runs are weaker there. They keep the minimum lengths of the 137 MHz clocks: the core reset is held 218.4 ns against the grade's minimum of 213.3 ns (8 ``apb_pclk`` plus 8 ``core_clk`` periods), 0.76 of a core cycle longer than the minimum, so a reset that is one cycle too short for the grade would still pass. The bench takes those lengths from the clocks' periods in a change after the grade, and is locked again then. The write-back collision sweep first assumed the 137 MHz ratio of the two clocks, in which 73 APB periods are a whole number of core periods. It now plans its probes on both clocks' measured edges and moves the set across a whole probe transfer in single core cycles at both periods, and at any ratio up to about 3.4 core cycles an APB cycle (Top-level testbench, Revisions and What is not covered).
