@@ -78,7 +78,7 @@
     return core_ref + (at_ps - core_ref_ps) / core_step_ps;
   endfunction
 
-  function automatic longint core_edge_after(longint at_ps);
+  function automatic longint core_edge_after_ps(longint at_ps);
     return core_edge_at(at_ps) + 1;
   endfunction
 
@@ -1420,7 +1420,7 @@
   // on with W = 6 and the pair streams quiet. Returns when the BLEND write has ended.
   task automatic blend_held(longint issue, output longint blend_setup);
     blend_setup = apb_edge + 1;
-    while (core_edge_after(apb_edge_ps(blend_setup + 1)) < issue - 2) blend_setup++;
+    while (core_edge_after_ps(apb_edge_ps(blend_setup + 1)) < issue - 2) blend_setup++;
     wait_edge(issue - EST_ISSUE_DELAY - 127);
     queue_window_code(64, -300, 200);
     wait_apb_setup(blend_setup, "held BLEND");
@@ -1559,7 +1559,7 @@
     // Probe edge far enough ahead for the window of pairs
     probe_setup = apb_edge + 4;
     forever begin
-      request = core_edge_after(apb_edge_ps(probe_setup + 1));
+      request = core_edge_after_ps(apb_edge_ps(probe_setup + 1));
       issue = request - offset;
       if (issue - EST_ISSUE_DELAY - 127 > core_edge + 1) break;
       probe_setup++;
