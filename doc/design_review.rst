@@ -144,7 +144,10 @@ V6    Held masks that the router changes anyway. It moves neighbours and     ser
       mask that was meant to stay.                                                     removed branches stops below Via3.                                    ``make metal-checks-bad``
                                                                                                                                                              (``held_layers_changed``)
 V7    A ``CTRL`` write that meets a frame strobe had no outcome given at     serious   The interface defines which strobe takes the write, with a window in  bench ``swap`` and ``race``
-      the ports, so the enable could switch within a frame or be missed.               which either strobe may, and the bench accepts either there.          (frame-enable revision)
+      the ports, so the enable could switch within a frame or be missed.               which either strobe may, and the bench accepts either there. In       (frame-enable revision and grade);
+                                                                                       release 1.3 ``swap`` also ends writes in every core cycle from a      a copy that takes a write during a
+                                                                                       held strobe through its held load, and requires that the enable       held load at once fails ``swap``
+                                                                                       switches exactly at one load.
 V8    The base revision's worst setup path, ``u_regs.wdata_q`` (1.46 ns      minor     Met in all three revisions. The base lost 0.37 ns on it against       signoff ``slack``, run r14
       clock to output) into the capture write-data registers across the                release 1.0, because the spares moved the placement of the capture
       die, may lose its slack to the spare clusters.                                   write-data multiplexers (see the run record).
@@ -153,7 +156,7 @@ V8    The base revision's worst setup path, ``u_regs.wdata_q`` (1.46 ns      min
 150 MHz grade
 -------------
 
-The plan of the 150 MHz grade was reviewed by reading, against its budgets, its limits and the locked testbench, and every number of its budget table was recomputed. G1 to G3 are that review's findings. C1 to C6 were found while the grade was closed, in the placed and routed layouts of runs r16 and r17, and are kept here with the same columns.
+The plan of the 150 MHz grade was reviewed by reading, against its budgets, its limits and the locked testbench, and every number of its budget table was recomputed. G1 to G3 are that review's findings, and G3 was closed in release 1.3. C1 to C6 were found while the grade was closed, in the placed and routed layouts of runs r16 and r17, and are kept here with the same columns.
 
 ====  =====================================================================  ========  ====================================================================  ==================================
 Id    Failing case                                                           Severity  Fix                                                                   Covered by
@@ -167,11 +170,11 @@ G2    The outline goal bounds the die area only. A die of 1778.70 x          ser
       1185.60 um (turned) or 1200.00 x 1757.35 um has the same area and                limits files. The grade's floorplan is also held to the base          and the grade;
       passes, yet fits neither the 3:2 shape with the long west edge nor               revision's die, pins, macros and supply shapes.                       ``make check-same-floorplan``
       the chip's place for the grade.
-G3    The locked bench takes its minimum reset lengths and its write-back    medium    Listed in the plan's verification limits as a weaker test at the      plan, Verification limits at
-      collision sweep from the 137 MHz period: the core reset is held                  grade. The bench takes both from the clocks' periods in a change      6.666 ns
-      218.4 ns against a minimum of 213.3 ns at 6.666 ns, and 73 APB                   after the grade, and is locked again.
-      periods are no longer a whole number of core periods, so the sweep's
-      phase steps no longer move.
+G3    The locked bench takes its minimum reset lengths and its write-back    medium    Closed in release 1.3. The bench takes both minimums from the run's   benches of all four levels in
+      collision sweep from the 137 MHz period: the core reset is held 218.4            periods and holds every reset exactly that long. Each sweep across a  release 1.3 (r19); ``make
+      ns against a minimum of 213.3 ns at 6.666 ns, and 73 APB periods are             transfer measures the transfer and steps through each of its          bench-bad-reset``, which fails
+      no longer a whole number of core periods, so the sweep's phase steps             core_clk and apb_pclk cycles, and fails if it covered fewer. The      ``reset_core`` at 7.30 and 6.666
+      no longer move.                                                                  collision sweep plans its probes on both clocks' edges.               ns
 C1    ``u_regs.wdata_q`` into the capture write data kept a single-drive     serious   At placement the 32 write-data registers are taken at double drive,   runs r16 and r17: the path from
       NAND for 1.31 ns of a wire across the die (+0.213 ns at 7.30 ns in               their 55 synthesis buffers go, and each group of loads beyond 150 um  ``wdata_q[16]``, +0.574 ns before,
       release 1.1, about -0.42 ns at 6.666 ns). In the grade's first                   gets a buffer of its own at its centre.                               no longer among any endpoint's

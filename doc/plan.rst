@@ -440,7 +440,9 @@ The grade's layout differs from the base revision's through ``flow/grade_150.tcl
 
 What each fix gained, and the experiments that were not taken, are in the run records ``r16`` and ``r17``.
 
-Verification limits at 6.666 ns
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Verification at every period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The locked testbench runs at the grade's period, and its reset runs are weaker there. They keep the minimum lengths of the 137 MHz clocks: the core reset is held 218.4 ns against the grade's minimum of 213.3 ns (8 ``apb_pclk`` plus 8 ``core_clk`` periods), 0.76 of a core cycle longer than the minimum, so a reset that is one cycle too short for the grade would still pass. The bench takes those lengths from the clocks' periods in a change after the grade, and is locked again then. The write-back collision sweep first assumed the 137 MHz ratio of the two clocks, in which 73 APB periods are a whole number of core periods. It now plans its probes on both clocks' measured edges and moves the set across a whole probe transfer in single core cycles at both periods, and at any ratio up to about 3.4 core cycles an APB cycle (Top-level testbench, Revisions and What is not covered).
+The testbench that signed off release 1.2 was written at 137 MHz. Its reset runs held the core reset 218.4 ns at the grade's period too, 0.76 of a core cycle longer than the grade's minimum of 213.3 ns, and its write-back collision sweep relied on 73 APB periods being a whole number of core periods. Both were weaker at 6.666 ns.
+
+In release 1.3 one bench serves both periods. It takes the minimum of each reset from the periods of the run (8 ``apb_pclk`` plus 8 ``core_clk`` periods for the core reset, 4 plus 8 for the APB reset) and holds every reset exactly that long: at power-on, alone, together, in mid-traffic, from random traffic and register contents, and with Verilator's random initial values in the three reset runs. Where a pin edge must stay clear of a clock edge, the pulse starts later and keeps its length. Every sweep of a reset across a transfer measures the transfer from its setup edge to ``PREADY`` and steps through each of its ``core_clk`` and ``apb_pclk`` cycles, and the collision sweep and the held-load window sweep plan their probes on both clocks' measured edges. Each run prints the lengths and the cycles it covered and fails if it covered fewer than the transfer has. A copy of the RTL whose core reset needs one ``core_clk`` cycle more than the minimum fails ``reset_core`` at both periods (``make bench-bad-reset``). The collision sweep reaches ratios of up to about 3.4 core cycles an APB cycle (Top-level testbench, What is not covered).
