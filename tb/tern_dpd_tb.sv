@@ -1077,16 +1077,13 @@ module tern_dpd_tb;
     wait_until(start);
     core_rst_n = 1'b0;
     apb_presetn = 1'b0;
-    fork
-      begin
-        #(apb_reset_min_ns);
-        apb_presetn = 1'b1;
-      end
-      begin
-        #(core_reset_min_ns);
-        core_rst_n = 1'b1;
-      end
-    join
+
+    // The APB minimum is the shorter at any ratio of the periods. No fork here, because Verilator's
+    // line coverage splits this process and lost a fork's join variable in the split.
+    #(apb_reset_min_ns);
+    apb_presetn = 1'b1;
+    #(core_reset_min_ns - apb_reset_min_ns);
+    core_rst_n = 1'b1;
     note($sformatf("power-on reset: both pins fell together, core %.3f ns, APB %.3f ns", core_reset_min_ns,
                    apb_reset_min_ns));
     repeat (8) @(posedge apb_pclk);
