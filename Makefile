@@ -49,6 +49,41 @@ LAYOUT_ENV = FLOW_BUILD=$(BUILD) NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHI
 
 all: place
 
+# Main targets
+.PHONY: help
+help:
+	@printf '%-32s %s\n' \
+	  ci 'model tests, the three benches with coverage and mutants, both flows to placement and their checks' \
+	  signoff 'every level from the RTL to GDS and hand-off, the sign-off command and the own checks' \
+	  synth 'base revision: synthesis' \
+	  'floorplan place' 'base revision: floorplan, placement' \
+	  'cts route finish gds' 'base revision: the later layout stages one by one' \
+	  layout 'base revision: everything up to the GDS and its picture' \
+	  'eq early' 'base revision: equivalence of the placed netlist, early sign-off on the placed layout' \
+	  handoff 'base revision: LEF, Liberty, netlist, SPEF, SDC and GDS for the chip' \
+	  'bench sim' 'base revision: sign-off bench with coverage and mutants, or the runs in the simulator' \
+	  'eco-rtl eco-layout' 'rounding revision: patched RTL copy, ECO on the base layout' \
+	  'eco-eq eco-handoff' 'rounding revision: equivalence and hand-off views' \
+	  'eco-room bench-eco' 'rounding revision: room check of the ECO region, bench' \
+	  'metal-rtl metal-layout' 'frame-enable revision: patched RTL copy, metal-only ECO' \
+	  'metal-eq metal-handoff' 'frame-enable revision: equivalence and hand-off views' \
+	  bench-metal 'frame-enable revision: bench at 7.30 ns' \
+	  'grade-rtl grade-synth' '150 MHz grade: RTL copy, synthesis' \
+	  'grade-place' '150 MHz grade: floorplan and placement' \
+	  'grade-layout grade-eq' '150 MHz grade: layout to GDS, equivalence' \
+	  'grade-handoff' '150 MHz grade: hand-off views' \
+	  'grade-early bench-grade' '150 MHz grade: early sign-off, bench at 6.666 ns' \
+	  'signoff-base signoff-eco' 'one level'"'"'s sign-off run (also signoff-metal, signoff-grade)' \
+	  'own-checks' 'own checks of the base revision (also own-checks-eco, -metal, -grade)' \
+	  'own-checks-bad' 'own checks on their bad inputs, each must fail (also metal-checks-bad)' \
+	  bench-bad-reset 'reset runs on an RTL copy whose core reset is one cycle too long, must fail' \
+	  'antenna-strict density-kit' 'the strict antenna deck and the kit'"'"'s density deck on a GDS' \
+	  clock-slew 'every clock tree pin against the trees'"'"' slew target, with the port wires' \
+	  power-classes 'workload power of the last sign-off run by class' \
+	  'check-same-floorplan' 'a layout'"'"'s die, pins, macros and supply shapes against the base layout' \
+	  'check-handoff handoff-manifest' 'hand-off views checked, and their manifest' \
+	  check-equivalent-mutants 'proof that each listed surviving mutant equals the design'
+
 # Input hashes
 # A stage is redone when the hash of its inputs' contents changes. The hash file is
 # rewritten only then, and each stage depends on its hash file alone. The stage's outputs
