@@ -45,7 +45,7 @@ The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V, -40 C
 
 Each hand-off is listed with the size and SHA-256 of its files in a manifest under ``runs/`` (``make handoff-manifest``), and ``make check-handoff`` checks a folder before it goes out. It fails if an expected view is missing or empty, if a text view names a path of this machine, or if the west pins of the abstract differ from *West-edge pins*. The GDS holds the time it was written, so its hash changes at every stream even when the layout does not.
 
-The delivered hand-offs of release 1.2 hold the layouts of its release run r18, listed in ``runs/tern_dpd_handoff.rst``, ``runs/tern_dpd_eco_handoff.rst``, ``runs/tern_dpd_metal_handoff.rst`` and ``runs/tern_dpd_150_handoff.rst``. The three 137 MHz layouts are release 1.1's to the bit. Release 1.1's hand-offs are those of r15, at commit 7dc0d62, and release 1.0's those of r13, at commit 994c791.
+The delivered hand-offs of release 1.3 hold the layouts of its release run r19, listed in ``runs/tern_dpd_handoff.rst``, ``runs/tern_dpd_eco_handoff.rst``, ``runs/tern_dpd_metal_handoff.rst`` and ``runs/tern_dpd_150_handoff.rst``. Release 1.3 changed the testbench only, and its four layouts are release 1.2's (r18) to the bit, so every view but the GDS, whose header dates differ, and the sign-off summary is the file that release 1.2 delivered. The three 137 MHz layouts are also release 1.1's. Release 1.1's hand-offs are those of r15, at commit 7dc0d62, and release 1.0's those of r13, at commit 994c791.
 
 Clocks
 ------

@@ -33,6 +33,10 @@ r18  release run 1.2, four, empty        +0.213  0      +0.090  44,571  0       
 r18  rounding revision                   +0.413  0      +0.091  44,530  n/a       0    2.109      FAIL on the mutant bar only
 r18  frame-enable revision               +0.413  0      +0.091  44,843  n/a       0    2.109      SIGNOFF PASS
 r18  150 MHz grade                       +0.403  0      +0.127  45,340  0         0    2.109      SIGNOFF PASS
+r19  release run 1.3, four, empty        +0.213  0      +0.090  44,571  0         0    2.109      base FAIL on the mutant bar only
+r19  rounding revision                   +0.413  0      +0.091  44,530  n/a       0    2.109      FAIL on the mutant bar only
+r19  frame-enable revision               +0.413  0      +0.091  44,843  n/a       0    2.109      SIGNOFF PASS
+r19  150 MHz grade                       +0.403  0      +0.127  45,340  0         0    2.109      SIGNOFF PASS
 ===  ==================================  ======  =====  ======  ======  ========  ===  =========  =========================================
 
 The RTL was frozen after r07, with the die of 1185.60 by 1778.70 um that r07 used. The only RTL change after r07, made before r08, is the reset guard of one assertion in the predistorter, which synthesis does not see.
@@ -42,3 +46,5 @@ From r09 on the base layout has an antenna diode at each input port, which cost 
 Release 1.1 starts at r14. Its base revision has spare cells and a revision field of tie cells, and the outline is a setting. ``r14_release11_layouts.rst`` records the three layouts with the sign-off command's logic, layout, deck and timing groups, the spare report, the metal ECO's measured layer difference and the record runs that renewed ``signoff.csv``. ``r14_base_routed.png`` and ``r14_metal_routed.png`` are its pictures. ``r15_release11.rst`` is the release run of release 1.1 from an empty build, which rebuilt r14's layouts to the bit; ``r15_closure_base.rst`` and ``r15_closure_eco.rst`` hold its closure excerpts, and the three hand-off manifests list its folders.
 
 Release 1.2 starts at r16, which closed the 150 MHz grade in four layouts, each timed by sign-off (``r16_grade_closure.rst``). r17 is the grade's first whole sign-off run, which wrote its row of ``signoff.csv`` (``r17_grade_signoff.rst``). ``r18_release12.rst`` is the release run of release 1.2 from an empty build, with the four verdicts, the decks on every GDS and the step times; ``r18_closure_grade.rst`` holds the grade's closure excerpt, and the four hand-off manifests list its folders. ``r17_grade_routed.png`` is the grade's picture.
+
+Release 1.3 changes the testbench only. ``r19_release13.rst`` is its release run from an empty build, which rebuilt the four layouts of r18 to the bit, with the benches at both periods, the bad inputs of the new sweeps, CI's time before and after, the clock ports' wires and the workload power by class.
