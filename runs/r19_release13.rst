@@ -1,7 +1,7 @@
 r19: release run of release 1.3, the testbench at each clock period
 ===================================================================
 
-This run is ``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release`` in a fresh clone of commit 187c8bd, with ``build/`` empty, started at 03:06. Release 1.3 changes the testbench only, so the run rebuilt the layouts of release 1.2 and signed them off again with the new bench, its coverage and its mutants. Nothing else ran beside it. It took 55 min 9 s, against 2 h 36 min for r18, because the bench now compiles in about half a minute.
+This run is ``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release`` in a fresh clone of commit 187c8bd, with ``build/`` empty, started at 03:06. Release 1.3 changes the testbench only, so the run rebuilt the layouts of release 1.2 and signed them off again with the new bench, its coverage and its mutants. Only the short simulator runs of the bad inputs, a few seconds each, ran beside it. It took 55 min 9 s, against 2 h 36 min for r18, because the bench now compiles in about half a minute.
 
 Verdicts
 --------
