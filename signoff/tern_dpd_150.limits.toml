@@ -115,3 +115,8 @@ max = 1185.605
 figure = "die_height_um"
 min = 1778.695
 max = 1778.705
+
+# Workload power at the typical corner: a tenth below the 22.68 mW of the first grade layout
+[[goal]]
+figure = "power_mw"
+max = 20.4
