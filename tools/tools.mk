@@ -50,6 +50,8 @@ SIM_MODELS := \
 	tb/models/sg13g2_tiehi.sv \
 	tb/models/sg13g2_tielo.sv
 SIM_RUN = poppy sim --threads $(THREADS) --top $(1) $(SIM_MODELS)
+# A value dump of the whole run, arrays included. Argument: the dump file.
+SIM_DUMP = -vcd $(1) +vcd_arrays
 
 # Equivalence
 # The reference is the RTL as word-level cells with scan_out removed. The job compares the
