@@ -80,6 +80,7 @@ help:
 	  'antenna-strict density-kit' 'the strict antenna deck and the kit'"'"'s density deck on a GDS' \
 	  clock-slew 'every clock tree pin against the trees'"'"' slew target, with the port wires' \
 	  power-classes 'workload power of the last sign-off run by class' \
+	  grade-duty 'enable duty of the grade'"'"'s clock gates and load duty of its free-running groups' \
 	  'check-same-floorplan' 'a layout'"'"'s die, pins, macros and supply shapes against the base layout' \
 	  'check-handoff handoff-manifest' 'hand-off views checked, and their manifest' \
 	  check-equivalent-mutants 'proof that each listed surviving mutant equals the design'
@@ -554,6 +555,11 @@ bench-grade: grade-rtl
 
 signoff-grade: grade-rtl
 	$(GRADE_MAKE) signoff-level SIGNOFF_LOG=build/signoff_grade.log
+
+# Enable and load duty of the grade's clock gates and free-running groups in the workload
+.PHONY: grade-duty
+grade-duty: grade-rtl
+	$(GRADE_MAKE) enable-duty DUTY_PERIOD=6.666 CHECKS_OUT=$(GRADE_BUILD)/checks
 
 # The grade's own checks, and its floorplan held to the targets and to the base revision's layout
 own-checks-grade: grade-rtl

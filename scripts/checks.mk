@@ -130,6 +130,25 @@ SIGNOFF_POWER ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))/power
 power-classes:
 	python3 scripts/power_classes.py $(SIGNOFF_POWER) $(FINAL_DEF)
 
+# Enable duty of every clock gate and load duty of every free-running group, from the workload run
+# on the level's RTL with a value dump, the synthesized and routed netlists and the level's last
+# sign-off power report. A copy of the dump without one gate's enable must make the script fail.
+DUTY_OUT ?= $(CHECKS_OUT)/duty
+DUTY_PERIOD ?= 7.3
+DUTY_RUN := +test=workload +seed=1
+.PHONY: enable-duty
+enable-duty:
+	@mkdir -p $(DUTY_OUT)
+	$(MAKE) -s --no-print-directory bench-run BENCH_RUN_LOG=$(DUTY_OUT)/workload.log \
+	  BENCH_RUN_ARGS='$(DUTY_RUN) +period_ns=$(DUTY_PERIOD) $(call SIM_DUMP,$(DUTY_OUT)/workload.vcd)'
+	python3 scripts/enable_duty.py $(DUTY_OUT)/workload.vcd $(NETLIST) $(BUILD)/6_final.v $(SIGNOFF_POWER) \
+	  scripts/ungated_reasons.txt > $(DUTY_OUT)/enable_duty.txt || { cat $(DUTY_OUT)/enable_duty.txt; exit 1; }
+	grep -v '^\$$var .* enable \$$end' $(DUTY_OUT)/workload.vcd > $(DUTY_OUT)/no_enable.vcd
+	! python3 scripts/enable_duty.py $(DUTY_OUT)/no_enable.vcd $(NETLIST) $(BUILD)/6_final.v $(SIGNOFF_POWER) \
+	  scripts/ungated_reasons.txt > $(DUTY_OUT)/no_enable.txt
+	grep -q '^FAIL: .* has no signal .*\.enable$$' $(DUTY_OUT)/no_enable.txt
+	cat $(DUTY_OUT)/enable_duty.txt
+
 # Spare cells and revision ties of a routed layout against the base floorplan's list
 SPARE_LIST := build/$(TOP)/reports/spare_cells.txt
 SPARE_DB ?= $(BUILD)/6_final.odb
