@@ -561,9 +561,11 @@ signoff-grade: grade-rtl
 grade-duty: grade-rtl
 	$(GRADE_MAKE) enable-duty DUTY_PERIOD=6.666 CHECKS_OUT=$(GRADE_BUILD)/checks
 
-# The grade's own checks, and its floorplan held to the targets and to the base revision's layout
+# The grade's own checks, and its floorplan held to the targets and to the base revision's layout.
+# Its SDC sets a clock-path slew limit, which every pin of its trees must meet.
 own-checks-grade: grade-rtl
 	status=0; $(GRADE_MAKE) own-checks CHECKS_OUT=$(GRADE_BUILD)/checks || status=1; \
+	echo "== clock-slew"; $(GRADE_MAKE) clock-slew CHECKS_OUT=$(GRADE_BUILD)/checks || status=1; \
 	echo "== check-same-floorplan"; $(GRADE_MAKE) check-same-floorplan CHECKS_OUT=$(GRADE_BUILD)/checks || status=1; \
 	echo "== check-floorplan"; $(GRADE_MAKE) check-floorplan || status=1; \
 	exit $$status

@@ -7,6 +7,9 @@ create_clock -name apb_pclk -period 40.0 [get_ports apb_pclk]
 set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# Clock-path slew at the slow corner, as in the functional mode
+set_max_transition 0.22 -clock_path [all_clocks]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

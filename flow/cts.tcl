@@ -112,7 +112,7 @@ detailed_placement
 set tree_start [clock seconds]
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size \
   -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none
+  -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none {*}$clock_tree_cells
 set_propagated_clock [all_clocks]
 puts "CTS: trees built in [expr {[clock seconds] - $tree_start}] s"
 
@@ -241,6 +241,60 @@ foreach macro $macros {
   }
   puts $lead_report [format "%-28s %9.3f %9.3f %8.3f %s" [$macro getName] [pin_arrival $macro A_CLK] $mean \
     [expr {$mean - [pin_arrival $macro A_CLK]}] [[$clock_pin getNet] getName]]
+  set register_mean([$macro getName]) $mean
+}
+
+# SRAM lead branches
+# A clock pin that moved up shares an upper net with leaf buffers and gets that net's long
+# wire. A stronger driver on that net did not bring the pin's slew down, so the pin gets a
+# branch of its own instead: a buffer beside the SRAM, fed from the net one level up, which
+# keeps the SRAM at the same depth.
+if {$sram_lead_branch ne ""} {
+  set branch_master [$db findMaster $sram_lead_branch]
+  set branched {}
+  foreach macro $macros {
+    set clock_pin [$macro findITerm A_CLK]
+    set net [$clock_pin getNet]
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]] || [net_sinks $net] == 1} {
+      continue
+    }
+    set leaves 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+        incr leaves
+      }
+    }
+    if {$leaves == 0} {
+      continue
+    }
+    set feed [[[$driver getInst] findITerm A] getNet]
+    if {[net_sinks $feed] >= $clock_cluster_size} {
+      puts "CTS: [$macro getName] keeps [$net getName], [$feed getName] is full"
+      continue
+    }
+    set name "sram_clock_[regsub -all {[^A-Za-z0-9]+} [$macro getName] _]"
+    set buffer [odb::dbInst_create $block $branch_master $name]
+    set branch [odb::dbNet_create $block ${name}_net]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $branch
+    $clock_pin disconnect
+    $clock_pin connect $branch
+    set pin_box [$clock_pin getBBox]
+    $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMin] - 2 * [$branch_master getHeight]}]
+    $buffer setPlacementStatus PLACED
+    puts "CTS: [$macro getName] moved from [$net getName] to a branch of its own on [$feed getName]"
+    lappend branched $macro
+  }
+  puts "CTS: [llength $branched] SRAM lead branches"
+  detailed_placement
+  estimate_parasitics -placement
+  foreach macro $branched {
+    set name [$macro getName]
+    puts $lead_report [format "%-28s %9.3f %9.3f %8.3f %s" $name [pin_arrival $macro A_CLK] $register_mean($name) \
+      [expr {$register_mean($name) - [pin_arrival $macro A_CLK]}] [[[$macro findITerm A_CLK] getNet] getName]]
+  }
 }
 close $lead_report
 
@@ -372,6 +426,79 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# Clock-path slew
+# Routed clock nets came out with up to 1.45 times the slew that the placement estimate gives,
+# mostly on upper nets, so each net's driver is sized up until its estimate is within the
+# clock-path limit divided by that factor. Gates keep their size.
+proc clock_nets {} {
+  set nets {}
+  set queue {}
+  foreach port {core_clk apb_pclk} {
+    lappend queue [[$::block findBTerm $port] getNet]
+  }
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[is_buffer $inst] || ([regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK")} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc sink_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    foreach property {slew_max_rise slew_max_fall} {
+      set worst [expr {max($worst, [get_property $pin $property])}]
+    }
+  }
+  return $worst
+}
+
+if {$clock_path_slew_limit > 0} {
+  set aim [expr {$clock_path_slew_limit / $clock_slew_routed_factor}]
+  for {set round 1} {$round <= 4} {incr round} {
+    set resized 0
+    set over 0
+    foreach net [clock_nets] {
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || [sink_slew $net] <= $aim} {
+        continue
+      }
+      incr over
+      set inst [$driver getInst]
+      set size [lsearch -exact $clock_sizes [[$inst getMaster] getName]]
+      if {$size < 0 || $size == [llength $clock_sizes] - 1} {
+        continue
+      }
+      replace_cell [$inst getName] [lindex $clock_sizes [expr {$size + 1}]]
+      incr resized
+    }
+    puts "CTS: clock slew round $round, $over nets over [format %.3f $aim] ns, $resized drivers sized up"
+    if {$resized == 0} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+
 # Constraints behind the tree
 # Port budgets count from the mean arrival at the registers once the tree exists. Reading the
 # constraints again recreates the clocks as ideal, so they are propagated once more.
@@ -391,6 +518,12 @@ stage_timing "after the tree, before repair"
 # Timing repair
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin_cts
+
+# Setup repair can rebuild logic onto a long wire behind a single-drive cell, which sign-off reads
+# far slower than the flow does, so a layout with a wire limit has it enforced once more.
+if {$max_wire_length > 0} {
+  repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -max_wire_length $max_wire_length
+}
 stage_timing "after setup repair"
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

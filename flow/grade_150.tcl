@@ -31,3 +31,12 @@ set max_wire_length 300
 # Spare cells
 # The same clusters as the base revision's, centred on the grade's own registers
 set spare_plan [file join [file dirname [info script]] spare_plan_150.tcl]
+
+# Clock trees
+# The SDC holds clock paths to 0.22 ns at the slow corner. The trees are built from the smaller
+# buffers at that aim, each clock net's driver is then sized up to its estimate of the limit, and
+# an SRAM whose clock pin moved up the tree gets a branch of its own.
+set clock_max_slew 0.22
+set clock_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_path_slew_limit 0.22
+set sram_lead_branch sg13g2_buf_4

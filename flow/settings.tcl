@@ -140,6 +140,13 @@ set clock_max_skew 0.15
 # Sign-off holds clock pins to 150 ps at the typical corner, where a tree built for 200 ps at
 # the slow corner reached 157 ps.
 set clock_max_slew 0.16
+# Separate cells for the leaf drivers and the upper levels, where a grade sets them
+set clock_tree_cells {}
+# A grade with a clock-path slew limit in its SDC sizes the tree to it after the build
+set clock_path_slew_limit 0
+set clock_slew_routed_factor 1.45
+set clock_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set sram_lead_branch ""
 set port_buffer sg13g2_buf_4
 set sram_clock_lead 0.10
 set sram_lead_steps 2

@@ -1,9 +1,10 @@
 # Slew at every pin of the clock trees, for one corner and mode, on the routed extraction
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
-# The trees are built to the flow's clock slew limit at the slow corner, and every corner and
-# mode is held to that same limit.
+# Every corner and mode is held to the clock-path limit that the SDC sets, or where it sets
+# none, to the slew that the trees are built for.
 set slew_limit $clock_max_slew
+set limit_source "the trees' build target"
 
 set corner $env(CLOCK_CORNER)
 if {[lsearch -exact {slow typ fast} $corner] < 0} {
@@ -30,6 +31,14 @@ if {[catch {read_sdc $env(CLOCK_SDC)} message]} {
   puts "FAIL: cannot read $env(CLOCK_SDC): $message"
   exit 1
 }
+set handle [open $env(CLOCK_SDC)]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^\s*set_max_transition\s+([0-9.]+)\s+-clock_path\s} $line -> value]} {
+    set slew_limit $value
+    set limit_source "the SDC's clock-path limit"
+  }
+}
+close $handle
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -74,6 +83,54 @@ if {[catch {read_spef $env(CLOCK_SPEF)} message]} {
 # Clock network
 # From each clock port through buffers, inverters and clock gates to the clock pins that end it.
 # A gate's enable is data, so a gate is followed from its clock input alone.
+# Tree levels
+# Level 1 is the port's net. A net one buffer, inverter or gate further down is one level deeper.
+proc tree_levels {port} {
+  set rows {}
+  set nets [list [[$::block findBTerm $port] getNet]]
+  set level 0
+  while {[llength $nets] > 0} {
+    incr level
+    set next {}
+    set drivers [dict create]
+    set worst 0.0
+    set count 0
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+          continue
+        }
+        if {[$iterm isOutputSignal]} {
+          dict incr drivers $master
+          continue
+        }
+        set slew [worst_slew [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]]
+        if {$slew ne ""} {
+          set worst [expr {max($worst, $slew)}]
+        }
+        incr count
+        if {[regexp {^sg13g2_(buf|inv)_} $master] ||
+            ([regexp {^sg13g2_s?lgcp_} $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set names {}
+    dict for {master number} $drivers {
+      lappend names "[regsub {^sg13g2_} $master {}] $number"
+    }
+    lappend rows [list $level [llength $nets] $count $worst [join [lsort $names] ", "]]
+    set nets $next
+  }
+  return $rows
+}
+
 proc tree_pins {port} {
   set term [$::block findBTerm $port]
   if {$term eq "NULL" || [$term getNet] eq "NULL"} {
@@ -114,7 +171,7 @@ proc tree_pins {port} {
   return $pins
 }
 
-puts "Layout $env(CLOCK_DEF), constraints $env(CLOCK_SDC), corner $corner, limit [format %.3f $slew_limit] ns"
+puts "Layout $env(CLOCK_DEF), constraints $env(CLOCK_SDC), corner $corner, limit [format %.3f $slew_limit] ns, $limit_source"
 set failures 0
 foreach clock_object [all_clocks] {
   set clock [get_full_name $clock_object]
@@ -153,6 +210,11 @@ foreach clock_object [all_clocks] {
     }
   }
   puts [format "%-10s %6d pins, worst %.3f ns at %s, %d over" $clock [llength $names] $worst $worst_pin $over]
+  puts [format "  %5s %5s %7s %9s  %s" level nets sinks "worst ns" drivers]
+  foreach row [tree_levels $port] {
+    lassign $row level nets sinks level_worst drivers
+    puts [format "  %5d %5d %7d %9.3f  %s" $level $nets $sinks $level_worst [expr {$drivers eq "" ? "port" : $drivers}]]
+  }
 
   foreach root [root_pins $port] {
     report_wire_length -net [[[$block findBTerm $port] getNet] getName] -detailed_route
