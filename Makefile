@@ -20,7 +20,7 @@ SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT)
 
 # Each stage's own script is left out of the files that every stage depends on.
 FLOW_STAGES := flow/floorplan.tcl flow/place.tcl flow/cts.tcl flow/route.tcl flow/finish.tcl flow/stream_gds.py flow/handoff.tcl \
-	flow/eco_wb_round.tcl
+	flow/eco_wb_round.tcl flow/recover.tcl
 FLOW_COMMON := $(filter-out $(FLOW_STAGES),$(sort $(wildcard flow/*)))
 
 include tools/tools.mk
@@ -37,13 +37,23 @@ FINAL := $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v
 FINAL_GDS := $(BUILD)/6_final.gds
 FINAL_PICTURE := $(BUILD)/reports/6_final.png
 
+# Power recovery after routing
+# A layout that sets POWER_RECOVERY downsizes cells in passes on its routed database, each
+# judged by the sign-off command's own timing, and finishes from the last pass that met.
+POWER_RECOVERY ?=
+RECOVER_MARGINS ?= 0.30 0.10 -0.05
+RECOVER_FLOOR ?= 0.10
+RECOVERED := $(BUILD)/5_recover.odb $(BUILD)/5_recover.def
+SIGNOFF_VERSION := $(shell signoff --version 2>/dev/null)
+FINISH_FROM = $(if $(POWER_RECOVERY),$(BUILD)/5_recover.odb,$(BUILD)/4_route.odb)
+
 # A speed grade's settings file overrides the base revision's flow settings.
 FLOW_GRADE_SETTINGS ?=
 LAYOUT_ENV = FLOW_BUILD=$(BUILD) NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) THREADS=$(THREADS) \
-	$(if $(FLOW_GRADE_SETTINGS),FLOW_GRADE_SETTINGS=$(FLOW_GRADE_SETTINGS))
+	FINISH_FROM=$(FINISH_FROM) $(if $(FLOW_GRADE_SETTINGS),FLOW_GRADE_SETTINGS=$(FLOW_GRADE_SETTINGS))
 
 .PHONY: all synth floorplan place eq early check-floorplan check-floorplan-bad bench sim vectors ci clean FORCE
-.PHONY: cts route finish gds layout signoff-run signoff handoff eco-rtl eco-diff-check bench-eco eco-layout eco-eq eco-handoff eco-room eco-synth signoff-base signoff-eco own-checks-base own-checks-eco check-handoff-all
+.PHONY: cts route recover finish gds layout signoff-run signoff handoff eco-rtl eco-diff-check bench-eco eco-layout eco-eq eco-handoff eco-room eco-synth signoff-base signoff-eco own-checks-base own-checks-eco check-handoff-all
 .PHONY: metal-rtl metal-diff-check bench-metal metal-synth metal-layout metal-eq metal-handoff signoff-metal own-checks-metal
 .PHONY: check-spares check-held-layers metal-checks-bad
 
@@ -70,7 +80,7 @@ help:
 	  bench-metal 'frame-enable revision: bench at 7.30 ns' \
 	  'grade-rtl grade-synth' '150 MHz grade: RTL copy, synthesis' \
 	  'grade-place' '150 MHz grade: floorplan and placement' \
-	  'grade-layout grade-eq' '150 MHz grade: layout to GDS, equivalence' \
+	  'grade-layout grade-eq' '150 MHz grade: layout to GDS with power recovery, equivalence' \
 	  'grade-handoff' '150 MHz grade: hand-off views' \
 	  'grade-early bench-grade' '150 MHz grade: early sign-off, bench at 6.666 ns' \
 	  'signoff-base signoff-eco' 'one level'"'"'s sign-off run (also signoff-metal, signoff-grade)' \
@@ -112,8 +122,13 @@ $(BUILD)/cts.sha256: $(PLACED) FORCE
 $(BUILD)/route.sha256: $(CTS_DB) FORCE
 	$(call write_hash,$@,$(CTS_DB) flow/route.tcl $(FLOW_COMMON) $(SDC_FILES) tools/tools.mk,$(LAYOUT_VERSION),$(ROUTED))
 
-$(BUILD)/finish.sha256: $(ROUTED) FORCE
-	$(call write_hash,$@,$(BUILD)/4_route.odb flow/finish.tcl scripts/check_spares.tcl $(FLOW_COMMON) tools/tools.mk,$(LAYOUT_VERSION),$(FINAL))
+$(BUILD)/recover.sha256: $(ROUTED) FORCE
+	$(call write_hash,$@,$(BUILD)/4_route.odb flow/recover.tcl scripts/power_recovery.py $(FLOW_COMMON) $(SDC_FILES) \
+	  $(SIGNOFF_CONFIG) $(SIGNOFF_CONFIG:.toml=.limits.toml) tools/tools.mk,$(LAYOUT_VERSION) $(SIGNOFF_VERSION) \
+	  $(RECOVER_MARGINS) $(RECOVER_FLOOR),$(RECOVERED))
+
+$(BUILD)/finish.sha256: $(FINISH_FROM) FORCE
+	$(call write_hash,$@,$(FINISH_FROM) flow/finish.tcl scripts/check_spares.tcl $(FLOW_COMMON) tools/tools.mk,$(LAYOUT_VERSION),$(FINAL))
 
 $(BUILD)/gds.sha256: $(FINAL) FORCE
 	$(call write_hash,$@,$(BUILD)/6_final.def flow/stream_gds.py $(GDS_LEFS) $(GDS_CELLS) $(GDS_TECH) $(GDS_MAP) tools/tools.mk,$(GDS_VERSION),$(FINAL_GDS))
@@ -163,12 +178,25 @@ $(ROUTED) &: $(BUILD)/route.sha256
 	env $(LAYOUT_ENV) $(LAYOUT) flow/route.tcl > $(BUILD)/route.log 2>&1 || { tail -n 40 $(BUILD)/route.log; exit 1; }
 	for file in $(ROUTED); do test -s $$file; done
 
+# Each pass of the recovery gets a sign-off run of its own, so the stage takes a few minutes a pass.
+recover: $(RECOVERED)
+
+$(RECOVERED) &: $(BUILD)/recover.sha256
+	rm -f $(RECOVERED)
+	env $(LAYOUT_ENV) python3 scripts/power_recovery.py --layout "$(LAYOUT)" --config $(SIGNOFF_CONFIG) \
+	  --margins "$(RECOVER_MARGINS)" --floor $(RECOVER_FLOOR) --jobs $(SIGNOFF_JOBS) > $(BUILD)/recover.log 2>&1 \
+	  || { tail -n 40 $(BUILD)/recover.log; exit 1; }
+	cat $(BUILD)/reports/5_recover.txt
+	for file in $(RECOVERED); do test -s $$file; done
+
 finish: $(FINAL)
 
+# After a recovery, the final DEF must be exactly the one that the kept pass was judged on.
 $(FINAL) &: $(BUILD)/finish.sha256
 	rm -f $(FINAL)
 	env $(LAYOUT_ENV) $(LAYOUT) flow/finish.tcl > $(BUILD)/finish.log 2>&1 || { tail -n 40 $(BUILD)/finish.log; exit 1; }
 	for file in $(FINAL); do test -s $$file; done
+	$(if $(POWER_RECOVERY),cmp $(BUILD)/5_recover.def $(BUILD)/6_final.def)
 
 # The kit's cell and SRAM layouts are merged into the streamed DEF.
 gds: $(FINAL_GDS)
@@ -530,7 +558,8 @@ GRADE_CONFIG := signoff/$(TOP)_150.toml
 GRADE_VARS = BUILD=$(GRADE_BUILD) RTL_FILES="$(GRADE_RTL_FILES)" DESIGN_JSON=design_150.json \
 	SIGNOFF_CONFIG=$(GRADE_CONFIG) SDC_FUNC=constraints/$(TOP)_150_func.sdc SDC_SHIFT=constraints/$(TOP)_150_shift.sdc \
 	CAPTURE_SDC=constraints/$(TOP)_150_capture.sdc HANDOFF_SDC_PREFIX=constraints/$(TOP)_150 \
-	FLOW_GRADE_SETTINGS=flow/grade_150.tcl SPARE_LIST=$(GRADE_BUILD)/reports/spare_cells.txt OUTLINE_TOLERANCE=1.0
+	FLOW_GRADE_SETTINGS=flow/grade_150.tcl SPARE_LIST=$(GRADE_BUILD)/reports/spare_cells.txt OUTLINE_TOLERANCE=1.0 \
+	POWER_RECOVERY=1
 GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_VARS)
 
 $(GRADE_BUILD)/rtl.sha256: FORCE

@@ -1,7 +1,7 @@
 # Filler cells, supply connections and the final views
 source [file join [file dirname [info script]] settings.tcl]
 
-read_db $build/4_route.odb
+read_db $env(FINISH_FROM)
 set_thread_count [expr {min(8, $env(THREADS))}]
 set block [ord::get_db_block]
 

@@ -17,9 +17,13 @@ sdc = ["constraints/tern_dpd_150_func.sdc"]
 name = "shift"
 sdc = ["constraints/tern_dpd_150_shift.sdc"]
 
+# The power recovery stage judges each of its passes by giving its own DEF here
+[vars]
+layout_def = "build/tern_dpd_150/6_final.def"
+
 [files]
 synth = "build/tern_dpd_150/synth/tern_dpd.v"
-def = "build/tern_dpd_150/6_final.def"
+def = "$layout_def"
 gds = "build/tern_dpd_150/6_final.gds"
 
 # Scan ports have no functional budget in the limits. They are timed against core_clk
