@@ -73,19 +73,11 @@ def judge(args, folder):
     reading["setup"] = min(setup)
     reading["hold"] = min(hold)
     reading["clock_slew_ps"] = figures["clock_slew_ps"]
-    reading["clock_failures"] = sorted(item["name"] for item in checks["clocks"]["items"] if item["status"] != "pass")
     reading["def"] = str(folder / "5_recover.def")
     return reading
 
 
-# A pass may not fail a clock item that the start passed, nor raise the worst clock pin slew by
-# more than a tenth of a percent of its 150 ps limit. Where the start passes every clock item,
-# that is a plain pass. The tolerance is there because the ECO route nudges clock wires: a pass
-# that resized no clock cell read 154.405 ps against the start's 154.393 ps.
-CLOCK_SLEW_TOLERANCE_PS = 0.15
-
-
-def accepted(reading, start, floor):
+def accepted(reading, floor):
     reasons = []
     if reading["setup"] < floor:
         reasons.append(f"setup {reading['setup']:.3f} ns under {floor:.2f}")
@@ -93,10 +85,8 @@ def accepted(reading, start, floor):
         reasons.append(f"slack check {reading['slack']}, hold {reading['hold']:.3f} ns")
     if reading["electrical"] != "pass":
         reasons.append("electrical fails")
-    new_failures = set(reading["clock_failures"]) - set(start["clock_failures"])
-    slew_limit = start["clock_slew_ps"] + CLOCK_SLEW_TOLERANCE_PS
-    if new_failures or (reading["clocks"] != "pass" and reading["clock_slew_ps"] > slew_limit):
-        reasons.append(f"clocks fail beyond the start ({reading['clock_slew_ps']:.2f} ps)")
+    if reading["clocks"] != "pass":
+        reasons.append(f"clocks fail ({reading['clock_slew_ps']:.2f} ps)")
     return reasons
 
 
@@ -122,7 +112,7 @@ def main():
     start = judge(args, folder)
     rows.append((0, "-", 0, start, "start"))
     kept, kept_reading = folder, start
-    start_reasons = accepted(start, start, args.floor)
+    start_reasons = accepted(start, args.floor)
     if start_reasons:
         print(f"Recover: the start is not met ({'; '.join(start_reasons)}), so no pass is run")
         margins = []
@@ -136,7 +126,7 @@ def main():
             rows.append((number, f"{margin:.2f}", 0, None, "nothing to resize"))
             break
         reading = judge(args, folder)
-        reasons = accepted(reading, start, args.floor)
+        reasons = accepted(reading, args.floor)
         if reasons:
             rows.append((number, f"{margin:.2f}", resized, reading, "undone: " + "; ".join(reasons)))
             break
