@@ -50,7 +50,8 @@ FINISH_FROM = $(if $(POWER_RECOVERY),$(BUILD)/5_recover.odb,$(BUILD)/4_route.odb
 # A speed grade's settings file overrides the base revision's flow settings.
 FLOW_GRADE_SETTINGS ?=
 LAYOUT_ENV = FLOW_BUILD=$(BUILD) NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) THREADS=$(THREADS) \
-	FINISH_FROM=$(FINISH_FROM) $(if $(FLOW_GRADE_SETTINGS),FLOW_GRADE_SETTINGS=$(FLOW_GRADE_SETTINGS))
+	FINISH_FROM=$(FINISH_FROM) $(if $(POWER_RECOVERY),FINISH_SPEF=$(BUILD)/6_final.spef) \
+	$(if $(FLOW_GRADE_SETTINGS),FLOW_GRADE_SETTINGS=$(FLOW_GRADE_SETTINGS))
 
 .PHONY: all synth floorplan place eq early check-floorplan check-floorplan-bad bench sim vectors ci clean FORCE
 .PHONY: cts route recover finish gds layout signoff-run signoff handoff eco-rtl eco-diff-check bench-eco eco-layout eco-eq eco-handoff eco-room eco-synth signoff-base signoff-eco own-checks-base own-checks-eco check-handoff-all

@@ -46,3 +46,9 @@ tee -file $reports/6_final_utilization.txt {report_design_area}
 write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog -remove_cells $fill_cells $build/6_final.v
+
+# A layout that changed after routing gets its own extraction for the own checks
+if {[info exists env(FINISH_SPEF)]} {
+  extract_parasitics -ext_model_file [file join $env(FLOW_HOME) $rcx_rules]
+  write_spef $env(FINISH_SPEF)
+}
