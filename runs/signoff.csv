@@ -18,19 +18,19 @@ tern_dpd,wire_length_um,2.59069e+06
 tern_dpd_150,bench_cycles_per_sample,2
 tern_dpd_150,bench_estimate_latency_cycles,11
 tern_dpd_150,bench_sample_latency_cycles,11
-tern_dpd_150,cell_area_um2,787809
+tern_dpd_150,cell_area_um2,760760
 tern_dpd_150,core_area_um2,2.04409e+06
 tern_dpd_150,die_area_um2,2.10883e+06
 tern_dpd_150,excepted_endpoints,372
 tern_dpd_150,exceptions,16
-tern_dpd_150,hold_slack_ns,0.126887
+tern_dpd_150,hold_slack_ns,0.104157
 tern_dpd_150,max_delays_ns,6.666
 tern_dpd_150,period_ns,6.666
-tern_dpd_150,power_mw,22.6798
-tern_dpd_150,setup_slack_ns,0.40309
+tern_dpd_150,power_mw,21.6766
+tern_dpd_150,setup_slack_ns,0.104309
 tern_dpd_150,synth_cells,45340
 tern_dpd_150,timed_endpoints,23357
-tern_dpd_150,wire_length_um,2.71973e+06
+tern_dpd_150,wire_length_um,2.71592e+06
 tern_dpd_eco,bench_cycles_per_sample,2
 tern_dpd_eco,bench_estimate_latency_cycles,11
 tern_dpd_eco,bench_sample_latency_cycles,11
