@@ -201,3 +201,45 @@ C6    The grade's netlist, synthesized for 6.666 ns, fills the frozen die    min
       to 52.52%, which the outline check's half point around 52% fails.                check does for every revision. The 52% belongs to the 137 MHz         ``make check-floorplan``
                                                                                        netlist from which the die was derived.
 ====  =====================================================================  ========  ====================================================================  ==================================
+
+Release 1.4
+-----------
+
+The plan for lowering the grade's workload power to 20.4 mW with the testbench locked was reviewed once, by reading, against the built grade, its reasons list of free-running groups, the kit's Liberty and the sign-off command's documentation. The split by class, the 10% goal and the floor of about 660 clock drivers for about 4,600 sinks were recomputed and held. Whether the goal could be reached was left to the enable duty, which the release measured first. P1 to P6 are that review's findings. P7 was found while the grade was closed, in run r20's closing runs.
+
+====  =====================================================================  ========  ====================================================================  ==================================
+Id    Failing case                                                           Severity  Fix                                                                   Covered by
+====  =====================================================================  ========  ====================================================================  ==================================
+P1    The grade's mutant bar has no margin (26 of 30 against 85%). A new     serious   The grade's mutants are drawn with the release bars after every RTL   the grade's mutants in the release
+      enable stuck on changes no port, and the command's prover has been               step, before layout work, and an enable is kept only if the locked    run r20 (RTL as in r19)
+      undecided on this design before, so one such survivor gives 25 of 30             bench catches its mutants or the command proves them. A survivor
+      and fails the release. A bench beside the locked one does not count              that needs a tool row leaves the grade not signed off. Release 1.4
+      at a release.                                                                    took no RTL step, because the enable duty found no gate to add
+                                                                                       outside the reasons list.
+P2    A clock-path limit of 0.25 ns at slow gives about 0.16 ns at typical,  serious   The limit is derived from the typical 150 ps, 0.22 ns at slow and no  signoff ``clocks`` and
+      over sign-off's 150 ps on clock pins. A gate driving eight scan flops            looser. Every clock net's driver is sized to it after the tree is     ``electrical``; ``make
+      directly has about 11 fF left for wire at that limit, and the                    built, and an SRAM that moved up the tree gets a branch of its own    clock-slew`` on the grade in
+      memories' lead net already reads 0.269 ns at slow with the strongest             instead of a stronger driver on the shared net. No gate drives flops  ``make signoff`` (r20)
+      driver.                                                                          directly, because the smallest gate group has 12 flops.
+P3    Downsizing to +0.10 ns by the flow's timing undoes the grade's wire    serious   Each pass of the power recovery is timed on sign-off's own            the stage's pass table and the
+      fix: the flow read a firmware read path 0.66 ns more kindly than                 parasitics and judged by the command's ``slack``, ``electrical`` and  release run's slack (r20)
+      sign-off on a weak driver with a long wire.                                      ``clocks`` checks. Drivers of nets over 300 um or 0.1 pF and of SRAM
+                                                                                       inputs keep their size, and the stage stops at +0.10 ns by sign-off.
+P4    A parameter that only the grade sets must live in ``rtl/``, which      serious   A change of the grade alone would be a third patch that only the      the 137 MHz ``6_final.def``
+      changes the frozen inputs of the 137 MHz revisions and breaks the                grade's RTL step applies. No RTL change was made in release 1.4, and  digests of r20
+      context of both existing patches.                                                the grade's layout settings are read from ``flow/grade_150.tcl``
+                                                                                       alone.
+P5    "No register's value changes in any cycle" is false for the measures   serious   Equality at the ports in every cycle, proved by unpaired equivalence  ``make grade-duty``; the locked
+      themselves: a held input or pipeline register keeps an old value in              at the smallest boundary, and a change whose proof stays undecided    bench's reset runs
+      an invalid cycle where the frame-enable function loads one. A                    is not kept. The reasons list of free-running groups is a veto. In
+      register-paired proof fails, and the duty test would also gate                   release 1.4 it kept every free-running group on the free clock.
+      synchronizers, the reset sequencer and SRAM enables, whose duty reads
+      near zero in a workload without resets.
+P6    The plan gave 807 buffers as the core tree's. They are both trees'     minor     Corrected.                                                            not applicable
+      (780 on ``core_clk``).
+P7    Setup repair at the tree stage rebuilt part of the firmware read       serious   Electrical repair with the 300 um wire limit runs once more after     signoff ``slack``, closing runs t5
+      multiplexer onto a 446 um wire behind a single-drive NAND4. The flow             setup repair at the tree stage, in the grade.                         and t6 in r20's record
+      read the layout at +0.14 ns and sign-off at -0.266 ns. Electrical
+      repair, which cuts long wires, had run before the setup repair.
+====  =====================================================================  ========  ====================================================================  ==================================
+

@@ -446,3 +446,82 @@ Verification at every period
 The testbench that signed off release 1.2 was written at 137 MHz. Its reset runs held the core reset 218.4 ns at the grade's period too, 0.76 of a core cycle longer than the grade's minimum of 213.3 ns, and its write-back collision sweep relied on 73 APB periods being a whole number of core periods. Both were weaker at 6.666 ns.
 
 In release 1.3 one bench serves both periods. It takes the minimum of each reset from the periods of the run (8 ``apb_pclk`` plus 8 ``core_clk`` periods for the core reset, 4 plus 8 for the APB reset) and holds every reset exactly that long: at power-on, alone, together, in mid-traffic, from random traffic and register contents, and with Verilator's random initial values in the three reset runs. Where a pin edge must stay clear of a clock edge, the pulse starts later and keeps its length. Every sweep of a reset across a transfer measures the transfer from its setup edge to ``PREADY`` and steps through each of its ``core_clk`` and ``apb_pclk`` cycles, and the collision sweep and the held-load window sweep plan their probes on both clocks' measured edges. Each run prints the lengths and the cycles it covered and fails if it covered fewer than the transfer has. A copy of the RTL whose core reset needs one ``core_clk`` cycle more than the minimum fails ``reset_core`` at both periods (``make bench-bad-reset``). The collision sweep reaches ratios of up to about 3.4 core cycles an APB cycle (Top-level testbench, What is not covered).
+
+Power recovery on the 150 MHz grade
+-----------------------------------
+
+Release 1.4 lowers the grade's workload power, with the same die, pins, macros, power grid and RTL, and with the locked testbench and its workload run. The specification's goal is 20.4 mW on ``power_mw``, a tenth under the 22.68 mW of release 1.3 (r19). The three 137 MHz layouts stay as released.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+In r19 the grade took 22.68 mW at the typical corner: 4.23 mW in clock buffers, 0.19 mW in clock gates, 10.11 mW in flip-flops, 7.23 mW in other logic, 0.91 mW in the memories and 0.01 mW of leakage. A scan flop whose clock pin toggles in every cycle takes about 6.4 uW at 150 MHz, even with its data held, so the flop figure is mostly clock pins.
+
+``make grade-duty`` runs the workload on the grade's RTL with a value dump and gives, for every clock gate, the share of workload cycles with its enable on and the share in which its registers take a new value, and for every free-running group the share in which it takes a new value, each with its power from the last sign-off run. On r19:
+
+=========================================  ==========  =========  ==============
+Registers                                  Flops       Power      Load share
+=========================================  ==========  =========  ==============
+behind the 64 clock gates                  3,440       1.7 mW     0 to 0.55
+free-running, predistorter pipeline        449         4.0 mW     0.49 to 0.98
+free-running, SRAM pin registers           218         1.2 mW     0.01 to 0.04
+free-running, capture and correlation      170         1.1 mW     0
+free-running, estimator                    134         1.0 mW     0 to 0.55
+free-running, other                        107         0.6 mW     0 to 0.15
+=========================================  ==========  =========  ==============
+
+The plan had assumed that the gated flops were clocked in most cycles. They are not. Every gate's enable is on in exactly the cycles in which its registers load, within 0.001, except two whose registers hold equal values (``u_apb.u_prdata_gate`` on in 0.037 of the cycles and loading in 0.003, ``u_grid.u_fw_data_gate`` 0.011 and 0.000), and those two take under 0.01 mW together. No register group gains from an enable of its own.
+
+Four fifths of the flop power is in the 1,078 free-running flops, and every one of their 174 groups has an entry in the reasons list of free-running groups (``scripts/ungated_reasons.txt``). That list is a veto on gating. The groups that load in at most half the cycles hold about 4.7 mW, and all of them are kept on the free clock by it: the predistorter's time-shared pipeline, the SRAM pin registers, the capture, correlation and estimator state, the synchronizers, the reset sequencer and the one-cycle events. So no gate was added, the RTL and both patches are as released, and the grade's netlist differs from release 1.3's by synthesis of the changed constraints alone.
+
+Data switching was read from the same run. The predistorter takes 5.8 mW of the other logic and uses every product it forms while samples flow. The estimator's multipliers see new inputs only with a new pair, and the interpolator, divider and correlation together take under 0.2 mW, so there is no idle switching worth holding.
+
+Measures
+~~~~~~~~
+
+What was left is in the layout. Each measure was judged by the sign-off command's ``power`` check on the finished layout, which takes about five minutes here from placement on, and by its ``slack``, ``electrical`` and ``clocks`` checks.
+
+=============================  ==============================================================  ===================
+Measure                        Change                                                          Kept
+=============================  ==============================================================  ===================
+clock-path slew limit          ``set_max_transition 0.22 -clock_path`` in the grade's SDC       yes
+tree cells                     trees built from ``buf_1`` to ``buf_8`` at a 0.22 ns aim        yes
+clock net sizing               each clock net's driver sized up to the limit, with margin      yes
+SRAM lead branches             an SRAM that moved up the tree gets a buffer of its own         yes
+wire limit after repair        the 300 um wire limit enforced again after setup repair         yes
+power recovery                 cells with slack taken down a drive after routing               yes
+=============================  ==============================================================  ===================
+
+Clock-path slew limit
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off holds every clock pin to 150 ps at the typical corner. The flops' clock pins allow 2.5 ns in Liberty and the SRAMs' 0.595 ns at slow, so sign-off's limit is the one that binds. Slews at typical come out about 0.65 of those at slow in this kit (0.185 against 0.281 ns on the same pin in a closing run), which puts the limit at about 0.23 ns at slow, and we take 0.22 ns. Both of the grade's SDC files set it with ``set_max_transition 0.22 -clock_path``, and ``make clock-slew`` holds every pin of both trees to it at all three corners, the SRAMs' clock pins and the roots' inputs included. The 137 MHz layouts keep their own build target of 0.16 ns, which the check still holds them to.
+
+The tree builder aims at its slew on the placement's wire estimate, and routed clock nets came out with up to 1.45 times that slew, the upper nets most. So after the tree is built, each clock net's driver is sized up one step at a time until its estimate is within 0.22 / 1.45 = 0.152 ns. Gates keep their size.
+
+Trees
+~~~~~
+
+Release 1.3 built the trees from ``sg13g2_buf_4``, ``_8`` and ``_16`` to 0.16 ns, 807 buffers in both trees (780 of them on ``core_clk``) for 4,590 flops, 64 gates and 8 SRAM clock pins. The grade now builds them from ``sg13g2_buf_1`` to ``_8`` at the 0.22 ns aim, with ``sg13g2_buf_16`` at the roots, and then sizes them to the limit as above. The fanout limit of 8 still sets the leaf clusters. The builder keeps its 0.15 ns skew bound.
+
+An SRAM whose clock pin moved up the tree for its lead shares an upper net with leaf buffers and gets that net's long wire. Sizing up that net's driver would load the rest of the net's branch as well, so the pin gets a branch of its own instead: an ``sg13g2_buf_4`` beside the SRAM, fed from the net one level up, which keeps the SRAM at the same depth and takes its load off the shared net.
+
+No gate drives flops directly. The smallest gated group has 12 flops and the limit allows a gate about 32 fF, so every gate keeps buffers after it.
+
+Power recovery
+~~~~~~~~~~~~~~
+
+After routing, the grade takes cells with slack to spare down to a smaller drive of the same function, which saves their internal power and some switching power on the nets that drive them. The stage (``flow/recover.tcl`` for one pass, ``scripts/power_recovery.py`` for the passes) sits between routing and finish, and only the grade's targets set ``POWER_RECOVERY``.
+
+Each pass starts from the last kept layout and times it on the parasitics of sign-off's own run on that layout. It takes every free cell whose worst setup slack at slow stays at least the pass's margin one drive down, in rounds, and puts back the cells whose slack then fell under the margin. A smaller drive is never wider, so no cell moves. Only the nets whose pin shapes changed are routed again, and the router must end with no violation. Sign-off's ``slack``, ``electrical`` and ``clocks`` checks then judge the pass, and the finish starts from the last pass they accepted. A pass is kept if sign-off reads at least +0.10 ns of setup at slow, hold is met at fast, and ``electrical`` and ``clocks`` pass. The first pass that fails is undone and ends the stage.
+
+A cell keeps its size if it is a clock-tree cell or a register whose clock pin would change shape, a port buffer, a spare or dont_touch cell, or the driver of a net of over 300 um or 0.1 pF, which sign-off reads slower than the flow does (Fixes, Long wires). Drivers of SRAM inputs keep theirs too, because the SRAMs allow 0.595 ns of input slew at slow and one downsized driver of ``A_DIN`` reached 0.648 ns in a trial.
+
+The margins of the three passes (0.30, 0.10 and -0.05 ns) are in the flow's reading, which on sign-off's own parasitics comes out 0.05 to 0.25 ns more pessimistic than sign-off. We measured that offset but did not find its cause. A fourth pass saved 0.007 mW in a trial, which is not worth another sign-off run in every build.
+
+What limits the goal
+~~~~~~~~~~~~~~~~~~~~
+
+The measures took the grade from 22.68 mW to 21.68 mW (r20), 1.3 mW short of the goal. The clock trees came down from 4.23 to 3.53 mW and the other logic from 7.23 to 7.04 mW. The flops stayed at 10.0 mW: 7.9 mW of that is the 1,078 free-running flops, nearly all of it their clock pins, and the reasons list keeps every one of their groups on the free clock. Those that load in at most half of the workload cycles hold about 4.6 mW, so narrowing the list is the one step left that could reach the goal. It is the plan's decision, not the layout's, and ``make grade-duty`` gives each group's load share and power for it.
+
+A lower setup margin in the route stage (0.30 ns in place of 0.60 ns) saved 0.43 mW in one closing run, but sign-off then read +0.081 ns and, with a 0.6 ns data-path slew limit added, -0.023 ns, both on the firmware read path. The margin stays, and the power recovery takes back what sign-off's timing allows.
