@@ -37,6 +37,11 @@ r19  release run 1.3, four, empty        +0.213  0      +0.090  44,571  0       
 r19  rounding revision                   +0.413  0      +0.091  44,530  n/a       0    2.109      FAIL on the mutant bar only
 r19  frame-enable revision               +0.413  0      +0.091  44,843  n/a       0    2.109      SIGNOFF PASS
 r19  150 MHz grade                       +0.403  0      +0.127  45,340  0         0    2.109      SIGNOFF PASS
+r20  grade closing runs t1 to t14        +0.451  0      +0.105  45,340  0         n/a  2.109      t11 taken: small tree buffers, 0.22 ns
+r20  release run 1.4, four, empty        +0.213  0      +0.090  44,571  0         0    2.109      base FAIL on the mutant bar only
+r20  rounding revision                   +0.413  0      +0.091  44,530  n/a       0    2.109      FAIL on the mutant bar only
+r20  frame-enable revision               +0.413  0      +0.091  44,843  n/a       0    2.109      SIGNOFF PASS
+r20  150 MHz grade, recovered            +0.104  0      +0.104  45,340  0         0    2.109      FAIL on the power goal only
 ===  ==================================  ======  =====  ======  ======  ========  ===  =========  =========================================
 
 The RTL was frozen after r07, with the die of 1185.60 by 1778.70 um that r07 used. The only RTL change after r07, made before r08, is the reset guard of one assertion in the predistorter, which synthesis does not see.
