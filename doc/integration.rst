@@ -57,7 +57,7 @@ core_clk   137 MHz     asynchronous to apb_pclk   25 MHz
 apb_pclk   50 MHz      asynchronous to core_clk   25 MHz
 =========  ==========  =========================  ==========
 
-The ``core_clk`` pin sits on the north edge, and in the three 137 MHz layouts the tree's root buffer was placed near the middle of the die. The block's own wire from the pin to that buffer is 1289 um long. With the chip's driver modelled as ``sg13g2_buf_4``, the root buffer's input sees 0.356 ns of slew at the slow corner, of which the driver into the buffer's pin alone gives 0.056 ns and the wire adds 0.300 ns (0.268 and 0.037 ns at the typical corner, 0.222 and 0.025 ns at the fast one). In the 150 MHz grade the root buffer is placed 164 um of wire from the pin, and the same figures are 0.074 and 0.056 ns at the slow corner. A stronger driver helps the 137 MHz layouts little, because most of the slew comes from the wire. ``make clock-slew`` gives these figures for each layout. Sign-off's clock check holds the flops' clock pins, not the root's input, and passes on every layout.
+The ``core_clk`` pin sits on the north edge, and in the three 137 MHz layouts the tree's root buffer was placed near the middle of the die. The block's own wire from the pin to that buffer is 1289 um long. With the chip's driver modelled as ``sg13g2_buf_4``, the root buffer's input sees 0.356 ns of slew at the slow corner, of which the driver into the buffer's pin alone gives 0.056 ns and the wire adds 0.300 ns (0.268 and 0.037 ns at the typical corner, 0.222 and 0.025 ns at the fast one). In the 150 MHz grade the root buffer is placed 168 um of wire from the pin, and the same figures are 0.075 and 0.056 ns at the slow corner (r20). A stronger driver helps the 137 MHz layouts little, because most of the slew comes from the wire. ``make clock-slew`` gives these figures for each layout. Sign-off's clock check holds the flops' clock pins, not the root's input, and passes on every layout.
 
 The block is closed with 0.22 ns of setup and 0.05 ns of hold uncertainty and a derate of 5% on cells and wires. All crossings between the two clocks are inside the block, so the chip needs no constraint between them, and the two can come from unrelated sources. The one rule is that the ``core_clk`` period must be no longer than the ``apb_pclk`` period.
 
@@ -250,10 +250,11 @@ Item                           Frame-enable revision                  150 MHz gr
 ``CONFIG[31:16]``              0x0003                                 0x0003
 layout                         metal-only ECO of the rounding         its own, from the RTL
                                layout
-setup, slow corner             +0.413 ns (r18)                        +0.403 ns (r18)
-hold, fast corner              +0.091 ns (r18)                        +0.127 ns (r18)
-power, workload, typ corner    20.6 mW (r18)                          22.7 mW (r18)
-static drop, worse rail        0.060% (r18)                           0.079% (r18)
+setup, slow corner             +0.413 ns (r18)                        +0.104 ns (r20)
+hold, fast corner              +0.091 ns (r18)                        +0.104 ns (r20)
+power, workload, typ corner    20.6 mW (r18)                          21.7 mW (r20)
+clock-path slew limit, slow    none in the SDC                        0.22 ns in both SDC files
+static drop, worse rail        0.060% (r18)                           0.056% (r20)
 core reset, minimum low time   218 ns                                 213 ns
 hand-off folder                ``build/tern_dpd_metal/handoff``       ``build/tern_dpd_150/handoff``
 manifest                       ``runs/tern_dpd_metal_handoff.rst``    ``runs/tern_dpd_150_handoff.rst``
@@ -263,4 +264,4 @@ The minimum low times of both resets follow the clocks as the Resets table gives
 
 The chip cannot tell the grades apart from the block's registers. ``CONFIG`` reads revision 0x0003 in both, because the function is the same and the testbench accepts no other value, so firmware drives both alike. The grade is the chip's own choice at integration, and the chip records it where it records its other build options. Its hand-off views carry the same cell name, ``tern_dpd``, and the same timing library names as the other revisions, so the chip takes its views from one folder and never mixes two grades in one library.
 
-The timing models of the grade are written from its own constraints, at 6.666 ns, with the clock insertion of its own tree. In the release run r18, as in r17, the grade met setup by 0.403 ns at the slow corner and hold by 0.127 ns at the fast corner in functional mode, and scan shift by 5.20 ns. Its memories are clocked about 0.35 ns ahead of their pin registers (*Tern-DPD plan*, 150 MHz grade), which changes nothing at the ports.
+The timing models of the grade are written from its own constraints, at 6.666 ns, with the clock insertion of its own tree. In the release run r20 the grade met setup by 0.104 ns at the slow corner and hold by 0.104 ns at the fast corner in functional mode, and scan shift by 4.65 ns. Its SDC files hold the clock paths to 0.22 ns of slew at the slow corner, and every pin of its trees meets that, so the chip's timing of the grade carries the same limit. Since release 1.4 the grade's cells are taken down a drive after routing wherever sign-off's timing allows, so its paths sit closer to the limit than in release 1.3, and the chip should take the grade's own timing views rather than scale the 137 MHz ones. Its memories are clocked about 0.35 ns ahead of their pin registers (*Tern-DPD plan*, 150 MHz grade), which changes nothing at the ports.
