@@ -563,8 +563,11 @@ GRADE_VARS = BUILD=$(GRADE_BUILD) RTL_FILES="$(GRADE_RTL_FILES)" DESIGN_JSON=des
 	POWER_RECOVERY=1
 GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_VARS)
 
+IDLE_HOLD_PATCH := eco/idle_hold.patch
+IDLE_PINS_PATCH := eco/idle_pins.patch
+
 $(GRADE_BUILD)/rtl.sha256: FORCE
-	$(call write_hash,$@,$(RTL_FILES) $(ECO_PATCH) $(METAL_PATCH),,$(GRADE_RTL)/applied.txt)
+	$(call write_hash,$@,$(RTL_FILES) $(ECO_PATCH) $(METAL_PATCH) $(IDLE_HOLD_PATCH) $(IDLE_PINS_PATCH),,$(GRADE_RTL)/applied.txt)
 
 $(GRADE_RTL)/applied.txt: $(GRADE_BUILD)/rtl.sha256
 	rm -rf $(GRADE_RTL)
@@ -572,6 +575,8 @@ $(GRADE_RTL)/applied.txt: $(GRADE_BUILD)/rtl.sha256
 	cp $(RTL_FILES) $(GRADE_RTL)/
 	patch --batch --forward -d $(GRADE_BUILD) -p1 < $(ECO_PATCH) > $@
 	patch --batch --forward -d $(GRADE_BUILD) -p1 < $(METAL_PATCH) >> $@
+	patch --batch --forward -d $(GRADE_BUILD) -p1 < $(IDLE_HOLD_PATCH) >> $@
+	patch --batch --forward -d $(GRADE_BUILD) -p1 < $(IDLE_PINS_PATCH) >> $@
 
 .PHONY: grade-rtl grade-synth grade-place grade-layout grade-eq grade-handoff grade-early bench-grade signoff-grade
 .PHONY: own-checks-grade
