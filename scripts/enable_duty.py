@@ -13,7 +13,7 @@ import argparse
 import fnmatch
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 from pathlib import Path
 
 FLOP = re.compile(r"^sg13g2_s?dfr")
@@ -22,6 +22,13 @@ BUFFER = re.compile(r"^sg13g2_(buf|inv)_")
 CELL = re.compile(r"\n\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
 REGISTER = re.compile(r"^(?P<name>.+?)(\[(?P<bit>\d+)\])?\$_")
+
+# Kinds of the reasons list
+KINDS = ("synchronizer", "reset-sequencer", "spare", "sram-enable", "event", "input-pin", "busy",
+         "predistorter-half", "idle", "slack")
+SLACK = re.compile(r"[-+]?\d+(\.\d+)?\s*ns\b")
+INDEX = re.compile(r"\[\d+\]")
+GLOB = re.compile(r"[*?\[]")
 
 
 def fail(message):
@@ -201,6 +208,40 @@ class Dump:
         return edges, high, loads
 
 
+def read_reasons(path):
+    """Lines of GROUP KIND REASON, keyed by group."""
+    if not path.is_file():
+        fail(f"no reasons list {path}")
+    reasons = {}
+    for number, line in enumerate(path.read_text().splitlines(), start=1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        where = f"{path}:{number}"
+        fields = line.split(None, 2)
+        if len(fields) != 3:
+            fail(f"{where}: unparsed line '{line.strip()}'")
+        group, kind, reason = fields
+        if kind not in KINDS:
+            fail(f"{where}: unknown kind {kind}")
+
+        # A bracket around digits alone (u_cap.row_tag[0]) is an RTL array index and part of the
+        # name. Any other bracket, star or question mark makes a pattern, which only spare flops
+        # may use, because they are added at floorplan and the synthesized netlist has none.
+        pattern = bool(GLOB.search(INDEX.sub("", group)))
+        if pattern and not (kind == "spare" and group.startswith("spare_")):
+            fail(f"{where}: {group} is a unit-wide pattern")
+        if kind == "predistorter-half" and not group.startswith("u_fpd."):
+            fail(f"{where}: {group} is listed predistorter-half but is not in u_fpd")
+        if kind == "slack" and not SLACK.search(reason):
+            fail(f"{where}: {group} is listed for slack but its reason holds no slack figure in ns")
+        if group in reasons:
+            fail(f"{where}: {group} is listed twice")
+        reasons[group] = (kind, reason.strip(), pattern)
+    if not reasons:
+        fail(f"{path} holds no reasons")
+    return reasons
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("dump", type=Path, help="value dump of the workload run")
@@ -221,11 +262,7 @@ def main():
     if not gates:
         fail(f"{args.netlist} has no clock gates")
 
-    reasons = []
-    for line in args.reasons.read_text().splitlines():
-        if line.strip() and not line.startswith("#"):
-            pattern, reason = line.split(None, 1)
-            reasons.append((pattern, reason.strip()))
+    reasons = read_reasons(args.reasons)
 
     dump = Dump(args.dump)
     dump.reset = dump.find(f"{args.scope}.{args.reset}")
@@ -282,26 +319,52 @@ def main():
 
     print()
     print("# Free-running groups: share of workload cycles with a new value loaded, and the reason it stays free")
-    print(f"{'group':40s} {'flops':>5s} {'load':>7s} {'flops mW':>9s}  reason")
+    print(f"{'group':40s} {'flops':>5s} {'load':>7s} {'flops mW':>9s}  {'kind':17s}  reason")
+    gated = {register_bit(flop)[0] for info in gates.values() for flop in info["flops"]}
+    problems = []
+    used = set()
     rows = []
     for register, info in free.items():
         clock = clock_ids[info["clock"]]
         load = info["loads"][clock] / edges[clock]
-        reason = next((f"{pattern}: {text}" for pattern, text in reasons if fnmatch.fnmatchcase(register, pattern)), "")
-        rows.append((register, len(info["flops"]), load, group_power(info["flops"]), reason))
+        line = register if register in reasons else next(
+            (group for group, (_, _, pattern) in reasons.items() if pattern and fnmatch.fnmatchcase(register, group)), None)
+        kind, reason = reasons[line][:2] if line else ("", "")
+        if line:
+            used.add(line)
+        if kind == "busy" and load <= args.half:
+            problems.append(f"{register} is listed busy but loads {load:.3f} of the cycles, at most half")
+        rows.append((register, len(info["flops"]), load, group_power(info["flops"]), kind, reason))
     open_groups = 0
     for row in sorted(rows, key=lambda r: -r[3]):
         mark = ""
         if not row[4]:
             mark = "NO REASON" + (", loads at most half the cycles" if row[2] <= args.half else "")
+            problems.append(f"{row[0]} has no line in the reasons list (loads {row[2]:.3f} of the cycles)")
             open_groups += 1
-        print(f"{row[0]:40s} {row[1]:5d} {row[2]:7.3f} {row[3]:9.3f}  {row[4] or mark}")
+        print(f"{row[0]:40s} {row[1]:5d} {row[2]:7.3f} {row[3]:9.3f}  {row[4]:17s}  {row[5] or mark}")
+
+    # Spare flops may be missing from the synthesized netlist
+    for group, (kind, _, _) in reasons.items():
+        if group in used or kind == "spare":
+            continue
+        if group in gated:
+            problems.append(f"{args.reasons}: {group} names a gated register")
+        else:
+            problems.append(f"{args.reasons}: {group} matches no free-running group (stale line)")
+
     print()
     print(f"cycles after reset: {', '.join(f'{clock} {edges[ident]}' for clock, ident in clock_ids.items())}")
     print(f"gates: {len(gates)}, gated flops: {sum(len(i['flops']) for i in gates.values())}, "
           f"free-running groups: {len(free)}, free-running flops: {sum(len(i['flops']) for i in free.values())}, "
           f"groups without a reason: {open_groups}")
-
+    kinds = Counter(row[4] for row in rows if row[4])
+    print(f"kinds: {', '.join(f'{kind} {kinds[kind]}' for kind in KINDS if kinds[kind])}")
+    if problems:
+        print()
+        for problem in problems:
+            print(f"FAIL: {problem}")
+        sys.exit(1)
 
 if __name__ == "__main__":
     main()
