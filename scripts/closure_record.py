@@ -560,18 +560,19 @@ def read_reasons(path):
     for number, line in enumerate(read_text(path).splitlines(), start=1):
         if not line.strip() or line.lstrip().startswith("#"):
             continue
-        fields = line.split(None, 1)
-        if len(fields) != 2:
+        fields = line.split(None, 2)
+        if len(fields) != 3:
             fail(f"{path}:{number}: unparsed reason line '{line}'")
-        reasons.append((fields[0], fields[1].strip()))
+        reasons.append((fields[0], fields[2].strip()))
     if not reasons:
         fail(f"{path}: no reasons")
     return reasons
 
 
 def listed_reason(reasons, group):
-    for pattern, reason in reasons:
-        if fnmatch.fnmatchcase(group, pattern):
+    # The list names array registers by index (u_cap.row_tag[0]), and register_group folds them
+    for name, reason in reasons:
+        if group == register_group(name + "$_") or fnmatch.fnmatchcase(group, name):
             return reason
     return ""
 
