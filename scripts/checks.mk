@@ -132,10 +132,12 @@ power-classes:
 
 # Enable duty of every clock gate and load duty of every free-running group, from the workload run
 # on the level's RTL with a value dump, the synthesized and routed netlists and the level's last
-# sign-off power report. A copy of the dump without one gate's enable must make the script fail.
+# sign-off power report. A copy of the dump without one gate's enable must make the script fail,
+# and so must each bad reasons list.
 DUTY_OUT ?= $(CHECKS_OUT)/duty
 DUTY_PERIOD ?= 7.3
 DUTY_RUN := +test=workload +seed=1
+DUTY_CASES := tests/cases/ungated_reasons
 .PHONY: enable-duty
 enable-duty:
 	@mkdir -p $(DUTY_OUT)
@@ -147,7 +149,19 @@ enable-duty:
 	! python3 scripts/enable_duty.py $(DUTY_OUT)/no_enable.vcd $(NETLIST) $(BUILD)/6_final.v $(SIGNOFF_POWER) \
 	  scripts/ungated_reasons.txt > $(DUTY_OUT)/no_enable.txt
 	grep -q '^FAIL: .* has no signal .*\.enable$$' $(DUTY_OUT)/no_enable.txt
+	$(MAKE) -s --no-print-directory enable-duty-cases
 	cat $(DUTY_OUT)/enable_duty.txt
+
+# Bad reasons lists on the dump of the last enable-duty run
+DUTY_INPUTS = $(DUTY_OUT)/workload.vcd $(NETLIST) $(BUILD)/6_final.v $(SIGNOFF_POWER)
+.PHONY: enable-duty-cases
+enable-duty-cases:
+	! python3 scripts/enable_duty.py $(DUTY_INPUTS) $(DUTY_CASES)/unit_wide.txt > $(DUTY_OUT)/unit_wide.txt
+	grep -q '^FAIL: .*: u_cap\.\* is a unit-wide pattern$$' $(DUTY_OUT)/unit_wide.txt
+	! python3 scripts/enable_duty.py $(DUTY_INPUTS) $(DUTY_CASES)/no_line.txt > $(DUTY_OUT)/no_line.txt
+	grep -q '^FAIL: u_est\.fwd_data_q has no line in the reasons list' $(DUTY_OUT)/no_line.txt
+	! python3 scripts/enable_duty.py $(DUTY_INPUTS) $(DUTY_CASES)/busy_half.txt > $(DUTY_OUT)/busy_half.txt
+	grep -q '^FAIL: u_fpd\.in_data_q is listed busy but loads .* at most half$$' $(DUTY_OUT)/busy_half.txt
 
 # Spare cells and revision ties of a routed layout against the base floorplan's list
 SPARE_LIST := build/$(TOP)/reports/spare_cells.txt
