@@ -145,6 +145,95 @@ diff -ruN a/rtl/tern_capture.sv b/rtl/tern_capture.sv
        if (corr_accept) begin
          write_count <= '0;
          corr_busy   <= 1'b1;
+diff -ruN a/rtl/tern_grid.sv b/rtl/tern_grid.sv
+--- a/rtl/tern_grid.sv	2026-12-26 09:33:12.281578763 +0000
++++ b/rtl/tern_grid.sv	2026-12-26 09:37:34.302557083 +0000
+@@ -123,7 +123,6 @@
+       set_load <= 1'b0;
+       interp_done_event <= 1'b0;
+       blend_pending <= 1'b0;
+-      wb_active <= 1'b0;
+       wb_done <= 1'b0;
+       fw_req_q <= 1'b0;
+       fw_pending <= 1'b0;
+@@ -135,7 +134,6 @@
+       set_load <= set_load_next;
+       interp_done_event <= copy;
+       blend_pending <= blend_ready & ~blend_start;
+-      wb_active <= blend_start | (wb_active & ~wb_last);
+       wb_done <= wb_last;
+       fw_req_q <= fw_req;
+       fw_pending <= fw_ready & ~fw_grant;
+@@ -171,7 +169,18 @@
+   logic       issue_active;
+   logic [2:0] issue_index;
+ 
+-  always_ff @(posedge clk or negedge rst_n) begin
++  // Read issue clock, open for a start request, an issue and its tags
++  logic [2:0] tag_valid;
++  logic       issue_clk;
++
++  tern_clock_gate u_issue_gate (
++    .clk         (clk),
++    .enable      (est_valid | interp_cmd | wb_done | interp_wait | issue_active | (|tag_valid)),
++    .test_enable (scan_en),
++    .gated_clk   (issue_clk)
++  );
++
++  always_ff @(posedge issue_clk or negedge rst_n) begin
+     if (!rst_n) begin
+       issue_active <= 1'b0;
+       issue_index <= 3'd0;
+@@ -185,17 +194,22 @@
+   end
+ 
+   // Interpolation tags, aligned with the address, the macro and the read registers
+-  logic [2:0]       tag_valid;
+   logic [2:0][2:0]  tag_index;
+ 
+-  always_ff @(posedge clk or negedge rst_n) begin
++  always_ff @(posedge issue_clk or negedge rst_n) begin
+     if (!rst_n) begin
+       tag_valid <= '0;
+-      tag_index <= '0;
+     end else begin
+       tag_valid[0] <= issue_active & ~start_interp;
+       tag_valid[1] <= tag_valid[0] & ~start_interp;
+       tag_valid[2] <= tag_valid[1] & ~start_interp;
++    end
++  end
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      tag_index <= '0;
++    end else begin
+       tag_index[0] <= issue_index;
+       tag_index[1] <= tag_index[0];
+       tag_index[2] <= tag_index[1];
+@@ -203,11 +217,22 @@
+   end
+ 
+   // Write-back sequence
+-  always_ff @(posedge clk or negedge rst_n) begin
++  logic wb_clk;
++
++  tern_clock_gate u_write_back_gate (
++    .clk         (clk),
++    .enable      (blend_cmd | blend_pending | wb_active),
++    .test_enable (scan_en),
++    .gated_clk   (wb_clk)
++  );
++
++  always_ff @(posedge wb_clk or negedge rst_n) begin
+     if (!rst_n) begin
++      wb_active <= 1'b0;
+       wb_phase <= 4'd0;
+       wb_index <= 3'd0;
+     end else begin
++      wb_active <= blend_start | (wb_active & ~wb_last);
+       if (blend_start) begin
+         wb_phase <= PHASE_READ;
+         wb_index <= 3'd0;
 diff -ruN a/rtl/tern_refl_est.sv b/rtl/tern_refl_est.sv
 --- a/rtl/tern_refl_est.sv	2026-12-26 09:33:12.281897109 +0000
 +++ b/rtl/tern_refl_est.sv	2026-12-26 09:34:03.830989633 +0000
@@ -181,8 +270,27 @@ diff -ruN a/rtl/tern_refl_est.sv b/rtl/tern_refl_est.sv
      end else if (est_take && window_last) begin
 diff -ruN a/rtl/tern_regfile.sv b/rtl/tern_regfile.sv
 --- a/rtl/tern_regfile.sv	2026-12-26 09:33:12.288538500 +0000
-+++ b/rtl/tern_regfile.sv	2026-12-26 09:34:12.455912022 +0000
-@@ -544,7 +544,17 @@
++++ b/rtl/tern_regfile.sv	2026-12-26 09:37:43.172061859 +0000
+@@ -251,7 +251,17 @@
+     end
+   end
+ 
+-  always_ff @(posedge clk or negedge rst_n) begin
++  // Serve state clock, open while a request is seen or served
++  logic serve_clk;
++
++  tern_clock_gate u_serve_gate (
++    .clk         (clk),
++    .enable      (request_seen || state_q != IDLE),
++    .test_enable (scan_en),
++    .gated_clk   (serve_clk)
++  );
++
++  always_ff @(posedge serve_clk or negedge rst_n) begin
+     if (!rst_n) begin
+       state_q <= IDLE;
+       ack_q <= 1'b0;
+@@ -544,7 +554,17 @@
  
    assign status_clear = (write_strobe && (offset == OFFSET_STATUS)) ? wdata_q[12:0] : 13'd0;
  

@@ -165,9 +165,18 @@ diff -ruN a/rtl/tern_corr_mac.sv b/rtl/tern_corr_mac.sv
        operand_valid      <= 1'b0;
        operand_first      <= 1'b0;
 diff -ruN a/rtl/tern_grid.sv b/rtl/tern_grid.sv
---- a/rtl/tern_grid.sv	2026-12-26 09:33:12.298256180 +0000
-+++ b/rtl/tern_grid.sv	2026-12-26 09:34:37.720958405 +0000
-@@ -267,16 +267,29 @@
+--- a/rtl/tern_grid.sv	2026-12-26 09:37:34.302557083 +0000
++++ b/rtl/tern_grid.sv	2026-12-26 09:37:34.576933658 +0000
+@@ -206,7 +206,7 @@
+     end
+   end
+ 
+-  always_ff @(posedge clk or negedge rst_n) begin
++  always_ff @(posedge issue_clk or negedge rst_n) begin
+     if (!rst_n) begin
+       tag_index <= '0;
+     end else begin
+@@ -292,16 +292,29 @@
  
    assign read_index = issue_active ? issue_index : wb_index;
  
@@ -198,7 +207,7 @@ diff -ruN a/rtl/tern_grid.sv b/rtl/tern_grid.sv
        if (fw_here) begin
          bank_address[bank] <= fw_address;
        end else if (blend_write) begin
-@@ -286,14 +299,20 @@
+@@ -311,14 +324,20 @@
        end
      end
  
