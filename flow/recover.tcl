@@ -6,14 +6,6 @@ set pass_dir $env(RECOVER_DIR)
 file mkdir $pass_dir
 read_db $env(RECOVER_FROM)
 
-# Sign-off's cell views
-# Sign-off reads the flow platform's copy of the cell Liberty (revision 0.1.3), where each pin's
-# capacitance range is one value. The kit's own (0.1.4) spreads most ranges by about a fifth, and
-# the timer takes the top on late paths and the bottom on early ones, which read the grade 0.15 ns
-# worse than sign-off on the same parasitics. This stage is judged by sign-off, so it reads these.
-set platform_libs $env(FLOW_HOME)/platforms/ihp-sg13g2/lib
-set cell_libs(slow) $platform_libs/sg13g2_stdcell_slow_1p08V_125C.lib
-set cell_libs(fast) $platform_libs/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_timing
 set_thread_count [expr {min(8, $env(THREADS))}]
 set db [ord::get_db]
@@ -72,6 +64,19 @@ if {[dict size $spares] == 0} {
   error "no spare cells read from $reports/spare_cells.txt"
 }
 
+# Cells on the paths that failed a first try of this pass
+set path_cells [dict create]
+if {[info exists env(RECOVER_HELD)]} {
+  set handle [open $env(RECOVER_HELD)]
+  foreach name [split [string trim [read $handle]] "\n"] {
+    dict set path_cells $name 1
+  }
+  close $handle
+  if {[dict size $path_cells] == 0} {
+    error "no cells read from $env(RECOVER_HELD)"
+  }
+}
+
 proc clock_net {net} {
   expr {$net ne "NULL" && [$net getSigType] eq "CLOCK"}
 }
@@ -105,7 +110,7 @@ proc smaller_master {master} {
 
 # Why a cell keeps its size, or an empty string if it may shrink
 proc held_reason {inst} {
-  global spares longest_net_um heaviest_load_pf dbu slow
+  global spares path_cells longest_net_um heaviest_load_pf dbu slow
   set master [$inst getMaster]
   set name [$inst getName]
   if {[$master isBlock] || [$master getType] ne "CORE"} {
@@ -123,6 +128,9 @@ proc held_reason {inst} {
   }
   if {[dict exists $spares $name]} {
     return spare
+  }
+  if {[dict exists $path_cells $name]} {
+    return failed_path
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
