@@ -41,7 +41,7 @@ FINAL_PICTURE := $(BUILD)/reports/6_final.png
 # A layout that sets POWER_RECOVERY downsizes cells in passes on its routed database, each
 # judged by the sign-off command's own timing, and finishes from the last pass that met.
 POWER_RECOVERY ?=
-RECOVER_MARGINS ?= 0.30 0.10 -0.05
+RECOVER_MARGINS ?= 0.30 0.20 0.15
 RECOVER_FLOOR ?= 0.10
 RECOVERED := $(BUILD)/5_recover.odb $(BUILD)/5_recover.def
 SIGNOFF_VERSION := $(shell signoff --version 2>/dev/null)

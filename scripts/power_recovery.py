@@ -19,12 +19,15 @@ def fail(message):
     sys.exit(1)
 
 
-def run_pass(args, work, number, start, judged, margin):
-    folder = work / f"pass_{number}"
+def run_pass(args, work, number, start, judged, margin, held=None):
+    name = f"pass_{number}" + ("_retry" if held else "")
+    folder = work / name
     environment = dict(os.environ, RECOVER_PASS=str(number), RECOVER_DIR=str(folder), RECOVER_FROM=str(start))
     if judged is not None:
         environment.update(RECOVER_JUDGED=str(judged), RECOVER_MARGIN=f"{margin:.3f}")
-    log = work / f"pass_{number}.log"
+    if held:
+        environment.update(RECOVER_HELD=str(held))
+    log = work / f"{name}.log"
     with open(log, "w") as stream:
         status = subprocess.run(shlex.split(args.layout) + ["flow/recover.tcl"], env=environment,
                                 stdout=stream, stderr=subprocess.STDOUT).returncode
@@ -77,6 +80,25 @@ def judge(args, folder):
     return reading
 
 
+def failing_path_cells(folder, limit):
+    """Cells on the setup paths at slow that sign-off read under the limit."""
+    reports = sorted((folder / "signoff" / "timing").glob("*/slow_*/setup.rpt"))
+    if not reports:
+        fail(f"no setup report at slow under {folder / 'signoff' / 'timing'}")
+    cells = set()
+    for report in reports:
+        for path in report.read_text().split("Startpoint: ")[1:]:
+            match = re.search(r"^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)", path, re.M)
+            if match is None:
+                fail(f"{report}: a path without its slack")
+            if float(match.group(1)) >= limit:
+                continue
+            data = path.split("data arrival time")[0]
+            for instance in re.findall(r"[\^v] (\S+)/\w+ \(sg13g2_", data):
+                cells.add(instance)
+    return cells
+
+
 def accepted(reading, floor):
     reasons = []
     if reading["setup"] < floor:
@@ -97,6 +119,8 @@ def main():
     parser.add_argument("--margins", required=True, help="setup margin of each pass in ns, largest first")
     parser.add_argument("--floor", type=float, required=True, help="least setup slack at slow by sign-off, in ns")
     parser.add_argument("--jobs", type=int, required=True)
+    parser.add_argument("--retry-band", type=float, default=0.05,
+                        help="a retried pass holds the cells of paths under the floor plus this, in ns")
     args = parser.parse_args()
 
     build = Path(os.environ["FLOW_BUILD"])
@@ -127,6 +151,22 @@ def main():
             break
         reading = judge(args, folder)
         reasons = accepted(reading, args.floor)
+        # The ECO route can detour a net of a downsized driver. A pass that fails on setup alone
+        # is tried once more with the cells of its failing paths kept at their size.
+        setup_only = reading["setup"] < args.floor and reading["hold"] >= 0 \
+            and reading["electrical"] == "pass" and reading["clocks"] == "pass"
+        if setup_only:
+            cells = failing_path_cells(folder, args.floor + args.retry_band)
+            rows.append((number, f"{margin:.2f}", resized, reading,
+                         f"tried again with {len(cells)} cells of its failing paths held: " + "; ".join(reasons)))
+            held = folder / "failing_path_cells.txt"
+            held.write_text("\n".join(sorted(cells)) + "\n")
+            folder, resized = run_pass(args, work, number, kept / "5_recover.odb", kept / "signoff", margin, held)
+            if resized is None:
+                rows.append((number, f"{margin:.2f}", 0, None, "undone: the ECO route left violations"))
+                break
+            reading = judge(args, folder)
+            reasons = accepted(reading, args.floor)
         if reasons:
             rows.append((number, f"{margin:.2f}", resized, reading, "undone: " + "; ".join(reasons)))
             break
