@@ -601,6 +601,7 @@ grade-duty: grade-rtl
 own-checks-grade: grade-rtl
 	status=0; $(GRADE_MAKE) own-checks CHECKS_OUT=$(GRADE_BUILD)/checks || status=1; \
 	echo "== clock-slew"; $(GRADE_MAKE) clock-slew CHECKS_OUT=$(GRADE_BUILD)/checks || status=1; \
+	echo "== gate-slack"; $(GRADE_MAKE) gate-slack CHECKS_OUT=$(GRADE_BUILD)/checks || status=1; \
 	echo "== check-same-floorplan"; $(GRADE_MAKE) check-same-floorplan CHECKS_OUT=$(GRADE_BUILD)/checks || status=1; \
 	echo "== check-floorplan"; $(GRADE_MAKE) check-floorplan || status=1; \
 	exit $$status

@@ -124,6 +124,23 @@ clock-slew:
 	  { test $$status -eq 0 && grep -q '^PASS:' $$log; } || failed=1; \
 	done; done; test $$failed -eq 0
 
+# Setup slack of every clock gate's enable at slow, on the routed extraction. The gates listed
+# in GATE_HELD must keep GATE_LEAST_NS. A limit no enable can meet must make the check fail.
+GATE_HELD ?= eco/idle_gates.txt
+GATE_LEAST_NS ?= 0.10
+GATE_SPEF ?= $(CAPTURE_SPEF)
+gate-slack:
+	@mkdir -p $(CHECKS_OUT)/gate_slack
+	env FLOW_BUILD=$(CHECKS_OUT)/gate_slack $(if $(FLOW_GRADE_SETTINGS),FLOW_GRADE_SETTINGS=$(FLOW_GRADE_SETTINGS)) \
+	  GATE_DEF=$(FINAL_DEF) GATE_SPEF=$(GATE_SPEF) GATE_SDC=$(SDC_FUNC) GATE_HELD=$(GATE_HELD) GATE_LEAST_NS=9.0 \
+	  $(OPENROAD_CHECK) scripts/gate_slack.tcl > $(CHECKS_OUT)/gate_slack/unmeetable.log 2>&1 && exit 1 || true
+	grep -q '^FAIL: the enable of .* under 9.0 ns' $(CHECKS_OUT)/gate_slack/unmeetable.log
+	env FLOW_BUILD=$(CHECKS_OUT)/gate_slack $(if $(FLOW_GRADE_SETTINGS),FLOW_GRADE_SETTINGS=$(FLOW_GRADE_SETTINGS)) \
+	  GATE_DEF=$(FINAL_DEF) GATE_SPEF=$(GATE_SPEF) GATE_SDC=$(SDC_FUNC) GATE_HELD=$(GATE_HELD) GATE_LEAST_NS=$(GATE_LEAST_NS) \
+	  $(OPENROAD_CHECK) scripts/gate_slack.tcl > $(CHECKS_OUT)/gate_slack/run.log 2>&1 || status=$$?; \
+	sed -n '/^\(gate \|FAIL\)/,$$p' $(CHECKS_OUT)/gate_slack/run.log; \
+	test "$${status:-0}" -eq 0 && grep -q '^PASS:' $(CHECKS_OUT)/gate_slack/run.log
+
 # Workload power of the level's last sign-off run by class, on demand
 SIGNOFF_POWER ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))/power
 .PHONY: power-classes
