@@ -86,6 +86,23 @@ MUTANT_EQ_BUDGET_S ?= 600
 MUTANT_EQ_RUN = status=0; eqcheck --config job.yaml > run.log 2>&1 || status=$$?; grep -m 1 'Verdict:' run.log || true; \
 	test $$status -eq 0 && grep -q 'Verdict: EQUIVALENT' run.log
 
+# Idle clock gates of the grade
+# Each unit is proved apart. The golden is the frame-enable RTL as word-level cells, and the
+# candidate is the gated RTL synthesized with every register kept, its stages as hints.
+# Arguments: work folder, top module, file list, parameters (NAME=VALUE words).
+IDLE_EQ_REFERENCE = gatesyn ref --top $(2) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+	$(foreach parameter,$(4),-G $(parameter)) --threads $(THREADS) --findings $(1)/ref.findings -o $(1)/ref.v -f $(3)
+IDLE_EQ_SYNTH_SCRIPT := tools/unit_synth.tcl
+IDLE_EQ_SYNTH = env UNIT_TOP=$(2) UNIT_FILE_LIST=$(3) UNIT_PARAMETERS="$(4)" UNIT_OUT=$(1) UNIT_THREADS=$(THREADS) \
+	gatesyn --run-record $(1)/run.json $(IDLE_EQ_SYNTH_SCRIPT)
+IDLE_EQ_JOB_SCRIPT := tools/idle_equivalence_job.tcl
+IDLE_EQ_JOB = tclsh $(IDLE_EQ_JOB_SCRIPT)
+IDLE_EQ_BUDGET_S ?= 900
+# The checker kept about eight cores busy at threads: 4 in a reset-mode job, so the run is
+# bound to THREADS cores. The outer time limit only catches a run that overstays its budget.
+IDLE_EQ_RUN = timeout $$(( $(IDLE_EQ_BUDGET_S) + 300 )) taskset -c 0-$$(( $(THREADS) - 1 )) \
+	eqcheck --config job.yaml > run.log 2>&1
+
 # Netlist simulation
 # A placed or routed netlist runs on the kit's cell models from an unknown start, with the
 # specify blocks off. The SRAMs take the same behavioural models as in the RTL runs.
