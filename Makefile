@@ -563,15 +563,25 @@ GRADE_VARS = BUILD=$(GRADE_BUILD) RTL_FILES="$(GRADE_RTL_FILES)" DESIGN_JSON=des
 	POWER_RECOVERY=1
 GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_VARS)
 
+# The grade alone gates idle free-running groups, in two patches on the frame-enable RTL. The
+# first gates registers that hold their value while the gate is off, the second memory pin
+# registers and what follows them. A copy with the first patch alone is kept for the proofs.
+IDLE_HOLD_PATCH := eco/idle_hold.patch
+IDLE_PINS_PATCH := eco/idle_pins.patch
+GRADE_HOLD_RTL := $(GRADE_BUILD)/rtl_hold
+
 $(GRADE_BUILD)/rtl.sha256: FORCE
-	$(call write_hash,$@,$(RTL_FILES) $(ECO_PATCH) $(METAL_PATCH),,$(GRADE_RTL)/applied.txt)
+	$(call write_hash,$@,$(RTL_FILES) $(ECO_PATCH) $(METAL_PATCH) $(IDLE_HOLD_PATCH) $(IDLE_PINS_PATCH),,$(GRADE_RTL)/applied.txt)
 
 $(GRADE_RTL)/applied.txt: $(GRADE_BUILD)/rtl.sha256
-	rm -rf $(GRADE_RTL)
+	rm -rf $(GRADE_RTL) $(GRADE_HOLD_RTL)
 	mkdir -p $(GRADE_RTL)
 	cp $(RTL_FILES) $(GRADE_RTL)/
 	patch --batch --forward -d $(GRADE_BUILD) -p1 < $(ECO_PATCH) > $@
 	patch --batch --forward -d $(GRADE_BUILD) -p1 < $(METAL_PATCH) >> $@
+	patch --batch --forward -d $(GRADE_BUILD) -p1 < $(IDLE_HOLD_PATCH) >> $@
+	cp -r $(GRADE_RTL) $(GRADE_HOLD_RTL)
+	patch --batch --forward -d $(GRADE_BUILD) -p1 < $(IDLE_PINS_PATCH) >> $@
 
 .PHONY: grade-rtl grade-synth grade-place grade-layout grade-eq grade-handoff grade-early bench-grade signoff-grade
 .PHONY: own-checks-grade
@@ -590,6 +600,95 @@ signoff-grade: grade-rtl
 .PHONY: grade-duty
 grade-duty: grade-rtl
 	$(GRADE_MAKE) enable-duty DUTY_PERIOD=6.666 CHECKS_OUT=$(GRADE_BUILD)/checks
+
+# Proofs of the idle clock gates
+# Each line of the list names a unit and its proof. A paired proof compares the copy with the
+# holding gates against the frame-enable RTL register by register. An unpaired proof compares
+# the full grade RTL with it at the unit's ports from the reset on, with both memory wrappers
+# swapped for proof views that mask the macro pins while the memory is not enabled.
+IDLE_PROOFS := eco/idle_proofs.txt
+IDLE_EQ := $(GRADE_BUILD)/idle_eq
+PROOF_SRAMS := eco/proof/tern_sram_256x32.sv eco/proof/tern_sram_64x64.sv
+
+$(IDLE_EQ)/inputs.sha256: $(METAL_RTL)/applied.txt $(GRADE_RTL)/applied.txt FORCE
+	$(call write_hash,$@,$(IDLE_PROOFS) $(METAL_RTL)/*.sv $(GRADE_HOLD_RTL)/*.sv $(GRADE_RTL)/*.sv $(PROOF_SRAMS) \
+	  $(IDLE_EQ_SYNTH_SCRIPT) $(IDLE_EQ_JOB_SCRIPT) tools/tools.mk,$(NUM_ORDERS) $(EQ_VERSION) $(SYNTH_VERSION),$(IDLE_EQ)/passed.txt)
+
+# The list is read in full before the first proof, and every proof runs even after one failed.
+# A job passes only on exit 0 with an equivalent verdict.
+$(IDLE_EQ)/passed.txt: $(IDLE_EQ)/inputs.sha256
+	find $(IDLE_EQ) -mindepth 1 -not -name inputs.sha256 -delete
+	grep -v -E '^[[:space:]]*(#|$$)' $(IDLE_PROOFS) > $(IDLE_EQ)/jobs.txt || true
+	test -s $(IDLE_EQ)/jobs.txt || { echo "FAIL: $(IDLE_PROOFS) lists no proof"; exit 1; }
+	while read -r module case extra; do \
+	  [[ -z "$$extra" && "$$module" =~ ^[A-Za-z_][A-Za-z0-9_]*$$ && "$$case" =~ ^(paired|unpaired)$$ ]] \
+	    || { echo "FAIL: $(IDLE_PROOFS): unparsed line '$$module $$case $$extra'"; exit 1; }; \
+	  grep -q -E "^module $$module\b" $(METAL_RTL)/*.sv && grep -q -E "^module $$module\b" $(GRADE_RTL)/*.sv \
+	    || { echo "FAIL: $(IDLE_PROOFS): unknown module $$module"; exit 1; }; \
+	done < $(IDLE_EQ)/jobs.txt
+	test -z "$$(sort $(IDLE_EQ)/jobs.txt | uniq -d)" || { echo "FAIL: $(IDLE_PROOFS) lists a proof twice"; exit 1; }
+	failed=0; \
+	while read -r module case <&3; do \
+	  dir=$(IDLE_EQ)/$${module}_$$case; mkdir -p $$dir/in; \
+	  if [ $$case = paired ]; then \
+	    ls $(METAL_RTL)/*.sv > $$dir/golden.f; ls $(GRADE_HOLD_RTL)/*.sv > $$dir/candidate.f; \
+	  else \
+	    ls $(METAL_RTL)/*.sv | grep -v -E '/tern_sram_[0-9x]+\.sv$$' > $$dir/golden.f; \
+	    ls $(GRADE_RTL)/*.sv | grep -v -E '/tern_sram_[0-9x]+\.sv$$' > $$dir/candidate.f; \
+	    printf '%s\n' $(PROOF_SRAMS) | tee -a $$dir/golden.f >> $$dir/candidate.f; \
+	  fi; \
+	  parameters=""; \
+	  if grep -l -E "^module $$module\b" $(METAL_RTL)/*.sv | xargs grep -q -E 'parameter +int +NUM_ORDERS\b'; then \
+	    parameters="NUM_ORDERS=$(NUM_ORDERS)"; \
+	  fi; \
+	  start=$$(date +%s.%N); status=0; verdict=""; \
+	  if ! $(call IDLE_EQ_REFERENCE,$$dir/in,$$module,$$dir/golden.f,$$parameters) > $$dir/reference.log 2>&1; then \
+	    tail -n 20 $$dir/reference.log; status=-; verdict=no-reference; \
+	  elif ! $(call IDLE_EQ_SYNTH,$$dir/in,$$module,$$dir/candidate.f,$$parameters) > $$dir/synth.log 2>&1; then \
+	    tail -n 20 $$dir/synth.log; status=-; verdict=no-synthesis; \
+	  else \
+	    $(IDLE_EQ_JOB) $$dir $$module $$case $(IDLE_EQ_BUDGET_S) $(THREADS); \
+	    ( cd "$$(realpath $$dir)" && $(IDLE_EQ_RUN) ) || status=$$?; \
+	    verdict=$$(grep -m 1 -o 'Verdict: [A-Z-]*' $$dir/run.log | cut -d ' ' -f 2 || true); \
+	    if [ $$status -eq 124 ]; then verdict=timeout; fi; \
+	    grep -m 1 'Verdict:' $$dir/run.log || true; \
+	  fi; \
+	  wall=$$(awk "BEGIN {printf \"%.0f\", $$(date +%s.%N) - $$start}"); \
+	  printf '%-16s %-9s %-16s exit %-3s %6s s\n' $$module $$case "$${verdict:-none}" $$status $$wall >> $(IDLE_EQ)/summary.txt; \
+	  if [ "$$status" = 0 ] && grep -q 'Verdict: EQUIVALENT' $$dir/run.log; then \
+	    echo "PASS: $$module $$case"; \
+	  else \
+	    echo "FAIL: $$module $$case: $${verdict:-no verdict}, exit $$status, log $$dir/run.log"; failed=1; \
+	  fi; \
+	done 3< $(IDLE_EQ)/jobs.txt; \
+	cat $(IDLE_EQ)/summary.txt; \
+	test $$failed -eq 0
+	cp $(IDLE_EQ)/summary.txt $@
+
+.PHONY: grade-idle-eq idle-eq-selftest
+grade-idle-eq: $(IDLE_EQ)/passed.txt
+
+# Each bad patch misses one load of its group and must end not equivalent: the hold patch in
+# the paired proof and the pins patch in the unpaired one, each in a build folder of its own.
+# The pins case takes a good hold patch, so that only its own fault can fail it.
+IDLE_CASES := tests/cases/idle_proofs
+IDLE_SELFTEST := build/$(TOP)_150_idle_cases
+
+idle-eq-selftest:
+	@mkdir -p $(CHECKS_OUT)/bad
+	$(call expect_failure,idle_bad_hold,grade-idle-eq GRADE_BUILD=$(IDLE_SELFTEST)/bad_hold \
+	  IDLE_HOLD_PATCH=$(IDLE_CASES)/bad_hold.patch IDLE_PINS_PATCH=$(IDLE_CASES)/bad_pins.patch \
+	  IDLE_PROOFS=$(IDLE_CASES)/capture_paired.txt,\
+	  FAIL: tern_capture paired: NOT-EQUIVALENT$(comma) exit 1$(comma))
+	$(call expect_failure,idle_bad_pins,grade-idle-eq GRADE_BUILD=$(IDLE_SELFTEST)/bad_pins \
+	  IDLE_HOLD_PATCH=$(IDLE_CASES)/good_hold.patch IDLE_PINS_PATCH=$(IDLE_CASES)/bad_pins.patch \
+	  IDLE_PROOFS=$(IDLE_CASES)/capture_unpaired.txt,\
+	  FAIL: tern_capture unpaired: NOT-EQUIVALENT$(comma) exit 1$(comma))
+	$(call expect_failure,idle_bad_list,grade-idle-eq GRADE_BUILD=$(IDLE_SELFTEST)/bad_list \
+	  IDLE_HOLD_PATCH=$(IDLE_CASES)/bad_hold.patch IDLE_PINS_PATCH=$(IDLE_CASES)/bad_pins.patch \
+	  IDLE_PROOFS=$(IDLE_CASES)/unknown_module.txt,\
+	  FAIL: $(IDLE_CASES)/unknown_module.txt: unknown module tern_capture_unit)
+	@echo "the idle clock gate proofs failed on every bad input as expected"
 
 # The grade's own checks, and its floorplan held to the targets and to the base revision's layout.
 # Its SDC sets a clock-path slew limit, which every pin of its trees must meet.
