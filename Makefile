@@ -92,6 +92,8 @@ help:
 	  clock-slew 'every clock tree pin against the trees'"'"' slew target, with the port wires' \
 	  power-classes 'workload power of the last sign-off run by class' \
 	  grade-duty 'enable duty of the grade'"'"'s clock gates and load duty of its free-running groups' \
+	  'grade-idle-eq' '150 MHz grade: unit proofs of the idle clock gates against the frame-enable RTL' \
+	  'idle-eq-selftest' 'those proofs on gates that miss a load, each must fail' \
 	  'check-same-floorplan' 'a layout'"'"'s die, pins, macros and supply shapes against the base layout' \
 	  'check-handoff handoff-manifest' 'hand-off views checked, and their manifest' \
 	  check-equivalent-mutants 'proof that each listed surviving mutant equals the design'
