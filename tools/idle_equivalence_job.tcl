@@ -1,5 +1,7 @@
-# Prepares an eqcheck job for one unit of the grade's idle clock gates:
-#   tclsh tools/idle_equivalence_job.tcl WORK_DIR TOP CASE BUDGET_S THREADS
+# Prepares an eqcheck job for the paired proof of one unit of the grade's idle clock gates:
+#   tclsh tools/idle_equivalence_job.tcl WORK_DIR TOP paired BUDGET_S THREADS
+# The unpaired proofs run in Yosys and ABC, because eqcheck 0.14.0 returned INCONCLUSIVE on
+# both units after about 840 s (budget 900 s) in mode reset.
 # WORK_DIR must already hold in/ref.v and in/ref.v.boxes (gatesyn ref of the frame-enable RTL),
 # and in/netlist.v with in/stages (tools/unit_synth.tcl on the gated RTL).
 
@@ -12,24 +14,24 @@ foreach file {in/ref.v in/ref.v.boxes in/netlist.v in/stages} {
     }
 }
 
-# Claim of each case
+# Claim
 # A paired proof takes a library clock gate for the enable of its flip-flops, so a gated
-# register pairs with its free-running original wherever the hold is combinational. An
-# unpaired proof compares the ports and the macro pins in every cycle from the reset on.
+# register pairs with its free-running original wherever the hold is combinational.
+# A register that resets to 1 is kept as the complement in a reset flop, so a paired register
+# may hold the complement of its partner. That needs plain controls, and the pulse rule is
+# then turned off, because a new gate's enable reads registers that the golden's clocks lack.
+# Glitches on the gated clocks are left to the clock-gating checks of the timing sign-off.
 switch -- $case {
     paired {
         set claim [list \
             "registers: paired" \
-            "clock_gates: as_enables"]
-    }
-    unpaired {
-        set claim [list \
-            "mode: reset" \
-            "reset: {rst_n: 0}" \
-            "reset_cycles: 2"]
+            "clock_gates: as_enables" \
+            "polarity: either" \
+            "controls: plain" \
+            "control_rule: off"]
     }
     default {
-        puts stderr "error: unknown case $case, expected paired or unpaired"
+        puts stderr "error: unknown case $case, expected paired"
         exit 1
     }
 }

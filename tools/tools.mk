@@ -91,7 +91,7 @@ MUTANT_EQ_RUN = status=0; eqcheck --config job.yaml > run.log 2>&1 || status=$$?
 # candidate is the gated RTL synthesized with every register kept, its stages as hints.
 # Arguments: work folder, top module, file list, parameters (NAME=VALUE words).
 IDLE_EQ_REFERENCE = gatesyn ref --top $(2) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
-	$(foreach parameter,$(4),-G $(parameter)) --threads $(THREADS) --findings $(1)/ref.findings -o $(1)/ref.v -f $(3)
+	$$(for parameter in $(4); do printf -- '-G %s ' $$parameter; done) --threads $(THREADS) --findings $(1)/ref.findings -o $(1)/ref.v -f $(3)
 IDLE_EQ_SYNTH_SCRIPT := tools/unit_synth.tcl
 IDLE_EQ_SYNTH = env UNIT_TOP=$(2) UNIT_FILE_LIST=$(3) UNIT_PARAMETERS="$(4)" UNIT_OUT=$(1) UNIT_THREADS=$(THREADS) \
 	gatesyn --run-record $(1)/run.json $(IDLE_EQ_SYNTH_SCRIPT)
