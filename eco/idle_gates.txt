@@ -5,7 +5,7 @@ u_cap.u_corr_state_gate             correlate_cmd corr_busy issue_active result_
 u_cap.u_drive_pin_gate              capture_cmd cap_busy issue_active fw_req
 u_cap.u_fwd_pin_gate                capture_cmd cap_busy issue_active fw_req
 u_cap.u_rev_pin_gate                capture_cmd cap_busy issue_active fw_req
-u_cap.u_neq_pin_gate                corr_busy fw_req
+u_cap.u_neq_pin_gate                corr_busy issue_active result_valid fw_req
 u_grid.u_issue_gate                 est_valid interp_cmd wb_done interp_wait issue_active tag_valid
 u_grid.u_write_back_gate            blend_cmd blend_pending wb_active
 u_grid.g_bank[0].u_pin_gate         issue_active wb_active write_valid fw_pending fw_req

@@ -1,15 +1,6 @@
 diff -ruN a/rtl/tern_capture.sv b/rtl/tern_capture.sv
 --- a/rtl/tern_capture.sv	2026-12-26 09:33:58.794526491 +0000
-+++ b/rtl/tern_capture.sv	2026-12-26 09:34:32.507604441 +0000
-@@ -361,7 +361,7 @@
-     issue_p
-   };
- 
--  always_ff @(posedge clk or negedge rst_n) begin
-+  always_ff @(posedge corr_clk or negedge rst_n) begin
-     if (!rst_n) begin
-       row_tag[0] <= '0;
-       row_tag[1] <= '0;
++++ b/rtl/tern_capture.sv	2026-12-26 11:26:45.599111110 +0000
 @@ -475,26 +475,81 @@
      neq_enable   <= !mem_block && (result_valid || neq_read || (fw_go && fw_sel == SEL_NEQ));
    end
@@ -50,7 +41,7 @@ diff -ruN a/rtl/tern_capture.sv b/rtl/tern_capture.sv
 +
 +  tern_clock_gate u_neq_pin_gate (
 +    .clk         (clk),
-+    .enable      (corr_busy || fw_req),
++    .enable      (corr_busy || issue_active || result_valid || fw_req),
 +    .test_enable (scan_en),
 +    .gated_clk   (neq_pin_clk)
 +  );
@@ -104,66 +95,6 @@ diff -ruN a/rtl/tern_capture.sv b/rtl/tern_capture.sv
      if (corr_busy) begin
        neq_addr    <= result_valid ? write_word : issue_word;
        neq_mask_hi <= 1'b1;
-diff -ruN a/rtl/tern_corr_basis.sv b/rtl/tern_corr_basis.sv
---- a/rtl/tern_corr_basis.sv	2026-12-26 09:33:12.297898590 +0000
-+++ b/rtl/tern_corr_basis.sv	2026-12-26 09:34:32.507952302 +0000
-@@ -61,7 +61,7 @@
-     .gated_clk   (data_clk)
-   );
- 
--  // Row tags, on the free clock
-+  // Row tags
-   row_tag_t tag_in;
-   row_tag_t square_tag;
-   row_tag_t chain_tag [NUM_ORDERS];
-@@ -78,7 +78,7 @@
-     b_drive:    b_drive
-   };
- 
--  always_ff @(posedge clk or negedge rst_n) begin
-+  always_ff @(posedge data_clk or negedge rst_n) begin
-     if (!rst_n) begin
-       square_tag <= '0;
-     end else begin
-@@ -128,7 +128,7 @@
-   assign energy_sum = {1'b0, square_re} + {1'b0, square_im};
-   assign phi_zero = {{4{held_fwd[23]}}, held_fwd[23:12], {4{held_fwd[11]}}, held_fwd[11:0]};
- 
--  always_ff @(posedge clk or negedge rst_n) begin
-+  always_ff @(posedge data_clk or negedge rst_n) begin
-     if (!rst_n) begin
-       chain_tag[0] <= '0;
-     end else begin
-@@ -169,7 +169,7 @@
-     assign take_a = chain_tag[order-1].a_order == 2'(order);
-     assign take_b = !chain_tag[order-1].b_drive && chain_tag[order-1].b_order == 2'(order);
- 
--    always_ff @(posedge clk or negedge rst_n) begin
-+    always_ff @(posedge data_clk or negedge rst_n) begin
-       if (!rst_n) begin
-         chain_tag[order] <= '0;
-       end else begin
-@@ -225,7 +225,7 @@
-     end
-   end
- 
--  always_ff @(posedge clk or negedge rst_n) begin
-+  always_ff @(posedge data_clk or negedge rst_n) begin
-     if (!rst_n) begin
-       out_valid      <= 1'b0;
-       out_first      <= 1'b0;
-diff -ruN a/rtl/tern_corr_mac.sv b/rtl/tern_corr_mac.sv
---- a/rtl/tern_corr_mac.sv	2026-12-26 09:33:12.297950517 +0000
-+++ b/rtl/tern_corr_mac.sv	2026-12-26 09:34:32.508123593 +0000
-@@ -58,7 +58,7 @@
-   logic term_last;
-   logic term_last_entry;
- 
--  always_ff @(posedge clk or negedge rst_n) begin
-+  always_ff @(posedge data_clk or negedge rst_n) begin
-     if (!rst_n) begin
-       operand_valid      <= 1'b0;
-       operand_first      <= 1'b0;
 diff -ruN a/rtl/tern_grid.sv b/rtl/tern_grid.sv
 --- a/rtl/tern_grid.sv	2026-12-26 09:37:34.302557083 +0000
 +++ b/rtl/tern_grid.sv	2026-12-26 09:37:34.576933658 +0000
