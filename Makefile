@@ -611,53 +611,68 @@ grade-duty: grade-rtl
 IDLE_PROOFS := eco/idle_proofs.txt
 IDLE_EQ := $(GRADE_BUILD)/idle_eq
 PROOF_SRAMS := eco/proof/tern_sram_256x32.sv eco/proof/tern_sram_64x64.sv
+PROOF_BOXES := eco/proof/kit_boxes.sv
+UNPAIRED_PROOF := scripts/unpaired_proof.sh
+UNPAIRED_LIMIT_S ?= 900
 
 $(IDLE_EQ)/inputs.sha256: $(METAL_RTL)/applied.txt $(GRADE_RTL)/applied.txt FORCE
 	$(call write_hash,$@,$(IDLE_PROOFS) $(METAL_RTL)/*.sv $(GRADE_HOLD_RTL)/*.sv $(GRADE_RTL)/*.sv $(PROOF_SRAMS) \
-	  $(IDLE_EQ_SYNTH_SCRIPT) $(IDLE_EQ_JOB_SCRIPT) tools/tools.mk,$(NUM_ORDERS) $(EQ_VERSION) $(SYNTH_VERSION),$(IDLE_EQ)/passed.txt)
+	  $(PROOF_BOXES) $(UNPAIRED_PROOF) scripts/unpaired_model.py $(IDLE_EQ_SYNTH_SCRIPT) $(IDLE_EQ_JOB_SCRIPT) tools/tools.mk,\
+	  $(NUM_ORDERS) $(EQ_VERSION) $(SYNTH_VERSION) $(shell yosys -V 2>/dev/null),$(IDLE_EQ)/passed.txt)
 
 # The list is read in full before the first proof, and every proof runs even after one failed.
-# A job passes only on exit 0 with an equivalent verdict.
+# A paired proof runs in the equivalence checker. An unpaired one, which the checker left
+# undecided on both units after 840 s, runs in Yosys and ABC, with the unchanged submodules that
+# its line names after the case kept as black boxes. A proof passes only on an equivalent verdict.
 $(IDLE_EQ)/passed.txt: $(IDLE_EQ)/inputs.sha256
 	find $(IDLE_EQ) -mindepth 1 -not -name inputs.sha256 -delete
 	grep -v -E '^[[:space:]]*(#|$$)' $(IDLE_PROOFS) > $(IDLE_EQ)/jobs.txt || true
 	test -s $(IDLE_EQ)/jobs.txt || { echo "FAIL: $(IDLE_PROOFS) lists no proof"; exit 1; }
-	while read -r module case extra; do \
-	  [[ -z "$$extra" && "$$module" =~ ^[A-Za-z_][A-Za-z0-9_]*$$ && "$$case" =~ ^(paired|unpaired)$$ ]] \
-	    || { echo "FAIL: $(IDLE_PROOFS): unparsed line '$$module $$case $$extra'"; exit 1; }; \
+	while read -r module case boxes; do \
+	  [[ "$$module" =~ ^[A-Za-z_][A-Za-z0-9_]*$$ && "$$case" =~ ^(paired|unpaired)$$ ]] \
+	    && [[ $$case = unpaired || -z "$$boxes" ]] && [[ "$$boxes" =~ ^[A-Za-z0-9_\ ]*$$ ]] \
+	    || { echo "FAIL: $(IDLE_PROOFS): unparsed line '$$module $$case $$boxes'"; exit 1; }; \
 	  grep -q -E "^module $$module\b" $(METAL_RTL)/*.sv && grep -q -E "^module $$module\b" $(GRADE_RTL)/*.sv \
 	    || { echo "FAIL: $(IDLE_PROOFS): unknown module $$module"; exit 1; }; \
 	done < $(IDLE_EQ)/jobs.txt
-	test -z "$$(sort $(IDLE_EQ)/jobs.txt | uniq -d)" || { echo "FAIL: $(IDLE_PROOFS) lists a proof twice"; exit 1; }
+	test -z "$$(awk '{print $$1, $$2}' $(IDLE_EQ)/jobs.txt | sort | uniq -d)" \
+	  || { echo "FAIL: $(IDLE_PROOFS) lists a proof twice"; exit 1; }
 	failed=0; \
-	while read -r module case <&3; do \
+	while read -r module case boxes <&3; do \
 	  dir=$(IDLE_EQ)/$${module}_$$case; mkdir -p $$dir/in; \
-	  if [ $$case = paired ]; then \
-	    ls $(METAL_RTL)/*.sv > $$dir/golden.f; ls $(GRADE_HOLD_RTL)/*.sv > $$dir/candidate.f; \
-	  else \
-	    ls $(METAL_RTL)/*.sv | grep -v -E '/tern_sram_[0-9x]+\.sv$$' > $$dir/golden.f; \
-	    ls $(GRADE_RTL)/*.sv | grep -v -E '/tern_sram_[0-9x]+\.sv$$' > $$dir/candidate.f; \
-	    printf '%s\n' $(PROOF_SRAMS) | tee -a $$dir/golden.f >> $$dir/candidate.f; \
-	  fi; \
 	  parameters=""; \
 	  if grep -l -E "^module $$module\b" $(METAL_RTL)/*.sv | xargs grep -q -E 'parameter +int +NUM_ORDERS\b'; then \
 	    parameters="NUM_ORDERS=$(NUM_ORDERS)"; \
 	  fi; \
 	  start=$$(date +%s.%N); status=0; verdict=""; \
-	  if ! $(call IDLE_EQ_REFERENCE,$$dir/in,$$module,$$dir/golden.f,$$parameters) > $$dir/reference.log 2>&1; then \
-	    tail -n 20 $$dir/reference.log; status=-; verdict=no-reference; \
-	  elif ! $(call IDLE_EQ_SYNTH,$$dir/in,$$module,$$dir/candidate.f,$$parameters) > $$dir/synth.log 2>&1; then \
-	    tail -n 20 $$dir/synth.log; status=-; verdict=no-synthesis; \
+	  if [ $$case = paired ]; then \
+	    ls $(METAL_RTL)/*.sv > $$dir/golden.f; ls $(GRADE_HOLD_RTL)/*.sv > $$dir/candidate.f; \
+	    if ! $(call IDLE_EQ_REFERENCE,$$dir/in,$$module,$$dir/golden.f,$$parameters) > $$dir/reference.log 2>&1; then \
+	      tail -n 20 $$dir/reference.log; status=-; verdict=no-reference; \
+	    elif ! $(call IDLE_EQ_SYNTH,$$dir/in,$$module,$$dir/candidate.f,$$parameters) > $$dir/synth.log 2>&1; then \
+	      tail -n 20 $$dir/synth.log; status=-; verdict=no-synthesis; \
+	    else \
+	      $(IDLE_EQ_JOB) $$dir $$module $$case $(IDLE_EQ_BUDGET_S) $(THREADS); \
+	      ( cd "$$(realpath $$dir)" && $(IDLE_EQ_RUN) ) || status=$$?; \
+	      verdict=$$(grep -m 1 -o 'Verdict: [A-Z-]*' $$dir/run.log | cut -d ' ' -f 2 || true); \
+	      if [ $$status -eq 124 ]; then verdict=timeout; fi; \
+	      grep -m 1 'Verdict:' $$dir/run.log || true; \
+	    fi; \
+	    passed=$$( [ "$$status" = 0 ] && grep -q 'Verdict: EQUIVALENT' $$dir/run.log && echo yes || true ); \
 	  else \
-	    $(IDLE_EQ_JOB) $$dir $$module $$case $(IDLE_EQ_BUDGET_S) $(THREADS); \
-	    ( cd "$$(realpath $$dir)" && $(IDLE_EQ_RUN) ) || status=$$?; \
-	    verdict=$$(grep -m 1 -o 'Verdict: [A-Z-]*' $$dir/run.log | cut -d ' ' -f 2 || true); \
-	    if [ $$status -eq 124 ]; then verdict=timeout; fi; \
-	    grep -m 1 'Verdict:' $$dir/run.log || true; \
+	    for list in golden candidate; do \
+	      rtl=$(METAL_RTL); [ $$list = candidate ] && rtl=$(GRADE_RTL); \
+	      { ls $$(realpath $$rtl)/*.sv | grep -v -E '/tern_sram_[0-9x]+\.sv$$'; realpath $(PROOF_SRAMS) $(PROOF_BOXES); } > $$dir/$$list.f; \
+	    done; \
+	    $(UNPAIRED_PROOF) $$dir/work $$module "$$parameters" $$dir/golden.f $$dir/candidate.f $(UNPAIRED_LIMIT_S) "$$boxes" \
+	      > $$dir/run.log 2>&1 || status=$$?; \
+	    grep -v '^Warning' $$dir/run.log | tail -n 3; \
+	    verdict=$$(grep -o -m 1 -E 'Networks are [a-zA-Z ]+|no answer' $$dir/run.log | sed 's/Networks are //' | tr 'a-z ' 'A-Z-' || true); \
+	    passed=$$( [ "$$status" = 0 ] && grep -q '^Networks are equivalent' $$dir/work/prove.log && echo yes || true ); \
 	  fi; \
 	  wall=$$(awk "BEGIN {printf \"%.0f\", $$(date +%s.%N) - $$start}"); \
-	  printf '%-16s %-9s %-16s exit %-3s %6s s\n' $$module $$case "$${verdict:-none}" $$status $$wall >> $(IDLE_EQ)/summary.txt; \
-	  if [ "$$status" = 0 ] && grep -q 'Verdict: EQUIVALENT' $$dir/run.log; then \
+	  printf '%-16s %-9s %-16s exit %-3s %6s s  %s\n' $$module $$case "$${verdict:-none}" $$status $$wall "$$boxes" >> $(IDLE_EQ)/summary.txt; \
+	  if [ -n "$$passed" ]; then \
 	    echo "PASS: $$module $$case"; \
 	  else \
 	    echo "FAIL: $$module $$case: $${verdict:-no verdict}, exit $$status, log $$dir/run.log"; failed=1; \
