@@ -179,6 +179,8 @@ enable-duty-cases:
 	grep -q '^FAIL: u_est\.fwd_data_q has no line in the reasons list' $(DUTY_OUT)/no_line.txt
 	! python3 scripts/enable_duty.py $(DUTY_INPUTS) $(DUTY_CASES)/busy_half.txt > $(DUTY_OUT)/busy_half.txt
 	grep -q '^FAIL: u_fpd\.in_data_q is listed busy but loads .* at most half$$' $(DUTY_OUT)/busy_half.txt
+	! python3 scripts/enable_duty.py $(DUTY_INPUTS) $(DUTY_CASES)/small_large.txt > $(DUTY_OUT)/small_large.txt
+	grep -q '^FAIL: u_fpd\.in_data_q is listed small but has 32 flops, 8 or more$$' $(DUTY_OUT)/small_large.txt
 
 # Spare cells and revision ties of a routed layout against the base floorplan's list
 SPARE_LIST := build/$(TOP)/reports/spare_cells.txt

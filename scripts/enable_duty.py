@@ -25,7 +25,8 @@ REGISTER = re.compile(r"^(?P<name>.+?)(\[(?P<bit>\d+)\])?\$_")
 
 # Kinds of the reasons list
 KINDS = ("synchronizer", "reset-sequencer", "spare", "sram-enable", "event", "input-pin", "busy",
-         "predistorter-half", "idle", "slack")
+         "predistorter-half", "idle", "slack", "small", "unproved")
+SMALL = 8
 SLACK = re.compile(r"[-+]?\d+(\.\d+)?\s*ns\b")
 INDEX = re.compile(r"\[\d+\]")
 GLOB = re.compile(r"[*?\[]")
@@ -234,6 +235,8 @@ def read_reasons(path):
             fail(f"{where}: {group} is listed predistorter-half but is not in u_fpd")
         if kind == "slack" and not SLACK.search(reason):
             fail(f"{where}: {group} is listed for slack but its reason holds no slack figure in ns")
+        if kind == "unproved" and "undecided" not in reason:
+            fail(f"{where}: {group} is listed unproved but its reason names no undecided proof")
         if group in reasons:
             fail(f"{where}: {group} is listed twice")
         reasons[group] = (kind, reason.strip(), pattern)
@@ -334,6 +337,8 @@ def main():
             used.add(line)
         if kind == "busy" and load <= args.half:
             problems.append(f"{register} is listed busy but loads {load:.3f} of the cycles, at most half")
+        if kind == "small" and len(info["flops"]) >= SMALL:
+            problems.append(f"{register} is listed small but has {len(info['flops'])} flops, {SMALL} or more")
         rows.append((register, len(info["flops"]), load, group_power(info["flops"]), kind, reason))
     open_groups = 0
     for row in sorted(rows, key=lambda r: -r[3]):
