@@ -735,9 +735,10 @@ sim:
 # step's wall time goes into build/signoff_steps.txt for the run record.
 STEP_LOG := build/signoff_steps.txt
 BUILD_STEPS := synth layout handoff eq eco-rtl eco-synth eco-layout eco-handoff eco-eq eco-room \
-	metal-rtl metal-synth metal-layout metal-handoff metal-eq grade-rtl grade-synth grade-layout grade-handoff grade-eq
+	metal-rtl metal-synth metal-layout metal-handoff metal-eq grade-rtl grade-idle-eq grade-synth grade-layout grade-handoff \
+	grade-eq
 CHECK_STEPS := signoff-base own-checks-base signoff-eco own-checks-eco signoff-metal own-checks-metal \
-	signoff-grade own-checks-grade check-handoff-all
+	signoff-grade own-checks-grade grade-duty check-handoff-all
 
 define timed_step
 	start=$$(date +%s.%N); status=0; $(MAKE) --no-print-directory $(1) || status=$$?; \
@@ -823,9 +824,9 @@ check-handoff-all:
 # The three benches and the flow run side by side with their own share of the cores. Each lane is
 # serial inside, and the RTL copies are made before the lanes start, so no two lanes write the
 # same file.
-.PHONY: ci ci-prepare ci-bench-base ci-bench-grade ci-bench-eco ci-flow
+.PHONY: ci ci-prepare ci-bench-base ci-bench-grade ci-bench-eco ci-flow ci-proofs
 ci: ci-prepare
-	$(MAKE) --no-print-directory -j4 --output-sync=recurse ci-bench-base ci-bench-grade ci-bench-eco ci-flow
+	$(MAKE) --no-print-directory -j4 --output-sync=recurse ci-bench-base ci-bench-grade ci-bench-eco ci-flow ci-proofs
 
 .NOTPARALLEL: ci-prepare
 ci-prepare: vectors eco-rtl metal-rtl grade-rtl
@@ -838,6 +839,9 @@ ci-bench-grade:
 
 ci-bench-eco:
 	$(MAKE) --no-print-directory -j1 bench-eco SIGNOFF_JOBS=3 ECO_BENCH_CHECKS=lock,design,bench,coverage
+
+ci-proofs:
+	$(MAKE) --no-print-directory -j1 THREADS=2 grade-idle-eq idle-eq-selftest
 
 ci-flow:
 	$(MAKE) --no-print-directory -j1 THREADS=4 SYNTH_THREADS=4 check-equivalent-mutants eco-diff-check \
