@@ -243,3 +243,37 @@ P7    Setup repair at the tree stage rebuilt part of the firmware read       ser
       repair, which cuts long wires, had run before the setup repair.
 ====  =====================================================================  ========  ====================================================================  ==================================
 
+
+Release 1.5
+-----------
+
+The plan for gating the grade's idle free-running groups, which replaces the veto of release 1.4, was reviewed once, by reading, against the r20 enable-duty table, the RTL of the capture, grid, estimator, register-file and predistorter units, the equivalence set-up and the sign-off command's documentation. The flop counts and powers (1,078 flops and 7.9 mW free, 726 and 4.58 mW at most half loaded, 496 and 2.93 mW left to gate once the predistorter's groups and the kinds that stay free are taken out), the 1.28 mW that the goal needs and the gates' cost were recomputed and held. I1 to I4 are that review's findings.
+
+====  =====================================================================  ========  ====================================================================  ==================================
+Id    Failing case                                                           Severity  Fix                                                                   Covered by
+====  =====================================================================  ========  ====================================================================  ==================================
+I1    The unpaired proof of a memory pin register cannot pass as the jobs    serious   In the unpaired proof, each memory wrapper passes its address, data,  ``make grade-idle-eq``, unpaired
+      stand. After a firmware read of a ``cap_drive`` word and a later CTRL            mask and write pins to the macro only while its enable pin is 1, in   proofs of ``tern_capture`` and
+      write, the frame-enable RTL has loaded the new ``fw_index`` and                  both designs.                                                         ``tern_grid``
+      ``fw_wdata`` into ``drive_addr`` and ``drive_wdata``, while the gated
+      copy keeps the old word. The jobs black-box the macros, so their
+      address and data pins are compared in every cycle and differ.
+      ``u_grid.bank_address`` fails the same way.
+I2    An enable taken from the memory enable's D term decodes                serious   Every enable is an OR of registers, with at least 0.10 ns of          ``make gate-slack`` in the grade's
+      ``u_regs.address_q`` and the predistorter's output valid. r20's worst            clock-gating slack at slow on the routed extraction.                  own checks; signoff ``slack``
+      path already runs from ``address_q[11]`` into the capture unit at
+      +0.104 ns, and a gate's enable is checked at the gate's clock pin,
+      which leads its flops by about 0.3 ns at slow, so such an enable
+      misses by about 0.2 to 0.4 ns.
+I3    The predistorter's 0.49-duty groups cannot join an existing gate.      serious   These groups stay free, listed as such with the measured reason, and  the reasons list in ``make
+      ``sample_e`` loads on ``accept_q``, which the existing gates' enables            the budget no longer counts them.                                     grade-duty``; the locked bench's
+      match only in a steady stream. After reset ``hold_valid`` is 0 while                                                                                   burst runs
+      ``accept_q`` is 1, so ``sample_e`` would miss the first samples of
+      every burst after a gap. They hold 0.89 mW, not 1.1 mW, and in r20 a
+      gated group at that duty costs as much as a free one.
+I4    A register-paired proof fails after reset for the row and tag          serious   A group is in the paired case only if its paired proof passes from    ``make grade-idle-eq``; the locked
+      registers. ``issue_row`` resets to 0, so the first-row bit of                    reset. The row and tag registers took the unpaired proof, which       bench's reset runs
+      ``issue_tag`` is 1 while idle and the frame-enable RTL loads it into             stayed undecided, so they stay free.
+      ``row_tag[0]`` at the first edge after reset, which an enable made
+      from ``issue_active`` and the valid bits misses (0.44 mW of groups).
+====  =====================================================================  ========  ====================================================================  ==================================
