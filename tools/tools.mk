@@ -14,7 +14,9 @@ SLOW_LIBS := \
 # non-zero exit. The at_mean_arrival procedure is read from the sign-off folder.
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 SYNTH_SCRIPT := tools/synth.tcl
-SYNTH_ENV = SYNTH_FILE_LIST=$(1)/files.f NUM_ORDERS=$(NUM_ORDERS) SDC_FUNC=$(SDC_FUNC) \
+# The cells' slow Liberty; a level may name another copy of the same kit's views.
+SYNTH_CELL_LIB ?= $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SYNTH_ENV = SYNTH_FILE_LIST=$(1)/files.f NUM_ORDERS=$(NUM_ORDERS) SDC_FUNC=$(SDC_FUNC) SYNTH_CELL_LIB=$(SYNTH_CELL_LIB) \
 	SDC_LIBRARY_DIR=/opt/signoff SYNTH_OUT=$(1) SYNTH_THREADS=$(SYNTH_THREADS)
 SYNTH_RUN = env $(call SYNTH_ENV,$(1)) gatesyn --run-record $(1)/run.json $(SYNTH_SCRIPT)
 
