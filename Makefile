@@ -111,7 +111,7 @@ endef
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	@test -n "$(NUM_ORDERS)" || { echo "NUM_ORDERS not found in rtl/$(TOP).sv" >&2; exit 1; }
-	$(call write_hash,$@,$(RTL_FILES) $(SYNTH_SCRIPT) tools/tools.mk $(SDC_FUNC),$(NUM_ORDERS) $(SYNTH_VERSION),$(NETLIST))
+	$(call write_hash,$@,$(RTL_FILES) $(SYNTH_SCRIPT) tools/tools.mk $(SDC_FUNC) $(SYNTH_CELL_LIB),$(NUM_ORDERS) $(SYNTH_VERSION),$(NETLIST))
 
 $(BUILD)/floorplan.sha256: $(NETLIST) FORCE
 	$(call write_hash,$@,$(NETLIST) $(SYNTH_DIR)/stdcell_area_um2.txt flow/floorplan.tcl $(FLOW_COMMON) $(SDC_FILES) tools/tools.mk,$(LAYOUT_VERSION),$(FLOORPLAN))
@@ -562,6 +562,7 @@ GRADE_VARS = BUILD=$(GRADE_BUILD) RTL_FILES="$(GRADE_RTL_FILES)" DESIGN_JSON=des
 	SIGNOFF_CONFIG=$(GRADE_CONFIG) SDC_FUNC=constraints/$(TOP)_150_func.sdc SDC_SHIFT=constraints/$(TOP)_150_shift.sdc \
 	CAPTURE_SDC=constraints/$(TOP)_150_capture.sdc HANDOFF_SDC_PREFIX=constraints/$(TOP)_150 \
 	FLOW_GRADE_SETTINGS=flow/grade_150.tcl SPARE_LIST=$(GRADE_BUILD)/reports/spare_cells.txt OUTLINE_TOLERANCE=1.0 \
+	SYNTH_CELL_LIB=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	POWER_RECOVERY=1
 GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_VARS)
 
