@@ -49,8 +49,8 @@ set spare_plan [file join [file dirname [info script]] spare_plan_150.tcl]
 # an SRAM whose clock pin moved up the tree gets a branch of its own.
 set clock_max_slew 0.22
 
-# The gates took 840 flops off the free tree, whose leaves then came out 0.09 ns earlier than
-# the deepest gated branches, and the clock net sizing after the build spread them further, to
+# The new gates took their flops off the free tree, whose leaves then came out about 0.09 ns
+# earlier, and the clock net sizing after the build spread the arrivals further, to
 # 0.352 ns on the placement estimate against the 0.333 ns skew budget. A tighter bound gives the
 # builder room for the sizing (0.212 ns at the same point, with 878 buffers against 866).
 set clock_max_skew 0.10
