@@ -26,11 +26,11 @@ tern_dpd_150,exceptions,16
 tern_dpd_150,hold_slack_ns,0.104157
 tern_dpd_150,max_delays_ns,6.666
 tern_dpd_150,period_ns,6.666
-tern_dpd_150,power_mw,21.6766
+tern_dpd_150,power_mw,19.2299
 tern_dpd_150,setup_slack_ns,0.104309
 tern_dpd_150,synth_cells,45340
 tern_dpd_150,timed_endpoints,23357
-tern_dpd_150,wire_length_um,2.71592e+06
+tern_dpd_150,wire_length_um,2.59526e+06
 tern_dpd_eco,bench_cycles_per_sample,2
 tern_dpd_eco,bench_estimate_latency_cycles,11
 tern_dpd_eco,bench_sample_latency_cycles,11
