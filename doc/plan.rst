@@ -517,7 +517,7 @@ Each pass starts from the last kept layout and times it on the parasitics of sig
 
 A cell keeps its size if it is a clock-tree cell or a register whose clock pin would change shape, a port buffer, a spare or dont_touch cell, or the driver of a net of over 300 um or 0.1 pF, which sign-off reads slower than the flow does (Fixes, Long wires). Drivers of SRAM inputs keep theirs too, because the SRAMs allow 0.595 ns of input slew at slow and one downsized driver of ``A_DIN`` reached 0.648 ns in a trial.
 
-The margins of the three passes (0.30, 0.10 and -0.05 ns) are in the flow's reading, which on sign-off's own parasitics comes out 0.05 to 0.25 ns more pessimistic than sign-off. We measured that offset but did not find its cause. A fourth pass saved 0.007 mW in a trial, which is not worth another sign-off run in every build.
+In release 1.4 the margins of the three passes (0.30, 0.10 and -0.05 ns) were in the flow's reading, which on sign-off's own parasitics came out 0.05 to 0.25 ns more pessimistic than sign-off. Release 1.5 found the cause, a different copy of the cell Liberty, and sets the margins in sign-off's terms (Idle free-running groups on the 150 MHz grade, Layout). A fourth pass saved 0.007 mW in a trial, which is not worth another sign-off run in every build.
 
 What limits the goal
 ~~~~~~~~~~~~~~~~~~~~
@@ -525,3 +525,130 @@ What limits the goal
 The measures took the grade from 22.68 mW to 21.68 mW (r20), 1.3 mW short of the goal. The clock trees came down from 4.23 to 3.53 mW and the other logic from 7.23 to 7.04 mW. The flops stayed at 10.0 mW: 7.9 mW of that is the 1,078 free-running flops, nearly all of it their clock pins, and the reasons list keeps every one of their groups on the free clock. Those that load in at most half of the workload cycles hold about 4.6 mW, so narrowing the list is the one step left that could reach the goal. It is the plan's decision, not the layout's, and ``make grade-duty`` gives each group's load share and power for it.
 
 A lower setup margin in the route stage (0.30 ns in place of 0.60 ns) saved 0.43 mW in one closing run, but sign-off then read +0.081 ns and, with a 0.6 ns data-path slew limit added, -0.023 ns, both on the firmware read path. The margin stays, and the power recovery takes back what sign-off's timing allows.
+
+Idle free-running groups on the 150 MHz grade
+---------------------------------------------
+
+Release 1.4 brought the grade to 21.68 mW (r20) against the 20.4 mW goal. Its enable duty showed that every existing gate is on exactly when its registers load, so the 64 gates had nothing left to give. What was left sat in the 1,078 free-running flops, which took 7.9 of the 10.0 mW of flop power. 726 of them were in groups that load in at most half of the workload's cycles, and they held 4.58 mW. A flop that never loads still takes about 6 uW at 150 MHz through its clock pin (0.006 mW a flop in r20's table).
+
+They stayed free in release 1.4 because the reasons list of free-running groups was a veto, and it covered whole units by pattern (``u_cap.*``, ``u_grid.*``, ``u_est.*``, ``u_fpd.*``, ``u_regs.*_q``, ``u_apb.*``). Most of its reasons said when a group loads ("steps in every cycle while it runs"), not why it has to be clocked when it does not. Release 1.5 narrows the list to the kinds of register that must see every edge whatever the traffic, and gates the rest on the grade alone.
+
+Kinds that stay free
+~~~~~~~~~~~~~~~~~~~~
+
+=========================================  ==========================================================
+Kind                                       Why it stays on the free clock
+=========================================  ==========================================================
+synchronizer stages                        must sample every edge
+reset sequencer                            must step on every edge while a reset is asserted or released
+spare flops                                a metal-only change must not touch a clock cell
+SRAM enable flops                          must clear in the cycle that ``mem_block`` rises
+one-cycle events and command pulses        must clear in the next cycle
+data and valid registers at input pins     an enable would come from an input port inside its budget
+groups loading in over half the cycles     gating saves less than the gate and its tree cost
+the predistorter's groups at 0.49          see below
+=========================================  ==========================================================
+
+Every other group that loads in at most half of the workload's cycles is gated, or its line in the list gives a reason that holds in its idle cycles, or the measured clock-gating slack of its enable at slow. Two further kinds name what is left. A group of fewer than eight flops that no gate's enable covers is ``small``, because a gate carries at least about eight flops. A group whose proof stayed undecided is ``unproved``, because such a gate is not kept. The list keeps one line per group, with its kind, and no pattern except the spare flops'. ``make grade-duty`` fails on a unit-wide pattern, a stale line, a group without a line, a ``busy`` line on a group that loads in at most half of the cycles, and a ``small`` line on a group of eight flops or more. Each of these is shown failing on a bad copy of the list in ``tests/cases/ungated_reasons``.
+
+The predistorter's groups at 0.49 of the cycles (``sample_out``, ``sample_m``, ``sample_e``, ``energy_e``, 0.89 mW) stay free. They load on ``accept_q``, ``tap0_e`` and ``tap0_m``, which match the existing gates' enables only in a steady stream. After a reset ``hold_valid`` is 0 while ``accept_q`` is 1, so a shared gate would miss the first samples of every burst after a gap. A gate of their own saves nothing either: in r20 a gated 32-flop group at that duty took 0.234 to 0.275 mW with its tree, against 0.244 to 0.260 mW for a free one.
+
+Gates
+~~~~~
+
+The change is carried as a third patch in two parts, which only the grade's RTL step applies, after the rounding and frame-enable patches, so ``rtl/``, both patches and the three 137 MHz netlists stay as released. ``eco/idle_hold.patch`` gates registers that hold their value whenever their gate is shut. ``eco/idle_pins.patch`` then gates the memory pin registers, which load values that nothing reads while idle. The split follows the two proofs below, and the grade's RTL step keeps a copy with the first part alone for the first proof.
+
+Every new gate is a test-enabled ``sg13g2_slgcp_1`` through ``tern_clock_gate``, with ``scan_en`` on its test pin, and the scan chains are stitched again over the same flops. Every enable is an OR of registers, or of signals that are plain functions of registers, and never the decode of a firmware address or an input pin. A gate's enable is checked at the gate's clock pin, which leads its flops by the gate's delay and the buffers after it, about 0.3 ns at slow. ``eco/idle_gates.txt`` lists the gates with their enable terms, and ``make gate-slack`` holds each of them to 0.10 ns of setup slack at slow on the routed extraction.
+
+===================================  =====  ==================================================  =====
+Gate                                 Flops  Enable                                              Part
+===================================  =====  ==================================================  =====
+``u_cap.u_capture_state_gate``       35     capture command, busy, lag count, stream flags      hold
+``u_cap.u_corr_state_gate``          30     correlate command, busy, issue, result, final       hold
+``u_cap.u_drive_pin_gate``           41     capture command, busy, issue, firmware request      pins
+``u_cap.u_fwd_pin_gate``             33     same                                                pins
+``u_cap.u_rev_pin_gate``             33     same                                                pins
+``u_cap.u_neq_pin_gate``             73     correlation busy, issue, result, firmware request   pins
+``u_grid.g_bank[*].u_pin_gate``      4 x 9  issue, write-back, blend write, firmware            pins
+``u_grid.u_issue_gate``              7      start terms, issue, tag valids                      hold
+                                     + 9    read tags                                           pins
+``u_grid.u_write_back_gate``         8      blend command, pending, write-back                  hold
+``u_est.u_window_gate``              29     pair at the pins, estimator off, issue step         hold
+``u_regs.u_status_gate``             13     any status event, a write being served              hold
+``u_regs.u_serve_gate``              6      request seen, serve state                           hold
+===================================  =====  ==================================================  =====
+
+The capture unit's events were written in the same blocks as its state. They are split out and stay on the free clock, each with the same priority as before. The correlation's row tags and the tags of the basis and multiply-accumulate pipelines (80 flops) stay free as ``unproved``, as the proofs below explain.
+
+A gate with more than about eight flops keeps buffers after it, which the tree builder places at the group's centre. The gated flops leave the free tree, whose leaves are rebuilt to the fanout limit.
+
+Proofs
+~~~~~~
+
+The grade stays cycle for cycle the frame-enable function at its ports, in every cycle, valid or not. Inside, a held register may keep an old value where the frame-enable RTL loads one that nothing uses. ``make grade-idle-eq`` proves each changed unit at its own boundary, as ``eco/idle_proofs.txt`` lists, and a proof that stays undecided means its gate is not kept.
+
+==========================================  ============================================================  ===============================
+Case                                        Proof                                                         Units
+==========================================  ============================================================  ===============================
+register holds while its gate is shut       the equivalence checker, register by register, between the    ``tern_capture``, ``tern_grid``,
+                                            frame-enable RTL and that RTL with ``idle_hold.patch``, each  ``tern_refl_est``,
+                                            new gate read as the enable of its flops                      ``tern_regfile``
+register loads unused values while idle     unpaired equivalence from reset, in Yosys and ABC, between    ``tern_capture``, ``tern_grid``
+                                            the frame-enable RTL and the grade's, at the unit's ports in
+                                            every cycle, with each memory's address, data, mask and
+                                            write pins compared only while its enable pin is 1
+==========================================  ============================================================  ===============================
+
+Every enable in the first part is chosen so that its registers hold in every state in which it is shut, not only in reachable ones. That is why the capture gate also opens while the lag count and the stream flags run down, and the correlation gate while a result or the final write is in flight. A register that resets to 1 is kept as its complement in a reset flop, so the paired proof lets a register hold its partner's complement.
+
+In the unpaired proof each memory wrapper passes address, data, mask and the write and read strobes to the macro through an AND with the enable, so pins that the memory ignores are not compared. The macros become shared ports, as do submodules whose source is the same in both designs (the correlation basis and multiply-accumulate, and the grid's cell, interpolator and blend), whose equal inputs are compared instead. Both designs start with every register at 0 and the reset asserted in the first cycle.
+
+The equivalence checker left both unpaired proofs undecided after about 840 s, and so did ABC for the capture unit with its multipliers in (833 s), which is why Yosys and ABC run them with the unchanged submodules boxed. With the boxes both pass in seconds, and each fails in the first frames on a pin gate that misses the firmware's accesses.
+
+Two enables were widened for the proofs. The normal-equation memory's gate first opened on the correlation's busy flag and the firmware request alone, which covers every access only through the invariant that a result comes while the correlation is busy. It also opens on the issue and the result valid now, so every access implies its gate from registers alone. The row and tag registers cannot be paired: ``issue_row`` resets to 0, so the first-row bit of ``issue_tag`` is 1 while idle and the frame-enable RTL loads it into ``row_tag[0]`` at the first edge after reset, which a gate opened by the correlation misses. Their unpaired proof was undecided, so they stay free.
+
+The grade's mutants are drawn with the release bars after each RTL step, before layout work. An enable is kept only if the locked testbench catches its mutants, or the sign-off command proves them equivalent or sets them aside.
+
+Layout
+~~~~~~
+
+The grade's layout stages time the cells on the flow platform's copy of the cell Liberty, which is what sign-off reads. The kit's own files spread most pin capacitance ranges by about a fifth, and the timer takes the top of a range on late paths and the bottom on early ones. That read the grade 0.15 ns more pessimistically than sign-off on sign-off's own parasitics, the offset that release 1.4 measured and could not explain. The 137 MHz layouts keep the kit's files.
+
+With the two timers agreeing, the recovery margins are set in sign-off's terms: 0.30, 0.20 and 0.15 ns. The ECO route after a pass can detour a net of a downsized driver. In one closing run a buffer's net grew from 61 to 146 fF and sign-off read +0.084 ns, so a pass that fails on setup alone is tried once more with the cells of its failing paths held at their size.
+
+The gated flops left the free tree, whose leaves then arrived about 0.09 ns earlier, and the clock net sizing after the build spread the arrivals further. The own skew check read 0.365 ns against its 0.333 ns budget (5% of the period), and the capture-timing check read 0.026 ns of hold at fast on a coupler input whose flop sat late against the ports' mean arrival. The grade's tree builder therefore takes a skew bound of 0.10 ns, which left 0.212 ns at the tree stage with 12 buffers more. The grade's synthesis also reads the Liberty copy that sign-off reads. It then builds 607,008 um2 of cells instead of 612,869 um2, which keeps the floorplan utilization with the spares at 52.7%, inside the 52% +/- 1 target, where the gates had taken it to 53.01%.
+
+Results
+~~~~~~~
+
+Each closing run built the grade from synthesis to GDS with its recovery stage, and was judged by the sign-off command's ``power`` check, and the last two by a whole sign-off run of the level.
+
+====  ================================================================  ========  ==============  ==============
+Run   Change                                                            Power     Setup, slow     Own checks
+====  ================================================================  ========  ==============  ==============
+r20   release 1.4                                                       21.68 mW  +0.104 ns       pass
+c1    hold and pin gates, row and pipeline tags gated                   19.55 mW  no pass kept    not run
+c2    c1, grid and register-file gates, sign-off's Liberty in the       18.78 mW  +0.145 ns       not run
+      layout, recovery margins in sign-off's terms
+c3    c2 without the tag gates, wider normal-equation enable            19.19 mW  +0.142 ns       skew, capture
+                                                                                                  hold, floorplan
+c4    c3, synthesis on sign-off's Liberty, skew bound 0.10 ns           19.23 mW  +0.141 ns       pass
+====  ================================================================  ========  ==============  ==============
+
+In c1 the recovery's first pass read +0.084 ns at sign-off, because the ECO route had detoured the net of a downsized buffer from 61 to 146 fF, and the stage ended with no pass kept. The tags in c1 and c2 saved about 0.4 mW, which went when their proof stayed undecided. c4 is the layout of this release (run r21).
+
+======================  =========  =========
+Class                   r20        r21
+======================  =========  =========
+clock tree buffers      3.526 mW   3.355 mW
+clock gates             0.193 mW   0.238 mW
+flops                   9.997 mW   8.173 mW
+other logic             7.037 mW   6.779 mW
+memories                0.914 mW   0.675 mW
+leakage                 0.010 mW   0.010 mW
+total                   21.677 mW  19.230 mW
+======================  =========  =========
+
+The new gates took 353 flops off the free tree, and the groups they took held 2.03 mW in r20's duty table. With their gates and the trees behind them they now take 0.31 mW. The memories lost 0.24 mW because their pins no longer toggle between accesses. The estimator's window gate is the one gate that does not pay: its enable, which opens on any pair at the pins, is on in 0.77 of the cycles, and its group takes 0.21 mW against 0.19 mW when it was free. An enable of both valid bits with ``pair_valid`` low, which is ``take`` without ``mem_block``, would keep the hold combinational and close the gate in most of those cycles. That is left for a later release.
+
+What is left free is 725 flops in 126 groups: the kinds of the table above, 24 unproved tag groups (80 flops, about 0.5 mW) and 16 small control groups.
