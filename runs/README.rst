@@ -42,6 +42,11 @@ r20  release run 1.4, four, empty        +0.213  0      +0.090  44,571  0       
 r20  rounding revision                   +0.413  0      +0.091  44,530  n/a       0    2.109      FAIL on the mutant bar only
 r20  frame-enable revision               +0.413  0      +0.091  44,843  n/a       0    2.109      SIGNOFF PASS
 r20  150 MHz grade, recovered            +0.104  0      +0.104  45,340  0         0    2.109      FAIL on the power goal only
+r21  grade closing runs c1 to c4         +0.141  0      +0.054  44,857  0         n/a  2.109      c4 taken: gates, sign-off's Liberty
+r21  release run 1.5, four, empty        +0.213  0      +0.090  44,571  0         0    2.109      base FAIL on the mutant bar only
+r21  rounding revision                   +0.413  0      +0.091  44,530  n/a       0    2.109      FAIL on the mutant bar only
+r21  frame-enable revision               +0.413  0      +0.091  44,843  n/a       0    2.109      SIGNOFF PASS
+r21  150 MHz grade, idle groups gated    +0.141  0      +0.054  44,857  0         0    2.109      SIGNOFF PASS, 19.23 mW
 ===  ==================================  ======  =====  ======  ======  ========  ===  =========  =========================================
 
 The RTL was frozen after r07, with the die of 1185.60 by 1778.70 um that r07 used. The only RTL change after r07, made before r08, is the reset guard of one assertion in the predistorter, which synthesis does not see.
@@ -53,3 +58,7 @@ Release 1.1 starts at r14. Its base revision has spare cells and a revision fiel
 Release 1.2 starts at r16, which closed the 150 MHz grade in four layouts, each timed by sign-off (``r16_grade_closure.rst``). r17 is the grade's first whole sign-off run, which wrote its row of ``signoff.csv`` (``r17_grade_signoff.rst``). ``r18_release12.rst`` is the release run of release 1.2 from an empty build, with the four verdicts, the decks on every GDS and the step times; ``r18_closure_grade.rst`` holds the grade's closure excerpt, and the four hand-off manifests list its folders. ``r17_grade_routed.png`` is the grade's picture.
 
 Release 1.3 changes the testbench only. ``r19_release13.rst`` is its release run from an empty build, which rebuilt the four layouts of r18 to the bit, with the benches at both periods, the bad inputs of the new sweeps, CI's time before and after, the clock ports' wires and the workload power by class.
+
+Release 1.4 lowers the grade's power with smaller clock trees and a recovery stage after routing. ``r20_release14.rst`` is its release run from an empty build, and ``r20_grade_routed.png`` its picture.
+
+Release 1.5 gates the 150 MHz grade's idle free-running groups. ``r21_release15.rst`` is its release run from an empty build, with the gates, their proofs and mutants, the closing runs c1 to c4, the cause of the flow's timing offset, the power by class, the tree slews and the step times. ``r21_grade_routed.png`` is the grade's picture, and the four hand-off manifests list its folders.
