@@ -250,11 +250,11 @@ Item                           Frame-enable revision                  150 MHz gr
 ``CONFIG[31:16]``              0x0003                                 0x0003
 layout                         metal-only ECO of the rounding         its own, from the RTL
                                layout
-setup, slow corner             +0.413 ns (r18)                        +0.104 ns (r20)
-hold, fast corner              +0.091 ns (r18)                        +0.104 ns (r20)
-power, workload, typ corner    20.6 mW (r18)                          21.7 mW (r20)
+setup, slow corner             +0.413 ns (r18)                        +0.141 ns (r21)
+hold, fast corner              +0.091 ns (r18)                        +0.054 ns (r21)
+power, workload, typ corner    20.6 mW (r18)                          19.2 mW (r21)
 clock-path slew limit, slow    none in the SDC                        0.22 ns in both SDC files
-static drop, worse rail        0.060% (r18)                           0.056% (r20)
+static drop, worse rail        0.060% (r18)                           0.055% (r21)
 core reset, minimum low time   218 ns                                 213 ns
 hand-off folder                ``build/tern_dpd_metal/handoff``       ``build/tern_dpd_150/handoff``
 manifest                       ``runs/tern_dpd_metal_handoff.rst``    ``runs/tern_dpd_150_handoff.rst``
@@ -264,4 +264,4 @@ The minimum low times of both resets follow the clocks as the Resets table gives
 
 The chip cannot tell the grades apart from the block's registers. ``CONFIG`` reads revision 0x0003 in both, because the function is the same and the testbench accepts no other value, so firmware drives both alike. The grade is the chip's own choice at integration, and the chip records it where it records its other build options. Its hand-off views carry the same cell name, ``tern_dpd``, and the same timing library names as the other revisions, so the chip takes its views from one folder and never mixes two grades in one library.
 
-The timing models of the grade are written from its own constraints, at 6.666 ns, with the clock insertion of its own tree. In the release run r20 the grade met setup by 0.104 ns at the slow corner and hold by 0.104 ns at the fast corner in functional mode, and scan shift by 4.65 ns. Its SDC files hold the clock paths to 0.22 ns of slew at the slow corner, and every pin of its trees meets that, so the chip's timing of the grade carries the same limit. Since release 1.4 the grade's cells are taken down a drive after routing wherever sign-off's timing allows, so its paths sit closer to the limit than in release 1.3, and the chip should take the grade's own timing views rather than scale the 137 MHz ones. Its memories are clocked about 0.35 ns ahead of their pin registers (*Tern-DPD plan*, 150 MHz grade), which changes nothing at the ports.
+The timing models of the grade are written from its own constraints, at 6.666 ns, with the clock insertion of its own tree. In the release run r21 the grade met setup by 0.141 ns at the slow corner and hold by 0.054 ns at the fast corner in functional mode, and scan shift by 5.29 ns. Its SDC files hold the clock paths to 0.22 ns of slew at the slow corner, and every pin of its trees meets that, so the chip's timing of the grade carries the same limit. Since release 1.4 the grade's cells are taken down a drive after routing wherever sign-off's timing allows, so its paths sit closer to the limit than in release 1.3, and the chip should take the grade's own timing views rather than scale the 137 MHz ones. Its memories are clocked about 0.35 ns ahead of their pin registers (*Tern-DPD plan*, 150 MHz grade), which changes nothing at the ports. Since release 1.5 the grade gates its idle capture, correlation, grid, estimator and status registers, so its workload power depends more on how often firmware runs captures and correlations than the 137 MHz revisions' does. The figure above is for the workload run, which runs none.
