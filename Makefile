@@ -51,7 +51,7 @@ FINISH_FROM = $(if $(POWER_RECOVERY),$(BUILD)/5_recover.odb,$(BUILD)/4_route.odb
 FLOW_GRADE_SETTINGS ?=
 LAYOUT_ENV = FLOW_BUILD=$(BUILD) NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) THREADS=$(THREADS) \
 	FINISH_FROM=$(FINISH_FROM) $(if $(POWER_RECOVERY),FINISH_SPEF=$(BUILD)/6_final.spef) \
-	$(if $(FLOW_GRADE_SETTINGS),FLOW_GRADE_SETTINGS=$(FLOW_GRADE_SETTINGS))
+	$(if $(FLOW_GRADE_SETTINGS),FLOW_GRADE_SETTINGS=$(FLOW_GRADE_SETTINGS)) $(if $(FLOORPLAN_LEVEL),FLOORPLAN_LEVEL=$(FLOORPLAN_LEVEL))
 
 .PHONY: all synth floorplan place eq early check-floorplan check-floorplan-bad bench sim vectors ci clean FORCE
 .PHONY: cts route recover finish gds layout signoff-run signoff handoff eco-rtl eco-diff-check bench-eco eco-layout eco-eq eco-handoff eco-room eco-synth signoff-base signoff-eco own-checks-base own-checks-eco check-handoff-all
@@ -718,6 +718,109 @@ own-checks-grade: grade-rtl
 	echo "== check-floorplan"; $(GRADE_MAKE) check-floorplan || status=1; \
 	exit $$status
 
+# Compact derivative
+# The grade's RTL (rounding, frame-enable and idle-gate patches) hardened at the 7.30 ns core
+# clock on a die of its own, 1089.60 x 1634.40 um. Its targets are the base revision's, run on its
+# own build folder, RTL copy, constraints and flow settings. The released levels keep their
+# outline, and nothing here is read by them.
+COMPACT_BUILD := build/$(TOP)_compact
+COMPACT_RTL := $(COMPACT_BUILD)/rtl
+COMPACT_RTL_FILES := $(patsubst rtl/%,$(COMPACT_RTL)/%,$(RTL_FILES)) $(COMPACT_RTL)/tern_wb_round.sv
+COMPACT_CONFIG := signoff/$(TOP)_compact.toml
+COMPACT_VARS = BUILD=$(COMPACT_BUILD) RTL_FILES="$(COMPACT_RTL_FILES)" DESIGN_JSON=design_compact.json \
+	SIGNOFF_CONFIG=$(COMPACT_CONFIG) SDC_FUNC=constraints/$(TOP)_compact_func.sdc \
+	SDC_SHIFT=constraints/$(TOP)_compact_shift.sdc CAPTURE_SDC=constraints/$(TOP)_compact_capture.sdc \
+	HANDOFF_SDC_PREFIX=constraints/$(TOP)_compact FLOW_GRADE_SETTINGS=$(COMPACT_SETTINGS) \
+	SPARE_LIST=$(COMPACT_BUILD)/reports/spare_cells.txt OUTLINE_TOLERANCE=1.0 \
+	OUTLINE_TARGETS="1089.60 1634.40 62.6" FLOORPLAN_LEVEL=compact \
+	WEST_PINS_DOC=doc/west_pins_compact.rst WEST_PINS_RUN=$(COMPACT_PINS_RUN) WEST_PINS_TARGET=compact-west-pins-doc \
+	WEST_PINS_TITLE="West-edge pins of the compact derivative" \
+	SYNTH_CELL_LIB=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+COMPACT_MAKE = $(MAKE) --no-print-directory $(COMPACT_VARS)
+# Flow settings of the derivative; a run record's floorplan attempt names its own file here
+COMPACT_SETTINGS ?= flow/compact.tcl
+# The run whose floorplan gives the derivative's west pin page
+COMPACT_PINS_RUN := r22
+
+$(COMPACT_BUILD)/rtl.sha256: FORCE
+	$(call write_hash,$@,$(RTL_FILES) $(ECO_PATCH) $(METAL_PATCH) $(IDLE_HOLD_PATCH) $(IDLE_PINS_PATCH),,$(COMPACT_RTL)/applied.txt)
+
+# The same three patches as the grade's, in the same order
+$(COMPACT_RTL)/applied.txt: $(COMPACT_BUILD)/rtl.sha256
+	rm -rf $(COMPACT_RTL)
+	mkdir -p $(COMPACT_RTL)
+	cp $(RTL_FILES) $(COMPACT_RTL)/
+	patch --batch --forward -d $(COMPACT_BUILD) -p1 < $(ECO_PATCH) > $@
+	patch --batch --forward -d $(COMPACT_BUILD) -p1 < $(METAL_PATCH) >> $@
+	patch --batch --forward -d $(COMPACT_BUILD) -p1 < $(IDLE_HOLD_PATCH) >> $@
+	patch --batch --forward -d $(COMPACT_BUILD) -p1 < $(IDLE_PINS_PATCH) >> $@
+
+.PHONY: compact-rtl compact-synth compact-floorplan compact-place compact-layout compact-eq compact-handoff compact-early
+.PHONY: bench-compact signoff-compact own-checks-compact compact-same-rtl compact-same-rtl-bad
+.PHONY: compact-floorplan-check compact-floorplan-bad compact-west-pins-doc ci-compact-floorplan
+compact-rtl: $(COMPACT_RTL)/applied.txt
+
+compact-synth compact-floorplan compact-place compact-layout compact-eq compact-handoff compact-early: compact-rtl
+	$(COMPACT_MAKE) $(patsubst compact-%,%,$@)
+
+bench-compact: compact-rtl
+	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/$(TOP)_compact.bench
+
+signoff-compact: compact-rtl
+	$(COMPACT_MAKE) signoff-level SIGNOFF_LOG=build/signoff_compact.log
+
+# The derivative's RTL must be the grade's byte for byte: the same file names, each file equal.
+SAME_RTL_REFERENCE ?= $(GRADE_RTL)
+compact-same-rtl: compact-rtl grade-rtl
+	@cd $(SAME_RTL_REFERENCE) && ls *.sv > $(CURDIR)/$(COMPACT_BUILD)/grade_rtl_files.txt
+	@cd $(COMPACT_RTL) && ls *.sv > $(CURDIR)/$(COMPACT_BUILD)/compact_rtl_files.txt
+	@cmp -s $(COMPACT_BUILD)/grade_rtl_files.txt $(COMPACT_BUILD)/compact_rtl_files.txt \
+	  || { echo "FAIL: the derivative's RTL files differ in name from $(SAME_RTL_REFERENCE)"; exit 1; }
+	@status=0; for file in $$(cat $(COMPACT_BUILD)/compact_rtl_files.txt); do \
+	  cmp $(COMPACT_RTL)/$$file $(SAME_RTL_REFERENCE)/$$file || { echo "FAIL: $$file differs"; status=1; }; \
+	done; test $$status -eq 0
+	@echo "PASS: $$(wc -l < $(COMPACT_BUILD)/compact_rtl_files.txt) RTL files equal the grade's byte for byte," \
+	  "sha256 of all $$(cat $(COMPACT_RTL)/*.sv | sha256sum | cut -c1-12)"
+
+# The check must fail on an RTL copy with one changed byte.
+compact-same-rtl-bad: compact-rtl grade-rtl
+	@mkdir -p $(CHECKS_OUT)/bad
+	rm -rf $(COMPACT_BUILD)/cases/rtl && mkdir -p $(COMPACT_BUILD)/cases && cp -r $(GRADE_RTL) $(COMPACT_BUILD)/cases/rtl
+	sed -i '0,/parameter int NUM_ORDERS = 2/s//parameter int NUM_ORDERS = 3/' $(COMPACT_BUILD)/cases/rtl/$(TOP).sv
+	$(call expect_failure,compact_changed_rtl,compact-same-rtl SAME_RTL_REFERENCE=$(COMPACT_BUILD)/cases/rtl,\
+	  FAIL: $(TOP).sv differs)
+
+# The derivative's floorplan, held to its own figures, and that check failing on a bad setting
+compact-floorplan-check: compact-place
+	$(COMPACT_MAKE) check-floorplan
+
+# The bad setting narrows the passage between the macros of a row to 100 um.
+compact-floorplan-bad: compact-place
+	@mkdir -p $(CHECKS_OUT)/bad
+	$(call expect_failure,compact_narrow_passage,check-floorplan $(COMPACT_VARS) \
+	  FLOW_GRADE_SETTINGS=tests/cases/bad_floorplan/compact_narrow_passage.tcl,\
+	  FAIL: flow setting row_passage is 100.0$(comma) the target is 120.0)
+
+# The derivative's checks on bad inputs: its floorplan check on a narrowed passage, its RTL check
+# on a changed byte
+.PHONY: compact-checks-bad
+compact-checks-bad: compact-floorplan-bad compact-same-rtl-bad
+
+compact-west-pins-doc:
+	$(COMPACT_MAKE) west-pins-doc
+
+# The derivative's own checks. Its SDC sets a clock-path slew limit, which every pin of its trees
+# must meet.
+own-checks-compact: compact-rtl
+	status=0; $(COMPACT_MAKE) own-checks CHECKS_OUT=$(COMPACT_BUILD)/checks || status=1; \
+	echo "== clock-slew"; $(COMPACT_MAKE) clock-slew CHECKS_OUT=$(COMPACT_BUILD)/checks || status=1; \
+	echo "== gate-slack"; $(COMPACT_MAKE) gate-slack CHECKS_OUT=$(COMPACT_BUILD)/checks || status=1; \
+	echo "== check-floorplan"; $(COMPACT_MAKE) check-floorplan || status=1; \
+	echo "== check-west-pins-doc"; $(COMPACT_MAKE) check-west-pins-doc || status=1; \
+	echo "== compact-same-rtl"; $(MAKE) --no-print-directory compact-same-rtl || status=1; \
+	exit $$status
+
 # The testbench's own runs in the team's simulator, one per entry of the bench's plusargs
 sim:
 	mkdir -p $(BUILD)/sim
@@ -731,15 +834,16 @@ sim:
 	  tail -n 1 $$log | grep -qx 'BENCH PASS' || { tail -n 20 $$log; exit 1; }; \
 	done
 
-# Everything from the RTL to GDS for the three revisions and the 150 MHz grade, then the sign-off
-# command and the own checks on each. The checks all run even if one fails, and the target fails if any did. Each
-# step's wall time goes into build/signoff_steps.txt for the run record.
+# Everything from the RTL to GDS for the three revisions, the 150 MHz grade and the compact
+# derivative, then the sign-off command and the own checks on each. The checks all run even if
+# one fails, and the target fails if any did. Each step's wall time goes into
+# build/signoff_steps.txt for the run record.
 STEP_LOG := build/signoff_steps.txt
 BUILD_STEPS := synth layout handoff eq eco-rtl eco-synth eco-layout eco-handoff eco-eq eco-room \
 	metal-rtl metal-synth metal-layout metal-handoff metal-eq grade-rtl grade-idle-eq grade-synth grade-layout grade-handoff \
-	grade-eq
+	grade-eq compact-rtl compact-synth compact-layout compact-handoff compact-eq
 CHECK_STEPS := signoff-base own-checks-base signoff-eco own-checks-eco signoff-metal own-checks-metal \
-	signoff-grade own-checks-grade grade-duty check-handoff-all
+	signoff-grade own-checks-grade grade-duty signoff-compact own-checks-compact compact-checks-bad check-handoff-all
 
 define timed_step
 	start=$$(date +%s.%N); status=0; $(MAKE) --no-print-directory $(1) || status=$$?; \
@@ -816,12 +920,14 @@ check-handoff-all:
 	$(MAKE) --no-print-directory check-handoff HANDOFF_DIR=$(ECO_BUILD)/handoff
 	$(MAKE) --no-print-directory check-handoff HANDOFF_DIR=$(METAL_BUILD)/handoff
 	$(MAKE) --no-print-directory check-handoff HANDOFF_DIR=$(GRADE_BUILD)/handoff
+	$(MAKE) --no-print-directory check-handoff HANDOFF_DIR=$(COMPACT_BUILD)/handoff WEST_PINS_DOC=doc/west_pins_compact.rst
 
 # CI draws mutants in the base revision and the 150 MHz grade. The rounding revision's bench and
 # coverage run here too, and its mutants in its sign-off run. The frame-enable revision has the
 # grade's RTL, so CI runs that RTL's bench once, at the grade's period, and the 7.30 ns runs are
 # left to the frame-enable revision's sign-off run. The grade's flow runs through placement as
-# the base's does.
+# the base's does, and so does the compact derivative's, with its floorplan check and its RTL
+# held to the grade's.
 # The three benches and the flow run side by side with their own share of the cores. Each lane is
 # serial inside, and the RTL copies are made before the lanes start, so no two lanes write the
 # same file.
@@ -830,7 +936,7 @@ ci: ci-prepare
 	$(MAKE) --no-print-directory -j4 --output-sync=recurse ci-bench-base ci-bench-grade ci-bench-eco ci-flow ci-proofs
 
 .NOTPARALLEL: ci-prepare
-ci-prepare: vectors eco-rtl metal-rtl grade-rtl
+ci-prepare: vectors eco-rtl metal-rtl grade-rtl compact-rtl
 
 ci-bench-base:
 	$(MAKE) --no-print-directory -j1 bench SIGNOFF_JOBS=4
@@ -847,7 +953,13 @@ ci-proofs:
 ci-flow:
 	$(MAKE) --no-print-directory -j1 THREADS=4 SYNTH_THREADS=4 check-equivalent-mutants eco-diff-check \
 	  metal-diff-check synth floorplan place eq early check-floorplan check-floorplan-bad check-west-pins-doc \
-	  grade-place grade-eq grade-early ci-grade-floorplan
+	  grade-place grade-eq grade-early ci-grade-floorplan compact-place compact-eq compact-early ci-compact-floorplan
+
+# The derivative's floorplan held to its own figures, the check failing on a bad setting, its
+# west pin page, and its RTL against the grade's
+ci-compact-floorplan: compact-place
+	$(MAKE) --no-print-directory compact-floorplan-check compact-floorplan-bad compact-same-rtl compact-same-rtl-bad
+	$(COMPACT_MAKE) check-west-pins-doc
 
 .PHONY: ci-grade-floorplan
 ci-grade-floorplan: grade-place place
