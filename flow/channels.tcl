@@ -33,8 +33,13 @@ proc channel_boxes {} {
     "passage bank0-bank1" [list $edge(bank0,east) $edge(bank0,south) $edge(bank1,west) $edge(bank0,north)] \
     "passage drive-fwd" [list $edge(cap_drive,east) $edge(cap_drive,south) $edge(cap_fwd,west) $edge(cap_drive,north)]]
 
-  # Gaps between a macro and the core edge it stands against
+  # The west column beside each macro row, from the core edge to the row's west macro
   set core [$::block getCoreArea]
+  foreach {name west east} {"banks 2 and 3" bank2 bank3 "banks 0 and 1" bank0 bank1 "cap_drive and cap_fwd" cap_drive cap_fwd} {
+    lappend channels "column beside $name" [list [$core xMin] $edge($west,south) $edge($west,west) $edge($west,north)]
+  }
+
+  # Gaps between a macro and the core edge it stands against
   set near [expr {50 * $::dbu}]
   foreach key [lsort [array names macro]] {
     lassign $macro($key) x0 y0 x1 y1

@@ -48,6 +48,15 @@ proc find_macro {name} {
 # between them anew. The logic of a unit is therefore taken as its named cells together with the
 # unnamed cells in their fan-in, up to the next register, macro or named cell.
 proc module_area {prefixes} {
+  set area 0.0
+  foreach inst [unit_cells $prefixes] {
+    set master [$inst getMaster]
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+proc unit_cells {prefixes} {
   set seen [dict create]
   set queue {}
   foreach inst [$::block getInsts] {
@@ -63,12 +72,11 @@ proc module_area {prefixes} {
   if {[llength $queue] == 0} {
     error "no cells of $prefixes in the netlist"
   }
-  set area 0.0
+  set cells {}
   while {[llength $queue] > 0} {
     set inst [lindex $queue end]
     set queue [lrange $queue 0 end-1]
-    set master [$inst getMaster]
-    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    lappend cells $inst
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {![$iterm isInputSignal] || $net eq "NULL"} {
@@ -89,7 +97,7 @@ proc module_area {prefixes} {
       }
     }
   }
-  return $area
+  return $cells
 }
 
 # Core and die size
@@ -220,14 +228,16 @@ if {$middle_band < 200.0} {
   error [format "middle band of %.2f um is too low for the predistorter" $middle_band]
 }
 
+# The capture row faces its channel (R0, pins south) unless a layout turns it to the middle band.
+set capture_orient [expr {[info exists capture_orient] ? $capture_orient : "R0"}]
 set placements [list \
   $cap_rev   $east_x $cap_rev_y    R0 \
   $bank2     $west_x $upper_bank_y R0 \
   $bank3     $east_x $upper_bank_y R0 \
   $bank0     $west_x $lower_bank_y MX \
   $bank1     $east_x $lower_bank_y MX \
-  $cap_drive $west_x $capture_y    R0 \
-  $cap_fwd   $east_x $capture_y    R0 \
+  $cap_drive $west_x $capture_y    $capture_orient \
+  $cap_fwd   $east_x $capture_y    $capture_orient \
   $neq       $neq_x  $neq_y        MX]
 foreach {inst x y orientation} $placements {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
@@ -423,6 +433,59 @@ if {$plain > 0} {
   error "$plain flops are left without scan"
 }
 puts "Scan: $swapped flops replaced by their scan twins"
+
+# Unit regions
+# A layout may keep a unit's registers and the logic in their fan-in inside part of one band, so
+# that the placer doesn't split the unit across a macro row. The placer closes a region to every
+# other cell, clock and repair buffers too, so a region is laid as stripes of rows with free rows
+# between them, where the buffers of its cells can stand. Each entry names the region, its units,
+# its band, and its span as shares of the band's height (south to north) and of the core's width
+# (west to east). It is made after the scan swap, which replaces every flop.
+set band_boxes [dict create \
+  grid [list $core_x0 [expr {$lower_bank_top + $macro_halo}] $core_x1 [expr {$upper_bank_y - $macro_halo}]] \
+  middle [list $core_x0 [expr {$capture_top + $macro_halo}] $core_x1 [expr {$lower_bank_y - $macro_halo}]] \
+  correlation [list $core_x0 [expr {$neq_top + $macro_halo}] $core_x1 [expr {$capture_y - $macro_halo}]] \
+  cap_rev [list $east_x [expr {$upper_bank_top + $macro_halo}] $core_x1 [expr {$cap_rev_y - $macro_halo}]]]
+set unit_regions [expr {[info exists unit_regions] ? $unit_regions : {}}]
+set region_stripe_rows [expr {[info exists region_stripe_rows] ? $region_stripe_rows : 10}]
+set region_gap_rows [expr {[info exists region_gap_rows] ? $region_gap_rows : 2}]
+foreach entry $unit_regions {
+  lassign $entry name units band y_span x_span
+  if {![dict exists $band_boxes $band]} {
+    error "unit region $name: no band '$band'"
+  }
+  lassign [dict get $band_boxes $band] bx0 by0 bx1 by1
+  set x0 [snap_up [expr {$bx0 + [lindex $x_span 0] * ($bx1 - $bx0)}] $site_width $core_x0]
+  set x1 [snap_down [expr {$bx0 + [lindex $x_span 1] * ($bx1 - $bx0)}] $site_width $core_x0]
+  set y0 [snap_up [expr {$by0 + [lindex $y_span 0] * ($by1 - $by0)}] $row_height $core_y0]
+  set y1 [snap_down [expr {$by0 + [lindex $y_span 1] * ($by1 - $by0)}] $row_height $core_y0]
+  set region [odb::dbRegion_create $block "region_$name"]
+  $region setRegionType INCLUSIVE
+  set stripes 0
+  set open_area 0.0
+  for {set y $y0} {$y + $row_height <= $y1 + 1e-6} {set y [expr {$y + ($region_stripe_rows + $region_gap_rows) * $row_height}]} {
+    set top [expr {min($y1, $y + $region_stripe_rows * $row_height)}]
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($top * $dbu)}]
+    set open_area [expr {$open_area + ($x1 - $x0) * ($top - $y)}]
+    incr stripes
+  }
+  set group [odb::dbGroup_create $region "region_$name"]
+  set cells {}
+  foreach inst [unit_cells $units] {
+    if {[$inst getGroup] eq "NULL"} {
+      lappend cells $inst
+    }
+  }
+  set area 0.0
+  foreach inst $cells {
+    $group addInst $inst
+    set master [$inst getMaster]
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  puts [format "Region %-10s %7.1f %7.1f %7.1f %7.1f: %d stripes of %.0f um2, %d cells of %s, %.0f um2, %.1f%%" \
+    $name $x0 $y0 $x1 $y1 $stripes $open_area [llength $cells] $units $area [expr {100.0 * $area / $open_area}]]
+}
 
 # Spare cells
 # Clusters sit where the registers that late changes touch lie in the release 1.0 layout. Gate
@@ -728,6 +791,35 @@ if {[llength $spare_keep] != [expr {11 * [llength $spare_clusters] + 16}]} {
 foreach inst $spare_keep {
   $inst setDoNotTouch 1
 }
+
+# Room on the rows that the floorplan leaves: rows less their blocked parts, against the cells
+# that placement must fit there. The placement density is set from this figure.
+set open_area 0.0
+set boxes {}
+foreach blockage [$block getBlockages] {
+  set b [$blockage getBBox]
+  lappend boxes [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+}
+foreach row [$block getRows] {
+  set r [$row getBBox]
+  set area [expr {double([$r xMax] - [$r xMin]) * ([$r yMax] - [$r yMin])}]
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    set dx [expr {min($bx1, [$r xMax]) - max($bx0, [$r xMin])}]
+    set dy [expr {min($by1, [$r yMax]) - max($by0, [$r yMin])}]
+    if {$dx > 0 && $dy > 0} {
+      # A blocked row is blocked over its full height, though its blockage is inset.
+      set area [expr {$area - double($dx) * ([$r yMax] - [$r yMin])}]
+    }
+  }
+  set open_area [expr {$open_area + $area / ($dbu * $dbu)}]
+}
+set handle [open $reports/floorplan_rows.txt w]
+puts $handle [format "open rows %.0f um2\nstandard cells with scan and spares %.0f um2\ndensity on open rows %.2f%%" \
+  $open_area $stdcell_area [expr {100.0 * $stdcell_area / $open_area}]]
+close $handle
+puts [format "Floorplan: %.0f um2 of standard cells on %.0f um2 of open rows, %.2f%%" \
+  $stdcell_area $open_area [expr {100.0 * $stdcell_area / $open_area}]]
 
 report_design_area
 write_db $build/1_floorplan.odb
