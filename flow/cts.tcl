@@ -132,6 +132,46 @@ foreach clock {core_clk apb_pclk} {
     puts "CTS: $clock drove $registers registers from its port, root buffer added"
   }
 }
+
+# Root buffer at the clock pin
+# A layout that names a clock here gets a root buffer in the row under the clock pin, ahead of the
+# tree, so that the port's net is a short stub and the long wire to the tree's top is driven by
+# the root buffer. The tree below is left as built.
+set clock_root_at_pin [expr {[info exists clock_root_at_pin] ? $clock_root_at_pin : ""}]
+if {$clock_root_at_pin ne ""} {
+  set bterm [$block findBTerm $clock_root_at_pin]
+  set port_net [$bterm getNet]
+  set tops [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+  if {[llength $tops] != 1} {
+    error "$clock_root_at_pin: the port drives [llength $tops] cells, not the tree's top alone"
+  }
+  set name ${clock_root_at_pin}_pin_root
+  insert_buffer -net [$port_net getName] -buffer_cell $clock_root_buffer -buffer_name $name
+  # The buffer takes the port's net, so it is the one cell that the port now drives.
+  set port_net [$bterm getNet]
+  set roots [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+  set root [lindex $roots 0]
+  if {[llength $roots] != 1 || $root eq [lindex $tops 0]} {
+    error "$clock_root_at_pin: insert_buffer left the port driving [llength $roots] cells, not the new root buffer"
+  }
+  set name [$root getName]
+  set pin_box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set site_dbu [expr {round($site_width * $dbu)}]
+  set row_dbu [expr {round($row_height * $dbu)}]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$root getMaster] getWidth] / 2}]
+  set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_dbu) * $site_dbu}]
+  set y [expr {[$core yMin] + (([$core yMax] - [$core yMin]) / $row_dbu - 1) * $row_dbu}]
+  $root setLocation $x $y
+  $root setPlacementStatus PLACED
+  detailed_placement
+  lassign [$root getLocation] new_x new_y
+  set top_box [[lindex $tops 0] getBBox]
+  puts [format "CTS: root buffer %s at (%.1f, %.1f), %.1f um from the %s pin, ahead of %s at (%.1f, %.1f)" \
+    $name [expr {$new_x / double($dbu)}] [expr {$new_y / double($dbu)}] \
+    [expr {(abs($new_x - ([$pin_box xMin] + [$pin_box xMax]) / 2) + abs($new_y - [$pin_box yMin])) / double($dbu)}] \
+    $clock_root_at_pin [[lindex $tops 0] getName] [expr {[$top_box xMin] / double($dbu)}] [expr {[$top_box yMin] / double($dbu)}]]
+}
 estimate_parasitics -placement
 
 # SRAM clock lead
@@ -471,6 +511,8 @@ proc sink_slew {net} {
   return $worst
 }
 
+set gate_branch_beside [expr {[info exists clock_gate_branch_beside] ? $clock_gate_branch_beside : 0}]
+set gate_buffered {}
 if {$clock_path_slew_limit > 0} {
   set aim [expr {$clock_path_slew_limit / $clock_slew_routed_factor}]
   for {set round 1} {$round <= 4} {incr round} {
@@ -484,6 +526,26 @@ if {$clock_path_slew_limit > 0} {
       incr over
       set inst [$driver getInst]
       set size [lsearch -exact $clock_sizes [[$inst getMaster] getName]]
+      if {$size < 0 && $gate_branch_beside && [string match sg13g2_slgcp_* [[$inst getMaster] getName]]
+          && [lsearch -exact $gate_buffered [$net getName]] < 0} {
+        # A clock gate has one size. Where its net is over the aim, a small buffer stands beside
+        # the gate and drives the wire to the top of the gate's branch, which stays where the
+        # tree builder put it.
+        lappend gate_buffered [$net getName]
+        insert_buffer -net [$net getName] -buffer_cell [lindex $clock_sizes 2] -buffer_name [$inst getName]_out
+        set gate_net [[$inst findITerm GCLK] getNet]
+        set loads [lmap iterm [$gate_net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+        if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[lindex $loads 0] getMaster] getName]]} {
+          error "clock gate [$inst getName]: insert_buffer left it driving [llength $loads] cells"
+        }
+        set buffer [lindex $loads 0]
+        lassign [$inst getLocation] gx gy
+        $buffer setLocation [expr {$gx + [[$inst getMaster] getWidth]}] $gy
+        $buffer setPlacementStatus PLACED
+        puts "CTS: [$buffer getName] added beside the clock gate [$inst getName]"
+        incr resized
+        continue
+      }
       if {$size < 0 || $size == [llength $clock_sizes] - 1} {
         continue
       }

@@ -159,7 +159,10 @@ extract_timing "detailed route, extracted"
 # Nets that go round the macros extract about 1.4 times larger than their global-route
 # estimate, so the paths across the macro field are repaired again on extracted values, with
 # the margins that sign-off's wire corner asks for, and the changed nets are routed again.
-for {set round 2} {$round <= 3} {incr round} {
+# A layout may allow further rounds while setup at the slow corner still misses after the third,
+# whose ECO route can detour a repaired net; each further round repairs and routes again.
+set route_extra_rounds [expr {[info exists route_extra_rounds] ? $route_extra_rounds : 0}]
+for {set round 2} {$round <= 3 || ($round <= 3 + $route_extra_rounds && [sta::worst_slack -max] < 0)} {incr round} {
   set start [clock seconds]
   global_route -start_incremental
   repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
