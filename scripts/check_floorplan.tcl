@@ -39,9 +39,37 @@ proc bits {name msb} {
   return $names
 }
 
-# Targets from the specification
-set utilization_target 52.0
-set utilization_tolerance 1.0
+# Targets from the specification, or the compact derivative's own from the plan's section
+# "Compact derivative". The level is named by the build, never read from the flow settings
+# that the check holds to it.
+set level released
+if {[info exists env(FLOORPLAN_LEVEL)]} {
+  set level $env(FLOORPLAN_LEVEL)
+}
+switch -- $level {
+  released {
+    set die_target {1185.60 1778.70}
+    set utilization_target 52.0
+    set utilization_tolerance 1.0
+    set column_range {150.0 1e9}
+    set band_range {200.0 1e9}
+  }
+  compact {
+    set die_target {1089.60 1634.40}
+    set utilization_target 62.6
+    set utilization_tolerance 1.5
+    set column_range {105.66 106.66}
+    set band_range {430.0 445.0}
+  }
+  default {
+    puts "FAIL: unknown floorplan level '$level'"
+    exit 1
+  }
+}
+# The compact derivative turns the capture row to face the middle band (its plan, floorplan).
+set capture_faces [expr {$level eq "compact" ? {MX north} : {R0 south}}]
+set passage_target 120.0
+set channel_targets {309.83 255.97}
 set expected_west [concat rev_obs_valid [bits rev_obs_data 23] fwd_obs_valid [bits fwd_obs_data 23] \
   frame_strobe tx_in_valid [bits tx_in_data 31] pa_out_valid [bits pa_out_data 31]]
 set expected_orientation {
@@ -49,20 +77,28 @@ set expected_orientation {
   u_grid.u_bank1 MX north
   u_grid.u_bank2 R0 south
   u_grid.u_bank3 R0 south
-  u_cap.u_mem_drive R0 south
-  u_cap.u_mem_fwd R0 south
+  u_cap.u_mem_drive CAPTURE
+  u_cap.u_mem_fwd CAPTURE
   u_cap.u_mem_rev R0 south
   u_cap.u_mem_neq MX north
 }
 
 # Flow settings
-foreach {name value} {signal_top Metal5 supply_top TopMetal1 chip_layer TopMetal2 scan_chains_core 7 scan_chains_apb 1} {
+foreach {name value} {signal_top Metal5 supply_top TopMetal1 chip_layer TopMetal2 scan_chains_core 7 scan_chains_apb 1
+                      macro_halo 10.0 cap_rev_strip 60.0} {
   if {[set $name] ne $value} {
     fail "flow setting $name is [set $name], the target is $value"
   }
 }
-if {abs($die_width - 1185.60) > 1e-6 || abs($die_height - 1778.70) > 1e-6} {
-  fail "flow sets the die to $die_width x $die_height um, the frozen outline is 1185.60 x 1778.70 um"
+if {$row_passage != $passage_target} {
+  fail "flow setting row_passage is $row_passage, the target is $passage_target"
+}
+if {[info exists frozen_channels] && $frozen_channels ne $channel_targets} {
+  fail "flow setting frozen_channels is {$frozen_channels}, the target is {$channel_targets}"
+}
+lassign $die_target die_width_target die_height_target
+if {abs($die_width - $die_width_target) > 1e-6 || abs($die_height - $die_height_target) > 1e-6} {
+  fail "flow sets the die to $die_width x $die_height um, the $level outline is $die_width_target x $die_height_target um"
 }
 
 # Outline and utilization
@@ -71,6 +107,10 @@ set core [$block getCoreArea]
 set die_width [microns [$die dx]]
 set die_height [microns [$die dy]]
 set aspect [expr {$die_height / $die_width}]
+if {abs([microns [$die dx]] - $die_width_target) > 1e-3 || abs([microns [$die dy]] - $die_height_target) > 1e-3} {
+  fail [format "die is %.2f x %.2f um, the %s outline is %.2f x %.2f um" [microns [$die dx]] [microns [$die dy]] \
+    $level $die_width_target $die_height_target]
+}
 if {abs($aspect - 1.5) > 0.005} {
   fail [format "die is %.2f x %.2f um, aspect %.4f, not 3:2 with the long edges west and east" \
     $die_width $die_height $aspect]
@@ -147,6 +187,7 @@ proc pin_side {inst} {
 if {[llength $macros] != 8} {
   fail "[llength $macros] macros, the floorplan has 8"
 }
+set expected_orientation [string map [list CAPTURE $capture_faces] $expected_orientation]
 foreach {name orientation side} $expected_orientation {
   set found [find_macro $name]
   if {[llength $found] != 1} {
@@ -181,6 +222,28 @@ if {[array size box] == 8} {
     "east macros against the east edge" [expr {[$core xMax] - [$box(u_grid.u_bank3) xMax] < 50 * $dbu && [$core xMax] - [$box(u_cap.u_mem_fwd) xMax] < 50 * $dbu && [$core xMax] - [$box(u_cap.u_mem_rev) xMax] < 50 * $dbu}] \
     "neq along the south edge" [expr {[$box(u_cap.u_mem_neq) yMin] - [$core yMin] < 50 * $dbu}] \
     "west column of 150 um or more" [expr {[microns [expr {[$box(u_grid.u_bank0) xMin] - [$core xMin]}]] >= 150.0}]]
+  # Widths and heights as derived for the level: the column beside the macro rows, less the
+  # halo, each row's passage, both channels and the middle band.
+  set halo_um $macro_halo
+  set column [expr {[microns [expr {[$box(u_grid.u_bank0) xMin] - [$core xMin]}]] - $halo_um}]
+  set band [expr {[microns [expr {[$box(u_grid.u_bank0) yMin] - [$box(u_cap.u_mem_drive) yMax]}]]}]
+  set checks [lreplace $checks end-1 end]
+  lappend checks [format "west column of %.2f um within %.2f to %.2f" $column {*}$column_range] \
+    [expr {$column >= [lindex $column_range 0] && $column <= [lindex $column_range 1]}]
+  lappend checks [format "middle band of %.2f um within %.2f to %.2f" $band {*}$band_range] \
+    [expr {$band >= [lindex $band_range 0] && $band <= [lindex $band_range 1]}]
+  foreach {west east} {u_grid.u_bank2 u_grid.u_bank3 u_grid.u_bank0 u_grid.u_bank1 u_cap.u_mem_drive u_cap.u_mem_fwd} {
+    set passage [microns [expr {[$box($east) xMin] - [$box($west) xMax]}]]
+    lappend checks [format "passage of %.2f um between %s and %s, the target %.1f" $passage $west $east $passage_target] \
+      [expr {abs($passage - $passage_target) < 0.5}]
+  }
+  lassign $channel_targets grid_target correlation_target
+  set grid [microns [expr {[$box(u_grid.u_bank2) yMin] - [$box(u_grid.u_bank0) yMax]}]]
+  set correlation [microns [expr {[$box(u_cap.u_mem_drive) yMin] - [$box(u_cap.u_mem_neq) yMax]}]]
+  lappend checks [format "grid channel of %.2f um, the target %.2f within a row" $grid $grid_target] \
+    [expr {abs($grid - $grid_target) < $row_height}]
+  lappend checks [format "correlation channel of %.2f um, the target %.2f within a row" $correlation $correlation_target] \
+    [expr {abs($correlation - $correlation_target) < $row_height}]
   foreach {name result} $checks {
     if {$result} {
       pass $name

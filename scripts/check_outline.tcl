@@ -11,6 +11,15 @@ set utilization_tolerance 0.5
 if {[info exists env(OUTLINE_UTILIZATION_TOLERANCE)]} {
   set utilization_tolerance $env(OUTLINE_UTILIZATION_TOLERANCE)
 }
+# A derivative with an outline of its own gives its die and utilization, as its plan derives them.
+if {[info exists env(OUTLINE_TARGETS)]} {
+  if {[llength $env(OUTLINE_TARGETS)] != 3} {
+    puts "FAIL: OUTLINE_TARGETS '$env(OUTLINE_TARGETS)' is not die width, die height and utilization"
+    exit 1
+  }
+  lassign $env(OUTLINE_TARGETS) die_width_target die_height_target utilization_target
+  set frozen_die [list $die_width_target $die_height_target]
+}
 set aspect_target 1.5
 set aspect_tolerance 0.005
 

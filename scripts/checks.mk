@@ -85,12 +85,15 @@ check-gds-topmetal2:
 	  | tee $(CHECKS_OUT)/gds_topmetal2.log
 
 # Outline at the floorplan
-# OUTLINE_TOLERANCE, in points of utilization, is set by a speed grade alone.
+# OUTLINE_TOLERANCE, in points of utilization, is set by a speed grade alone, and OUTLINE_TARGETS
+# (die width and height in um, utilization in %) by a derivative with an outline of its own.
 OUTLINE_TOLERANCE ?=
+OUTLINE_TARGETS ?=
 check-outline:
 	@mkdir -p $(CHECKS_OUT)/outline
 	env FLOW_BUILD=$(CHECKS_OUT)/outline OUTLINE_DEF=$(FLOORPLAN_DEF) \
-	  $(if $(OUTLINE_TOLERANCE),OUTLINE_UTILIZATION_TOLERANCE=$(OUTLINE_TOLERANCE)) $(LAYOUT) scripts/check_outline.tcl \
+	  $(if $(OUTLINE_TOLERANCE),OUTLINE_UTILIZATION_TOLERANCE=$(OUTLINE_TOLERANCE)) \
+	  $(if $(OUTLINE_TARGETS),OUTLINE_TARGETS="$(OUTLINE_TARGETS)") $(LAYOUT) scripts/check_outline.tcl \
 	  > $(CHECKS_OUT)/outline/run.log 2>&1 || status=$$?; \
 	sed -n '/^\(Floorplan DEF\|FAIL\)/,$$p' $(CHECKS_OUT)/outline/run.log; \
 	test "$${status:-0}" -eq 0 && grep -q '^PASS:' $(CHECKS_OUT)/outline/run.log

@@ -15,7 +15,7 @@ MANIFEST_ARGS = --top $(TOP) --corners $(MANIFEST_CORNERS) --modes $(MANIFEST_MO
 
 # The LEF is checked against the committed page, which also serves a revision that has no
 # floorplan report of its own.
-WEST_PINS_DOC := doc/west_pins.rst
+WEST_PINS_DOC ?= doc/west_pins.rst
 WEST_PINS_RUN ?= r08
 WEST_PIN_REPORT ?= $(BUILD)/reports/west_pin_order.txt
 WEST_PIN_ORDER ?= $(WEST_PINS_DOC)
@@ -26,8 +26,10 @@ WEST_PINS_CASE := tests/cases/west_pins_swapped
 
 # West-edge pins
 # A report of the older three-column form takes its layers from the hand-off's LEF.
+WEST_PINS_TITLE ?= West-edge pins
+WEST_PINS_TARGET ?= west-pins-doc
 west_pins_doc = python3 scripts/west_pins.py doc $(1) --run $(WEST_PINS_RUN) \
-	$(if $(wildcard $(HANDOFF_LEF)),--lef $(HANDOFF_LEF))
+	$(if $(wildcard $(HANDOFF_LEF)),--lef $(HANDOFF_LEF)) --title "$(WEST_PINS_TITLE)" --make-target $(WEST_PINS_TARGET)
 
 west-pins-doc:
 	$(call west_pins_doc,$(WEST_PIN_REPORT)) --out $(WEST_PINS_DOC)
