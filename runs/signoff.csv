@@ -31,6 +31,22 @@ tern_dpd_150,setup_slack_ns,0.104309
 tern_dpd_150,synth_cells,45340
 tern_dpd_150,timed_endpoints,23357
 tern_dpd_150,wire_length_um,2.59526e+06
+tern_dpd_compact,bench_cycles_per_sample,2
+tern_dpd_compact,bench_estimate_latency_cycles,11
+tern_dpd_compact,bench_sample_latency_cycles,11
+tern_dpd_compact,cell_area_um2,758757
+tern_dpd_compact,core_area_um2,1.7221e+06
+tern_dpd_compact,die_area_um2,1.78084e+06
+tern_dpd_compact,excepted_endpoints,372
+tern_dpd_compact,exceptions,16
+tern_dpd_compact,hold_slack_ns,0.082851
+tern_dpd_compact,max_delays_ns,7.3
+tern_dpd_compact,period_ns,7.3
+tern_dpd_compact,power_mw,17.7787
+tern_dpd_compact,setup_slack_ns,0.003841
+tern_dpd_compact,synth_cells,44408
+tern_dpd_compact,timed_endpoints,23387
+tern_dpd_compact,wire_length_um,2.5278e+06
 tern_dpd_eco,bench_cycles_per_sample,2
 tern_dpd_eco,bench_estimate_latency_cycles,11
 tern_dpd_eco,bench_sample_latency_cycles,11
