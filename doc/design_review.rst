@@ -277,3 +277,37 @@ I4    A register-paired proof fails after reset for the row and tag          ser
       ``row_tag[0]`` at the first edge after reset, which an enable made
       from ``issue_active`` and the valid bits misses (0.44 mW of groups).
 ====  =====================================================================  ========  ====================================================================  ==================================
+
+Release 1.6
+-----------
+
+The plan for hardening the grade's RTL at 137 MHz on the 1089.60 x 1634.40 um die was reviewed once, by reading, against the released floorplan's settings and scripts, the run records r02 to r07, r18 and r21, the macro and technology LEFs and the sign-off command's documentation. The die and core sizes, the 3:2 shape, the west pin span (389.8 um) against the middle band, timing at 7.30 ns, the idle gates' gating slack, the clock root and its slew budget, and the reuse of the grade's proofs while the RTL stays the grade's were recomputed and held. Whether the passages and the narrowed column carry their nets could not be judged without a count from the netlist, which the release made first. C1 to C6 are that review's findings.
+
+====  =====================================================================  ========  ====================================================================  ==================================
+Id    Failing case                                                           Severity  Fix                                                                   Covered by
+====  =====================================================================  ========  ====================================================================  ==================================
+C1    The compact core holds 1,078,060 um2 in 1,722,098 um2, 62.6%, against  serious   Not changed: another outline is the derivative's purpose, and its     ``make compact-floorplan-check``
+      the specification's 52% at the start, and the released floorplan                 die is the one that the planned 33,000 cells give at 52%. The         and ``compact-floorplan-bad`` in
+      check (52% +/- 1, a west column of 150 um or more) fails on it. At               released levels keep the specification's outline. The plan and the    CI; the goals of the derivative's
+      52% this core would hold only 498,582 um2 of standard cells against              README state the derivative's outline and utilization as its own,     sign-off run (die area and sides)
+      681,151 um2.                                                                     and its floorplan check holds it to its own figures.
+C2    Channels taken to 70% density would really be about 78% (grid) and     serious   Both channels keep their released heights (309.83 and 255.97 um);     overflow per channel at placement
+      77% (correlation) on their open rows, since the released channels                the whole 144 um comes out of the middle band (580.52 to 436.88 um),  and global route in ``r22`` and
+      already sit at about 66%. With a placement density of 0.60, about                which still holds the west pins.                                      ``r23``
+      41,500 um2 of interpolator and blend logic would leave the grid
+      channel through its mouth into the column.
+C3    Neither fallback lowers the nets across a macro row. Moving the        serious   Remedies keep the grade's RTL byte for byte and lower the count of    ``make compact-same-rtl`` and its
+      shadow set still crosses 128 coefficient nets, and registering the               crossing nets by placement: regions for the estimator and for         bad case; the count of each
+      firmware's bank access still crosses its 77 nets, adds a core cycle              ``cap_rev``'s read data, and the capture row turned to face the       attempt before and after, and
+      and moves ``apb_pready`` by one ``apb_pclk`` cycle in about 37% of               middle band, each counted from the netlist before and after.          overflow per channel, in ``r22``
+      clock phases, so the derivative would no longer be the grade's RTL.
+C4    The released west column is 202.2 um, not 150 um, so the compact       minor     The plan's table gives 202.16 and 106.16 um, and the column's nets    the net budget in the plan and in
+      column loses 96 um (47%), about 200 Metal2 and 200 Metal4 tracks.                were counted against its tracks less straps and pin access before     ``r22``; overflow of the column in
+                                                                                       the first placement.                                                  ``r22`` and ``r23``
+C5    A strap pitch set from the 3% limit leaves the chip none, since the    minor     The pitch stays at 75.6 um, which keeps the block's drop at a small   sign-off ``ir``; ``r23``
+      chip's own grid adds its drop to the block's.                                    fraction of 3%, as on the released layouts; no channel was shown to
+                                                                                       need its Metal5 tracks widened.
+C6    About 55% standard-cell density understated it: on the rows that the   minor     The floorplan reports the density on its open rows (57.6%), and the   the floorplan stage's
+      flow leaves, density is about 58% after global placement and about               placement density (0.75) is set from it with the released grade's     ``floorplan_rows.txt``; the
+      65% at the end, above a placement density of 0.60.                               headroom over its end figure.                                         placement record in ``r22``
+====  =====================================================================  ========  ====================================================================  ==================================

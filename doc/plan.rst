@@ -3,7 +3,7 @@ Tern-DPD plan
 
 Tern-DPD predistorts the transmit samples of one chain so that the PA stays linear while the antenna match drifts. A reflection estimator measures the load from the forward and reverse coupler streams. A grid unit turns that estimate into a set of predistortion coefficients by bilinear interpolation over a 9 by 9 grid, and the forward predistorter applies the set to every sample. A capture and correlation engine records the PA drive and the coupler streams and accumulates the normal equations. The radio firmware solves them, and the grid unit blends the solution back into the grid. The chip carries two copies of the block, one per transmit chain.
 
-The block is one flat level, ``tern_dpd``, on IHP SG13G2, clocked at 137 MHz (7.30 ns), with a 150 MHz grade of the same function on the same die (see the last section). What is seen at the ports and in the registers is in :doc:`interface`. This document gives the arithmetic, the pipelines, the memories, the clocks and the floorplan.
+The block is one flat level, ``tern_dpd``, on IHP SG13G2, clocked at 137 MHz (7.30 ns), with a 150 MHz grade of the same function on the same die, and a compact derivative of the grade's RTL at 137 MHz on a smaller die of its own (see the sections *150 MHz grade* and *Compact derivative*). What is seen at the ports and in the registers is in :doc:`interface`. This document gives the arithmetic, the pipelines, the memories, the clocks and the floorplan.
 
 Units
 -----
@@ -652,3 +652,133 @@ total                   21.677 mW  19.230 mW
 The new gates took 353 flops off the free tree, and the groups they took held 2.03 mW in r20's duty table. With their gates and the trees behind them they now take 0.31 mW. The memories lost 0.24 mW because their pins no longer toggle between accesses. The estimator's window gate is the one gate that does not pay: its enable, which opens on any pair at the pins, is on in 0.77 of the cycles, and its group takes 0.21 mW against 0.19 mW when it was free. An enable of both valid bits with ``pair_valid`` low, which is ``take`` without ``mem_block``, would keep the hold combinational and close the gate in most of those cycles. That is left for a later release.
 
 What is left free is 725 flops in 126 groups: the kinds of the table above, 24 unproved tag groups (80 flops, about 0.5 mW) and 16 small control groups.
+
+Compact derivative
+------------------
+
+The chip carries two instances of the block, so each square millimetre the block gives back is saved twice. The specification planned about 33,000 cells, and at 52% that size gives a 3:2 die of about 1,090 by 1,640 um. The block came out at about 44,800 cells, so the released die is 2.11 mm2. The derivative ``tern_dpd_compact`` hardens the 150 MHz grade's RTL (the base RTL with the rounding, frame-enable and idle-gate patches, byte for byte) at the specification's 137 MHz on a die of 1089.60 x 1634.40 um: 1,780,842 um2 against 2,108,827 um2, 15.6% less, still 3:2 with the long edges west and east. It saves 0.66 mm2 on the chip.
+
+**The derivative's outline and utilization are its own.** It starts at 62.3% utilization, not at the specification's 52%, and its floorplan check holds it to the figures derived here, not to the specification's. The four released layouts (base, rounding, frame-enable and the 150 MHz grade) keep the specification's outline and stay as released, with the same ``6_final.def`` digests (d32f7be5c426, 4dfe91b8762d, 673b2a34a9c4, 6b32edd0d072).
+
+Everything else is the specification's and the released revisions': ports and pin sides, the west-edge order at 3.36 um on Metal3, the eight macros, signals up to Metal5, supply pins on TopMetal1, TopMetal2 empty, clocks, modes, port budgets, uncertainty, corners, 3% static drop per rail, full scan with eight chains, test-enabled clock gates, the spare clusters and the revision ties. The level has its own configuration (``signoff/tern_dpd_compact.toml`` with its locked limits), SDCs (``constraints/tern_dpd_compact_*.sdc``), flow settings (``flow/compact.tcl``) and build folder. Its RTL step applies the grade's three patches in the grade's order, and ``make compact-same-rtl``, in ``make signoff`` and CI, fails unless every RTL file equals the grade's byte for byte. Synthesis and every layout stage time the cells on the Liberty copy that sign-off reads, as the grade's do.
+
+Size
+~~~~
+
+Synthesized at 7.30 ns on that Liberty, the grade's RTL gives 44,416 cells and 602,049 um2 of standard cells. Scan adds 65,580 um2 and the spare clusters 8,295 um2, so the core holds 675,924 um2 of standard cells and 396,909 um2 of macros. With the same 10 um margin snapped to sites and rows the core is 1069.44 x 1610.28 um.
+
+=========================================================  ====================  ====================
+Item                                                       Released die          Compact die
+=========================================================  ====================  ====================
+die                                                        1185.60 x 1778.70 um  1089.60 x 1634.40 um
+core                                                       1165.44 x 1753.92 um  1069.44 x 1610.28 um
+utilization at floorplan, with spares                      52.7% (grade, r21)    62.3%
+west column beside a macro row, less the halo              202.16 um             106.16 um
+passage between the two macros of a row                    120 um                120 um
+grid channel, correlation channel                          309.83 um, 255.97 um  309.83 um, 255.97 um
+middle band                                                580.52 um             436.88 um
+standard cells on the rows the floorplan leaves            45.9% (grade)         57.6%
+=========================================================  ====================  ====================
+
+The last line is the density on the open rows: the rows left after the cuts round the macros and their halos, the blocked passages and the capped regions, against the standard cells that placement must fit there (``reports/floorplan_rows.txt`` of the floorplan stage). The released grade carried 50.7% at the end on its open rows with a placement density of 0.60, 18% above that end figure. The compact layout ends at about 64.7% (r23), and the same headroom gives a placement density of 0.75.
+
+Net budget
+~~~~~~~~~~
+
+No signal crosses a macro north to south, since Metal5, the only signal layer over the macros, runs east to west. A net that joins logic on both sides of a macro row runs through the row's passage or through the west column, on Metal2 and Metal4. Before the first placement, ``scripts/net_budget.py`` counted these nets in the netlist. Each unit is given the band its floorplan place puts it in: the north strip (register file, APB bridge, ``cap_rev`` and the north pins), the grid channel, the middle band (predistorter, estimator, west pins) and the correlation channel (capture unit, south pins). The logic that synthesis renamed takes the band of most of its neighbours. Clock, reset, scan-enable and test-mode nets and the scan chains are left out, since their trees and stitching come later.
+
+The tracks are counted at the 0.48 um pitch of Metal2 and Metal4, with the placement stage's global-route derates (0.35 on Metal2, 0.15 on Metal4). One TopMetal1 strap stands over the passage and one over the column, and each strap's via stack takes about 9 tracks on each layer. The column's cells take about a third of its Metal2 for pin access. The route stage's global route derates no layer.
+
+==========================  ===========  =================  ================  ===========  ===========  ==========
+Macro row                   Netlist      Released grade     Passage, tracks   Column,      Row, at      Row, at
+                            count        placed (r21)       at placement      tracks       placement    route
+==========================  ===========  =================  ================  ===========  ===========  ==========
+banks 2 and 3               981          240                356               264          620          832
+banks 0 and 1               701          300                356               264          620          832
+``cap_drive``, ``cap_fwd``  374          375                356               264          620          832
+==========================  ===========  =================  ================  ===========  ===========  ==========
+
+The netlist count is an upper bound for the two grid rows. It puts the whole register file in the north strip, but 525 of its nets serve the predistorter and the capture unit and 415 the grid, and in the released grade the placer put those registers beside their loads, which left 240 and 300 nets across the two rows. The capture row's count is near the released placement's, because its nets are between units that stay on their own side. Each row can carry its count at the placement derates only if its crossings spread over passage and column. A passage alone carries 356 at placement and 482 at route, so a unit split across a row beside its passage, with 150 or more nets between its halves, overflows it. The run record ``r22`` gives the count of each attempt from its placement.
+
+Floorplan
+~~~~~~~~~
+
+The arrangement is the released one, north to south: the ``cap_rev`` strip, banks 2 and 3, the grid channel, banks 0 and 1, the middle band, ``cap_drive`` and ``cap_fwd``, the correlation channel and ``neq``, the east macros flush with the core edge. The core is 96 um narrower, and the 120 um passages, which the released layout needs nearly track for track, stay, so the west column narrows from 202.16 to 106.16 um. The core is 144 um lower, and the grid and correlation channels keep their heights: their logic already sits at about 66% on their open rows, and a shorter channel would push interpolator and blend logic through the mouths into the column. The whole 144 um comes out of the middle band, from 580.52 to 436.88 um, which still holds the west pin group (389.8 um) and the predistorter and estimator at about 60% of its rows. The channel mouths keep their capped rows and the write-back and register-file regions their caps, placed by query as on the released levels.
+
+Five floorplans were placed and globally routed, each judged by overflow per channel and setup at placement (run record ``r22``). Each change was argued from the congestion map, the units' registers on each side of the rows and the nets across them, counted before and after; no flow setting was swept.
+
+====  ==========================================================  ==============  ================  ===============
+No.   Change                                                      Capture row     Overflow at       Setup at slow,
+                                                                  nets, placed    placement         placement
+====  ==========================================================  ==============  ================  ===============
+1     derived floorplan                                           519             285               -0.158 ns
+2     1, the estimator kept in the middle band's upper half       299             10                -0.280 ns
+3     2, ``cap_rev``'s read-data registers beside ``cap_rev``     451             133               -0.631 ns
+4     3, the correlation basis kept over ``cap_fwd``              349             38                -0.005 ns
+5     2 and 3's regions, the capture row turned to face the       316             3                 +0.125 ns
+      middle band
+====  ==========================================================  ==============  ================  ===============
+
+In attempt 1 the placer split the estimator across the capture row (310 of its registers went south into the correlation channel) and pushed 123 registers of the correlation multiply-accumulate north into the middle band. 151 nets inside the multiply-accumulate and about 70 inside the estimator then crossed the row beside its passage, which overflowed by 234 tracks. A region kept the estimator in the middle band's upper half, east of the predistorter, and the capture row's count fell to 299 (attempt 2). The placer had moved ``cap_rev``'s read-data registers 850 um south, to their readers, and the read, 5.40 ns of the period from the clock, missed by 0.28 ns, so attempt 3 kept them beside ``cap_rev``. That small change rearranged the placement, and the correlation basis then split across the capture row instead (103 nets). A region for the basis over ``cap_fwd`` (attempt 4) brought the count to 349, still with 34 tracks of overflow beside the passage, since the basis met the multiply-accumulate and the capture memories' pin registers across it.
+
+The capture memories are written from the middle band (drive samples from the predistorter, forward samples from the west pins) and read by the basis there, so in attempt 5 the row faces the middle band, MX with its pins north. Their pin registers then sit beside their logic, and what crosses the row is the basis-to-multiply-accumulate interface and the normal-equation memory's traffic: 316 nets, spread over passage and column. Overflow at placement fell to 3 tracks, all derated, and the route stage's global route had none. Attempt 5 is the derivative's floorplan. The capture row's supply straps follow its pins' bands by query, mirrored for MX, as ``neq``'s already did.
+
+Regions are laid by ``flow/floorplan.tcl`` from the setting ``unit_regions``: each gives its units, its band and its span as shares of the band's height and of the core's width, and takes the units' registers and the logic in their fan-in. The placer closes a region to every other cell, clock and repair buffers too, so a region is laid as stripes of ten rows with two free rows between them, where the buffers of its cells stand.
+
+========================  ==========================  ==================================  ===============
+Region                    Cells                       Span                                Density inside
+========================  ==========================  ==================================  ===============
+estimator                 7,236 (106,585 um2)         upper half of the middle band,      76.4%
+                                                      x 277 to 1080 um
+``cap_rev`` read data     24 (1,524 um2)              the ``cap_rev`` strip               9.7%
+========================  ==========================  ==================================  ===============
+
+Pins
+~~~~
+
+The west pins keep the specification's order at 3.36 um on Metal3, centred on the middle band (669.9 um), and ``doc/west_pins_compact.rst`` gives their positions, generated from the floorplan's order report and checked against the derivative's LEF in its hand-off check. The north pins keep the released order and spacing and move 96 um west with the east-anchored register file that they serve, and the south pins stay over the west end of the correlation channel, clear of ``neq``. ``flow/edge_pins_compact.tcl`` is generated from the grade's floorplan by ``scripts/edge_pins.py``. ``core_clk`` stands at 578.88 um on the north edge, over the tree's root at 520.8 um and the register file, on the nearest free track to the passage's centre line, 24 um from it.
+
+Clock trees and power grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A root buffer (sg13g2_buf_16) stands in the row under the ``core_clk`` pin, ahead of the tree's top, so that the port's net is a 24 um stub and the long wire to the tree is driven by the root. The 137 MHz layouts' own clock-slew check reads 0.356 ns at the root input, where the chip's driver pulls the whole port wire; here it reads 0.055 ns (r23). The derivative's SDC holds clock paths to 0.22 ns at slow in both modes, derived as for the grade from sign-off's 150 ps on clock pins at typical. The tree is built at that aim with the grade's skew bound of 0.10 ns, each clock net's driver is then sized up to its estimate of the limit, and a clock gate, which has one size, gets a sg13g2_buf_4 beside it where its net misses the aim. The estimator's window gate stood 184 um from the top buffer of its branch, whose input read 0.232 ns at slow before. ``make clock-slew`` holds every pin of the trees to the limit at each corner and mode in ``make signoff``, and the own skew check holds the registers to 5% of the period (0.365 ns).
+
+The grid is the released scheme drawn for the new die by query: Metal1 rails up to TopMetal1 straps every 75.6 um north to south, one of them down each passage, the TopMetal1 straps as the supply pins, Metal5 straps east to west on each macro's supply bands, and TopMetal2 empty. The released layouts drop 0.06% with the supply pins as ideal sources. The chip's own grid adds its share, so the block's drop is kept at a small fraction of the 3% limit, and the pitch stays at 75.6 um, since no channel's Metal5 tracks were shown to need more room. The compact layout drops 0.091% on VDD and 0.073% on VSS (r23), a little more than the released 0.06% over a smaller grid, and still a small fraction of the limit.
+
+Timing and verification
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At 7.30 ns the memory clock lead, the pin registers and the port registers at the mean clock arrival are the 137 MHz revisions' (0.10 ns lead in two steps), and the firmware write data keeps the grade's double-drive register and buffer tree. The idle gates' enables are register-only, and ``make gate-slack`` holds each to 0.10 ns of clock-gating slack on the derivative's layout. The grade's RTL proofs of the idle gates and its reasons list carry over with its RTL. Equivalence of the derivative's netlist and layout with that RTL, gate-level simulation of every bench run, coverage and mutants are the sign-off command's, with the release bars.
+
+The locked testbench runs at 7.30 ns on the grade's RTL here for the first time. The mutant bar has no margin on this RTL (26 of 30 in r21's grade run). A mutant that survives at 7.30 ns is listed as a miss; the bench is locked, and neither a test nor the design changes to remove it.
+
+The floorplan check holds the derivative to these figures: die 1089.60 x 1634.40 um, utilization at floorplan 62.6% +/- 1.5 with spares, a west column of 106.16 um +/- 0.5, passages of 120 um, channels of 309.83 and 255.97 um within a row, a middle band of 430 to 445 um, the keep-outs at the mouths and the capped regions, pin sides and the west order, macro orientations (the capture row MX, pins north), the eight balanced chains, and routing up to Metal5. ``make compact-floorplan-bad`` runs it with the passage narrowed to 100 um and it must fail on that setting.
+
+Results
+~~~~~~~
+
+The derivative's layout (r23, attempt 5 of r22) is signed off: SIGNOFF PASS from a whole sign-off run of its working build, which also recorded its figures in ``runs/signoff.csv``, with the own checks, the strict antenna deck and the kit's density deck passing on it.
+
+==================================  ==========================================  ==========================================
+Figure                              Frame-enable revision (r21)                 Compact derivative (r23)
+==================================  ==========================================  ==========================================
+die                                 1185.60 x 1778.70 um, 2,108,827 um2         1089.60 x 1634.40 um, 1,780,842 um2
+utilization at the end              about 56%                                   67.1%
+synthesized cells                   44,843                                      44,408
+wire length                         2.61 m                                      2.53 m
+setup at slow, hold at fast         +0.413 ns, +0.091 ns                        +0.004 ns, +0.083 ns
+scan shift, setup and hold          +5.54 ns, +0.091 ns                         +5.61 ns, +0.083 ns
+clock skew, port skew (sign-off)    0.190 ns, 0.066 ns                          0.312 ns, 0.129 ns
+clock pin slew at typical           under 150 ps                                136.6 ps
+clock-path slew at slow (own)       0.356 ns at the root input                  0.208 ns, root input 0.055 ns
+static drop, worse rail             0.060%                                      0.091%
+workload power                      20.6 mW                                     17.78 mW
+overflow, router violations         0, 0                                        0, 0
+mutants, coverage                   26 of 30 and 18 of 20, 99.8% and 99.8%      26 of 30 and 18 of 20, 99.8% and 99.8%
+==================================  ==========================================  ==========================================
+
+The worst setup path is inside the grid's blend unit, ``select_gain`` to ``gain_weight``: 6.46 ns of logic over 35 cells, with its capture clock 0.316 ns earlier than its launch clock, since the two registers sit behind different clock gates whose branches the tree builder balanced only coarsely. It meets by 4 ps at sign-off, where the flow's extraction read +0.124 ns. Every other path has 40 ps or more.
+
+Power falls from the frame-enable revision's 20.6 mW to 17.78 mW: the idle gates take the flops from 9.42 to 7.54 mW, and the smaller die and the gates take the clock buffers from 4.01 to 2.92 mW, against 0.33 mW more in other logic, mostly the repair buffers of the longer paths across the macro rows. The derivative has no power goal and runs no power recovery.
+
+The own skew check reads 0.302 ns at slow against 0.365 ns, clock-gating slack is 1.088 ns at worst, and the capture-timing, scan-shift, spare and outline checks pass (r23). What limits the derivative is that thin setup margin on one path of the blend unit, which the release run must reproduce, and the mutant bar, which it meets with no margin: 26 of 30 caught (86.7% against 85%), one more survivor proved equivalent by the sign-off command and four set aside by rule, as on the grade.
