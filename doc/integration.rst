@@ -265,3 +265,46 @@ The minimum low times of both resets follow the clocks as the Resets table gives
 The chip cannot tell the grades apart from the block's registers. ``CONFIG`` reads revision 0x0003 in both, because the function is the same and the testbench accepts no other value, so firmware drives both alike. The grade is the chip's own choice at integration, and the chip records it where it records its other build options. Its hand-off views carry the same cell name, ``tern_dpd``, and the same timing library names as the other revisions, so the chip takes its views from one folder and never mixes two grades in one library.
 
 The timing models of the grade are written from its own constraints, at 6.666 ns, with the clock insertion of its own tree. In the release run r21 the grade met setup by 0.141 ns at the slow corner and hold by 0.054 ns at the fast corner in functional mode, and scan shift by 5.29 ns. Its SDC files hold the clock paths to 0.22 ns of slew at the slow corner, and every pin of its trees meets that, so the chip's timing of the grade carries the same limit. Since release 1.4 the grade's cells are taken down a drive after routing wherever sign-off's timing allows, so its paths sit closer to the limit than in release 1.3, and the chip should take the grade's own timing views rather than scale the 137 MHz ones. Its memories are clocked about 0.35 ns ahead of their pin registers (*Tern-DPD plan*, 150 MHz grade), which changes nothing at the ports. Since release 1.5 the grade gates its idle capture, correlation, grid, estimator and status registers, so its workload power depends more on how often firmware runs captures and correlations than the 137 MHz revisions' does. The figure above is for the workload run, which runs none.
+
+Compact derivative
+------------------
+
+Release 1.6 adds a smaller layout of the same block, ``tern_dpd_compact``, for a chip that wants the area back. It is the 150 MHz grade's RTL, byte for byte, hardened at the 137 MHz revisions' ``core_clk`` of 7.30 ns on a die of 1089.60 by 1634.40 um. Its function is the frame-enable revision's, cycle for cycle, with the grade's idle clock gates, and its registers, latencies and port timing are those of *Tern-DPD interface*. ``CONFIG`` reads revision 0x0003, as on the frame-enable revision and the grade, so the chip records which layout it took where it records its other build options. The hand-off views carry the cell name ``tern_dpd`` and the same library names, so the chip takes them from one folder.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The outline is the derivative's own: 1089.60 by 1634.40 um, 1.78 mm2, 15.6% less than the released layouts' 2.11 mm2, still 3:2 with the long edges west and east, and it saves 0.66 mm2 on a chip with two instances. It does not take the released layouts' place: a chip is planned for one outline or the other. The abstract obstructs Metal1 to TopMetal1 over the whole outline, and TopMetal2 is free, as on the other layouts.
+
+=====  =========  ====================================================================================
+Edge   Layer      Pins
+=====  =========  ====================================================================================
+west   Metal3     the 117 sample-stream pins in the same order at 3.36 um, centred on the middle band at
+                  669.9 um; positions in *West-edge pins of the compact derivative*
+north  Metal4     the released north pins in the same order and spacing, 96 um further west (from
+                  495.36 to 632.64 um); ``core_clk`` at 578.88 um
+south  Metal4     ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]`` at the released places
+=====  =========  ====================================================================================
+
+The supply pins are TopMetal1 straps every 75.6 um, north to south, as on the other layouts, placed from the new core edge. The hand-off LEF gives every pin's place; the chip takes them from it, not from the released layouts' figures.
+
+Timing and clocks
+~~~~~~~~~~~~~~~~~
+
+The port budgets, resets and clocks are those of the 137 MHz revisions in the tables above. The derivative's SDC files hold clock paths to 0.22 ns of slew at the slow corner, as the grade's do, and every pin of its trees meets that (0.208 ns at worst, r23). A root buffer stands in the row under the ``core_clk`` pin, so the chip's driver sees a 24 um stub: the root's input reads 0.055 ns of slew at the slow corner with the chip's driver modelled as ``sg13g2_buf_4``, against 0.356 ns on the 137 MHz layouts. The timing views are written from the derivative's own constraints, one corner a session.
+
+=============================  =====================================  ======================================
+Item                           Frame-enable revision                  Compact derivative
+=============================  =====================================  ======================================
+die                            1185.60 x 1778.70 um                   1089.60 x 1634.40 um
+RTL                            base with two patches                  the grade's, with the idle gates
+setup, slow corner             +0.413 ns (r18)                        +0.004 ns (r23)
+hold, fast corner              +0.091 ns (r18)                        +0.083 ns (r23)
+power, workload, typ corner    20.6 mW (r18)                          17.8 mW (r23)
+clock-path slew limit, slow    none in the SDC                        0.22 ns in both SDC files
+static drop, worse rail        0.060% (r18)                           0.091% (r23)
+hand-off folder                ``build/tern_dpd_metal/handoff``       ``build/tern_dpd_compact/handoff``
+manifest                       ``runs/tern_dpd_metal_handoff.rst``    ``runs/tern_dpd_compact_handoff.rst``
+=============================  =====================================  ======================================
+
+The derivative carries its own 36 spare clusters, placed by the spare plan from its own placement, so a metal change to it uses its own ``spare_cells.txt``. Its capture row stands turned, ``cap_drive`` and ``cap_fwd`` with their pins north, which changes nothing at the ports.
