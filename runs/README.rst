@@ -53,6 +53,11 @@ r22  compact attempt 3, placement        -0.631  -9.06  -0.718  44,416  133     
 r22  compact attempt 4, GDS (flow)       +0.180  0      +0.062  44,416  38, 0     0    1.781      turn the capture row to the middle band
 r22  compact attempt 5, GDS (flow)       +0.124  0      +0.089  44,416  3, 0      0    1.781      taken
 r23  compact derivative, sign-off        +0.004  0      +0.083  44,408  0         0    1.781      SIGNOFF PASS, figures recorded
+r24  release run 1.6, five, empty        +0.213  0      +0.090  44,571  0         0    2.109      base FAIL on the mutant bar only
+r24  rounding revision                   +0.413  0      +0.091  44,530  n/a       0    2.109      FAIL on the mutant bar only
+r24  frame-enable revision               +0.413  0      +0.091  44,843  n/a       0    2.109      SIGNOFF PASS
+r24  150 MHz grade                       +0.141  0      +0.054  44,857  0         0    2.109      SIGNOFF PASS, 19.23 mW
+r24  compact derivative                  +0.004  0      +0.083  44,408  0         0    1.781      SIGNOFF PASS, 17.78 mW
 ===  ==================================  ======  =====  ======  ======  ========  ===  =========  =========================================
 
 The RTL was frozen after r07, with the die of 1185.60 by 1778.70 um that r07 used. The only RTL change after r07, made before r08, is the reset guard of one assertion in the predistorter, which synthesis does not see.
@@ -69,4 +74,4 @@ Release 1.4 lowers the grade's power with smaller clock trees and a recovery sta
 
 Release 1.5 gates the 150 MHz grade's idle free-running groups. ``r21_release15.rst`` is its release run from an empty build, with the gates, their proofs and mutants, the closing runs c1 to c4, the cause of the flow's timing offset, the power by class, the tree slews and the step times. ``r21_grade_routed.png`` is the grade's picture, and the four hand-off manifests list its folders.
 
-Release 1.6 adds the compact derivative, the grade's RTL at 137 MHz on a die of 1089.60 x 1634.40 um. ``r22_compact_floorplans.rst`` records the net budget counted from the netlist before the first placement and the five floorplan attempts, with their overflow per channel, their nets across each macro row and their congestion pictures (``r22_attempt1_congestion.png`` to ``r22_attempt5_congestion.png``); ``runs/compact_attempts/`` holds the settings of attempts 1 to 4. For r22 the WNS and hold columns of attempts 1 to 3 are the placement stage's estimates with ideal clocks, those of attempts 4 and 5 the flow's extraction after routing, and the overflow column gives placement, then route. ``r23_compact_closure.rst`` is the derivative's closing run and whole sign-off, ``r23_closure_compact.rst`` its closure excerpt and ``r23_compact_routed.png`` its picture.
+Release 1.6 adds the compact derivative, the grade's RTL at 137 MHz on a die of 1089.60 x 1634.40 um. ``r22_compact_floorplans.rst`` records the net budget counted from the netlist before the first placement and the five floorplan attempts, with their overflow per channel, their nets across each macro row and their congestion pictures (``r22_attempt1_congestion.png`` to ``r22_attempt5_congestion.png``); ``runs/compact_attempts/`` holds the settings of attempts 1 to 4. For r22 the WNS and hold columns of attempts 1 to 3 are the placement stage's estimates with ideal clocks, those of attempts 4 and 5 the flow's extraction after routing, and the overflow column gives placement, then route. ``r23_compact_closure.rst`` is the derivative's closing run and whole sign-off, ``r23_closure_compact.rst`` its closure excerpt and ``r23_compact_routed.png`` its picture. ``r24_release16.rst`` is the release run of release 1.6 from an empty build, which rebuilt the four released layouts of release 1.5 and r23's derivative to the bit, with the five verdicts and the step times; the five hand-off manifests list its folders.
