@@ -84,8 +84,15 @@ help:
 	  'grade-layout grade-eq' '150 MHz grade: layout to GDS with power recovery, equivalence' \
 	  'grade-handoff' '150 MHz grade: hand-off views' \
 	  'grade-early bench-grade' '150 MHz grade: early sign-off, bench at 6.666 ns' \
-	  'signoff-base signoff-eco' 'one level'"'"'s sign-off run (also signoff-metal, signoff-grade)' \
-	  'own-checks' 'own checks of the base revision (also own-checks-eco, -metal, -grade)' \
+	  'compact-rtl compact-synth' 'compact derivative: RTL copy (the grade'"'"'s), synthesis' \
+	  'compact-place compact-layout' 'compact derivative: floorplan and placement, layout to GDS' \
+	  'compact-eq compact-handoff' 'compact derivative: equivalence, hand-off views' \
+	  'compact-early bench-compact' 'compact derivative: early sign-off, bench at 7.30 ns' \
+	  'compact-same-rtl' 'the derivative'"'"'s RTL against the grade'"'"'s, byte for byte' \
+	  'compact-floorplan-check' 'the derivative'"'"'s floorplan against its own figures' \
+	  'compact-checks-bad' 'those two checks on bad inputs, each must fail' \
+	  'signoff-base signoff-eco' 'one level'"'"'s sign-off run (also signoff-metal, signoff-grade, signoff-compact)' \
+	  'own-checks' 'own checks of the base revision (also own-checks-eco, -metal, -grade, -compact)' \
 	  'own-checks-bad' 'own checks on their bad inputs, each must fail (also metal-checks-bad)' \
 	  bench-bad-reset 'reset runs on an RTL copy whose core reset is one cycle too long, must fail' \
 	  'antenna-strict density-kit' 'the strict antenna deck and the kit'"'"'s density deck on a GDS' \
