@@ -8,7 +8,7 @@ These notes give what the chip needs to place, connect, time and check the block
 Outline and pins
 ----------------
 
-The outline is 1185.60 by 1778.70 um (run r07, kept since the RTL freeze), about 2.11 mm2 per instance. The abstract obstructs Metal1 to TopMetal1 over the whole outline, so the chip routes no signal through the block, and TopMetal2 is left free for the chip.
+The outline is 1185.60 by 1778.70 um (run r07, kept since the RTL freeze), about 2.11 mm2 per instance. The compact derivative has an outline and pin places of its own, given in its section at the end. The abstract obstructs Metal1 to TopMetal1 over the whole outline, so the chip routes no signal through the block, and TopMetal2 is left free for the chip.
 
 =====  =========  ==================================================================
 Edge   Layer      Pins
@@ -23,7 +23,7 @@ The order and position of the 117 west pins are in *West-edge pins*, which is ge
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the base revision into ``build/tern_dpd/handoff``, ``make eco-handoff`` those of the rounding revision into ``build/tern_dpd_eco/handoff``, ``make metal-handoff`` those of the frame-enable revision into ``build/tern_dpd_metal/handoff``, and ``make grade-handoff`` those of the 150 MHz grade into ``build/tern_dpd_150/handoff``.
+``make handoff`` writes the views of the base revision into ``build/tern_dpd/handoff``, ``make eco-handoff`` those of the rounding revision into ``build/tern_dpd_eco/handoff``, ``make metal-handoff`` those of the frame-enable revision into ``build/tern_dpd_metal/handoff``, ``make grade-handoff`` those of the 150 MHz grade into ``build/tern_dpd_150/handoff``, and ``make compact-handoff`` those of the compact derivative into ``build/tern_dpd_compact/handoff``.
 
 ==================================  =======================================================
 File                                Contents
@@ -291,18 +291,18 @@ The supply pins are TopMetal1 straps every 75.6 um, north to south, as on the ot
 Timing and clocks
 ~~~~~~~~~~~~~~~~~
 
-The port budgets, resets and clocks are those of the 137 MHz revisions in the tables above. The derivative's SDC files hold clock paths to 0.22 ns of slew at the slow corner, as the grade's do, and every pin of its trees meets that (0.208 ns at worst, r23). A root buffer stands in the row under the ``core_clk`` pin, so the chip's driver sees a 24 um stub: the root's input reads 0.055 ns of slew at the slow corner with the chip's driver modelled as ``sg13g2_buf_4``, against 0.356 ns on the 137 MHz layouts. The timing views are written from the derivative's own constraints, one corner a session.
+The port budgets, resets and clocks are those of the 137 MHz revisions in the tables above. The derivative's SDC files hold clock paths to 0.22 ns of slew at the slow corner, as the grade's do, and every pin of its trees meets that (0.208 ns at worst, r24). A root buffer stands in the row under the ``core_clk`` pin, so the chip's driver sees a 24 um stub: the root's input reads 0.055 ns of slew at the slow corner with the chip's driver modelled as ``sg13g2_buf_4``, against 0.356 ns on the 137 MHz layouts. The timing views are written from the derivative's own constraints, one corner a session.
 
 =============================  =====================================  ======================================
 Item                           Frame-enable revision                  Compact derivative
 =============================  =====================================  ======================================
 die                            1185.60 x 1778.70 um                   1089.60 x 1634.40 um
 RTL                            base with two patches                  the grade's, with the idle gates
-setup, slow corner             +0.413 ns (r18)                        +0.004 ns (r23)
-hold, fast corner              +0.091 ns (r18)                        +0.083 ns (r23)
-power, workload, typ corner    20.6 mW (r18)                          17.8 mW (r23)
+setup, slow corner             +0.413 ns (r18)                        +0.004 ns (r24)
+hold, fast corner              +0.091 ns (r18)                        +0.083 ns (r24)
+power, workload, typ corner    20.6 mW (r18)                          17.8 mW (r24)
 clock-path slew limit, slow    none in the SDC                        0.22 ns in both SDC files
-static drop, worse rail        0.060% (r18)                           0.091% (r23)
+static drop, worse rail        0.060% (r18)                           0.091% (r24)
 hand-off folder                ``build/tern_dpd_metal/handoff``       ``build/tern_dpd_compact/handoff``
 manifest                       ``runs/tern_dpd_metal_handoff.rst``    ``runs/tern_dpd_compact_handoff.rst``
 =============================  =====================================  ======================================

@@ -757,7 +757,7 @@ The floorplan check holds the derivative to these figures: die 1089.60 x 1634.40
 Results
 ~~~~~~~
 
-The derivative's layout (r23, attempt 5 of r22) is signed off: SIGNOFF PASS from a whole sign-off run of its working build, which also recorded its figures in ``runs/signoff.csv``, with the own checks, the strict antenna deck and the kit's density deck passing on it.
+The derivative's layout (r23, attempt 5 of r22) is signed off: SIGNOFF PASS from a whole sign-off run of its working build, which also recorded its figures in ``runs/signoff.csv``, and again with the release bars in the release run r24, which rebuilt it to the bit, with the own checks, the strict antenna deck and the kit's density deck passing on it.
 
 ==================================  ==========================================  ==========================================
 Figure                              Frame-enable revision (r21)                 Compact derivative (r23)
@@ -781,4 +781,4 @@ The worst setup path is inside the grid's blend unit, ``select_gain`` to ``gain_
 
 Power falls from the frame-enable revision's 20.6 mW to 17.78 mW: the idle gates take the flops from 9.42 to 7.54 mW, and the smaller die and the gates take the clock buffers from 4.01 to 2.92 mW, against 0.33 mW more in other logic, mostly the repair buffers of the longer paths across the macro rows. The derivative has no power goal and runs no power recovery.
 
-The own skew check reads 0.302 ns at slow against 0.365 ns, clock-gating slack is 1.088 ns at worst, and the capture-timing, scan-shift, spare and outline checks pass (r23). What limits the derivative is that thin setup margin on one path of the blend unit, which the release run must reproduce, and the mutant bar, which it meets with no margin: 26 of 30 caught (86.7% against 85%), one more survivor proved equivalent by the sign-off command and four set aside by rule, as on the grade.
+The own skew check reads 0.302 ns at slow against 0.365 ns, clock-gating slack is 1.088 ns at worst, and the capture-timing, scan-shift, spare and outline checks pass (r23). What limits the derivative is that thin setup margin on one path of the blend unit, which the release run r24 reproduced to the bit, and the mutant bar, which it meets with no margin: 26 of 30 caught (86.7% against 85%), with one more survivor of that draw proved equivalent by the sign-off command and four set aside by rule, as on the grade.
