@@ -307,3 +307,30 @@ internal reset asserted                     r + 5
 ==========================================  =========================
 
 After ``core_rst_n`` rises and is first sampled high at edge s, the internal reset releases at edge s + 3, and a sample presented at edge s + 3 or later is accepted. An APB transfer ends with ``PSLVERR`` until the flag clears, 3 to 4 ``apb_pclk`` periods after the rise. The block must be run with a ``core_clk`` period no longer than the ``apb_pclk`` period, so that the flag clears only after the core is out of reset.
+
+Deep-capture derivative
+-----------------------
+
+The deep-capture derivative ``tern_dpd_deep`` has the frame-enable revision's function, registers and timing in cycles, and reads revision 0x0003. Its captures hold 1,024 rows instead of 256. Everything in this section applies to the derivative alone, and every other section applies to it unchanged.
+
+A capture stores 1,024 drive samples in ``cap_drive`` and 1,024 taken pairs in ``cap_fwd`` and ``cap_rev``, with the start, lag, cadence, gap and abort rules of `Capture and correlation`_. It ends with ``STATUS.CAP_DONE`` when both memories hold 1,024 entries, so an uninterrupted capture with ``CAP_LAG`` = L lasts about 2,048 + L core cycles.
+
+A correlation accumulates each entry over rows 0 to 1023 in that order, with the same products and the same saturation to 32 bits after ``CORR_SHIFT`` at every row. Four times as many rows give sums about four times larger, so firmware raises ``CORR_SHIFT`` by two to keep the scale of a 256-row correlation. The entries and their places in the normal-equation memory are unchanged. A correlation takes (K(K+1)/2 + K) * 1024 + ``NUM_ORDERS`` + 11 cycles, 14,349 at ``NUM_ORDERS`` = 2. The count holds for an even number of entries K(K+1)/2 + K, which ``NUM_ORDERS`` = 2 gives.
+
+``CONFIG[11:8]`` gives the capture depth as 256 << ``CONFIG[11:8]``. It reads 2 in the derivative and 0 in every other revision.
+
+====================  ======  ====================================================================
+Address               Name    Contents
+====================  ======  ====================================================================
+0x2000, 0x2400,       as      words 0 to 255 of ``cap_drive``, ``cap_fwd`` and ``cap_rev``
+0x2800                above
+0x4000                        ``cap_drive`` word i = 0 to 1023, {I, Q}
+0x5000                        ``cap_fwd`` word i = 0 to 1023, [23:0] {I, Q}
+0x6000                        ``cap_rev`` word i = 0 to 1023, [23:0] {I, Q}
+====================  ======  ====================================================================
+
+The released windows stay and reach the first 256 words of each capture memory, so firmware written for 256-row captures runs unchanged apart from ``CORR_SHIFT``. An address from 0x7000 up is unmapped and ends with ``PSLVERR``, as before. The refusal rules of the capture windows apply to all six.
+
+A capture memory takes two core cycles to return read data, so a firmware read of a capture memory reaches the APB side one core cycle later than in the other revisions. Writes and every other access keep their timing. At APB this adds at most one ``apb_pclk`` wait state.
+
+Each capture memory is enabled at most every second core edge, because a read occupies it for two. The engine keeps this rule by itself. A capture writes each memory at most every second edge under the cadence rule, and a correlation reads a row of the drive and forward memories once for two entries, one read every second edge. Firmware and the engine never meet on a capture memory, because an access while a capture runs or is armed, or a correlation runs, ends with ``PSLVERR`` without touching the memory, and a command that starts a capture or correlation can only be written after the previous access has ended.
