@@ -39,6 +39,11 @@ set libraries [list \
     $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
     $kit/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib]
+if {[info exists env(EXTRA_SRAMS)]} {
+  foreach master $env(EXTRA_SRAMS) {
+    lappend libraries $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+  }
+}
 
 set channel [open $work_dir/job.yaml w]
 puts $channel "input_paths:"

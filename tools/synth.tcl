@@ -17,12 +17,19 @@ file mkdir $out_dir
 read_liberty $env(SYNTH_CELL_LIB)
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+set extra_srams [expr {[info exists env(EXTRA_SRAMS)] ? $env(EXTRA_SRAMS) : {}}]
+foreach master $extra_srams {
+  read_liberty $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+}
 
 # Wires from the technology, not from the wire-load model
 read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+foreach master $extra_srams {
+  read_lef $kit/sg13g2_sram/lef/$master.lef
+}
 
 # Cells left to later steps
 # Scan flops are swapped in after the floorplan, so synthesis maps to plain flops only.

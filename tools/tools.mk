@@ -4,10 +4,13 @@ SYNTH_THREADS ?= 8
 THREADS ?= 8
 
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+# Memories that only one level uses; that level's variables name them.
+EXTRA_SRAMS ?=
 SLOW_LIBS := \
 	$(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
-	$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+	$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
+	$(foreach sram,$(EXTRA_SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
 
 # Synthesis
 # The run record turns a failed SDC command, which is otherwise only a warning, into a
@@ -17,7 +20,7 @@ SYNTH_SCRIPT := tools/synth.tcl
 # The cells' slow Liberty; a level may name another copy of the same kit's views.
 SYNTH_CELL_LIB ?= $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SYNTH_ENV = SYNTH_FILE_LIST=$(1)/files.f NUM_ORDERS=$(NUM_ORDERS) SDC_FUNC=$(SDC_FUNC) SYNTH_CELL_LIB=$(SYNTH_CELL_LIB) \
-	SDC_LIBRARY_DIR=/opt/signoff SYNTH_OUT=$(1) SYNTH_THREADS=$(SYNTH_THREADS)
+	SDC_LIBRARY_DIR=/opt/signoff SYNTH_OUT=$(1) SYNTH_THREADS=$(SYNTH_THREADS) EXTRA_SRAMS="$(EXTRA_SRAMS)"
 SYNTH_RUN = env $(call SYNTH_ENV,$(1)) gatesyn --run-record $(1)/run.json $(SYNTH_SCRIPT)
 
 # The rounding ECO's added logic, synthesized alone. Arguments: output folder, source files.
@@ -36,9 +39,11 @@ GDS_VERSION := $(shell $(GDS_PYTHON) -c 'import klayout.db; print(klayout.db.__v
 GDS_TECH := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
 GDS_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 GDS_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-	$(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+	$(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
+	$(foreach sram,$(EXTRA_SRAMS),$(KIT_REF)/sg13g2_sram/lef/$(sram).lef)
 GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
-	$(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds
+	$(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds \
+	$(foreach sram,$(EXTRA_SRAMS),$(KIT_REF)/sg13g2_sram/gds/$(sram).gds)
 PICTURE = env QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
 
 # Simulation
@@ -47,6 +52,7 @@ SIM_MODELS := \
 	-DFUNCTIONAL \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+	$(foreach sram,$(EXTRA_SRAMS),$(KIT_REF)/sg13g2_sram/verilog/$(sram).v) \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	tb/models/sg13g2_slgcp_1.sv \
 	tb/models/sg13g2_tiehi.sv \
@@ -65,7 +71,7 @@ EQ_REFERENCE = gatesyn ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib))
 	-G NUM_ORDERS=$(NUM_ORDERS) --remove-port scan_out --threads $(THREADS) \
 	--findings $(1)/ref.findings -o $(1)/ref.v
 EQ_JOB_SCRIPT := tools/equivalence_job.tcl
-EQ_JOB = tclsh $(EQ_JOB_SCRIPT)
+EQ_JOB = env EXTRA_SRAMS="$(EXTRA_SRAMS)" tclsh $(EQ_JOB_SCRIPT)
 EQ_RUN = eqcheck --config job.yaml > run.log 2>&1 && grep -m 1 'Verdict: EQUIVALENT' run.log > passed.txt
 
 # A routed netlist after an ECO is compared with its revision's own synthesis register by
@@ -114,6 +120,7 @@ SIM_NETLIST_MODELS := \
 	$(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+	$(foreach sram,$(EXTRA_SRAMS),$(KIT_REF)/sg13g2_sram/verilog/$(sram).v) \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 SIM_NETLIST = poppy sim --threads $(THREADS) --top $(1) $(SIM_NETLIST_MODELS)
 SIM_ARGS_FILE = -f $(1)
