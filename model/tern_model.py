@@ -450,3 +450,62 @@ def correlate(fwd, drive, num_orders, shift, add, before):
         entries[word] = tuple(accumulator.value)
     saturations = sum(accumulator.saturations for accumulator in accumulators.values())
     return entries, saturations
+
+
+# Capture depth
+# The deep-capture derivative keeps 1,024 rows. CONFIG[11:8] gives the depth as 256 << code,
+# and every other revision reads code 0.
+
+CAPTURE_DEPTHS = {256: 0, 1024: 2}
+RELEASED_CAPTURE_BASE = {"drive": 0x2000, "fwd": 0x2400, "rev": 0x2800}
+DEEP_CAPTURE_BASE = {"drive": 0x4000, "fwd": 0x5000, "rev": 0x6000}
+
+
+def check_depth(depth):
+    if depth not in CAPTURE_DEPTHS:
+        raise ValueError("unknown capture depth %d" % depth)
+
+
+def config_value(num_orders, revision, depth=CAPTURE_LENGTH):
+    check_revision(revision)
+    check_depth(depth)
+    return (revision << 16) | (CAPTURE_DEPTHS[depth] << 8) | ((2 * num_orders) << 4) | num_orders
+
+
+def depth_from_config(value):
+    return CAPTURE_LENGTH << ((value >> 8) & 0xF)
+
+
+def correlation_entries(num_orders):
+    size = 2 * num_orders
+    return size * (size + 1) // 2 + size
+
+
+def correlation_cycles(num_orders, depth=CAPTURE_LENGTH):
+    """Core cycles from the CORRELATE command to CORR_DONE."""
+    check_depth(depth)
+    entries = correlation_entries(num_orders)
+    if depth == CAPTURE_LENGTH:
+        return entries * depth + num_orders + 10
+    if entries % 2:
+        raise ValueError("a paired correlation needs an even number of entries")
+    return entries * depth + num_orders + 11
+
+
+def capture_addresses(memory, index, depth=CAPTURE_LENGTH):
+    """APB byte addresses that reach word index of a capture memory."""
+    check_depth(depth)
+    if not 0 <= index < depth:
+        raise ValueError("capture index %d outside a depth of %d" % (index, depth))
+    addresses = []
+    if index < CAPTURE_LENGTH:
+        addresses.append(RELEASED_CAPTURE_BASE[memory] + 4 * index)
+    if depth > CAPTURE_LENGTH:
+        addresses.append(DEEP_CAPTURE_BASE[memory] + 4 * index)
+    return addresses
+
+
+def capture_unmapped(address):
+    """True for a byte address above the capture and normal-equation windows."""
+    return address >= 0x7000
+

@@ -14,6 +14,46 @@ def window(gamma_pair, count=64):
     return [gamma_pair] * count
 
 
+class CaptureDepthTest(unittest.TestCase):
+    def test_config_reads_depth_code(self):
+        self.assertEqual(tm.config_value(2, tm.REVISION_FRAME_ENABLE), 0x0003_0042)
+        self.assertEqual(tm.config_value(2, tm.REVISION_FRAME_ENABLE, 1024), 0x0003_0242)
+        self.assertEqual(tm.depth_from_config(0x0003_0242), 1024)
+        self.assertEqual(tm.depth_from_config(0x0001_0042), 256)
+        with self.assertRaises(ValueError):
+            tm.config_value(2, tm.REVISION_BASE, 512)
+
+    def test_correlation_cycles(self):
+        self.assertEqual(tm.correlation_cycles(2), 3596)
+        self.assertEqual(tm.correlation_cycles(2, 1024), 14349)
+        with self.assertRaises(ValueError):
+            tm.correlation_cycles(3, 1024)
+
+    def test_capture_windows(self):
+        self.assertEqual(tm.capture_addresses("drive", 0), [0x2000])
+        self.assertEqual(tm.capture_addresses("fwd", 255, 1024), [0x27FC, 0x53FC])
+        self.assertEqual(tm.capture_addresses("rev", 1023, 1024), [0x6FFC])
+        with self.assertRaises(ValueError):
+            tm.capture_addresses("drive", 256)
+        self.assertTrue(tm.capture_unmapped(0x7000))
+        self.assertFalse(tm.capture_unmapped(0x6FFC))
+
+    def test_four_repeats_with_shift_two_keep_the_scale(self):
+        rng = random.Random(7)
+        fwd = [(rng.randint(-2048, 2047), rng.randint(-2048, 2047)) for _ in range(256)]
+        drive = [(rng.randint(-32768, 32767), rng.randint(-32768, 32767)) for _ in range(256)]
+        # A zero last row makes each repeat's first tap-1 product zero, as on row 0
+        fwd[-1] = (0, 0)
+        before = [(0, 0)] * tm.NEQ_ENTRIES
+        short, _ = tm.correlate(fwd, drive, 2, 4, 0, before)
+        deep, saturations = tm.correlate(fwd * 4, drive * 4, 2, 6, 0, before)
+        self.assertEqual(saturations, 0)
+        # Each row's shift floors, so four rows shifted by two more differ by at most 3 per row.
+        for word in range(tm.NEQ_ENTRIES):
+            for part in range(2):
+                self.assertLessEqual(abs(deep[word][part] - short[word][part]), 3 * 256)
+
+
 class PredistorterTest(unittest.TestCase):
     def test_identity_set_gives_input(self):
         rng = random.Random(1)
