@@ -178,6 +178,8 @@ set neq [find_macro u_cap.u_mem_neq]
 
 set bank_width [microns [[$bank0 getMaster] getWidth]]
 set bank_height [microns [[$bank0 getMaster] getHeight]]
+set capture_height [microns [[$cap_drive getMaster] getHeight]]
+set cap_rev_height [microns [[$cap_rev getMaster] getHeight]]
 set neq_width [microns [[$neq getMaster] getWidth]]
 set neq_height [microns [[$neq getMaster] getHeight]]
 
@@ -217,12 +219,12 @@ puts [format "Floorplan: grid logic %.0f um2, grid channel %.2f um" $grid_logic 
 puts [format "Floorplan: capture logic %.0f um2, correlation channel %.2f um" $cap_logic $correlation_channel]
 
 # Rows from the north edge down, then from the south edge up
-set cap_rev_y [snap_down [expr {$core_y1 - $bank_height}] $row_height $core_y0]
+set cap_rev_y [snap_down [expr {$core_y1 - $cap_rev_height}] $row_height $core_y0]
 set upper_bank_y [snap_down [expr {$cap_rev_y - $cap_rev_strip - $bank_height}] $row_height $core_y0]
 set lower_bank_y [snap_down [expr {$upper_bank_y - $grid_channel - $bank_height}] $row_height $core_y0]
 set neq_y [snap_up $core_y0 $row_height $core_y0]
 set capture_y [snap_up [expr {$neq_y + $neq_height + $correlation_channel}] $row_height $core_y0]
-set middle_band [expr {$lower_bank_y - $capture_y - $bank_height}]
+set middle_band [expr {$lower_bank_y - $capture_y - $capture_height}]
 puts [format "Floorplan: middle band %.2f um" $middle_band]
 if {$middle_band < 200.0} {
   error [format "middle band of %.2f um is too low for the predistorter" $middle_band]
@@ -309,7 +311,7 @@ puts $region_file "# name  x0 y0 x1 y1 (um)  cap (%)"
 # Kept thin so that the routes can enter each channel from the west.
 set upper_bank_top [expr {$upper_bank_y + $bank_height}]
 set lower_bank_top [expr {$lower_bank_y + $bank_height}]
-set capture_top [expr {$capture_y + $bank_height}]
+set capture_top [expr {$capture_y + $capture_height}]
 set neq_top [expr {$neq_y + $neq_height}]
 cap_density "grid mouth" [list [expr {$west_x - $mouth_depth}] $lower_bank_top $west_x $upper_bank_y] \
   $mouth_density
@@ -321,8 +323,8 @@ cap_density "cap_rev mouth" [list [expr {$east_x - $mouth_depth}] $upper_bank_to
 # Passages
 # The passage between the two macros of a row carries the north-south routes past the macro
 # field, so it holds no cells.
-foreach row_y [list $upper_bank_y $lower_bank_y $capture_y] {
-  create_blockage -region [list [expr {$west_x + $bank_width}] $row_y $east_x [expr {$row_y + $bank_height}]]
+foreach {row_y height} [list $upper_bank_y $bank_height $lower_bank_y $bank_height $capture_y $capture_height] {
+  create_blockage -region [list [expr {$west_x + $bank_width}] $row_y $east_x [expr {$row_y + $height}]]
 }
 
 # Room for the write-back change

@@ -95,11 +95,16 @@ def placed(def_path, fanout_limit):
         if match:
             pins[match.group(1)] = (int(match.group(2)) / units, int(match.group(3)) / units)
     macros = {name: where[name] for name, master in masters.items() if master.startswith("RM_IHPSG13")}
+    # Macro heights from the name of their size (256x32 and 1024x32 memories)
+    heights = {"256x32": 118.78, "1024x32": 336.46}
     def row_of(*keys):
-        ys = [xy[1] for name, xy in macros.items() if any(key in name for key in keys)]
-        if len(ys) != 2:
+        found = [(xy[1], masters[name]) for name, xy in macros.items() if any(key in name for key in keys)]
+        if len(found) != 2:
             sys.exit(f"{def_path}: macros {keys} not found")
-        return min(ys), max(ys) + 118.78
+        size = re.search(r"_(\d+x\d+)_", found[0][1]).group(1)
+        if size not in heights:
+            sys.exit(f"{def_path}: no height known for {found[0][1]}")
+        return min(y for y, _ in found), max(y for y, _ in found) + heights[size]
     rows = [("banks 2 and 3", row_of("u_bank2", "u_bank3")), ("banks 0 and 1", row_of("u_bank0", "u_bank1")),
             ("cap_drive and cap_fwd", row_of("u_mem_drive", "u_mem_fwd"))]
     section = re.search(r"^NETS\s+\d+\s*;(.*?)^END NETS", text, re.S | re.M).group(1)
