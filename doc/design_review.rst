@@ -311,3 +311,31 @@ C6    About 55% standard-cell density understated it: on the rows that the   min
       flow leaves, density is about 58% after global placement and about               placement density (0.75) is set from it with the released grade's     ``floorplan_rows.txt``; the
       65% at the end, above a placement density of 0.60.                               headroom over its end figure.                                         placement record in ``r22``
 ====  =====================================================================  ========  ====================================================================  ==================================
+
+Release 1.7
+-----------
+
+The plan for the deep-capture derivative, 1,024-row captures on three RM_IHPSG13_1P_1024x32_c2_bm_bist memories at 137 MHz on a 1334.40 x 2001.60 um die, was reviewed once, by reading, against the SRAM Liberty and LEF views and the released plan, interface document and run records. The macro area (668,992 um2), the cell estimate, the die and its 26.7% growth, the 351 um west column, the deep macro's input timing and the multicycle pair of two cycles for setup and one for hold were recomputed and held. D1 to D5 are that review's findings.
+
+====  =====================================================================  ========  ====================================================================  ==================================
+Id    Failing case                                                           Severity  Fix                                                                   Covered by
+====  =====================================================================  ========  ====================================================================  ==================================
+D1    The two-cycle read was counted from the pin registers' edge. Released  serious   Edges are counted at the macro: a read is the edge m at which A_MEN   the bound checker in every
+      reads already span edges a to a+2, so built to those words the                   and A_REN are sampled 1, A_MEN is sampled 0 at m+1, and the read-     derivative run and ``make deep-
+      1024x32 gets one macro cycle and its data arrives 0.7 to 0.9 ns late             data register, inside the memory wrapper, loads at m+2. Both          bench-bad``; sign-off timing with
+      at slow. The multicycle path, the simulation model and an assertion              assertions sit on the wrapper's macro pins, and a load at m+1 is a    the multicycle paths and ``make
+      counted from a would all hold.                                                   bad case that must fail.                                              deep-multicycle-report``
+D2    The depth as a parameter in ``rtl/`` edits the frozen base RTL, and    serious   The depth, the read wait, ``CONFIG`` and the 4 KB decode are a patch  ``make released-rtl`` and its bad
+      the grade's idle-gate patch gates the very pin registers that the                of their own (``eco/deep_capture.patch``), applied to a copy after    case in ``make signoff`` and CI;
+      deep change widens, so the grade and the compact derivative could no             the rounding and frame-enable patches. ``make released-rtl`` fails    the five released digests in the
+      longer be rebuilt as released.                                                   on a changed byte of ``rtl/`` or of a released patch.                 release run
+D3    The middle band is about 369 um, not 390 um, so the 389.8 um west pin  minor     The core is 523 whole rows (1976.94 um) and the band is derived from  the floorplan check, the west pin
+      group overhangs it, and 1,977.48 um is not a whole number of 3.78 um             it (366.62 um). The pin group overhangs it by about 12 um at each     page checked against the LEF
+      rows.                                                                            end into the column beside the macro rows, which holds no macro.
+D4    Moving ``cap_rev`` beside ``cap_drive`` cannot be built, since three   minor     The first alternative is dropped. The capture row faces the middle    the floorplan record ``r25``,
+      416.64 um macros leave 64 um of the core, and the default orientation            band (MX) first, and facing the correlation channel (R0) is the       overflow per channel
+      of the capture row was unclear.                                                  alternative, judged by the net count and at global routing.
+D5    The Liberty gives 7.14 to 7.45 ns from clock to data out at slow, not  minor     The table gives the Liberty range. The two-cycle read is chosen on    sign-off timing of the read paths,
+      7.25 to 7.39 ns, and a single-cycle read with a memory clock lead of             cost, since such a lead takes the memories' clocks off almost the     the closure record ``r26``
+      about 1.1 to 1.4 ns is not impossible.                                           whole tree and leaves 0.1 to 0.3 ns that rests on the tree.
+====  =====================================================================  ========  ====================================================================  ==================================

@@ -782,3 +782,81 @@ The worst setup path is inside the grid's blend unit, ``select_gain`` to ``gain_
 Power falls from the frame-enable revision's 20.6 mW to 17.78 mW: the idle gates take the flops from 9.42 to 7.54 mW, and the smaller die and the gates take the clock buffers from 4.01 to 2.92 mW, against 0.33 mW more in other logic, mostly the repair buffers of the longer paths across the macro rows. The derivative has no power goal and runs no power recovery.
 
 The own skew check reads 0.302 ns at slow against 0.365 ns, clock-gating slack is 1.088 ns at worst, and the capture-timing, scan-shift, spare and outline checks pass (r23). What limits the derivative is that thin setup margin on one path of the blend unit, which the release run r24 reproduced to the bit, and the mutant bar, which it meets with no margin: 26 of 30 caught (86.7% against 85%), with one more survivor of that draw proved equivalent by the sign-off command and four set aside by rule, as on the grade.
+
+Deep-capture derivative
+-----------------------
+
+Wideband carriers need a longer observation than 256 samples before the firmware's least-squares solve is well conditioned. The derivative ``tern_dpd_deep`` captures 1,024 samples of each stream on three RM_IHPSG13_1P_1024x32_c2_bm_bist memories. It has the frame-enable revision's function (the base RTL with the rounding and frame-enable patches, without the grade's idle gates) at the specification's 137 MHz, on a 3:2 die of 1334.40 x 2001.60 um that the specification's 52% starting utilization gives with its own macros. What firmware sees is in the interface document's section "Deep-capture derivative". Ports and the west-edge order, grid banks and ``neq``, clocks, modes, port budgets, uncertainty, layers, the 3% drop, latencies, full scan with eight chains, test-enabled clock gates, spare clusters and revision ties are the released revisions'. The level has its own configuration (``signoff/tern_dpd_deep.toml`` with its locked limits), SDCs (``constraints/tern_dpd_deep_*.sdc``), flow settings (``flow/deep.tcl``) and build folder, and its synthesis and layout time cells on the Liberty copy that sign-off reads.
+
+RTL
+~~~
+
+The change is a patch of its own, ``eco/deep_capture.patch``, applied to a copy after the rounding and frame-enable patches. The base RTL is frozen, and the grade's idle-gate patch gates the very capture pin registers that the deep change widens, so the depth cannot be a parameter in ``rtl/``. ``make released-rtl``, in ``make signoff`` and CI, fails on any changed byte of ``rtl/`` or of a released patch against the manifest taken at release 1.6.
+
+The 1024x32 macro gives read data 7.14 to 7.45 ns after its clock at slow, longer than the 7.30 ns cycle. A single-cycle read would need the memories clocked 1.1 to 1.4 ns ahead of their read registers, which takes their clocks off almost the whole tree and leaves a margin that rests on how the tree is built. Every read of a capture memory therefore takes two macro cycles. A read is the macro edge m at which ``A_MEN`` and ``A_REN`` are sampled 1. ``A_MEN`` is sampled 0 at m+1, and the read-data register at the pins loads at m+2. That register and its clock gate sit inside the wrapper ``tern_sram_1024x32``, together with the two-step read pipeline that enables the gate, so the wrapper alone decides when read data is taken. The address and data registers still load one edge before the macro samples them, and the Liberty's setup and hold arcs on ``A_ADDR`` and ``A_DIN`` apply only while the macro is enabled, so nothing needs holding at m+1.
+
+Each capture memory is thus enabled at no two consecutive edges. A capture writes at most every second edge under the cadence rule. The released correlation streams one row a cycle, once for each normal-equation entry, so it would read the forward memory at every edge. The derivative takes the entries two at a time instead. Each row is read once for the pair and used in two consecutive cycles, first for the pair's first entry and then for its second, and the next row is read as the second cycle starts. The multiply-accumulate keeps two accumulators that take turns, the basis takes a tap-1 factor from the pick two cycles back, and the start values of a pair's entries, read from ``neq`` at consecutive edges, are held in two registers. Each entry still sums rows 0 to 1023 in order with the same saturation, so the normal equations are the released arithmetic over four times the rows. The schedule keeps K(K+1)/2 + K cycles per row, 14 at ``NUM_ORDERS`` = 2, and needs an even number of entries, which the RTL checks at elaboration. The correlation takes one cycle more than its rows because the read data lands an edge later, and a firmware read of a capture memory answers one core cycle later.
+
+The SDC gives the three capture macros' clock pins to their own read-data registers two cycles for setup and keeps hold on the launch edge, and adds no other exception. It is an exception inside one clock, so the testbench's read checker, bound into every instance of the wrapper, asserts in every run of the derivative that ``A_MEN`` is never sampled 1 at two consecutive edges, and that the read-data register loads exactly at the second edge after a read with ``A_MEN`` sampled 0 between. The simulation model updates ``A_DOUT`` at the clock edge, so only these assertions, and no data check, can see a read register that loads one edge early. ``make deep-bench-bad`` runs them on a wrapper that loads at m+1 and on a correlation that reads every cycle, and each must fail. ``make deep-multicycle-report`` lists the endpoints that the multicycle paths cover on the layout and fails unless they are exactly the 80 read-data register inputs.
+
+Size
+~~~~
+
+Synthesized at 7.30 ns on sign-off's Liberty, the derivative gives 45,059 cells and 617,613 um2 of standard cells, 11,427 um2 more than the frame-enable revision (44,851 cells, 606,186 um2). The deeper counters, the read wait, the paired accumulators and start registers account for it. Scan adds 68,802 um2 and the spare clusters 8,295 um2, so the core holds 694,710 um2 of standard cells and 668,991 um2 of macros, against 396,909 um2 released. With the same 10 um margin snapped to sites the core is 1314.24 um wide and 523 whole rows (1976.94 um) high, and the starting utilization with the spares is 52.49%, inside the floorplan check's 52% +/- 1 (run ``r25``).
+
+=========================================================  ====================  ====================
+Item                                                       Released die          Deep-capture die
+=========================================================  ====================  ====================
+die                                                        1185.60 x 1778.70 um  1334.40 x 2001.60 um
+core                                                       1165.44 x 1753.92 um  1314.24 x 1976.94 um
+capture and ``cap_rev`` macro height                       118.78 um             336.46 um
+utilization at floorplan, with spares                      52.7% (grade, r21)    52.49%
+west column beside a two-macro row, less the halo          202.16 um             350.96 um
+passage between the two macros of a row                    120 um                120 um
+grid channel, correlation channel                          309.83 um, 255.97 um  309.83 um, 255.97 um
+middle band                                                580.52 um             366.62 um
+standard cells on the rows the floorplan leaves            45.9% (grade)         39.9%
+=========================================================  ====================  ====================
+
+Net budget
+~~~~~~~~~~
+
+Each deep macro blocks Metal1 to Metal4 over 336 um and Metal5 carries the grid east to west, so every north-south net between two bands passes a row's passage or the west column. ``scripts/net_budget.py`` counted these nets in the first synthesis's netlist before the first placement, with the bands of the compact derivative's count and ``cap_rev``'s read-data registers now inside its wrapper. Tracks are counted as there: 0.48 um pitch on Metal2 and Metal4, the placement stage's global-route derates (0.35 and 0.15), about 9 tracks a layer for each TopMetal1 strap's via stacks, and a third of the column's Metal2 for its cells' pin access. The column is now 351 um wide and carries about five straps.
+
+==========================  ===========  ================  ===========  ===========  ==========
+Macro row                   Netlist      Passage, tracks   Column,      Row, at      Row, at
+                            count        at placement      tracks       placement    route
+==========================  ===========  ================  ===========  ===========  ==========
+banks 2 and 3               884          356               about 866    about 1222   about 1610
+banks 0 and 1               681          356               about 866    about 1222   about 1610
+``cap_drive``, ``cap_fwd``  374          356               about 866    about 1222   about 1610
+==========================  ===========  ================  ===========  ===========  ==========
+
+The netlist count puts the whole register file north and is an upper bound for the grid rows. Every row can carry its count at the placement derates with room to spare, because the column is 2.4 times as wide as released. What can still overflow is a passage, if a unit split across a row beside it sends its internal nets through it, as on the compact derivative.
+
+Floorplan
+~~~~~~~~~
+
+North to south the released arrangement carries over with taller capture rows: ``cap_rev`` at the north-east corner, banks 2 and 3, the grid channel, banks 0 and 1, the middle band with the west pin group, ``cap_drive`` and ``cap_fwd``, the correlation channel and ``neq``, the east macros flush with the core edge. The channels keep their released heights, so the middle band comes to 366.62 um. The west pin group spans 389.76 um at the released pitch and overhangs the band by about 12 um at each end, into the column beside the macro rows, which holds no macro. Three deep macros cannot share one row, since 1,249.92 um of macros leave 64 um of the core for the passage, halos and column.
+
+The capture row starts facing the middle band (MX, pins north), as on the compact derivative, where the pin registers and the capture's write data sit. The estimator is kept in the middle band's upper half, east of the predistorter, and ``cap_rev``'s read-data registers beside ``cap_rev``, the two regions that the compact derivative needed. Facing the correlation channel (R0), as released, is the alternative. Both were placed and globally routed from the same netlist (run ``r25``).
+
+====  ==============================================  ==============  ================  ====================
+No.   Floorplan                                       Capture row     Overflow at       Setup at slow,
+                                                      nets, placed    placement         placement, routed
+                                                                                        estimate
+====  ==============================================  ==============  ================  ====================
+1     capture row MX, pins north                      164             2 (one gcell,     +0.225, +0.352 ns
+                                                                      derated)
+2     1 with the capture row R0, pins south           343             9 (passage 5,     +0.258, +0.026 ns
+                                                                      correlation 2)
+====  ==============================================  ==============  ================  ====================
+
+Turned south, the row's pin registers and write data sit in the correlation channel, away from the predistorter and the west pins that feed them, and twice as many nets cross the row, most of them beside its passage. Attempt 1 is the derivative's floorplan. Its placement reaches 44.8% on the open rows at the end, so the released placement density of 0.60 stays.
+
+Pins, clock tree and power grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The west pins keep the specification's order at 3.36 um on Metal3, centred on the middle band, and ``doc/west_pins_deep.rst`` gives their positions, checked against the derivative's LEF. The north pins keep the released order and spacing and move 148.80 um east with the east-anchored register file, and the south pins stay over the west end of the correlation channel, clear of ``neq``. ``flow/edge_pins_deep.tcl`` is generated from the grade's floorplan by ``scripts/edge_pins.py``, with ``core_clk`` on the nearest free track to the passage's centre line.
+
+The clock tree is the compact derivative's: a root buffer in the row under the ``core_clk`` pin, a 0.22 ns clock-path slew limit at slow in both modes from the SDC, a 0.10 ns skew bound on the builder and a buffer beside each clock gate whose net misses the aim. ``make clock-slew`` holds every pin of the trees to the limit at each corner and mode in ``make signoff``, and the own skew check holds the registers to 5% of the period (0.365 ns). The grid is the released scheme drawn for the new die by query, with TopMetal1 straps every 75.6 um, one of them down each passage, Metal5 straps on each macro's supply bands as placed, and TopMetal2 empty.
