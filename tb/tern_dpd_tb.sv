@@ -23,6 +23,10 @@ module tern_dpd_tb;
   real apb_phase = 0.0;
   real watchdog_us = 3000.0;
 
+  // Rows of each capture memory, 256 << depth_code
+  int cap_depth = 256;
+  int depth_code = 0;
+
   logic core_clk = 1'b0;
   logic apb_pclk = 1'b0;
   logic core_rst_n = 1'b1;
@@ -800,7 +804,30 @@ module tern_dpd_tb;
     wait (!apb_busy);
     rdata = apb_result_rdata;
     response = apb_result_response;
+    if (!write && response == OKAY && capture_memory_of(address) >= 0)
+      capture_memories_read[capture_memory_of(address)] = 1'b1;
   endtask
+
+  // Capture memory behind an address (0 drive, 1 fwd, 2 rev), or -1
+  bit capture_memories_read [3] = '{1'b0, 1'b0, 1'b0};
+
+  function automatic int capture_memory_of(logic [15:0] address);
+    if (address[1:0] != 2'b00) return -1;
+    if (address >= A_CAP_DRIVE && address < A_CAP_REV + 16'h400) return int'((address - A_CAP_DRIVE) >> 10);
+    if (cap_depth > 256 && address >= A_DEEP_DRIVE && address < A_DEEP_REV + 16'h1000)
+      return int'((address - A_DEEP_DRIVE) >> 12);
+    return -1;
+  endfunction
+
+  // Word of a capture memory: the 1 KB windows at 256 rows, the 4 KB windows of a deeper capture
+  function automatic logic [15:0] cap_address(int memory, int row);
+    if (cap_depth > 256) return A_DEEP_DRIVE + 16'(memory * 4096 + 4 * row);
+    return A_CAP_DRIVE + 16'(memory * 1024 + 4 * row);
+  endfunction
+
+  function automatic logic [15:0] released_cap_address(int memory, int row);
+    return A_CAP_DRIVE + 16'(memory * 1024 + 4 * row);
+  endfunction
 
   task automatic reg_write(logic [15:0] address, logic [31:0] data);
     logic [31:0] unused;
@@ -831,9 +858,14 @@ module tern_dpd_tb;
       default: fail($sformatf("CONFIG %h: revision %h is none of the base %h, the rounding revision %h and the frame-enable revision %h",
                               data, data[31:16], REVISION_BASE, REVISION_ROUNDING, REVISION_FRAME_ENABLE));
     endcase
+    if (data[11:8] !== 4'(depth_code))
+      fail($sformatf("CONFIG %h: depth code %0d, expected %0d for %0d rows", data, data[11:8], depth_code, cap_depth));
+    if (cap_depth > 256 && revision != REVISION_FRAME_ENABLE)
+      fail($sformatf("CONFIG %h: a capture of %0d rows comes with the frame-enable revision %h", data, cap_depth,
+                     REVISION_FRAME_ENABLE));
     rounding_revision = revision != REVISION_BASE;
     frame_enable_revision = revision == REVISION_FRAME_ENABLE;
-    config_expected = config_value(revision);
+    config_expected = config_value(revision, depth_code);
     note($sformatf("CONFIG %h, %s revision", data,
                    frame_enable_revision ? "frame-enable" : (rounding_revision ? "rounding" : "base")));
   endtask
@@ -1112,6 +1144,34 @@ module tern_dpd_tb;
     pa_out_valid |=> !pa_out_valid);
 
   // ---------------------------------------------------------------------------------------------
+  // Read checkers of the capture memories
+
+  // With +read_check a deeper capture must have a read checker bound into each of its three memories,
+  // and a checker that saw no read in a run that read every memory fails, because it would otherwise
+  // pass without having checked anything. The sign-off bench has no checker, since sign-off takes no
+  // bench that reaches inside the design.
+  function automatic void read_check_summary();
+    longint total = 0;
+    bit every_memory = capture_memories_read[0] && capture_memories_read[1] && capture_memories_read[2];
+    if (read_check_reads.num() == 0 && !$test$plusargs("read_check")) begin
+      note("no read checker bound into the capture memories");
+      return;
+    end
+    if (read_check_reads.num() != 3)
+      fail($sformatf("read check: %0d checkers bound, expected one in each of the 3 capture memories",
+                     read_check_reads.num()));
+    foreach (read_check_reads[name]) begin
+      note($sformatf("read check %s: %0d reads, %0d loads", name, read_check_reads[name], read_check_loads[name]));
+      total += read_check_reads[name];
+      if (every_memory && read_check_reads[name] == 0)
+        fail($sformatf("read check %s saw no read, though the run read every capture memory", name));
+    end
+    if ((capture_memories_read[0] || capture_memories_read[1] || capture_memories_read[2]) && total == 0)
+      fail("read check: no read seen, though the run read the capture memories");
+    if (read_check_failures > 0) fail($sformatf("read check: %0d failures at the capture memories' pins", read_check_failures));
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
   // Runs
 
   `include "tern_tb_runs.svh"
@@ -1121,6 +1181,13 @@ module tern_dpd_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("apb_period_ns=%f", apb_period));
+    void'($value$plusargs("cap_depth=%d", cap_depth));
+    while (depth_code < 4 && (256 << depth_code) != cap_depth) depth_code++;
+    if ((256 << depth_code) != cap_depth) begin
+      $display("BENCH FAIL: +cap_depth=%0d is not 256, 512, 1024 or 2048 rows", cap_depth);
+      $finish;
+    end
+    watchdog_us = watchdog_us * real'(cap_depth / 256);
     core_reset_min_ns = 8.0 * apb_period + 8.0 * core_period;
     apb_reset_min_ns = 4.0 * apb_period + 8.0 * core_period;
     random = new(32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B));
@@ -1134,6 +1201,7 @@ module tern_dpd_tb;
     $display("NOTE  test %s seed %0d core period %.3f ns apb period %.3f ns apb phase %.2f ns", test_name, seed,
              core_period, apb_period, apb_phase);
     $display("NOTE  minimum resets: core %.3f ns, APB %.3f ns", core_reset_min_ns, apb_reset_min_ns);
+    if (cap_depth > 256) $display("NOTE  capture depth %0d rows", cap_depth);
 
     fork
       forever #(core_period / 2.0) core_clk = ~core_clk;
@@ -1158,6 +1226,7 @@ module tern_dpd_tb;
       foreach (pending[n])
         if (!pending[n].uncertain) fail($sformatf("sample accepted at %0d never came out", pending[n].at_edge));
     end
+    if (cap_depth > 256) read_check_summary();
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors in %s", errors, test_name);
     $finish;

@@ -30,6 +30,9 @@ package tern_tb_pkg;
   localparam logic [15:0] A_CAP_FWD    = 16'h2400;
   localparam logic [15:0] A_CAP_REV    = 16'h2800;
   localparam logic [15:0] A_NEQ        = 16'h3000;
+  localparam logic [15:0] A_DEEP_DRIVE = 16'h4000;
+  localparam logic [15:0] A_DEEP_FWD   = 16'h5000;
+  localparam logic [15:0] A_DEEP_REV   = 16'h6000;
 
   localparam logic [31:0] CTRL_RESET = 32'h0000_0280;
 
@@ -66,9 +69,20 @@ package tern_tb_pkg;
   localparam logic [15:0] REVISION_ROUNDING = 16'h0002;
   localparam logic [15:0] REVISION_FRAME_ENABLE = 16'h0003;
 
-  function automatic logic [31:0] config_value(logic [15:0] revision);
-    return {revision, 8'h00, 4'(K), 1'b0, 3'(NUM_ORDERS)};
+  // CONFIG[11:8] gives the capture depth as 256 << code
+  function automatic logic [31:0] config_value(logic [15:0] revision, int depth_code = 0);
+    return {revision, 4'h0, 4'(depth_code), 4'(K), 1'b0, 3'(NUM_ORDERS)};
   endfunction
+
+  // Correlation length in core cycles. A deeper capture memory returns read data one cycle later.
+  function automatic int corr_cycles(int depth);
+    return (NEQ_ENTRIES + K) * depth + NUM_ORDERS + ((depth > 256) ? 11 : 10);
+  endfunction
+
+  // Reads, loads and failures seen by the read checkers bound into the capture memories
+  longint read_check_reads [string];
+  longint read_check_loads [string];
+  longint read_check_failures = 0;
 
   // Functions marked no_inline_task stay out of line, which keeps the simulator's build of the bench
   // short; they touch no module state.
@@ -311,19 +325,26 @@ package tern_tb_pkg;
     return sat(acc + (product >>> shift), 32);
   endfunction
 
-  // neq holds 128 words (entry e: I at 2e, Q at 2e+1); entries not written by the engine are left alone.
-  function automatic void corr_ref(ref logic [31:0] neq [128], input logic [23:0] fwd [256],
-                                   input logic [31:0] drive [256], input int shift, input bit add);
+  function automatic int corr_saturates(longint acc, longint product, int shift);
     /*verilator no_inline_task*/
+    return (sat(acc + (product >>> shift), 32) != acc + (product >>> shift)) ? 1 : 0;
+  endfunction
+
+  // neq holds 128 words (entry e: I at 2e, Q at 2e+1); entries not written by the engine are left alone.
+  // The rows are those of fwd and drive, and the result is the number of sums that saturated. This one
+  // stays inline: out of line, Verilator 5.046 lost the count across the calls in the loop.
+  function automatic int corr_ref(ref logic [31:0] neq [128], input logic [23:0] fwd [],
+                                  input logic [31:0] drive [], input int shift, input bit add);
     longint acc_re [64];
     longint acc_im [64];
     longint phi_re [8];
     longint phi_im [8];
+    int saturated = 0;
     for (int e = 0; e < 64; e++) begin
       acc_re[e] = add ? longint'($signed(neq[2 * e])) : 0;
       acc_im[e] = add ? longint'($signed(neq[2 * e + 1])) : 0;
     end
-    for (int n = 0; n < 256; n++) begin
+    for (int n = 0; n < fwd.size(); n++) begin
       for (int m = 0; m < 2; m++) begin
         logic [23:0] f = (m == 0) ? fwd[n] : ((n == 0) ? 24'h0 : fwd[n - 1]);
         longint ef = energy11(f);
@@ -339,11 +360,19 @@ package tern_tb_pkg;
         longint x_im = lo16(drive[n]);
         for (int j = i; j < K; j++) begin
           int e = neq_index(i, j);
-          acc_re[e] = corr_step(acc_re[e], phi_re[i] * phi_re[j] + phi_im[i] * phi_im[j], shift);
-          acc_im[e] = corr_step(acc_im[e], phi_re[i] * phi_im[j] - phi_im[i] * phi_re[j], shift);
+          longint r_product_re = phi_re[i] * phi_re[j] + phi_im[i] * phi_im[j];
+          longint r_product_im = phi_re[i] * phi_im[j] - phi_im[i] * phi_re[j];
+          saturated += corr_saturates(acc_re[e], r_product_re, shift) + corr_saturates(acc_im[e], r_product_im, shift);
+          acc_re[e] = corr_step(acc_re[e], r_product_re, shift);
+          acc_im[e] = corr_step(acc_im[e], r_product_im, shift);
         end
-        acc_re[48 + i] = corr_step(acc_re[48 + i], phi_re[i] * x_re + phi_im[i] * x_im, shift);
-        acc_im[48 + i] = corr_step(acc_im[48 + i], phi_re[i] * x_im - phi_im[i] * x_re, shift);
+        begin
+          longint p_product_re = phi_re[i] * x_re + phi_im[i] * x_im;
+          longint p_product_im = phi_re[i] * x_im - phi_im[i] * x_re;
+          saturated += corr_saturates(acc_re[48 + i], p_product_re, shift) + corr_saturates(acc_im[48 + i], p_product_im, shift);
+          acc_re[48 + i] = corr_step(acc_re[48 + i], p_product_re, shift);
+          acc_im[48 + i] = corr_step(acc_im[48 + i], p_product_im, shift);
+        end
       end
     end
     for (int e = 0; e < 64; e++) begin
@@ -352,6 +381,7 @@ package tern_tb_pkg;
         neq[2 * e + 1] = acc_im[e][31:0];
       end
     end
+    return saturated;
   endfunction
 
 endpackage

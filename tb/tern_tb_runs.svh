@@ -252,6 +252,84 @@
   endtask
 
   // -----------------------------------------------------------------------------------------------
+  // Windows of a deeper capture. The 4 KB windows reach every row, and the released 1 KB windows reach
+  // rows 0 to 255 of the same memories.
+
+  logic [15:0] deep_unmapped_addresses [] = '{16'h7000, 16'h7400, 16'h7FFC, 16'hC000};
+  string capture_names [3] = '{"cap_drive", "cap_fwd", "cap_rev"};
+
+  // Rows below 256, and rows 256, 512 and 768 above each, which a decode that dropped the high row
+  // bits would fold onto it
+  int deep_low_rows [4] = '{2, 3, 130, 254};
+  logic [31:0] deep_words [int];
+
+  function automatic int deep_key(int memory, int row);
+    return memory * 65536 + row;
+  endfunction
+
+  function automatic logic [31:0] capture_mask(int memory);
+    return (memory == 0) ? 32'hFFFF_FFFF : 32'h00FF_FFFF;
+  endfunction
+
+  task automatic deep_window_words(string what);
+    foreach (deep_words[key]) begin
+      int memory = key / 65536;
+      int row = key % 65536;
+      check_read(cap_address(memory, row), deep_words[key], '1, $sformatf("%s[%0d] %s", capture_names[memory], row, what));
+      if (row < 256)
+        check_read(released_cap_address(memory, row), deep_words[key], '1,
+                   $sformatf("%s[%0d] in its 1 KB window %s", capture_names[memory], row, what));
+    end
+  endtask
+
+  task automatic deep_window_check();
+    for (int memory = 0; memory < 3; memory++) begin
+      foreach (deep_low_rows[n]) begin
+        int row = deep_low_rows[n];
+        logic [31:0] value = rand32();
+        reg_write(released_cap_address(memory, row), value);
+        check_read(cap_address(memory, row), value & capture_mask(memory), '1,
+                   $sformatf("%s[%0d] written in its 1 KB window", capture_names[memory], row));
+        value = rand32();
+        reg_write(cap_address(memory, row), value);
+        check_read(released_cap_address(memory, row), value & capture_mask(memory), '1,
+                   $sformatf("%s[%0d] written in its 4 KB window", capture_names[memory], row));
+        deep_words[deep_key(memory, row)] = value & capture_mask(memory);
+      end
+      foreach (deep_low_rows[n])
+        for (int row = deep_low_rows[n] + 256; row < cap_depth; row += 256) begin
+          logic [31:0] value = rand32();
+          reg_write(cap_address(memory, row), value);
+          deep_words[deep_key(memory, row)] = value & capture_mask(memory);
+        end
+      begin
+        logic [31:0] value = rand32();
+        reg_write(cap_address(memory, cap_depth - 1), value);
+        deep_words[deep_key(memory, cap_depth - 1)] = value & capture_mask(memory);
+      end
+    end
+    deep_window_words("after writes in both windows");
+
+    // Words off the word grid in the 4 KB windows
+    for (int memory = 0; memory < 3; memory++)
+      for (int offset = 1; offset < 4; offset++) begin
+        expect_slverr(1'b1, cap_address(memory, cap_depth - 1) + 16'(offset), ~deep_words[deep_key(memory, cap_depth - 1)]);
+        expect_slverr(1'b0, cap_address(memory, 130) + 16'(offset));
+      end
+    deep_window_words("after misaligned accesses");
+  endtask
+
+  // Every deep window refuses reads and writes, which must leave the words alone
+  task automatic deep_window_refusal();
+    for (int memory = 0; memory < 3; memory++) begin
+      expect_slverr(1'b0, cap_address(memory, cap_depth - 1));
+      expect_slverr(1'b1, cap_address(memory, cap_depth - 1), 32'h0);
+      expect_slverr(1'b1, cap_address(memory, 130), 32'h0);
+      expect_slverr(1'b0, cap_address(memory, 258));
+    end
+  endtask
+
+  // -----------------------------------------------------------------------------------------------
   // apb: reset values, read and write masks, W1C, interrupt, every PSLVERR case, grid access
   // waiting behind a write-back
 
@@ -340,11 +418,18 @@
     check_read(A_STATUS, 32'h0, '1, "STATUS after W1C");
     reg_write(A_IRQ_EN, 32'h0);
 
-    // PSLVERR: unmapped addresses and grid points past 80
+    // PSLVERR: unmapped addresses and grid points past 80. A deeper capture maps 0x4000 to 0x6FFC, and
+    // everything from 0x7000 up stays unmapped.
     foreach (unmapped_addresses[n]) begin
-      expect_slverr(1'b0, unmapped_addresses[n]);
-      expect_slverr(1'b1, unmapped_addresses[n], 32'hDEAD_BEEF);
+      logic [15:0] address = (cap_depth > 256 && unmapped_addresses[n] == 16'h4000) ? 16'h7000 : unmapped_addresses[n];
+      expect_slverr(1'b0, address);
+      expect_slverr(1'b1, address, 32'hDEAD_BEEF);
     end
+    if (cap_depth > 256)
+      foreach (deep_unmapped_addresses[n]) begin
+        expect_slverr(1'b0, deep_unmapped_addresses[n]);
+        expect_slverr(1'b1, deep_unmapped_addresses[n], 32'hDEAD_BEEF);
+      end
     for (int point = 81; point < 128; point += 23) begin
       expect_slverr(1'b0, grid_address(point, point % 8));
       expect_slverr(1'b1, grid_address(point, point % 8), 32'hDEAD_BEEF);
@@ -361,6 +446,7 @@
     check_read(A_CAP_FWD, 32'h00AB_CDEF, '1, "cap_fwd[0] upper byte");
     check_read(A_CAP_REV + 16'h004, 32'h0012_3456, '1, "cap_rev[1]");
     check_read(A_NEQ + 16'h1FC, 32'h7654_3210, '1, "NEQ[63].Q");
+    if (cap_depth > 256) deep_window_check();
 
     // PSLVERR: byte addresses off the word grid leave every word alone
     reg_write(A_EST_FLOOR, 32'h0000_5A5A);
@@ -407,11 +493,13 @@
     expect_slverr(1'b1, A_CAP_DRIVE + 16'h3FC, 32'h0);
     expect_slverr(1'b0, A_CAP_FWD);
     expect_slverr(1'b1, A_CAP_REV + 16'h004, 32'h0);
+    if (cap_depth > 256) deep_window_refusal();
     check_read(A_NEQ + 16'h1FC, 32'h7654_3210, '1, "NEQ while capture armed");
     reg_write(A_CMD, CMD_ABORT);
     check_status_bit(S_CAP_BUSY, 1'b0, "CAP_BUSY after abort");
     check_read(A_CAP_DRIVE + 16'h3FC, 32'hA5A5_0001, '1, "cap_drive[255] after refused write");
     check_read(A_CAP_REV + 16'h004, 32'h0012_3456, '1, "cap_rev[1] after refused write");
+    if (cap_depth > 256) deep_window_words("after refused accesses while a capture was armed");
     write_ctrl(CTRL_RESET);
 
     // NEQ refused while a correlation runs
@@ -421,8 +509,10 @@
     expect_slverr(1'b0, A_NEQ + 16'h1FC);
     expect_slverr(1'b1, A_NEQ, 32'h0);
     expect_slverr(1'b0, A_CAP_FWD);
+    if (cap_depth > 256) deep_window_refusal();
     wait_status_bit(S_CORR_DONE, 1'b1, 2000);
     check_status_bit(S_CORR_BUSY, 1'b0, "CORR_BUSY after the correlation");
+    if (cap_depth > 256) deep_window_words("after refused accesses while a correlation ran");
 
     // Grid words read and write whole
     for (int n = 0; n < 12; n++) begin
@@ -1786,9 +1876,9 @@
   // capture: LAG, a gap before the start, strobe start, abort, refused commands, correlation
 
   logic [31:0] neq_model [128];
-  logic [31:0] cap_drive_model [256];
-  logic [23:0] cap_fwd_model [256];
-  logic [23:0] cap_rev_model [256];
+  logic [31:0] cap_drive_model [];
+  logic [23:0] cap_fwd_model [];
+  logic [23:0] cap_rev_model [];
 
   // Estimate set by one window with the estimator left off afterwards
   task automatic set_estimate(longint rev_re, longint rev_im);
@@ -1800,17 +1890,30 @@
     check_estimate("estimate for a capture");
   endtask
 
+  // With full, a deeper capture is also read through the released 1 KB windows
   task automatic check_capture_words(bit full, string what);
     logic [31:0] data;
-    for (int n = 0; n < 256; n++) begin
-      if (!full && n % 17 != 0 && n > 3 && n < 252) continue;
-      reg_read(A_CAP_DRIVE + 16'(4 * n), data);
+    for (int n = 0; n < cap_depth; n++) begin
+      if (!full && n % 17 != 0 && n > 3 && n < cap_depth - 4) continue;
+      reg_read(cap_address(0, n), data);
       if (data !== cap_drive_model[n]) fail($sformatf("%s: cap_drive[%0d] %h, expected %h", what, n, data, cap_drive_model[n]));
-      reg_read(A_CAP_FWD + 16'(4 * n), data);
+      reg_read(cap_address(1, n), data);
       if (data !== {8'h0, cap_fwd_model[n]}) fail($sformatf("%s: cap_fwd[%0d] %h, expected %h", what, n, data, cap_fwd_model[n]));
-      reg_read(A_CAP_REV + 16'(4 * n), data);
+      reg_read(cap_address(2, n), data);
       if (data !== {8'h0, cap_rev_model[n]}) fail($sformatf("%s: cap_rev[%0d] %h, expected %h", what, n, data, cap_rev_model[n]));
     end
+    if (full && cap_depth > 256)
+      for (int n = 0; n < 256; n++) begin
+        reg_read(released_cap_address(0, n), data);
+        if (data !== cap_drive_model[n])
+          fail($sformatf("%s: cap_drive[%0d] in its 1 KB window %h, expected %h", what, n, data, cap_drive_model[n]));
+        reg_read(released_cap_address(1, n), data);
+        if (data !== {8'h0, cap_fwd_model[n]})
+          fail($sformatf("%s: cap_fwd[%0d] in its 1 KB window %h, expected %h", what, n, data, cap_fwd_model[n]));
+        reg_read(released_cap_address(2, n), data);
+        if (data !== {8'h0, cap_rev_model[n]})
+          fail($sformatf("%s: cap_rev[%0d] in its 1 KB window %h, expected %h", what, n, data, cap_rev_model[n]));
+      end
   endtask
 
   // Capture started with both streams stopped, so the first stored drive sample is the first output
@@ -1844,11 +1947,13 @@
         first_pair = n;
         break;
       end
-    if (first_pair < 0 || pair_log[first_pair].at_edge != d0 + lag || pair_log.size() < first_pair + 256 ||
-        out_data.size() < 256)
+    if (first_pair < 0 || pair_log[first_pair].at_edge != d0 + lag)
       fail($sformatf("%s: bench error in the stream logs", what));
+    else if (pair_log.size() < first_pair + cap_depth || out_data.size() < cap_depth)
+      fail($sformatf("%s: CAP_DONE after %0d drive samples and %0d pairs, fewer than %0d", what, out_data.size(),
+                     pair_log.size() - first_pair, cap_depth));
     else begin
-      for (int n = 0; n < 256; n++) begin
+      for (int n = 0; n < cap_depth; n++) begin
         cap_drive_model[n] = out_data[n];
         cap_fwd_model[n] = pair_log[first_pair + n].fwd;
         cap_rev_model[n] = pair_log[first_pair + n].rev;
@@ -1857,10 +1962,14 @@
     end
   endtask
 
+  // CORR_SHIFT is raised by the depth code, which keeps the scale of a 256-row correlation
+  int corr_saturated = 0;
+
   task automatic correlate_check(int shift, bit add, bit expect_mismatch, logic [31:0] capture_estimate, string what);
     logic [31:0] status;
     logic [31:0] data;
     logic [31:0] value = ctrl_value;
+    shift = (shift + depth_code > 15) ? 15 : shift + depth_code;
     value[11] = add;
     value[15:12] = 4'(shift);
     write_ctrl(value);
@@ -1877,7 +1986,7 @@
     if (status[S_CELL_MISMATCH] !== expect_mismatch)
       fail($sformatf("%s: CAP_CELL_MISMATCH %b, expected %b", what, status[S_CELL_MISMATCH], expect_mismatch));
     check_read(A_CAP_POS, capture_estimate, '1, {what, ": CAP_POS"});
-    corr_ref(neq_model, cap_fwd_model, cap_drive_model, shift, add);
+    corr_saturated = corr_ref(neq_model, cap_fwd_model, cap_drive_model, shift, add);
     for (int n = 0; n < 128; n++) begin
       reg_read(A_NEQ + 16'(4 * n), data);
       if (data !== neq_model[n]) fail($sformatf("%s: NEQ word %0d %h, expected %h", what, n, data, neq_model[n]));
@@ -1906,7 +2015,7 @@
     longint pair_break = -1;
     int slack;
     result.first_pair = -1;
-    for (int n = 1; n < 256; n++) begin
+    for (int n = 1; n < cap_depth; n++) begin
       longint expected = d0 + 2 * n;
       if (n >= out_edges.size() || out_edges[n] > expected) begin
         drive_break = expected;
@@ -1923,7 +2032,7 @@
         break;
       end
     if (result.first_pair >= 0)
-      for (int m = 1; m < 256; m++) begin
+      for (int m = 1; m < cap_depth; m++) begin
         longint expected = pair_log[result.first_pair].at_edge + 2 * m;
         int index = result.first_pair + m;
         if (index >= pair_log.size() || pair_log[index].at_edge > expected) begin
@@ -1938,10 +2047,10 @@
     result.gap = drive_break >= 0 || pair_break >= 0;
     if (!result.gap) begin
       result.end_edge = -1;
-      result.drive_sure = 256;
-      result.drive_most = 256;
-      result.pair_sure = 256;
-      result.pair_most = 256;
+      result.drive_sure = cap_depth;
+      result.drive_most = cap_depth;
+      result.pair_sure = cap_depth;
+      result.pair_most = cap_depth;
       return result;
     end
     if (drive_break < 0) result.end_edge = pair_break;
@@ -1950,7 +2059,7 @@
     slack = (drive_break == result.end_edge) ? 0 : 2;
     result.drive_sure = 0;
     result.drive_most = 0;
-    for (int n = 0; n < 256 && n < out_edges.size(); n++) begin
+    for (int n = 0; n < cap_depth && n < out_edges.size(); n++) begin
       if (out_edges[n] < result.end_edge - slack) result.drive_sure++;
       if (out_edges[n] < result.end_edge || (slack > 0 && out_edges[n] <= result.end_edge + slack))
         result.drive_most++;
@@ -1959,7 +2068,7 @@
     result.pair_sure = 0;
     result.pair_most = 0;
     if (result.first_pair >= 0)
-      for (int m = 0; m < 256 && result.first_pair + m < pair_log.size(); m++) begin
+      for (int m = 0; m < cap_depth && result.first_pair + m < pair_log.size(); m++) begin
         longint at_edge = pair_log[result.first_pair + m].at_edge;
         if (at_edge < result.end_edge - slack) result.pair_sure++;
         if (at_edge < result.end_edge || (slack > 0 && at_edge <= result.end_edge + slack)) result.pair_most++;
@@ -1970,12 +2079,14 @@
   // Capture with scripted streams: both scripts start on the same edge, with a transmit sample at each
   // entry of tx_entries, a pair at each entry of pair_entries and a forward sample alone at each entry
   // of single_entries. With refuse_commands, refused commands and memory accesses are sent while it runs.
+  // Rows 0 to 39, every (depth / 16)th row and the last row are checked, and with focus_row the 24 rows
+  // from focus_row - 8.
   task automatic capture_cadence(int lag, int tx_entries [$], int pair_entries [$], int single_entries [$],
-                                 string what, bit refuse_commands = 1'b0);
+                                 string what, bit refuse_commands = 1'b0, int focus_row = -1);
     int rows [$];
-    logic [31:0] old_drive [256];
-    logic [31:0] old_fwd [256];
-    logic [31:0] old_rev [256];
+    logic [31:0] old_drive [] = new[cap_depth];
+    logic [31:0] old_fwd [] = new[cap_depth];
+    logic [31:0] old_rev [] = new[cap_depth];
     logic [31:0] data;
     logic [31:0] status;
     int length = 0;
@@ -1983,11 +2094,13 @@
     bit tx_valid [];
     cadence_t expected;
 
-    for (int n = 0; n < 256; n++) if (n < 40 || n % 16 == 0 || n == 255) rows.push_back(n);
+    for (int n = 0; n < cap_depth; n++)
+      if (n < 40 || n % (cap_depth / 16) == 0 || n == cap_depth - 1 || (focus_row >= 0 && n >= focus_row - 8 && n < focus_row + 16))
+        rows.push_back(n);
     foreach (rows[n]) begin
-      reg_read(A_CAP_DRIVE + 16'(4 * rows[n]), old_drive[rows[n]]);
-      reg_read(A_CAP_FWD + 16'(4 * rows[n]), old_fwd[rows[n]]);
-      reg_read(A_CAP_REV + 16'(4 * rows[n]), old_rev[rows[n]]);
+      reg_read(cap_address(0, rows[n]), old_drive[rows[n]]);
+      reg_read(cap_address(1, rows[n]), old_fwd[rows[n]]);
+      reg_read(cap_address(2, rows[n]), old_rev[rows[n]]);
     end
 
     foreach (tx_entries[n]) if (tx_entries[n] >= length) length = tx_entries[n] + 1;
@@ -2014,6 +2127,10 @@
       expect_slverr(1'b1, A_CMD, CMD_ABORT | CMD_CORRELATE);
       expect_slverr(1'b0, A_CAP_DRIVE + 16'h320);
       expect_slverr(1'b1, A_CAP_REV + 16'h01C, 32'h00DE_AD00);
+      if (cap_depth > 256) begin
+        expect_slverr(1'b0, cap_address(1, cap_depth - 3));
+        expect_slverr(1'b1, cap_address(0, cap_depth / 2 + 88), 32'h00DE_AD00);
+      end
       check_read(A_STATUS, 32'h0001_0000, '1, {what, ": STATUS after refused commands"});
     end
 
@@ -2051,15 +2168,15 @@
         new_fwd = {8'h0, pair_log[expected.first_pair + row].fwd};
         new_rev = {8'h0, pair_log[expected.first_pair + row].rev};
       end
-      reg_read(A_CAP_DRIVE + 16'(4 * row), data);
+      reg_read(cap_address(0, row), data);
       if (!(row < expected.drive_sure ? data === new_drive :
             (row >= expected.drive_most ? data === old_drive[row] : (data === new_drive || data === old_drive[row]))))
         fail($sformatf("%s: cap_drive[%0d] %h, new %h, old %h", what, row, data, new_drive, old_drive[row]));
-      reg_read(A_CAP_FWD + 16'(4 * row), data);
+      reg_read(cap_address(1, row), data);
       if (!(row < expected.pair_sure ? data === new_fwd :
             (row >= expected.pair_most ? data === old_fwd[row] : (data === new_fwd || data === old_fwd[row]))))
         fail($sformatf("%s: cap_fwd[%0d] %h, new %h, old %h", what, row, data, new_fwd, old_fwd[row]));
-      reg_read(A_CAP_REV + 16'(4 * row), data);
+      reg_read(cap_address(2, row), data);
       if (!(row < expected.pair_sure ? data === new_rev :
             (row >= expected.pair_most ? data === old_rev[row] : (data === new_rev || data === old_rev[row]))))
         fail($sformatf("%s: cap_rev[%0d] %h, new %h, old %h", what, row, data, new_rev, old_rev[row]));
@@ -2072,14 +2189,15 @@
   endfunction
 
   // Cadence breaks at row 5, and gaps before the first rows. With a lag of 3 the pairs fall between
-  // the drive samples.
+  // the drive samples. A deeper capture adds breaks in rows that a 256-row capture does not have.
   task automatic capture_cadence_cases();
-    string names [6] = '{"drive gap at row 5", "drive gap at row 5 before the first pair", "missing pair at row 5",
+    string names [8] = '{"drive gap at row 5", "drive gap at row 5 before the first pair", "missing pair at row 5",
                          "pair at an odd offset after row 4", "overrun pair during a capture",
-                         "gaps before d0 and p0"};
-    int lags [6] = '{3, 40, 3, 3, 5, 21};
+                         "gaps before d0 and p0", "drive gap in a deep row", "missing pair in a deep row"};
+    int lags [8] = '{3, 40, 3, 3, 5, 21, 3, 3};
+    int deep_row = cap_depth - 300;
 
-    for (int c = 0; c < 6; c++) begin
+    for (int c = 0; c < ((cap_depth > 256) ? 8 : 6); c++) begin
       int tx [$];
       int pairs [$];
       int singles [$];
@@ -2100,21 +2218,31 @@
           entries_add(pairs, 25, 61);
         end
         4: begin
-          entries_add(tx, 0, 620);
-          entries_add(pairs, 0, 560);
+          entries_add(tx, 0, 2 * cap_depth + 108);
+          entries_add(pairs, 0, 2 * cap_depth + 48);
           pairs.push_back(217);
         end
-        default: begin
-          entries_add(tx, 7, 7 + 2 * 299);
+        5: begin
+          entries_add(tx, 7, 7 + 2 * (cap_depth + 43));
           pairs = '{0, 3, 4, 9, 15, 20, 26, 27, 33, 37};
           singles = '{12, 30};
-          entries_add(pairs, 39, 39 + 2 * 259);
+          entries_add(pairs, 39, 39 + 2 * (cap_depth + 3));
+        end
+        6: begin
+          entries_add(tx, 0, 2 * deep_row - 2);
+          entries_add(tx, 2 * deep_row + 2, 2 * deep_row + 40);
+          entries_add(pairs, 0, 2 * deep_row + 60);
+        end
+        default: begin
+          entries_add(tx, 0, 2 * deep_row + 60);
+          entries_add(pairs, 0, 2 * deep_row - 2);
+          entries_add(pairs, 2 * deep_row + 2, 2 * deep_row + 60);
         end
       endcase
 
       // Only CAP_GAP raises irq on the first case
       reg_write(A_IRQ_EN, (c == 0) ? 32'h0000_1000 : 32'h0000_0000);
-      capture_cadence(lags[c], tx, pairs, singles, names[c], c == 5);
+      capture_cadence(lags[c], tx, pairs, singles, names[c], c == 5, (c >= 6) ? deep_row : -1);
       repeat (8) @(posedge apb_pclk);
       if (irq !== (c == 0))
         fail($sformatf("%s: irq %b with IRQ_EN %h", names[c], irq, (c == 0) ? 32'h1000 : 32'h0));
@@ -2128,11 +2256,14 @@
     end
   endtask
 
-  // A file of the model's correlation cases, written into the capture and normal-equation memories
-  task automatic corr_file_check(string file_name, logic [31:0] capture_estimate);
+  // A file of the model's correlation cases, written into the capture and normal-equation memories. The
+  // model's 256 rows go to rows first_row and up. In a deeper capture the other rows keep the words that
+  // the bench already knows, and the result is checked against the bench's own function alone.
+  task automatic corr_file_check(string file_name, logic [31:0] capture_estimate, int first_row = 0);
     logic [31:0] words [4096];
     int cases;
     int index = 1;
+    int saturated_cases = 0;
     $readmemh(file_name, words);
     cases = int'(words[0]);
     if (cases < 1 || cases > 4) fail($sformatf("%s: unexpected case count", file_name));
@@ -2140,26 +2271,157 @@
       int shift = int'(words[index]);
       bit add = words[index + 1][0];
       logic [31:0] expected [128];
+      logic [23:0] file_fwd [] = new[256];
+      logic [31:0] file_drive [] = new[256];
       for (int n = 0; n < 256; n++) begin
-        cap_fwd_model[n] = words[index + 2 + n][23:0];
-        cap_drive_model[n] = words[index + 258 + n];
-        reg_write(A_CAP_FWD + 16'(4 * n), words[index + 2 + n]);
-        reg_write(A_CAP_DRIVE + 16'(4 * n), words[index + 258 + n]);
+        file_fwd[n] = words[index + 2 + n][23:0];
+        file_drive[n] = words[index + 258 + n];
+        cap_fwd_model[first_row + n] = file_fwd[n];
+        cap_drive_model[first_row + n] = file_drive[n];
+        // Rows below 256 go through the released windows
+        reg_write((first_row + n < 256) ? released_cap_address(1, first_row + n) : cap_address(1, first_row + n),
+                  words[index + 2 + n]);
+        reg_write((first_row + n < 256) ? released_cap_address(0, first_row + n) : cap_address(0, first_row + n),
+                  words[index + 258 + n]);
       end
       for (int n = 0; n < 128; n++) begin
         neq_model[n] = words[index + 514 + n];
         expected[n] = words[index + 642 + n];
         reg_write(A_NEQ + 16'(4 * n), neq_model[n]);
       end
-      corr_ref(neq_model, cap_fwd_model, cap_drive_model, shift, add);
+      void'(corr_ref(neq_model, file_fwd, file_drive, shift, add));
       for (int n = 0; n < 128; n++)
         if (neq_model[n] !== expected[n])
           fail($sformatf("%s case %0d word %0d: model %h, bench function %h", file_name, c, n, expected[n],
                          neq_model[n]));
       for (int n = 0; n < 128; n++) neq_model[n] = words[index + 514 + n];
       correlate_check(shift, add, 1'b0, capture_estimate, $sformatf("%s case %0d", file_name, c));
+      if (cap_depth > 256)
+        note($sformatf("%s case %0d over %0d rows from row %0d: %0d saturated sums", file_name, c, cap_depth,
+                       first_row, corr_saturated));
+      saturated_cases += corr_saturated > 0;
       index += 770;
     end
+    if (cap_depth > 256 && saturated_cases == 0)
+      fail($sformatf("bench error: no case of %s saturates over %0d rows", file_name, cap_depth));
+  endtask
+
+  // Correlation length. A CORRELATE whose setup phase starts at apb_pclk edge P is taken a fixed number of
+  // core cycles after e(P), the first core_clk edge after edge P + 1, and a STATUS read likewise. A read
+  // taken delta = e(P1) - e(P0) cycles after the CORRELATE therefore sees CORR_BUSY low exactly from
+  // delta = corr_cycles(depth) + CORR_READ_OFFSET on. The offset is the bridge's and the register file's
+  // own, which the interface does not give. It was measured with +corr_length on the frame-enable RTL,
+  // whose CORR_BUSY is high for exactly the 3,596 cycles of a 256-row correlation.
+  localparam int CORR_READ_OFFSET = 2;
+
+  function automatic longint taking_edge(longint apb_index);
+    return core_edge_after_ps(apb_edge_ps(apb_index + 1));
+  endfunction
+
+  // Setup edges of a CORRELATE and a STATUS read whose delta is the one closest to target that lies
+  // strictly between low and high, or -1 where no such delta can be placed. At 20 and 7.30 ns the
+  // phase of the two clocks repeats every 73 apb_pclk edges, so 200 starts reach every placement.
+  function automatic int corr_probe_place(int target, int low, int high, output longint command_setup,
+                                          output longint read_setup);
+    int best = -1;
+    longint span = longint'(target) * core_step_ps / apb_step_ps;
+    for (longint start = apb_edge + 4; start < apb_edge + 204; start++)
+      for (longint read = start + span - 2; read <= start + span + 2; read++) begin
+        int delta = int'(taking_edge(read) - taking_edge(start));
+        if (delta <= low || delta >= high) continue;
+        if (best < 0 || (delta > target ? delta - target : target - delta) < (best > target ? best - target : target - best)) begin
+          best = delta;
+          command_setup = start;
+          read_setup = read;
+        end
+      end
+    return best;
+  endfunction
+
+  // One CORRELATE and a STATUS read at the placed delta
+  task automatic corr_probe(longint command_setup, longint read_setup, output bit busy);
+    logic [31:0] data;
+    int response;
+    wait_apb_setup(command_setup, "CORRELATE of a length probe");
+    reg_write(A_CMD, CMD_CORRELATE);
+    if (apb_start_apb_edge != command_setup)
+      fail($sformatf("bench error: length probe CORRELATE set up at apb_pclk edge %0d, planned %0d", apb_start_apb_edge,
+                     command_setup));
+    wait_apb_setup(read_setup, "STATUS read of a length probe");
+    apb_access(1'b0, A_STATUS, 32'h0, data, response);
+    if (response != OKAY || apb_start_apb_edge != read_setup)
+      fail($sformatf("bench error: length probe read set up at apb_pclk edge %0d, planned %0d, response %0d",
+                     apb_start_apb_edge, read_setup, response));
+    busy = data[S_CORR_BUSY];
+    wait_status_bit(S_CORR_BUSY, 1'b0, 3000);
+  endtask
+
+  // Two probes, at the last delta below the expected edge and the first at or above it, that the clocks
+  // can place. Where either disagrees, reads every 12 apb_pclk edges from about 100 cycles before the
+  // expected edge give an interval, which more probes then narrow down as far as the clocks allow.
+  task automatic corr_length_check();
+    int expected = corr_cycles(cap_depth) + CORR_READ_OFFSET;
+    int low;
+    int high;
+    int probes = 2;
+    bit busy_below;
+    bit busy_above;
+    longint command_setup;
+    longint read_setup;
+    logic [31:0] data;
+    int response;
+    measure_clocks();
+    clear_status();
+    low = corr_probe_place(expected - 1, expected - 40, expected, command_setup, read_setup);
+    corr_probe(command_setup, read_setup, busy_below);
+    high = corr_probe_place(expected, expected - 1, expected + 40, command_setup, read_setup);
+    corr_probe(command_setup, read_setup, busy_above);
+
+    if (!busy_below || busy_above) begin
+      low = -1;
+      high = -1;
+      command_setup = apb_edge + 4;
+      wait_apb_setup(command_setup, "CORRELATE of the length check");
+      reg_write(A_CMD, CMD_CORRELATE);
+      if (apb_start_apb_edge != command_setup)
+        fail($sformatf("bench error: length check CORRELATE set up at apb_pclk edge %0d, planned %0d", apb_start_apb_edge,
+                       command_setup));
+      read_setup = command_setup + longint'(expected - 100) * core_step_ps / apb_step_ps;
+      while (high < 0 && read_setup < command_setup + longint'(expected + 100) * core_step_ps / apb_step_ps) begin
+        int delta = int'(taking_edge(read_setup) - taking_edge(command_setup));
+        wait_apb_setup(read_setup, "STATUS read of the length check");
+        apb_access(1'b0, A_STATUS, 32'h0, data, response);
+        if (response != OKAY || apb_start_apb_edge != read_setup)
+          fail($sformatf("bench error: length check read set up at apb_pclk edge %0d, planned %0d, response %0d",
+                         apb_start_apb_edge, read_setup, response));
+        if (data[S_CORR_BUSY]) low = delta;
+        else high = delta;
+        read_setup += 12;
+      end
+      wait_status_bit(S_CORR_BUSY, 1'b0, 3000);
+      if (low < 0 || high < 0) begin
+        fail($sformatf("correlation of %0d rows: CORR_BUSY %s within 100 cycles of delta %0d", cap_depth,
+                       (low < 0) ? "already low" : "still high", expected));
+        return;
+      end
+      forever begin
+        int delta = corr_probe_place((low + high) / 2, low, high, command_setup, read_setup);
+        bit busy;
+        if (delta < 0) break;
+        corr_probe(command_setup, read_setup, busy);
+        probes++;
+        if (busy) low = delta;
+        else high = delta;
+      end
+    end
+
+    note($sformatf("correlation of %0d rows: CORR_BUSY high at delta %0d and low at %0d after %0d probes, expected low from %0d (%0d cycles)",
+                   cap_depth, low, high, probes, expected, corr_cycles(cap_depth)));
+    if (expected <= low || expected > high)
+      fail($sformatf("correlation of %0d rows: CORR_BUSY high at delta %0d and low at %0d, expected low from %0d, so it lasts %s cycles and not %0d",
+                     cap_depth, low, high, expected,
+                     (high - low > 1) ? $sformatf("%0d to %0d", low + 1 - CORR_READ_OFFSET, high - CORR_READ_OFFSET) :
+                                        $sformatf("%0d", high - CORR_READ_OFFSET), corr_cycles(cap_depth)));
   endtask
 
   task automatic run_capture();
@@ -2169,6 +2431,12 @@
     longint f;
     int stored;
     coef_set_t solution;
+    int scale = cap_depth / 256;
+    logic [31:0] strobe_drive [$];
+
+    cap_drive_model = new[cap_depth];
+    cap_fwd_model = new[cap_depth];
+    cap_rev_model = new[cap_depth];
 
     // Normal-equation memory to known contents
     for (int n = 0; n < 128; n++) begin
@@ -2219,7 +2487,9 @@
     out_edges.delete();
     out_data.delete();
     out_x.delete();
+    pair_log.delete();
     log_outputs = 1'b1;
+    log_pairs = cap_depth > 256;
     cycles(60);
     check_status_bit(S_CAP_BUSY, 1'b1, "CAP_BUSY while armed");
     check_status_bit(S_CAP_DONE, 1'b0, "CAP_DONE while armed");
@@ -2229,6 +2499,7 @@
     obs_mode = OBS_OFF;
     tx_stop();
     log_outputs = 1'b0;
+    log_pairs = 1'b0;
     reg_read(A_CAP_DRIVE, data);
     stored = -1;
     foreach (out_data[n])
@@ -2240,8 +2511,33 @@
     else begin
       note($sformatf("strobe capture: first stored output sampled %0d edges after the strobe", out_edges[stored] - f));
       if (out_edges[stored] > f + 6) fail("strobe capture started late");
-      reg_read(A_CAP_DRIVE + 16'h3FC, data);
-      if (data !== out_data[stored + 255]) fail("strobe capture: cap_drive[255] is not the 256th output");
+      reg_read(cap_address(0, cap_depth - 1), data);
+      if (data !== out_data[stored + cap_depth - 1])
+        fail($sformatf("strobe capture: cap_drive[%0d] is not output %0d", cap_depth - 1, cap_depth));
+    end
+
+    // A deeper capture takes the strobe capture's rows from the stream logs instead of reading them all
+    // back. The abort below checks the drive rows, and three forward rows are read here, so that the
+    // rows kept for the model correlations are known.
+    if (cap_depth > 256 && stored >= 0) begin
+      int first_pair = -1;
+      foreach (pair_log[n])
+        if (first_pair < 0 && pair_log[n].at_edge >= out_edges[stored] + 5) first_pair = n;
+      if (first_pair < 0 || out_data.size() < stored + cap_depth || pair_log.size() < first_pair + cap_depth)
+        fail($sformatf("strobe capture: %0d outputs and %0d pairs logged for %0d rows", out_data.size() - stored,
+                       pair_log.size() - first_pair, cap_depth));
+      else begin
+        int rows [3] = '{256, cap_depth / 2 + 1, cap_depth - 1};
+        for (int n = 0; n < cap_depth; n++) begin
+          strobe_drive.push_back(out_data[stored + n]);
+          cap_fwd_model[n] = pair_log[first_pair + n].fwd;
+        end
+        foreach (rows[n]) begin
+          reg_read(cap_address(1, rows[n]), data);
+          if (data !== {8'h0, cap_fwd_model[rows[n]]})
+            fail($sformatf("strobe capture: cap_fwd[%0d] %h, expected %h", rows[n], data, cap_fwd_model[rows[n]]));
+        end
+      end
     end
 
     // Abort while armed, and abort of a running capture
@@ -2252,7 +2548,9 @@
     cycles(20);
     check_status_bit(S_CAP_BUSY, 1'b0, "strobe after an aborted arm");
     write_ctrl(ctrl_word(0, 0, 8, 2));
-    for (int n = 0; n < 256; n++) reg_read(A_CAP_DRIVE + 16'(4 * n), cap_drive_model[n]);
+    for (int n = 0; n < cap_depth; n++)
+      if (strobe_drive.size() == cap_depth) cap_drive_model[n] = strobe_drive[n];
+      else reg_read(cap_address(0, n), cap_drive_model[n]);
     clear_status();
     reg_write(A_CMD, CMD_CAPTURE);
     out_edges.delete();
@@ -2260,32 +2558,35 @@
     out_x.delete();
     log_outputs = 1'b1;
     tx_mode = TX_FULL;
-    cycles(200);
+    cycles(200 * scale);
     reg_write(A_CMD, CMD_ABORT);
     tx_stop();
     log_outputs = 1'b0;
     check_status_bit(S_CAP_BUSY, 1'b0, "CAP_BUSY after aborting a running capture");
     check_status_bit(S_CAP_DONE, 1'b0, "CAP_DONE after an abort");
     stored = 0;
-    for (int n = 0; n < 256; n++) begin
-      reg_read(A_CAP_DRIVE + 16'(4 * n), data);
+    for (int n = 0; n < cap_depth; n++) begin
+      reg_read(cap_address(0, n), data);
       if (n == stored && n < out_data.size() && data == out_data[n]) stored++;
       else if (data !== cap_drive_model[n])
         fail($sformatf("aborted capture: cap_drive[%0d] %h is neither new nor old", n, data));
+      cap_drive_model[n] = data;
     end
-    if (stored < 40 || stored > 200) fail($sformatf("aborted capture stored %0d samples", stored));
+    if (stored < 40 * scale || stored > 200 * scale) fail($sformatf("aborted capture stored %0d samples", stored));
 
     // Model correlation cases, then full-scale coupler samples, where the order-1 basis reaches -4096
     // and +4092 and the shift-0 sums saturate
     corr_file_check("tests/cases/corr_cases.hex", estimate_b);
-    corr_file_check("tests/cases/corr_limits.hex", estimate_b);
+    corr_file_check("tests/cases/corr_limits.hex", estimate_b, cap_depth - 256);
 
     // Core reset in mid-correlation, then a correlation from zero over the kept memories. The first
     // round is at a random point; the others fall among the R entries, among the p entries and in the
-    // last entry, which starts about 3,340 cycles after the command.
+    // last entry, which starts about 3,340 cycles after the command at 256 rows. The offsets scale with
+    // the depth, and the correlation after the reset runs at CORR_SHIFT 0, where a deeper capture
+    // saturates.
     begin
-      int offsets [4] = '{0, 1200, 3000, 3560};
-      offsets[0] = rand_range(100, 3400);
+      int offsets [4] = '{0, 1200 * scale, 3000 * scale, 3560 * scale};
+      offsets[0] = rand_range(100 * scale, 3400 * scale);
       foreach (offsets[round]) begin
         logic [31:0] data;
         reg_write(A_CMD, CMD_CORRELATE);
@@ -2297,7 +2598,12 @@
         clear_status();
         reg_write(A_CMD, CMD_CORRELATE);
         wait_status_bit(S_CORR_DONE, 1'b1, 3000);
-        corr_ref(neq_model, cap_fwd_model, cap_drive_model, 0, 1'b0);
+        corr_saturated = corr_ref(neq_model, cap_fwd_model, cap_drive_model, 0, 1'b0);
+        if (cap_depth > 256 && round == 0)
+          note($sformatf("correlation after a core reset over %0d rows at CORR_SHIFT 0: %0d saturated sums", cap_depth,
+                         corr_saturated));
+        if (cap_depth > 256 && corr_saturated == 0)
+          fail($sformatf("bench error: the correlation after a core reset in round %0d does not saturate", round));
         for (int n = 0; n < 128; n++) begin
           reg_read(A_NEQ + 16'(4 * n), data);
           if (data !== neq_model[n])
@@ -2308,6 +2614,7 @@
     end
 
     capture_cadence_cases();
+    if (cap_depth > 256 || $test$plusargs("corr_length")) corr_length_check();
   endtask
 
   // -----------------------------------------------------------------------------------------------
@@ -2596,7 +2903,7 @@
     real start_ns;
 
     // Marker words in cap_drive, then a capture of a full-rate stream
-    for (int n = 0; n < 64; n++) reg_write(A_CAP_DRIVE + 16'(4 * n), 32'hC0DE_0000 | n);
+    for (int n = 0; n < 64; n++) reg_write(cap_address(0, n), 32'hC0DE_0000 | n);
     tx_parity = parity;
     tx_mode = TX_FULL;
     cycles(20);
@@ -2684,7 +2991,7 @@
     // A word can come out more than once (full-scale samples repeat), so the capture's first row is the
     // output from which the most rows match.
     for (int n = 0; n < 64; n++) begin
-      reg_read(A_CAP_DRIVE + 16'(4 * n), data);
+      reg_read(cap_address(0, n), data);
       drive_words[n] = data;
     end
     foreach (out_data[n]) begin
@@ -2823,14 +3130,14 @@
     check_point(point, "grid word in test mode");
     foreach (words[n]) words[n] = rand32();
     for (int n = 0; n < 4; n++) begin
-      reg_write(A_CAP_DRIVE + 16'(4 * n), words[n]);
-      reg_write(A_CAP_FWD + 16'(4 * n), words[4 + n]);
-      reg_write(A_CAP_REV + 16'(4 * n), words[8 + n]);
+      reg_write(cap_address(0, n), words[n]);
+      reg_write(cap_address(1, n), words[4 + n]);
+      reg_write(cap_address(2, n), words[8 + n]);
     end
     for (int n = 0; n < 4; n++) begin
-      check_read(A_CAP_DRIVE + 16'(4 * n), words[n], '1, "cap_drive in test mode");
-      check_read(A_CAP_FWD + 16'(4 * n), words[4 + n], 32'h00FF_FFFF, "cap_fwd in test mode");
-      check_read(A_CAP_REV + 16'(4 * n), words[8 + n], 32'h00FF_FFFF, "cap_rev in test mode");
+      check_read(cap_address(0, n), words[n], '1, "cap_drive in test mode");
+      check_read(cap_address(1, n), words[4 + n], 32'h00FF_FFFF, "cap_fwd in test mode");
+      check_read(cap_address(2, n), words[8 + n], 32'h00FF_FFFF, "cap_rev in test mode");
     end
 
     // Predistorter with an interpolated set
@@ -2850,7 +3157,7 @@
     check_point(point, "grid word after a core reset in test mode");
     check_point(40, "grid word after a core reset in test mode");
     for (int n = 0; n < 4; n++)
-      check_read(A_CAP_DRIVE + 16'(4 * n), words[n], '1, "cap_drive after a core reset in test mode");
+      check_read(cap_address(0, n), words[n], '1, "cap_drive after a core reset in test mode");
 
     // Identity set after the reset
     set_fpd(1);
@@ -3158,10 +3465,10 @@
   // Random words in the capture memories, and in the registers that the models do not follow
   task automatic random_capture_words();
     for (int n = 0; n < 4; n++) begin
-      int row = rand_range(0, 255);
-      reg_write(A_CAP_DRIVE + 16'(4 * row), rand32());
-      reg_write(A_CAP_FWD + 16'(4 * row), rand32());
-      reg_write(A_CAP_REV + 16'(4 * row), rand32());
+      int row = rand_range(0, cap_depth - 1);
+      reg_write(cap_address(0, row), rand32());
+      reg_write(cap_address(1, row), rand32());
+      reg_write(cap_address(2, row), rand32());
     end
   endtask
 
