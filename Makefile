@@ -64,7 +64,7 @@ all: place
 .PHONY: help
 help:
 	@printf '%-32s %s\n' \
-	  ci 'model tests, the three benches with coverage and mutants, both flows to placement and their checks' \
+	  ci 'model tests, four benches with coverage and two with mutants, the flows to placement and their checks' \
 	  signoff 'every level from the RTL to GDS and hand-off, the sign-off command and the own checks' \
 	  synth 'base revision: synthesis' \
 	  'floorplan place' 'base revision: floorplan, placement' \
@@ -91,8 +91,16 @@ help:
 	  'compact-same-rtl' 'the derivative'"'"'s RTL against the grade'"'"'s, byte for byte' \
 	  'compact-floorplan-check' 'the derivative'"'"'s floorplan against its own figures' \
 	  'compact-checks-bad' 'those two checks on bad inputs, each must fail' \
-	  'signoff-base signoff-eco' 'one level'"'"'s sign-off run (also signoff-metal, signoff-grade, signoff-compact)' \
-	  'own-checks' 'own checks of the base revision (also own-checks-eco, -metal, -grade, -compact)' \
+	  'deep-rtl deep-synth' 'deep-capture derivative: RTL copy (frame-enable and its own patch), synthesis' \
+	  'deep-place deep-layout' 'deep-capture derivative: floorplan and placement, layout to GDS' \
+	  'deep-eq deep-handoff' 'deep-capture derivative: equivalence, hand-off views' \
+	  'deep-early bench-deep' 'deep-capture derivative: early sign-off, bench at 7.30 ns' \
+	  'deep-floorplan-check' 'the deep derivative'"'"'s floorplan against its own figures' \
+	  'deep-multicycle-report' 'the capture memories'"'"' two-cycle reads, endpoint by endpoint with slack' \
+	  'released-rtl' 'the RTL and released patches against release 1.6, byte for byte' \
+	  'deep-checks-bad' 'those checks and the read checker on bad inputs, each must fail' \
+	  'signoff-base signoff-eco' 'one level'"'"'s sign-off run (also signoff-metal, -grade, -compact, -deep)' \
+	  'own-checks' 'own checks of the base revision (also own-checks-eco, -metal, -grade, -compact, -deep)' \
 	  'own-checks-bad' 'own checks on their bad inputs, each must fail (also metal-checks-bad)' \
 	  bench-bad-reset 'reset runs on an RTL copy whose core reset is one cycle too long, must fail' \
 	  'antenna-strict density-kit' 'the strict antenna deck and the kit'"'"'s density deck on a GDS' \
@@ -239,7 +247,7 @@ $(EQ_PASS): $(BUILD)/eq.sha256
 
 # Checks, run every time
 early: $(PLACED)
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/2_place.def
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD)/2_place.def
 
 signoff-run: $(FINAL) $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG)
@@ -828,6 +836,124 @@ own-checks-compact: compact-rtl
 	echo "== compact-same-rtl"; $(MAKE) --no-print-directory compact-same-rtl || status=1; \
 	exit $$status
 
+# Deep-capture derivative
+# The frame-enable function with captures of 1,024 rows on three RM_IHPSG13_1P_1024x32_c2_bm_bist
+# memories, hardened at the 7.30 ns core clock on a die of its own, 1334.40 x 2001.60 um. Its RTL
+# is the frame-enable revision's with a third patch, and its targets are the base revision's, run
+# on its own build folder, RTL copy, constraints and flow settings. The released levels keep
+# their RTL and outline, and nothing here is read by them.
+DEEP_BUILD := build/$(TOP)_deep
+DEEP_RTL := $(DEEP_BUILD)/rtl
+DEEP_PATCH := eco/deep_capture.patch
+DEEP_MEMORY := RM_IHPSG13_1P_1024x32_c2_bm_bist
+DEEP_CONFIG := signoff/$(TOP)_deep.toml
+# In the design file's order. deep-rtl holds the list to the frame-enable files and the new wrapper.
+DEEP_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_deep.json"))["files"]))' 2>/dev/null)
+DEEP_EXPECTED_FILES := $(sort $(patsubst rtl/%,$(DEEP_RTL)/%,$(RTL_FILES)) $(DEEP_RTL)/tern_wb_round.sv \
+	$(DEEP_RTL)/tern_sram_1024x32.sv)
+DEEP_VARS = BUILD=$(DEEP_BUILD) RTL_FILES="$(DEEP_RTL_FILES)" DESIGN_JSON=design_deep.json \
+	SIGNOFF_CONFIG=$(DEEP_CONFIG) SDC_FUNC=constraints/$(TOP)_deep_func.sdc \
+	SDC_SHIFT=constraints/$(TOP)_deep_shift.sdc CAPTURE_SDC=constraints/$(TOP)_deep_capture.sdc \
+	HANDOFF_SDC_PREFIX=constraints/$(TOP)_deep FLOW_GRADE_SETTINGS=$(DEEP_SETTINGS) EXTRA_SRAMS=$(DEEP_MEMORY) \
+	SPARE_LIST=$(DEEP_BUILD)/reports/spare_cells.txt OUTLINE_TOLERANCE=1.0 \
+	OUTLINE_TARGETS="1334.40 2001.60 52.0" FLOORPLAN_LEVEL=deep \
+	WEST_PINS_DOC=doc/west_pins_deep.rst WEST_PINS_RUN=$(DEEP_PINS_RUN) WEST_PINS_TARGET=deep-west-pins-doc \
+	WEST_PINS_TITLE="West-edge pins of the deep-capture derivative" GATE_HELD=$(DEEP_BUILD)/held_gates.txt \
+	SYNTH_CELL_LIB=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+DEEP_MAKE = $(MAKE) --no-print-directory $(DEEP_VARS)
+DEEP_SETTINGS ?= flow/deep.tcl
+# The run whose floorplan gives the derivative's west pin page. It is set once that run is
+# recorded, and the page's targets fail while it is empty.
+DEEP_PINS_RUN ?= r25
+# The derivative adds no idle gates. Its own are the read-data gates of the three capture memories.
+DEEP_HELD_GATES := u_cap.u_mem_drive.u_read_gate u_cap.u_mem_fwd.u_read_gate u_cap.u_mem_rev.u_read_gate
+
+$(DEEP_BUILD)/rtl.sha256: FORCE
+	$(call write_hash,$@,$(RTL_FILES) $(ECO_PATCH) $(METAL_PATCH) $(DEEP_PATCH),$(DEEP_RTL_FILES),$(DEEP_RTL)/applied.txt)
+
+# The frame-enable revision's two patches, then the derivative's own
+$(DEEP_RTL)/applied.txt: $(DEEP_BUILD)/rtl.sha256
+	rm -rf $(DEEP_RTL)
+	mkdir -p $(DEEP_RTL)
+	cp $(RTL_FILES) $(DEEP_RTL)/
+	patch --batch --forward -d $(DEEP_BUILD) -p1 < $(ECO_PATCH) > $@
+	patch --batch --forward -d $(DEEP_BUILD) -p1 < $(METAL_PATCH) >> $@
+	patch --batch --forward -d $(DEEP_BUILD) -p1 < $(DEEP_PATCH) >> $@
+	@test "$$(printf '%s\n' $(DEEP_RTL_FILES) | sort | tr '\n' ' ')" = "$$(ls $(DEEP_RTL)/*.sv | sort | tr '\n' ' ')" \
+	  || { echo "FAIL: design_deep.json's files and the patched copy in $(DEEP_RTL) differ"; exit 1; }
+	@test "$(sort $(DEEP_RTL_FILES))" = "$(DEEP_EXPECTED_FILES)" \
+	  || { echo "FAIL: design_deep.json's files are not the frame-enable files and tern_sram_1024x32.sv"; exit 1; }
+
+.PHONY: deep-rtl deep-synth deep-floorplan deep-place deep-layout deep-eq deep-handoff deep-early bench-deep
+.PHONY: signoff-deep own-checks-deep deep-floorplan-check deep-floorplan-bad deep-west-pins-doc ci-deep-floorplan
+.PHONY: deep-multicycle-report deep-multicycle-bad deep-checks-bad deep-held-gates
+deep-rtl: $(DEEP_RTL)/applied.txt
+
+deep-synth deep-floorplan deep-place deep-layout deep-eq deep-handoff deep-early: deep-rtl
+	$(DEEP_MAKE) $(patsubst deep-%,%,$@)
+
+DEEP_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
+bench-deep: deep-rtl
+	signoff run $(DEEP_CONFIG) -j $(SIGNOFF_JOBS) --only $(DEEP_BENCH_CHECKS) --out build/signoff/$(TOP)_deep.bench
+
+signoff-deep: deep-rtl
+	$(DEEP_MAKE) signoff-level SIGNOFF_LOG=build/signoff_deep.log
+
+# The floorplan held to the derivative's own figures, and that check failing on a bad setting
+deep-floorplan-check: deep-place
+	$(DEEP_MAKE) check-floorplan
+
+# The bad setting narrows the passage between the macros of a row to 100 um.
+deep-floorplan-bad: deep-place
+	@mkdir -p $(DEEP_BUILD)/checks/bad
+	$(call expect_failure,deep_narrow_passage,check-floorplan $(DEEP_VARS) \
+	  FLOW_GRADE_SETTINGS=tests/cases/bad_floorplan/deep_narrow_passage.tcl,\
+	  FAIL: flow setting row_passage is 100.0$(comma) the target is 120.0)
+
+deep-west-pins-doc:
+	$(DEEP_MAKE) west-pins-doc
+
+# Two-cycle reads of the capture memories, on the routed layout once there is one, else on the
+# placed design. The bad case adds a multicycle path from the drive memory to every cell of the
+# capture unit, which the report must refuse although it covers no further endpoint.
+deep-multicycle-report: deep-rtl
+	$(DEEP_MAKE) multicycle-report
+
+deep-multicycle-bad: deep-rtl
+	@mkdir -p $(DEEP_BUILD)/checks/bad
+	$(call expect_failure,multicycle_whole_unit,multicycle-report $(DEEP_VARS) \
+	  MULTICYCLE_SDC=tests/cases/bad_deep/multicycle_whole_unit.sdc,\
+	  besides read-data register data pins)
+
+# The derivative's checks on bad inputs: its floorplan check on a narrowed passage, the
+# multicycle report on a widened path, the testbench's read checker on wrappers that break the
+# two-cycle read, and the released-RTL check on a changed byte, a missing file and a new file
+deep-checks-bad: deep-floorplan-bad deep-multicycle-bad deep-bench-bad
+	$(DEEP_MAKE) released-rtl-bad
+
+deep-checks-bad deep-floorplan-bad deep-multicycle-bad: CHECKS_OUT = $(DEEP_BUILD)/checks
+
+deep-held-gates:
+	@mkdir -p $(DEEP_BUILD)
+	printf '%s\n' '# read-data gates of the capture memories' $(DEEP_HELD_GATES) > $(DEEP_BUILD)/held_gates.txt
+
+# The derivative's own checks. Its SDC sets a clock-path slew limit, which every pin of its trees
+# must meet, and holds the capture memories' reads to two cycles, which the multicycle report lists
+# and the read checker asserts in every run of the bench in the team's simulator.
+own-checks-deep: deep-rtl deep-held-gates
+	status=0; $(DEEP_MAKE) own-checks CHECKS_OUT=$(DEEP_BUILD)/checks || status=1; \
+	echo "== clock-slew"; $(DEEP_MAKE) clock-slew CHECKS_OUT=$(DEEP_BUILD)/checks || status=1; \
+	echo "== gate-slack"; $(DEEP_MAKE) gate-slack CHECKS_OUT=$(DEEP_BUILD)/checks || status=1; \
+	echo "== check-floorplan"; $(DEEP_MAKE) check-floorplan || status=1; \
+	echo "== check-west-pins-doc"; $(DEEP_MAKE) check-west-pins-doc || status=1; \
+	echo "== multicycle-report"; $(DEEP_MAKE) multicycle-report || status=1; \
+	echo "== deep-sim"; $(MAKE) --no-print-directory deep-sim || status=1; \
+	echo "== released-rtl"; $(DEEP_MAKE) released-rtl || status=1; \
+	exit $$status
+
+# The derivative's testbench runs in the team's simulator and the read checker's bad cases
+include scripts/deep_bench.mk
+
 # The testbench's own runs in the team's simulator, one per entry of the bench's plusargs
 sim:
 	mkdir -p $(BUILD)/sim
@@ -841,16 +967,18 @@ sim:
 	  tail -n 1 $$log | grep -qx 'BENCH PASS' || { tail -n 20 $$log; exit 1; }; \
 	done
 
-# Everything from the RTL to GDS for the three revisions, the 150 MHz grade and the compact
-# derivative, then the sign-off command and the own checks on each. The checks all run even if
+# Everything from the RTL to GDS for the three revisions, the 150 MHz grade and the two
+# derivatives, then the sign-off command and the own checks on each. The checks all run even if
 # one fails, and the target fails if any did. Each step's wall time goes into
 # build/signoff_steps.txt for the run record.
 STEP_LOG := build/signoff_steps.txt
 BUILD_STEPS := synth layout handoff eq eco-rtl eco-synth eco-layout eco-handoff eco-eq eco-room \
 	metal-rtl metal-synth metal-layout metal-handoff metal-eq grade-rtl grade-idle-eq grade-synth grade-layout grade-handoff \
-	grade-eq compact-rtl compact-synth compact-layout compact-handoff compact-eq
+	grade-eq compact-rtl compact-synth compact-layout compact-handoff compact-eq deep-rtl deep-synth deep-layout \
+	deep-handoff deep-eq
 CHECK_STEPS := signoff-base own-checks-base signoff-eco own-checks-eco signoff-metal own-checks-metal \
-	signoff-grade own-checks-grade grade-duty signoff-compact own-checks-compact compact-checks-bad check-handoff-all
+	signoff-grade own-checks-grade grade-duty signoff-compact own-checks-compact compact-checks-bad signoff-deep \
+	own-checks-deep deep-checks-bad check-handoff-all
 
 define timed_step
 	start=$$(date +%s.%N); status=0; $(MAKE) --no-print-directory $(1) || status=$$?; \
@@ -928,22 +1056,28 @@ check-handoff-all:
 	$(MAKE) --no-print-directory check-handoff HANDOFF_DIR=$(METAL_BUILD)/handoff
 	$(MAKE) --no-print-directory check-handoff HANDOFF_DIR=$(GRADE_BUILD)/handoff
 	$(MAKE) --no-print-directory check-handoff HANDOFF_DIR=$(COMPACT_BUILD)/handoff WEST_PINS_DOC=doc/west_pins_compact.rst
+	$(MAKE) --no-print-directory check-handoff HANDOFF_DIR=$(DEEP_BUILD)/handoff WEST_PINS_DOC=doc/west_pins_deep.rst
 
 # CI draws mutants in the base revision and the 150 MHz grade. The rounding revision's bench and
 # coverage run here too, and its mutants in its sign-off run. The frame-enable revision has the
 # grade's RTL, so CI runs that RTL's bench once, at the grade's period, and the 7.30 ns runs are
 # left to the frame-enable revision's sign-off run. The grade's flow runs through placement as
 # the base's does, and so does the compact derivative's, with its floorplan check and its RTL
-# held to the grade's.
-# The three benches and the flow run side by side with their own share of the cores. Each lane is
-# serial inside, and the RTL copies are made before the lanes start, so no two lanes write the
-# same file.
-.PHONY: ci ci-prepare ci-bench-base ci-bench-grade ci-bench-eco ci-flow ci-proofs
+# held to the grade's. The deep-capture derivative's flow runs through placement too, with its
+# floorplan check, its multicycle report and the released-RTL check. Its bench and coverage run in
+# a lane of their own, with its runs in the team's simulator under the read checker and that
+# checker's bad cases, and its mutants in its sign-off run.
+# The benches and the flow run side by side with their own share of the cores, four lanes at a
+# time and 15 threads at most: the deep bench starts once the rounding revision's short lane is
+# done, and the proofs once one of the mutant lanes is. Each lane is serial inside, and the RTL
+# copies are made before the lanes start, so no two lanes write the same file.
+.PHONY: ci ci-prepare ci-bench-base ci-bench-grade ci-bench-eco ci-bench-deep ci-flow ci-proofs
 ci: ci-prepare
-	$(MAKE) --no-print-directory -j4 --output-sync=recurse ci-bench-base ci-bench-grade ci-bench-eco ci-flow ci-proofs
+	$(MAKE) --no-print-directory -j4 --output-sync=recurse ci-bench-base ci-bench-grade ci-bench-eco ci-flow \
+	  ci-bench-deep ci-proofs
 
 .NOTPARALLEL: ci-prepare
-ci-prepare: vectors eco-rtl metal-rtl grade-rtl compact-rtl
+ci-prepare: vectors eco-rtl metal-rtl grade-rtl compact-rtl deep-rtl
 
 ci-bench-base:
 	$(MAKE) --no-print-directory -j1 bench SIGNOFF_JOBS=4
@@ -954,19 +1088,32 @@ ci-bench-grade:
 ci-bench-eco:
 	$(MAKE) --no-print-directory -j1 bench-eco SIGNOFF_JOBS=3 ECO_BENCH_CHECKS=lock,design,bench,coverage
 
+ci-bench-deep:
+	$(MAKE) --no-print-directory -j1 THREADS=3 SIGNOFF_JOBS=3 DEEP_BENCH_CHECKS=lock,design,bench,coverage \
+	  bench-deep deep-sim deep-bench-bad
+
 ci-proofs:
 	$(MAKE) --no-print-directory -j1 THREADS=2 grade-idle-eq idle-eq-selftest
 
 ci-flow:
 	$(MAKE) --no-print-directory -j1 THREADS=4 SYNTH_THREADS=4 check-equivalent-mutants eco-diff-check \
 	  metal-diff-check synth floorplan place eq early check-floorplan check-floorplan-bad check-west-pins-doc \
-	  grade-place grade-eq grade-early ci-grade-floorplan compact-place compact-eq compact-early ci-compact-floorplan
+	  grade-place grade-eq grade-early ci-grade-floorplan compact-place compact-eq compact-early ci-compact-floorplan \
+	  deep-place deep-eq deep-early ci-deep-floorplan
 
 # The derivative's floorplan held to its own figures, the check failing on a bad setting, its
 # west pin page, and its RTL against the grade's
 ci-compact-floorplan: compact-place
 	$(MAKE) --no-print-directory compact-floorplan-check compact-floorplan-bad compact-same-rtl compact-same-rtl-bad
 	$(COMPACT_MAKE) check-west-pins-doc
+
+# The deep-capture derivative's floorplan against its own figures, its multicycle report, the
+# released RTL and patches against release 1.6, each with its bad case, and its west pin page
+ci-deep-floorplan: deep-place
+	$(MAKE) --no-print-directory deep-floorplan-check deep-floorplan-bad deep-multicycle-report deep-multicycle-bad
+	$(DEEP_MAKE) released-rtl
+	$(DEEP_MAKE) released-rtl-bad
+	$(DEEP_MAKE) check-west-pins-doc
 
 .PHONY: ci-grade-floorplan
 ci-grade-floorplan: grade-place place

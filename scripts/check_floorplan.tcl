@@ -39,9 +39,9 @@ proc bits {name msb} {
   return $names
 }
 
-# Targets from the specification, or the compact derivative's own from the plan's section
-# "Compact derivative". The level is named by the build, never read from the flow settings
-# that the check holds to it.
+# Targets from the specification, or a derivative's own from the plan's sections "Compact
+# derivative" and "Deep-capture derivative". The level is named by the build, never read from
+# the flow settings that the check holds to it.
 set level released
 if {[info exists env(FLOORPLAN_LEVEL)]} {
   set level $env(FLOORPLAN_LEVEL)
@@ -61,13 +61,20 @@ switch -- $level {
     set column_range {105.66 106.66}
     set band_range {430.0 445.0}
   }
+  deep {
+    set die_target {1334.40 2001.60}
+    set utilization_target 52.0
+    set utilization_tolerance 1.0
+    set column_range {350.46 351.46}
+    set band_range {360.0 375.0}
+  }
   default {
     puts "FAIL: unknown floorplan level '$level'"
     exit 1
   }
 }
-# The compact derivative turns the capture row to face the middle band (its plan, floorplan).
-set capture_faces [expr {$level eq "compact" ? {MX north} : {R0 south}}]
+# Both derivatives turn the capture row to face the middle band (their plan sections, floorplan).
+set capture_faces [expr {$level in {compact deep} ? {MX north} : {R0 south}}]
 set passage_target 120.0
 set channel_targets {309.83 255.97}
 set expected_west [concat rev_obs_valid [bits rev_obs_data 23] fwd_obs_valid [bits fwd_obs_data 23] \

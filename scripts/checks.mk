@@ -220,6 +220,87 @@ check-capture-timing:
 	  { test $$status -eq 0 && grep -q '^PASS:' $$log; } || { failed=1; echo "FAIL: capture timing at $$corner, log $$log"; }; \
 	done; test $$failed -eq 0
 
+# Multicycle paths of the capture memories' reads
+# Lists every endpoint that the level's multicycle paths cover, with its setup and hold slack,
+# and fails unless they are exactly the read-data registers' data pins. It reads the routed
+# layout with its extraction once there is one, and the placed design with estimated wires
+# before that.
+MULTICYCLE_DB ?= $(firstword $(wildcard $(BUILD)/6_final.odb) $(BUILD)/2_place.odb)
+MULTICYCLE_SPEF ?= $(if $(wildcard $(BUILD)/6_final.odb),$(CAPTURE_SPEF))
+MULTICYCLE_SDC ?= $(SDC_FUNC)
+.PHONY: multicycle-report
+multicycle-report:
+	@mkdir -p $(CHECKS_OUT)/multicycle
+	env FLOW_BUILD=$(CHECKS_OUT)/multicycle $(if $(FLOW_GRADE_SETTINGS),FLOW_GRADE_SETTINGS=$(FLOW_GRADE_SETTINGS)) \
+	  MULTICYCLE_DB=$(MULTICYCLE_DB) MULTICYCLE_SDC=$(MULTICYCLE_SDC) $(if $(MULTICYCLE_SPEF),MULTICYCLE_SPEF=$(MULTICYCLE_SPEF)) \
+	  timeout $(CHECK_TIMEOUT) $(LAYOUT) scripts/check_multicycle.tcl > $(CHECKS_OUT)/multicycle/run.log 2>&1 || status=$$?; \
+	sed -n '/^\(Design \|FAIL\)/,$$p' $(CHECKS_OUT)/multicycle/run.log; \
+	if [ "$${status:-0}" -eq 124 ]; then echo "FAIL: the multicycle report timed out, log $(CHECKS_OUT)/multicycle/run.log"; fi; \
+	test "$${status:-0}" -eq 0 && grep -q '^PASS:' $(CHECKS_OUT)/multicycle/run.log
+
+# Released RTL
+# The manifest holds the sha256 of every RTL file and every released patch as committed in
+# release 1.6. A later level changes the RTL only by a patch of its own, so none of these files
+# may change, go missing or be joined by another RTL file. RELEASED_ROOT points the check at a copy.
+RELEASED_MANIFEST := eco/released_rtl.sha256
+RELEASED_COMMIT := dd6fccd
+RELEASED_PATCHES := eco/wb_round.patch eco/frame_enable.patch eco/idle_hold.patch eco/idle_pins.patch eco/wb_round_delta.sv
+RELEASED_ROOT ?= .
+.PHONY: released-rtl released-rtl-bad released-rtl-manifest
+released-rtl:
+	@test -s $(RELEASED_MANIFEST) || { echo "FAIL: no manifest at $(RELEASED_MANIFEST)"; exit 1; }
+	@status=0; count=0; \
+	while read -r sum path extra; do \
+	  if [[ -z "$$sum" || "$$sum" == \#* ]]; then continue; fi; \
+	  if [[ ! "$$sum" =~ ^[0-9a-f]{64}$$ || -z "$$path" || -n "$$extra" ]]; then \
+	    echo "FAIL: $(RELEASED_MANIFEST): unparsed line '$$sum $$path $$extra'"; status=1; continue; \
+	  fi; \
+	  count=$$((count + 1)); \
+	  if [ ! -f "$(RELEASED_ROOT)/$$path" ]; then \
+	    echo "FAIL: $$path is missing"; status=1; \
+	  elif [ "$$(sha256sum < "$(RELEASED_ROOT)/$$path" | cut -c1-64)" != "$$sum" ]; then \
+	    echo "FAIL: $$path differs from release 1.6"; status=1; \
+	  fi; \
+	done < $(RELEASED_MANIFEST); \
+	for file in $(RELEASED_ROOT)/rtl/*.sv; do \
+	  awk -v path="rtl/$${file##*/}" '$$2 == path {found = 1} END {exit !found}' $(RELEASED_MANIFEST) \
+	    || { echo "FAIL: rtl/$${file##*/} is not in release 1.6"; status=1; }; \
+	done; \
+	if [ $$count -eq 0 ]; then echo "FAIL: $(RELEASED_MANIFEST) lists no file"; status=1; fi; \
+	if [ $$status -ne 0 ]; then exit 1; fi; \
+	echo "PASS: $$count files equal release 1.6 byte for byte, and rtl/ holds no other RTL file"
+
+# The check on copies in the build folder: one byte changed, a file removed, a file added
+RELEASED_CASES = $(CHECKS_OUT)/released_rtl
+released-rtl-bad:
+	@mkdir -p $(CHECKS_OUT)/bad
+	rm -rf $(RELEASED_CASES)
+	for case in changed_byte missing_file new_file; do \
+	  mkdir -p $(RELEASED_CASES)/$$case/eco && cp -r rtl $(RELEASED_CASES)/$$case/ && \
+	  cp $(RELEASED_PATCHES) $(RELEASED_CASES)/$$case/eco/; \
+	done
+	sed -i '0,/parameter int NUM_ORDERS = 2/s//parameter int NUM_ORDERS = 3/' $(RELEASED_CASES)/changed_byte/rtl/$(TOP).sv
+	test "$$(cmp -l rtl/$(TOP).sv $(RELEASED_CASES)/changed_byte/rtl/$(TOP).sv | wc -l)" -eq 1
+	rm $(RELEASED_CASES)/missing_file/eco/frame_enable.patch
+	cp rtl/tern_sync.sv $(RELEASED_CASES)/new_file/rtl/tern_sync_copy.sv
+	$(call expect_failure,released_changed_byte,released-rtl RELEASED_ROOT=$(RELEASED_CASES)/changed_byte,\
+	  FAIL: rtl/$(TOP).sv differs from release 1.6)
+	$(call expect_failure,released_missing_file,released-rtl RELEASED_ROOT=$(RELEASED_CASES)/missing_file,\
+	  FAIL: eco/frame_enable.patch is missing)
+	$(call expect_failure,released_new_file,released-rtl RELEASED_ROOT=$(RELEASED_CASES)/new_file,\
+	  FAIL: rtl/tern_sync_copy.sv is not in release 1.6)
+	@echo "the released-RTL check failed on every bad copy as expected"
+
+# Writes the manifest from the release commit itself, so that no working copy can leak in
+released-rtl-manifest:
+	{ echo "# sha256 of the RTL and the released patches of release 1.6, commit $(RELEASED_COMMIT)."; \
+	  echo "# Written by make released-rtl-manifest from git show $(RELEASED_COMMIT):PATH; do not edit."; \
+	  for path in $$(git ls-tree --name-only $(RELEASED_COMMIT) rtl/ | grep '\.sv$$') $(RELEASED_PATCHES); do \
+	    git cat-file -e $(RELEASED_COMMIT):$$path; \
+	    printf '%s  %s\n' "$$(git show $(RELEASED_COMMIT):$$path | sha256sum | cut -c1-64)" $$path; \
+	  done; } > $(RELEASED_MANIFEST).new
+	mv $(RELEASED_MANIFEST).new $(RELEASED_MANIFEST)
+
 # Surviving mutants that are equivalent to the design
 # Each case under tests/cases/equivalent_mutants is a survivor of the sign-off draw written as an
 # RTL edit. The mutated copy of the RTL is synthesized and proved equal to the unmutated module;

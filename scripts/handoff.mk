@@ -31,10 +31,15 @@ WEST_PINS_TARGET ?= west-pins-doc
 west_pins_doc = python3 scripts/west_pins.py doc $(1) --run $(WEST_PINS_RUN) \
 	$(if $(wildcard $(HANDOFF_LEF)),--lef $(HANDOFF_LEF)) --title "$(WEST_PINS_TITLE)" --make-target $(WEST_PINS_TARGET)
 
+# A level whose floorplan run is not recorded yet has no run to name, and its page fails.
+west_pins_run_given = test -n "$(WEST_PINS_RUN)" || { echo "FAIL: no WEST_PINS_RUN for $(WEST_PINS_DOC)"; exit 1; }
+
 west-pins-doc:
+	@$(west_pins_run_given)
 	$(call west_pins_doc,$(WEST_PIN_REPORT)) --out $(WEST_PINS_DOC)
 
 check-west-pins-doc:
+	@$(west_pins_run_given)
 	$(call west_pins_doc,$(WEST_PIN_REPORT)) --check $(WEST_PINS_DOC)
 
 check-west-pins:
