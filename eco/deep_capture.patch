@@ -819,8 +819,8 @@ diff -ruN a/rtl/tern_regfile.sv b/rtl/tern_regfile.sv
    // read mux
 diff -ruN a/rtl/tern_sram_1024x32.sv b/rtl/tern_sram_1024x32.sv
 --- a/rtl/tern_sram_1024x32.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/tern_sram_1024x32.sv	2026-12-26 18:56:36.237446062 +0000
-@@ -0,0 +1,97 @@
++++ b/rtl/tern_sram_1024x32.sv	2026-12-26 19:11:57.006188578 +0000
+@@ -0,0 +1,100 @@
 +// 1024x32 single-port SRAM with the read-data register at its output pins. The macro's clock to
 +// output at slow is longer than the core cycle, so a read at macro edge m is loaded at m+2, and
 +// the memory must stay disabled at m+1. The read path is a two-cycle multicycle path in the SDC.
@@ -907,13 +907,16 @@ diff -ruN a/rtl/tern_sram_1024x32.sv b/rtl/tern_sram_1024x32.sv
 +  // Read timing
 +  // The SDC gives each read two cycles, which holds only while the memory is never enabled at two
 +  // consecutive edges and its read data is taken exactly at the second edge after a read. The
-+  // checks look back two edges, so they start two edges after the reset releases.
++  // checks look back two edges, so they start two edges after the reset releases, and they skip
++  // the unknown levels that a four-state simulation holds before its first reset.
 +  enable_at_every_second_edge : assert property (
-+    @(posedge clk) disable iff (!rst_n) $past(rst_n, 2) === 1'b1 && macro_men |-> !$past(macro_men)
++    @(posedge clk) disable iff (rst_n !== 1'b1)
++      $past(rst_n, 2) === 1'b1 && !$isunknown({macro_men, $past(macro_men)}) && macro_men |-> !$past(macro_men)
 +  );
 +
 +  read_data_at_second_edge : assert property (
-+    @(posedge clk) disable iff (!rst_n) $past(rst_n, 2) === 1'b1 |->
++    @(posedge clk) disable iff (rst_n !== 1'b1)
++      $past(rst_n, 2) === 1'b1 && !$isunknown({read_load, $past(macro_men && macro_ren, 2), $past(macro_men)}) |->
 +      read_load == ($past(macro_men && macro_ren, 2) && !$past(macro_men))
 +  );
 +
