@@ -949,6 +949,8 @@ own-checks-deep: deep-rtl deep-held-gates
 	echo "== multicycle-report"; $(DEEP_MAKE) multicycle-report || status=1; \
 	echo "== deep-sim"; $(MAKE) --no-print-directory deep-sim || status=1; \
 	echo "== released-rtl"; $(DEEP_MAKE) released-rtl || status=1; \
+	echo "== antenna-strict"; $(DEEP_MAKE) antenna-strict CHECKS_OUT=$(DEEP_BUILD)/checks || status=1; \
+	echo "== density-kit"; $(DEEP_MAKE) density-kit CHECKS_OUT=$(DEEP_BUILD)/checks || status=1; \
 	exit $$status
 
 # The derivative's testbench runs in the team's simulator and the read checker's bad cases
