@@ -47,6 +47,23 @@ tern_dpd_compact,setup_slack_ns,0.003841
 tern_dpd_compact,synth_cells,44408
 tern_dpd_compact,timed_endpoints,23387
 tern_dpd_compact,wire_length_um,2.5278e+06
+tern_dpd_deep,bench_cycles_per_sample,2
+tern_dpd_deep,bench_estimate_latency_cycles,11
+tern_dpd_deep,bench_sample_latency_cycles,11
+tern_dpd_deep,cell_area_um2,780598
+tern_dpd_deep,core_area_um2,2.59817e+06
+tern_dpd_deep,die_area_um2,2.67094e+06
+tern_dpd_deep,excepted_endpoints,532
+tern_dpd_deep,exceptions,22
+tern_dpd_deep,hold_slack_ns,0.088819
+tern_dpd_deep,max_delays_ns,7.3
+tern_dpd_deep,multicycles,3
+tern_dpd_deep,period_ns,7.3
+tern_dpd_deep,power_mw,20.4014
+tern_dpd_deep,setup_slack_ns,0.478436
+tern_dpd_deep,synth_cells,45051
+tern_dpd_deep,timed_endpoints,24473
+tern_dpd_deep,wire_length_um,2.68419e+06
 tern_dpd_eco,bench_cycles_per_sample,2
 tern_dpd_eco,bench_estimate_latency_cycles,11
 tern_dpd_eco,bench_sample_latency_cycles,11

@@ -20,7 +20,7 @@ LATE_ROWS = ("clock uncertainty", "clock reconvergence pessimism", "library ", "
 # Path groups that the record follows by name
 TRACKED = (
     ("cap_rev read data", re.compile(r"^u_cap\.u_mem_rev\.u_macro(/A_DOUT\[\d+\])?$"),
-     re.compile(r"^u_cap\.rev_q\[\d+\]\$\w+(/D)?$")),
+     re.compile(r"^u_cap\.(rev_q|u_mem_rev\.read_q)\[\d+\]\$\w+(/D)?$")),
     ("firmware read buses", re.compile(r"^u_(grid|cap)\.fw_rdata\[\d+\]\$\w+(/Q)?$"),
      re.compile(r"^u_regs\.ack_rdata_q\[\d+\]\$\w+(/D)?$")),
 )
@@ -305,7 +305,8 @@ def timing_section(signoff, out):
         out += ["", limit_line(paths[0], check), ""]
         group_rows += tracked_groups(label, paths, folder, side)
 
-    out.append("The cap_rev read data (``u_cap.u_mem_rev.u_macro`` to ``u_cap.rev_q``) and the firmware read "
+    out.append("The cap_rev read data (``u_cap.u_mem_rev.u_macro`` to ``u_cap.rev_q``, or to the wrapper's "
+               "``u_cap.u_mem_rev.read_q`` on the deep-capture derivative) and the firmware read "
                "buses (``u_grid.fw_rdata`` and ``u_cap.fw_rdata`` to ``u_regs.ack_rdata_q``) among the listed "
                "paths, with their worst slack from the sign-off's slack list of every endpoint "
                "(``sta.tsv`` beside each report). That list keeps only the worst path of each endpoint, so where "
@@ -577,7 +578,7 @@ def listed_reason(reasons, group):
     return ""
 
 
-def gating_section(netlist, flops, sources, top, out):
+def gating_section(netlist, flops, sources, top, out, with_reasons=True):
     out += ["Clock gating", "------------", ""]
     gated = sum(1 for _, _, is_gated in flops.values() if is_gated)
     parts = []
@@ -586,11 +587,20 @@ def gating_section(netlist, flops, sources, top, out):
         behind = sum(1 for root, _, is_gated in flops.values() if root == clock and is_gated)
         parts.append(f"{behind} of {total} on {clock}")
     out.append(f"{gated} of {len(flops)} flops ({100.0 * gated / len(flops):.1f}%) are behind a clock gate "
-               f"({', '.join(parts)}), traced from each flop's clock pin in {literal(netlist.path.name)}. "
-               "The ungated flops by register, each with the reason that an RTL comment gives, else the "
-               f"one listed in {literal(REASONS.relative_to(ROOT).as_posix())}:")
-    out.append("")
+               f"({', '.join(parts)}), traced from each flop's clock pin in {literal(netlist.path.name)}.")
     groups = Counter((root, register_group(name)) for name, (root, _, is_gated) in flops.items() if not is_gated)
+    if not with_reasons:
+        out[-1] += (" The level has no idle gates of its own, so its ungated flops are counted by register "
+                    "without reasons:")
+        out.append("")
+        rows = [[literal(group), root, count]
+                for (root, group), count in sorted(groups.items(), key=lambda item: (-item[1], item[0][1]))]
+        out += table(["Register", "Clock", "Flops"], rows)
+        out.append("")
+        return
+    out[-1] += (" The ungated flops by register, each with the reason that an RTL comment gives, else the "
+                f"one listed in {literal(REASONS.relative_to(ROOT).as_posix())}:")
+    out.append("")
     rows = []
     reasons = read_reasons(REASONS)
     missing = []
@@ -835,6 +845,8 @@ def main():
     parser.add_argument("output", type=Path, help="reStructuredText excerpt to write")
     parser.add_argument("--rtl", type=Path, default=ROOT / "rtl", help="RTL folder for the reasons")
     parser.add_argument("--title", default="Closure figures", help="the excerpt's title")
+    parser.add_argument("--without-reasons", action="store_true",
+                        help="count the ungated flops without reasons, for a level without idle gates")
     parser.add_argument("--base-flow", type=Path,
                         help="for an ECO build: the base revision's flow folder, whose stage logs and clock tree "
                              "reports the ECO kept")
@@ -857,7 +869,7 @@ def main():
         flops, macros, buffers = trace_clocks(netlist)
         top = re.search(r"^module\s+(\w+)", read_text(netlist.path), re.M).group(1)
         clock_section(args.signoff, stage_reports, netlist, flops, macros, buffers, out, eco)
-        gating_section(netlist, flops, Sources(args.rtl), top, out)
+        gating_section(netlist, flops, Sources(args.rtl), top, out, not args.without_reasons)
         scan_section(args.reports, netlist, out)
         hold_section(stages, netlist, sizes, out, eco)
         area_section(args.reports, netlist, sizes, out, args.signoff if eco else None)
