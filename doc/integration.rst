@@ -308,3 +308,48 @@ manifest                       ``runs/tern_dpd_metal_handoff.rst``    ``runs/ter
 =============================  =====================================  ======================================
 
 The derivative carries its own 36 spare clusters, placed by the spare plan from its own placement, so a metal change to it uses its own ``spare_cells.txt``. Its capture row stands turned, ``cap_drive`` and ``cap_fwd`` with their pins north, which changes nothing at the ports.
+
+Deep-capture derivative
+-----------------------
+
+Release 1.7 adds ``tern_dpd_deep``, a layout whose captures hold 1,024 rows of each stream instead of 256, for wideband carriers whose least-squares solve needs a longer observation. It has the frame-enable revision's function, registers and timing in cycles, without the grade's idle gates, at the 137 MHz revisions' ``core_clk`` of 7.30 ns, and ``CONFIG`` reads revision 0x0003 with the capture depth in ``CONFIG[11:8]`` (2, for 256 << 2). What firmware sees differently is in *Tern-DPD interface*, Deep-capture derivative: the 4 KB capture windows at 0x4000, 0x5000 and 0x6000 beside the released 1 KB ones, a correlation of 14,349 cycles, ``CORR_SHIFT`` raised by two for the same scale, and one more core cycle on a capture-memory read. The hand-off views carry the cell name ``tern_dpd`` and the same library names.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The outline is the derivative's own: 1334.40 by 2001.60 um, 2.67 mm2, 26.7% more than the released layouts' 2.11 mm2, still 3:2 with the long edges west and east. A chip is planned for one outline or the other. The abstract obstructs Metal1 to TopMetal1 over the whole outline, and TopMetal2 is free.
+
+=====  =========  ====================================================================================
+Edge   Layer      Pins
+=====  =========  ====================================================================================
+west   Metal3     the 117 sample-stream pins in the same order at 3.36 um, centred on the middle band,
+                  from 1047.06 down to 657.30 um; positions in *West-edge pins of the deep-capture
+                  derivative*
+north  Metal4     the released north pins in the same order and spacing, 148.80 um further east (from
+                  740.16 to 877.44 um); ``core_clk`` at 823.68 um
+south  Metal4     ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]`` at the released places
+=====  =========  ====================================================================================
+
+The supply pins are TopMetal1 straps every 75.6 um, north to south, placed from the new core edge. The hand-off LEF gives every pin's place, and the chip takes them from it.
+
+Timing and clocks
+~~~~~~~~~~~~~~~~~
+
+The port budgets, resets and clocks are those of the 137 MHz revisions. The derivative's SDC files hold clock paths to 0.22 ns of slew at the slow corner, as on the compact derivative, and a root buffer stands in the row under the ``core_clk`` pin, so the chip's driver sees a 27 um stub (0.056 ns at the root's input at slow with ``sg13g2_buf_4`` as the driver). Inside the block, each capture memory's read takes two core cycles, and the SDC carries the matching multicycle paths from the three capture macros to their read-data registers, which the timing views written from the derivative's constraints keep. Nothing of them reaches a port.
+
+=============================  =====================================  ======================================
+Item                           Frame-enable revision                  Deep-capture derivative
+=============================  =====================================  ======================================
+die                            1185.60 x 1778.70 um                   1334.40 x 2001.60 um
+RTL                            base with two patches                  base with those two and the deep patch
+capture memories               three 256x32                           three 1024x32
+setup, slow corner             +0.413 ns (r24)                        +0.478 ns (r26)
+hold, fast corner              +0.091 ns (r24)                        +0.089 ns (r26)
+power, workload, typ corner    20.6 mW (r24)                          20.4 mW (r26)
+clock-path slew limit, slow    none in the SDC                        0.22 ns in both SDC files
+static drop, worse rail        0.060% (r24)                           0.045% (r26)
+hand-off folder                ``build/tern_dpd_metal/handoff``       ``build/tern_dpd_deep/handoff``
+manifest                       ``runs/tern_dpd_metal_handoff.rst``    ``runs/tern_dpd_deep_handoff.rst``
+=============================  =====================================  ======================================
+
+The derivative carries its own 36 spare clusters, placed by the spare plan from its own placement, so a metal change to it uses its own ``spare_cells.txt``. Its capture row stands turned, ``cap_drive`` and ``cap_fwd`` with their pins north, which changes nothing at the ports.
