@@ -797,7 +797,7 @@ The 1024x32 macro gives read data 7.14 to 7.45 ns after its clock at slow, longe
 
 Each capture memory is thus enabled at no two consecutive edges. A capture writes at most every second edge under the cadence rule. The released correlation streams one row a cycle, once for each normal-equation entry, so it would read the forward memory at every edge. The derivative takes the entries two at a time instead. Each row is read once for the pair and used in two consecutive cycles, first for the pair's first entry and then for its second, and the next row is read as the second cycle starts. The multiply-accumulate keeps two accumulators that take turns, the basis takes a tap-1 factor from the pick two cycles back, and the start values of a pair's entries, read from ``neq`` at consecutive edges, are held in two registers. Each entry still sums rows 0 to 1023 in order with the same saturation, so the normal equations are the released arithmetic over four times the rows. The schedule keeps K(K+1)/2 + K cycles per row, 14 at ``NUM_ORDERS`` = 2, and needs an even number of entries, which the RTL checks at elaboration. The correlation takes one cycle more than its rows because the read data lands an edge later, and a firmware read of a capture memory answers one core cycle later.
 
-The SDC gives the three capture macros' clock pins to their own read-data registers two cycles for setup and keeps hold on the launch edge, and adds no other exception. It is an exception inside one clock, so the testbench's read checker, bound into every instance of the wrapper, asserts in every run of the derivative that ``A_MEN`` is never sampled 1 at two consecutive edges, and that the read-data register loads exactly at the second edge after a read with ``A_MEN`` sampled 0 between. The simulation model updates ``A_DOUT`` at the clock edge, so only these assertions, and no data check, can see a read register that loads one edge early. ``make deep-bench-bad`` runs them on a wrapper that loads at m+1 and on a correlation that reads every cycle, and each must fail. ``make deep-multicycle-report`` lists the endpoints that the multicycle paths cover on the layout and fails unless they are exactly the 80 read-data register inputs.
+The SDC gives the three capture macros' clock pins to their own read-data registers two cycles for setup and keeps hold on the launch edge, and adds no other exception. It is an exception inside one clock, so two assertions on the wrapper's macro pins check that ``A_MEN`` is never sampled 1 at two consecutive edges, and that the read-data register loads exactly at the second edge after a read with ``A_MEN`` sampled 0 between. The wrapper carries them itself, so they run in every simulation of the derivative, the sign-off bench's included, since sign-off takes no bench that reaches inside the design. The testbench's own read checker, written from the interface document, is bound into every instance of the wrapper in the team's simulator (``make deep-sim``) and checks the same two rules again. The simulation model updates ``A_DOUT`` at the clock edge, so only these assertions, and no data check, can see a read register that loads one edge early. ``make deep-bench-bad`` runs them on a wrapper that loads at m+1 and on a correlation that reads every cycle, and the checker and the wrapper's assertion must each fail. ``make deep-multicycle-report`` lists the endpoints that the multicycle paths cover on the layout and fails unless they are exactly the 80 read-data register inputs.
 
 Size
 ~~~~
