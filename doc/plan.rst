@@ -860,3 +860,28 @@ Pins, clock tree and power grid
 The west pins keep the specification's order at 3.36 um on Metal3, centred on the middle band, and ``doc/west_pins_deep.rst`` gives their positions, checked against the derivative's LEF. The north pins keep the released order and spacing and move 148.80 um east with the east-anchored register file, and the south pins stay over the west end of the correlation channel, clear of ``neq``. ``flow/edge_pins_deep.tcl`` is generated from the grade's floorplan by ``scripts/edge_pins.py``, with ``core_clk`` on the nearest free track to the passage's centre line.
 
 The clock tree is the compact derivative's: a root buffer in the row under the ``core_clk`` pin, a 0.22 ns clock-path slew limit at slow in both modes from the SDC, a 0.10 ns skew bound on the builder and a buffer beside each clock gate whose net misses the aim. ``make clock-slew`` holds every pin of the trees to the limit at each corner and mode in ``make signoff``, and the own skew check holds the registers to 5% of the period (0.365 ns). The grid is the released scheme drawn for the new die by query, with TopMetal1 straps every 75.6 um, one of them down each passage, Metal5 straps on each macro's supply bands as placed, and TopMetal2 empty.
+
+Results
+~~~~~~~
+
+The derivative's first layout is signed off: SIGNOFF PASS in its closing run r26, and again with the release bars in the release run r27, which rebuilt it to the bit (``6_final.def`` 8216b091ed92).
+
+==================================  ==========================================  ==========================================
+Figure                              Frame-enable revision (r27)                 Deep-capture derivative (r27)
+==================================  ==========================================  ==========================================
+die                                 1185.60 x 1778.70 um, 2,108,827 um2         1334.40 x 2001.60 um, 2,670,935 um2
+utilization at floorplan, end       52.7% (grade), about 56%                    52.49%, 56%
+synthesized cells                   44,843                                      45,051
+wire length                         2.61 m                                      2.68 m
+setup at slow, hold at fast         +0.413 ns, +0.091 ns                        +0.478 ns, +0.089 ns
+capture-memory reads, setup         one cycle                                   +4.850 ns on two cycles
+clock skew, port skew (sign-off)    0.190 ns, 0.066 ns                          0.392 ns, 0.161 ns
+clock-path slew at slow (own)       0.356 ns at the root input                  0.219 ns, root input 0.056 ns
+own skew check at slow              under 0.365 ns                              0.328 ns against 0.365 ns
+static drop, worse rail             0.060%                                      0.045%
+workload power                      20.6 mW                                     20.40 mW
+mutants, coverage                   26 of 30 and 18 of 20, 99.8% and 99.8%      27 of 30 and 18 of 20, 99.8% and 99.8%
+==================================  ==========================================  ==========================================
+
+The worst setup path is the grid write-back's data into bank 0, 6.144 ns over 24 cells. What the derivative meets most narrowly is the clock-path slew, 1 ps under the 0.22 ns limit at the input of the buffer at the end of the tree's trunk, which runs 1 mm from the north edge to the tree's top. The mutant survivors are the released revisions' kinds: registers without reset whose values reach no port, a saturation constant that 12-bit samples cannot reach, and the reset sequencer's history bit (*Tern-DPD plan*, Verification limits).
+
