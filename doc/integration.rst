@@ -82,7 +82,7 @@ In run r15 the base revision met setup by 0.213 ns at the slow corner and hold b
 Resets
 ------
 
-Both resets are active low and asserted asynchronously, and each is released through a synchronizer inside the block, so the chip can drive them from any source. Both clocks must run while a reset is asserted.
+Both resets are active low. ``apb_presetn`` is asserted asynchronously and released through a synchronizer. Both edges of ``core_rst_n`` are synchronized, so it acts only while ``core_clk`` runs, with the edges that the interface's Resets section gives. Both clocks must run while a reset is asserted.
 
 ===========  ==========================================  ========================
 Reset        Minimum low time                            At the functional clocks

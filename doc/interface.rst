@@ -41,7 +41,7 @@ scan_in             in     8                  scan chain inputs
 scan_out            out    8                  scan chain outputs
 ==================  =====  =====  ==========  ================================================
 
-``pa_out_data`` keeps its last value while ``pa_out_valid`` is 0. ``irq`` is registered in the ``apb_pclk`` domain.
+``pa_out_data`` keeps its last value while ``pa_out_valid`` is 0, and a core reset clears it to 0. ``irq`` is registered in the ``apb_pclk`` domain.
 
 Transmit path
 -------------
@@ -70,7 +70,7 @@ A load never splits a sample: every sample is computed with one set.
 
 * If ``frame_strobe`` is sampled 1 at edge f and no interpolation runs, samples accepted at edge f+2 or later use the shadow set as it stood at edge f+1. Samples accepted at edge f+1 or earlier do not.
 * If an interpolation runs at edge f+1, the load is held. An interpolation runs from the edge after its start event is registered (i+1 for an estimate issued at edge i) up to and including its completion edge c. A strobe sampled at the same edge as the estimate's issue (f = i) therefore finds it running. When the interpolation completes and the shadow set is updated at edge c, samples accepted at edge c+1 or later use the new set.
-* If the running interpolation is aborted at edge a (a new estimate or an ``INTERPOLATE`` command restarts it), the held load is made at once with the shadow set as it stands, which is the last complete set. Samples accepted at edge a+1 or later use it. The restarted interpolation's result waits for the next strobe. A held load therefore waits for one interpolation at most.
+* If the running interpolation is aborted at edge a (a new estimate or an ``INTERPOLATE`` command restarts it), the held load is made at once with the shadow set as it stands, which is the last complete set. Samples accepted at edge a+1 or later use it. The restarted interpolation's result waits for the next strobe. A held load therefore waits for one interpolation at most. The abort edge a is the first edge at which the restarted interpolation runs, i + 1 for an estimate issued at edge i, and the restarted interpolation completes at a + K + 5. An interpolation that completes at a is not aborted. A strobe sampled at a - 1 joins a load held until a, or with none held is held for the new interpolation.
 * A strobe while a load is already held has no further effect.
 
 Predistorter enable
@@ -103,9 +103,9 @@ Reflection estimate
 
 A pair of coupler samples is taken at edge n when ``fwd_obs_valid`` and ``rev_obs_valid`` are both sampled 1 at edge n and no pair was taken at edge n-1. A pair in the cycle right after a taken pair is dropped and sets ``STATUS.OBS_OVERRUN``. A valid on one stream alone sets ``STATUS.OBS_UNPAIRED``, and that sample is used nowhere. Taken pairs feed both the estimator and the capture.
 
-While ``CTRL.EST_EN`` is 1 the estimator sums windows of 2^W taken pairs, back to back, starting with the first pair taken after ``EST_EN`` rises. W is ``CTRL.WINDOW``, read at the start of each window (values below 6 act as 6, values above 12 act as 12). Clearing ``EST_EN`` discards the partial window.
+While ``CTRL.EST_EN`` is 1 the estimator sums windows of 2^W taken pairs, back to back, starting with the first pair taken after ``EST_EN`` rises. W is ``CTRL.WINDOW``, read when the first pair of each window is taken (values below 6 act as 6, values above 12 act as 12). Clearing ``EST_EN`` discards the partial window.
 
-At the end of a window whose forward power P is at or below ``EST_FLOOR``, no estimate is issued, the filter keeps its state and ``STATUS.EST_LOW_POWER`` is set. Otherwise the estimate for a window whose last pair was sampled at edge w is issued at edge w+24 exactly. At that edge the ``EST`` register changes, ``STATUS.EST_NEW`` is set, and the grid unit starts an interpolation. The estimate codes are 4096 per grid step (43,691 codes per unit reflection), clamped to the grid square of plus or minus 16,384 codes.
+At the end of a window whose forward power P is at or below ``EST_FLOOR``, no estimate is issued, the filter keeps its state and ``STATUS.EST_LOW_POWER`` is set. A window is compared with ``EST_FLOOR`` as it stands at its end and filtered with ``SMOOTH`` as it stands at its issue edge. Otherwise the estimate for a window whose last pair was sampled at edge w is issued at edge w+24 exactly. At that edge the ``EST`` register changes, ``STATUS.EST_NEW`` is set, and the grid unit starts an interpolation. The estimate codes are 4096 per grid step (43,691 codes per unit reflection), clamped to the grid square of plus or minus 16,384 codes.
 
 Grid unit
 ---------
@@ -122,7 +122,7 @@ estimate during an interpolation       the interpolation is aborted and restarts
 interpolation
 estimate during a write-back           the estimate waits; the interpolation that ends the write-back uses it, and
                                        the 17-cycle limit counts from the end of the write-back
-``INTERPOLATE`` during a write-back    ignored, because the write-back ends with an interpolation
+``INTERPOLATE`` during a write-back    ignored, because an interpolation follows the write-back
 ``BLEND`` during an interpolation or   the write-back waits until the interpolation has completed (or been
 while a load is held                   replaced and completed) and the held load has been made, then starts
 ``BLEND`` while a write-back waits or  ignored
@@ -135,7 +135,7 @@ firmware grid access while a           the write-back goes first, and the access
 write-back waits
 =====================================  ===========================================================================
 
-A write-back blends the solution ``SOL[k]`` into the four grid points around ``BLEND_POS`` by their interpolation weights, with the gain ``BLEND_GAIN``, one coefficient after another. How the blended value is reduced to 16 bits depends on the revision (see below). At the end ``STATUS.BLEND_DONE`` is set and an interpolation at the current estimate starts. While a write-back waits or runs (``STATUS.BLEND_BUSY``), writes to ``SOL``, ``BLEND_POS`` and ``BLEND_GAIN`` end with ``PSLVERR`` and change nothing, so the blend always uses the values it was started with.
+A write-back blends the solution ``SOL[k]`` into the four grid points around ``BLEND_POS`` by their interpolation weights, with the gain ``BLEND_GAIN``, one coefficient after another. How the blended value is reduced to 16 bits depends on the revision (see below). At the end ``STATUS.BLEND_DONE`` is set and an interpolation at the current estimate starts. A write-back that starts at edge s (the edge at which ``BLEND`` acts, or the completion edge of the interpolation it waited for) ends at s + 10K + 1, and its interpolation starts there as for an estimate issued at that edge. It is an ordinary interpolation: ``BLEND_BUSY`` is 0, and the meetings table applies to it. While a write-back waits or runs (``STATUS.BLEND_BUSY``), writes to ``SOL``, ``BLEND_POS`` and ``BLEND_GAIN`` end with ``PSLVERR`` and change nothing, so the blend always uses the values it was started with.
 
 A core reset during a write-back stops it between memory writes. Each grid word then holds its old or its new value, but the four corners of a coefficient, and the coefficients of a point, can be left partly blended. ``BLEND_DONE`` stays 0, and firmware should rewrite the four points of ``BLEND_POS``.
 
@@ -179,9 +179,9 @@ In the base revision ``WB_SAT`` reads 0 and ignores writes.
 Capture and correlation
 -----------------------
 
-A ``CAPTURE`` command starts a capture at once, or with ``CTRL.CAP_ON_STROBE`` = 1 arms it for the next frame strobe. At the start the current estimate is latched. The capture stores 256 PA drive samples seen on ``pa_out`` in ``cap_drive``, starting with the one that leaves the output register in the cycle of the start. If d0 is the edge at which the receiver samples the first stored drive sample, the capture stores in ``cap_fwd`` and ``cap_rev`` 256 taken pairs, starting with the first pair sampled at edge d0 + ``CAP_LAG`` or later (edge p0). The lag counts core cycles.
+A ``CAPTURE`` command starts a capture at once, or with ``CTRL.CAP_ON_STROBE`` = 1 arms it for the next frame strobe. At the start the current estimate is latched. The capture stores 256 PA drive samples seen on ``pa_out`` in ``cap_drive``, starting with the one that leaves the output register in the cycle of the start. An armed capture starts in the cycle after the edge f at which the strobe is sampled, so d0 is the first edge from f + 1 on at which ``pa_out_valid`` is sampled 1. If d0 is the edge at which the receiver samples the first stored drive sample, the capture stores in ``cap_fwd`` and ``cap_rev`` 256 taken pairs, starting with the first pair sampled at edge d0 + ``CAP_LAG`` or later (edge p0). The lag counts core cycles. ``CAP_LAG`` is read at d0.
 
-Rows are paired by time, so both streams must keep the full rate once they have started: drive samples at d0, d0 + 2, d0 + 4 and so on, and pairs at p0, p0 + 2 and so on. A missing or extra sample in either stream ends the capture at once with ``STATUS.CAP_GAP`` and without ``CAP_DONE``. Gaps before d0 and before p0 are allowed. The capture ends with ``STATUS.CAP_DONE`` when both memories hold 256 entries. ``CAPTURE_ABORT`` stops a running or armed capture without ``CAP_DONE``. In both cases the memories keep what was written.
+Rows are paired by time, so both streams must keep the full rate once they have started: drive samples at d0, d0 + 2, d0 + 4 and so on, and pairs at p0, p0 + 2 and so on. A missing or extra sample in either stream ends the capture at once with ``STATUS.CAP_GAP`` and without ``CAP_DONE``. A pair dropped by the overrun rule is not a sample of the capture. Gaps before d0 and before p0 are allowed. The capture ends with ``STATUS.CAP_DONE`` when both memories hold 256 entries. ``CAPTURE_ABORT`` stops a running or armed capture without ``CAP_DONE``. In both cases the memories keep what was written. Rows sampled up to two edges after a break, or after ``CAPTURE_ABORT`` acts, may still be written.
 
 A ``CORRELATE`` command accumulates the normal equations over the 256 stored rows into the normal-equation memory, starting from zero, or with ``CTRL.CORR_ADD`` = 1 from the previous contents. At its start ``CAP_POS`` takes the estimate latched by the capture. With ``CORR_ADD`` = 1, a new ``CAP_POS`` in another grid cell than the previous one sets ``STATUS.CAP_CELL_MISMATCH``. The first correlation after a core reset has no previous position and sets no mismatch. The end sets ``STATUS.CORR_DONE``. A correlation takes (K(K+1)/2 + K) * 256 + ``NUM_ORDERS`` + 10 cycles, 3,596 at ``NUM_ORDERS`` = 2.
 
@@ -261,7 +261,7 @@ Writing 1 to a sticky bit clears it. If hardware sets a bit in the same cycle, t
 APB transfers
 -------------
 
-A transfer is taken in its setup phase. The bridge inserts wait states while the request crosses into the core domain and the answer crosses back, 4 ``apb_pclk`` cycles for a register and about 6 for an idle grid. Grid accesses can wait longer while the grid unit is busy. A transfer ends with ``PSLVERR`` in these cases, and then has no effect unless noted:
+A transfer is taken in its setup phase. The bridge inserts wait states while the request crosses into the core domain and the answer crosses back. At the functional clocks a register transfer has 4 or 5 wait states and an idle grid access 5 to 7, by the phase of the two clocks, and more when the ``core_clk`` period is closer to the ``apb_pclk`` period (up to 8 and 13 at equal periods). Grid accesses can wait longer while the grid unit is busy. A transfer ends with ``PSLVERR`` in these cases, and then has no effect unless noted:
 
 * an address whose two low bits are not 0, an unmapped address, or a grid point of 81 or more;
 * a capture-memory access while a capture runs or is armed, or a correlation runs, and a normal-equation access while a correlation runs;
