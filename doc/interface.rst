@@ -293,7 +293,7 @@ Both clocks must run while a reset is asserted.
 
 A core reset alone returns every core register to its reset value. The coefficient sets return to the identity set, the estimate to 0, and a capture, correlation, interpolation or write-back stops. Memory contents are kept. No stream sample is accepted and ``pa_out_valid`` stays 0 during the reset. After the internal reset releases, samples are accepted from the first edge on. An APB transfer ends with ``PSLVERR`` once the bridge has seen the reset, and a transfer that the core had already served may still end without error.
 
-An APB reset alone returns the bridge to idle. ``PREADY`` and ``PSLVERR`` stay 0 until its synchronizer releases. The core drops a request it has not started, finishes one it has started, and is otherwise unchanged. A transfer may start in the first cycle after the release, and a transfer whose setup phase fell inside the reset is taken in its access phase.
+An APB reset alone returns the bridge to idle. ``PREADY`` and ``PSLVERR`` stay 0 until its synchronizer releases. The core drops a request it has not started, finishes one it has started, and is otherwise unchanged. A transfer may start in the first cycle after the release, and a transfer whose setup phase fell inside the reset is taken in its access phase. A transfer that the master holds through the reset acts once: if the core served it before the reset, it ends after the release with that service's response and read data.
 
 The edges of a core reset, counted from the first edge r at which ``core_rst_n`` is sampled low (one edge later if the synchronizer resolves late):
 

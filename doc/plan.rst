@@ -231,7 +231,7 @@ The two modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``scan
 
 ``apb_presetn`` is asserted asynchronously and released through a two-stage synchronizer. Both edges of ``core_rst_n`` are synchronized, and a small sequencer turns off the memory enables first and asserts the internal core reset two cycles later. In test mode both paths are bypassed so that the resets are controllable from the pins.
 
-The APB crossing is a four-phase handshake with a one-bit tag. The bridge holds address, data and direction in registers without reset while the request crosses, and the core holds read data and the error bit while the acknowledge crosses back. Both levels pass two-stage synchronizers. The held data is bounded by ``set_max_delay`` of 7.3 ns with the hold check removed. It is launched with the request level, so it has settled by the time the level leaves the second synchronizer stage, and it stays stable for at least one cycle of the receiving clock before it is used. The core-in-reset flag passes four ``apb_pclk`` stages.
+The APB crossing is a four-phase handshake with a one-bit tag. The bridge holds address, data and direction in registers without reset while the request crosses, and the core holds read data and the error bit while the acknowledge crosses back. The core keeps the tag of the last request it served, and the error bit and read data of its answer, also when its request fell before the answer; a request that comes with that tag is answered from them and not served again. A new request takes the inverse of that tag, which is stable whenever no request is open. The bridge's sent flag and tag have no APB reset: a transfer sent before an APB reset and held by the master through it goes to the core again with its own tag, so it acts once whether or not the core had served it. The flag clears when the master samples ``PREADY``, lowers ``PSEL`` or starts a new setup phase, and both clear while the core is in reset, as the core's tag does. Both levels pass two-stage synchronizers. The held data is bounded by ``set_max_delay`` of 7.3 ns with the hold check removed. It is launched with the request level, so it has settled by the time the level leaves the second synchronizer stage, and it stays stable for at least one cycle of the receiving clock before it is used. The core-in-reset flag passes four ``apb_pclk`` stages.
 
 Timing
 ------

@@ -1,7 +1,10 @@
 // APB slave and the apb_pclk side of the register crossing.
 // A transfer is captured into held registers and sent to the core as a request
-// level with a toggled tag. It completes on an acknowledge with the same tag,
-// and the next request waits until the previous acknowledge is seen low.
+// level with a tag. It completes on an acknowledge with the same tag, and the
+// next request waits until the previous acknowledge is seen low. A new request
+// takes the inverse of the tag that the core answered last, and a transfer that
+// was sent before an APB reset and is still held after it is sent again with
+// its own tag, which the core answers without serving it twice.
 // While the core is in reset every transfer ends with PSLVERR instead, and so
 // does an unaligned one, which is never sent to the core.
 module tern_apb_bridge (
@@ -44,6 +47,7 @@ module tern_apb_bridge (
   logic        aligned;
   logic        req_q;
   logic        tag_q;
+  logic        sent_q;
   logic        pready_q;
   logic        pslverr_q;
   logic [31:0] prdata_q;
@@ -110,7 +114,8 @@ module tern_apb_bridge (
   // transfer control
   // A transfer is taken in its setup phase. In the first cycle after the
   // bridge's own reset it is also taken in its access phase, because its setup
-  // phase may have fallen inside that reset.
+  // phase may have fallen inside that reset, or the master may hold a transfer
+  // that was sent before it (see sent_q below).
   assign setup_phase = apb_psel & ~apb_penable;
   assign access_phase = apb_psel & apb_penable;
   assign aligned = (apb_paddr[1:0] == 2'b00);
@@ -125,7 +130,6 @@ module tern_apb_bridge (
       active_q <= 1'b0;
       first_cycle_q <= 1'b1;
       req_q <= 1'b0;
-      tag_q <= 1'b0;
       pready_q <= 1'b0;
       pslverr_q <= 1'b0;
     end else begin
@@ -139,13 +143,39 @@ module tern_apb_bridge (
 
       if (launch) begin
         req_q <= 1'b1;
-        tag_q <= ~tag_q;
       end else if (finish) begin
         req_q <= 1'b0;
       end
 
       pready_q <= finish;
       pslverr_q <= finish_error | (finish_ack & ack_err);
+    end
+  end
+
+  // sent transfer and its tag, kept through an APB reset
+  // sent_q is set when a transfer is sent to the core and cleared when the
+  // master samples PREADY, leaves the transfer (PSEL low) or starts another
+  // (a setup phase). An APB reset leaves it, so a transfer that the master
+  // holds through the reset is sent again with the same tag, and the core
+  // answers it from its record if it served it before. A new request takes
+  // the inverse of the core's last served tag, which is stable while no request
+  // is open, so it never matches that record. While the core is in reset both
+  // are cleared, as the core's record is.
+  always_ff @(posedge clk) begin
+    if (core_in_reset) begin
+      sent_q <= 1'b0;
+    end else if (launch) begin
+      sent_q <= 1'b1;
+    end else if (pready_q | ~apb_psel | setup_phase) begin
+      sent_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_in_reset) begin
+      tag_q <= 1'b0;
+    end else if (launch & ~sent_q) begin
+      tag_q <= ~ack_tag;
     end
   end
 

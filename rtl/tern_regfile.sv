@@ -3,7 +3,9 @@
 // cycle and answered with an acknowledge level that echoes its tag, while grid
 // and capture memory accesses are held towards their unit until it answers.
 // A request whose level falls before the answer gets none, and nothing new is
-// started while the memories are blocked.
+// started while the memories are blocked. The tag, response and read data of
+// the last served request are kept, and a request that comes again with that
+// tag is answered from them without being served again.
 module tern_regfile #(
   parameter int NUM_ORDERS = 3
 ) (
@@ -124,6 +126,9 @@ module tern_regfile #(
   logic        request_seen;
   logic        accept;
   logic        serve;
+  logic        repeated;
+  logic        fresh;
+  logic        answer;
   logic        reply;
   logic        reply_err;
   logic [31:0] reply_data;
@@ -139,6 +144,7 @@ module tern_regfile #(
   logic [31:0] wdata_q;
   logic        request_clk;
   logic        reply_clk;
+  logic        served_clk;
   logic        ack_tag_q;
   logic        ack_err_q;
   logic [31:0] ack_rdata_q;
@@ -225,15 +231,23 @@ module tern_regfile #(
   assign register_error = ~register_hit | (write_q & (command_conflict | blend_locked));
 
   // serve sequence
+  // A request with the last served tag is a transfer that the bridge sends
+  // again after an APB reset: it is answered without being served.
+  // answer loads the response and read data of a served request, also for a
+  // memory access whose request fell before the unit's answer; reply raises
+  // the acknowledge.
   assign serve = (state_q == SERVE) & request_seen & ~mem_block;
+  assign repeated = (tag_q == ack_tag_q);
+  assign fresh = serve & ~repeated;
   assign unit_ack = (grid_pending_q & grid_fw_ack) | (cap_pending_q & cap_fw_ack);
-  assign write_strobe = serve & in_registers & write_q & ~register_error;
+  assign write_strobe = fresh & in_registers & write_q & ~register_error;
 
   always_comb begin
+    answer = 1'b0;
     reply = 1'b0;
     reply_err = 1'b0;
     reply_data = register_rdata;
-    if (serve) begin
+    if (fresh) begin
       if (in_registers) begin
         reply = 1'b1;
         reply_err = register_error;
@@ -244,7 +258,9 @@ module tern_regfile #(
         reply = 1'b1;
         reply_err = 1'b1;
       end
+      answer = reply;
     end else if ((state_q == MEMORY) && unit_ack) begin
+      answer = 1'b1;
       reply = request_seen & ~dropped_q;
       reply_err = cap_pending_q & cap_fw_err;
       reply_data = grid_pending_q ? grid_fw_rdata : cap_fw_rdata;
@@ -270,7 +286,7 @@ module tern_regfile #(
           if (!request_seen) begin
             state_q <= IDLE;
           end else if (serve) begin
-            if (reply) begin
+            if (reply || repeated) begin
               state_q <= ANSWER;
               ack_q <= 1'b1;
             end else begin
@@ -308,16 +324,33 @@ module tern_regfile #(
     end
   end
 
-  // answer, held across the crossing, no reset
+  // answer, held across the crossing
+  // The tag is taken when a request is served and cleared by the core reset,
+  // so that it always names the last served request. Response and read data
+  // have no reset.
+  tern_clock_gate u_served_gate (
+    .clk         (clk),
+    .enable      (fresh),
+    .test_enable (scan_en),
+    .gated_clk   (served_clk)
+  );
+
+  always_ff @(posedge served_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack_tag_q <= 1'b0;
+    end else begin
+      ack_tag_q <= tag_q;
+    end
+  end
+
   tern_clock_gate u_reply_gate (
     .clk         (clk),
-    .enable      (reply),
+    .enable      (answer),
     .test_enable (scan_en),
     .gated_clk   (reply_clk)
   );
 
   always_ff @(posedge reply_clk) begin
-    ack_tag_q <= tag_q;
     ack_err_q <= reply_err;
     ack_rdata_q <= reply_data;
   end

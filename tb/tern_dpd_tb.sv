@@ -734,6 +734,9 @@ module tern_dpd_tb;
 
   // Every transfer runs in this one process, so the access sequence is built once
   bit apb_busy = 1'b0;
+  // With apb_hold set the master keeps a transfer through an APB reset, as the APB protocol has it
+  // hold its access phase until it samples PREADY, and starts one inside a reset too
+  bit apb_hold = 1'b0;
   bit apb_request_write = 1'b0;
   logic [15:0] apb_request_address = 16'h0;
   logic [31:0] apb_request_wdata = 32'h0;
@@ -751,7 +754,7 @@ module tern_dpd_tb;
       #(APB_DRIVE_NS);
       apb_start_apb_edge = apb_edge;
       apb_start_core_edge = core_edge;
-      if (!apb_presetn) begin
+      if (!apb_presetn && !apb_hold) begin
         apb_result_response = ABORTED;
       end else begin
         apb_psel = 1'b1;
@@ -765,7 +768,7 @@ module tern_dpd_tb;
         apb_penable = 1'b1;
         forever begin
           @(negedge apb_pclk);
-          if (!apb_presetn) begin
+          if (!apb_presetn && !apb_hold) begin
             apb_result_response = ABORTED;
             break;
           end

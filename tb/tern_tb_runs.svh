@@ -2669,8 +2669,10 @@
 
   // With late_edge above 0 the reset falls just after that apb_pclk edge of the transfer, the latest phase
   // for the bridge's flag, and delay_ns is not used.
+  // apb_low_ns above 0 lengthens an APB reset beyond the minimum.
   task automatic transfer_under_reset(bit write, logic [15:0] address, logic [31:0] wdata, real delay_ns,
-                                      int which, output logic [31:0] rdata, output int response, input int late_edge = 0);
+                                      int which, output logic [31:0] rdata, output int response, input int late_edge = 0,
+                                      input real apb_low_ns = 0.0);
     longint start_core;
     longint start_apb;
     fork
@@ -2688,7 +2690,7 @@
         reset_apb_phase = int'(apb_edge - start_apb);
         case (which)
           0: core_reset_pulse(core_reset_min_ns);
-          1: apb_reset_pulse(apb_reset_min_ns);
+          1: apb_reset_pulse((apb_low_ns > 0.0) ? apb_low_ns : apb_reset_min_ns);
           default: both_reset_pulse(core_reset_min_ns, apb_reset_min_ns, real'(rand_range(0, int'(3.0 * apb_period))),
                                     rand32()[0]);
         endcase
@@ -3347,6 +3349,74 @@
   endtask
 
   // reset_apb: APB reset alone in mid-traffic and in each cycle of a held transfer
+  // A CMD write that the master holds through an APB reset of low_ns must act once. The reset falls
+  // in steps of half a core cycle from the time the setup phase is driven, so that the first steps
+  // put the setup phase inside the reset, up to one apb_pclk period past the edge that samples PREADY
+  // without a reset. BLEND must blend point 40 once (0x1000 towards 0x2000 at half gain gives 0x1800,
+  // twice 0x1C00), and CAPTURE must start one capture, which a second one would meet and set
+  // CAP_REFUSED. The transfer must end OKAY at every step. A BLEND that came again while the first
+  // write-back runs would be ignored, so BLEND is also swept with a reset that outlasts a write-back.
+  task automatic held_command_sweep(bit capture, real low_ns);
+    logic [31:0] data;
+    logic [31:0] status;
+    int response;
+    int steps = 0;
+    coef_set_t solution;
+    string what = $sformatf("held %s under an APB reset of %.1f ns", capture ? "CAPTURE" : "BLEND", low_ns);
+    logic [31:0] command = capture ? CMD_CAPTURE : CMD_BLEND;
+    real step_ns = core_period / 2.0;
+    foreach (solution[k]) solution[k] = 32'h0;
+    solution[0] = 32'h2000_0000;
+    if (!capture) begin
+      write_solution(solution);
+      reg_write(A_BLEND_GAIN, 32'h0000_4000);
+      reg_write(A_BLEND_POS, position(0, 0));
+      for (int k = 1; k < 8; k++) grid_write(40, k, 32'h0);
+    end
+    sweep_begin();
+    apb_hold = 1'b1;
+    for (int d = -1; d < steps; d++) begin
+      logic [31:0] new_grid [GRID_WORDS];
+      if (!capture) begin
+        grid_write(40, 0, 32'h1000_0000);
+        new_grid = tb_grid;
+        void'(blend_ref(new_grid, solution, 16'h4000, position(0, 0), rounding_revision));
+        if (new_grid[40 * 8] !== 32'h1800_0000)
+          fail($sformatf("bench error: %s: one blend of point 40 gives %h", what, new_grid[40 * 8]));
+      end
+      clear_status();
+      if (d < 0) begin
+        apb_access(1'b1, A_CMD, command, data, response);
+        sweep_measure();
+        steps = int'($ceil((sweep_length_ns + apb_period) / step_ns)) + 1;
+      end else begin
+        transfer_under_reset(1'b1, A_CMD, command, d * step_ns, 1, data, response, 0, low_ns);
+        sweep_mark();
+      end
+      if (response != OKAY)
+        fail($sformatf("%s step %0d: the write ended with response %0d", what, d, response));
+      if (capture) begin
+        cycles(40);
+        read_status(status);
+        if (status[S_CAP_REFUSED] !== 1'b0 || status[S_CAP_BUSY] !== 1'b1)
+          fail($sformatf("%s step %0d: STATUS %h, expected one capture running and CAP_REFUSED 0", what, d, status));
+        reg_write(A_CMD, CMD_ABORT);
+        wait_status_bit(S_CAP_BUSY, 1'b0);
+      end else begin
+        wait_status_bit(S_BLEND_DONE, 1'b1);
+        wait_grid_idle();
+        cycles(100);
+        check_status_bit(S_BLEND_BUSY, 1'b0, $sformatf("%s step %0d: no second write-back", what, d));
+        tb_grid = new_grid;
+        check_point(40, $sformatf("%s step %0d", what, d));
+      end
+    end
+    apb_hold = 1'b0;
+    clear_status();
+    note($sformatf("%s: %0d steps of %.3f ns", what, steps, step_ns));
+    sweep_report(what, "APB", low_ns, steps);
+  endtask
+
   task automatic run_reset_apb();
     logic [31:0] data;
     int response;
@@ -3449,6 +3519,9 @@
     end
     sweep_report("APB reset during a held grid read and write", "APB", apb_reset_min_ns, held_steps);
     tx_stop();
+    held_command_sweep(1'b0, apb_reset_min_ns);
+    held_command_sweep(1'b0, apb_reset_min_ns + (10 * K + 1) * core_period);
+    held_command_sweep(1'b1, apb_reset_min_ns);
 
     // Release edge with the core in reset, four phases of the pin against apb_pclk
     core_reset_model();
