@@ -97,7 +97,7 @@ help:
 	  'deep-early bench-deep' 'deep-capture derivative: early sign-off, bench at 7.30 ns' \
 	  'deep-floorplan-check' 'the deep derivative'"'"'s floorplan against its own figures' \
 	  'deep-multicycle-report' 'the capture memories'"'"' two-cycle reads, endpoint by endpoint with slack' \
-	  'released-rtl' 'the RTL and released patches against release 1.6, byte for byte' \
+	  'released-rtl' 'the RTL and released patches against release 1.8, byte for byte' \
 	  'deep-checks-bad' 'those checks and the read checker on bad inputs, each must fail' \
 	  'signoff-base signoff-eco' 'one level'"'"'s sign-off run (also signoff-metal, -grade, -compact, -deep)' \
 	  'own-checks' 'own checks of the base revision (also own-checks-eco, -metal, -grade, -compact, -deep)' \
@@ -1110,7 +1110,7 @@ ci-compact-floorplan: compact-place
 	$(COMPACT_MAKE) check-west-pins-doc
 
 # The deep-capture derivative's floorplan against its own figures, its multicycle report, the
-# released RTL and patches against release 1.6, each with its bad case, and its west pin page
+# released RTL and patches against release 1.8, each with its bad case, and its west pin page
 ci-deep-floorplan: deep-place
 	$(MAKE) --no-print-directory deep-floorplan-check deep-floorplan-bad deep-multicycle-report deep-multicycle-bad
 	$(DEEP_MAKE) released-rtl

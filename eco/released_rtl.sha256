@@ -1,6 +1,6 @@
-# sha256 of the RTL and the released patches of release 1.6, commit dd6fccd.
-# Written by make released-rtl-manifest from git show dd6fccd:PATH; do not edit.
-cb8b5f76fc3239522da1bc511648bc665ef174c8875463f130c67e9c10af938a  rtl/tern_apb_bridge.sv
+# sha256 of the RTL and the released patches of release 1.8, commit 55519e6.
+# Written by make released-rtl-manifest from git show 55519e6:PATH; do not edit.
+fe370e42920df52afa53bae1ea7edb110dd313e38c2d37c7e2176ccbe19d825e  rtl/tern_apb_bridge.sv
 0b02f941598e3bebd5fb0e7848ff18412cf486677c7afedc99240947031f8c3f  rtl/tern_capture.sv
 164b889b92cc56a5dfd4f83f1eabaa94acf0d1e096de0d44746d57bf8e8bc7a0  rtl/tern_clock_gate.sv
 2d843a6299eaf6237884fb0639ba391681645b794ca9683171c1bc28424af097  rtl/tern_core_reset.sv
@@ -16,7 +16,7 @@ af1b8578ea2c4b6a0262d0a62d6a211c5cb7c254987373ad5b0ddd979c0cf591  rtl/tern_grid_
 ebd50da1820339867c59a3ac83811816ef83adafc7ac24ed79fba1b958113aec  rtl/tern_grid_cell.sv
 ffc79cdd65b762ae785b15ad878942dbadb33c74f794d8a85bfaab792780a5a1  rtl/tern_grid_interp.sv
 2c8f50796f6d9d5705786e7ffd975a9c363edbf8b73524438b3b3f102535bc09  rtl/tern_refl_est.sv
-fd8c32c1f87237714639a4829e84812109c91a95ccf61a9f8bd7fe159d004772  rtl/tern_regfile.sv
+b1603963348010c96dadbc7ed345e2bbc55c50add2b8b5f84e356b9f4e803160  rtl/tern_regfile.sv
 0d2672fd02a795a1b551c717463d4eabda86cd4cb028e17c87dc534237d26412  rtl/tern_reset_sync.sv
 e17fc4f202c70ba3a28dd8d9d919ee5b08486267844082faf3878b96c57f1fe6  rtl/tern_revision.sv
 0970af6297f3874f0f6896938728c4e676ed7c1a6fa8526f3c04304da949f33a  rtl/tern_sram_256x32.sv

@@ -239,11 +239,12 @@ multicycle-report:
 	test "$${status:-0}" -eq 0 && grep -q '^PASS:' $(CHECKS_OUT)/multicycle/run.log
 
 # Released RTL
-# The manifest holds the sha256 of every RTL file and every released patch as committed in
-# release 1.6. A later level changes the RTL only by a patch of its own, so none of these files
+# The manifest holds the sha256 of every RTL file and every released patch as committed for
+# RELEASED_LABEL. A later level changes the RTL only by a patch of its own, so none of these files
 # may change, go missing or be joined by another RTL file. RELEASED_ROOT points the check at a copy.
 RELEASED_MANIFEST := eco/released_rtl.sha256
-RELEASED_COMMIT := dd6fccd
+RELEASED_COMMIT := 55519e6
+RELEASED_LABEL := release 1.8
 RELEASED_PATCHES := eco/wb_round.patch eco/frame_enable.patch eco/idle_hold.patch eco/idle_pins.patch eco/wb_round_delta.sv
 RELEASED_ROOT ?= .
 .PHONY: released-rtl released-rtl-bad released-rtl-manifest
@@ -259,16 +260,16 @@ released-rtl:
 	  if [ ! -f "$(RELEASED_ROOT)/$$path" ]; then \
 	    echo "FAIL: $$path is missing"; status=1; \
 	  elif [ "$$(sha256sum < "$(RELEASED_ROOT)/$$path" | cut -c1-64)" != "$$sum" ]; then \
-	    echo "FAIL: $$path differs from release 1.6"; status=1; \
+	    echo "FAIL: $$path differs from $(RELEASED_LABEL)"; status=1; \
 	  fi; \
 	done < $(RELEASED_MANIFEST); \
 	for file in $(RELEASED_ROOT)/rtl/*.sv; do \
 	  awk -v path="rtl/$${file##*/}" '$$2 == path {found = 1} END {exit !found}' $(RELEASED_MANIFEST) \
-	    || { echo "FAIL: rtl/$${file##*/} is not in release 1.6"; status=1; }; \
+	    || { echo "FAIL: rtl/$${file##*/} is not in $(RELEASED_LABEL)"; status=1; }; \
 	done; \
 	if [ $$count -eq 0 ]; then echo "FAIL: $(RELEASED_MANIFEST) lists no file"; status=1; fi; \
 	if [ $$status -ne 0 ]; then exit 1; fi; \
-	echo "PASS: $$count files equal release 1.6 byte for byte, and rtl/ holds no other RTL file"
+	echo "PASS: $$count files equal $(RELEASED_LABEL) byte for byte, and rtl/ holds no other RTL file"
 
 # The check on copies in the build folder: one byte changed, a file removed, a file added
 RELEASED_CASES = $(CHECKS_OUT)/released_rtl
@@ -284,16 +285,16 @@ released-rtl-bad:
 	rm $(RELEASED_CASES)/missing_file/eco/frame_enable.patch
 	cp rtl/tern_sync.sv $(RELEASED_CASES)/new_file/rtl/tern_sync_copy.sv
 	$(call expect_failure,released_changed_byte,released-rtl RELEASED_ROOT=$(RELEASED_CASES)/changed_byte,\
-	  FAIL: rtl/$(TOP).sv differs from release 1.6)
+	  FAIL: rtl/$(TOP).sv differs from $(RELEASED_LABEL))
 	$(call expect_failure,released_missing_file,released-rtl RELEASED_ROOT=$(RELEASED_CASES)/missing_file,\
 	  FAIL: eco/frame_enable.patch is missing)
 	$(call expect_failure,released_new_file,released-rtl RELEASED_ROOT=$(RELEASED_CASES)/new_file,\
-	  FAIL: rtl/tern_sync_copy.sv is not in release 1.6)
+	  FAIL: rtl/tern_sync_copy.sv is not in $(RELEASED_LABEL))
 	@echo "the released-RTL check failed on every bad copy as expected"
 
 # Writes the manifest from the release commit itself, so that no working copy can leak in
 released-rtl-manifest:
-	{ echo "# sha256 of the RTL and the released patches of release 1.6, commit $(RELEASED_COMMIT)."; \
+	{ echo "# sha256 of the RTL and the released patches of $(RELEASED_LABEL), commit $(RELEASED_COMMIT)."; \
 	  echo "# Written by make released-rtl-manifest from git show $(RELEASED_COMMIT):PATH; do not edit."; \
 	  for path in $$(git ls-tree --name-only $(RELEASED_COMMIT) rtl/ | grep '\.sv$$') $(RELEASED_PATCHES); do \
 	    git cat-file -e $(RELEASED_COMMIT):$$path; \
