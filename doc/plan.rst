@@ -261,14 +261,14 @@ No signal can cross a macro north to south, because Metal5 is the only signal la
 
 Every macro keeps a halo of 10 um for its pin access and hold buffers, except on the side that stands flush with the core edge. The plan first had 40 um passages and a halo on every side. The trial placement then overflowed by 126 tracks in the passage between banks 0 and 1, and a narrow gap between each east macro and the core edge was used as a north-south path and overflowed too. Widening the passages, moving the east macros flush to the core edge and derating Metal2 to 0.35 at global routing brought the overflow from 207 to 3 (run records ``r03`` to ``r06``). Partial blockages keep the placer out of the channel mouths. Two regions of capped density are kept for the later change, one at the write-back stage in the grid channel and one beside the status register.
 
-The west edge carries, from north to south: ``rev_obs_valid``, ``rev_obs_data[23:0]``, ``fwd_obs_valid``, ``fwd_obs_data[23:0]``, ``frame_strobe``, ``tx_in_valid``, ``tx_in_data[31:0]``, ``pa_out_valid``, ``pa_out_data[31:0]``, each bus from its highest bit down. This is the converter-interface neighbor's order. APB, ``irq``, clocks and resets are on the north edge, and the scan ports on the south edge.
+The west edge carries, from north to south: ``rev_obs_valid``, ``rev_obs_data[23:0]``, ``fwd_obs_valid``, ``fwd_obs_data[23:0]``, ``frame_strobe``, ``tx_in_valid``, ``tx_in_data[31:0]``, ``pa_out_valid``, ``pa_out_data[31:0]``, each bus from its highest bit down. This is the converter-interface neighbor's order. APB, ``irq``, clocks and resets are on the north edge, and the scan ports on the south edge. The north and south pins are placed from a committed table (``flow/edge_pins.tcl``, taken from the base floorplan of release 1.1), so they stay where the chip joins them when the netlist changes. The derivatives have tables of their own.
 
 Clock trees
 -----------
 
 The kit's fanout limit of 8 binds clock nets too, so every leaf of the trees drives 8 sinks at most. The ``core_clk`` tree drives about 4,400 flip-flops, 64 clock gates and the eight SRAMs through 7 levels, and the ``apb_pclk`` tree about 100 flip-flops. The SRAMs sit on branches that reach them 0.10 to 0.24 ns ahead of their pin registers, which the read path and the input hold of the macros both need. Skew is bounded when the tree is built, so that the builder does not trade it for timing. The port registers are held near the mean arrival, because the port budgets count from it.
 
-In run r07, each of the two capped-density regions has a free-running leaf of 4 sinks (``clknet_leaf_113_core_clk`` at the write-back stage, ``clknet_leaf_105_core_clk`` beside the register file). The later change can hang its two registers on them and stay within the fanout of 8. The clock-tree report of the flow lists every leaf of both regions.
+In run r07, each of the two capped-density regions has a free-running leaf of 4 sinks (``clknet_leaf_113_core_clk`` at the write-back stage, ``clknet_leaf_105_core_clk`` beside the register file). The later change can hang its two registers on them and stay within the fanout of 8. The clock-tree report of the flow lists every leaf of both regions. The change takes a leaf whose driver stands inside its region, so a spare leaf's driver that the tree builder put outside moves 2 um inside before legalization.
 
 Power grid
 ----------
@@ -497,7 +497,7 @@ Clock-path slew limit
 
 Sign-off holds every clock pin to 150 ps at the typical corner. The flops' clock pins allow 2.5 ns in Liberty and the SRAMs' 0.595 ns at slow, so sign-off's limit is the one that binds. Slews at typical come out about 0.65 of those at slow in this kit (0.185 against 0.281 ns on the same pin in a closing run), which puts the limit at about 0.23 ns at slow, and we take 0.22 ns. Both of the grade's SDC files set it with ``set_max_transition 0.22 -clock_path``, and ``make clock-slew`` holds every pin of both trees to it at all three corners, the SRAMs' clock pins and the roots' inputs included. The 137 MHz layouts keep their own build target of 0.16 ns, which the check still holds them to.
 
-The tree builder aims at its slew on the placement's wire estimate, and routed clock nets came out with up to 1.45 times that slew, the upper nets most. So after the tree is built, each clock net's driver is sized up one step at a time until its estimate is within 0.22 / 1.45 = 0.152 ns. Gates keep their size.
+The tree builder aims at its slew on the placement's wire estimate, and routed clock nets came out with up to 1.45 times that slew, the upper nets most. So after the tree is built, each clock net's driver is sized up one step at a time until its estimate is within 0.22 / 1.45 = 0.152 ns. Gates keep their size. On the grade, a net whose driver is already the largest buffer and still over that aim is split: a buffer one size smaller on the same input net, beside the first, takes the loads north or south of it on the side of the farthest one, so each half carries less wire and both stay at the same depth. The smaller size keeps the load on the input net, and with it the other half's arrival, near what it was; on the grade a copy of the largest size made that half early, and the own skew check read 0.367 ns against 0.333 ns (r28). A leaf that routing makes longer than the estimate can still miss, so in each repair round of the route stage every clock net whose slowest sink reads above 0.20 ns at slow on the extracted wires has its driver sized up one step, on every layout that has the limit.
 
 Trees
 ~~~~~
@@ -556,7 +556,7 @@ The predistorter's groups at 0.49 of the cycles (``sample_out``, ``sample_m``, `
 Gates
 ~~~~~
 
-The change is carried as a third patch in two parts, which only the grade's RTL step applies, after the rounding and frame-enable patches, so ``rtl/``, both patches and the three 137 MHz netlists stay as released. ``eco/idle_hold.patch`` gates registers that hold their value whenever their gate is shut. ``eco/idle_pins.patch`` then gates the memory pin registers, which load values that nothing reads while idle. The split follows the two proofs below, and the grade's RTL step keeps a copy with the first part alone for the first proof.
+The change is carried as a third patch in two parts, which only the grade's RTL step applies, after the rounding and frame-enable patches, so ``rtl/``, both patches and the three 137 MHz netlists do not change with it. ``eco/idle_hold.patch`` gates registers that hold their value whenever their gate is shut. ``eco/idle_pins.patch`` then gates the memory pin registers, which load values that nothing reads while idle. The split follows the two proofs below, and the grade's RTL step keeps a copy with the first part alone for the first proof.
 
 Every new gate is a test-enabled ``sg13g2_slgcp_1`` through ``tern_clock_gate``, with ``scan_en`` on its test pin, and the scan chains are stitched again over the same flops. Every enable is an OR of registers, or of signals that are plain functions of registers, and never the decode of a firmware address or an input pin. A gate's enable is checked at the gate's clock pin, which leads its flops by the gate's delay and the buffers after it, about 0.3 ns at slow. ``eco/idle_gates.txt`` lists the gates with their enable terms, and ``make gate-slack`` holds each of them to 0.10 ns of setup slack at slow on the routed extraction.
 
@@ -658,7 +658,7 @@ Compact derivative
 
 The chip carries two instances of the block, so each square millimetre the block gives back is saved twice. The specification planned about 33,000 cells, and at 52% that size gives a 3:2 die of about 1,090 by 1,640 um. The block came out at about 44,800 cells, so the released die is 2.11 mm2. The derivative ``tern_dpd_compact`` hardens the 150 MHz grade's RTL (the base RTL with the rounding, frame-enable and idle-gate patches, byte for byte) at the specification's 137 MHz on a die of 1089.60 x 1634.40 um: 1,780,842 um2 against 2,108,827 um2, 15.6% less, still 3:2 with the long edges west and east. It saves 0.66 mm2 on the chip.
 
-**The derivative's outline and utilization are its own.** It starts at 62.3% utilization, not at the specification's 52%, and its floorplan check holds it to the figures derived here, not to the specification's. The four released layouts (base, rounding, frame-enable and the 150 MHz grade) keep the specification's outline and stay as released, with the same ``6_final.def`` digests (d32f7be5c426, 4dfe91b8762d, 673b2a34a9c4, 6b32edd0d072).
+**The derivative's outline and utilization are its own.** It starts at 62.3% utilization, not at the specification's 52%, and its floorplan check holds it to the figures derived here, not to the specification's. The four layouts before it (base, rounding, frame-enable and the 150 MHz grade) keep the specification's outline.
 
 Everything else is the specification's and the released revisions': ports and pin sides, the west-edge order at 3.36 um on Metal3, the eight macros, signals up to Metal5, supply pins on TopMetal1, TopMetal2 empty, clocks, modes, port budgets, uncertainty, corners, 3% static drop per rail, full scan with eight chains, test-enabled clock gates, the spare clusters and the revision ties. The level has its own configuration (``signoff/tern_dpd_compact.toml`` with its locked limits), SDCs (``constraints/tern_dpd_compact_*.sdc``), flow settings (``flow/compact.tcl``) and build folder. Its RTL step applies the grade's three patches in the grade's order, and ``make compact-same-rtl``, in ``make signoff`` and CI, fails unless every RTL file equals the grade's byte for byte. Synthesis and every layout stage time the cells on the Liberty copy that sign-off reads, as the grade's do.
 
@@ -791,7 +791,7 @@ Wideband carriers need a longer observation than 256 samples before the firmware
 RTL
 ~~~
 
-The change is a patch of its own, ``eco/deep_capture.patch``, applied to a copy after the rounding and frame-enable patches. The base RTL is frozen, and the grade's idle-gate patch gates the very capture pin registers that the deep change widens, so the depth cannot be a parameter in ``rtl/``. ``make released-rtl``, in ``make signoff`` and CI, fails on any changed byte of ``rtl/`` or of a released patch against the manifest taken at release 1.6.
+The change is a patch of its own, ``eco/deep_capture.patch``, applied to a copy after the rounding and frame-enable patches. A level changes ``rtl/`` only by a patch of its own, and the grade's idle-gate patch gates the very capture pin registers that the deep change widens, so the depth cannot be a parameter in ``rtl/``. ``make released-rtl``, in ``make signoff`` and CI, fails on any changed byte of ``rtl/`` or of a released patch against the manifest of the current release (``eco/released_rtl.sha256``).
 
 The 1024x32 macro gives read data 7.14 to 7.45 ns after its clock at slow, longer than the 7.30 ns cycle. A single-cycle read would need the memories clocked 1.1 to 1.4 ns ahead of their read registers, which takes their clocks off almost the whole tree and leaves a margin that rests on how the tree is built. Every read of a capture memory therefore takes two macro cycles. A read is the macro edge m at which ``A_MEN`` and ``A_REN`` are sampled 1. ``A_MEN`` is sampled 0 at m+1, and the read-data register at the pins loads at m+2. That register and its clock gate sit inside the wrapper ``tern_sram_1024x32``, together with the two-step read pipeline that enables the gate, so the wrapper alone decides when read data is taken. The address and data registers still load one edge before the macro samples them, and the Liberty's setup and hold arcs on ``A_ADDR`` and ``A_DIN`` apply only while the macro is enabled, so nothing needs holding at m+1.
 
@@ -864,7 +864,7 @@ The clock tree is the compact derivative's: a root buffer in the row under the `
 Results
 ~~~~~~~
 
-The derivative's first layout is signed off: SIGNOFF PASS in its closing run r26, and again with the release bars in the release run r27, which rebuilt it to the bit (``6_final.def`` 8216b091ed92).
+The derivative's first layout was signed off in its closing run r26 and with the release bars in the release run r27. The README's status gives the layout of the current release.
 
 ==================================  ==========================================  ==========================================
 Figure                              Frame-enable revision (r27)                 Deep-capture derivative (r27)

@@ -410,6 +410,24 @@ proc region_distance {inst box} {
   return [expr {$dx + $dy}]
 }
 
+# A region's later registers join its spare leaf there, so the leaf's driver must stand inside the
+# region. One that the tree builder put outside moves to the nearest place 2 um inside, and the
+# legalization below takes it to a free site.
+proc into_region {inst box} {
+  if {[region_distance $inst $box] == 0.0} {
+    return
+  }
+  lassign $box x0 y0 x1 y1
+  lassign [$inst getLocation] x y
+  set margin 2.0
+  set nx [expr {min(max([microns $x], $x0 + $margin), $x1 - $margin)}]
+  set ny [expr {min(max([microns $y], $y0 + $margin), $y1 - $margin)}]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setLocation [expr {round($nx * $dbu)}] [expr {round($ny * $dbu)}]
+  $inst setPlacementStatus PLACED
+  puts "CTS: [$inst getName] moved into its region, to ([format %.2f $nx], [format %.2f $ny])"
+}
+
 set regions [read_regions]
 if {[llength $regions] == 0} {
   error "no capped regions in $reports/capped_regions.txt"
@@ -437,6 +455,7 @@ foreach region $regions {
   lassign $best net driver sinks
   set spare_leaf($name) [$net getName]
   if {[llength $sinks] <= $spare_leaf_sinks} {
+    into_region $driver $box
     continue
   }
   set parent [[$driver findITerm A] getNet]
@@ -461,6 +480,8 @@ foreach region $regions {
     $pin connect $copy_net
   }
   puts "CTS: leaf [$net getName] near $name split, [llength $moved] sinks moved to [$copy_net getName]"
+  set spare_leaf($name) [$copy_net getName]
+  into_region $copy $box
 }
 global_connect
 detailed_placement
@@ -513,6 +534,7 @@ proc sink_slew {net} {
 
 set gate_branch_beside [expr {[info exists clock_gate_branch_beside] ? $clock_gate_branch_beside : 0}]
 set gate_buffered {}
+set split_nets {}
 if {$clock_path_slew_limit > 0} {
   set aim [expr {$clock_path_slew_limit / $clock_slew_routed_factor}]
   for {set round 1} {$round <= 4} {incr round} {
@@ -543,6 +565,52 @@ if {$clock_path_slew_limit > 0} {
         $buffer setLocation [expr {$gx + [[$inst getMaster] getWidth]}] $gy
         $buffer setPlacementStatus PLACED
         puts "CTS: [$buffer getName] added beside the clock gate [$inst getName]"
+        incr resized
+        continue
+      }
+      if {$size == [llength $clock_sizes] - 1 && $clock_split_top
+          && [lsearch -exact $split_nets [$net getName]] < 0} {
+        # The driver is the largest buffer. A second buffer one size smaller, on the same input
+        # net and beside it, takes the loads on the side of the farthest load (north or south of
+        # the driver), so that each half carries less wire and the two stay at the same depth of
+        # the tree. The smaller size keeps the load on the input net, and with it the arrival at
+        # the other half, near what it was; the rounds below size it up if its half needs it.
+        lappend split_nets [$net getName]
+        lassign [$inst getLocation] dx dy
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        set far_y $dy
+        set far_distance -1
+        foreach iterm $loads {
+          lassign [[$iterm getInst] getLocation] lx ly
+          set distance [expr {abs($lx - $dx) + abs($ly - $dy)}]
+          if {$distance > $far_distance} {
+            set far_distance $distance
+            set far_y $ly
+          }
+        }
+        set moved [lmap iterm $loads {
+          lassign [[$iterm getInst] getLocation] lx ly
+          expr {(($ly < $dy) == ($far_y < $dy)) ? $iterm : [continue]}
+        }]
+        if {[llength $moved] == 0 || [llength $moved] == [llength $loads]} {
+          continue
+        }
+        set input_net [[$inst findITerm A] getNet]
+        set half_master [$::db findMaster [lindex $clock_sizes [expr {$size - 1}]]]
+        set half [odb::dbInst_create $::block $half_master [$inst getName]_split]
+        set half_net [odb::dbNet_create $::block [$net getName]_split]
+        $half_net setSigType [$net getSigType]
+        [$half findITerm A] connect $input_net
+        [$half findITerm X] connect $half_net
+        foreach iterm $moved {
+          $iterm disconnect
+          $iterm connect $half_net
+        }
+        $half setLocation [expr {$dx + [[$inst getMaster] getWidth]}] $dy
+        $half setOrient [$inst getOrient]
+        $half setPlacementStatus PLACED
+        global_connect
+        puts "CTS: [$net getName] split, [$half getName] takes [llength $moved] of its [llength $loads] loads"
         incr resized
         continue
       }

@@ -362,7 +362,8 @@ close $order_file
 # North and south pins
 # North pins stay clear of cap_rev and south pins clear of neq, because no signal
 # crosses a macro north to south.
-# A speed grade takes the base revision's north and south pins as they are.
+# Every level places them from its table (settings.tcl); the pin placer serves a floorplan that has
+# none yet, from which scripts/edge_pins.py writes one.
 if {[info exists edge_pin_table]} {
   source $edge_pin_table
   foreach entry $edge_pins {

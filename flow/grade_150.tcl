@@ -5,7 +5,6 @@
 # correlation channel 255.97 um). The grade takes them as they are, so that its macros, pins
 # and power grid match the base's and the chip can take either in the same place.
 set frozen_channels {309.83 255.97}
-set edge_pin_table [file join [file dirname [info script]] edge_pins.tcl]
 
 # Cell timing views
 # Sign-off times the cells on the flow platform's copy of the cell Liberty (revision 0.1.3),
@@ -57,3 +56,7 @@ set clock_max_skew 0.10
 set clock_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_path_slew_limit 0.22
 set sram_lead_branch sg13g2_buf_4
+
+# A net near the top of the core_clk tree can have the largest buffer driving leaves across the
+# die and still miss the aim, so such a net is split in two (settings.tcl).
+set clock_split_top 1

@@ -155,6 +155,71 @@ define_process_corner -ext_model_index 0 nominal
 set violations [route_detail 1]
 extract_timing "detailed route, extracted"
 
+# Clock-path slew on extracted wires
+# A layout with a clock-path limit sizes up, in each repair round, the driver of every clock net
+# whose slowest sink reads above the limit less 0.02 ns at slow on the extracted wires, so that
+# a leaf that routing made longer than the tree's estimate still meets the limit and sign-off's
+# clock-pin slew. Clock gates have one size and are left as they are.
+proc route_clock_nets {} {
+  set nets {}
+  set queue {}
+  foreach port {core_clk apb_pclk} {
+    lappend queue [[$::block findBTerm $port] getNet]
+  }
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_buf_} $master] || ([regexp {^sg13g2_s?lgcp_} $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc route_size_clock_drivers {aim} {
+  set resized 0
+  foreach net [route_clock_nets] {
+    set driver ""
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      foreach property {slew_max_rise slew_max_fall} {
+        set worst [expr {max($worst, [get_property $pin $property])}]
+      }
+    }
+    if {$driver eq "" || $worst <= $aim} {
+      continue
+    }
+    set size [lsearch -exact $::clock_sizes [[$driver getMaster] getName]]
+    if {$size < 0 || $size == [llength $::clock_sizes] - 1} {
+      continue
+    }
+    replace_cell [$driver getName] [lindex $::clock_sizes [expr {$size + 1}]]
+    puts "Route: clock net [$net getName] reads [format %.3f $worst] ns, [$driver getName] sized up"
+    incr resized
+  }
+  return $resized
+}
+
 # Repair on extracted wires
 # Nets that go round the macros extract about 1.4 times larger than their global-route
 # estimate, so the paths across the macro field are repaired again on extracted values, with
@@ -168,6 +233,9 @@ for {set round 2} {$round <= 3 || ($round <= 3 + $route_extra_rounds && [sta::wo
   repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
   repair_timing -setup -setup_margin $setup_margin_route
   repair_timing -hold -hold_margin $hold_margin
+  if {$clock_path_slew_limit > 0} {
+    route_size_clock_drivers [expr {$clock_path_slew_limit - 0.02}]
+  }
   detailed_placement
   global_route -end_incremental
   puts "Route: repair on extracted wires, round $round, in [elapsed $start]"

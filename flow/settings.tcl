@@ -178,6 +178,18 @@ set rcx_rules platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 # Finishing
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# North and south pins
+# They come from a table, so that they stay where the chip joins them when the netlist changes.
+# The base revision, its ECO revisions and the grade take the base floorplan's of release 1.1; a
+# derivative's own file names its own table.
+set edge_pin_table [file join [file dirname [info script]] edge_pins.tcl]
+
+# Clock drivers at the largest size
+# With clock_split_top set, a clock net whose driver is already the largest buffer and still over
+# the slew aim is split: a buffer one size smaller on the driver's input net, beside it, takes
+# the loads on the far side of it.
+set clock_split_top 0
+
 # Speed grade
 # A grade's own file sets the values in which its layout differs from the base revision's.
 if {[info exists env(FLOW_GRADE_SETTINGS)]} {
