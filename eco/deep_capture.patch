@@ -1,6 +1,6 @@
 diff -ruN a/rtl/tern_capture.sv b/rtl/tern_capture.sv
---- a/rtl/tern_capture.sv	2026-12-26 18:06:08.010861388 +0000
-+++ b/rtl/tern_capture.sv	2026-12-26 18:07:18.103487881 +0000
+--- a/rtl/tern_capture.sv	2026-12-27 11:08:39.401564757 +0000
++++ b/rtl/tern_capture.sv	2026-12-27 11:08:39.409489692 +0000
 @@ -1,10 +1,11 @@
 -// Capture and correlation engine. A capture stores the next 256 PA drive samples, and the
 -// first 256 coupler pairs that arrive LAG cycles or more after the first of them, in three
@@ -611,8 +611,8 @@ diff -ruN a/rtl/tern_capture.sv b/rtl/tern_capture.sv
      .acc_im            (acc_im),
      .result_valid      (result_valid),
 diff -ruN a/rtl/tern_corr_basis.sv b/rtl/tern_corr_basis.sv
---- a/rtl/tern_corr_basis.sv	2026-12-26 18:06:08.011022560 +0000
-+++ b/rtl/tern_corr_basis.sv	2026-12-26 18:07:23.355239627 +0000
+--- a/rtl/tern_corr_basis.sv	2026-12-27 11:08:39.401679208 +0000
++++ b/rtl/tern_corr_basis.sv	2026-12-27 11:08:39.409970619 +0000
 @@ -1,7 +1,7 @@
  // Correlation basis. Each row's forward-coupler sample is turned into the order chain
  // phi_0 .. phi_{NUM_ORDERS-1} for tap 0, and the two factors of the current entry are picked
@@ -669,8 +669,8 @@ diff -ruN a/rtl/tern_corr_basis.sv b/rtl/tern_corr_basis.sv
        {b_re, b_im} <= delay_b ? tap_b : pick_b[LAST];
      end
 diff -ruN a/rtl/tern_corr_mac.sv b/rtl/tern_corr_mac.sv
---- a/rtl/tern_corr_mac.sv	2026-12-26 18:06:08.011073024 +0000
-+++ b/rtl/tern_corr_mac.sv	2026-12-26 18:07:18.103697623 +0000
+--- a/rtl/tern_corr_mac.sv	2026-12-27 11:08:39.401717836 +0000
++++ b/rtl/tern_corr_mac.sv	2026-12-27 11:08:39.410130478 +0000
 @@ -1,7 +1,8 @@
  // Correlation multiply-accumulate. Each row gives conj(a) * b from three multiplies after a
  // pre-add stage, the I and Q sums are shifted down by the programmed shift and added into
@@ -753,8 +753,8 @@ diff -ruN a/rtl/tern_corr_mac.sv b/rtl/tern_corr_mac.sv
    end
  
 diff -ruN a/rtl/tern_dpd.sv b/rtl/tern_dpd.sv
---- a/rtl/tern_dpd.sv	2026-12-26 18:06:08.011123348 +0000
-+++ b/rtl/tern_dpd.sv	2026-12-26 18:07:23.355641920 +0000
+--- a/rtl/tern_dpd.sv	2026-12-27 11:08:39.401755472 +0000
++++ b/rtl/tern_dpd.sv	2026-12-27 11:08:39.410275083 +0000
 @@ -109,7 +109,7 @@
    logic        cap_fw_req;
    logic        cap_fw_write;
@@ -765,9 +765,9 @@ diff -ruN a/rtl/tern_dpd.sv b/rtl/tern_dpd.sv
    logic        cap_fw_ack;
    logic [31:0] cap_fw_rdata;
 diff -ruN a/rtl/tern_regfile.sv b/rtl/tern_regfile.sv
---- a/rtl/tern_regfile.sv	2026-12-26 18:06:08.017749161 +0000
-+++ b/rtl/tern_regfile.sv	2026-12-26 18:07:23.355507107 +0000
-@@ -77,7 +77,7 @@
+--- a/rtl/tern_regfile.sv	2026-12-27 11:08:39.401826668 +0000
++++ b/rtl/tern_regfile.sv	2026-12-27 11:08:39.410430665 +0000
+@@ -79,7 +79,7 @@
    output logic                cap_fw_req,
    output logic                cap_fw_write,
    output logic [1:0]          cap_fw_sel,
@@ -776,7 +776,7 @@ diff -ruN a/rtl/tern_regfile.sv b/rtl/tern_regfile.sv
    output logic [31:0]         cap_fw_wdata,
    input  logic                cap_fw_ack,
    input  logic [31:0]         cap_fw_rdata,
-@@ -111,7 +111,10 @@
+@@ -113,7 +113,10 @@
      .revision (revision)
    );
  
@@ -788,7 +788,7 @@ diff -ruN a/rtl/tern_regfile.sv b/rtl/tern_regfile.sv
  
    typedef enum logic [1:0] {
      IDLE,
-@@ -148,6 +151,7 @@
+@@ -154,6 +157,7 @@
    logic        in_registers;
    logic        in_grid;
    logic        in_capture;
@@ -796,7 +796,7 @@ diff -ruN a/rtl/tern_regfile.sv b/rtl/tern_regfile.sv
    logic        in_neq;
    logic        grid_point_ok;
    logic        register_hit;
-@@ -211,7 +215,8 @@
+@@ -217,7 +221,8 @@
    assign offset = address_q[9:0];
    assign in_registers = (region == 4'h0);
    assign in_grid = (region == 4'h1);
@@ -806,7 +806,7 @@ diff -ruN a/rtl/tern_regfile.sv b/rtl/tern_regfile.sv
    assign in_neq = (region == 4'h3) & (offset[9:7] == 3'b000);
    assign grid_point_ok = (offset[9:3] < 7'(GRID_POINTS));
    assign in_solution = (offset[9:3] == 7'h08);
-@@ -338,8 +343,8 @@
+@@ -371,8 +376,8 @@
  
    assign cap_fw_req = cap_pending_q & ~cap_fw_ack;
    assign cap_fw_write = write_q;
@@ -819,7 +819,7 @@ diff -ruN a/rtl/tern_regfile.sv b/rtl/tern_regfile.sv
    // read mux
 diff -ruN a/rtl/tern_sram_1024x32.sv b/rtl/tern_sram_1024x32.sv
 --- a/rtl/tern_sram_1024x32.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/tern_sram_1024x32.sv	2026-12-26 19:11:57.006188578 +0000
++++ b/rtl/tern_sram_1024x32.sv	2026-12-27 11:08:39.410653007 +0000
 @@ -0,0 +1,100 @@
 +// 1024x32 single-port SRAM with the read-data register at its output pins. The macro's clock to
 +// output at slow is longer than the core cycle, so a read at macro edge m is loaded at m+2, and

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/tern_fpd.sv b/rtl/tern_fpd.sv
---- a/rtl/tern_fpd.sv	2026-12-25 15:21:09.728933494 +0000
-+++ b/rtl/tern_fpd.sv	2026-12-25 15:21:15.023570482 +0000
+--- a/rtl/tern_fpd.sv	2026-12-27 11:08:39.320286973 +0000
++++ b/rtl/tern_fpd.sv	2026-12-27 11:08:39.327045372 +0000
 @@ -2,7 +2,8 @@
  // accepted sample, in Horner form over |x|^2. One Horner chain serves both taps, tap 1 in the
  // cycle after acceptance and tap 0 in the cycle after that, so a sample can enter every second
@@ -50,9 +50,9 @@ diff -ruN a/rtl/tern_fpd.sv b/rtl/tern_fpd.sv
    end
  
 diff -ruN a/rtl/tern_regfile.sv b/rtl/tern_regfile.sv
---- a/rtl/tern_regfile.sv	2026-12-25 15:21:09.732660801 +0000
-+++ b/rtl/tern_regfile.sv	2026-12-25 15:21:15.023943601 +0000
-@@ -106,7 +106,7 @@
+--- a/rtl/tern_regfile.sv	2026-12-27 11:08:39.320441263 +0000
++++ b/rtl/tern_regfile.sv	2026-12-27 11:08:39.327357878 +0000
+@@ -108,7 +108,7 @@
    logic [31:0] config_value;
  
    tern_revision #(

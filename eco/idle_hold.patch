@@ -1,6 +1,6 @@
 diff -ruN a/rtl/tern_capture.sv b/rtl/tern_capture.sv
---- a/rtl/tern_capture.sv	2026-12-26 09:33:12.280960947 +0000
-+++ b/rtl/tern_capture.sv	2026-12-26 09:33:58.794526491 +0000
+--- a/rtl/tern_capture.sv	2026-12-27 11:08:39.347661080 +0000
++++ b/rtl/tern_capture.sv	2026-12-27 11:08:39.354567421 +0000
 @@ -128,15 +128,23 @@
    assign pair_open = drive_started && lag_count == 13'd0;
    assign pair_store = cap_run && pair_valid && pair_open && !pair_count[8] && !capture_gap;
@@ -146,8 +146,8 @@ diff -ruN a/rtl/tern_capture.sv b/rtl/tern_capture.sv
          write_count <= '0;
          corr_busy   <= 1'b1;
 diff -ruN a/rtl/tern_grid.sv b/rtl/tern_grid.sv
---- a/rtl/tern_grid.sv	2026-12-26 09:33:12.281578763 +0000
-+++ b/rtl/tern_grid.sv	2026-12-26 09:37:34.302557083 +0000
+--- a/rtl/tern_grid.sv	2026-12-27 11:08:39.348149749 +0000
++++ b/rtl/tern_grid.sv	2026-12-27 11:08:39.354985876 +0000
 @@ -123,7 +123,6 @@
        set_load <= 1'b0;
        interp_done_event <= 1'b0;
@@ -235,8 +235,8 @@ diff -ruN a/rtl/tern_grid.sv b/rtl/tern_grid.sv
          wb_phase <= PHASE_READ;
          wb_index <= 3'd0;
 diff -ruN a/rtl/tern_refl_est.sv b/rtl/tern_refl_est.sv
---- a/rtl/tern_refl_est.sv	2026-12-26 09:33:12.281897109 +0000
-+++ b/rtl/tern_refl_est.sv	2026-12-26 09:34:03.830989633 +0000
+--- a/rtl/tern_refl_est.sv	2026-12-27 11:08:39.348312632 +0000
++++ b/rtl/tern_refl_est.sv	2026-12-27 11:08:39.355355026 +0000
 @@ -128,7 +128,18 @@
      end
    end
@@ -269,9 +269,9 @@ diff -ruN a/rtl/tern_refl_est.sv b/rtl/tern_refl_est.sv
        issue_step <= '0;
      end else if (est_take && window_last) begin
 diff -ruN a/rtl/tern_regfile.sv b/rtl/tern_regfile.sv
---- a/rtl/tern_regfile.sv	2026-12-26 09:33:12.288538500 +0000
-+++ b/rtl/tern_regfile.sv	2026-12-26 09:37:43.172061859 +0000
-@@ -251,7 +251,17 @@
+--- a/rtl/tern_regfile.sv	2026-12-27 11:08:39.347942480 +0000
++++ b/rtl/tern_regfile.sv	2026-12-27 11:08:39.355580302 +0000
+@@ -267,7 +267,17 @@
      end
    end
  
@@ -290,7 +290,7 @@ diff -ruN a/rtl/tern_regfile.sv b/rtl/tern_regfile.sv
      if (!rst_n) begin
        state_q <= IDLE;
        ack_q <= 1'b0;
-@@ -544,7 +554,17 @@
+@@ -577,7 +587,17 @@
  
    assign status_clear = (write_strobe && (offset == OFFSET_STATUS)) ? wdata_q[12:0] : 13'd0;
  

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/tern_grid_blend.sv b/rtl/tern_grid_blend.sv
---- a/rtl/tern_grid_blend.sv	2026-12-25 15:17:36.822374801 +0000
-+++ b/rtl/tern_grid_blend.sv	2026-12-25 15:17:36.831011507 +0000
+--- a/rtl/tern_grid_blend.sv	2026-12-27 11:08:39.292066055 +0000
++++ b/rtl/tern_grid_blend.sv	2026-12-27 11:08:39.297945290 +0000
 @@ -2,9 +2,9 @@
  //
  // One corner word per cycle moves towards the solution by its share of the
@@ -74,9 +74,9 @@ diff -ruN a/rtl/tern_grid_blend.sv b/rtl/tern_grid_blend.sv
  
  endmodule
 diff -ruN a/rtl/tern_regfile.sv b/rtl/tern_regfile.sv
---- a/rtl/tern_regfile.sv	2026-12-25 15:17:36.822702835 +0000
-+++ b/rtl/tern_regfile.sv	2026-12-25 15:17:36.837372824 +0000
-@@ -106,7 +106,7 @@
+--- a/rtl/tern_regfile.sv	2026-12-27 11:08:39.292231212 +0000
++++ b/rtl/tern_regfile.sv	2026-12-27 11:08:39.298297034 +0000
+@@ -108,7 +108,7 @@
    logic [31:0] config_value;
  
    tern_revision #(
@@ -85,7 +85,7 @@ diff -ruN a/rtl/tern_regfile.sv b/rtl/tern_regfile.sv
    ) u_revision (
      .revision (revision)
    );
-@@ -514,6 +514,18 @@
+@@ -547,6 +547,18 @@
  
    // STATUS
    // A hardware event and a clearing write in the same cycle leave the bit set.
@@ -104,7 +104,7 @@ diff -ruN a/rtl/tern_regfile.sv b/rtl/tern_regfile.sv
    assign status_events = {
      gap_event,
      interp_done_event,
-@@ -521,7 +533,7 @@
+@@ -554,7 +566,7 @@
      corr_done_event,
      cap_done_event,
      cell_mismatch_event,
@@ -115,7 +115,7 @@ diff -ruN a/rtl/tern_regfile.sv b/rtl/tern_regfile.sv
      low_power_event,
 diff -ruN a/rtl/tern_wb_round.sv b/rtl/tern_wb_round.sv
 --- a/rtl/tern_wb_round.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/tern_wb_round.sv	2026-12-25 15:17:36.831737105 +0000
++++ b/rtl/tern_wb_round.sv	2026-12-27 11:08:39.298502621 +0000
 @@ -0,0 +1,30 @@
 +// Write-back rounding of one blended part: round half to even at full[15],
 +// then clamp to the 16-bit range. Ties go up only when the kept part is odd.
