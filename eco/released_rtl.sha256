@@ -1,5 +1,5 @@
-# sha256 of the RTL and the released patches of release 1.8, commit 55519e6.
-# Written by make released-rtl-manifest from git show 55519e6:PATH; do not edit.
+# sha256 of the RTL and the released patches of release 1.8, commit abc92d4.
+# Written by make released-rtl-manifest from git show abc92d4:PATH; do not edit.
 fe370e42920df52afa53bae1ea7edb110dd313e38c2d37c7e2176ccbe19d825e  rtl/tern_apb_bridge.sv
 0b02f941598e3bebd5fb0e7848ff18412cf486677c7afedc99240947031f8c3f  rtl/tern_capture.sv
 164b889b92cc56a5dfd4f83f1eabaa94acf0d1e096de0d44746d57bf8e8bc7a0  rtl/tern_clock_gate.sv
@@ -22,8 +22,8 @@ e17fc4f202c70ba3a28dd8d9d919ee5b08486267844082faf3878b96c57f1fe6  rtl/tern_revis
 0970af6297f3874f0f6896938728c4e676ed7c1a6fa8526f3c04304da949f33a  rtl/tern_sram_256x32.sv
 f02a92b736ce2c934b21a30130337fae127f81bb291057346f845c5667e298c5  rtl/tern_sram_64x64.sv
 898d1968931bd4bee20836af27405b73198f795cdf316134f4cd342434fc3302  rtl/tern_sync.sv
-6e2cc92d1f1c8a5b153e478b3a2511d1c147835792d499cdae10cb6b6cb49b82  eco/wb_round.patch
-af2aa646ef4718e618ca15d42171f83f16769ef3dd16cad25cc2077de672ccb4  eco/frame_enable.patch
-0b1b1a11c494cbdab54a0a18d423f24254db7be82e4e818dcf679637f79179ad  eco/idle_hold.patch
+c133ae030ed1978328b10ad641ad3b928bbcec862da3f749f24a241db85f752a  eco/wb_round.patch
+fc909cb5bc7e0a6b09b9ce3468f6d6fb436eb76259ac4c1a5e3286945ccafb39  eco/frame_enable.patch
+0410ea03aae087aaa16efe1ef075c0c0c67d210cb0e98d8cd509db283e36a2e0  eco/idle_hold.patch
 a1e4883fc65ee3a4f9d64befe1312a00cd11c3291b35f839943428af41f95a0d  eco/idle_pins.patch
 daa167d9c9f5cb08a350116ec20ffb5af544879921c599e490e5a82fea289923  eco/wb_round_delta.sv

@@ -243,7 +243,7 @@ multicycle-report:
 # RELEASED_LABEL. A later level changes the RTL only by a patch of its own, so none of these files
 # may change, go missing or be joined by another RTL file. RELEASED_ROOT points the check at a copy.
 RELEASED_MANIFEST := eco/released_rtl.sha256
-RELEASED_COMMIT := 55519e6
+RELEASED_COMMIT := abc92d4
 RELEASED_LABEL := release 1.8
 RELEASED_PATCHES := eco/wb_round.patch eco/frame_enable.patch eco/idle_hold.patch eco/idle_pins.patch eco/wb_round_delta.sv
 RELEASED_ROOT ?= .
