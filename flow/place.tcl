@@ -95,7 +95,9 @@ proc split_chains {flops count} {
 }
 
 # A chain must not end on the first stage of a synchronizer, which is a flop fed by another
-# clock or held at a constant (the reset synchronizer).
+# clock or held at a constant (the reset synchronizer). A constant can reach D through a tie
+# cell, which the timer gives as a start point without a clock, so a start without a clock
+# counts as a constant.
 proc first_stage {inst clock} {
   set name [$inst getName]
   set starts [get_fanin -to [get_pins "$name/D"] -startpoints_only -flat]
@@ -104,7 +106,7 @@ proc first_stage {inst clock} {
   }
   foreach start $starts {
     set clocks [get_property $start clocks]
-    if {[llength $clocks] > 0 && [lsearch -exact [get_full_name $clocks] $clock] < 0} {
+    if {[llength $clocks] == 0 || [lsearch -exact [get_full_name $clocks] $clock] < 0} {
       return 1
     }
   }
