@@ -45,7 +45,7 @@ The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V, -40 C
 
 Each hand-off is listed with the size and SHA-256 of its files in a manifest under ``runs/`` (``make handoff-manifest``), and ``make check-handoff`` checks a folder before it goes out. It fails if an expected view is missing or empty, if a text view names a path of this machine, or if the west pins of the abstract differ from *West-edge pins*. The GDS holds the time it was written, so its hash changes at every stream even when the layout does not.
 
-The delivered hand-offs of release 1.3 hold the layouts of its release run r19, listed in ``runs/tern_dpd_handoff.rst``, ``runs/tern_dpd_eco_handoff.rst``, ``runs/tern_dpd_metal_handoff.rst`` and ``runs/tern_dpd_150_handoff.rst``. Release 1.3 changed the testbench only, and its four layouts are release 1.2's (r18) to the bit, so every view but the GDS, whose header dates differ, and the sign-off summary is the file that release 1.2 delivered. The three 137 MHz layouts are also release 1.1's. Release 1.1's hand-offs are those of r15, at commit 7dc0d62, and release 1.0's those of r13, at commit 994c791.
+The delivered hand-offs of release 1.8 hold the layouts of its release run r29, listed in ``runs/tern_dpd_handoff.rst``, ``runs/tern_dpd_eco_handoff.rst``, ``runs/tern_dpd_metal_handoff.rst``, ``runs/tern_dpd_150_handoff.rst``, ``runs/tern_dpd_compact_handoff.rst`` and ``runs/tern_dpd_deep_handoff.rst``. Every view of release 1.8 is new, because its APB bridge and register file changed in every level. An earlier release's hand-offs are rebuilt from its commit, which the README's status names.
 
 Clocks
 ------
@@ -227,7 +227,7 @@ manifest           ``runs/tern_dpd_handoff.rst``      ``runs/tern_dpd_eco_handof
 
 The rounding revision adds 182 cells and moves none by sign-off's count (run r15), against the specification's bound of 250. Its two new registers hang on spare free-running clock leaves.
 
-The frame-enable revision adds, removes, resizes and moves no cell, fill included. It uses one spare flop and one spare multiplexer of the cluster ``spare_fpdctl_2`` and rewires CONFIG bit 0 to a tie-high. Measured against the rounding layout, its wiring changed on Metal1 to Metal4 and Via1 to Via3 on 15 nets, and Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged, as are all layers below Metal1, so the change needs seven new masks. Metal4 and Via3 changed in two places: the multiplexer's input joins the ``CTRL.FPD_EN`` register's net at its Metal4 riser, and one neighbouring net stepped onto Metal4 to make room. The interface gives the enable's timing.
+The frame-enable revision adds, removes, resizes and moves no cell, fill included. It uses one spare flop and one spare multiplexer of the cluster ``spare_fpdctl_2`` and rewires CONFIG bit 0 to a tie-high. Measured against the rounding layout of release 1.8, its wiring changed on Metal1 to Metal5 and Via1 to Via4 on 10 nets, and TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged, as are all layers below Metal1, so the change needs nine new masks. Via3 to Metal5 changed on one net alone, the ``CTRL.FPD_EN`` register's ``u_regs.ctrl_q[0]``, whose route the router reworked up to Metal5 where its branches to the two moved readers were cut; in release 1.7 the change ended at Metal4 and needed seven masks (r29). The interface gives the enable's timing.
 
 
 150 MHz grade

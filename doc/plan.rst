@@ -384,7 +384,7 @@ core reset (``rst_n`` of ``u_fpd``)  core reset sequencer, through its tree     
 
 In the routed rounding revision ``u_regs.ctrl_q[0]`` drives the ``CTRL`` read multiplexer, the inverter in front of ``sample_bypass``, the AOI gate that forms ``bypass_e`` and the scan input of the next flop in its chain. The inverter and the AOI gate move to the new flop's output, and the other two loads stay.
 
-The ECO (``flow/eco_frame_enable.tcl``) takes the spare cluster nearest the two readers, ``spare_fpdctl_2`` in release 1.1, and changes only connections. It then cuts from the DEF the vias onto the pins that left a net, with the wire that then ends in nothing below Via3 (``flow/trim_stubs.py``), and the router adds the new branches on Metal2 and Metal3 (``flow/eco_frame_enable_route.tcl``). No cell is added, removed, resized or moved. ``scripts/layer_diff.py`` measures the wiring against the rounding layout layer by layer, and the layers it finds unchanged, Via4 and above, are the ones the configuration holds. CONFIG bit 0's reader moves from the tie-low that the rounding revision gave it to the tie-high of bit 1.
+The ECO (``flow/eco_frame_enable.tcl``) takes the spare cluster nearest the two readers, ``spare_fpdctl_2`` in release 1.1, and changes only connections. It then cuts from the DEF the vias onto the pins that left a net, with the wire that then ends in nothing below Via3 (``flow/trim_stubs.py``), and the router adds the new branches on Metal2 and Metal3 (``flow/eco_frame_enable_route.tcl``). No cell is added, removed, resized or moved. ``scripts/layer_diff.py`` measures the wiring against the rounding layout layer by layer, and the layers it finds unchanged are the ones the configuration holds: TopVia1 and above on the layouts of release 1.8, where the router reworked the register's own net up to Metal5, and Via4 and above before. CONFIG bit 0's reader moves from the tie-low that the rounding revision gave it to the tie-high of bit 1.
 
 150 MHz grade
 -------------

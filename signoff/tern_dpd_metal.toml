@@ -59,12 +59,12 @@ reason = "held stable while the request or acknowledge level crosses, and taken 
 # The ECO starts from the rounding revision's routed and filled layout. Every cell, fill
 # included, stays as it is, and so do the pins, the outline and the clock tree. The layers
 # listed are those whose wiring the ECO must not change, as measured against the start
-# (build/tern_dpd_metal/reports/eco_layers.txt): the change reworks Metal1 to Metal4 and
-# Via1 to Via3 only.
+# (build/tern_dpd_metal/reports/eco_layers.txt): the change reworks Metal1 to Metal5 and
+# Via1 to Via4 only, Via4 and Metal5 on the one net u_regs.ctrl_q[0].
 [frozen]
 start = "build/tern_dpd_eco/6_final.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "a metal-only change: the used spare flop and multiplexer were placed and clocked in the base layout"
 
 # A metal-only change adds, removes, resizes and moves no cell
