@@ -397,10 +397,11 @@ metal-checks-bad:
 	  $(LAYOUT) $(CASES)/spare_reset_tied.tcl > $(METAL_CHECKS_OUT)/bad/spare_reset_tied_case.log 2>&1
 	$(call expect_failure,spare_reset_tied,check-spares SPARE_DB=$(METAL_CHECKS_OUT)/bad/spare_reset_tied.odb \
 	  CHECKS_OUT=$(METAL_CHECKS_OUT)/bad,FAIL: spare_fpdctl_2_flop0 is in use and keeps its reset tied off)
-	python3 scripts/layer_diff.py --start build/$(TOP)/6_final.def --result build/$(TOP)_eco/6_final.def \
-	  --lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef --out $(METAL_CHECKS_OUT)/bad/rounding_layers.txt > /dev/null
+	sed -e 's/^\(TopMetal1 *ROUTING *\)0 *0 *0/\11 1 1/' -e '/^changed /s/$$/ TopMetal1/' \
+	  -e '/^unchanged /s/ TopMetal1//' build/$(TOP)_metal/reports/eco_layers.txt > $(METAL_CHECKS_OUT)/bad/top_metal_layers.txt
+	grep -q '^changed .* TopMetal1$$' $(METAL_CHECKS_OUT)/bad/top_metal_layers.txt
 	$(call expect_failure,held_layers_changed,check-held-layers \
-	  HELD_LAYER_REPORT=$(METAL_CHECKS_OUT)/bad/rounding_layers.txt,FAIL: held layer Metal5 changed)
+	  HELD_LAYER_REPORT=$(METAL_CHECKS_OUT)/bad/top_metal_layers.txt,FAIL: held layer TopMetal1 changed)
 	@echo "== bad case wrong_pairing"
 	rm -rf $(METAL_CHECKS_OUT)/bad/wrong_pairing && mkdir -p $(METAL_CHECKS_OUT)/bad/wrong_pairing
 	! $(EQ_PAIR_JOB) build/$(TOP)_metal/synth/$(TOP).v build/$(TOP)_metal/6_final.v $(METAL_CHECKS_OUT)/bad/wrong_pairing \
