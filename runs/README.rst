@@ -67,6 +67,15 @@ r27  frame-enable revision               +0.413  0      +0.091  44,843  n/a     
 r27  150 MHz grade                       +0.141  0      +0.054  44,857  0         0    2.109      SIGNOFF PASS, 19.23 mW
 r27  compact derivative                  +0.004  0      +0.083  44,408  0         0    1.781      SIGNOFF PASS, 17.78 mW
 r27  deep-capture derivative             +0.478  0      +0.089  45,051  0         0    2.671      SIGNOFF PASS, 20.40 mW
+r28  APB mend, first pass, six levels    +0.627  0      +0.125  44,474  0         0    2.109      four flow faults, fixed in the flow
+r28  150 MHz grade, first pass           +0.140  0      +0.057  45,114  0         0    2.109      clock slew 0.227 ns, pins, duty reason
+r28  compact derivative, first pass      +0.180  0      +0.049  44,420  0         0    1.781      FAIL: clock pin slew 164 ps at typ
+r29  sign-off runs 1.8, six, record      +0.401  0      +0.124  44,474  0         0    2.109      base OPEN on the mutant bar only
+r29  rounding revision                   +0.454  0      +0.124  44,882  n/a       0    2.109      SIGNOFF PASS, 26 of 30 mutants
+r29  frame-enable revision               +0.454  0      +0.124  44,964  n/a       0    2.109      SIGNOFF PASS, TopVia1 and above held
+r29  150 MHz grade                       +0.110  0      +0.059  45,114  0         0    2.109      SIGNOFF PASS, 19.05 mW
+r29  compact derivative                  +0.239  0      +0.054  44,420  0         0    1.781      SIGNOFF PASS, 18.01 mW
+r29  deep-capture derivative             +0.476  0      +0.060  45,186  0         0    2.671      SIGNOFF PASS, 20.48 mW
 ===  ==================================  ======  =====  ======  ======  ========  ===  =========  =========================================
 
 The RTL was frozen after r07, with the die of 1185.60 by 1778.70 um that r07 used. The only RTL change after r07, made before r08, is the reset guard of one assertion in the predistorter, which synthesis does not see.
@@ -86,3 +95,5 @@ Release 1.5 gates the 150 MHz grade's idle free-running groups. ``r21_release15.
 Release 1.6 adds the compact derivative, the grade's RTL at 137 MHz on a die of 1089.60 x 1634.40 um. ``r22_compact_floorplans.rst`` records the net budget counted from the netlist before the first placement and the five floorplan attempts, with their overflow per channel, their nets across each macro row and their congestion pictures (``r22_attempt1_congestion.png`` to ``r22_attempt5_congestion.png``); ``runs/compact_attempts/`` holds the settings of attempts 1 to 4. For r22 the WNS and hold columns of attempts 1 to 3 are the placement stage's estimates with ideal clocks, those of attempts 4 and 5 the flow's extraction after routing, and the overflow column gives placement, then route. ``r23_compact_closure.rst`` is the derivative's closing run and whole sign-off, ``r23_closure_compact.rst`` its closure excerpt and ``r23_compact_routed.png`` its picture. ``r24_release16.rst`` is the release run of release 1.6 from an empty build, which rebuilt the four released layouts of release 1.5 and r23's derivative to the bit, with the five verdicts and the step times; the five hand-off manifests list its folders.
 
 Release 1.7 adds the deep-capture derivative, the frame-enable function with 1,024-row captures on three 1024x32 memories, read in two cycles, at 137 MHz on a die of 1334.40 x 2001.60 um. ``r25_deep_floorplans.rst`` records its first synthesis, the net budget counted from the netlist before the first placement and its two floorplans at placement and global route, with their overflow per channel, their nets across each macro row and their congestion pictures (``r25_attempt1_congestion.png``, ``r25_attempt2_congestion.png``); ``runs/deep_attempts/`` holds the settings of attempt 2. For r25 the WNS and hold columns are the placement stage's estimates with ideal clocks. ``r26_deep_closure.rst`` is the derivative's closing run and whole sign-off, ``r26_closure_deep.rst`` its closure excerpt and ``r26_deep_routed.png`` its picture. ``r27_release17.rst`` is the release run of release 1.7 from an empty build, which rebuilt the five released layouts of release 1.6 and r26's derivative to the bit, with the six verdicts, the released levels' bench results against r24's and the step times; the six hand-off manifests list its folders.
+
+Release 1.8 mends the APB bridge and the register file, so a transfer held through an APB reset acts once, in every level. ``r28_apb_mend.rst`` records the first layouts of the mend, the four faults of the flow that they found and the fixes, with the bench's result on the release 1.7 RTL. ``r29_release18.rst`` records the sign-off runs of the six layouts of release 1.8, with ``--record``, and the run from an empty build that reproduced the layouts before it and found the last fault; ``r29_base_routed.png``, ``r29_grade_routed.png``, ``r29_compact_routed.png`` and ``r29_deep_routed.png`` are their pictures, and the six hand-off manifests list their folders.
