@@ -57,7 +57,7 @@ core_clk   137 MHz     asynchronous to apb_pclk   25 MHz
 apb_pclk   50 MHz      asynchronous to core_clk   25 MHz
 =========  ==========  =========================  ==========
 
-The ``core_clk`` pin sits on the north edge, and in the three 137 MHz layouts the tree's root buffer was placed near the middle of the die. The block's own wire from the pin to that buffer is 1289 um long. With the chip's driver modelled as ``sg13g2_buf_4``, the root buffer's input sees 0.356 ns of slew at the slow corner, of which the driver into the buffer's pin alone gives 0.056 ns and the wire adds 0.300 ns (0.268 and 0.037 ns at the typical corner, 0.222 and 0.025 ns at the fast one). In the 150 MHz grade the root buffer is placed 168 um of wire from the pin, and the same figures are 0.075 and 0.056 ns at the slow corner (r20). A stronger driver helps the 137 MHz layouts little, because most of the slew comes from the wire. ``make clock-slew`` gives these figures for each layout. Sign-off's clock check holds the flops' clock pins, not the root's input, and passes on every layout.
+The ``core_clk`` pin sits on the north edge, and in the three 137 MHz layouts the tree's root buffer is placed well inside the die. The block's own wire from the pin to that buffer is 1080 um long in release 1.8 (r29). With the chip's driver modelled as ``sg13g2_buf_4``, the root buffer's input sees 0.247 ns of slew at the slow corner, of which the driver into the buffer's pin alone gives 0.056 ns and the wire adds 0.191 ns (0.172 and 0.037 ns at the typical corner, 0.127 and 0.025 ns at the fast one). In the 150 MHz grade the root buffer is placed 168 um of wire from the pin, and the same figures are 0.075 and 0.056 ns at the slow corner (r20). A stronger driver helps the 137 MHz layouts little, because most of the slew comes from the wire. ``make clock-slew`` gives these figures for each layout. Sign-off's clock check holds the flops' clock pins, not the root's input, and passes on every layout.
 
 The block is closed with 0.22 ns of setup and 0.05 ns of hold uncertainty and a derate of 5% on cells and wires. All crossings between the two clocks are inside the block, so the chip needs no constraint between them, and the two can come from unrelated sources. The one rule is that the ``core_clk`` period must be no longer than the ``apb_pclk`` period.
 
@@ -291,7 +291,7 @@ The supply pins are TopMetal1 straps every 75.6 um, north to south, as on the ot
 Timing and clocks
 ~~~~~~~~~~~~~~~~~
 
-The port budgets, resets and clocks are those of the 137 MHz revisions in the tables above. The derivative's SDC files hold clock paths to 0.22 ns of slew at the slow corner, as the grade's do, and every pin of its trees meets that (0.208 ns at worst, r24). A root buffer stands in the row under the ``core_clk`` pin, so the chip's driver sees a 24 um stub: the root's input reads 0.055 ns of slew at the slow corner with the chip's driver modelled as ``sg13g2_buf_4``, against 0.356 ns on the 137 MHz layouts. The timing views are written from the derivative's own constraints, one corner a session.
+The port budgets, resets and clocks are those of the 137 MHz revisions in the tables above. The derivative's SDC files hold clock paths to 0.22 ns of slew at the slow corner, as the grade's do, and every pin of its trees meets that (0.199 ns at worst, r29). A root buffer stands in the row under the ``core_clk`` pin, so the chip's driver sees a 24 um stub: the root's input reads 0.055 ns of slew at the slow corner with the chip's driver modelled as ``sg13g2_buf_4``, against 0.356 ns on the 137 MHz layouts. The timing views are written from the derivative's own constraints, one corner a session.
 
 =============================  =====================================  ======================================
 Item                           Frame-enable revision                  Compact derivative

@@ -335,6 +335,8 @@ The control draw, which has its own lower bar, leaves two survivors of the same 
 
 The frame-enable revision's bench has two known gaps. The enable's reset value cannot be seen at the ports: after a core reset the active set is the identity set, whose output equals the input whether the predistorter is on or off, and copies of the RTL with the enable resetting to 1, or with no reset, pass all twelve runs. No mutant was drawn in that register in r14. A held load is made 73 ns after its strobe at most and an APB write takes at least 100 ns, so no write can start after the strobe and end before the load. ``swap`` ends writes in every core cycle from the strobe through the load and on until their setup phase passes it, and holds each to the interface's rule. The RTL serves a write 64 to 78 ns before its ``PREADY``, so at these clocks a write that ends before the load was served before the strobe or in the first cycles of the hold, and a copy whose held load takes ``FPD_EN`` as it stood at the strobe passes every run. That copy keeps to the interface's rule at these clocks, so when within the hold the load reads the enable is not seen at the ports.
 
+The APB crossing's answer to a held transfer rests on reasoning in two cases that no run reaches. A reset asserted within a register's setup and hold window of the edge at which the bridge sends a transfer can leave the sent flag and the tag disagreeing, so the transfer may be answered from the previous one's record; the simulators do not model such an edge. A master that leaves a transfer inside an APB reset and sets up another within about one ``apb_pclk`` cycle of the fall, while the core still serves the first, can have the second answered from the first's record; the APB protocol has a master hold a transfer until it samples ``PREADY``, and a master reset with the block sets up nothing inside the reset. The ``reset_apb`` sweep holds CMD writes; held memory accesses and ``STATUS`` write-1-to-clear writes are not swept.
+
 Later functional change
 -----------------------
 
